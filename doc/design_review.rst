@@ -1,0 +1,160 @@
+===========================
+Runnel-MBIST design review
+===========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each finding
+below was shown with a failing case, and each fix is part of the specification
+and the interface document. Findings D1 to D11 came from the first reading and
+R1 to R6 from a second reading of the plan.
+
+
+1 Findings
+==========
+
+The findings are listed below with the failing case, the severity, the fix and
+the test or sign-off item that covers it. Tests are named by the plusargs of the
+testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The allocator read only the fail log. Nine rows failing in all 64
+       columns give 576 failing words, the first eight rows fill the 512
+       records, and the ninth row gets no spare although its bank has four.
+     - serious
+     - The allocator takes every failing word from the record register, through
+       a recent-row filter and a row queue, with used-spare counts in flops.
+       Queue overflow sets repair_incomplete.
+     - +test=log_overflow, which also overflows the row queue
+   * - D2
+     - A transparent march of a repair map or the program store cut by a reset
+       or a failure leaves words inverted, so used spares read as free and
+       instructions run inverted.
+     - serious
+     - Every word carries a polarity bit that the march inverts with it, and
+       every reader corrects by it.
+     - +test=selftest_reset
+   * - D3
+     - A repair waiting on fuse_ready is lost when a core reset clears the
+       streamer, and a synchronously reset fuse_valid stays high one edge into
+       the reset.
+     - serious
+     - Map entries carry a sent bit set on the handshake, the streamer sends
+       committed, unsent entries, and fuse_valid is gated by the asynchronously
+       asserted reset.
+     - +test=fuse_reset, with an assertion that fuse_valid is 0 while
+       rst_core_n is low
+   * - D4
+     - Reads in flight across a core reset return untagged and shift every
+       later tag. A read that the PHY never returns gives false records on
+       every later word and the run never ends.
+     - serious
+     - Untagged words are dropped and counted, returning words are dropped for
+       a drain after reset, and a read timeout ends the run with read_lost and
+       discards its new repairs.
+     - +test=resets, +test=lost_read
+   * - D5
+     - An APB write to the seed with reads in flight makes them compare against
+       another background and fuses spares onto good rows. A program write
+       during a run takes effect at an arbitrary cycle.
+     - serious
+     - Run settings are copied at start. While busy, writes to them and to the
+       program store, and start requests, end with PSLVERR.
+     - +test=apb, which writes the seed and the program during a run
+   * - D6
+     - With a buffered sub-tree and RVT launch flops, about 190 ps of unshared
+       path at SS leaves about 1 ps for the spread of 168 flops inside the
+       write window.
+     - serious
+     - Launch flops and forwarding cell on one driver and spine with no buffer
+       below the shared point, in SLVT, with the wclk path at 88 to 108 ps.
+     - output budget items of wr0_* and wr1_* in func at both corners, and the
+       lane skew report at both corners
+   * - D7
+     - Depths 5 and 7 have no pointer code that changes one bit per step, so
+       the synchronizer can see a false pointer.
+     - minor
+     - Depth 4, 6 or 8 only, and the depth must cover the crossing at every
+       rclk phase. Depth 6 is used.
+     - +test=rclk_phase, with overflow and underflow assertions
+   * - D8
+     - A row-fast sweep needs an activate over three slots and a precharge for
+       every access, so it cannot reach one access per cycle.
+     - minor
+     - The throughput claim is for column-fast sweeps with banks interleaved,
+       the column slot carries auto-precharge, and both rates are given as
+       formulas.
+     - +test=workload (FIGURE pc_gbps), +test=row_fast
+   * - D9
+     - The 64-entry tag read and the background function in series in one
+       cycle take about 1,030 ps at SS against 888 ps.
+     - minor
+     - The tag is registered in cycle 0, and the background and the XOR share
+       cycle 1. The log is still reached in four cycles.
+     - setup at the slow corner in sign-off
+   * - D10
+     - The repair stream budget seemed to leave too little after 350 ps of
+       insertion.
+     - minor
+     - None needed, because port budgets count from the mean clock arrival at
+       the registers. The constraints say so.
+     - output budget items of fuse_* and apb_* in sign-off
+   * - D11
+     - The platform bars the scan flops, the clock gates and the hold delay
+       cells by default, and about 3,200 hold cells were left out of the area.
+     - minor
+     - The flow frees those cells, and the hold cells are counted on top of the
+       53% start.
+     - the floorplan and settings check in CI, and utilization after the clock
+       tree and after routing
+   * - R1
+     - At power-up the repair maps hold random data, and the streamer would
+       send entries that read as committed and unsent before software can
+       clear the maps.
+     - serious
+     - The streamer is disabled by every core reset until software sets
+       FUSE_ENABLE.
+     - +test=reset_min from a random start state, +test=fuse_reset
+   * - R2
+     - A core reset clears the used-spare counts but not the maps, so a later
+       run allocates a used spare again.
+     - serious
+     - The counts are rebuilt from both maps after every core reset, before a
+       run can start.
+     - +test=resets, +test=selftest_reset
+   * - R3
+     - With no refresh, a sweep of the whole pseudo-channel outlasts the DRAM
+       retention and fails good rows.
+     - serious
+     - Per-bank refresh in free row slots, round robin over all banks.
+     - the refresh rules checked by the HBM model in every run, +test=workload
+   * - R4
+     - One open TSV pin fails every row, which would use and fuse every spare
+       of the lane.
+     - serious
+     - A lane that flags any pin discards its new repairs.
+     - +test=tsv_pin
+   * - R5
+     - The asynchronous assertion of a reset synchronizer reaching thousands of
+       synchronously reset flops can corrupt a macro write in flight.
+     - serious
+     - Two plain flops after each synchronizer make assertion clocked and
+       timed. The direct path is kept only for the fuse_valid gate.
+     - +test=reset_min in each cycle of a macro write, and setup and hold in
+       sign-off
+   * - R6
+     - A self-test march of a repair map can race the sent-bit write of the
+       streamer.
+     - serious
+     - The streamer finishes its record and pauses before the march of the
+       maps.
+     - +test=fuse_reset, which starts a run with records pending and
+       fuse_ready low

@@ -1,0 +1,786 @@
+=========================
+Runnel-MBIST interface
+=========================
+
+Runnel-MBIST (top module ``runnel_mbist``) tests and repairs one HBM3 channel
+through the channel PHY. It runs one march program on both pseudo-channels in
+lock step, writes and reads one 144-bit word per pseudo-channel per clk_core
+cycle, compares every returned word with regenerated expected data, logs the
+failing words, gives every failing row a spare and streams the repairs to the
+fuse controller of the die. The datapath of pseudo-channel L is lane L
+(L = 0 or 1). This document gives everything that can be seen at the ports and
+registers of the block.
+
+
+1 Ports
+=======
+
+The ports of the block are listed below. Directions are seen from the block.
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+=============== ====== ===== ============ =========================================
+Port            Dir    Width Clock        Function
+=============== ====== ===== ============ =========================================
+clk_core        in     1                  core clock, 1.125 GHz
+rst_core_n      in     1     async        core reset, active low
+pclk            in     1                  APB clock, 100 MHz
+presetn         in     1     async        APB reset, active low
+apb_psel        in     1     pclk         APB select
+apb_penable     in     1     pclk         APB enable
+apb_pwrite      in     1     pclk         APB write
+apb_paddr       in     16    pclk         byte address, bits [1:0] ignored
+apb_pwdata      in     32    pclk         write data
+apb_prdata      out    32    pclk         read data
+apb_pready      out    1     pclk         transfer done
+apb_pslverr     out    1     pclk         transfer error
+fuse_valid      out    1     clk_core     repair record valid
+fuse_ready      in     1     clk_core     repair record taken
+fuse_data       out    32    clk_core     repair record
+wr0_data        out    144   wclk0        lane 0 write word
+wr0_cmd         out    24    wclk0        lane 0 command word
+wclk0           out    1                  lane 0 forwarded clock
+wr1_data        out    144   wclk1        lane 1 write word
+wr1_cmd         out    24    wclk1        lane 1 command word
+wclk1           out    1                  lane 1 forwarded clock
+rclk0           in     1                  lane 0 read clock from the PHY
+rd0_data        in     144   rclk0        lane 0 read word
+rd0_valid       in     1     rclk0        lane 0 read word valid
+rclk1           in     1                  lane 1 read clock from the PHY
+rd1_data        in     144   rclk1        lane 1 read word
+rd1_valid       in     1     rclk1        lane 1 read word valid
+scan_en         in     1                  scan shift enable, 0 in functional mode
+test_mode       in     1                  test mode, 0 in functional mode
+scan_in         in     8                  scan chain inputs
+scan_out        out    8                  scan chain outputs
+=============== ====== ===== ============ =========================================
+
+A 144-bit data word holds four beats of 36 pins. Beat b of pin p is bit
+36*b + p, on the write ports and on the read ports alike. The pin order on the
+west edge follows the PHY bump order and is given in the specification.
+
+In functional mode scan_en and test_mode are 0. With test_mode at 1 every reset
+synchronizer output follows its raw reset pin, so that scan capture controls the
+resets. scan_en drives the SE pin of every clock gate. Neither has any other
+effect. Scan chains 0 to 4 are clocked by clk_core, chain 5 by rclk0, chain 6 by
+rclk1 and chain 7 by pclk. scan_out is 0 in the RTL and is connected when the
+chains are stitched after placement.
+
+
+2 Clocks
+========
+
+The clocks at the ports are listed below. All logic works on rising edges.
+
+=========== ========== ======================================================
+Clock       Period     Source and relation
+=========== ========== ======================================================
+clk_core    888 ps     die PLL
+rclk0/1     888 ps     PHY, same frequency as clk_core, unknown constant phase
+wclk0/1     888 ps     clk_core through a clock gate held enabled (divide by 1)
+pclk        10 ns      APB clock, asynchronous to all others
+=========== ========== ======================================================
+
+The write lane outputs are launched by clk_core and timed against the forwarded
+clock at the pins. Each of the 168 outputs of lane L lies within +/-40 ps of the
+rising edge of wclkL at the pins. wclkL runs whenever clk_core runs, from the
+first core reset on and during later resets.
+
+The PHY launches rdL_data and rdL_valid on a rising edge of rclkL. They arrive
+within +/-60 ps of that edge at the pins and are captured on the next rising
+edge. rdL_valid marks each cycle that carries a read word.
+
+APB inputs and outputs have 4.5 ns of external delay against pclk, and the repair
+stream ports 445 ps against clk_core. Both count from the mean clock arrival at
+the registers.
+
+The integration must meet these assumptions:
+
+- rclk0 and rclk1 run whenever clk_core runs, at exactly its frequency.
+- The PHY returns the word of every read, in issue order, one word per rdL_valid
+  cycle. The round trip from a read at wrL_cmd to its word at rdL_valid is at
+  most 51 clk_core cycles for full read rate, and less than 240 cycles in every
+  case.
+- The PHY ignores an activate that a core reset has cut short (section 4.2).
+- After power-up, software clears the repair maps (CONTROL.clear_maps) before it
+  sets FUSE_ENABLE.
+
+
+3 Run sequence
+==============
+
+A run is started by writing CONTROL.start while the block is idle. The block
+then performs these steps:
+
+1. It copies the run settings (section 9.3) into run registers, which the run
+   uses until it ends, and clears the per-run counters, masks, status bits, log
+   pointers and tag queues.
+2. It marches its seven SRAM macros (section 8.1). A failing macro ends the run.
+3. It sends four PREA commands, one to each SID, and executes the program from
+   PROG_START.
+4. When the program reaches END, the sequencer closes every open bank and waits
+   until every issued read has returned.
+5. Each lane waits for its row queue to empty and then walks its repair map once
+   to commit or discard the entries that the run allocated (section 7.6).
+6. The run ends, STATUS.done is set and the block is idle.
+
+The block is busy during a run, the self-test, a drain, a commit walk, a map
+clear and the used-spare rebuild after a core reset. STATUS.busy shows it.
+
+A run ends normally when the program reaches END and every read has returned.
+It ends early on CONTROL.abort, on a failing self-test, on an illegal
+instruction (bad_instruction) or on a read timeout (read_lost). On an early end
+the sequencer stops issuing commands, closes every open bank within the timing
+rules, and the lanes then drop every word that leaves the receive FIFO for
+DRAIN_CYCLES cycles before step 5. Every new entry of that run is discarded. An
+abort sets STATUS.aborted. It is acted on during steps 2 to 4 only and is
+ignored at all other times.
+
+
+4 Command word
+==============
+
+4.1 Slots
+---------
+
+Each lane sends one 24-bit command word per clk_core cycle. wrL_cmd[13:0] is the
+column slot and wrL_cmd[23:14] is the row slot, so a row command to one bank can
+go out in the same cycle as a column command to another. Both lanes send the
+same commands, except that a lane disabled in RUN_CONFIG sends NOP in both
+slots. While the block is idle both slots are NOP.
+
+The column slot is {parity, cop[2:0], bank[3:0], col[5:0]}. Its operation codes
+are listed below. Other codes are never sent.
+
+====== ====== =========================================
+cop    Name   Operation
+====== ====== =========================================
+000    NOP    no column command, slot all 0
+001    RD     read the open row of the bank
+010    WR     write the open row of the bank
+101    RDA    read, then precharge the bank
+110    WRA    write, then precharge the bank
+====== ====== =========================================
+
+The parity bit is the XOR of bits [12:0], so the 14 bits of a slot have even
+parity. A column command addresses the open row of its bank index. The
+sequencer never holds rows open in two SIDs under one bank index, so the column
+slot carries no SID.
+
+The row slot is {rop[1:0], payload[7:0]}. Its commands are listed below.
+
+====== ===================== ==============================================
+rop    Command               Payload
+====== ===================== ==============================================
+00     NOP                   0
+01     ACT1                  {sid[1:0], bank[3:0], row[15:14]}
+10     ACT2, ACT3            row[13:6], then {row[5:0], 2'b00}
+11     PRE, PREA, REFpb      {sub[1:0], sid[1:0], bank[3:0]}
+====== ===================== ==============================================
+
+For rop 11 the sub field selects PRE of one bank (00), PREA of every bank of the
+SID (01, bank field 0) or REFpb, a per-bank refresh of a closed bank (10). Sub
+code 11 is never sent.
+
+4.2 Activate and refresh
+------------------------
+
+An activate is ACT1 followed by ACT2 and ACT3 in the two cycles directly after
+it, with no other row command in between. A core reset can cut an activate after
+ACT1 or ACT2, because the command outputs go to NOP when the reset reaches them.
+
+Refresh is per bank, in round-robin order over the 64 (sid, bank) pairs, with
+pair j = 16*sid + bank. The k-th refresh of a run (k = 1, 2, ...) goes to pair
+(k - 1) mod 64 and falls due k*REFI_PB cycles after the program starts. A due
+refresh is sent as REFpb
+in the first cycle at or after it falls due in which the row slot is free and
+its bank is closed. While a refresh is due, no ACT1 is sent to its bank, and
+refreshes that fall due later wait behind it. Refresh runs until the run ends,
+during PAUSE too. REFI_PB = 0 turns refresh off.
+
+4.3 Timing rules
+----------------
+
+The sequencer keeps the rules below, counted in clk_core cycles between the
+cycles of two commands. The values come from the run copies of TIMING0, TIMING1
+and REFRESH (section 9.3).
+
+=================================================== =======================
+Rule                                                Minimum
+=================================================== =======================
+ACT3 to RD, WR, RDA or WRA of that bank             tRCD
+ACT3 to the precharge of that bank                  tRAS
+precharge of a bank to its next ACT1                tRP
+ACT3 to ACT1 of another bank                        tRRD
+RD or RDA to WR or WRA, any bank                    tRTW
+WR or WRA to RD or RDA, any bank                    tWTR
+REFpb to ACT1 of that bank                          tRFC
+=================================================== =======================
+
+An RDA counts as the precharge of its bank in its own cycle and a WRA tWR cycles
+after its cycle. PRE and PREA precharge in their own cycle. REFpb goes only to a
+closed bank.
+
+4.4 Write data and read return
+------------------------------
+
+wrL_data carries the 144-bit write word in the cycle of its WR or WRA command
+and holds its previous value in every other cycle. Its reset value is 0.
+
+The PHY returns the data of every RD and RDA, in issue order, as one rdL_valid
+cycle carrying the 144-bit word. The block does not know the read latency. It
+pairs each returned word with the oldest outstanding read of the lane.
+
+
+5 Program
+=========
+
+5.1 Instruction format
+----------------------
+
+The program store holds 64 words of 28 bits. An instruction has 27 bits and the
+stored word adds a polarity bit p:
+
+- stored word = {p, instr[26:0] XOR {27{p}}}
+- instr = stored[26:0] XOR {27{stored[27]}}
+
+APB writes store p = 0. The self-test inverts whole words, p included, so a
+word reads correctly at every point of a march. The repair map uses the same
+rule with bit 31 as p.
+
+The instruction opcode is instr[26:24]. The instructions are listed below.
+
+====== ====== ==============================================================
+Code   Name   Fields
+====== ====== ==============================================================
+0      END    none. The program ends.
+1      MARCH  [23] direction (0 up, 1 down), [22] order (0 column-fast,
+              1 row-fast), [21:20] number of operations minus 1,
+              [19:12] operations, [11:9] background code, [8:0] zero
+2      LOOP   [23:18] target index, [17:8] count
+3      PAUSE  [19:0] number of cycles
+4 to 7        illegal. The run ends with bad_instruction.
+====== ====== ==============================================================
+
+Execution starts at PROG_START and runs through the indices in order. After
+index 63 the program ends as at END. Bits not named above, and bits [8:0] of
+MARCH, are ignored.
+
+A MARCH element applies up to four operations to every address of the run's
+address box. Operation k (k = 0 to 3) is in bits [13+2k:12+2k] as
+{write, polarity}. A write stores background(address, code, polarity, seed), and
+a read compares the returned word with the same function. The operations of an
+element go to one address in consecutive accesses before the next address is
+taken.
+
+The block has one loop counter, which is 0 at the start of a run. At a LOOP
+whose counter value is below count, the counter is incremented and execution
+jumps to the target index. Otherwise the counter is cleared and execution falls
+through. A LOOP with count 0 therefore never jumps, and loops cannot nest.
+
+PAUSE closes every bank and then waits the given number of cycles. Reads in
+flight keep returning and refresh continues.
+
+5.2 Address box and sweep orders
+--------------------------------
+
+An address has 28 bits: {sid[27:26], bank[25:22], row[21:6], col[5:0]}. ADDR_LO
+and ADDR_HI use the same layout and bound every field of the box. Going up,
+every field sweeps from its ADDR_LO value to its ADDR_HI value, and going down
+it sweeps from HI to LO. A start with any ADDR_LO field above its ADDR_HI field
+ends with PSLVERR and does nothing.
+
+The nesting of the fields in the two orders is given below, from fastest to
+slowest.
+
+=============== ===================================
+Order           Fields, fastest first
+=============== ===================================
+column-fast     col, bank, row, sid
+row-fast        bank, row, col, sid
+=============== ===================================
+
+5.3 Access rates
+----------------
+
+The steady access rates below hold inside one element with refresh off, and with
+the PHY round trip within the limit of section 2. These names are used:
+
+- n, the number of operations of the element
+- s, the column slot cycles per address: n when the operations are all reads or
+  all writes, and otherwise the sum of the spacings between consecutive
+  operations, taking 1 between two of a kind, tRTW from a read to a write and
+  tWTR from a write to a read, including the step to the next address
+- w, 1 when the element writes and 0 otherwise
+- C and B, the numbers of columns and banks in the box
+- A = max(3, tRRD + 2), the shortest spacing of two activates
+
+In row-fast order every address opens a row. The bank cycle is
+Pr = 2 + max(tRAS, tRCD + s - 1 + w*tWR) + tRP, and the rate is
+
+  row-fast accesses per cycle = n / max(A, s, ceil(Pr / B))
+
+In column-fast order each visit of a (sid, row, bank) takes V = C*s column slot
+cycles. The bank cycle is Pc = 2 + max(tRAS, tRCD + V - 1 + w*tWR) + tRP, and
+the rate is
+
+  column-fast accesses per cycle = (n / s) * min(1, V / max(4, tRRD + 2), B*V / Pc)
+
+With the reset timing values, a single-read element over the whole pseudo-channel
+gives 1/6 access per cycle row-fast and 1 access per cycle column-fast. A
+measurement over 1,000 accesses or more lies within 2% of these rates.
+
+5.4 Throughput
+--------------
+
+The throughput of a lane is its compared words per clk_core cycle over a steady
+window of back-to-back reads, times 144 bits, times 1.125 GHz. The workload run
+of the testbench prints ``FIGURE pc_gbps X``, where X is the lower of the two
+lanes. The goal is at least 162 Gb/s, which is one compared word per cycle.
+
+
+6 Backgrounds
+=============
+
+The data of a write and the expected data of a read are
+background(address, code, polarity, seed). Bit i of the 144-bit word belongs to
+beat = i / 36 and pin = i mod 36. The codes are listed below.
+
+====== ================ ===================================================
+Code   Name             Bit i before polarity
+====== ================ ===================================================
+0      solid            0
+1      checkerboard     pin[0] XOR beat[0] XOR row[0] XOR col[0]
+2      row stripes      row[0]
+3      column stripes   pin[0]
+4      LFSR             bit i of the LFSR word below
+5 to 7                  as code 0
+====== ================ ===================================================
+
+The LFSR word is built from 32-bit states x0 to x4:
+
+- x0 = seed XOR {address[3:0], address[27:0]}
+- x(k+1) = step applied 32 times to x(k)
+- step(x) = {x[30:0], x[31] XOR x[21] XOR x[1] XOR x[0]}
+- word = {x4[15:0], x3, x2, x1, x0}, with x0 in bits [31:0]
+
+Every bit is then XORed with the polarity. Two examples with polarity 0 and
+code 4 follow.
+
+=========== ====== ==========================================
+Address     Seed   Word (hex)
+=========== ====== ==========================================
+0x0000000   0x1    01d2_b93a9645_cf213212_b6db68a3_00000001
+0x0000041   0x1    73ef_d1cd94f0_e28bf4f3_1b6c003c_10000040
+=========== ====== ==========================================
+
+
+7 Read checking, log and repair
+===============================
+
+7.1 Compare
+-----------
+
+Each read pushes a 32-bit tag {polarity, code[2:0], address[27:0]} into the
+lane's tag queue of 64 entries. Each word that leaves the receive FIFO pops the
+oldest tag and is compared with its background. The mismatch is the XOR of the
+received and expected words, and the word fails when any mismatch bit is 1. Its
+pin mask is the OR of the four beats, mask[p] = OR over b of mismatch[36*b + p].
+The sequencer issues no read while either lane has four or fewer free tags.
+
+A word that leaves the FIFO while the tag queue is empty is dropped, counted in
+UNTAGGED_L and not compared. If the tag queue stays non-empty for READ_TIMEOUT
+consecutive cycles with no word leaving the FIFO, the run ends with read_lost.
+
+Each pin has a 16-bit saturating count, incremented by every failing word whose
+mask has the pin set. A pin is flagged as a TSV lane fault when its count reaches
+TSV_THRESHOLD, which sets tsvL. A threshold of 0 flags no pin. The sticky pin
+mask is the OR of the masks of the run.
+
+7.2 Log record
+--------------
+
+A failing word produces the 64-bit record {address[27:0], mask[35:0]}, with the
+mask in bits [35:0]. Record n of a run is written to log_even (n even) or log_odd
+(n odd) at address n/2, so a lane holds 512 records per run. A result reaches its
+log macro in the fourth cycle after the word leaves the FIFO, and back-to-back
+failing words give back-to-back records. When 512 records are held the log is
+full, log_full_L is set, and further failing words are counted in UNLOGGED_L.
+
+7.3 Repair map entry
+--------------------
+
+The repair map of a lane has 256 entries indexed by e = {sid[1:0], bank[3:0],
+spare[1:0]}, so each (sid, bank) pair has four spare rows. The stored word is
+{p, entry[30:0] XOR {31{p}}}. The corrected entry is laid out as follows.
+
+========= =========== ===================================================
+Bits      Field       Meaning
+========= =========== ===================================================
+[30]      valid       the spare holds a row
+[29]      committed   the run that allocated it ended normally
+[28]      sent        the record has been taken on the repair stream
+[27:16]   zero        written 0
+[15:0]    row         the failing row
+========= =========== ===================================================
+
+7.4 Allocation
+--------------
+
+The allocator of a lane takes every failing word, whether the log is full or
+not. A recent-row filter drops a word whose (sid, bank, row) is one of the last
+four rows that entered the row queue. Other words enter the row queue of eight
+entries. A word that finds the queue full is dropped, does not enter the filter,
+and sets repair_incomplete_L.
+
+For each queued row, the allocator compares the row with the used entries of its
+(sid, bank) and drops it when one holds it. Otherwise it writes the next spare as
+{valid 1, committed 0, sent 0, row}. When all four spares are used, the row is
+refused, spare_exhausted_L is set and EXHAUSTED_L is incremented. A row that
+fails again after it has left the filter is refused and counted again. The
+allocator finishes a queued row within 8 cycles, so the queue cannot overflow
+while new rows arrive no more often than once in 8 cycles.
+
+The allocator keeps a used-spare count for every (sid, bank) pair. The count is
+one more than the highest spare index whose entry is valid, or 0 when none is,
+and the next spare is the one with the index of the count. After every core
+reset, the counts are rebuilt from both maps before a run can start. The same
+walk clears every entry that is valid and not committed, because the run that
+allocated it did not end normally.
+
+7.5 Repair record
+-----------------
+
+A repair record on fuse_data is laid out as follows.
+
+========= =========== ====================
+Bits      Field       Value
+========= =========== ====================
+[31]      valid       1
+[30:25]   zero        0
+[24]      lane        L
+[23:22]   sid         SID of the row
+[21:18]   bank        bank of the row
+[17:16]   spare       spare index
+[15:0]    row         the failing row
+========= =========== ====================
+
+7.6 Commit and discard
+----------------------
+
+At the end of a run, each lane walks its 256 entries. A lane commits its new
+entries (valid and not committed) by setting committed when the run ended
+normally and the lane flagged no TSV pin. Otherwise the lane clears its new
+entries to 0 and sets discarded_L. The walk writes no entry that is already
+committed, and it leaves the used-spare counts equal to what a rebuild would
+give. Repairs accumulate across runs until software clears the maps.
+
+7.7 Repair stream
+-----------------
+
+The streamer sends every valid, committed entry whose sent bit is clear, from
+both maps, as repair records on fuse_valid, fuse_data and fuse_ready. It sends
+only while FUSE_ENABLE is 1. A record is taken in a cycle in which fuse_valid and
+fuse_ready are both 1. The streamer sets the sent bit of the entry in the next
+cycle, ahead of every other user of the map, so a core reset asserted after the
+handshake cannot lose it.
+Once fuse_valid is 1 it stays 1, with fuse_data stable, until the record is
+taken, even when FUSE_ENABLE is cleared meanwhile. The order of the records is
+free. Every committed entry is sent exactly once, across resets too, because
+the sent bit is kept in the map. fuse_data is meaningful only while fuse_valid
+is 1.
+
+
+8 Self-test
+===========
+
+8.1 Marches
+-----------
+
+Each start runs the self-test first. It marches the seven macros in parallel:
+
+- The four log macros get March C- with all-0 and all-1 words, which destroys
+  their contents. The log of the previous run is lost at start.
+- The two repair maps and the program store get a transparent test of every
+  word: read x, write NOT x with p inverted, read and check NOT x, write x
+  back, read and check x. Their contents are kept.
+
+A failing macro sets its bit in SELFTEST_RESULT and selftest_fail, and the run
+ends with no program executed and nothing committed. The macro numbers are 0 for
+the program store, 1 log_even0, 2 log_odd0, 3 map0, 4 log_even1, 5 log_odd1 and
+6 map1.
+
+8.2 Streamer pause
+------------------
+
+Before the self-test marches the maps, the streamer finishes its current record,
+including its sent-bit write, and then stays idle until the march of the maps
+ends. A map clear pauses the streamer in the same way. With fuse_ready held low,
+the march of the maps, and with it the run, waits for that handshake.
+
+
+9 Registers
+===========
+
+9.1 Register map
+----------------
+
+The registers are listed below by byte address. L is the lane (0 or 1). Bits
+not listed read 0 and are ignored on writes.
+
+=================================== ============================ ======= ==========
+Address                             Name                         Access  Reset
+=================================== ============================ ======= ==========
+0x0000                              ID                           RO      0x524D4231
+0x0004                              CONTROL                      WO      0
+0x0008                              FUSE_ENABLE                  RW      0
+0x000C                              STATUS                       RO      0
+0x0010                              SELFTEST_RESULT              RO      0
+0x0020                              RUN_CONFIG                   RW, RS  0x3
+0x0024                              ADDR_LO                      RW, RS  0
+0x0028                              ADDR_HI                      RW, RS  0x0FFFFFFF
+0x002C                              SEED                         RW, RS  0x1
+0x0030                              TIMING0                      RW, RS  0x0E1C0C0C
+0x0034                              TIMING1                      RW, RS  0x00040804
+0x0038                              REFRESH                      RW, RS  0x00B40044
+0x003C                              READ_TIMEOUT                 RW, RS  0x400
+0x0040                              DRAIN_CYCLES                 RW, RS  0xFF
+0x0044                              TSV_THRESHOLD                RW, RS  0x40
+0x0048                              PROG_START                   RW, RS  0
+0x0080 + 0x40*L                     COMPARED_L                   RO      0
+0x0084 + 0x40*L                     FAILING_L                    RO      0
+0x0088 + 0x40*L                     RECORDS_L                    RO      0
+0x008C + 0x40*L                     UNLOGGED_L                   RO      0
+0x0090 + 0x40*L                     UNTAGGED_L                   RO      0
+0x0094 + 0x40*L                     EXHAUSTED_L                  RO      0
+0x0098 + 0x40*L                     PIN_MASK_LO_L                RO      0
+0x009C + 0x40*L                     PIN_MASK_HI_L                RO      0
+0x00A0 + 0x40*L                     TSV_FLAGS_LO_L               RO      0
+0x00A4 + 0x40*L                     TSV_FLAGS_HI_L               RO      0
+0x0200 + 0x100*L + 4*p              PIN_COUNT_L_p (p = 0..35)    RO      0
+0x0400 + 4*i                        PROGRAM[i] (i = 0..63)       RW, RS  none
+0x1000 + 0x1000*L + 8*n             LOG_L[n] word 0 (n = 0..511) RO      none
+0x1004 + 0x1000*L + 8*n             LOG_L[n] word 1              RO      none
+0x3000 + 0x400*L + 4*e              MAP_L[e] (e = 0..255)        RO      none
+=================================== ============================ ======= ==========
+
+RS marks a run setting. Every other address is unmapped. CONTROL reads as 0.
+
+9.2 Fields
+----------
+
+The fields of the control and status registers are listed below.
+
+=================== ========= ==================================================
+Register            Bits      Field
+=================== ========= ==================================================
+CONTROL             [0]       start
+CONTROL             [1]       abort
+CONTROL             [2]       clear_maps
+CONTROL             [3]       clear_counts
+FUSE_ENABLE         [0]       the streamer may send
+STATUS              [0]       busy
+STATUS              [1]       selftest, the self-test is running
+STATUS              [2]       run, the program is running
+STATUS              [3]       drain, after a reset or at the end of a run
+STATUS              [4]       done, a run has ended since the last start
+STATUS              [5]       selftest_fail
+STATUS              [6]       read_lost
+STATUS              [7]       bad_instruction
+STATUS              [8]       aborted
+STATUS              [10:9]    discarded1, discarded0
+STATUS              [12:11]   spare_exhausted1, spare_exhausted0
+STATUS              [14:13]   repair_incomplete1, repair_incomplete0
+STATUS              [16:15]   log_full1, log_full0
+STATUS              [18:17]   tsv1, tsv0
+STATUS              [19]      rebuild, the used-spare counts are being rebuilt
+SELFTEST_RESULT     [6:0]     failing macros, by macro number (section 8.1)
+RUN_CONFIG          [1:0]     lane 1 enable, lane 0 enable
+ADDR_LO, ADDR_HI    [27:0]    address box bounds (section 5.2)
+SEED                [31:0]    LFSR seed
+TIMING0             [5:0]     tRCD, reset 12
+TIMING0             [13:8]    tRP, reset 12
+TIMING0             [21:16]   tRAS, reset 28
+TIMING0             [29:24]   tWR, reset 14
+TIMING1             [5:0]     tRTW, reset 4
+TIMING1             [13:8]    tWTR, reset 8
+TIMING1             [21:16]   tRRD, reset 4
+REFRESH             [15:0]    REFI_PB, reset 68 (0 turns refresh off)
+REFRESH             [25:16]   tRFC, reset 180
+READ_TIMEOUT        [15:0]    read timeout in cycles
+DRAIN_CYCLES        [9:0]     drain length in cycles
+TSV_THRESHOLD       [15:0]    TSV flag threshold (0 flags no pin)
+PROG_START          [5:0]     first instruction
+PROGRAM[i]          [26:0]    instruction, read back corrected
+=================== ========= ==================================================
+
+The bits of STATUS from 4 to 18 and SELFTEST_RESULT are sticky. They are cleared
+at start and by a core reset. The bits per lane are set as described in
+section 7.
+
+A CONTROL write acts in the order clear_counts, clear_maps, start, abort, and a
+start given with clear_maps begins when the clear ends. A map clear writes every
+entry of both maps to 0 and sets the used-spare counts to 0. clear_counts clears
+the per-run counters and masks.
+
+The lane counters are described below. COMPARED_L, FAILING_L, UNLOGGED_L,
+UNTAGGED_L and EXHAUSTED_L are 32 bits wide and saturate at all ones. They,
+RECORDS_L, the pin masks, the TSV flags and the pin counts are cleared at start,
+by clear_counts and by a core reset.
+
+=================== ===================================================
+Counter             Counts
+=================== ===================================================
+COMPARED_L          words compared in the run
+FAILING_L           failing words
+RECORDS_L           records written to the log (0 to 512)
+UNLOGGED_L          failing words not logged because the log was full
+UNTAGGED_L          words dropped with no tag, outside a drain
+EXHAUSTED_L         rows refused for lack of a spare
+PIN_MASK_LO_L/HI_L  sticky pin mask, bits [31:0] and [35:32]
+TSV_FLAGS_LO_L/HI_L TSV flags, bits [31:0] and [35:32]
+PIN_COUNT_L_p       16-bit count of pin p
+=================== ===================================================
+
+LOG_L[n] word 0 is mask[31:0] of record n, and word 1 is
+{address[27:0], mask[35:32]}. MAP_L[e] is the corrected entry of section 7.3,
+with bit 31 read as 0.
+
+9.3 Run settings
+----------------
+
+RUN_CONFIG, ADDR_LO, ADDR_HI, SEED, TIMING0, TIMING1, REFRESH, READ_TIMEOUT,
+DRAIN_CYCLES, TSV_THRESHOLD, PROG_START and the program store are run settings.
+They are copied at start, and a write takes effect at the next start. The drain
+after a core reset always lasts the reset value of DRAIN_CYCLES (255 cycles).
+
+
+10 APB access
+=============
+
+10.1 Transfers
+--------------
+
+The APB port takes one transfer at a time, with a setup phase and an access
+phase. The access phase lasts at least one wait state, because every transfer is
+passed to clk_core and back. While pclk and clk_core run and neither reset is
+asserted, every transfer completes within 16 pclk cycles of its setup phase.
+apb_prdata is 0 on writes and on every transfer that ends with PSLVERR.
+
+Reads are always served, busy or not. A read returns the value at the cycle in
+which clk_core reads it.
+
+10.2 Error responses
+--------------------
+
+The cases that end with PSLVERR are listed below. A transfer that ends with
+PSLVERR changes nothing.
+
+==================================================================
+Case
+==================================================================
+write to a run setting or the program store while busy
+CONTROL write with start, clear_maps or clear_counts while busy
+CONTROL write with start while any ADDR_LO field is above ADDR_HI
+write to a read-only or unmapped address
+read of an unmapped address
+any transfer while clk_core is in reset, as seen in pclk
+transfer in flight when rst_core_n is asserted
+==================================================================
+
+While busy, writes to FUSE_ENABLE and CONTROL writes that set only abort are
+accepted.
+
+
+11 Resets
+=========
+
+11.1 Reset pins
+---------------
+
+Both resets are asserted asynchronously and released synchronously in every
+clock domain that they reset. Their minimum lengths are given below, counted in
+the slowest clock that each must clear, with every clock running.
+
+=========== ============================== ===============================
+Reset       Resets                         Minimum low time
+=========== ============================== ===============================
+rst_core_n  clk_core, rclk0, rclk1 logic   8 pclk periods (80 ns)
+presetn     pclk logic of the APB bridge   4 pclk periods (40 ns)
+=========== ============================== ===============================
+
+Neither reset changes the contents of the program store, the logs or the repair
+maps. Both may be asserted together, or one during the other, with no other
+effect than each has alone.
+
+11.2 Core reset alone
+---------------------
+
+When rst_core_n is asserted, fuse_valid falls at once. Every other core output
+reaches its reset value within 4 clk_core cycles (commands NOP, wrL_data 0).
+The run, the self-test and any walk stop. All registers, counters and status bits
+take their reset values, so FUSE_ENABLE is 0 and the streamer stays idle until
+software sets it. An APB transfer in flight ends with PSLVERR, except that one
+already answered by clk_core may end with its normal response. A program store
+write in flight is either done or not done, and the word is never corrupted.
+
+After rst_core_n rises, the block drops every word that leaves the receive FIFOs
+for 255 cycles (STATUS.drain), so reads issued before the reset cannot be
+compared. It then rebuilds the used-spare counts from both maps (STATUS.rebuild,
+section 7.4). It is busy until the rebuild ends. An APB transfer whose setup
+phase starts less than 6 pclk cycles after rst_core_n rises may end with PSLVERR
+or be served, and later ones are served.
+
+11.3 APB reset alone
+--------------------
+
+When presetn is asserted, a transfer in flight is abandoned. A write in flight
+is either done completely at clk_core or not at all (order free). The core
+logic is not reset and a run goes on. apb_pready stays 0 while the pclk
+logic is in reset, which lasts until the fourth pclk edge after presetn rises. A
+transfer started in that time waits and is then served.
+
+11.4 No transfer during reset
+-----------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The APB port
+answers with PSLVERR while the core is in reset and holds apb_pready at 0 while
+its own logic is. fuse_valid is 0 while the core is in reset. rdL_valid is
+ignored while the rclk logic of the lane is in reset, and words are dropped
+during a drain.
+
+
+12 Outcomes where requests meet
+===============================
+
+The outcomes of requests that can meet on one address or resource are listed
+below.
+
+=============================================== =================================================================
+Case                                            Outcome
+=============================================== =================================================================
+APB read of a log word against the logger       served in a cycle that the logger leaves free. A record being
+                                                written in that cycle reads old or new (order free). A record
+                                                below RECORDS_L is always complete.
+APB read of a log word during the self-test     served, with undefined data
+APB read of a map entry against the allocator,  served before every user but a sent-bit write. The entry
+streamer, walks, clear or self-test             reads as before or after an update in the same cycle (order
+                                                free), and a march never makes it read wrong.
+APB read of the program store during a run      served before the fetch or the self-test, which waits a cycle
+start or setting write while busy               PSLVERR, nothing changes
+abort while idle, in a drain or in a walk       ignored, no error
+log full                                        records stop, UNLOGGED_L counts, allocation goes on
+spares of a bank exhausted                      row refused, spare_exhausted_L set, EXHAUSTED_L counts
+row queue full                                  word dropped, repair_incomplete_L set. Which rows are dropped
+                                                depends on timing, but no row is repaired twice.
+read lost                                       run ends with read_lost, both lanes discard
+word with no tag                                dropped, UNTAGGED_L counts
+TSV pin flagged in lane L                       lane L discards its new repairs, sets discarded_L and tsvL
+fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits at the
+                                                march of the maps.
+core reset                                      section 11.2. No record is lost or sent twice.
+APB reset                                       section 11.3
+both resets                                     each as alone
+refresh due while its bank is open              waits for the bank to close. No ACT1 to that bank meanwhile.
+streamer against the self-test march of maps    streamer pauses first (section 8.2)
+streamer against a map clear                    streamer pauses first
+=============================================== =================================================================
