@@ -1,0 +1,355 @@
+# ============================================================================
+# test_model.py
+# Checks of the reference model and the scenario files
+# ============================================================================
+
+import os
+import shutil
+import sys
+import tempfile
+import unittest
+from fractions import Fraction
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+sys.path.insert(0, HERE)
+sys.path.insert(0, CASES)
+
+from runnel_model import (  # noqa: E402
+    background, lfsr_step, lfsr_step32, make_address, pin_mask,
+    Settings, Timing, Element, Operation, encode_march, encode_loop, encode_pause, encode_end,
+    stored_word, corrected_instruction, execute, addresses, access_rate, throughput_gbps,
+    COLUMN_FAST, ROW_FAST, Fault, ReadPath, FAULT_CELL, FAULT_ROW, FAULT_PIN, FAULT_LOST_READ,
+    RepairMap, Allocator, repair_record, map_index, VALID, COMMITTED, SENT, run,
+)
+from runnel_model import casefiles, cli  # noqa: E402
+from runnel_model.engine import status_bit, STATUS_BAD_INSTRUCTION, STATUS_READ_LOST  # noqa: E402
+import generate  # noqa: E402
+
+WORD_ONES = (1 << 144) - 1
+READ0 = (False, 0)
+WRITE0 = (True, 0)
+
+
+def small_settings(**changes):
+    values = dict(addr_lo=make_address(0, 0, 0, 0), addr_hi=make_address(0, 1, 1, 7), seed=0x1)
+    values.update(changes)
+    return Settings(**values)
+
+
+# ----------------------------------------------------------------------------
+# Backgrounds
+# ----------------------------------------------------------------------------
+
+class BackgroundTest(unittest.TestCase):
+    def test_lfsr_step(self):
+        self.assertEqual(lfsr_step(0x00000001), 0x00000003)
+        self.assertEqual(lfsr_step(0x00000002), 0x00000005)
+        self.assertEqual(lfsr_step(0x00200000), 0x00400001)
+        self.assertEqual(lfsr_step(0x80000000), 0x00000001)
+        self.assertEqual(lfsr_step(0x40000000), 0x80000000)
+
+    def test_lfsr_step32_by_hand(self):
+        # Bit stream of seed 1 worked out on paper: c(t+1) = c(t-31)^c(t-21)^c(t-1)^c(t).
+        self.assertEqual(lfsr_step32(0x00000001), 0xB6DB68A3)
+        self.assertEqual(lfsr_step32(0), 0)
+
+    def test_lfsr_word(self):
+        word = background(0, 4, 0, 0x1)
+        self.assertEqual(word & 0xFFFFFFFF, 0x00000001)
+        self.assertEqual(word >> 32 & 0xFFFFFFFF, 0xB6DB68A3)
+        self.assertEqual(word >> 64 & 0xFFFFFFFF, lfsr_step32(0xB6DB68A3))
+        self.assertLess(word, 1 << 144)
+
+        address = make_address(0, 0, 0, 5)
+        self.assertEqual(background(address, 4, 0, 0x1) & 0xFFFFFFFF, 0x50000004)
+        address = make_address(3, 15, 0xFFFF, 63)
+        self.assertEqual(background(address, 4, 0, 0) & 0xFFFFFFFF, 0xFFFFFFFF)
+
+    def test_interface_examples(self):
+        self.assertEqual(background(0x0000000, 4, 0, 0x1), 0x01d2_b93a9645_cf213212_b6db68a3_00000001)
+        self.assertEqual(background(0x0000041, 4, 0, 0x1), 0x73ef_d1cd94f0_e28bf4f3_1b6c003c_10000040)
+
+    def test_fixed_patterns(self):
+        self.assertEqual(background(0, 0, 0, 7), 0)
+        self.assertEqual(background(0, 0, 1, 7), WORD_ONES)
+        for code in (5, 6, 7):
+            self.assertEqual(background(0x1234567, code, 0, 7), 0)
+            self.assertEqual(background(0x1234567, code, 1, 7), WORD_ONES)
+
+        checker = background(0, 1, 0, 0)
+        self.assertEqual([checker >> bit & 1 for bit in (0, 1, 36, 37, 143)], [0, 1, 1, 0, 0])
+        self.assertEqual(background(make_address(0, 0, 0, 1), 1, 0, 0), checker ^ WORD_ONES)
+        self.assertEqual(background(make_address(0, 0, 1, 1), 1, 0, 0), checker)
+
+        self.assertEqual(background(make_address(0, 0, 1, 0), 2, 0, 0), WORD_ONES)
+        self.assertEqual(background(make_address(0, 0, 2, 0), 2, 1, 0), WORD_ONES)
+
+        stripes = background(0, 3, 0, 0)
+        self.assertEqual([stripes >> bit & 1 for bit in (0, 1, 35, 36, 37)], [0, 1, 1, 0, 1])
+        self.assertEqual(background(0x7FFFFFF, 3, 0, 0), stripes)
+
+    def test_pin_mask(self):
+        self.assertEqual(pin_mask(1 << 36 * 3 + 35), 1 << 35)
+        self.assertEqual(pin_mask(1 << 5 | 1 << 36 + 5 | 1 << 72 + 6), 1 << 5 | 1 << 6)
+
+
+# ----------------------------------------------------------------------------
+# Program and sweeps
+# ----------------------------------------------------------------------------
+
+class SequencerTest(unittest.TestCase):
+    def test_encoding(self):
+        self.assertEqual(encode_march([READ0], 4), 0x1000800)
+        self.assertEqual(encode_march([(True, 1), (False, 1)], 1, down=True, order=ROW_FAST), 0x1D07200)
+        self.assertEqual(encode_loop(5, 3), 0x2140300)
+        self.assertEqual(encode_pause(200), 0x30000C8)
+        self.assertEqual(stored_word(0x1000800, 1), 0xEFFF7FF)
+        self.assertEqual(corrected_instruction(0xEFFF7FF), 0x1000800)
+
+    def test_loop_counts_jumps(self):
+        program = [encode_march([READ0], 0), encode_loop(0, 2), encode_end()]
+        self.assertEqual(len(execute(program, 0).elements), 3)
+        program[1] = encode_loop(0, 0)
+        self.assertEqual(len(execute(program, 0).elements), 1)
+
+    def test_start_and_end(self):
+        program = [0x7000000, encode_march([READ0], 0)]
+        trace = execute(program, 1)
+        self.assertEqual(len(trace.elements), 1)
+        self.assertFalse(trace.bad_instruction)
+        self.assertTrue(execute(program, 0).bad_instruction)
+        full = [encode_march([READ0], 0)] * 64
+        self.assertEqual(len(execute(full, 60).elements), 4)
+
+    def test_sweep_orders(self):
+        lo, hi = make_address(0, 0, 0, 0), make_address(0, 1, 1, 1)
+        column_fast = Element(0, False, COLUMN_FAST, (Operation(False, 0),), 0)
+        fields = [(a >> 22 & 0xF, a >> 6 & 0xFFFF, a & 0x3F) for a in addresses(column_fast, lo, hi)]
+        self.assertEqual(fields[:5], [(0, 0, 0), (0, 0, 1), (1, 0, 0), (1, 0, 1), (0, 1, 0)])
+
+        row_fast = Element(0, False, ROW_FAST, (Operation(False, 0),), 0)
+        fields = [(a >> 22 & 0xF, a >> 6 & 0xFFFF, a & 0x3F) for a in addresses(row_fast, lo, hi)]
+        self.assertEqual(fields[:5], [(0, 0, 0), (1, 0, 0), (0, 1, 0), (1, 1, 0), (0, 0, 1)])
+
+        down = Element(0, True, ROW_FAST, (Operation(False, 0),), 0)
+        self.assertEqual(list(addresses(down, lo, hi)), list(reversed(list(addresses(row_fast, lo, hi)))))
+
+    def test_rates(self):
+        timing = Timing()
+        lo, hi = make_address(0, 0, 0, 0), make_address(0, 7, 3, 31)
+        read = (Operation(False, 0),)
+        self.assertEqual(access_rate(Element(0, False, COLUMN_FAST, read, 0), timing, lo, hi), 1)
+        self.assertEqual(throughput_gbps(Fraction(1)), 162)
+
+        lo, hi = make_address(0, 0, 0, 0), make_address(0, 15, 3, 7)
+        self.assertEqual(access_rate(Element(0, False, ROW_FAST, read, 0), timing, lo, hi), Fraction(1, 6))
+        self.assertEqual(access_rate(Element(0, False, ROW_FAST, read, 0), Timing(rrd=1), lo, hi), Fraction(1, 3))
+
+        # one bank: every row visit waits for its own precharge and activate
+        one_bank = make_address(0, 0, 3, 7)
+        bank_cycle = 2 + 28 + 12
+        self.assertEqual(access_rate(Element(0, False, ROW_FAST, read, 0), timing, lo, one_bank),
+                         Fraction(1, bank_cycle))
+
+        one_bank_two_columns = make_address(0, 0, 3, 1)
+        self.assertEqual(access_rate(Element(0, False, COLUMN_FAST, read, 0), timing, lo, one_bank_two_columns),
+                         Fraction(2, bank_cycle))
+
+        # whole pseudo-channel at reset timing, as the interface states
+        whole = make_address(3, 15, 0xFFFF, 63)
+        self.assertEqual(access_rate(Element(0, False, ROW_FAST, read, 0), timing, 0, whole), Fraction(1, 6))
+        self.assertEqual(access_rate(Element(0, False, COLUMN_FAST, read, 0), timing, 0, whole), 1)
+
+        read_write = (Operation(False, 0), Operation(True, 1))
+        self.assertEqual(access_rate(Element(0, False, COLUMN_FAST, read_write, 0), timing, lo, hi),
+                         Fraction(16, 8 * (4 + 8)))
+
+
+# ----------------------------------------------------------------------------
+# Read path and records
+# ----------------------------------------------------------------------------
+
+class RecordTest(unittest.TestCase):
+    def test_record_order_follows_reads(self):
+        cells = [make_address(0, 1, 0, 2), make_address(0, 0, 1, 5), make_address(0, 0, 0, 7)]
+        faults = [Fault(FAULT_CELL, 0, address, 40, 1) for address in cells]
+        program = [encode_march([READ0], 0), encode_march([READ0], 0, down=True)]
+        result = run(program, small_settings(), faults)
+        up = [cells[2], cells[0], cells[1]]
+        self.assertEqual([a for a, _ in result.lanes[0].records], up + up[::-1])
+        self.assertEqual({m for _, m in result.lanes[0].records}, {1 << 4})
+        self.assertEqual(result.lanes[1].records, [])
+
+    def test_log_holds_first_512(self):
+        settings = small_settings(addr_hi=make_address(0, 1, 4, 63), tsv_threshold=0xFFFF)
+        faults = [Fault(FAULT_ROW, 1, make_address(0, bank, row, 0), row, 1) for bank in range(2) for row in range(5)]
+        result = run([encode_march([READ0], 0)], settings, faults)
+        lane = result.lanes[1]
+        self.assertEqual(lane.counters["failing"], 640)
+        self.assertEqual(lane.counters["records"], 512)
+        self.assertEqual(lane.counters["unlogged"], 128)
+        self.assertEqual(lane.records[-1][0], make_address(0, 1, 3, 63))
+        self.assertEqual(len(result.repairs), 8)
+        self.assertEqual(lane.counters["exhausted"], 2)
+        self.assertTrue(result.status & status_bit("log_full", 1))
+
+    def test_pin_counts_and_tsv_flag(self):
+        path = ReadPath(seed=0, tsv_threshold=3)
+        for _ in range(3):
+            path.push_tag(0)
+            path.receive(1 << 7)
+        self.assertEqual(path.pin_counts[7], 3)
+        self.assertEqual(path.tsv_flags, 1 << 7)
+
+        path.pin_counts[7] = 0xFFFE
+        path.tsv_threshold = 0
+        path.tsv_flags = 0
+        for _ in range(2):
+            path.push_tag(0)
+            path.receive(1 << 7)
+        self.assertEqual(path.pin_counts[7], 0xFFFF)
+        self.assertEqual(path.tsv_flags, 0)
+
+    def test_dead_pin_discards_its_lane(self):
+        faults = [Fault(FAULT_PIN, 0, 0, 9, 1), Fault(FAULT_CELL, 1, make_address(0, 1, 1, 3), 0, 1)]
+        settings = small_settings(tsv_threshold=16)
+        result = run([encode_march([READ0], 0)], settings, faults)
+        self.assertEqual(result.lanes[0].read_path.tsv_flags, 1 << 9)
+        self.assertTrue(result.status & status_bit("discarded", 0))
+        self.assertFalse(result.status & status_bit("discarded", 1))
+        self.assertEqual(result.maps[0].entries, [0] * 256)
+        self.assertEqual(result.repairs, {repair_record(1, map_index(0, 1, 0), VALID | 1)})
+
+    def test_lost_read_shifts_tags(self):
+        program = [encode_march([WRITE0], 4), encode_march([READ0], 4)]
+        faults = [Fault(FAULT_LOST_READ, 0, 3)]
+        result = run(program, small_settings(), faults)
+        lane0, lane1 = result.lanes
+        self.assertTrue(result.read_lost)
+        self.assertTrue(result.status & STATUS_READ_LOST)
+        self.assertEqual(lane0.counters["compared"], 31)
+        self.assertEqual(lane0.records[0][0], make_address(0, 0, 0, 3))
+        self.assertEqual(lane1.counters["failing"], 0)
+        self.assertEqual(result.repairs, set())
+        self.assertTrue(result.status & status_bit("discarded", 1))
+        self.assertFalse(result.early_timeout_possible)
+
+        program.append(encode_march([WRITE0], 0))
+        self.assertTrue(run(program, small_settings(), faults).early_timeout_possible)
+
+    def test_bad_instruction_discards(self):
+        faults = [Fault(FAULT_CELL, 0, make_address(0, 0, 0, 0), 0, 1)]
+        result = run([encode_march([READ0], 0), 0x5000000], small_settings(), faults)
+        self.assertTrue(result.status & STATUS_BAD_INSTRUCTION)
+        self.assertEqual(result.repairs, set())
+
+
+# ----------------------------------------------------------------------------
+# Filter, spares and stream
+# ----------------------------------------------------------------------------
+
+class RepairTest(unittest.TestCase):
+    def test_filter_keeps_last_four_pushed(self):
+        allocator = Allocator(RepairMap())
+        rows = [(0, 0, r) for r in "ABACDEA"]
+        for index, key in enumerate(rows):
+            allocator.take(index * 100, key)
+        self.assertEqual([key[2] for _, key in allocator.pushes], list("ABCDEA"))
+
+    def test_spares_per_bank(self):
+        repair_map = RepairMap()
+        repair_map.entries[map_index(1, 3, 0)] = VALID | COMMITTED | SENT | 0x50
+        allocator = Allocator(repair_map)
+        for index, row in enumerate([0x50, 0x10, 0x11, 0x12, 0x13, 0x14]):
+            allocator.take(index * 100, (1, 3, row))
+        allocator.take(700, (1, 4, 0x10))
+        result = allocator.drain()
+        self.assertEqual(result.held, [(1, 3, 0x50)])
+        self.assertEqual([spare for _, spare in result.allocated], [1, 2, 3, 0])
+        self.assertEqual(result.refused, [(1, 3, 0x13), (1, 3, 0x14)])
+
+        repair_map.commit()
+        self.assertEqual(repair_map.entries[map_index(1, 3, 1)], VALID | COMMITTED | 0x10)
+        self.assertEqual(repair_map.entries[map_index(1, 3, 0)], VALID | COMMITTED | SENT | 0x50)
+
+    def test_next_spare_follows_highest_valid(self):
+        repair_map = RepairMap()
+        repair_map.entries[map_index(0, 2, 1)] = VALID | COMMITTED | 0x7
+        allocator = Allocator(repair_map)
+        allocator.take(0, (0, 2, 0x8))
+        allocator.take(100, (0, 2, 0x9))
+        allocator.take(200, (0, 2, 0x7))
+        result = allocator.drain()
+        self.assertEqual([spare for _, spare in result.allocated], [2, 3])
+        self.assertEqual(result.held, [(0, 2, 0x7)])
+
+        repair_map.discard()
+        self.assertEqual(repair_map.used(0, 2), 2)
+
+    def test_repair_record_layout(self):
+        self.assertEqual(repair_record(1, map_index(2, 5, 3), VALID | COMMITTED | 0x1234), 0x81971234)
+        self.assertEqual(repair_record(0, map_index(0, 0, 0), VALID | 0xFFFF), 0x8000FFFF)
+
+    def test_repairs_accumulate_across_runs(self):
+        faults = [Fault(FAULT_CELL, 0, make_address(0, 1, 1, 3), 0, 1)]
+        first = run([encode_march([READ0], 0)], small_settings(), faults)
+        self.assertEqual(len(first.repairs), 1)
+        faults.append(Fault(FAULT_CELL, 0, make_address(0, 1, 0, 3), 0, 1))
+        second = run([encode_march([READ0], 0)], small_settings(), faults, maps=first.maps_after_stream)
+        self.assertEqual(second.repairs, {repair_record(0, map_index(0, 1, 1), VALID)})
+
+    def test_queue_overflow_is_flagged(self):
+        apart = Allocator(RepairMap(), service_cycles=12)
+        for index in range(40):
+            apart.take(index * 12, (0, index % 16, index))
+        self.assertFalse(apart.may_overflow())
+
+        # one new row per cycle: the tenth finds eight unfinished, the one in service counted
+        burst = Allocator(RepairMap())
+        for index in range(9):
+            burst.take(index, (0, index, 0))
+        self.assertFalse(burst.may_overflow())
+        burst.take(9, (0, 9, 0))
+        self.assertTrue(burst.may_overflow())
+
+        settings = small_settings(addr_hi=make_address(0, 15, 3, 0), tsv_threshold=0xFFFF)
+        faults = [Fault(FAULT_PIN, 0, 0, 1, 1)]
+        result = run([encode_march([READ0], 0, order=ROW_FAST)], settings, faults)
+        self.assertTrue(result.may_overflow)
+        self.assertFalse(result.status_mask & status_bit("repair_incomplete", 0))
+
+
+# ----------------------------------------------------------------------------
+# Scenario files
+# ----------------------------------------------------------------------------
+
+class ScenarioTest(unittest.TestCase):
+    def test_committed_files_match_model(self):
+        for name in generate.SCENARIOS:
+            texts = generate.scenario_texts(name)
+            self.assertEqual(casefiles.compare_folder(os.path.join(CASES, name), texts), [], name)
+            for text in texts.values():
+                self.assertTrue(text.startswith("// ") and "tests/cases/generate.py" in text.splitlines()[0])
+
+    def test_wrong_expectation_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            scenario = os.path.join(folder, "tsv_pin")
+            shutil.copytree(os.path.join(CASES, "tsv_pin"), scenario)
+            with open(os.path.devnull, "w") as quiet:
+                stdout, sys.stdout = sys.stdout, quiet
+                try:
+                    self.assertEqual(cli.main([scenario, "--check"]), 0)
+                    path = os.path.join(scenario, "records1.hex")
+                    with open(path) as handle:
+                        lines = handle.read().splitlines()
+                    lines[1] = "%016x" % (int(lines[1], 16) ^ 1 << 20)
+                    with open(path, "w") as handle:
+                        handle.write("\n".join(lines) + "\n")
+                    self.assertEqual(cli.main([scenario, "--check"]), 1)
+                finally:
+                    sys.stdout = stdout
+
+
+if __name__ == "__main__":
+    unittest.main()
