@@ -1,0 +1,2796 @@
+// ============================================================================
+// runnel_mbist_tb.sv
+// Self-checking top-level testbench of Runnel-MBIST
+// ============================================================================
+
+module runnel_mbist_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import runnel_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  localparam real PCLK_HALF_NS      = 5.0;
+  localparam real CORE_RESET_MIN_NS = 80.0;
+  localparam real APB_RESET_MIN_NS  = 40.0;
+  localparam real WATCHDOG_NS       = 3_000_000.0;
+
+  real   period_ns;
+  real   half_ns;
+  real   rclk_phase_ns [2];
+  real   rclk_stretch_ns [2];
+  real   rclk_current_ns [2];
+  real   run_done_ns;
+  string test_name;
+
+  // settings and program words the block holds, by address
+  logic [31:0] setting_shadow [logic [15:0]];
+  logic [31:0] program_shadow [logic [15:0]];
+
+  // recent-row filter of each lane's allocator
+  logic [21:0] row_filter [2][$];
+
+  logic clk_core;
+  logic rclk0;
+  logic rclk1;
+  logic pclk;
+  logic rst_core_n;
+  logic presetn;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [15:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         fuse_valid;
+  logic         fuse_ready;
+  logic [31:0]  fuse_data;
+  logic [143:0] wr0_data;
+  logic [23:0]  wr0_cmd;
+  logic         wclk0;
+  logic [143:0] wr1_data;
+  logic [23:0]  wr1_cmd;
+  logic         wclk1;
+  logic [143:0] rd0_data;
+  logic         rd0_valid;
+  logic [143:0] rd1_data;
+  logic         rd1_valid;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  runnel_mbist dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .fuse_valid  (fuse_valid),
+    .fuse_data   (fuse_data),
+    .fuse_ready  (fuse_ready),
+    .wr0_data    (wr0_data),
+    .wr0_cmd     (wr0_cmd),
+    .wclk0       (wclk0),
+    .wr1_data    (wr1_data),
+    .wr1_cmd     (wr1_cmd),
+    .wclk1       (wclk1),
+    .rclk0       (rclk0),
+    .rd0_data    (rd0_data),
+    .rd0_valid   (rd0_valid),
+    .rclk1       (rclk1),
+    .rd1_data    (rd1_data),
+    .rd1_valid   (rd1_valid),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  hbm_channel_model #(.LANE(0)) u_phy0 (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .wclk       (wclk0),
+    .wr_cmd     (wr0_cmd),
+    .wr_data    (wr0_data),
+    .rclk       (rclk0),
+    .rd_valid   (rd0_valid),
+    .rd_data    (rd0_data)
+  );
+
+  hbm_channel_model #(.LANE(1)) u_phy1 (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .wclk       (wclk1),
+    .wr_cmd     (wr1_cmd),
+    .wr_data    (wr1_data),
+    .rclk       (rclk1),
+    .rd_valid   (rd1_valid),
+    .rd_data    (rd1_data)
+  );
+
+  // clk_core and pclk start after the resets are asserted at 0.2 ns
+  initial begin
+    clk_core = 1'b0;
+    #0.5;
+    forever #(half_ns) clk_core = ~clk_core;
+  end
+
+  // rclk keeps the core period; a stretch moves its phase later once
+  initial begin
+    rclk0 = 1'b0;
+    #0.5;
+    #(rclk_phase_ns[0]);
+    forever begin
+      #(half_ns + rclk_stretch_ns[0]);
+      rclk_stretch_ns[0] = 0.0;
+      rclk0 = ~rclk0;
+    end
+  end
+
+  initial begin
+    rclk1 = 1'b0;
+    #0.5;
+    #(rclk_phase_ns[1]);
+    forever begin
+      #(half_ns + rclk_stretch_ns[1]);
+      rclk_stretch_ns[1] = 0.0;
+      rclk1 = ~rclk1;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #2.3;
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 80)
+      $display("BENCH FAIL: %t [%s] %s", $realtime, test_name, text);
+  endtask
+
+  task automatic note(string text);
+    $display("%t [%s] %s", $realtime, test_name, text);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_apb.errors + u_phy0.errors + u_phy1.errors;
+  endfunction
+
+  // ==========================================================================
+  // Repair stream
+  // ==========================================================================
+
+  int          fuse_ready_mode;       // 0 low, 1 high, 2 random, 3 one pulse
+  bit          fuse_enable_written;
+  bit          core_reset_seen;
+  bit          fuse_pending;
+  logic [31:0] fuse_pending_data;
+  logic [31:0] fuse_received [$];
+  logic [31:0] fuse_log [$];
+
+  // mode 3 gives one cycle of fuse_ready, then low
+  always @(negedge clk_core)
+    case (fuse_ready_mode)
+      0:       fuse_ready <= 1'b0;
+      1:       fuse_ready <= 1'b1;
+      3: begin
+        fuse_ready      <= 1'b1;
+        fuse_ready_mode  = 0;
+      end
+      default: fuse_ready <= 1'($urandom_range(0, 1));
+    endcase
+
+  always @(posedge clk_core) begin
+    if (core_reset_seen && rst_core_n === 1'b1) begin
+      if ($isunknown(fuse_valid))
+        fail("fuse_valid unknown after reset");
+      if (fuse_pending && !(fuse_valid === 1'b1 && fuse_data === fuse_pending_data))
+        fail($sformatf("fuse_valid fell or fuse_data changed before fuse_ready (held %h)", fuse_pending_data));
+      if (fuse_valid === 1'b1 && !fuse_enable_written)
+        fail("fuse_valid raised with FUSE_ENABLE not set since reset");
+      if (fuse_valid === 1'b1 && fuse_ready === 1'b1) begin
+        fuse_received.push_back(fuse_data);
+        fuse_log.push_back(fuse_data);
+      end
+      fuse_pending      = (fuse_valid === 1'b1 && fuse_ready !== 1'b1);
+      fuse_pending_data = fuse_data;
+    end else
+      fuse_pending = 0;
+  end
+
+  // fuse_valid is gated by the asynchronously asserted core reset
+  always @(negedge rst_core_n) begin
+    fuse_enable_written = 0;
+    fuse_pending        = 0;
+    setting_shadow.delete();
+    #0.02;
+    if (core_reset_seen && rst_core_n === 1'b0 && fuse_valid !== 1'b0)
+      fail("fuse_valid not 0 20 ps after rst_core_n fell");
+  end
+
+  // a picosecond after each change, clear of the same-time reset edge
+  always @(fuse_valid) begin
+    #0.001;
+    if (core_reset_seen && rst_core_n === 1'b0 && fuse_valid !== 1'b0)
+      fail("fuse_valid not 0 while rst_core_n is low");
+  end
+
+  // ==========================================================================
+  // APB access
+  // ==========================================================================
+
+  int  reset_edges;
+  real reset_edge_ns;
+
+  always @(rst_core_n or presetn) begin
+    reset_edges++;
+    reset_edge_ns = $realtime;
+  end
+
+  // a transfer with no reset near it completes within 16 pclk cycles and
+  // returns 0 on writes
+  task automatic check_transfer(bit write, logic [15:0] address, logic [31:0] rdata, bit completed,
+                                int edges_before, real start_ns);
+    if (!completed || reset_edges != edges_before || start_ns - reset_edge_ns < 100.0)
+      return;
+    if (u_apb.last_cycles > 16)
+      fail($sformatf("APB transfer to %h took %0d pclk cycles", address, u_apb.last_cycles));
+    if (write && rdata !== '0)
+      fail($sformatf("APB write to %h returned prdata %h", address, rdata));
+  endtask
+
+  // One process runs every transfer and checks its response, so the tasks
+  // that ask for one stay small where the simulator inlines them.
+  bit          apb_pending = 0;
+  bit          apb_request_write;
+  logic [15:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  bit          apb_request_immediate;
+  bit          apb_request_checked;
+  bit          apb_request_error;
+  bit          apb_request_compare;
+  logic [31:0] apb_request_expected;
+  logic [31:0] apb_request_mask;
+  string       apb_request_name;
+  logic [31:0] apb_response_rdata;
+  bit          apb_response_slverr;
+  bit          apb_response_completed;
+
+  initial begin : apb_server
+    int  edges_before;
+    real start_ns;
+    apb_pending = 0;
+    forever begin
+      wait (apb_pending);
+      edges_before = reset_edges;
+      start_ns     = $realtime;
+      u_apb.transfer(apb_request_write, apb_request_address, apb_request_wdata, apb_response_rdata,
+                     apb_response_slverr, apb_response_completed, apb_request_immediate);
+      check_transfer(apb_request_write, apb_request_address, apb_response_rdata, apb_response_completed,
+                     edges_before, start_ns);
+      if (apb_request_checked)
+        check_response();
+      remember_write();
+      apb_pending = 0;
+    end
+  end
+
+  task automatic check_response();
+    string kind;
+    kind = apb_request_write ? "write" : "read";
+    if (!apb_response_completed)
+      fail($sformatf("APB %s %h did not complete", kind, apb_request_address));
+    else if (apb_response_slverr != apb_request_error)
+      fail($sformatf("APB %s %h (data %h): PSLVERR %0d, expected %0d", kind, apb_request_address,
+                     apb_request_wdata, apb_response_slverr, apb_request_error));
+    else if (apb_response_slverr && apb_response_rdata !== '0)
+      fail($sformatf("APB %s %h with PSLVERR returned %h, expected 0", kind, apb_request_address,
+                     apb_response_rdata));
+    else if (apb_request_compare &&
+             (apb_response_rdata & apb_request_mask) !== (apb_request_expected & apb_request_mask))
+      fail($sformatf("%s (%h) read %h, expected %h (mask %h)", apb_request_name, apb_request_address,
+                     apb_response_rdata, apb_request_expected, apb_request_mask));
+  endtask
+
+  // Values the block holds after writes that it accepted, so that unchanged
+  // settings and program words need not be written again. A core reset
+  // returns the settings to their reset values; the program store keeps its
+  // words.
+
+  task automatic remember_write();
+    if (!apb_request_write)
+      return;
+    if (apb_request_checked && !apb_request_error && apb_response_completed && !apb_response_slverr) begin
+      if (apb_request_address >= 16'h400 && apb_request_address < 16'h500)
+        program_shadow[apb_request_address] = apb_request_wdata;
+      else
+        setting_shadow[apb_request_address] = apb_request_wdata;
+    end else begin
+      setting_shadow.delete(apb_request_address);
+      program_shadow.delete(apb_request_address);
+    end
+  endtask
+
+  task automatic write_setting(logic [15:0] address, logic [31:0] value);
+    if (address >= 16'h400 && address < 16'h500) begin
+      if (program_shadow.exists(address) && program_shadow[address] === value)
+        return;
+    end else if (setting_shadow.exists(address) && setting_shadow[address] === value)
+      return;
+    apb_write(address, value);
+  endtask
+
+  task automatic apb_call(bit write, logic [15:0] address, logic [31:0] wdata, bit immediate, bit checked,
+                          bit expect_error, bit compare);
+    apb_request_write     = write;
+    apb_request_address   = address;
+    apb_request_wdata     = wdata;
+    apb_request_immediate = immediate;
+    apb_request_checked   = checked;
+    apb_request_error     = expect_error;
+    apb_request_compare   = compare;
+    apb_pending           = 1;
+    wait (!apb_pending);
+  endtask
+
+  task automatic apb_access(bit write, logic [15:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit completed,
+                            input bit immediate = 0);
+    apb_call(write, address, wdata, immediate, 0, 0, 0);
+    rdata     = apb_response_rdata;
+    slverr    = apb_response_slverr;
+    completed = apb_response_completed;
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data, bit expect_error = 0);
+    if (address == REG_FUSE_ENABLE && data[0])
+      fuse_enable_written = 1;
+    apb_call(1, address, data, 0, 1, expect_error, 0);
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data, input bit expect_error = 0);
+    apb_call(0, address, '0, 0, 1, expect_error, 0);
+    data = apb_response_rdata;
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] expected, string name,
+                            logic [31:0] mask = 32'hFFFF_FFFF);
+    apb_request_expected = expected;
+    apb_request_mask     = mask;
+    apb_request_name     = name;
+    apb_call(0, address, '0, 0, 1, 0, 1);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // polls STATUS until the block is idle, accepting PSLVERR while the core
+  // side is still in reset
+  task automatic wait_idle_body(output logic [31:0] status, input real limit_ns);
+    real         start_ns;
+    bit          slverr;
+    bit          completed;
+    start_ns = $realtime;
+    forever begin
+      apb_access(0, REG_STATUS, '0, status, slverr, completed);
+      if (completed && !slverr && status[ST_BUSY] === 1'b0)
+        break;
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("block not idle after %0.0f ns, STATUS %h", limit_ns, status));
+        break;
+      end
+      #100;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run settings and program
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0] run_config;
+    logic [31:0] addr_lo;
+    logic [31:0] addr_hi;
+    logic [31:0] seed;
+    logic [31:0] timing0;
+    logic [31:0] timing1;
+    logic [31:0] refresh;
+    logic [31:0] read_timeout;
+    logic [31:0] drain_cycles;
+    logic [31:0] tsv_threshold;
+    logic [31:0] prog_start;
+  } settings_t;
+
+  settings_t   cfg;
+  program_t    prog;
+  int          program_length;
+  access_t     expected [$];
+  int          expected_elements;
+  int          element_index [$];
+
+  task automatic default_settings();
+    cfg.run_config    = RESET_RUN_CONFIG;
+    cfg.addr_lo       = RESET_ADDR_LO;
+    cfg.addr_hi       = RESET_ADDR_HI;
+    cfg.seed          = RESET_SEED;
+    cfg.timing0       = RESET_TIMING0;
+    cfg.timing1       = RESET_TIMING1;
+    cfg.refresh       = RESET_REFRESH;
+    cfg.read_timeout  = RESET_READ_TIMEOUT;
+    cfg.drain_cycles  = RESET_DRAIN_CYCLES;
+    cfg.tsv_threshold = RESET_TSV_THRESHOLD;
+    cfg.prog_start    = RESET_PROG_START;
+    for (int i = 0; i < 64; i++)
+      prog.words[i] = instr_end();
+    prog.start     = 0;
+    program_length = 1;
+  endtask
+
+  task automatic set_box(int sid_lo, int sid_hi, int bank_lo, int bank_hi,
+                         int row_lo, int row_hi, int col_lo, int col_hi);
+    cfg.addr_lo = {4'b0, make_address(sid_lo, bank_lo, row_lo, col_lo)};
+    cfg.addr_hi = {4'b0, make_address(sid_hi, bank_hi, row_hi, col_hi)};
+  endtask
+
+  task automatic set_program(logic [26:0] words [$]);
+    for (int i = 0; i < 64; i++)
+      prog.words[i] = instr_end();
+    foreach (words[i])
+      prog.words[i] = words[i];
+    program_length = words.size();
+  endtask
+
+  task automatic write_settings();
+    write_setting(REG_RUN_CONFIG, cfg.run_config);
+    write_setting(REG_ADDR_LO, cfg.addr_lo);
+    write_setting(REG_ADDR_HI, cfg.addr_hi);
+    write_setting(REG_SEED, cfg.seed);
+    write_setting(REG_TIMING0, cfg.timing0);
+    write_setting(REG_TIMING1, cfg.timing1);
+    write_setting(REG_REFRESH, cfg.refresh);
+    write_setting(REG_READ_TIMEOUT, cfg.read_timeout);
+    write_setting(REG_DRAIN_CYCLES, cfg.drain_cycles);
+    write_setting(REG_TSV_THRESHOLD, cfg.tsv_threshold);
+    write_setting(REG_PROG_START, cfg.prog_start);
+    for (int i = 0; i < program_length; i++)
+      write_setting(program_reg(i), {5'b0, prog.words[i]});
+    u_phy0.set_timing(cfg.timing0, cfg.timing1, cfg.refresh);
+    u_phy1.set_timing(cfg.timing0, cfg.timing1, cfg.refresh);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic prepare_expected();
+    prog.start = int'(cfg.prog_start);
+    prog.low   = cfg.addr_lo[27:0];
+    prog.high  = cfg.addr_hi[27:0];
+    void'(expand_program(prog, expected, expected_elements, element_index));
+  endtask
+
+  task automatic start_run(bit expect_error = 0, logic [31:0] control = CONTROL_START);
+    prepare_expected();
+    u_phy0.clear_log();
+    u_phy1.clear_log();
+    for (int lane = 0; lane < 2; lane++)
+      row_filter[lane].delete();
+    u_phy0.expect_idle = !lane_enabled(0);
+    u_phy1.expect_idle = !lane_enabled(1);
+    u_phy0.run_armed   = 1;
+    u_phy1.run_armed   = 1;
+    apb_write(REG_CONTROL, control, expect_error);
+    if (expect_error)
+      lanes_idle();
+  endtask
+
+  task automatic lanes_idle();
+    u_phy0.finish_run();
+    u_phy1.finish_run();
+    u_phy0.expect_idle = 1;
+    u_phy1.expect_idle = 1;
+    u_phy0.run_armed   = 0;
+    u_phy1.run_armed   = 0;
+  endtask
+
+  task automatic wait_run_done(output logic [31:0] status, input real limit_ns = 400_000.0);
+    real start_ns;
+    bit  slverr;
+    bit  completed;
+    start_ns = $realtime;
+    forever begin
+      #200;
+      apb_access(0, REG_STATUS, '0, status, slverr, completed);
+      if (completed && !slverr && status[ST_BUSY] === 1'b0 && status[ST_DONE] === 1'b1)
+        break;
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("run not done after %0.0f ns, STATUS %h", limit_ns, status));
+        break;
+      end
+    end
+    lanes_idle();
+  endtask
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    logic [27:0] address;
+    logic [35:0] mask;
+  } record_t;
+
+  record_t     expected_records [2][$];
+  int          exp_compared [2];
+  int          exp_failing [2];
+  int          exp_exhausted [2];
+  int          exp_pin_count [2][36];
+  logic [35:0] exp_pin_mask [2];
+  logic [35:0] exp_tsv [2];
+  bit          exp_spare_exhausted [2];
+
+  // repair map, as software reads it
+  bit          map_known [2];
+  bit          map_valid [2][256];
+  bit          map_committed [2][256];
+  bit          map_sent [2][256];
+  logic [15:0] map_row [2][256];
+  bit          map_new [2][256];
+  int          repairs_received;
+
+  function automatic void get_events(int lane, output column_event_t events [$]);
+    if (lane == 0)
+      events = u_phy0.events;
+    else
+      events = u_phy1.events;
+  endfunction
+
+  function automatic bit lane_enabled(int lane);
+    return cfg.run_config[lane];
+  endfunction
+
+  task automatic model_clear_maps();
+    for (int lane = 0; lane < 2; lane++) begin
+      map_known[lane] = 1;
+      for (int e = 0; e < 256; e++) begin
+        map_valid[lane][e]     = 0;
+        map_committed[lane][e] = 0;
+        map_sent[lane][e]      = 0;
+        map_row[lane][e]       = '0;
+        map_new[lane][e]       = 0;
+      end
+    end
+  endtask
+
+  // one failing word through the row filter and the allocator
+  task automatic allocate(int lane, logic [27:0] address);
+    logic [21:0] key;
+    int          base;
+    int          used;
+    key = address[27:6];
+    for (int i = 0; i < row_filter[lane].size(); i++)
+      if (row_filter[lane][i] == key)
+        return;
+    row_filter[lane].push_back(key);
+    if (row_filter[lane].size() > 4)
+      void'(row_filter[lane].pop_front());
+    base = 4 * int'(address[27:22]);
+    used = 0;
+    for (int k = 0; k < 4; k++)
+      if (map_valid[lane][base + k]) begin
+        used++;
+        if (map_row[lane][base + k] == address[21:6])
+          return;
+      end
+    if (used < 4) begin
+      map_valid[lane][base + used]     = 1;
+      map_committed[lane][base + used] = 0;
+      map_sent[lane][base + used]      = 0;
+      map_row[lane][base + used]       = address[21:6];
+      map_new[lane][base + used]       = 1;
+    end else begin
+      exp_exhausted[lane]++;
+      exp_spare_exhausted[lane] = 1;
+    end
+  endtask
+
+  // Checks the lane's command stream against the program and predicts the
+  // comparison. With whole = 1 every access of the program must appear.
+  task automatic predict_lane(int lane, bit whole);
+    column_event_t events [$];
+    logic [143:0]  word;
+    logic [143:0]  mismatch;
+    logic [35:0]   mask;
+    record_t       record;
+    int            count;
+    int            bad_writes;
+    int            threshold;
+
+    get_events(lane, events);
+    expected_records[lane].delete();
+    exp_compared[lane]        = 0;
+    exp_failing[lane]         = 0;
+    exp_exhausted[lane]       = 0;
+    exp_pin_mask[lane]        = '0;
+    exp_tsv[lane]             = '0;
+    exp_spare_exhausted[lane] = 0;
+    for (int p = 0; p < 36; p++)
+      exp_pin_count[lane][p] = 0;
+    threshold  = int'(cfg.tsv_threshold[15:0]);
+    bad_writes = 0;
+
+    if (!lane_enabled(lane)) begin
+      if (events.size() != 0)
+        fail($sformatf("disabled lane %0d sent %0d column commands", lane, events.size()));
+      return;
+    end
+    if (lane == 1 && lane_enabled(0))
+      check_lock_step();
+    if (whole && events.size() != expected.size())
+      fail($sformatf("lane %0d sent %0d column commands, the program has %0d", lane, events.size(),
+                     expected.size()));
+    count = (events.size() < expected.size()) ? events.size() : expected.size();
+
+    for (int i = 0; i < count; i++) begin
+      if (events[i].write != expected[i].write || events[i].address != expected[i].address) begin
+        fail($sformatf("lane %0d access %0d is %s %h, expected %s %h (element %0d)", lane, i,
+                       events[i].write ? "WR" : "RD", events[i].address,
+                       expected[i].write ? "WR" : "RD", expected[i].address, expected[i].element));
+        break;
+      end
+      word = background(expected[i].address, expected[i].code, expected[i].polarity, cfg.seed);
+      if (events[i].write) begin
+        if (events[i].data !== word) begin
+          bad_writes++;
+          if (bad_writes <= 4)
+            fail($sformatf("lane %0d write %0d to %h carries %h, expected %h", lane, i,
+                           events[i].address, events[i].data, word));
+        end
+        continue;
+      end
+      if (events[i].dropped)
+        continue;
+      exp_compared[lane]++;
+      mismatch = events[i].data ^ word;
+      if (mismatch == '0)
+        continue;
+      exp_failing[lane]++;
+      mask           = pin_mask(mismatch);
+      record.address = expected[i].address;
+      record.mask    = mask;
+      expected_records[lane].push_back(record);
+      exp_pin_mask[lane] |= mask;
+      for (int p = 0; p < 36; p++)
+        if (mask[p]) begin
+          if (exp_pin_count[lane][p] < 65535)
+            exp_pin_count[lane][p]++;
+          if (exp_pin_count[lane][p] >= threshold)
+            exp_tsv[lane][p] = 1'b1;
+        end
+      allocate(lane, expected[i].address);
+    end
+    if (bad_writes > 0)
+      fail($sformatf("lane %0d: %0d writes with a wrong background", lane, bad_writes));
+  endtask
+
+  // both lanes send the same commands in the same cycles
+  task automatic check_lock_step();
+    column_event_t first [$];
+    column_event_t second [$];
+    get_events(0, first);
+    get_events(1, second);
+    if (first.size() != second.size())
+      fail($sformatf("lane 0 sent %0d column commands, lane 1 %0d", first.size(), second.size()));
+    foreach (first[i])
+      if (i < second.size() && (first[i].cycle != second[i].cycle || first[i].write != second[i].write ||
+                                first[i].address != second[i].address)) begin
+        fail($sformatf("lanes out of step at access %0d: cycle %0d and %0d", i, first[i].cycle, second[i].cycle));
+        break;
+      end
+  endtask
+
+  // commit or discard the entries a run added
+  task automatic close_run_model(int lane, bit commit);
+    for (int e = 0; e < 256; e++)
+      if (map_new[lane][e]) begin
+        if (commit)
+          map_committed[lane][e] = 1;
+        else
+          map_valid[lane][e] = 0;
+        map_new[lane][e] = 0;
+      end
+  endtask
+
+  // expected STATUS of a finished run from the predictions
+  function automatic logic [31:0] expected_status(bit run_ok, logic [31:0] extra);
+    logic [31:0] s;
+    s = extra;
+    s[ST_DONE] = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      s[ST_DISCARDED0 + lane]        = !(run_ok && exp_tsv[lane] == '0) && lane_enabled(lane);
+      s[ST_SPARE_EXHAUSTED0 + lane]  = exp_spare_exhausted[lane];
+      s[ST_LOG_FULL0 + lane]         = exp_failing[lane] >= 512;
+      s[ST_TSV0 + lane]              = exp_tsv[lane] != '0;
+    end
+    return s;
+  endfunction
+
+  task automatic check_status(logic [31:0] status, logic [31:0] expected_value,
+                              logic [31:0] mask = STATUS_RESULT_MASK);
+    if ((status & mask) !== (expected_value & mask))
+      fail($sformatf("STATUS %h, expected %h under mask %h (differs in %h)", status, expected_value, mask,
+                     (status ^ expected_value) & mask));
+  endtask
+
+  task automatic check_counters(int lane, int untagged = 0);
+    int records;
+    int unlogged;
+    records  = (exp_failing[lane] > 512) ? 512 : exp_failing[lane];
+    unlogged = exp_failing[lane] - records;
+    check_read(lane_reg(lane, LANE_COMPARED), exp_compared[lane], $sformatf("COMPARED_%0d", lane));
+    check_read(lane_reg(lane, LANE_FAILING), exp_failing[lane], $sformatf("FAILING_%0d", lane));
+    check_read(lane_reg(lane, LANE_RECORDS), records, $sformatf("RECORDS_%0d", lane));
+    check_read(lane_reg(lane, LANE_UNLOGGED), unlogged, $sformatf("UNLOGGED_%0d", lane));
+    check_read(lane_reg(lane, LANE_UNTAGGED), untagged, $sformatf("UNTAGGED_%0d", lane));
+    check_read(lane_reg(lane, LANE_EXHAUSTED), exp_exhausted[lane], $sformatf("EXHAUSTED_%0d", lane));
+    check_read(lane_reg(lane, LANE_PIN_MASK_LO), exp_pin_mask[lane][31:0], $sformatf("PIN_MASK_LO_%0d", lane));
+    check_read(lane_reg(lane, LANE_PIN_MASK_HI), {28'b0, exp_pin_mask[lane][35:32]},
+               $sformatf("PIN_MASK_HI_%0d", lane));
+    check_read(lane_reg(lane, LANE_TSV_FLAGS_LO), exp_tsv[lane][31:0], $sformatf("TSV_FLAGS_LO_%0d", lane));
+    check_read(lane_reg(lane, LANE_TSV_FLAGS_HI), {28'b0, exp_tsv[lane][35:32]},
+               $sformatf("TSV_FLAGS_HI_%0d", lane));
+  endtask
+
+  task automatic check_pin_counts(int lane);
+    for (int p = 0; p < 36; p++)
+      check_read(pin_count_reg(lane, p), exp_pin_count[lane][p], $sformatf("PIN_COUNT_%0d_%0d", lane, p));
+  endtask
+
+  task automatic check_record(int lane, int n, logic [27:0] address, logic [35:0] mask);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    apb_read(log_reg(lane, n, 0), word0);
+    apb_read(log_reg(lane, n, 1), word1);
+    if (word0 !== mask[31:0] || word1 !== {address, mask[35:32]})
+      fail($sformatf("LOG_%0d[%0d] is %h %h, expected address %h mask %h", lane, n, word1, word0, address, mask));
+  endtask
+
+  // reads records first .. first+count-1 of the logged ones
+  task automatic check_records(int lane, int first = 0, int count = 512);
+    int logged;
+    logged = (expected_records[lane].size() > 512) ? 512 : expected_records[lane].size();
+    for (int n = first; n < first + count && n < logged; n++)
+      check_record(lane, n, expected_records[lane][n].address, expected_records[lane][n].mask);
+  endtask
+
+  function automatic logic [31:0] model_map_word(int lane, int e);
+    if (!map_valid[lane][e])
+      return '0;
+    return {1'b0, 1'b1, map_committed[lane][e], map_sent[lane][e], 12'b0, map_row[lane][e]};
+  endfunction
+
+  task automatic check_map_entry(int lane, int e);
+    logic [31:0] data;
+    if (!map_known[lane])
+      return;
+    apb_read(map_reg(lane, e), data);
+    if (data !== model_map_word(lane, e))
+      fail($sformatf("MAP_%0d[%0d] (sid %0d bank %0d spare %0d) is %h, expected %h", lane, e, e / 64,
+                     (e / 4) % 16, e % 4, data, model_map_word(lane, e)));
+  endtask
+
+  task automatic check_map_banks_body(int lane, int sid, int bank_lo, int bank_hi);
+    for (int b = bank_lo; b <= bank_hi; b++)
+      for (int k = 0; k < 4; k++)
+        check_map_entry(lane, 64 * sid + 4 * b + k);
+  endtask
+
+  task automatic check_map_all(int lane);
+    for (int e = 0; e < 256; e++)
+      check_map_entry(lane, e);
+  endtask
+
+  // takes the repair records seen so far against the map
+  task automatic process_fuse();
+    logic [31:0] r;
+    int          lane;
+    int          e;
+    while (fuse_received.size() > 0) begin
+      r    = fuse_received.pop_front();
+      lane = int'(r[24]);
+      e    = int'(r[23:16]);
+      if (r[31] !== 1'b1 || r[30:25] !== '0)
+        fail($sformatf("repair record %h: bit 31 clear or reserved bits set", r));
+      else if (!map_known[lane] || !map_valid[lane][e] || !map_committed[lane][e] || map_sent[lane][e] ||
+               map_row[lane][e] != r[15:0])
+        fail($sformatf("repair record %h (lane %0d entry %0d row %h) was not committed and unsent", r, lane, e,
+                       r[15:0]));
+      else begin
+        map_sent[lane][e] = 1;
+        repairs_received++;
+      end
+    end
+  endtask
+
+  function automatic int unsent_repairs();
+    int n;
+    n = 0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int e = 0; e < 256; e++)
+        if (map_known[lane] && map_valid[lane][e] && map_committed[lane][e] && !map_sent[lane][e])
+          n++;
+    return n;
+  endfunction
+
+  task automatic wait_fuse_drained_body(real limit_ns);
+    real start_ns;
+    start_ns = $realtime;
+    forever begin
+      process_fuse();
+      if (unsent_repairs() == 0)
+        break;
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("%0d committed repairs not streamed after %0.0f ns", unsent_repairs(), limit_ns));
+        break;
+      end
+      #100;
+    end
+    // nothing more may follow
+    #200;
+    process_fuse();
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  task automatic clear_maps();
+    logic [31:0] status;
+    apb_write(REG_CONTROL, CONTROL_CLEAR_MAPS);
+    wait_idle_body(status, 100_000.0);
+    model_clear_maps();
+  endtask
+
+  task automatic power_up(real core_ns = 120.0, real apb_ns = 60.0);
+    logic [31:0] status;
+    fork
+      begin
+        #(core_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(apb_ns);
+        presetn = 1'b1;
+      end
+    join
+    u_phy0.checking = 1;
+    u_phy1.checking = 1;
+    wait_idle(status);
+  endtask
+
+  task automatic clear_faults();
+    u_phy0.clear_faults();
+    u_phy1.clear_faults();
+  endtask
+
+  function automatic logic [143:0] bits_mask(int b0, int b1 = -1, int b2 = -1, int b3 = -1);
+    logic [143:0] m;
+    m = '0;
+    m[b0] = 1'b1;
+    if (b1 >= 0)
+      m[b1] = 1'b1;
+    if (b2 >= 0)
+      m[b2] = 1'b1;
+    if (b3 >= 0)
+      m[b3] = 1'b1;
+    return m;
+  endfunction
+
+
+  // ==========================================================================
+  // Measurements
+  // ==========================================================================
+
+  // compared words per core cycle over the steady part of one element, from
+  // the cycles in which the words reached the read port
+  function automatic real read_rate(int lane, int element, int skip);
+    column_event_t events [$];
+    int            index [$];
+    int            first;
+    int            last;
+    get_events(lane, events);
+    for (int i = 0; i < events.size() && i < expected.size(); i++)
+      if (expected[i].element == element && !events[i].write && !events[i].dropped)
+        index.push_back(i);
+    if (index.size() < 2 * skip + 2)
+      return 0.0;
+    first = index[skip];
+    last  = index[index.size() - 1 - skip];
+    if (events[last].returned_ns <= events[first].returned_ns)
+      return 0.0;
+    return real'(index.size() - 1 - 2 * skip) * period_ns / (events[last].returned_ns - events[first].returned_ns);
+  endfunction
+
+  // column commands per core cycle over the steady part of one element
+  function automatic real command_rate(int lane, int element, int skip, output int accesses);
+    column_event_t events [$];
+    int            index [$];
+    get_events(lane, events);
+    for (int i = 0; i < events.size() && i < expected.size(); i++)
+      if (expected[i].element == element)
+        index.push_back(i);
+    accesses = index.size();
+    if (index.size() < 2 * skip + 2)
+      return 0.0;
+    return real'(index.size() - 1 - 2 * skip) /
+           real'(events[index[index.size() - 1 - skip]].cycle - events[index[skip]].cycle);
+  endfunction
+
+  // the rate of every element against the interface's formula
+  task automatic check_element_rates(int lane, real tolerance = 0.02, int skip = 8);
+    real measured;
+    real stated;
+    int  accesses;
+    for (int element = 0; element < expected_elements; element++) begin
+      measured = command_rate(lane, element, skip, accesses);
+      stated   = element_rate(prog.words[element_index[element]], cfg.addr_lo[27:0], cfg.addr_hi[27:0],
+                              cfg.timing0, cfg.timing1);
+      note($sformatf("lane %0d element %0d (index %0d): %0d accesses at %0.4f per cycle, stated %0.4f", lane,
+                     element, element_index[element], accesses, measured, stated));
+      if (accesses >= 2 * skip + 64 &&
+          (measured < stated * (1.0 - tolerance) || measured > stated * (1.0 + tolerance)))
+        fail($sformatf("lane %0d element %0d runs at %0.4f accesses per cycle, stated %0.4f", lane, element,
+                       measured, stated));
+    end
+  endtask
+
+  // refresh spacing of every bank over the program
+  task automatic check_refresh(int lane, int interval, longint from_cycle, longint to_cycle);
+    refresh_event_t refreshes [$];
+    longint         last [64];
+    longint         worst;
+    longint         bound;
+    longint         max_open;
+    longint         lateness;
+    if (lane == 0) begin
+      refreshes = u_phy0.refreshes;
+      max_open  = u_phy0.max_open_cycles;
+      lateness  = u_phy0.max_refresh_lateness;
+    end else begin
+      refreshes = u_phy1.refreshes;
+      max_open  = u_phy1.max_open_cycles;
+      lateness  = u_phy1.max_refresh_lateness;
+    end
+    bound = 64 * interval + max_open + 64;
+    worst = 0;
+    for (int p = 0; p < 64; p++)
+      last[p] = from_cycle;
+    foreach (refreshes[i]) begin
+      int p;
+      p = 16 * refreshes[i].sid + refreshes[i].bank;
+      if (refreshes[i].cycle - last[p] > worst)
+        worst = refreshes[i].cycle - last[p];
+      last[p] = refreshes[i].cycle;
+    end
+    for (int p = 0; p < 64; p++)
+      if (to_cycle - last[p] > worst)
+        worst = to_cycle - last[p];
+    note($sformatf("lane %0d: %0d refreshes in %0d cycles, longest gap of one bank %0d (bound %0d), latest %0d cycles after due",
+                   lane, refreshes.size(), to_cycle - from_cycle, worst, bound, lateness));
+    if (worst > bound)
+      fail($sformatf("lane %0d: a bank went %0d cycles without refresh, bound %0d", lane, worst, bound));
+    if (refreshes.size() < (to_cycle - from_cycle) / interval - 2 - lateness / interval)
+      fail($sformatf("lane %0d: %0d refreshes in %0d cycles at REFI_PB %0d", lane, refreshes.size(),
+                     to_cycle - from_cycle, interval));
+  endtask
+
+  // ==========================================================================
+  // Model case files
+  // ==========================================================================
+
+  // Scenarios of the reference model, in tests/cases/NAME/: program,
+  // settings and faults to load, and the outcome that the model predicts.
+  logic [27:0] case_program [0:63];
+  logic [31:0] case_settings [0:10];
+  logic [47:0] case_faults [0:255];
+  logic [63:0] case_records0 [0:511];
+  logic [63:0] case_records1 [0:511];
+  logic [31:0] case_map0 [0:255];
+  logic [31:0] case_map1 [0:255];
+  logic [31:0] case_repairs [0:511];
+  logic [31:0] case_summary [0:111];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(string scenario, output bit loaded);
+    string folder;
+    string names [9] = '{"program", "settings", "faults", "records0", "records1", "map0", "map1", "repairs",
+                         "summary"};
+    folder = {"tests/cases/", scenario, "/"};
+    loaded = 1;
+    foreach (names[i])
+      if (!file_exists({folder, names[i], ".hex"})) begin
+        fail($sformatf("model case file %s%s.hex is missing", folder, names[i]));
+        loaded = 0;
+      end
+    if (!loaded)
+      return;
+    for (int i = 0; i < 512; i++) begin
+      case_records0[i] = 'x;
+      case_records1[i] = 'x;
+      case_repairs[i]  = 'x;
+    end
+    for (int i = 0; i < 256; i++)
+      case_faults[i] = '0;
+    $readmemh({folder, "program.hex"}, case_program);
+    $readmemh({folder, "settings.hex"}, case_settings);
+    $readmemh({folder, "faults.hex"}, case_faults);
+    $readmemh({folder, "records0.hex"}, case_records0);
+    $readmemh({folder, "records1.hex"}, case_records1);
+    $readmemh({folder, "map0.hex"}, case_map0);
+    $readmemh({folder, "map1.hex"}, case_map1);
+    $readmemh({folder, "repairs.hex"}, case_repairs);
+    $readmemh({folder, "summary.hex"}, case_summary);
+
+    cfg.run_config    = case_settings[0];
+    cfg.addr_lo       = case_settings[1];
+    cfg.addr_hi       = case_settings[2];
+    cfg.seed          = case_settings[3];
+    cfg.timing0       = case_settings[4];
+    cfg.timing1       = case_settings[5];
+    cfg.refresh       = case_settings[6];
+    cfg.read_timeout  = case_settings[7];
+    cfg.drain_cycles  = case_settings[8];
+    cfg.tsv_threshold = case_settings[9];
+    cfg.prog_start    = case_settings[10];
+    program_length = 0;
+    for (int i = 0; i < 64; i++) begin
+      prog.words[i] = case_program[i][26:0] ^ {27{case_program[i][27]}};
+      if (prog.words[i] != instr_end())
+        program_length = i + 1;
+    end
+    if (program_length < 64)
+      program_length++;
+
+    clear_faults();
+    for (int i = 0; i < 256 && case_faults[i][47:44] != 4'd0; i++) begin
+      if (case_faults[i][43:40] == 4'd0)
+        u_phy0.add_fault(int'(case_faults[i][47:44]), case_faults[i][39:12], int'(case_faults[i][11:4]),
+                         case_faults[i][0]);
+      else
+        u_phy1.add_fault(int'(case_faults[i][47:44]), case_faults[i][39:12], int'(case_faults[i][11:4]),
+                         case_faults[i][0]);
+    end
+  endtask
+
+  // Runs a scenario from cleared maps with FUSE_ENABLE at 0 and compares the
+  // block and the bench's own prediction with the model's outcome.
+  task automatic run_case_body(string scenario, int stride);
+    bit          loaded;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] word;
+    logic [31:0] stream [$];
+    real         measured;
+    real         stated;
+    int          accesses;
+    int          records;
+    int          repairs;
+    int          base;
+
+    note($sformatf("model scenario %s", scenario));
+    load_case(scenario, loaded);
+    if (!loaded)
+      return;
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    clear_maps();
+    write_settings();
+    start_run();
+    wait_run_done(status);
+    run_done_ns = $realtime;
+
+    // the block against the model
+    if ((status & case_summary[1]) !== (case_summary[0] & case_summary[1]))
+      fail($sformatf("%s: STATUS %h, model %h under mask %h", scenario, status, case_summary[0], case_summary[1]));
+    for (int lane = 0; lane < 2; lane++) begin
+      base = 16 + 48 * lane;
+      for (int k = 0; k < 10; k++) begin
+        apb_read(lane_reg(lane, 4 * k), data);
+        if (data !== case_summary[base + k])
+          fail($sformatf("%s: lane %0d register %h is %h, model %h", scenario, lane, lane_reg(lane, 4 * k), data,
+                         case_summary[base + k]));
+      end
+      for (int p = 0; p < 36; p++) begin
+        apb_read(pin_count_reg(lane, p), data);
+        if (data !== case_summary[base + 10 + p])
+          fail($sformatf("%s: PIN_COUNT_%0d_%0d is %0d, model %0d", scenario, lane, p, data,
+                         case_summary[base + 10 + p]));
+      end
+      records = int'(case_summary[base + 2]);
+      for (int n = 0; n < records && n < 512; n++) begin
+        logic [63:0] r;
+        logic [31:0] w0;
+        logic [31:0] w1;
+        if (n >= 8 && n < records - 8 && n % stride != 0)
+          continue;
+        r = (lane == 0) ? case_records0[n] : case_records1[n];
+        apb_read(log_reg(lane, n, 0), w0);
+        apb_read(log_reg(lane, n, 1), w1);
+        if (w0 !== r[31:0] || w1 !== {r[63:36], r[35:32]})
+          fail($sformatf("%s: LOG_%0d[%0d] is %h %h, model %h", scenario, lane, n, w1, w0, r));
+      end
+      for (int e = 0; e < 256; e++) begin
+        word = (lane == 0) ? case_map0[e] : case_map1[e];
+        if ((e / 4) % 16 >= int'(cfg.addr_lo[25:22]) && (e / 4) % 16 <= int'(cfg.addr_hi[25:22]) &&
+            e / 64 >= int'(cfg.addr_lo[27:26]) && e / 64 <= int'(cfg.addr_hi[27:26])) begin
+          apb_read(map_reg(lane, e), data);
+          if (data !== word)
+            fail($sformatf("%s: MAP_%0d[%0d] is %h, model %h", scenario, lane, e, data, word));
+        end
+      end
+    end
+
+    // the bench's own prediction against the model
+    predict_lane(0, 1);
+    predict_lane(1, 1);
+    for (int lane = 0; lane < 2; lane++) begin
+      base = 16 + 48 * lane;
+      close_run_model(lane, exp_tsv[lane] == '0);
+      if (exp_compared[lane] != case_summary[base] || exp_failing[lane] != case_summary[base + 1] ||
+          exp_exhausted[lane] != case_summary[base + 5] || exp_pin_mask[lane] != {case_summary[base + 7][3:0],
+          case_summary[base + 6]} || exp_tsv[lane] != {case_summary[base + 9][3:0], case_summary[base + 8]})
+        fail($sformatf("%s: bench and model disagree on the counters of lane %0d", scenario, lane));
+      for (int p = 0; p < 36; p++)
+        if (exp_pin_count[lane][p] != case_summary[base + 10 + p])
+          fail($sformatf("%s: bench and model disagree on PIN_COUNT_%0d_%0d", scenario, lane, p));
+      records = int'(case_summary[base + 2]);
+      for (int n = 0; n < records && n < 512; n++) begin
+        logic [63:0] r;
+        r = (lane == 0) ? case_records0[n] : case_records1[n];
+        if (n >= expected_records[lane].size() || expected_records[lane][n].address != r[63:36] ||
+            expected_records[lane][n].mask != r[35:0]) begin
+          fail($sformatf("%s: bench and model disagree on record %0d of lane %0d", scenario, n, lane));
+          break;
+        end
+      end
+      for (int e = 0; e < 256; e++)
+        if (model_map_word(lane, e) !== ((lane == 0) ? case_map0[e] : case_map1[e])) begin
+          fail($sformatf("%s: bench and model disagree on MAP_%0d[%0d]: %h and %h", scenario, lane, e,
+                         model_map_word(lane, e), (lane == 0) ? case_map0[e] : case_map1[e]));
+          break;
+        end
+    end
+    check_status(status, case_summary[0], case_summary[1]);
+
+    // the measured element
+    for (int element = 0; element < expected_elements; element++)
+      if (element_index[element] == int'(case_summary[2])) begin
+        stated = real'(case_summary[3]) / real'(case_summary[4]);
+        for (int lane = 0; lane < 2; lane++) begin
+          measured = command_rate(lane, element, 8, accesses);
+          note($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, model %0.4f", scenario, lane,
+                         element, measured, stated));
+          if (measured < 0.98 * stated || measured > 1.02 * stated)
+            fail($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, model %0.4f", scenario,
+                           lane, element, measured, stated));
+        end
+      end
+
+    // the stream, each record exactly once, against the model's set
+    repairs = int'(case_summary[6]);
+    base    = fuse_log.size();
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_drained_body(20_000.0);
+    for (int i = base; i < fuse_log.size(); i++)
+      stream.push_back(fuse_log[i]);
+    if (stream.size() != repairs)
+      fail($sformatf("%s: %0d repair records streamed, model %0d", scenario, stream.size(), repairs));
+    for (int i = 0; i < repairs && i < 512; i++) begin
+      int found;
+      found = 0;
+      foreach (stream[j])
+        if (stream[j] === case_repairs[i])
+          found++;
+      if (found != 1)
+        fail($sformatf("%s: model repair %h streamed %0d times", scenario, case_repairs[i], found));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Helpers shared by the tests
+  // --------------------------------------------------------------------------
+
+
+  task automatic new_program();
+    for (int i = 0; i < 64; i++)
+      prog.words[i] = instr_end();
+    program_length = 0;
+  endtask
+
+  task automatic put(int index, logic [26:0] instr);
+    prog.words[index] = instr;
+    if (index + 1 > program_length)
+      program_length = index + 1;
+  endtask
+
+  // Waits for the run to end and checks everything a normal end gives.
+  // extra_status holds the result bits beyond the predicted ones.
+  task automatic finish_checked_body(bit full_records, logic [31:0] extra_status, logic [31:0] status_mask,
+                                     bit pin_counts, int untagged0, real limit_ns);
+    logic [31:0] status;
+    bit          run_ok;
+    int          logged;
+    wait_run_done(status, limit_ns);
+    run_done_ns = $realtime;
+    run_ok = (extra_status & ((1 << ST_READ_LOST) | (1 << ST_ABORTED) | (1 << ST_BAD_INSTRUCTION) |
+                              (1 << ST_SELFTEST_FAIL))) == 0;
+    predict_lane(0, run_ok || (extra_status & (1 << ST_BAD_INSTRUCTION)) != 0);
+    predict_lane(1, run_ok || (extra_status & (1 << ST_BAD_INSTRUCTION)) != 0);
+    check_status(status, expected_status(run_ok, extra_status), status_mask);
+    for (int lane = 0; lane < 2; lane++) begin
+      close_run_model(lane, run_ok && exp_tsv[lane] == '0);
+      check_counters(lane, lane == 0 ? untagged0 : 0);
+      logged = (expected_records[lane].size() > 512) ? 512 : expected_records[lane].size();
+      if (full_records || logged <= 12)
+        check_records(lane);
+      else begin
+        check_records(lane, 0, 8);
+        check_records(lane, logged - 4, 4);
+      end
+      if (pin_counts)
+        check_pin_counts(lane);
+    end
+  endtask
+
+  task automatic run_checked(bit full_records = 1, logic [31:0] extra_status = '0,
+                             logic [31:0] status_mask = STATUS_RESULT_MASK, bit pin_counts = 0);
+    start_run();
+    finish_checked(full_records, extra_status, status_mask, pin_counts);
+  endtask
+
+  task automatic wait_reads(int lane, int count, real limit_ns = 100_000.0);
+    real start_ns;
+    start_ns = $realtime;
+    while ((lane == 0 ? u_phy0.reads_issued : u_phy1.reads_issued) < count) begin
+      @(posedge clk_core);
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("lane %0d issued no %0d reads in %0.0f ns", lane, count, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  // returns just after a rising edge of clk_core with fuse_valid high
+  task automatic wait_fuse_valid(real limit_ns = 20_000.0);
+    real start_ns;
+    start_ns = $realtime;
+    @(posedge clk_core);
+    while (fuse_valid !== 1'b1) begin
+      @(posedge clk_core);
+      if ($realtime - start_ns > limit_ns) begin
+        fail("fuse_valid did not rise");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int find_access(int element, logic [27:0] address);
+    foreach (expected[i])
+      if (expected[i].element == element && expected[i].address == address)
+        return i;
+    return -1;
+  endfunction
+
+  // reads in consecutive core cycles from one access on
+  task automatic check_back_to_back(int lane, int first, int count);
+    column_event_t events [$];
+    get_events(lane, events);
+    if (first < 0 || first + count > events.size()) begin
+      fail($sformatf("lane %0d: no accesses %0d to %0d to check", lane, first, first + count - 1));
+      return;
+    end
+    for (int i = first + 1; i < first + count; i++)
+      if (events[i].cycle != events[i - 1].cycle + 1) begin
+        fail($sformatf("lane %0d: access %0d issued %0d cycles after the one before, in a run of failing words",
+                       lane, i, events[i].cycle - events[i - 1].cycle));
+        return;
+      end
+  endtask
+
+  // bubbles in the command stream of one element
+  task automatic report_gaps(int lane, int element);
+    column_event_t events [$];
+    int            gaps;
+    longint        lost;
+    longint        widest;
+    int            previous;
+    get_events(lane, events);
+    gaps     = 0;
+    lost     = 0;
+    widest   = 0;
+    previous = -1;
+    for (int i = 0; i < events.size() && i < expected.size(); i++)
+      if (expected[i].element == element) begin
+        if (previous >= 0 && events[i].cycle != events[previous].cycle + 1) begin
+          gaps++;
+          lost += events[i].cycle - events[previous].cycle - 1;
+          if (events[i].cycle - events[previous].cycle - 1 > widest)
+            widest = events[i].cycle - events[previous].cycle - 1;
+        end
+        previous = i;
+      end
+    note($sformatf("lane %0d element %0d: %0d bubbles, %0d idle cycles, widest %0d", lane, element, gaps, lost,
+                   widest));
+  endtask
+
+  task automatic set_rclk_phase(int lane, real target_ns);
+    real stretch;
+    stretch = target_ns - rclk_current_ns[lane];
+    while (stretch < 0.0)
+      stretch += period_ns;
+    rclk_stretch_ns[lane]  = stretch;
+    rclk_current_ns[lane] = target_ns;
+    #(3.0 * period_ns);
+  endtask
+
+  // a short run and an APB read-back, after a reset
+  task automatic check_works_body(string after);
+    logic [31:0] pattern;
+    note($sformatf("checking the block after %s", after));
+    pattern = $urandom;
+    apb_write(REG_SEED, pattern);
+    check_read(REG_SEED, pattern, "SEED read-back");
+    default_settings();
+    set_box(0, 0, 0, 1, 0, 0, 0, 7);
+    cfg.seed = pattern;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(0, 1, 0, 3), 50, 2);
+    u_phy1.add_cell_fault(make_address(0, 0, 0, 5), 100, 2);
+    write_settings();
+    start_run();
+    finish_checked_body(1, '0, STATUS_RESULT_MASK, 0, 0, 400_000.0);
+    check_map_entry(0, 4);
+    check_map_entry(1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: sustained column-fast traffic, throughput and power activity
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    real rate [2];
+    real gbps;
+    power_up();
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+    run_case("workload");
+
+    // column range 64 over 16 banks, refresh off as the rates are stated
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 3, 0, 63);
+    cfg.seed          = 32'hC0FF_EE11;
+    cfg.tsv_threshold = 1000;
+    cfg.refresh       = {6'b0, 10'(RESET_TRFC), 16'd0};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_W1));
+    put(3, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R1));
+    put(4, instr_end());
+
+    // lane 0: a failing row, two failing words back to back across a bank
+    // boundary, two stuck cells
+    clear_faults();
+    u_phy0.add_row_fault(0, 5, 2, bits_mask(3, 40, 100));
+    u_phy0.add_cell_fault(make_address(0, 3, 1, 63), 9, 2);
+    u_phy0.add_cell_fault(make_address(0, 4, 1, 0), 130, 2);
+    u_phy0.add_cell_fault(make_address(0, 1, 0, 7), 20, 1);
+    u_phy0.add_cell_fault(make_address(0, 12, 3, 17), 143, 0);
+
+    // lane 1: two rows of one bank, the first and the last word of the box
+    u_phy1.add_row_fault(0, 9, 1, bits_mask(0, 35, 36, 71));
+    u_phy1.add_cell_fault(make_address(0, 9, 3, 10), 77, 2);
+    u_phy1.add_cell_fault(make_address(0, 0, 0, 0), 0, 2);
+    u_phy1.add_cell_fault(make_address(0, 15, 3, 63), 143, 2);
+
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1, '0, STATUS_RESULT_MASK, 1);
+    $display("FIGURE traffic_end_ns %0.1f", run_done_ns);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane] = read_rate(lane, 1, 128);
+      note($sformatf("lane %0d: %0.4f compared words per cycle over the steady read element", lane, rate[lane]));
+      report_gaps(lane, 1);
+      report_gaps(lane, 3);
+      check_element_rates(lane);
+    end
+    gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
+    $display("FIGURE pc_gbps %0.2f", gbps);
+
+    check_back_to_back(0, find_access(1, make_address(0, 5, 2, 0)), 72);
+    check_back_to_back(0, find_access(1, make_address(0, 3, 1, 60)), 8);
+    check_back_to_back(1, find_access(1, make_address(0, 9, 1, 0)), 72);
+
+    wait_fuse_drained();
+    check_map_banks(0, 0, 1, 5);
+    check_map_banks(0, 0, 12, 12);
+    check_map_banks(1, 0, 0, 0);
+    check_map_banks(1, 0, 9, 9);
+    check_map_banks(1, 0, 15, 15);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic, and the first cycle after
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] old_seed;
+    bit          slverr;
+    bit          completed;
+    power_up();
+    clear_maps();
+
+    // committed and streamed repairs that the resets must leave in place
+    default_settings();
+    set_box(0, 0, 0, 7, 0, 3, 0, 63);
+    cfg.seed = 32'h5EED_0001;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_COL_STRIPES, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_COL_STRIPES, 1, OP_R0));
+    put(2, instr_end());
+    u_phy0.add_row_fault(0, 2, 1, bits_mask(17));
+    u_phy1.add_row_fault(0, 6, 3, bits_mask(88));
+    fuse_ready_mode = 1;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(0);
+    wait_fuse_drained();
+    clear_faults();
+
+    // core reset with reads in flight; their data come back after it
+    note("core reset in mid-traffic");
+    u_phy0.latency = 200;
+    u_phy1.latency = 200;
+    start_run();
+    wait_reads(0, 600);
+    fork
+      core_reset(200.0);
+      begin
+        #40;
+        apb_access(0, REG_ID, '0, data, slverr, completed);
+        if (!completed || !slverr || data !== '0)
+          fail($sformatf("read during core reset: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+      end
+    join
+
+    // an access in the first pclk cycle after the core reset
+    apb_access(0, REG_ID, '0, data, slverr, completed);
+    if (!completed || (!slverr && data !== ID_VALUE) || (slverr && data !== '0))
+      fail($sformatf("read of ID right after core reset: completed %0d PSLVERR %0d data %h", completed, slverr,
+                     data));
+    wait_idle(status);
+    check_status(status, '0);
+    check_read(REG_FUSE_ENABLE, 0, "FUSE_ENABLE after core reset");
+    for (int lane = 0; lane < 2; lane++)
+      check_read(lane_reg(lane, LANE_UNTAGGED), 0, $sformatf("UNTAGGED_%0d after the drain", lane));
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+    u_phy0.latency = 24;
+    u_phy1.latency = 24;
+
+    // a start in the first pclk cycle after a core reset
+    write_settings();
+    core_reset(120.0);
+    u_phy0.clear_log();
+    u_phy1.clear_log();
+    apb_access(1, REG_CONTROL, CONTROL_START, data, slverr, completed);
+    if (!completed || !slverr)
+      fail($sformatf("start right after core reset: completed %0d PSLVERR %0d, expected PSLVERR", completed,
+                     slverr));
+    wait_idle(status);
+    if (status[ST_DONE] || u_phy0.events.size() != 0 || u_phy1.events.size() != 0)
+      fail("a start refused with PSLVERR ran anyway");
+
+    // a whole run after the core resets
+    write_settings();
+    u_phy0.add_row_fault(0, 4, 0, bits_mask(5));
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    run_checked(0);
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+
+    // presetn in the access phase of a write
+    note("presetn during an APB write");
+    apb_read(REG_SEED, old_seed);
+    fork
+      apb_access(1, REG_SEED, 32'hA5A5_0F0F, data, slverr, completed);
+      begin
+        wait (apb_penable === 1'b1);
+        #3;
+        apb_reset(60.0);
+      end
+    join
+    if (completed)
+      fail("the write cut by presetn completed");
+
+    // an access in the first pclk cycle after presetn
+    apb_access(0, REG_SEED, '0, data, slverr, completed);
+    if (!completed || slverr || (data !== old_seed && data !== 32'hA5A5_0F0F))
+      fail($sformatf("read of SEED right after presetn: completed %0d PSLVERR %0d data %h (old %h)", completed,
+                     slverr, data, old_seed));
+    apb_write(REG_SEED, cfg.seed);
+
+    // a start in the first pclk cycle after presetn, then presetn in mid-run
+    apb_reset(60.0);
+    start_run();
+    wait_reads(0, 300);
+    fork
+      apb_access(0, REG_STATUS, '0, data, slverr, completed);
+      begin
+        wait (apb_penable === 1'b1);
+        #3;
+        apb_reset(60.0);
+      end
+    join
+    finish_checked(0);
+    wait_fuse_drained();
+
+    // core reset in the access phase of a read
+    note("core reset during an APB read");
+    fork
+      apb_access(0, lane_reg(1, LANE_COMPARED), '0, data, slverr, completed);
+      begin
+        wait (apb_penable === 1'b1);
+        #1;
+        core_reset(120.0);
+      end
+    join
+    if (!completed || (!slverr && data !== exp_compared[1]))
+      fail($sformatf("read cut by core reset: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+    wait_idle(status);
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+    write_settings();
+    clear_faults();
+    run_checked(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_min: minimum reset lengths, alone and together, in every cycle of
+  // an APB transfer and of a FIFO crossing
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_min();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+
+    // both resets from the simulator's start state, at their minimum with
+    // every clock running (pclk has its first edge at 7.3 ns)
+    fork
+      begin
+        #(7.3 + CORE_RESET_MIN_NS - $realtime);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(7.3 + APB_RESET_MIN_NS - $realtime);
+        presetn = 1'b1;
+      end
+    join
+    u_phy0.checking = 1;
+    u_phy1.checking = 1;
+    wait_idle(status);
+    clear_maps();
+    check_works("both resets at minimum length from the start state");
+
+    core_reset(CORE_RESET_MIN_NS);
+    wait_idle(status);
+    check_works("a core reset at minimum length");
+
+    apb_reset(APB_RESET_MIN_NS);
+    check_works("an APB reset at minimum length");
+
+    fork
+      core_reset(CORE_RESET_MIN_NS);
+      apb_reset(APB_RESET_MIN_NS);
+    join
+    wait_idle(status);
+    check_works("both resets at minimum length together");
+
+    // each pclk cycle of a write, from its setup phase on
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(1, REG_SEED, 32'h1000 + k, data, slverr, completed);
+        begin
+          wait (apb_psel === 1'b1);
+          #(10.0 * k + 2.0);
+          apb_reset(APB_RESET_MIN_NS);
+        end
+      join
+      check_works($sformatf("an APB reset in cycle %0d of a write", k));
+    end
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(1, REG_SEED, 32'h2000 + k, data, slverr, completed);
+        begin
+          wait (apb_psel === 1'b1);
+          #(10.0 * k + 2.0);
+          core_reset(CORE_RESET_MIN_NS);
+        end
+      join
+      wait_idle(status);
+      apb_read(REG_SEED, data);
+      if (data !== 32'h2000 + k && data !== RESET_SEED)
+        fail($sformatf("SEED is %h after a write around a core reset", data));
+      check_works($sformatf("a core reset in cycle %0d of a write", k));
+    end
+
+    // each core cycle of a word's way through the receive FIFO
+    for (int k = 0; k < 7; k++) begin
+      u_phy0.latency = 24;
+      start_run();
+      while (u_phy0.words_returned < 5)
+        @(posedge rclk0);
+      #(k * period_ns + 0.1);
+      core_reset(CORE_RESET_MIN_NS);
+      wait_idle(status);
+      check_works($sformatf("a core reset %0d cycles into a FIFO crossing", k));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // log_overflow: more failing rows than the log holds, then a row queue
+  // overflow
+  // --------------------------------------------------------------------------
+
+  task automatic test_log_overflow();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [31:0] mask;
+    power_up();
+    run_case("log_overflow", 4);
+    if (exp_failing[0] <= 512 || exp_failing[1] <= 512)
+      fail("the scenario does not fill the log of both lanes");
+
+    // every word of a row-fast sweep fails, a new row each access
+    note("row queue overflow");
+    clear_faults();
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 7, 0, 1);
+    cfg.tsv_threshold = 32'hFFFF;
+    cfg.timing1       = {10'b0, 6'd1, 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
+    cfg.refresh       = {6'b0, 10'(RESET_TRFC), 16'd0};
+    new_program();
+    put(0, instr_march(DIR_UP, ROW_FAST, BG_SOLID, 1, OP_W0));
+    put(1, instr_march(DIR_UP, ROW_FAST, BG_SOLID, 1, OP_R0));
+    put(2, instr_end());
+    u_phy0.add_dead_pin(5, 2);
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    write_settings();
+    start_run();
+    wait_run_done(status);
+    predict(1);
+    want = expected_status(1, 1 << ST_REPAIR_INCOMPLETE0);
+    mask = STATUS_RESULT_MASK & ~(32'(1) << ST_SPARE_EXHAUSTED0);
+    check_status(status, want, mask);
+    for (int lane = 0; lane < 2; lane++) begin
+      check_read(lane_reg(lane, LANE_COMPARED), exp_compared[lane], $sformatf("COMPARED_%0d", lane));
+      check_read(lane_reg(lane, LANE_FAILING), exp_failing[lane], $sformatf("FAILING_%0d", lane));
+      check_read(lane_reg(lane, LANE_RECORDS), exp_failing[lane], $sformatf("RECORDS_%0d", lane));
+      check_read(lane_reg(lane, LANE_UNLOGGED), 0, $sformatf("UNLOGGED_%0d", lane));
+    end
+    check_records(0, 0, 4);
+    check_records(0, 252, 4);
+
+    // the allocations that got through: each bank's spares in order, rows
+    // of the box, no row twice
+    for (int e = 0; e < 256; e++)
+      if (map_new[0][e]) begin
+        map_valid[0][e] = 0;
+        map_new[0][e]   = 0;
+      end
+    for (int b = 0; b < 16; b++) begin
+      bit ended;
+      ended = 0;
+      for (int k = 0; k < 4; k++) begin
+        apb_read(map_reg(0, 4 * b + k), data);
+        if (!data[30]) begin
+          ended = 1;
+          continue;
+        end
+        if (ended || !data[29] || data[15:0] > 7)
+          fail($sformatf("MAP_0[%0d] is %h after the overflow run", 4 * b + k, data));
+        for (int j = 0; j < k; j++)
+          if (map_valid[0][4 * b + j] && map_row[0][4 * b + j] == data[15:0])
+            fail($sformatf("row %0d of bank %0d holds two spares", data[15:0], b));
+        map_valid[0][4 * b + k]     = 1;
+        map_committed[0][4 * b + k] = 1;
+        map_sent[0][4 * b + k]      = data[28];
+        map_row[0][4 * b + k]       = data[15:0];
+      end
+    end
+    check_map_banks(1, 0, 0, 15);
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_drained();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // selftest_reset: core resets inside the self-test march
+  // --------------------------------------------------------------------------
+
+  task automatic load_selftest_reset_faults(bit second);
+    clear_faults();
+    u_phy0.add_row_fault(0, 3, 1, bits_mask(12));
+    u_phy0.add_row_fault(0, 7, 0, bits_mask(60));
+    u_phy0.add_row_fault(0, 7, 2, bits_mask(61));
+    u_phy1.add_row_fault(0, 3, 0, bits_mask(130));
+    if (second) begin
+      u_phy0.add_row_fault(0, 7, 3, bits_mask(62));
+      u_phy1.add_row_fault(0, 3, 2, bits_mask(131));
+    end
+  endtask
+
+  task automatic test_selftest_reset();
+    logic [31:0] status;
+    real         start_ns;
+    real         selftest_ns;
+    real         fractions [6] = '{0.02, 0.15, 0.35, 0.55, 0.75, 0.95};
+    power_up();
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 0, 7, 0, 3, 0, 15);
+    cfg.seed          = 32'h0D15_EA5E;
+    cfg.tsv_threshold = 32'hFFFF;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_W1));
+    put(3, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R1));
+    put(4, instr_end());
+    load_selftest_reset_faults(0);
+    fuse_ready_mode = 1;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1);
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+
+    // length of the self-test, from a clean run
+    clear_faults();
+    start_run();
+    start_ns = $realtime;
+    do begin
+      apb_read(REG_STATUS, status);
+    end while (status[ST_SELFTEST] && $realtime - start_ns < 50_000.0);
+    selftest_ns = $realtime - start_ns;
+    note($sformatf("self-test takes about %0.0f ns", selftest_ns));
+    finish_checked(1);
+
+    foreach (fractions[i]) begin
+      note($sformatf("core reset at %0.0f%% of the self-test", 100.0 * fractions[i]));
+      start_run();
+      #(fractions[i] * selftest_ns);
+      core_reset(100.0);
+      wait_idle(status);
+      check_map_banks(0, 0, 3, 3);
+      check_map_banks(0, 0, 7, 7);
+      check_map_banks(1, 0, 3, 3);
+      for (int w = 0; w < 5; w++)
+        check_read(program_reg(w), {5'b0, prog.words[w]}, $sformatf("PROGRAM[%0d] after the reset", w));
+      write_settings();
+    end
+
+    // the program again: old rows stay, a new row of a used bank gets the
+    // next spare
+    load_selftest_reset_faults(1);
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    run_checked(1);
+    if (!(map_valid[0][4 * 7 + 2] && map_row[0][4 * 7 + 2] == 3 && map_valid[1][4 * 3 + 1] &&
+          map_row[1][4 * 3 + 1] == 2))
+      fail("bench model did not give the new rows the next spares");
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fuse_reset: repairs across core resets and self-test
+  // --------------------------------------------------------------------------
+
+  task automatic test_fuse_reset();
+    logic [31:0] status;
+    power_up();
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 0, 7, 0, 1, 0, 15);
+    cfg.seed = 32'hF00D_CAFE;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_end());
+    u_phy0.add_row_fault(0, 1, 0, bits_mask(1));
+    u_phy0.add_row_fault(0, 2, 1, bits_mask(2));
+    u_phy0.add_row_fault(0, 4, 0, bits_mask(3));
+    u_phy1.add_row_fault(0, 3, 1, bits_mask(4));
+    u_phy1.add_row_fault(0, 5, 0, bits_mask(5));
+    u_phy1.add_row_fault(0, 6, 1, bits_mask(6));
+
+    // nothing is sent before FUSE_ENABLE, even with fuse_ready high
+    fuse_ready_mode = 1;
+    write_settings();
+    run_checked(1);
+    #2000;
+    process_fuse();
+    if (repairs_received != 0)
+      fail("repairs streamed before FUSE_ENABLE was set");
+
+    // core reset while a record waits on fuse_ready
+    note("core reset with repairs pending");
+    fuse_ready_mode = 0;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_valid();
+    repeat (20) @(posedge clk_core);
+    #0.1;
+    core_reset(100.0);
+    wait_idle(status);
+    check_read(REG_FUSE_ENABLE, 0, "FUSE_ENABLE after core reset");
+
+    // core reset k cycles after a single handshake
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("core reset %0d cycles after a handshake", k));
+      fuse_ready_mode = 0;
+      apb_write(REG_FUSE_ENABLE, 32'h1);
+      wait_fuse_valid();
+      fuse_ready_mode = 3;
+      @(posedge clk_core);
+      repeat (k) @(posedge clk_core);
+      #0.1;
+      core_reset(100.0);
+      wait_idle(status);
+    end
+    process_fuse();
+    if (repairs_received != 4)
+      fail($sformatf("%0d repairs taken by single handshakes, expected 4", repairs_received));
+
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_drained();
+    if (repairs_received != 6)
+      fail($sformatf("%0d repair records, expected each of 6 exactly once", repairs_received));
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+
+    // a run started while the streamer waits on fuse_ready
+    note("start while a repair waits on fuse_ready");
+    write_settings();
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    u_phy0.add_row_fault(0, 0, 1, bits_mask(7));
+    u_phy1.add_row_fault(0, 7, 0, bits_mask(8));
+    run_checked(1);
+    fuse_ready_mode = 0;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_valid();
+    u_phy0.add_row_fault(0, 6, 0, bits_mask(9));
+    u_phy1.add_row_fault(0, 1, 1, bits_mask(10));
+    start_run();
+    #3000;
+    fuse_ready_mode = 2;
+    finish_checked(1);
+    check_read(REG_SELFTEST_RESULT, 0, "SELFTEST_RESULT after a start during streaming");
+    wait_fuse_drained();
+    if (repairs_received != 10)
+      fail($sformatf("%0d repair records, expected 10", repairs_received));
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lost_read: a read the PHY never returns, and reads returned after a
+  // core reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_lost_read();
+    logic [31:0] status;
+    logic [31:0] want;
+    logic [31:0] mask;
+    int          repairs_before;
+    power_up();
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 0, 3, 0, 3, 0, 31);
+    cfg.seed         = 32'h7E57_0001;
+    cfg.read_timeout = 200;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    u_phy0.add_row_fault(0, 1, 0, bits_mask(33));
+    u_phy1.add_row_fault(0, 2, 2, bits_mask(34));
+    fuse_ready_mode = 1;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1);
+    wait_fuse_drained();
+    repairs_before = repairs_received;
+
+    // read 300 of lane 0 is lost; both lanes have new failing rows before it
+    note("a lost read");
+    u_phy0.add_row_fault(0, 3, 0, bits_mask(35));
+    u_phy1.add_row_fault(0, 0, 1, bits_mask(36));
+    u_phy0.drop_read = 300;
+    start_run();
+    wait_run_done(status);
+    predict(0);
+    want = (1 << ST_DONE) | (1 << ST_READ_LOST) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1);
+    mask = (1 << ST_BUSY) | (1 << ST_DONE) | (1 << ST_SELFTEST_FAIL) | (1 << ST_READ_LOST) |
+           (1 << ST_BAD_INSTRUCTION) | (1 << ST_ABORTED) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1);
+    check_status(status, want, mask);
+    for (int lane = 0; lane < 2; lane++)
+      close_run_model(lane, 0);
+    check_map_banks(0, 0, 0, 3);
+    check_map_banks(1, 0, 0, 3);
+    #2000;
+    process_fuse();
+    if (repairs_received != repairs_before)
+      fail("a repair of the run with the lost read was streamed");
+    u_phy0.drop_read = -1;
+
+    // core reset with reads in flight whose data return inside the drain
+    note("reads returned after a core reset");
+    clear_faults();
+    u_phy0.latency = 200;
+    u_phy1.latency = 200;
+    cfg.read_timeout = RESET_READ_TIMEOUT;
+    write_settings();
+    start_run();
+    wait_reads(0, 100);
+    core_reset(100.0);
+    wait_idle(status);
+    while (u_phy0.returns.size() > 0 || u_phy1.returns.size() > 0)
+      @(posedge clk_core);
+    #100;
+    for (int lane = 0; lane < 2; lane++)
+      check_read(lane_reg(lane, LANE_UNTAGGED), 0, $sformatf("UNTAGGED_%0d after the drain", lane));
+
+    // a word with no read behind it, in a pause with no reads in flight
+    note("an untagged word");
+    u_phy0.latency = 24;
+    u_phy1.latency = 24;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_pause(2000));
+    put(3, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(4, instr_end());
+    u_phy0.add_row_fault(0, 2, 3, bits_mask(100));
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    start_run();
+    while (u_phy0.events.size() < 1024 || u_phy0.words_returned < 512)
+      @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    u_phy0.inject_spurious();
+    finish_checked(1, '0, STATUS_RESULT_MASK, 0, 1);
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rclk_phase: read-back runs across the rclk phase
+  // --------------------------------------------------------------------------
+
+  task automatic test_rclk_phase();
+    real phase [2];
+    power_up();
+    clear_maps();
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    for (int step = 0; step < 8; step++) begin
+      phase[0] = period_ns * step / 8.0;
+      phase[1] = period_ns * ((step * 3) % 8) / 8.0 + 0.03;
+      set_rclk_phase(0, phase[0]);
+      set_rclk_phase(1, phase[1]);
+      u_phy0.latency = 16 + 4 * step;
+      u_phy1.latency = 44 - 3 * step;
+      note($sformatf("rclk0 at %0.3f ns, rclk1 at %0.3f ns, latency %0d and %0d", phase[0], phase[1],
+                     u_phy0.latency, u_phy1.latency));
+      default_settings();
+      set_box(0, 0, 0, 3, step, step, 0, 63);
+      cfg.seed = 32'h1234_0000 + step;
+      new_program();
+      put(0, instr_march(DIR_UP, COLUMN_FAST, 3'(step % 5), 1, OP_W0));
+      put(1, instr_march(DIR_UP, COLUMN_FAST, 3'(step % 5), 1, OP_R0));
+      put(2, instr_end());
+      clear_faults();
+      u_phy0.add_cell_fault(make_address(0, step % 4, step, 5 * step), (11 * step) % 144, 2);
+      u_phy1.add_cell_fault(make_address(0, (step + 1) % 4, step, 63 - step), (13 * step + 7) % 144, 2);
+      write_settings();
+      run_checked(1);
+      if (u_phy0.words_returned != u_phy0.reads_issued || u_phy1.words_returned != u_phy1.reads_issued)
+        fail("the channel model still holds read data after the run");
+    end
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 3);
+    check_map_banks(1, 0, 0, 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // row_fast: row-fast rate, timing rules and refresh
+  // --------------------------------------------------------------------------
+
+  task automatic test_row_fast();
+    power_up();
+    run_case("row_fast");
+
+    // row-fast at the reset timing, 1/6 access per cycle
+    note("row-fast at the reset timing");
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 31, 0, 1);
+    cfg.seed    = 32'h0000_F457;
+    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+    new_program();
+    put(0, instr_march(DIR_UP, ROW_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_DOWN, ROW_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(0, 7, 20, 1), 3, 2);
+    u_phy1.add_row_fault(0, 12, 9, bits_mask(44, 45));
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1);
+    for (int lane = 0; lane < 2; lane++)
+      check_element_rates(lane);
+
+    // several operations an element: turnarounds in both orders
+    note("mixed operations");
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 1, 0, 1);
+    cfg.seed    = 32'h0000_3A3A;
+    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+    new_program();
+    put(0, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_DOWN, ROW_FAST, BG_LFSR, 2, OP_R0, OP_W1));
+    put(2, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R1, OP_W0, OP_R0, OP_W1));
+    put(3, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R1));
+    put(4, instr_end());
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(0, 3, 1, 0), 77, 2);
+    u_phy1.add_cell_fault(make_address(0, 14, 0, 1), 7, 0);
+    write_settings();
+    run_checked(1);
+    for (int lane = 0; lane < 2; lane++)
+      check_element_rates(lane, 0.05);
+
+    // column-fast over two SIDs with a short refresh interval
+    note("refresh at REFI_PB 16");
+    default_settings();
+    set_box(0, 1, 0, 15, 0, 1, 0, 31);
+    cfg.seed    = 32'h00FE_FE00;
+    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd16};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_COL_STRIPES, 1, OP_W0));
+    put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_COL_STRIPES, 1, OP_R0));
+    put(2, instr_pause(300));
+    put(3, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(1);
+    for (int lane = 0; lane < 2; lane++) begin
+      column_event_t events [$];
+      get_events(lane, events);
+      if (events.size() > 0)
+        check_refresh(lane, 16, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
+                      events[events.size() - 1].cycle);
+    end
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 15);
+    check_map_banks(1, 0, 0, 15);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tsv_pin: a dead DQ pin on lane 0, spares running out on lane 1
+  // --------------------------------------------------------------------------
+
+  task automatic test_tsv_pin();
+    int repairs_before;
+    power_up();
+    run_case("tsv_pin", 4);
+
+    // a dead pin stuck at 1, and a bank of lane 1 with six failing rows
+    note("dead pin and spares exhausted");
+    clear_maps();
+    repairs_before = repairs_received;
+    default_settings();
+    set_box(0, 0, 0, 7, 0, 7, 0, 15);
+    cfg.seed = 32'h75F0_0017;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_dead_pin(17, 1);
+    for (int r = 0; r < 6; r++)
+      u_phy1.add_row_fault(0, 6, r, bits_mask((37 * r) % 144));
+    u_phy1.add_row_fault(0, 2, 7, bits_mask(99));
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(0, '0, STATUS_RESULT_MASK, 1);
+    if (exp_tsv[0] != 36'(1) << 17 || exp_tsv[1] != '0 || exp_exhausted[0] != 32 || exp_exhausted[1] != 2)
+      fail("bench prediction differs from the planned case");
+    wait_fuse_drained();
+    if (repairs_received - repairs_before != 5)
+      fail($sformatf("%0d repair records, expected the 5 of lane 1", repairs_received - repairs_before));
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // apb: reset values, access rules, PSLVERR, busy rules
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    string       name;
+  } register_t;
+
+  task automatic test_apb();
+    register_t   settings [$];
+    logic [15:0] read_only [$];
+    logic [15:0] unmapped [$];
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] during [16];
+    logic [31:0] map_during;
+
+    settings.push_back('{REG_RUN_CONFIG, RESET_RUN_CONFIG, 32'h0000_0003, "RUN_CONFIG"});
+    settings.push_back('{REG_ADDR_LO, RESET_ADDR_LO, 32'h0FFF_FFFF, "ADDR_LO"});
+    settings.push_back('{REG_ADDR_HI, RESET_ADDR_HI, 32'h0FFF_FFFF, "ADDR_HI"});
+    settings.push_back('{REG_SEED, RESET_SEED, 32'hFFFF_FFFF, "SEED"});
+    settings.push_back('{REG_TIMING0, RESET_TIMING0, 32'h3F3F_3F3F, "TIMING0"});
+    settings.push_back('{REG_TIMING1, RESET_TIMING1, 32'h003F_3F3F, "TIMING1"});
+    settings.push_back('{REG_REFRESH, RESET_REFRESH, 32'h03FF_FFFF, "REFRESH"});
+    settings.push_back('{REG_READ_TIMEOUT, RESET_READ_TIMEOUT, 32'h0000_FFFF, "READ_TIMEOUT"});
+    settings.push_back('{REG_DRAIN_CYCLES, RESET_DRAIN_CYCLES, 32'h0000_03FF, "DRAIN_CYCLES"});
+    settings.push_back('{REG_TSV_THRESHOLD, RESET_TSV_THRESHOLD, 32'h0000_FFFF, "TSV_THRESHOLD"});
+    settings.push_back('{REG_PROG_START, RESET_PROG_START, 32'h0000_003F, "PROG_START"});
+
+    power_up();
+
+    // reset values
+    check_read(REG_ID, ID_VALUE, "ID");
+    check_read(16'h001, ID_VALUE, "ID at byte 1");
+    check_read(16'h003, ID_VALUE, "ID at byte 3");
+    check_read(REG_FUSE_ENABLE, 0, "FUSE_ENABLE reset value");
+    check_read(REG_STATUS, 0, "STATUS when idle after reset", 32'h000F_FFFF);
+    check_read(REG_SELFTEST_RESULT, 0, "SELFTEST_RESULT reset value");
+    foreach (settings[i])
+      check_read(settings[i].address, settings[i].reset_value, {settings[i].name, " reset value"});
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = 0; offset <= LANE_TSV_FLAGS_HI; offset += 4)
+        check_read(lane_reg(lane, offset), 0, $sformatf("lane %0d counter %h reset value", lane, offset));
+      check_read(pin_count_reg(lane, 0), 0, "PIN_COUNT reset value");
+      check_read(pin_count_reg(lane, 35), 0, "PIN_COUNT reset value");
+    end
+
+    // read-write settings take their fields and nothing else
+    foreach (settings[i]) begin
+      apb_write(settings[i].address, 32'hFFFF_FFFF);
+      check_read(settings[i].address, settings[i].mask, {settings[i].name, " all ones"});
+      apb_write(settings[i].address, 32'h0);
+      check_read(settings[i].address, 32'h0, {settings[i].name, " zero"});
+      apb_write(settings[i].address, 32'h5A5A_A5A5);
+      check_read(settings[i].address, 32'h5A5A_A5A5 & settings[i].mask, {settings[i].name, " pattern"});
+      apb_write(settings[i].address, settings[i].reset_value);
+    end
+    for (int w = 0; w < 64; w += 21) begin
+      apb_write(program_reg(w), 32'hFFFF_FFFF);
+      check_read(program_reg(w), 32'h07FF_FFFF, $sformatf("PROGRAM[%0d] all ones", w));
+      apb_write(program_reg(w), 32'h0253_1ACE);
+      check_read(program_reg(w), 32'h0253_1ACE, $sformatf("PROGRAM[%0d] pattern", w));
+    end
+
+    // read-only and unmapped addresses
+    read_only = '{REG_ID, REG_STATUS, REG_SELFTEST_RESULT, lane_reg(0, LANE_COMPARED), lane_reg(0, LANE_UNTAGGED),
+                  lane_reg(1, LANE_TSV_FLAGS_HI), pin_count_reg(0, 7), pin_count_reg(1, 35), log_reg(0, 0, 0),
+                  log_reg(1, 511, 1), map_reg(0, 0), map_reg(1, 255)};
+    foreach (read_only[i])
+      apb_write(read_only[i], 32'hFFFF_FFFF, 1);
+    check_read(REG_ID, ID_VALUE, "ID after a write");
+    check_read(REG_STATUS, 0, "STATUS after a write", 32'h000F_FFFF);
+    check_read(lane_reg(0, LANE_COMPARED), 0, "COMPARED_0 after a write");
+    unmapped = '{16'h014, 16'h01C, 16'h04C, 16'h07C, lane_reg(0, 'h28), lane_reg(1, 'h3C), 16'h100, 16'h1FC,
+                 16'h290, 16'h2FC, 16'h390, 16'h3FC, 16'h500, 16'h0FFC, 16'h3800, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1);
+      apb_write(unmapped[i], 32'h1234_5678, 1);
+    end
+    check_read(REG_CONTROL, 0, "CONTROL read");
+
+    // abort while idle is ignored
+    apb_write(REG_CONTROL, CONTROL_ABORT);
+    check_read(REG_STATUS, 0, "STATUS after an abort while idle", 32'h000F_FFFF);
+
+    // a start with a box field upside down
+    apb_write(REG_ADDR_LO, {4'b0, make_address(0, 0, 5, 0)});
+    apb_write(REG_ADDR_HI, {4'b0, make_address(0, 3, 4, 63)});
+    lanes_idle();
+    apb_write(REG_CONTROL, CONTROL_START, 1);
+    check_read(REG_STATUS, 0, "STATUS after a refused start", 32'h000F_FFFF);
+    apb_write(REG_ADDR_LO, RESET_ADDR_LO);
+    apb_write(REG_ADDR_HI, RESET_ADDR_HI);
+
+    clear_maps();
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    check_read(REG_FUSE_ENABLE, 1, "FUSE_ENABLE written");
+    apb_write(REG_FUSE_ENABLE, 32'hFFFF_FFFE);
+    check_read(REG_FUSE_ENABLE, 0, "FUSE_ENABLE cleared");
+
+    // a run whose settings and program are written while it runs
+    note("writes during a run");
+    default_settings();
+    set_box(0, 0, 0, 7, 0, 3, 0, 63);
+    cfg.seed          = 32'h0DDB_A11E;
+    cfg.tsv_threshold = 1000;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_loop(1, 1));
+    put(3, instr_pause(200));
+    put(4, instr_end());
+    clear_faults();
+    u_phy0.add_row_fault(0, 0, 0, bits_mask(21));
+    u_phy0.add_row_fault(0, 1, 0, bits_mask(22, 130));
+    u_phy1.add_row_fault(0, 1, 0, bits_mask(23));
+    fuse_ready_mode = 2;
+    write_settings();
+    start_run();
+    wait_reads(0, 20);
+    foreach (settings[i]) begin
+      logic [31:0] value;
+      case (settings[i].address)
+        REG_RUN_CONFIG: value = cfg.run_config;
+        REG_ADDR_LO:    value = cfg.addr_lo;
+        REG_ADDR_HI:    value = cfg.addr_hi;
+        REG_SEED:       value = cfg.seed;
+        REG_TIMING0:    value = cfg.timing0;
+        REG_TIMING1:    value = cfg.timing1;
+        REG_REFRESH:    value = cfg.refresh;
+        REG_READ_TIMEOUT: value = cfg.read_timeout;
+        REG_DRAIN_CYCLES: value = cfg.drain_cycles;
+        REG_TSV_THRESHOLD: value = cfg.tsv_threshold;
+        default:        value = cfg.prog_start;
+      endcase
+      apb_write(settings[i].address, ~value, 1);
+      check_read(settings[i].address, value, {settings[i].name, " after a write while busy"}, settings[i].mask);
+    end
+    apb_write(program_reg(1), {5'b0, instr_march(DIR_UP, COLUMN_FAST, BG_SOLID, 1, OP_R1)}, 1);
+    check_read(program_reg(1), {5'b0, prog.words[1]}, "PROGRAM[1] after a write while busy");
+    apb_write(program_reg(40), 32'h0, 1);
+    apb_write(REG_CONTROL, CONTROL_START, 1);
+    apb_write(REG_CONTROL, CONTROL_CLEAR_MAPS, 1);
+    apb_write(REG_CONTROL, CONTROL_CLEAR_COUNTS, 1);
+    apb_write(REG_CONTROL, CONTROL_CLEAR_COUNTS | CONTROL_ABORT, 1);
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+
+    // log and map reads while the run goes on
+    do
+      apb_read(lane_reg(0, LANE_RECORDS), data);
+    while (data < 8 && u_phy0.events.size() < expected.size());
+    apb_read(map_reg(0, 0), map_during);
+    for (int n = 0; n < 8; n++) begin
+      apb_read(log_reg(0, n, 0), during[2 * n]);
+      apb_read(log_reg(0, n, 1), during[2 * n + 1]);
+    end
+    apb_read(REG_STATUS, status);
+    if (!status[ST_RUN])
+      fail($sformatf("the reads meant for the running program came after it, STATUS %h", status));
+    finish_checked(1);
+    for (int n = 0; n < 8; n++)
+      if (during[2 * n] !== expected_records[0][n].mask[31:0] ||
+          during[2 * n + 1] !== {expected_records[0][n].address, expected_records[0][n].mask[35:32]})
+        fail($sformatf("LOG_0[%0d] read during the run was %h %h", n, during[2 * n + 1], during[2 * n]));
+    if (map_during !== '0 && map_during !== 32'h4000_0000)
+      fail($sformatf("MAP_0[0] read during the run was %h, expected 0 or a new entry of row 0", map_during));
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+
+    // clear_counts while idle
+    apb_write(REG_CONTROL, CONTROL_CLEAR_COUNTS);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = 0; offset <= LANE_TSV_FLAGS_HI; offset += 4)
+        check_read(lane_reg(lane, offset), 0, $sformatf("lane %0d counter %h after clear_counts", lane, offset));
+      check_read(pin_count_reg(lane, 22), 0, "PIN_COUNT after clear_counts");
+    end
+
+    // abort in mid-run: new allocations are discarded
+    note("abort");
+    u_phy0.add_row_fault(0, 5, 0, bits_mask(70));
+    u_phy1.add_row_fault(0, 6, 0, bits_mask(71));
+    start_run();
+    wait_reads(0, 700);
+    apb_write(REG_CONTROL, CONTROL_ABORT);
+    wait_run_done(status);
+    predict(0);
+    close_run_model(0, 0);
+    close_run_model(1, 0);
+    check_status(status, (1 << ST_DONE) | (1 << ST_ABORTED) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1),
+                 (1 << ST_DONE) | (1 << ST_ABORTED) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1) |
+                 (1 << ST_READ_LOST) | (1 << ST_SELFTEST_FAIL) | (1 << ST_BAD_INSTRUCTION));
+    if (u_phy0.events.size() >= expected.size())
+      fail("the aborted run went on to its end");
+    #2000;
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+
+    // lane 1 disabled
+    note("lane 1 disabled");
+    clear_faults();
+    cfg.run_config = 32'h1;
+    set_box(0, 0, 0, 1, 0, 1, 0, 15);
+    new_program();
+    put(0, instr_march(DIR_DOWN, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W1));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_R1));
+    put(2, instr_end());
+    u_phy0.add_cell_fault(make_address(0, 1, 1, 9), 99, 2);
+    write_settings();
+
+    // a start given with clear_maps begins when the clear ends
+    model_clear_maps();
+    start_run(0, CONTROL_START | CONTROL_CLEAR_MAPS);
+    finish_checked(1);
+    wait_fuse_drained();
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
+
+    // an illegal opcode ends the run
+    note("illegal instruction");
+    cfg.run_config = 32'h3;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W0));
+    put(1, {3'd5, 24'h00_0000});
+    put(2, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_R0));
+    put(3, instr_end());
+    write_settings();
+    run_checked(1, 1 << ST_BAD_INSTRUCTION);
+    wait_fuse_drained();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // selftest_fail: a stuck bit in a macro stops the run
+  // --------------------------------------------------------------------------
+
+  task automatic selftest_fault_run(string path, int address, int bit_index, bit value, int macro);
+    logic [31:0] status;
+    logic [31:0] mask;
+    note($sformatf("stuck bit in %s", path));
+    macro_fault_pkg::fault_path   = path;
+    macro_fault_pkg::fault_addr   = address;
+    macro_fault_pkg::fault_bit    = bit_index;
+    macro_fault_pkg::fault_value  = value;
+    macro_fault_pkg::fault_enable = 1;
+    start_run();
+    wait_run_done(status);
+    macro_fault_pkg::fault_enable = 0;
+    mask = (1 << ST_BUSY) | (1 << ST_DONE) | (1 << ST_SELFTEST_FAIL) | (1 << ST_READ_LOST) |
+           (1 << ST_BAD_INSTRUCTION) | (1 << ST_ABORTED);
+    check_status(status, (1 << ST_DONE) | (1 << ST_SELFTEST_FAIL), mask);
+    check_read(REG_SELFTEST_RESULT, 1 << macro, $sformatf("SELFTEST_RESULT with %s stuck", path));
+    if (u_phy0.events.size() != 0 || u_phy1.events.size() != 0)
+      fail("the program ran after a self-test failure");
+    check_map_banks(0, 0, 0, 3);
+    check_map_banks(1, 0, 0, 3);
+  endtask
+
+  task automatic test_selftest_fail();
+    power_up();
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 0, 3, 0, 1, 0, 15);
+    cfg.seed = 32'h5E1F_7E57;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_loop(1, 2));
+    put(3, instr_end());
+    u_phy0.add_row_fault(0, 2, 1, bits_mask(2));
+    u_phy1.add_row_fault(0, 1, 0, bits_mask(3));
+    write_settings();
+    run_checked(1);
+
+    // new failing rows that a run would repair
+    u_phy0.add_row_fault(0, 3, 0, bits_mask(4));
+    u_phy1.add_row_fault(0, 0, 1, bits_mask(5));
+
+    selftest_fault_run("u_rlane1.u_logger.u_log_odd", 37, 5, 1, MACRO_LOG_ODD1);
+    // an empty entry (bank 3, spare 3), its bit stuck at the stored value
+    selftest_fault_run("u_rlane0.u_alloc.u_map", 15, 30, 0, MACRO_MAP0);
+    selftest_fault_run("u_prog", 40, 27, 1, MACRO_PROG);
+
+    note("self-test passes again");
+    run_checked(1);
+    check_read(REG_SELFTEST_RESULT, 0, "SELFTEST_RESULT after a passing self-test");
+    check_map_banks(0, 0, 0, 3);
+    check_map_banks(1, 0, 0, 3);
+  endtask
+
+  // ==========================================================================
+  // Command process
+  // ==========================================================================
+
+  // The long checking sequences run in this one process, so the tests that
+  // call them many times stay small when the simulator inlines tasks.
+  localparam int COMMAND_FINISH  = 1;
+  localparam int COMMAND_CASE    = 2;
+  localparam int COMMAND_WORKS   = 3;
+  localparam int COMMAND_PREDICT = 4;
+  localparam int COMMAND_IDLE    = 5;
+  localparam int COMMAND_DRAIN   = 6;
+  localparam int COMMAND_MAP     = 7;
+
+  bit          command_pending = 0;
+  int          command;
+  bit          command_full_records;
+  logic [31:0] command_extra_status;
+  logic [31:0] command_status_mask;
+  bit          command_pin_counts;
+  int          command_untagged0;
+  real         command_limit_ns;
+  bit          command_whole;
+  string       command_text;
+  int          command_stride;
+  logic [31:0] command_status;
+  int          command_lane;
+  int          command_sid;
+  int          command_bank_lo;
+  int          command_bank_hi;
+
+  initial begin : command_server
+    command_pending = 0;
+    forever begin
+      wait (command_pending);
+      case (command)
+        COMMAND_FINISH:
+          finish_checked_body(command_full_records, command_extra_status, command_status_mask, command_pin_counts,
+                              command_untagged0, command_limit_ns);
+        COMMAND_CASE:
+          run_case_body(command_text, command_stride);
+        COMMAND_WORKS:
+          check_works_body(command_text);
+        COMMAND_IDLE:
+          wait_idle_body(command_status, command_limit_ns);
+        COMMAND_DRAIN:
+          wait_fuse_drained_body(command_limit_ns);
+        COMMAND_MAP:
+          check_map_banks_body(command_lane, command_sid, command_bank_lo, command_bank_hi);
+        default: begin
+          predict_lane(0, command_whole);
+          predict_lane(1, command_whole);
+        end
+      endcase
+      command_pending = 0;
+    end
+  end
+
+  task automatic run_command(int which);
+    command         = which;
+    command_pending = 1;
+    wait (!command_pending);
+  endtask
+
+  task automatic finish_checked(bit full_records = 1, logic [31:0] extra_status = '0,
+                                logic [31:0] status_mask = STATUS_RESULT_MASK, bit pin_counts = 0,
+                                int untagged0 = 0, real limit_ns = 400_000.0);
+    command_full_records = full_records;
+    command_extra_status = extra_status;
+    command_status_mask  = status_mask;
+    command_pin_counts   = pin_counts;
+    command_untagged0    = untagged0;
+    command_limit_ns     = limit_ns;
+    run_command(COMMAND_FINISH);
+  endtask
+
+  // with stride N only every Nth logged record is read back, besides the
+  // first and last eight
+  task automatic run_case(string scenario, int stride = 1);
+    command_text   = scenario;
+    command_stride = stride;
+    run_command(COMMAND_CASE);
+  endtask
+
+  task automatic check_works(string after);
+    command_text = after;
+    run_command(COMMAND_WORKS);
+  endtask
+
+  task automatic wait_idle(output logic [31:0] status, input real limit_ns = 100_000.0);
+    command_limit_ns = limit_ns;
+    run_command(COMMAND_IDLE);
+    status = command_status;
+  endtask
+
+  task automatic wait_fuse_drained(real limit_ns = 20_000.0);
+    command_limit_ns = limit_ns;
+    run_command(COMMAND_DRAIN);
+  endtask
+
+  task automatic check_map_banks(int lane, int sid, int bank_lo, int bank_hi);
+    command_lane    = lane;
+    command_sid     = sid;
+    command_bank_lo = bank_lo;
+    command_bank_hi = bank_hi;
+    run_command(COMMAND_MAP);
+  endtask
+
+  task automatic predict(bit whole);
+    command_whole = whole;
+    run_command(COMMAND_PREDICT);
+  endtask
+
+  // ==========================================================================
+  // Test processes
+  // ==========================================================================
+
+  // One process per test keeps each test's inlined code in a routine of its
+  // own.
+  bit tests_go   = 0;
+  bit test_found = 0;
+  bit test_over  = 0;
+
+  initial begin : run_workload
+    wait (tests_go);
+    if (test_name == "workload") begin
+      test_found = 1;
+      test_workload();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_resets
+    wait (tests_go);
+    if (test_name == "resets") begin
+      test_found = 1;
+      test_resets();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_reset_min
+    wait (tests_go);
+    if (test_name == "reset_min") begin
+      test_found = 1;
+      test_reset_min();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_log_overflow
+    wait (tests_go);
+    if (test_name == "log_overflow") begin
+      test_found = 1;
+      test_log_overflow();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_selftest_reset
+    wait (tests_go);
+    if (test_name == "selftest_reset") begin
+      test_found = 1;
+      test_selftest_reset();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_fuse_reset
+    wait (tests_go);
+    if (test_name == "fuse_reset") begin
+      test_found = 1;
+      test_fuse_reset();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_lost_read
+    wait (tests_go);
+    if (test_name == "lost_read") begin
+      test_found = 1;
+      test_lost_read();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_rclk_phase
+    wait (tests_go);
+    if (test_name == "rclk_phase") begin
+      test_found = 1;
+      test_rclk_phase();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_row_fast
+    wait (tests_go);
+    if (test_name == "row_fast") begin
+      test_found = 1;
+      test_row_fast();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_tsv_pin
+    wait (tests_go);
+    if (test_name == "tsv_pin") begin
+      test_found = 1;
+      test_tsv_pin();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_apb
+    wait (tests_go);
+    if (test_name == "apb") begin
+      test_found = 1;
+      test_apb();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_selftest_fail
+    wait (tests_go);
+    if (test_name == "selftest_fail") begin
+      test_found = 1;
+      test_selftest_fail();
+      test_over = 1;
+    end
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    half_ns            = period_ns / 2.0;
+    rclk_phase_ns[0]   = 0.31 * period_ns;
+    rclk_phase_ns[1]   = 0.67 * period_ns;
+    rclk_stretch_ns[0] = 0.0;
+    rclk_stretch_ns[1] = 0.0;
+    rclk_current_ns[0] = rclk_phase_ns[0];
+    rclk_current_ns[1] = rclk_phase_ns[1];
+    macro_fault_pkg::fault_enable = 0;
+    errors              = 0;
+    fuse_ready_mode     = 0;
+    fuse_ready          = 1'b0;
+    fuse_enable_written = 0;
+    fuse_pending        = 0;
+    core_reset_seen     = 0;
+    repairs_received    = 0;
+    tests_go            = 0;
+    test_found          = 0;
+    test_over           = 0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    scan_in             = '0;
+    map_known[0]        = 0;
+    map_known[1]        = 0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int e = 0; e < 256; e++)
+        map_new[lane][e] = 0;
+    default_settings();
+
+    // both resets fall before any clock edge, from whatever state the
+    // simulator started in
+    rst_core_n = 1'b1;
+    presetn    = 1'b1;
+    #0.2;
+    rst_core_n = 1'b0;
+    presetn    = 1'b0;
+    #0.05;
+    core_reset_seen = 1;
+
+    tests_go = 1;
+    wait (test_found || $realtime > 1.0);
+    if (!test_found)
+      fail($sformatf("unknown test %s", test_name));
+    else
+      wait (test_over);
+
+    #100;
+    note($sformatf("%0d APB transfers, longest wait %0d pclk cycles", u_apb.transfers, u_apb.wait_cycles_max));
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else
+      $fatal(1, "BENCH FAIL: %0d errors", total_errors());
+  end
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    $fatal(1, "BENCH FAIL: watchdog after %0.0f ns in test %s", WATCHDOG_NS, test_name);
+  end
+
+endmodule
