@@ -23,6 +23,7 @@ module address_generator (
   output logic        segment_column_fast,
   output logic [1:0]  segment_sid,
   output logic [3:0]  segment_bank,
+  output logic [15:0] segment_bank_select,
   output logic [15:0] segment_row,
   output logic [5:0]  segment_column
 );
@@ -54,11 +55,6 @@ module address_generator (
   logic [15:0] row_last;
   logic [5:0]  column_last;
 
-  logic        start_column_fast;
-
-  // A row-fast sweep over one bank and one row is a column sweep of that row.
-  assign start_column_fast = ~order_row_fast | ((bank_low == bank_high) & (row_low == row_high));
-
   always_ff @(posedge clk) begin
     if (reset) begin
       down                <= 1'b0;
@@ -73,7 +69,7 @@ module address_generator (
       column_last         <= '0;
     end else if (element_start) begin
       down                <= direction_down;
-      segment_column_fast <= start_column_fast;
+      segment_column_fast <= ~order_row_fast;
       sid_first           <= direction_down ? sid_high : sid_low;
       bank_first          <= direction_down ? bank_high : bank_low;
       row_first           <= direction_down ? row_high : row_low;
@@ -107,7 +103,8 @@ module address_generator (
   // A segment is the run of accesses that an element makes to one row of one
   // bank, so it covers the whole column range in column-fast order and one
   // address in row-fast order. Banks step fastest in both orders, and only
-  // row-fast sweeps step the column, after the row.
+  // row-fast sweeps step the column, after the row. The bank is also kept
+  // one-hot, for the bank state checks of the activate.
   assign step_row     = bank_end;
   assign step_column  = ~segment_column_fast & bank_end & row_end;
   assign step_sid     = bank_end & row_end & column_end;
@@ -116,17 +113,19 @@ module address_generator (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      segment_valid  <= 1'b0;
-      segment_sid    <= '0;
-      segment_bank   <= '0;
-      segment_row    <= '0;
-      segment_column <= '0;
+      segment_valid       <= 1'b0;
+      segment_sid         <= '0;
+      segment_bank        <= '0;
+      segment_bank_select <= 16'd1;
+      segment_row         <= '0;
+      segment_column      <= '0;
     end else if (element_start) begin
-      segment_valid  <= 1'b1;
-      segment_sid    <= direction_down ? sid_high : sid_low;
-      segment_bank   <= direction_down ? bank_high : bank_low;
-      segment_row    <= direction_down ? row_high : row_low;
-      segment_column <= direction_down ? column_high : column_low;
+      segment_valid       <= 1'b1;
+      segment_sid         <= direction_down ? sid_high : sid_low;
+      segment_bank        <= direction_down ? bank_high : bank_low;
+      segment_bank_select <= 16'd1 << (direction_down ? bank_high : bank_low);
+      segment_row         <= direction_down ? row_high : row_low;
+      segment_column      <= direction_down ? column_high : column_low;
     end else if (stop) begin
       segment_valid <= 1'b0;
     end else if (advance) begin
@@ -135,11 +134,14 @@ module address_generator (
       end
 
       if (bank_end) begin
-        segment_bank <= bank_first;
+        segment_bank        <= bank_first;
+        segment_bank_select <= 16'd1 << bank_first;
       end else if (down) begin
-        segment_bank <= segment_bank - 4'd1;
+        segment_bank        <= segment_bank - 4'd1;
+        segment_bank_select <= segment_bank_select >> 1;
       end else begin
-        segment_bank <= segment_bank + 4'd1;
+        segment_bank        <= segment_bank + 4'd1;
+        segment_bank_select <= segment_bank_select << 1;
       end
 
       if (step_row) begin

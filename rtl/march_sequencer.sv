@@ -99,11 +99,14 @@ module march_sequencer (
   localparam logic [1:0] ROW_ACT23   = 2'b10;
   localparam logic [1:0] ROW_PRE     = 2'b11;
   localparam logic [1:0] SUB_PRE     = 2'b00;
+  localparam logic [1:0] SUB_PREA    = 2'b01;
   localparam logic [1:0] SUB_REFRESH = 2'b10;
 
-  localparam int SLOTS = 4;
-  localparam int BANKS = 16;
-  localparam int REFRESH_WINDOWS = 4;
+  // Every queued segment holds a bank of its own open, so sixteen slots
+  // never limit the activates.
+  localparam int SLOTS          = 16;
+  localparam int BANKS          = 16;
+  localparam int REFRESH_GROUPS = 4;
 
   typedef enum logic [2:0] {
     RUN_IDLE,
@@ -136,66 +139,90 @@ module march_sequencer (
   logic [27:0] run_address_high;
   logic [6:0]  act_to_column;
   logic [6:0]  act_to_precharge;
+  logic [6:0]  act_to_write_precharge;
   logic [6:0]  act_to_act;
   logic [6:0]  precharge_to_act;
   logic [6:0]  late_precharge_to_act;
   logic [6:0]  late_write_precharge_to_act;
   logic [6:0]  late_write_recovery;
   logic [6:0]  write_precharge_sum;
+  logic [6:0]  ras_plus_two;
   logic [5:0]  read_to_write;
   logic [5:0]  write_to_read;
   logic [15:0] refresh_interval;
   logic [9:0]  refresh_cycle;
+  logic [9:0]  refresh_group_span;
   logic        refresh_on;
+  logic [7:0]  lookahead_limit;
+  logic        act_before_precharge;
+  logic [6:0]  first_column_or_close;
 
   logic        start_taken;
 
   assign start_taken         = start_request & (run_state == RUN_IDLE);
   assign write_precharge_sum = {1'b0, cfg_t_wr} + {1'b0, cfg_t_rp};
+  assign ras_plus_two        = {1'b0, cfg_t_ras} + 7'd2;
+
+  always_comb begin
+    if (cfg_t_ras > cfg_t_rcd) begin
+      first_column_or_close = ras_plus_two;
+    end else begin
+      first_column_or_close = {1'b0, cfg_t_rcd} + 7'd2;
+    end
+  end
 
   // Activate timing counts from ACT1, two slots before the ACT3 that the
   // rules name, so two cycles are added once here. tRRD runs from ACT3 to
   // the next ACT1. Column commands reach the bank timers a cycle late, so
-  // their values are one cycle short.
+  // their values are one cycle short. A WRA precharges tWR after its own
+  // cycle, so it may go tWR earlier than tRAS.
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_lane_enable        <= 2'b11;
-      run_address_low        <= '0;
-      run_address_high       <= '1;
-      run_seed               <= 32'd1;
-      run_read_timeout       <= 16'd1024;
-      run_tsv_threshold      <= 16'd64;
-      act_to_column          <= 7'd14;
-      act_to_precharge       <= 7'd30;
-      act_to_act             <= 7'd6;
-      precharge_to_act       <= 7'd12;
+      run_lane_enable             <= 2'b11;
+      run_address_low             <= '0;
+      run_address_high            <= '1;
+      run_seed                    <= 32'd1;
+      run_read_timeout            <= 16'd1024;
+      run_tsv_threshold           <= 16'd64;
+      act_to_column               <= 7'd14;
+      act_to_precharge            <= 7'd30;
+      act_to_write_precharge      <= 7'd16;
+      act_to_act                  <= 7'd6;
+      precharge_to_act            <= 7'd12;
       late_precharge_to_act       <= 7'd11;
       late_write_precharge_to_act <= 7'd25;
       late_write_recovery         <= 7'd13;
-      read_to_write          <= 6'd4;
-      write_to_read          <= 6'd8;
-      refresh_interval       <= 16'd68;
-      refresh_cycle          <= 10'd180;
-      refresh_on             <= 1'b1;
+      read_to_write               <= 6'd4;
+      write_to_read               <= 6'd8;
+      refresh_interval            <= 16'd68;
+      refresh_cycle               <= 10'd180;
+      refresh_group_span          <= 10'd90;
+      refresh_on                  <= 1'b1;
+      lookahead_limit             <= 8'd44;
+      act_before_precharge        <= 1'b1;
     end else if (start_taken) begin
-      run_lane_enable        <= cfg_lane_enable;
-      run_address_low        <= cfg_address_low;
-      run_address_high       <= cfg_address_high;
-      run_seed               <= cfg_seed;
-      run_read_timeout       <= cfg_read_timeout;
-      run_tsv_threshold      <= cfg_tsv_threshold;
-      act_to_column          <= {1'b0, cfg_t_rcd} + 7'd2;
-      act_to_precharge       <= {1'b0, cfg_t_ras} + 7'd2;
-      act_to_act             <= {1'b0, cfg_t_rrd} + 7'd2;
-      precharge_to_act       <= {1'b0, cfg_t_rp};
+      run_lane_enable             <= cfg_lane_enable;
+      run_address_low             <= cfg_address_low;
+      run_address_high            <= cfg_address_high;
+      run_seed                    <= cfg_seed;
+      run_read_timeout            <= cfg_read_timeout;
+      run_tsv_threshold           <= cfg_tsv_threshold;
+      act_to_column               <= {1'b0, cfg_t_rcd} + 7'd2;
+      act_to_precharge            <= ras_plus_two;
+      act_to_write_precharge      <= (ras_plus_two > {1'b0, cfg_t_wr}) ? ras_plus_two - {1'b0, cfg_t_wr} : 7'd0;
+      act_to_act                  <= {1'b0, cfg_t_rrd} + 7'd2;
+      precharge_to_act            <= {1'b0, cfg_t_rp};
       late_precharge_to_act       <= (cfg_t_rp == 6'd0) ? 7'd0 : {1'b0, cfg_t_rp} - 7'd1;
       late_write_precharge_to_act <= (write_precharge_sum == 7'd0) ? 7'd0 : write_precharge_sum - 7'd1;
       late_write_recovery         <= (cfg_t_wr == 6'd0) ? 7'd0 : {1'b0, cfg_t_wr} - 7'd1;
-      read_to_write          <= cfg_t_rtw;
-      write_to_read          <= cfg_t_wtr;
-      refresh_interval       <= cfg_refresh_interval;
-      refresh_cycle          <= cfg_t_rfc;
-      refresh_on             <= (cfg_refresh_interval != 16'd0);
+      read_to_write               <= cfg_t_rtw;
+      write_to_read               <= cfg_t_wtr;
+      refresh_interval            <= cfg_refresh_interval;
+      refresh_cycle               <= cfg_t_rfc;
+      refresh_group_span          <= (cfg_t_rfc < 10'd2) ? 10'd1 : (cfg_t_rfc + 10'd1) >> 1;
+      refresh_on                  <= (cfg_refresh_interval != 16'd0);
+      lookahead_limit             <= {1'b0, first_column_or_close} + {2'b0, cfg_t_rrd} + 8'd10;
+      act_before_precharge        <= (cfg_t_rrd >= 6'd2);
     end
   end
 
@@ -239,13 +266,12 @@ module march_sequencer (
   end
 
   // --------------------------------------------------------------------------
-  // Segment queue
+  // Sweep and activate candidate
   // --------------------------------------------------------------------------
 
   typedef struct packed {
     logic [1:0]  sid;
     logic [3:0]  bank;
-    logic [15:0] bank_select;
     logic [15:0] row;
     logic [5:0]  column;
     logic        column_fast;
@@ -254,16 +280,6 @@ module march_sequencer (
     logic [1:0]  last_op;
     logic [2:0]  code;
   } segment_t;
-
-  // Slot 0 is the head, whose columns are being issued. Valid slots and
-  // slots with their row activated each form a prefix of the queue, and a
-  // pop shifts every slot down by one, so the head is read without a mux.
-  segment_t         slot[SLOTS];
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0] slot_opened;
-  logic             queue_empty;
-
-  assign queue_empty = ~slot_valid[0];
 
   // Element being swept
   logic [7:0] element_operations;
@@ -274,13 +290,18 @@ module march_sequencer (
   logic       element_order;
   logic       element_down_next;
 
+  // The sweep's current segment is the next row to activate. It is taken
+  // into the queue in the cycle after its ACT1, which keeps the activate
+  // decision off the queue registers.
   logic        segment_valid;
   logic        segment_column_fast;
   logic [1:0]  segment_sid;
   logic [3:0]  segment_bank;
+  logic [15:0] segment_bank_select;
   logic [15:0] segment_row;
   logic [5:0]  segment_column;
-  logic        segment_push;
+  logic        opened_pending;
+  logic        candidate_new;
   segment_t    incoming;
 
   address_generator u_sweep (
@@ -292,21 +313,19 @@ module march_sequencer (
     .direction_down      (element_down_next),
     .order_row_fast      (element_order),
     .stop                (stop_cycle),
-    .segment_taken       (segment_push),
+    .segment_taken       (opened_pending),
     .segment_valid       (segment_valid),
     .segment_column_fast (segment_column_fast),
     .segment_sid         (segment_sid),
     .segment_bank        (segment_bank),
+    .segment_bank_select (segment_bank_select),
     .segment_row         (segment_row),
     .segment_column      (segment_column)
   );
 
-  assign segment_push = segment_valid & ~slot_valid[SLOTS-1] & ~stop_request;
-
   always_comb begin
     incoming.sid         = segment_sid;
     incoming.bank        = segment_bank;
-    incoming.bank_select = 16'd1 << segment_bank;
     incoming.row         = segment_row;
     incoming.column      = segment_column;
     incoming.column_fast = segment_column_fast;
@@ -317,6 +336,34 @@ module march_sequencer (
   end
 
   // --------------------------------------------------------------------------
+  // Segment queue
+  // --------------------------------------------------------------------------
+
+  // Every queued segment has its row activated. The head, whose columns
+  // are being issued, is a register of its own. Segments are written into
+  // the body at push and read from it into the head, so the late column
+  // issue only loads the head and never moves the body.
+  segment_t         body[SLOTS];
+  segment_t         head;
+  logic             head_valid;
+  logic [3:0]       body_write;
+  logic [3:0]       body_read;
+  logic             body_empty;
+  logic [4:0]       queued;
+  logic             queue_empty;
+  logic             queue_full;
+  logic             element_idle;
+  logic [6:0]       box_columns;
+  logic [8:0]       element_work;
+  logic [12:0]      queued_work;
+  logic             lookahead_ok;
+
+  assign body_empty   = (body_write == body_read);
+  assign queue_empty  = ~head_valid;
+  assign queue_full   = queued[4];
+  assign element_idle = ~segment_valid & ~opened_pending & queue_empty;
+
+  // --------------------------------------------------------------------------
   // Column issue for the head segment
   // --------------------------------------------------------------------------
 
@@ -325,6 +372,7 @@ module march_sequencer (
   logic [BANKS-1:0] close_pending;
   logic [BANKS-1:0] act_expired;
   logic [BANKS-1:0] precharge_expired;
+  logic [BANKS-1:0] write_precharge_expired;
   logic             read_to_write_expired;
   logic             write_to_read_expired;
   logic             act_to_act_expired;
@@ -333,31 +381,36 @@ module march_sequencer (
   logic [5:0] column;
   logic       column_fresh;
 
-  segment_t    head;
-  logic        head_valid;
-  logic        head_ready;
-  logic        head_precharge_ok;
-  logic [5:0]  column_start;
-  logic [5:0]  column_end;
-  logic [5:0]  access_column;
-  logic        op_write;
-  logic        op_polarity;
-  logic        op_last;
-  logic        segment_last;
-  logic        tag_block;
-  logic        turnaround_ok;
-  logic        issue;
-  logic        auto_precharge;
-  logic        write_to_head_bank;
-  logic [27:0] access_address;
-  logic [5:0]  next_column;
+  logic [BANKS-1:0] head_bank_select;
+  logic             head_ready;
+  logic             head_read_precharge_ok;
+  logic             head_write_precharge_ok;
+  logic [5:0]       column_start;
+  logic [5:0]       column_end;
+  logic [5:0]       access_column;
+  logic             op_write;
+  logic             op_polarity;
+  logic             op_last;
+  logic             segment_last;
+  logic             tag_block;
+  logic             turnaround_ok;
+  logic             precharge_ok;
+  logic             precharge_wait;
+  logic             issue;
+  logic             auto_precharge;
+  logic             write_to_head_bank;
+  logic             event_close;
+  logic             event_write;
+  logic [BANKS-1:0] event_bank;
+  logic [27:0]      access_address;
+  logic [5:0]       next_column;
 
-  assign head              = slot[0];
-  assign head_valid        = slot_valid[0] & slot_opened[0];
-  assign head_ready        = |(head.bank_select & act_expired);
-  assign head_precharge_ok = |(head.bank_select & precharge_expired);
-  assign column_start      = head.down ? run_address_high[5:0] : run_address_low[5:0];
-  assign column_end        = head.down ? run_address_low[5:0] : run_address_high[5:0];
+  assign head_bank_select        = BANKS'(1) << head.bank;
+  assign head_ready              = |(head_bank_select & act_expired);
+  assign head_read_precharge_ok  = |(head_bank_select & precharge_expired) & ~write_to_head_bank;
+  assign head_write_precharge_ok = |(head_bank_select & write_precharge_expired);
+  assign column_start            = head.down ? run_address_high[5:0] : run_address_low[5:0];
+  assign column_end              = head.down ? run_address_low[5:0] : run_address_high[5:0];
 
   always_comb begin
     if (~head.column_fast) begin
@@ -375,13 +428,17 @@ module march_sequencer (
   assign segment_last   = op_last & (~head.column_fast | (access_column == column_end));
   assign tag_block      = |(run_lane_enable & tag_stop);
   assign turnaround_ok  = op_write ? read_to_write_expired : (write_to_read_expired & ~tag_block);
-  assign issue          = head_valid & head_ready & turnaround_ok & ~stop_request;
-  // Auto-precharge needs tRAS met in the cycle of the column command itself,
-  // also for a WRA whose precharge only counts tWR later. A last access that
-  // comes too early goes out plain, and its bank gets a PRE in a free row slot.
-  // A write to the head bank in the cycle before has not yet reached its
-  // bank timer, so it also holds off auto-precharge.
-  assign auto_precharge = segment_last & head_precharge_ok & ~write_to_head_bank;
+  assign precharge_ok   = op_write ? head_write_precharge_ok : head_read_precharge_ok;
+
+  // The last access to a row closes it with RDA or WRA once tRAS allows. A
+  // row-fast segment waits for that, so the row slot carries activates
+  // only. A column-fast segment never waits, so that the column slot stays
+  // busy; a last access that comes too early goes out plain and its bank
+  // gets a PRE in a free row slot. A write to the head bank in the cycle
+  // before has not yet reached its bank timer, so it holds off an RDA.
+  assign precharge_wait = segment_last & ~head.column_fast & ~precharge_ok;
+  assign issue          = head_valid & head_ready & turnaround_ok & ~precharge_wait & ~stop_request;
+  assign auto_precharge = segment_last & precharge_ok;
   assign access_address = {head.sid, head.bank, head.row, access_column};
   assign next_column    = head.down ? access_column - 6'd1 : access_column + 6'd1;
 
@@ -411,14 +468,19 @@ module march_sequencer (
   // Row slot
   // --------------------------------------------------------------------------
 
+  // Precharge of every SID at the start of the program
+  logic        program_begin;
+  logic        prea_active;
+  logic [1:0]  prea_sid;
+  logic        prea_settled;
+
   // Refresh state
   logic [5:0]  refresh_pair;
-  logic [2:0]  refresh_pending;
+  logic        refresh_waiting;
+  logic        refresh_sent;
   logic        refresh_due;
-  logic [REFRESH_WINDOWS-1:0] refresh_window_expired;
-  logic [5:0]  refresh_window_pair[REFRESH_WINDOWS];
-  logic        refresh_window_free;
-  logic [1:0]  refresh_window_pick;
+  logic        refresh_blocked;
+  logic [6:0]  refresh_inflight;
 
   // Activate in flight
   logic [1:0]  act_phase;
@@ -426,86 +488,111 @@ module march_sequencer (
 
   // Candidates
   logic             precharge_any;
+  logic             row_free;
   logic [3:0]       precharge_bank;
   logic             refresh_bank_closed;
   logic             refresh_ok;
-  logic [SLOTS-1:0] open_select;
-  segment_t         open_segment;
-  logic             open_refresh_blocked;
   logic             open_ok;
 
   logic             row_precharge;
   logic             row_refresh;
   logic             row_act;
 
+  // A reset can leave DRAM banks open, so the program starts with one PREA
+  // to each SID in its first four row slots.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prea_active <= 1'b0;
+      prea_sid    <= '0;
+    end else if (program_begin) begin
+      prea_active <= 1'b1;
+      prea_sid    <= '0;
+    end else if (prea_active) begin
+      prea_active <= (prea_sid != 2'd3);
+      prea_sid    <= prea_sid + 2'd1;
+    end
+  end
+
+  // Every bank may have been open before the PREA, so no refresh goes out
+  // until tRP after it.
+  countdown_timer #(.WIDTH(7)) u_prea_to_refresh (
+    .clk          (clk),
+    .reset        (reset),
+    .load         (prea_active),
+    .load_value   (precharge_to_act),
+    .extend       (1'b0),
+    .extend_value (7'd0),
+    .expired      (prea_settled)
+  );
+
+  // A write in the cycle before has not yet reached its bank timer, so it
+  // holds off a PRE of that bank.
   always_comb begin
     precharge_any  = 1'b0;
     precharge_bank = '0;
     for (int b = BANKS - 1; b >= 0; b--) begin
-      if (close_pending[b] & precharge_expired[b]) begin
+      if (close_pending[b] & precharge_expired[b] & ~(event_write & event_bank[b])) begin
         precharge_any  = 1'b1;
         precharge_bank = 4'(b);
       end
     end
   end
 
-  // A refresh goes to a closed bank. An index held open under another SID
-  // leaves this SID's bank closed.
-  always_comb begin
-    if (bank_open[refresh_pair[3:0]]) begin
-      refresh_bank_closed = (bank_sid[refresh_pair[3:0]] != refresh_pair[5:4]);
-    end else begin
-      refresh_bank_closed = act_expired[refresh_pair[3:0]];
-    end
-  end
+  // A refresh goes to a closed bank, tRP after its precharge. The bank
+  // timers count per bank index, for the SID that last opened it, so an
+  // index opened under another SID since leaves this SID's bank closed.
+  // The bank of the refresh is kept one-hot beside refresh_pair, and the
+  // SID compare is registered for the SID of the next cycle's refresh. It
+  // sees an activate a cycle late, while ACT2 holds the row slot anyway.
+  logic [BANKS-1:0] refresh_bank_select;
+  logic [BANKS-1:0] bank_other_sid;
+  logic [BANKS-1:0] bank_closed;
+  logic [1:0]       refresh_sid_after;
 
-  always_comb begin
-    refresh_window_free = 1'b0;
-    refresh_window_pick = '0;
-    for (int w = REFRESH_WINDOWS - 1; w >= 0; w--) begin
-      if (refresh_window_expired[w]) begin
-        refresh_window_free = 1'b1;
-        refresh_window_pick = 2'(w);
-      end
-    end
-  end
+  assign refresh_sid_after = refresh_pair[5:4] + 2'd1;
 
-  assign refresh_ok = (refresh_pending != 3'd0) & refresh_bank_closed & refresh_window_free;
-
-  // Rows are opened in queue order, so the candidate is the first slot
-  // whose row is not yet activated.
-  always_comb begin
-    open_segment = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (i == 0) begin
-        open_select[i] = slot_valid[i] & ~slot_opened[i];
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset) begin
+        bank_other_sid[b] <= 1'b0;
+      end else if (row_refresh & (refresh_pair[3:0] == 4'd15)) begin
+        bank_other_sid[b] <= (bank_sid[b] != refresh_sid_after);
       end else begin
-        open_select[i] = slot_valid[i] & ~slot_opened[i] & slot_opened[i-1];
-      end
-      if (open_select[i]) begin
-        open_segment = open_segment | slot[i];
+        bank_other_sid[b] <= (bank_sid[b] != refresh_pair[5:4]);
       end
     end
   end
 
-  // A pending refresh holds off activates to its own bank so that it cannot
-  // be starved, and a recent one does so for tRFC.
   always_comb begin
-    open_refresh_blocked = (refresh_pending != 3'd0) & (refresh_pair == {open_segment.sid, open_segment.bank});
-    for (int w = 0; w < REFRESH_WINDOWS; w++) begin
-      if (~refresh_window_expired[w] & (refresh_window_pair[w] == {open_segment.sid, open_segment.bank})) begin
-        open_refresh_blocked = 1'b1;
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_closed[b] = bank_other_sid[b] ? prea_settled : (~bank_open[b] & act_expired[b]);
     end
   end
 
-  assign open_ok = (|open_select) & ~|(open_segment.bank_select & bank_open) &
-                   (|(open_segment.bank_select & act_expired)) & act_to_act_expired &
-                   ~open_refresh_blocked & ~stop_request;
+  assign refresh_bank_closed = |(refresh_bank_select & bank_closed);
 
-  assign row_precharge = (act_phase == 2'd0) & precharge_any;
-  assign row_refresh   = (act_phase == 2'd0) & ~precharge_any & refresh_ok;
-  assign row_act       = (act_phase == 2'd0) & ~precharge_any & ~refresh_ok & open_ok;
+  // A refresh never waits for a group (see below), and none goes to a pair
+  // still within tRFC of its last refresh. The in-flight count also takes a
+  // sent refresh a cycle late.
+  logic all_pairs_inflight;
+
+  assign all_pairs_inflight = refresh_inflight[6] | (refresh_sent & (refresh_inflight == 7'd63));
+  assign refresh_ok         = refresh_waiting & refresh_bank_closed & ~all_pairs_inflight;
+
+  // The candidate's checks against due and recent refreshes are registered,
+  // so a new candidate waits one cycle before its activate.
+  assign open_ok = segment_valid & ~candidate_new & ~opened_pending & ~queue_full & lookahead_ok &
+                   ~|(segment_bank_select & bank_open) & (|(segment_bank_select & act_expired)) &
+                   act_to_act_expired & ~refresh_blocked & ~stop_request;
+
+  // With tRRD of 2 or more every activate leaves a free row slot after its
+  // ACT3, so a PRE yields to a ready ACT1 or REFpb and takes that slot,
+  // and the activates keep their spacing. With a shorter tRRD no slot is
+  // left over, and the PRE goes first so that it is not starved.
+  assign row_free      = (act_phase == 2'd0) & ~prea_active;
+  assign row_precharge = row_free & precharge_any & (~act_before_precharge | ~open_ok);
+  assign row_refresh   = row_free & ~row_precharge & refresh_ok;
+  assign row_act       = row_free & ~(precharge_any & ~act_before_precharge) & ~refresh_ok & open_ok;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -513,7 +600,7 @@ module march_sequencer (
       act_row   <= '0;
     end else if (row_act) begin
       act_phase <= 2'd1;
-      act_row   <= open_segment.row[13:0];
+      act_row   <= segment_row[13:0];
     end else if (act_phase == 2'd1) begin
       act_phase <= 2'd2;
     end else begin
@@ -521,78 +608,100 @@ module march_sequencer (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      opened_pending <= 1'b0;
+      candidate_new  <= 1'b0;
+    end else begin
+      opened_pending <= row_act;
+      candidate_new  <= element_start | opened_pending;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Queue update
   // --------------------------------------------------------------------------
 
-  // The next state is formed for both outcomes of the column issue, which
-  // settles late, and picked by it at the end.
-  logic             pop;
-  segment_t         slot_hold[SLOTS];
-  segment_t         slot_shift[SLOTS];
-  logic [SLOTS-1:0] valid_hold;
-  logic [SLOTS-1:0] valid_shift;
-  logic [SLOTS-1:0] opened_hold;
-  logic [SLOTS-1:0] opened_shift;
+  // A push always writes the body, also when the segment goes straight on
+  // into the head; the read pointer then passes over it. The count of
+  // queued segments takes a pop a cycle late, which only holds an activate
+  // back for that cycle.
+  logic     push;
+  logic     pop;
+  logic     popped;
+  logic     head_available;
+  logic     head_load;
+  segment_t head_source;
 
-  assign pop = issue & segment_last;
+  assign push           = opened_pending;
+  assign pop            = issue & segment_last;
+  assign head_available = ~body_empty | push;
+  assign head_load      = (pop | ~head_valid) & head_available;
+  assign head_source    = body_empty ? incoming : body[body_read];
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      logic lands_hold;
-      logic lands_shift;
-      logic above_valid;
-      logic above_opened;
-
-      if (i == 0) begin
-        lands_hold = segment_push & ~slot_valid[i];
-      end else begin
-        lands_hold = segment_push & ~slot_valid[i] & slot_valid[i-1];
+  always_ff @(posedge clk) begin
+    if (reset | stop_cycle) begin
+      body_write <= '0;
+      body_read  <= '0;
+      head_valid <= 1'b0;
+      popped     <= 1'b0;
+      queued     <= '0;
+    end else begin
+      if (push) begin
+        body_write <= body_write + 4'd1;
       end
-      slot_hold[i]   = lands_hold ? incoming : slot[i];
-      valid_hold[i]  = slot_valid[i] | lands_hold;
-      opened_hold[i] = slot_opened[i] | (row_act & open_select[i]);
-
-      if (i == SLOTS - 1) begin
-        above_valid     = 1'b0;
-        above_opened    = 1'b0;
-        slot_shift[i]   = incoming;
-      end else begin
-        above_valid   = slot_valid[i+1];
-        above_opened  = slot_opened[i+1] | (row_act & open_select[i+1]);
-        slot_shift[i] = slot[i+1];
+      if (head_load) begin
+        body_read <= body_read + 4'd1;
       end
-      lands_shift = segment_push & ~above_valid & slot_valid[i];
-      if (lands_shift) begin
-        slot_shift[i] = incoming;
-      end
-      valid_shift[i]  = above_valid | lands_shift;
-      opened_shift[i] = above_opened;
+      head_valid <= head_load | (head_valid & ~pop);
+      popped     <= pop;
+      queued     <= queued + {4'd0, push} - {4'd0, popped};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset | stop_cycle) begin
-      slot_valid  <= '0;
-      slot_opened <= '0;
-    end else if (pop) begin
-      slot_valid  <= valid_shift;
-      slot_opened <= opened_shift;
-    end else begin
-      slot_valid  <= valid_hold;
-      slot_opened <= opened_hold;
+    if (reset) begin
+      head <= '0;
+    end else if (head_load) begin
+      head <= head_source;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (reset) begin
-        slot[i] <= '0;
-      end else if (pop) begin
-        slot[i] <= slot_shift[i];
-      end else begin
-        slot[i] <= slot_hold[i];
+        body[i] <= '0;
+      end else if (push & (body_write == 4'(i))) begin
+        body[i] <= incoming;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Activate lookahead
+  // --------------------------------------------------------------------------
+
+  // A row is opened only when the column accesses queued ahead of it come
+  // to no more than tRCD or tRAS, tRRD and a margin, counted at one cycle
+  // each. Sixteen slots would otherwise let a column-fast sweep open banks
+  // hundreds of cycles before their turn, and a refresh of such a bank
+  // would wait all that time.
+  assign box_columns = {1'b0, run_address_high[5:0]} - {1'b0, run_address_low[5:0]} + 7'd1;
+
+  // The count takes each access a cycle after its issue, which keeps the
+  // issue decision out of the adder. The limit is a margin, so the lag is
+  // of no account.
+  logic issued;
+
+  always_ff @(posedge clk) begin
+    if (reset | stop_cycle) begin
+      issued       <= 1'b0;
+      queued_work  <= '0;
+      lookahead_ok <= 1'b1;
+    end else begin
+      issued       <= issue;
+      queued_work  <= queued_work + (push ? {4'd0, element_work} : 13'd0) - {12'd0, issued};
+      lookahead_ok <= (queued_work <= {5'd0, lookahead_limit});
     end
   end
 
@@ -600,48 +709,48 @@ module march_sequencer (
   // Bank state and timers
   // --------------------------------------------------------------------------
 
-  logic             issue_read;
-  logic             issue_write;
-  logic             event_close;
-  logic             event_write;
-  logic             event_plain_last;
-  logic [BANKS-1:0] event_bank;
+  logic issue_read;
+  logic issue_write;
 
   assign issue_read  = issue & ~op_write;
   assign issue_write = issue & op_write;
 
   // Column commands update the bank state one cycle late, which keeps the
   // column issue decision out of the bank timer paths. A bank closed by an
-  // auto-precharge therefore looks open for one more cycle.
+  // auto-precharge therefore looks open for one more cycle. Only the PRE
+  // request of a plain last access is taken in its own cycle, so that the
+  // PRE can go out at tRAS when that access came one cycle before.
+  logic plain_last;
+
+  assign plain_last = issue & segment_last & ~auto_precharge;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_close      <= 1'b0;
-      event_write      <= 1'b0;
-      event_plain_last <= 1'b0;
-      event_bank       <= '0;
+      event_close <= 1'b0;
+      event_write <= 1'b0;
+      event_bank  <= '0;
     end else begin
-      event_close      <= issue & auto_precharge;
-      event_write      <= issue_write;
-      event_plain_last <= issue & segment_last & ~auto_precharge;
-      event_bank       <= head.bank_select;
+      event_close <= issue & auto_precharge;
+      event_write <= issue_write;
+      event_bank  <= head_bank_select;
     end
   end
 
-  assign write_to_head_bank = event_write & |(event_bank & head.bank_select);
+  assign write_to_head_bank = event_write & |(event_bank & head_bank_select);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic opens;
     logic closes_by_column;
     logic closes_by_precharge;
-    logic plain_last;
+    logic closes_later;
     logic open_next;
-    logic act_load;
-    logic [6:0] act_value;
+    logic close_load;
+    logic [6:0] close_value;
 
-    assign opens               = row_act & open_segment.bank_select[b];
+    assign opens               = row_act & segment_bank_select[b];
     assign closes_by_column    = event_close & event_bank[b];
     assign closes_by_precharge = row_precharge & (precharge_bank == 4'(b));
-    assign plain_last          = event_plain_last & event_bank[b];
+    assign closes_later        = plain_last & head_bank_select[b];
     assign open_next           = opens | (bank_open[b] & ~closes_by_column & ~closes_by_precharge);
 
     always_ff @(posedge clk) begin
@@ -651,81 +760,106 @@ module march_sequencer (
         close_pending[b] <= 1'b0;
       end else begin
         bank_open[b]     <= open_next;
-        close_pending[b] <= open_next & (close_pending[b] | plain_last | stop_cycle);
+        close_pending[b] <= open_next & (close_pending[b] | closes_later | stop_cycle);
         if (opens) begin
-          bank_sid[b] <= open_segment.sid;
+          bank_sid[b] <= segment_sid;
         end
       end
     end
 
     always_comb begin
-      act_load  = opens | closes_by_column | closes_by_precharge;
-      act_value = precharge_to_act;
-      if (opens) begin
-        act_value = act_to_column;
-      end else if (closes_by_column & event_write) begin
-        act_value = late_write_precharge_to_act;
+      if (closes_by_column & event_write) begin
+        close_value = late_write_precharge_to_act;
       end else if (closes_by_column) begin
-        act_value = late_precharge_to_act;
+        close_value = late_precharge_to_act;
+      end else begin
+        close_value = precharge_to_act;
       end
     end
 
-    // tRCD after an activate, tRP after a precharge (tWR plus tRP after a WRA)
+    // A PREA at the program start precharges every bank of its SID.
+    assign close_load = closes_by_column | closes_by_precharge | prea_active;
+
+    // tRCD after an activate, tRP after a precharge (tWR plus tRP after a
+    // WRA). A bank closes only after its column accesses, long after tRCD,
+    // so the close restarts the timer as an extend does, and the late
+    // activate decision only picks the load at the end.
     countdown_timer #(.WIDTH(7)) u_act_timer (
-      .clk     (clk),
-      .reset   (reset),
-      .load    (act_load),
-      .extend  (1'b0),
-      .value   (act_value),
-      .expired (act_expired[b])
+      .clk          (clk),
+      .reset        (reset),
+      .load         (opens),
+      .load_value   (act_to_column),
+      .extend       (close_load),
+      .extend_value (close_value),
+      .expired      (act_expired[b])
     );
 
-    // Earliest precharge, tRAS after the activate and tWR after every write
+    // Earliest PRE or RDA, tRAS after the activate and tWR after every write
     countdown_timer #(.WIDTH(7)) u_precharge_timer (
-      .clk     (clk),
-      .reset   (reset),
-      .load    (opens),
-      .extend  (event_write & event_bank[b]),
-      .value   (opens ? act_to_precharge : late_write_recovery),
-      .expired (precharge_expired[b])
+      .clk          (clk),
+      .reset        (reset),
+      .load         (opens),
+      .load_value   (act_to_precharge),
+      .extend       (event_write & event_bank[b]),
+      .extend_value (late_write_recovery),
+      .expired      (precharge_expired[b])
+    );
+
+    // Earliest WRA, whose precharge counts tWR after its cycle
+    countdown_timer #(.WIDTH(7)) u_write_precharge_timer (
+      .clk          (clk),
+      .reset        (reset),
+      .load         (opens),
+      .load_value   (act_to_write_precharge),
+      .extend       (1'b0),
+      .extend_value (7'd0),
+      .expired      (write_precharge_expired[b])
     );
   end
 
   countdown_timer #(.WIDTH(6)) u_read_to_write (
-    .clk     (clk),
-    .reset   (reset),
-    .load    (issue_read),
-    .extend  (1'b0),
-    .value   (read_to_write),
-    .expired (read_to_write_expired)
+    .clk          (clk),
+    .reset        (reset),
+    .load         (issue_read),
+    .load_value   (read_to_write),
+    .extend       (1'b0),
+    .extend_value (6'd0),
+    .expired      (read_to_write_expired)
   );
 
   countdown_timer #(.WIDTH(6)) u_write_to_read (
-    .clk     (clk),
-    .reset   (reset),
-    .load    (issue_write),
-    .extend  (1'b0),
-    .value   (write_to_read),
-    .expired (write_to_read_expired)
+    .clk          (clk),
+    .reset        (reset),
+    .load         (issue_write),
+    .load_value   (write_to_read),
+    .extend       (1'b0),
+    .extend_value (6'd0),
+    .expired      (write_to_read_expired)
   );
 
   countdown_timer #(.WIDTH(7)) u_act_to_act (
-    .clk     (clk),
-    .reset   (reset),
-    .load    (row_act),
-    .extend  (1'b0),
-    .value   (act_to_act),
-    .expired (act_to_act_expired)
+    .clk          (clk),
+    .reset        (reset),
+    .load         (row_act),
+    .load_value   (act_to_act),
+    .extend       (1'b0),
+    .extend_value (7'd0),
+    .expired      (act_to_act_expired)
   );
 
   // --------------------------------------------------------------------------
-  // Refresh
+  // Refresh schedule
   // --------------------------------------------------------------------------
 
-  logic       refresh_running;
-  logic [7:0] refresh_count_low;
-  logic [7:0] refresh_count_high;
-  logic       refresh_carry;
+  logic        refresh_running;
+  logic [7:0]  refresh_count_low;
+  logic [7:0]  refresh_count_high;
+  logic        refresh_carry;
+  logic [5:0]  pending_low;
+  logic [9:0]  pending_high;
+  logic        pending_carry;
+  logic        pending_borrow;
+  logic        pending_small;
 
   // The interval counter counts up from 1 in two halves, the carry into
   // the upper half taken from a flop, to keep the 16-bit increment short.
@@ -744,44 +878,186 @@ module march_sequencer (
     end
   end
 
+  // Refreshes that fall due behind one that waits for its bank are counted,
+  // never dropped. The count stays far below its limit, because every due
+  // pair is barred from activates and so waits at most for one row visit.
+  // A sent refresh leaves the count a cycle late, to keep the refresh
+  // decision out of the counter; the count is then one high for a cycle,
+  // and refresh_waiting, a flop of its own, allows for that. The count is
+  // kept as six low bits and a count of 64s that takes their carry or
+  // borrow a cycle later.
+  logic       pending_up;
+  logic       pending_down;
+  logic       count_at_sent;
+  logic       count_above_sent;
+  logic       waiting_after;
+  logic       waiting_unless_sent;
+
+  assign pending_up    = refresh_due & ~refresh_sent;
+  assign pending_down  = ~refresh_due & refresh_sent;
+  assign pending_small = ((pending_high == 10'd0) & ~pending_carry) | ((pending_high == 10'd1) & pending_borrow);
+
+  assign count_at_sent    = pending_small & (refresh_sent ? (pending_low == 6'd1) : (pending_low == 6'd0));
+  assign count_above_sent = pending_small & (refresh_sent ? (pending_low == 6'd2) : (pending_low == 6'd1));
+
+  // Outstanding refreshes in the next cycle, without and with a send now
+  assign waiting_unless_sent = ~(count_at_sent & ~refresh_due);
+  assign waiting_after       = ~(count_at_sent | (count_above_sent & ~refresh_due));
+
   always_ff @(posedge clk) begin
     if (reset | ~running_program) begin
-      refresh_pending <= '0;
-      refresh_pair    <= '0;
+      pending_low         <= '0;
+      pending_high        <= '0;
+      pending_carry       <= 1'b0;
+      pending_borrow      <= 1'b0;
+      refresh_sent        <= 1'b0;
+      refresh_waiting     <= 1'b0;
+      refresh_pair        <= '0;
+      refresh_bank_select <= BANKS'(1);
     end else begin
-      if (row_refresh) begin
-        refresh_pair <= refresh_pair + 6'd1;
+      if (pending_up) begin
+        pending_low <= pending_low + 6'd1;
+      end else if (pending_down) begin
+        pending_low <= pending_low - 6'd1;
       end
-
-      if (refresh_due & ~row_refresh & (refresh_pending != 3'd7)) begin
-        refresh_pending <= refresh_pending + 3'd1;
-      end else if (~refresh_due & row_refresh) begin
-        refresh_pending <= refresh_pending - 3'd1;
+      pending_carry  <= pending_up & (pending_low == 6'd63);
+      pending_borrow <= pending_down & (pending_low == 6'd0);
+      if (pending_carry) begin
+        pending_high <= pending_high + 10'd1;
+      end else if (pending_borrow) begin
+        pending_high <= pending_high - 10'd1;
+      end
+      refresh_sent    <= row_refresh;
+      refresh_waiting <= row_refresh ? waiting_after : waiting_unless_sent;
+      if (row_refresh) begin
+        refresh_pair        <= refresh_pair + 6'd1;
+        refresh_bank_select <= {refresh_bank_select[BANKS-2:0], refresh_bank_select[BANKS-1]};
       end
     end
   end
 
-  for (genvar w = 0; w < REFRESH_WINDOWS; w++) begin : g_refresh_window
-    logic taken;
+  // --------------------------------------------------------------------------
+  // Refreshes within tRFC
+  // --------------------------------------------------------------------------
 
-    assign taken = row_refresh & (refresh_window_pick == 2'(w));
+  // Refreshes go out in pair order, so the pairs refreshed less than tRFC
+  // ago are the refresh_inflight pairs just behind refresh_pair, starting
+  // at refresh_oldest. They are kept in groups: a refresh joins the newest
+  // group while that group is younger than half of tRFC, and restarts its
+  // tRFC timer, else it opens a new group. A pair is then held for at most
+  // half of tRFC more than it must be. Groups open at least half of tRFC
+  // apart and live at most that plus tRFC, so at most three live at once
+  // and the fourth entry is never needed for a new one.
+  logic [5:0]  refresh_oldest;
+  logic [6:0]  group_count[REFRESH_GROUPS];
+  logic [REFRESH_GROUPS-1:0] group_expired;
+  logic [1:0]  group_first;
+  logic [1:0]  group_last;
+  logic [2:0]  group_used;
+  logic [9:0]  group_age;
+  logic        group_open;
+  logic        group_retire;
+  logic [6:0]  group_retire_count;
+
+  assign group_open         = (group_used != 3'd0) & ~group_expired[group_last] & (group_age < refresh_group_span);
+  assign group_retire       = (group_used != 3'd0) & group_expired[group_first];
+  assign group_retire_count = group_count[group_first];
+
+  always_ff @(posedge clk) begin
+    if (reset | ~running_program) begin
+      group_first <= '0;
+      group_last  <= '0;
+      group_used  <= '0;
+      group_age   <= '0;
+    end else begin
+      if (group_retire) begin
+        group_first <= group_first + 2'd1;
+      end
+
+      if (row_refresh & ~group_open) begin
+        group_last <= (group_used == 3'd0) ? group_first : group_last + 2'd1;
+        group_age  <= 10'd1;
+      end else if (group_age < refresh_group_span) begin
+        group_age <= group_age + 10'd1;
+      end
+
+      if ((row_refresh & ~group_open) & ~group_retire) begin
+        group_used <= group_used + 3'd1;
+      end else if (~(row_refresh & ~group_open) & group_retire) begin
+        group_used <= group_used - 3'd1;
+      end
+    end
+  end
+
+  // When the ring is empty, the retiring pointer already points at the
+  // entry that the next group takes.
+  for (genvar g = 0; g < REFRESH_GROUPS; g++) begin : g_refresh_group
+    logic joins;
+    logic opens_here;
+
+    assign joins      = row_refresh & group_open & (group_last == 2'(g));
+    assign opens_here = row_refresh & ~group_open &
+                        (((group_used == 3'd0) & (group_first == 2'(g))) |
+                         ((group_used != 3'd0) & (group_last + 2'd1 == 2'(g))));
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        refresh_window_pair[w] <= '0;
-      end else if (taken) begin
-        refresh_window_pair[w] <= refresh_pair;
+        group_count[g] <= '0;
+      end else if (opens_here) begin
+        group_count[g] <= 7'd1;
+      end else if (joins) begin
+        group_count[g] <= group_count[g] + 7'd1;
       end
     end
 
     countdown_timer #(.WIDTH(10)) u_refresh_cycle (
-      .clk     (clk),
-      .reset   (reset),
-      .load    (taken),
-      .extend  (1'b0),
-      .value   (refresh_cycle),
-      .expired (refresh_window_expired[w])
+      .clk          (clk),
+      .reset        (reset | ~running_program),
+      .load         (opens_here | joins),
+      .load_value   (refresh_cycle),
+      .extend       (1'b0),
+      .extend_value (10'd0),
+      .expired      (group_expired[g])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ~running_program) begin
+      refresh_oldest   <= '0;
+      refresh_inflight <= '0;
+    end else begin
+      if (group_retire) begin
+        refresh_oldest <= refresh_oldest + group_retire_count[5:0];
+      end
+
+      if (group_retire) begin
+        refresh_inflight <= refresh_inflight + {6'd0, refresh_sent} - group_retire_count;
+      end else if (refresh_sent) begin
+        refresh_inflight <= refresh_inflight + 7'd1;
+      end
+    end
+  end
+
+  // No ACT1 goes to a pair whose refresh is due or was sent less than tRFC
+  // ago. Those pairs form one run from refresh_oldest, whose length is
+  // registered together with the check of the candidate. The refresh that
+  // falls due in this cycle is counted in already. A sent refresh moves
+  // from the pending count to the in-flight count in one step, so the sum
+  // is exact.
+  logic [5:0] candidate_offset;
+  logic [6:0] pending_capped;
+  logic [7:0] barred_length;
+
+  assign candidate_offset = {segment_sid, segment_bank} - refresh_oldest;
+  assign pending_capped   = pending_small ? {1'b0, pending_low} : 7'd64;
+  assign barred_length    = {1'b0, refresh_inflight} + {1'b0, pending_capped} + {7'd0, refresh_due};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refresh_blocked <= 1'b0;
+    end else begin
+      refresh_blocked <= refresh_running & (barred_length > {2'b0, candidate_offset});
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -805,7 +1081,9 @@ module march_sequencer (
 
   always_comb begin
     row_slot_next = {ROW_NOP, 8'd0};
-    if (act_phase == 2'd1) begin
+    if (prea_active) begin
+      row_slot_next = {ROW_PRE, SUB_PREA, prea_sid, 4'd0};
+    end else if (act_phase == 2'd1) begin
       row_slot_next = {ROW_ACT23, act_row[13:6]};
     end else if (act_phase == 2'd2) begin
       row_slot_next = {ROW_ACT23, act_row[5:0], 2'b00};
@@ -814,7 +1092,7 @@ module march_sequencer (
     end else if (row_refresh) begin
       row_slot_next = {ROW_PRE, SUB_REFRESH, refresh_pair};
     end else if (row_act) begin
-      row_slot_next = {ROW_ACT1, open_segment.sid, open_segment.bank, open_segment.row[15:14]};
+      row_slot_next = {ROW_ACT1, segment_sid, segment_bank, segment_row[15:14]};
     end
   end
 
@@ -845,7 +1123,6 @@ module march_sequencer (
     end
   end
 
-
   // --------------------------------------------------------------------------
   // Program fetch and decode
   // --------------------------------------------------------------------------
@@ -872,7 +1149,7 @@ module march_sequencer (
   assign loop_target = instruction[23:18];
   assign loop_count  = instruction[17:8];
 
-  assign quiet = ~segment_valid & queue_empty & (act_phase == 2'd0) & ~|bank_open;
+  assign quiet = element_idle & (act_phase == 2'd0) & ~prea_active & ~|bank_open;
 
   assign fetch_request = (run_state == RUN_PROGRAM) & (fetch_state == FETCH_ISSUE) &
                          ~program_wrapped & ~stop_request;
@@ -887,7 +1164,9 @@ module march_sequencer (
                        (((fetch_state == FETCH_ISSUE) & program_wrapped) |
                         ((fetch_state == FETCH_DECODE) & (opcode == OPCODE_END)));
 
-  assign bad_instruction = (run_state == RUN_PROGRAM) & (fetch_state == FETCH_DECODE) & opcode[2];
+  // An illegal instruction acts in program order, once every access of the
+  // element before it has gone out.
+  assign bad_instruction = (run_state == RUN_PROGRAM) & (fetch_state == FETCH_DECODE) & opcode[2] & element_idle;
 
   always_comb begin
     advance = 1'b0;
@@ -1004,6 +1283,22 @@ module march_sequencer (
     end
   end
 
+  // Column accesses of one segment: the column range times the operations
+  // in column-fast order, the operations alone in row-fast order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      element_work <= 9'd1;
+    end else if (element_start) begin
+      case ({instruction[22], instruction[21:20]})
+        3'b000:  element_work <= {2'b0, box_columns};
+        3'b001:  element_work <= {1'b0, box_columns, 1'b0};
+        3'b010:  element_work <= {2'b0, box_columns} + {1'b0, box_columns, 1'b0};
+        3'b011:  element_work <= {box_columns, 2'b0};
+        default: element_work <= {7'd0, instruction[21:20]} + 9'd1;
+      endcase
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
@@ -1025,6 +1320,8 @@ module march_sequencer (
       selftest_finished <= selftest_done;
     end
   end
+
+  assign program_begin = (run_state == RUN_SELFTEST) & selftest_finished & ~selftest_fail;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -5,7 +5,7 @@
 
 module read_lane #(
   parameter int LANE          = 0,
-  parameter int RX_FIFO_DEPTH = 6
+  parameter int RX_FIFO_DEPTH = 8
 ) (
   // clocks, resets and test
   input  logic         clk_core,

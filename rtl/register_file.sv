@@ -167,7 +167,24 @@ module register_file (
     end
   end
 
-  assign control_refused = busy & (wdata[0] | wdata[2]);
+  // A start is refused while any field of ADDR_LO lies above its field of
+  // ADDR_HI. The compare is registered; the box only changes on its own
+  // writes, which finish long before the next transfer is decoded.
+  logic box_inverted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      box_inverted <= 1'b0;
+    end else begin
+      box_inverted <= (cfg_address_low[27:26] > cfg_address_high[27:26]) |
+                      (cfg_address_low[25:22] > cfg_address_high[25:22]) |
+                      (cfg_address_low[21:6] > cfg_address_high[21:6]) |
+                      (cfg_address_low[5:0] > cfg_address_high[5:0]);
+    end
+  end
+
+  // A refused CONTROL write has no effect at all, abort included.
+  assign control_refused = (busy & (wdata[0] | wdata[2] | wdata[3])) | (box_inverted & wdata[0]);
 
   always_comb begin
     local_read_ok  = 1'b1;
@@ -356,7 +373,7 @@ module register_file (
       start_request <= control_write & wdata[0];
       abort_request <= control_write & wdata[1];
       clear_maps    <= control_write & wdata[2];
-      clear_counts  <= control_write & wdata[3] & ~busy;
+      clear_counts  <= control_write & wdata[3];
     end
   end
 

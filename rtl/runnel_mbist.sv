@@ -4,7 +4,7 @@
 // ============================================================================
 
 module runnel_mbist #(
-  parameter int RX_FIFO_DEPTH = 6
+  parameter int RX_FIFO_DEPTH = 8
 ) (
   // core clock and reset
   input  logic         clk_core,

@@ -37,16 +37,14 @@ module write_launcher (
   // --------------------------------------------------------------------------
 
   // The forwarding cell is a clock gate so that wclk shares the launch
-  // flops' clock path up to the gate. Its enable is a flop, set out of
-  // reset.
+  // flops' clock path up to the gate. The PHY needs wclk through every
+  // reset, so the enable flop has no reset and holds 1 from the first edge.
+  // A flop rather than a tied-off pin keeps the gate's clock arc live in
+  // timing analysis.
   logic wclk_enable;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      wclk_enable <= 1'b0;
-    end else begin
-      wclk_enable <= 1'b1;
-    end
+    wclk_enable <= 1'b1;
   end
 
   clock_gate u_wclk_gate (
