@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Each finding
 below was shown with a failing case, and each fix is part of the specification
 and the interface document. Findings D1 to D11 came from the first reading and
-R1 to R6 from a second reading of the plan.
+R1 to R6 from a second reading of the plan. C1 came from the review of a later
+change to the units.
 
 
 1 Findings
@@ -83,7 +84,7 @@ testbench run.
        the synchronizer can see a false pointer.
      - minor
      - Depth 4, 6 or 8 only, and the depth must cover the crossing at every
-       rclk phase. Depth 6 is used.
+       rclk phase. Depth 8 is used.
      - +test=rclk_phase, with overflow and underflow assertions
    * - D8
      - A row-fast sweep needs an activate over three slots and a precharge for
@@ -158,3 +159,12 @@ testbench run.
        maps.
      - +test=fuse_reset, which starts a run with records pending and
        fuse_ready low
+   * - C1
+     - The plan places an address_generator in each write lane. Both lanes
+       sweep the same addresses in lock step, so the two copies duplicate
+       every sweep register, and the row scheduler in the sequencer cannot
+       look ahead of sweeps that run in the lanes to open rows in time.
+     - minor
+     - One address_generator inside the march_sequencer sweeps for both lanes
+       and feeds the row scheduler ahead of the column issue.
+     - all twelve testbench runs, every one with both lanes in lock step

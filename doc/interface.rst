@@ -82,8 +82,9 @@ pclk        10 ns      APB clock, asynchronous to all others
 
 The write lane outputs are launched by clk_core and timed against the forwarded
 clock at the pins. Each of the 168 outputs of lane L lies within +/-40 ps of the
-rising edge of wclkL at the pins. wclkL runs whenever clk_core runs, from the
-first core reset on and during later resets.
+rising edge of wclkL at the pins. wclkL follows clk_core from the second rising
+edge of clk_core after power-up, during every reset too, because the enable of
+its clock gate comes from a flop without reset that loads 1 on every edge.
 
 The PHY launches rdL_data and rdL_valid on a rising edge of rclkL. They arrive
 within +/-60 ps of that edge at the pins and are captured on the next rising
@@ -98,7 +99,7 @@ The integration must meet these assumptions:
 - rclk0 and rclk1 run whenever clk_core runs, at exactly its frequency.
 - The PHY returns the word of every read, in issue order, one word per rdL_valid
   cycle. The round trip from a read at wrL_cmd to its word at rdL_valid is at
-  most 51 clk_core cycles for full read rate, and less than 240 cycles in every
+  most 50 clk_core cycles for full read rate, and less than 240 cycles in every
   case.
 - The PHY ignores an activate that a core reset has cut short (section 4.2).
 - After power-up, software clears the repair maps (CONTROL.clear_maps) before it
@@ -115,25 +116,34 @@ then performs these steps:
    uses until it ends, and clears the per-run counters, masks, status bits, log
    pointers and tag queues.
 2. It marches its seven SRAM macros (section 8.1). A failing macro ends the run.
-3. It sends four PREA commands, one to each SID, and executes the program from
-   PROG_START.
+3. It sends four PREA commands, one to each SID in the first four cycles of the
+   program, and executes the program from PROG_START. The first ACT1 comes at
+   least tRP after the last PREA.
 4. When the program reaches END, the sequencer closes every open bank and waits
    until every issued read has returned.
-5. Each lane waits for its row queue to empty and then walks its repair map once
-   to commit or discard the entries that the run allocated (section 7.6).
+5. Each enabled lane waits for its row queue to empty and then walks its repair
+   map once to commit or discard the entries that the run allocated
+   (section 7.6). A disabled lane does not walk.
 6. The run ends, STATUS.done is set and the block is idle.
 
-The block is busy during a run, the self-test, a drain, a commit walk, a map
-clear and the used-spare rebuild after a core reset. STATUS.busy shows it.
+The block is busy during a run, the self-test, a commit walk, a map clear, and
+the drain and used-spare rebuild after a core reset. STATUS.busy shows it.
 
-A run ends normally when the program reaches END and every read has returned.
-It ends early on CONTROL.abort, on a failing self-test, on an illegal
-instruction (bad_instruction) or on a read timeout (read_lost). On an early end
-the sequencer stops issuing commands, closes every open bank within the timing
-rules, and the lanes then drop every word that leaves the receive FIFO for
-DRAIN_CYCLES cycles before step 5. Every new entry of that run is discarded. An
-abort sets STATUS.aborted. It is acted on during steps 2 to 4 only and is
-ignored at all other times.
+A run ends normally when the program reaches END and every read has returned. It
+ends early on CONTROL.abort, on an illegal instruction (bad_instruction) or on a
+read timeout (read_lost). On an early end the sequencer drops every access not
+yet issued and closes every open bank within the timing rules. It then waits for
+the reads in flight as in step 4, except after read_lost, when it goes on at
+once. Both lanes then set discarded_L, enabled or not, and every new entry of
+the run is discarded in step 5.
+
+An abort sets STATUS.aborted. It is acted on from an accepted start until step 5
+begins and is ignored at all other times, also when it is written together with
+start. An abort during the self-test takes effect when the march ends. The four
+PREA are then still sent, and the run ends early.
+
+A failing self-test ends the run after step 2 with selftest_fail. No program is
+executed, no walk runs and discarded_L is not set.
 
 
 4 Command word
@@ -189,13 +199,24 @@ it, with no other row command in between. A core reset can cut an activate after
 ACT1 or ACT2, because the command outputs go to NOP when the reset reaches them.
 
 Refresh is per bank, in round-robin order over the 64 (sid, bank) pairs, with
-pair j = 16*sid + bank. The k-th refresh of a run (k = 1, 2, ...) goes to pair
-(k - 1) mod 64 and falls due k*REFI_PB cycles after the program starts. A due
-refresh is sent as REFpb
-in the first cycle at or after it falls due in which the row slot is free and
-its bank is closed. While a refresh is due, no ACT1 is sent to its bank, and
-refreshes that fall due later wait behind it. Refresh runs until the run ends,
-during PAUSE too. REFI_PB = 0 turns refresh off.
+pair j = 16*sid + bank. Counting the cycle of the first PREA of the program as
+cycle 0, the k-th refresh of a run (k = 1, 2, ...) goes to pair (k - 1) mod 64
+and falls due in cycle k*REFI_PB. A due refresh is sent as REFpb in the first
+cycle at or after it falls due in which the row slot is free (section 4.4) and
+its bank is closed, that is, not open and at least tRP after its last precharge.
+Refreshes are sent in order, so one that falls due later waits behind an earlier
+one. Every due refresh bars ACT1 to its pair until it is sent. After its REFpb a
+pair stays barred for tRFC and may be held for up to ceil(tRFC/2) cycles more.
+Refresh goes on during PAUSE and stops when the program has reached END, or the
+run has stopped early, and every bank is closed. A refresh still due then is not
+sent. REFI_PB = 0 turns refresh off.
+
+A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must exceed tRFC. The
+first bound lets the first refresh go when it falls due, tRP after the last of
+the four PREA. The second keeps a refresh from falling due while its pair is
+still within tRFC of its previous one. Outside this range every timing rule is
+still kept, but refreshes fall behind their schedule, and with REFI_PB = 1 no
+row slot is left for activates.
 
 4.3 Timing rules
 ----------------
@@ -209,18 +230,50 @@ Rule                                                Minimum
 =================================================== =======================
 ACT3 to RD, WR, RDA or WRA of that bank             tRCD
 ACT3 to the precharge of that bank                  tRAS
-precharge of a bank to its next ACT1                tRP
-ACT3 to ACT1 of another bank                        tRRD
+WR to PRE or RDA of that bank                       tWR
+precharge of a bank to its next ACT1 or REFpb       tRP
+ACT3 to the next ACT1, any bank                     tRRD
 RD or RDA to WR or WRA, any bank                    tRTW
 WR or WRA to RD or RDA, any bank                    tWTR
 REFpb to ACT1 of that bank                          tRFC
 =================================================== =======================
 
 An RDA counts as the precharge of its bank in its own cycle and a WRA tWR cycles
-after its cycle. PRE and PREA precharge in their own cycle. REFpb goes only to a
-closed bank.
+after its cycle. PRE precharges its bank in its own cycle, and PREA every bank
+of its SID, whether open or not. REFpb goes only to a closed bank.
 
-4.4 Write data and read return
+4.4 Row closing and row slot order
+----------------------------------
+
+An element visits one row at a time. In column-fast order a visit is the column
+range of one (sid, bank, row), and in row-fast order it is one address. The last
+access of a visit closes the row:
+
+- It is sent as RDA when, in its own cycle, tRAS has passed since ACT3 and tWR
+  has passed since the last WR to that bank.
+- It is sent as WRA when its cycle plus tWR is at least ACT3 plus tRAS.
+
+In row-fast order the last access waits until it can close the row, so no PRE is
+needed. In column-fast order the last access never waits. When it comes too
+early it is sent as RD or WR, and the bank gets a PRE as soon as tRAS and tWR
+allow. On an early end every open bank is closed with PRE.
+
+The row slot carries one command per cycle. PREA goes first, then ACT2 and ACT3,
+and then PRE, REFpb and ACT1 in the order below.
+
+=============== ==========================================================
+tRRD            Order
+=============== ==========================================================
+0 or 1          PRE, REFpb, ACT1
+2 or more       REFpb, ACT1, PRE when an ACT1 is ready, otherwise PRE,
+                REFpb
+=============== ==========================================================
+
+With tRRD of 2 or more, every activate leaves a free row slot after its ACT3,
+which the PRE then takes. With a shorter tRRD the PRE goes first so that it is
+not starved.
+
+4.5 Write data and read return
 ------------------------------
 
 wrL_data carries the 144-bit write word in the cycle of its WR or WRA command
@@ -262,8 +315,9 @@ Code   Name   Fields
 ====== ====== ==============================================================
 
 Execution starts at PROG_START and runs through the indices in order. After
-index 63 the program ends as at END. Bits not named above, and bits [8:0] of
-MARCH, are ignored.
+index 63 the program ends as at END. An illegal opcode ends the run once every
+access of the element before it has been issued. Bits not named above, and bits
+[8:0] of MARCH, are ignored.
 
 A MARCH element applies up to four operations to every address of the run's
 address box. Operation k (k = 0 to 3) is in bits [13+2k:12+2k] as
@@ -272,10 +326,14 @@ a read compares the returned word with the same function. The operations of an
 element go to one address in consecutive accesses before the next address is
 taken.
 
-The block has one loop counter, which is 0 at the start of a run. At a LOOP
-whose counter value is below count, the counter is incremented and execution
-jumps to the target index. Otherwise the counter is cleared and execution falls
-through. A LOOP with count 0 therefore never jumps, and loops cannot nest.
+The block has one loop counter, which holds the jumps left in the active loop.
+No loop is active at the start of a run. At a LOOP while no loop is active, a
+count of 0 falls through, and any other count starts a loop, which sets the
+counter to count - 1 and jumps to the target index. At a LOOP while a loop is
+active, execution jumps and the counter is decremented if the counter is above
+0, and otherwise the loop ends and execution falls through. A LOOP therefore
+jumps count times in all. Loops cannot nest, because a LOOP met inside an active
+loop acts on the counter of that loop.
 
 PAUSE closes every bank and then waits the given number of cycles. Reads in
 flight keep returning and refresh continues.
@@ -306,35 +364,51 @@ The steady access rates below hold inside one element with refresh off, and with
 the PHY round trip within the limit of section 2. These names are used:
 
 - n, the number of operations of the element
-- s, the column slot cycles per address: n when the operations are all reads or
-  all writes, and otherwise the sum of the spacings between consecutive
-  operations, taking 1 between two of a kind, tRTW from a read to a write and
-  tWTR from a write to a read, including the step to the next address
-- w, 1 when the element writes and 0 otherwise
+- s, the column slot cycles per address, which is the sum of the spacings
+  between consecutive operations, taking 1 between two of a kind, tRTW from a
+  read to a write and tWTR from a write to a read, including the spacing d from
+  the last operation to the first one at the next address
 - C and B, the numbers of columns and banks in the box
+- V, the column slot cycles of one row visit (section 4.4), which is s in
+  row-fast order and C*s in column-fast order
+- L = V - d, the cycles from the first to the last access of a visit, and Lw
+  the cycles from the first access to the last write of a visit
 - A = max(3, tRRD + 2), the shortest spacing of two activates
+- E = max(tRAS, tRCD + L, tRCD + Lw + tWR), the cycles from ACT3 to the
+  precharge of a visit, where the last term counts only for an element that
+  writes
+- P = 2 + E + tRP, the cycles from one ACT1 to the next ACT1 of that bank
+- p, 0 when the last access of a visit carries auto-precharge and 1 when the
+  visit needs a PRE. p is 0 exactly when E = tRCD + L + tWR for an element whose
+  last operation writes, and when E = tRCD + L for one whose last operation
+  reads.
 
-In row-fast order every address opens a row. The bank cycle is
-Pr = 2 + max(tRAS, tRCD + s - 1 + w*tWR) + tRP, and the rate is
+The rates are given below.
 
-  row-fast accesses per cycle = n / max(A, s, ceil(Pr / B))
+  row-fast accesses per cycle = n / max(A, s, P / B)
 
-In column-fast order each visit of a (sid, row, bank) takes V = C*s column slot
-cycles. The bank cycle is Pc = 2 + max(tRAS, tRCD + V - 1 + w*tWR) + tRP, and
-the rate is
+  column-fast accesses per cycle = (n / s) * min(1, V / max(3 + p, tRRD + 2), B*V / P)
 
-  column-fast accesses per cycle = (n / s) * min(1, V / max(4, tRRD + 2), B*V / Pc)
+The middle term of the column-fast rate counts the row slots of a visit, three
+for the activate and one for its PRE when p is 1. A change of SID costs no more
+than a change of row, because a bank index is closed in one SID before it opens
+in another.
 
 With the reset timing values, a single-read element over the whole pseudo-channel
 gives 1/6 access per cycle row-fast and 1 access per cycle column-fast. A
-measurement over 1,000 accesses or more lies within 2% of these rates.
+measurement over 1,000 accesses or more lies within 2% of these rates, except for
+a column-fast element whose row slot is nearly full, with B*max(3 + p, tRRD + 2)
+within 10% of P. Such an element can run below its rate. For example, a single
+read over one column and 16 banks with tRCD 4, tRP 4, tRAS 63 and tRRD 1 takes
+64 of every 69 row slots and runs 4% below its rate of 16/69.
 
 5.4 Throughput
 --------------
 
 The throughput of a lane is its compared words per clk_core cycle over a steady
-window of back-to-back reads, times 144 bits, times 1.125 GHz. The workload run
-of the testbench prints ``FIGURE pc_gbps X``, where X is the lower of the two
+window of back-to-back reads, times 144 bits, times 1.125 GHz. It is measured on
+a column-fast read element with refresh off (REFI_PB = 0). The workload run of
+the testbench prints ``FIGURE pc_gbps X``, where X is the lower of the two
 lanes. The goal is at least 162 Gb/s, which is one compared word per cycle.
 
 
@@ -385,11 +459,14 @@ lane's tag queue of 64 entries. Each word that leaves the receive FIFO pops the
 oldest tag and is compared with its background. The mismatch is the XOR of the
 received and expected words, and the word fails when any mismatch bit is 1. Its
 pin mask is the OR of the four beats, mask[p] = OR over b of mismatch[36*b + p].
-The sequencer issues no read while either lane has four or fewer free tags.
+The sequencer issues no read while either enabled lane has four or fewer free
+tags.
 
-A word that leaves the FIFO while the tag queue is empty is dropped, counted in
-UNTAGGED_L and not compared. If the tag queue stays non-empty for READ_TIMEOUT
-consecutive cycles with no word leaving the FIFO, the run ends with read_lost.
+A lane compares words from the start of a run until the run reaches step 5 of
+section 3. A word that leaves the FIFO outside that window, or while the tag
+queue is empty, is dropped, counted in UNTAGGED_L and not compared. If the tag
+queue stays non-empty for READ_TIMEOUT consecutive cycles with no word leaving
+the FIFO, the run ends with read_lost.
 
 Each pin has a 16-bit saturating count, incremented by every failing word whose
 mask has the pin set. A pin is flagged as a TSV lane fault when its count reaches
@@ -429,23 +506,25 @@ Bits      Field       Meaning
 The allocator of a lane takes every failing word, whether the log is full or
 not. A recent-row filter drops a word whose (sid, bank, row) is one of the last
 four rows that entered the row queue. Other words enter the row queue of eight
-entries. A word that finds the queue full is dropped, does not enter the filter,
-and sets repair_incomplete_L.
+entries, and a row leaves the queue when the allocator starts on it. A word that
+finds the queue full is dropped, does not enter the filter, and sets
+repair_incomplete_L.
 
 For each queued row, the allocator compares the row with the used entries of its
 (sid, bank) and drops it when one holds it. Otherwise it writes the next spare as
 {valid 1, committed 0, sent 0, row}. When all four spares are used, the row is
 refused, spare_exhausted_L is set and EXHAUSTED_L is incremented. A row that
 fails again after it has left the filter is refused and counted again. The
-allocator finishes a queued row within 8 cycles, so the queue cannot overflow
-while new rows arrive no more often than once in 8 cycles.
+allocator finishes a row within 8 cycles of taking it, so the queue cannot
+overflow while new rows arrive no more often than once in 8 cycles. Each map
+access of APB or the streamer in that time delays the row by a cycle.
 
 The allocator keeps a used-spare count for every (sid, bank) pair. The count is
 one more than the highest spare index whose entry is valid, or 0 when none is,
 and the next spare is the one with the index of the count. After every core
-reset, the counts are rebuilt from both maps before a run can start. The same
-walk clears every entry that is valid and not committed, because the run that
-allocated it did not end normally.
+reset, the counts are rebuilt from both maps before a run can start
+(section 11.2). The same walk clears every entry that is valid and not
+committed, because the run that allocated it did not end normally.
 
 7.5 Repair record
 -----------------
@@ -467,10 +546,10 @@ Bits      Field       Value
 7.6 Commit and discard
 ----------------------
 
-At the end of a run, each lane walks its 256 entries. A lane commits its new
-entries (valid and not committed) by setting committed when the run ended
-normally and the lane flagged no TSV pin. Otherwise the lane clears its new
-entries to 0 and sets discarded_L. The walk writes no entry that is already
+At the end of a run, each enabled lane walks its 256 entries. A lane commits
+its new entries (valid and not committed) by setting committed when the run
+ended normally and the lane flagged no TSV pin. Otherwise the lane clears its
+new entries to 0 and sets discarded_L. The walk writes no entry that is already
 committed, and it leaves the used-spare counts equal to what a rebuild would
 give. Repairs accumulate across runs until software clears the maps.
 
@@ -504,18 +583,18 @@ Each start runs the self-test first. It marches the seven macros in parallel:
   word: read x, write NOT x with p inverted, read and check NOT x, write x
   back, read and check x. Their contents are kept.
 
-A failing macro sets its bit in SELFTEST_RESULT and selftest_fail, and the run
-ends with no program executed and nothing committed. The macro numbers are 0 for
-the program store, 1 log_even0, 2 log_odd0, 3 map0, 4 log_even1, 5 log_odd1 and
-6 map1.
+The march takes about 2,560 clk_core cycles. A failing macro sets its bit in
+SELFTEST_RESULT and selftest_fail and ends the run (section 3). The macro
+numbers are 0 for the program store, 1 log_even0, 2 log_odd0, 3 map0,
+4 log_even1, 5 log_odd1 and 6 map1.
 
 8.2 Streamer pause
 ------------------
 
-Before the self-test marches the maps, the streamer finishes its current record,
-including its sent-bit write, and then stays idle until the march of the maps
-ends. A map clear pauses the streamer in the same way. With fuse_ready held low,
-the march of the maps, and with it the run, waits for that handshake.
+Before the self-test starts its march, the streamer finishes its current record,
+including its sent-bit write, and then stays idle until the march ends. A map
+clear pauses the streamer in the same way. With fuse_ready held low, the march,
+and with it the run, waits for that handshake.
 
 
 9 Registers
@@ -581,7 +660,8 @@ FUSE_ENABLE         [0]       the streamer may send
 STATUS              [0]       busy
 STATUS              [1]       selftest, the self-test is running
 STATUS              [2]       run, the program is running
-STATUS              [3]       drain, after a reset or at the end of a run
+STATUS              [3]       drain, after a core reset, or waiting for the
+                              reads at the end of a run
 STATUS              [4]       done, a run has ended since the last start
 STATUS              [5]       selftest_fail
 STATUS              [6]       read_lost
@@ -604,21 +684,21 @@ TIMING0             [29:24]   tWR, reset 14
 TIMING1             [5:0]     tRTW, reset 4
 TIMING1             [13:8]    tWTR, reset 8
 TIMING1             [21:16]   tRRD, reset 4
-REFRESH             [15:0]    REFI_PB, reset 68 (0 turns refresh off)
+REFRESH             [15:0]    REFI_PB, reset 68 (range in section 4.2)
 REFRESH             [25:16]   tRFC, reset 180
 READ_TIMEOUT        [15:0]    read timeout in cycles
-DRAIN_CYCLES        [9:0]     drain length in cycles
+DRAIN_CYCLES        [9:0]     drain length after a core reset (section 9.3)
 TSV_THRESHOLD       [15:0]    TSV flag threshold (0 flags no pin)
 PROG_START          [5:0]     first instruction
 PROGRAM[i]          [26:0]    instruction, read back corrected
 =================== ========= ==================================================
 
 The bits of STATUS from 4 to 18 and SELFTEST_RESULT are sticky. They are cleared
-at start and by a core reset. The bits per lane are set as described in
-section 7.
+at start and by a core reset, and log_full_L and tsvL also by clear_counts. The
+bits per lane are set as described in section 7.
 
-A CONTROL write acts in the order clear_counts, clear_maps, start, abort, and a
-start given with clear_maps begins when the clear ends. A map clear writes every
+A CONTROL write acts in the order clear_counts, clear_maps, start, and a start
+given with clear_maps begins when the clear ends. A map clear writes every
 entry of both maps to 0 and sets the used-spare counts to 0. clear_counts clears
 the per-run counters and masks.
 
@@ -634,7 +714,7 @@ COMPARED_L          words compared in the run
 FAILING_L           failing words
 RECORDS_L           records written to the log (0 to 512)
 UNLOGGED_L          failing words not logged because the log was full
-UNTAGGED_L          words dropped with no tag, outside a drain
+UNTAGGED_L          words dropped uncompared (section 7.1)
 EXHAUSTED_L         rows refused for lack of a spare
 PIN_MASK_LO_L/HI_L  sticky pin mask, bits [31:0] and [35:32]
 TSV_FLAGS_LO_L/HI_L TSV flags, bits [31:0] and [35:32]
@@ -650,8 +730,13 @@ with bit 31 read as 0.
 
 RUN_CONFIG, ADDR_LO, ADDR_HI, SEED, TIMING0, TIMING1, REFRESH, READ_TIMEOUT,
 DRAIN_CYCLES, TSV_THRESHOLD, PROG_START and the program store are run settings.
-They are copied at start, and a write takes effect at the next start. The drain
-after a core reset always lasts the reset value of DRAIN_CYCLES (255 cycles).
+A write to one of them while busy ends with PSLVERR, so a run uses the values
+of its start, and a write takes effect at the next start.
+
+DRAIN_CYCLES sets the length of the drain after a core reset and is used
+nowhere else. The core reset returns it to 255, and the block stays busy for the
+whole drain, so every drain lasts 255 cycles. A value written later is kept and
+read back but has no effect.
 
 
 10 APB access
@@ -663,8 +748,11 @@ after a core reset always lasts the reset value of DRAIN_CYCLES (255 cycles).
 The APB port takes one transfer at a time, with a setup phase and an access
 phase. The access phase lasts at least one wait state, because every transfer is
 passed to clk_core and back. While pclk and clk_core run and neither reset is
-asserted, every transfer completes within 16 pclk cycles of its setup phase.
-apb_prdata is 0 on writes and on every transfer that ends with PSLVERR.
+asserted, every transfer completes within 16 pclk cycles of its setup phase,
+with one exception. A read of the program store while the self-test marches
+waits for the end of the march, at most about 2,560 clk_core cycles (2.3 us),
+and completes within 250 pclk cycles. apb_prdata is 0 on writes and on every
+transfer that ends with PSLVERR.
 
 Reads are always served, busy or not. A read returns the value at the cycle in
 which clk_core reads it.
@@ -717,18 +805,22 @@ effect than each has alone.
 
 When rst_core_n is asserted, fuse_valid falls at once. Every other core output
 reaches its reset value within 4 clk_core cycles (commands NOP, wrL_data 0).
-The run, the self-test and any walk stop. All registers, counters and status bits
-take their reset values, so FUSE_ENABLE is 0 and the streamer stays idle until
-software sets it. An APB transfer in flight ends with PSLVERR, except that one
-already answered by clk_core may end with its normal response. A program store
-write in flight is either done or not done, and the word is never corrupted.
+Commands sent before that keep every timing rule, but an activate can be cut
+short (section 4.2). The run, the self-test and any walk stop. All registers,
+counters and status bits take their reset values, so FUSE_ENABLE is 0 and the
+streamer stays idle until software sets it. An APB transfer in flight ends with
+PSLVERR, except that one already answered by clk_core may end with its normal
+response. A program store write in flight is either done or not done, and the
+word is never corrupted.
 
-After rst_core_n rises, the block drops every word that leaves the receive FIFOs
-for 255 cycles (STATUS.drain), so reads issued before the reset cannot be
-compared. It then rebuilds the used-spare counts from both maps (STATUS.rebuild,
-section 7.4). It is busy until the rebuild ends. An APB transfer whose setup
-phase starts less than 6 pclk cycles after rst_core_n rises may end with PSLVERR
-or be served, and later ones are served.
+After rst_core_n rises, two steps start at once. For 255 cycles the block drops
+every word that leaves the receive FIFOs, uncounted (STATUS.drain), so reads
+issued before the reset cannot be compared. Each lane rebuilds its used-spare
+counts from its map (STATUS.rebuild, section 7.4), which takes about 260 cycles
+and about 3 more for every entry that it clears. The block is busy until both
+steps have ended. An APB transfer whose setup phase starts less than 6 pclk
+cycles after rst_core_n rises may end with PSLVERR or be served, and later ones
+are served.
 
 11.3 APB reset alone
 --------------------
@@ -761,26 +853,30 @@ Case                                            Outcome
 APB read of a log word against the logger       served in a cycle that the logger leaves free. A record being
                                                 written in that cycle reads old or new (order free). A record
                                                 below RECORDS_L is always complete.
-APB read of a log word during the self-test     served, with undefined data
-APB read of a map entry against the allocator,  served before every user but a sent-bit write. The entry
-streamer, walks, clear or self-test             reads as before or after an update in the same cycle (order
-                                                free), and a march never makes it read wrong.
-APB read of the program store during a run      served before the fetch or the self-test, which waits a cycle
+APB read of a log word during the self-test     served at once, with undefined data
+APB read of a map entry against the allocator,  served before every user but a sent-bit write and the
+streamer, walks, clear or self-test             self-test, whose march leaves a free cycle in every three, so
+                                                it waits at most two cycles. The entry reads as before or
+                                                after an update in the same cycle (order free), and a march
+                                                never makes it read wrong.
+APB read of the program store during a run      waits at most one cycle for an instruction fetch. During the
+                                                self-test it waits for the end of the march (section 10.1).
 start or setting write while busy               PSLVERR, nothing changes
-abort while idle, in a drain or in a walk       ignored, no error
+abort outside a run or in its walk              ignored, no error
+abort during the self-test                      the march completes, then the run ends early (section 3)
 log full                                        records stop, UNLOGGED_L counts, allocation goes on
 spares of a bank exhausted                      row refused, spare_exhausted_L set, EXHAUSTED_L counts
 row queue full                                  word dropped, repair_incomplete_L set. Which rows are dropped
                                                 depends on timing, but no row is repaired twice.
 read lost                                       run ends with read_lost, both lanes discard
-word with no tag                                dropped, UNTAGGED_L counts
+word with no tag, or outside a run              dropped, UNTAGGED_L counts
 TSV pin flagged in lane L                       lane L discards its new repairs, sets discarded_L and tsvL
-fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits at the
-                                                march of the maps.
+fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits before its
+                                                march.
 core reset                                      section 11.2. No record is lost or sent twice.
 APB reset                                       section 11.3
 both resets                                     each as alone
-refresh due while its bank is open              waits for the bank to close. No ACT1 to that bank meanwhile.
-streamer against the self-test march of maps    streamer pauses first (section 8.2)
+refresh due while its bank is open              waits for the bank to close. No ACT1 to that pair meanwhile.
+streamer against the self-test                  streamer pauses first (section 8.2)
 streamer against a map clear                    streamer pauses first
 =============================================== =================================================================

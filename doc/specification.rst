@@ -41,35 +41,37 @@ Lane 0 serves pseudo-channel 0 and lane 1 pseudo-channel 1.
 -------------
 
 The units are listed below with their top-level instances and a cell estimate.
-The estimates are plan figures, to be replaced by the counts of the first
-synthesis.
+The estimates are plan figures. The totals from synthesis are given in
+section 2.3.
 
 ========================= ====================== ========================================================= ============
 Module                    Instance               Function                                                  Cells (est.)
 ========================= ====================== ========================================================= ============
-march_sequencer           u_seq                  program fetch, elements, loop, refresh and timing         4,000
-                                                 counters, one column and one row slot per cycle
+march_sequencer           u_seq                  program fetch, the address sweep (address_generator),     5,500
+                                                 elements, loop, refresh and timing counters, one column
+                                                 and one row slot per cycle
 sram_64x28                u_prog                 program store, 64 instructions                            macro
 self_test                 u_selftest             marches the seven macros before each run                  1,500
 apb_bridge                u_apb                  APB slave in pclk, toggle handshake into clk_core         400
 register_file             u_regs                 configuration, status, counters, macro windows            3,500
-write_lane (x2)           u_wlane0, u_wlane1     address_generator, background_generator, write_launcher   5,000 each
+write_lane (x2)           u_wlane0, u_wlane1     input register, background_generator, write_launcher      3,500 each
 read_lane (x2)            u_rlane0, u_rlane1     read_capture, receive_fifo, read_checker, fail_logger,    15,300 each
                                                  repair_allocator
 fuse_streamer             u_fuse                 sends committed, unsent repair map entries                500
-reset_domain              u_core_reset and       reset synchronizer and reset pipeline per clock domain    small
-                          one per other domain
+reset_domain              u_core_reset, one in   reset synchronizer and reset pipeline per clock domain    small
+                          each read lane, three
+                          in u_apb
 ========================= ====================== ========================================================= ============
 
-The estimates add up to about 50,500 cells before scan, against the target of
+The estimates add up to about 49,000 cells before scan, against the target of
 about 48,000. The read lane estimate splits into capture and receive FIFO 2,800
 (at depth 6), read checker 6,500, its background generator 2,000, fail logger
 1,500 and repair allocator 2,500.
 
 Each lane has one background generator on the write side and one in the read
-checker. The background is a pure function of the address, the background
-code, the polarity and the seed, so the read side regenerates it in any sweep
-order without state.
+checker. The address sweep is not part of the lanes (section 2.5). The
+background is a pure function of the address, the background code, the polarity
+and the seed, so the read side regenerates it in any sweep order without state.
 
 The SRAMs, clock gates and synchronizers sit behind wrappers: sram_64x28,
 sram_256x64, sram_256x32, clock_gate (ICG, SE tied to scan_en), sync_2ff and
@@ -112,11 +114,14 @@ and the entry is read into the received-word register one cycle after that. An
 entry is therefore read at most 4 cycles after its write, and it is overwritten
 D cycles after its write at the earliest. Depth 4 leaves no margin at the worst
 phase, depth 6 leaves two cycles (1.78 ns) for jitter and phase drift, and
-depth 8 leaves four. A Johnson pointer of D/2 bits changes one bit per step only
-for an even depth, so 5 and 7 are not allowed.
+depth 8 leaves four (3.55 ns). A Johnson pointer of D/2 bits changes one bit per
+step only for an even depth, so 5 and 7 are not allowed.
 
-RX_FIFO_DEPTH is 6. It may be set once to 8 after the first synthesis if the
-total cell count calls for it. Each entry costs about 360 cells per lane.
+RX_FIFO_DEPTH is 8, the allowed value that covers the crossing and whose
+synthesized total comes nearest the planned 48,000 cells. The first synthesis
+gave 43,740 cells at depth 6. With the sequencer as built, the total is about
+48,100 cells at depth 8 and about 47,200 at depth 6, because each entry costs
+about 220 cells per lane. Depth 8 also has the most margin on the crossing.
 
 2.4 Tag queue depth
 -------------------
@@ -129,16 +134,41 @@ read per cycle the queue holds one tag for each cycle of the loop below.
 Part of the loop                                          Cycles
 ========================================================= ==========
 stop margin (tag_stop when 4 or fewer entries are free)   4
-sequencer to the wrL_cmd pins                             2
+sequencer to the wrL_cmd pins                             3
 PHY round trip, wrL_cmd to rdL_valid                      R
 capture and write into the FIFO                           2
 synchronizer and read, at the worst phase                 4
 entry freed after the pop                                 1
 ========================================================= ==========
 
-With 64 entries, full rate holds for R up to 64 - 13 = 51 cycles (45 ns). A
+With 64 entries, full rate holds for R up to 64 - 14 = 50 cycles (44 ns). A
 longer round trip lowers the read rate but loses no word. The drain of 255
 cycles after a reset covers any round trip below 240 cycles.
+
+2.5 Command scheduling
+----------------------
+
+The march_sequencer holds the only address_generator. Both lanes run the same
+program in lock step, so one sweep serves both, and the row scheduler needs the
+sweep ahead of the column issue to open rows in time. The generator hands out
+one row visit at a time, the column range of one row in column-fast order and
+one address in row-fast order. Each visit is activated and then queued, up to 16
+visits, each with a bank of its own open. The column issue works on the head of
+the queue and closes each row by the rules of the interface document.
+
+A row is activated only while the column accesses queued ahead of it, counted as
+one cycle each, come to at most max(tRCD, tRAS) + tRRD + 12. A row-fast sweep
+can then keep enough rows opening ahead to reach its rate, while a column-fast
+sweep does not open banks long before their turn, where they would hold off the
+refresh of those banks. Due refreshes are counted and never dropped. The pairs
+refreshed less than tRFC ago are tracked in groups opened at least ceil(tRFC/2)
+cycles apart, which is why a pair can stay barred from activates a little
+beyond tRFC.
+
+The sequencer drives the column slot, the row slot and the tag of each read from
+one output register. Each write_lane registers the slots again, forms the write
+word with its own background generator and drives the pins from its launch
+flops. A disabled lane replaces both slots by NOP in its input register.
 
 
 3 Memories
@@ -173,17 +203,23 @@ Each macro has one port, shared by the users listed below in order of priority.
 =================== ==============================================================
 Macro               Users, highest priority first
 =================== ==============================================================
-program store       APB, self-test, instruction fetch
-log macros          fail logger, APB read, self-test
-repair map          sent-bit write of the streamer, APB read, self-test, rebuild,
-                    clear and commit walk, allocator, streamer read
+program store       self-test for its whole march, instruction fetch, APB
+log macros          self-test for its whole march, fail logger, APB read
+repair map          sent-bit write of the streamer, self-test, APB read, streamer
+                    read, allocator engine
 =================== ==============================================================
 
-The self-test, the rebuild, the clear and the commit walk never run together on
-one map. The fail logger never waits, an APB read waits at most two cycles, and
-the allocator still finishes a queued row within 8 cycles. The sent bit is
-written in the cycle after its handshake, while a core reset asserted after the
-handshake is still in the reset pipeline.
+The allocator engine of a lane takes the rebuild, the map clear, the commit walk
+and the queued rows one at a time, and none of them while the self-test runs.
+The fail logger never waits. An APB read of a log waits at most one cycle, and
+one of a map at most two, because the march of a map leaves a free cycle in
+every three. During the self-test an APB read of a log is answered at once from
+the read register of the logger, with undefined data, and an APB read of the
+program store waits for the end of the march. The allocator finishes a row
+within 8 cycles of taking it, and every APB or streamer access of the map in
+that time delays it by a cycle. The sent bit is written in the cycle after its
+handshake, while a core reset asserted after the handshake is still in the
+reset pipeline.
 
 
 4 Clocks and modes
@@ -224,13 +260,13 @@ lockup latch.
 The crossings are the ones below and no others.
 
 - rclkL to clk_core goes through the receive FIFO. The write pointer is in
-  Johnson code (3 bits at depth 6) and passes a two-flop synchronizer, and the
+  Johnson code (4 bits at depth 8) and passes a two-flop synchronizer, and the
   data words are read only once the synchronized pointer shows them.
 - pclk and clk_core meet in the request and acknowledge toggles of the APB
   bridge, each behind a two-flop synchronizer, with the address and data held
   stable while a toggle is in flight.
-- Each reset reaches the other APB domain through a two-flop synchronizer
-  (section 5.3).
+- Each reset pin reaches the other APB domain through a reset_domain of that
+  domain (section 5.3).
 
 Each crossing path is bounded by set_max_delay of one period of the faster clock
 with -ignore_clock_latency, and has its hold check removed by
@@ -251,11 +287,12 @@ that drive every synchronous reset of the domain. Assertion therefore reaches
 the logic on a clock edge, timed like any other path, and a macro write in
 flight completes cleanly. The synchronizer flops are the only flops with an
 asynchronous reset. All other flops reset synchronously, so every one of them
-can become an SDFH scan flop. The asynchronous output of a synchronizer has two
-uses only. The clk_core one gates fuse_valid, so that fuse_valid falls with
-rst_core_n and not a few edges later. The clk_core and pclk ones each pass a
-two-flop synchronizer into the other APB domain, to tell it that their domain
-is in reset. With test_mode at 1 both outputs follow the reset pin.
+can become an SDFH scan flop. The asynchronous output of the clk_core
+synchronizer has one use only. It gates fuse_valid, so that fuse_valid falls
+with rst_core_n and not a few edges later. Each reset pin also has a
+reset_domain in the other APB domain (rst_core_n in pclk, presetn in clk_core),
+which tells that half of the APB handshake that the other half is in reset. With
+test_mode at 1 both outputs of every reset_domain follow the reset pin.
 
 5.2 Minimum lengths
 -------------------
@@ -269,8 +306,8 @@ clock that each reset must clear.
 Reset       Must clear                                                   Minimum
 =========== ============================================================ ================
 rst_core_n  clk_core and rclk logic (3 edges, 2.7 ns), and the pclk      8 pclk (80 ns)
-            side, which must see the core reset through its two-flop
-            synchronizer and end any transfer (3 pclk edges, plus one
+            side, which must see the core reset through its own
+            reset_domain and end any transfer (3 pclk edges, plus one
             for the phase of the pin)
 presetn     pclk logic (3 pclk edges, plus one for the phase of the      4 pclk (40 ns)
             pin), and the clk_core half of the handshake (3 clk_core
@@ -284,40 +321,44 @@ runs during a reset.
 5.3 One domain alone
 --------------------
 
-A core reset alone resets the sequencer, the lanes, the registers and the
-streamer. It leaves the macro contents in place. The pclk side sees the core
-reset through its synchronizer, answers every transfer with PSLVERR while it
-lasts and ends a transfer in flight with PSLVERR. fuse_valid falls at once.
-FUSE_ENABLE resets to 0, so random map contents at power-up are never streamed
-before software has cleared the maps.
+A core reset alone resets the sequencer, the lanes, the registers, the streamer
+and the clk_core half of the APB handshake, and leaves the macro contents in
+place. fuse_valid falls at once. FUSE_ENABLE resets to 0, so random map contents
+at power-up are never streamed before software has cleared the maps.
 
-While the core is in reset, the clk_core half of the APB handshake holds its
-state, and when the reset ends it takes the synchronized request toggle as its
-acknowledge, so that no request is left pending. Because the core reset lasts at
-least 8 pclk periods, the pclk side has seen it and ended any transfer with
-PSLVERR before the acknowledge can change. An acknowledge that was already on
-its way before the reset may still complete its transfer normally.
+The pclk side sees the core reset through a reset_domain of its own. While that
+shows the reset, the pclk side ends a transfer in flight with PSLVERR, answers
+every new transfer with PSLVERR and holds its request toggle at 0. The core
+reset returns the acknowledge toggle and the clk_core copy of the request toggle
+to 0, so both halves agree when the reset ends and no request is left pending.
+The pclk view of the core reset takes effect no later than the cleared
+acknowledge toggle can reach the pclk side, and it takes precedence, so a stale
+acknowledge is never taken. An acknowledge seen before that completes its
+transfer normally.
 
-An APB reset alone resets the pclk side of the bridge. The clk_core side learns
-of it within three clk_core cycles, ignores the request toggle while it lasts
-and then takes the synchronized toggle as its own copy. The pclk reset pipeline
-delays the reset of the request toggle by two pclk edges (20 ns), so the
-clk_core side never takes the reset toggle for a new request. A request that
-the clk_core side had already taken is completed there.
+An APB reset alone resets the pclk side of the bridge, which returns its request
+toggle to 0 on the third pclk edge after presetn falls. The clk_core half sees
+presetn through a reset_domain of its own by the third clk_core edge, long
+before that, and holds its copies of both toggles at 0 while the reset lasts,
+so it never takes the cleared toggle for a new request. A request that the
+clk_core side had already taken is completed there, and its response is
+dropped.
 
 5.4 Drain and rebuild
 ---------------------
 
-After rst_core_n rises, words that leave the receive FIFOs are dropped
-uncounted for 255 cycles, so reads issued before the reset cannot return
-untagged or be compared with the wrong tag. The used-spare counts are then
-rebuilt from both repair maps, 256 reads per map with both maps at once, and
-every valid, uncommitted entry is cleared. The block is busy for both steps,
-about 520 cycles, and no run can start before they end.
+After rst_core_n rises, two steps start at once. Words that leave the receive
+FIFOs are dropped uncounted for 255 cycles, so reads issued before the reset
+cannot return untagged or be compared with the wrong tag. Each lane rebuilds its
+used-spare counts from its repair map, one entry per cycle, and clears every
+valid, uncommitted entry, which takes about 260 cycles and about 3 more for each
+entry cleared. The block is busy until both steps have ended, and no run can
+start before then.
 
 A core reset can leave DRAM banks open. Each run therefore starts its program
 with one PREA to each SID, long after tRAS has passed, because the self-test
-lasts more than 2,500 cycles.
+lasts more than 2,500 cycles. The refresh schedule of the run starts at the
+first of these PREA.
 
 
 6 Floorplan

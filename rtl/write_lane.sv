@@ -78,13 +78,41 @@ module write_lane (
   assign command       = {row, ^column_fields, column_fields};
   assign write         = op[1];
 
+  // --------------------------------------------------------------------------
+  // Word stage
+  // --------------------------------------------------------------------------
+
+  // The LFSR background takes most of a cycle at the slow corner, so the
+  // word and its command are registered once more before the launch flops.
+  // The word register needs no reset: the launcher loads it only behind a
+  // write, and word_write is reset.
+  logic [143:0] word;
+  logic [23:0]  word_command;
+  logic         word_write;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      word <= background;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_command <= '0;
+      word_write   <= 1'b0;
+    end else begin
+      word_command <= command;
+      word_write   <= write;
+    end
+  end
+
   write_launcher u_launch (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .data_load    (write),
-    .data_next    (background),
-    .command_next (command),
+    .data_load    (word_write),
+    .data_next    (word),
+    .command_next (word_command),
     .wr_data      (wr_data),
     .wr_cmd       (wr_cmd),
     .wclk         (wclk)

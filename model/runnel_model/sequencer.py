@@ -286,18 +286,19 @@ def _spacing(timing, previous, following):
     return max(1, timing.wtr if previous.write else timing.rtw)
 
 
+def _spacings(element, timing):
+    """Column slot cycles from each operation to the next, wrapping to the next address."""
+    operations = element.operations
+    return [_spacing(timing, a, b) for a, b in zip(operations, operations[1:] + operations[:1])]
+
+
 def slot_cycles(element, timing):
     """Column slot cycles per address, the step to the next address included."""
-    operations = element.operations
-    return sum(_spacing(timing, a, b) for a, b in zip(operations, operations[1:] + operations[:1]))
+    return sum(_spacings(element, timing))
 
 
 def activate_spacing(timing):
     return max(3, timing.rrd + 2)
-
-
-def _ceil(numerator, denominator):
-    return -(-numerator // denominator)
 
 
 def access_rate(element, timing, lo, hi):
@@ -305,19 +306,31 @@ def access_rate(element, timing, lo, hi):
     fields = box_fields(lo, hi)
     banks = fields["bank"][1] - fields["bank"][0] + 1
     columns = fields["column"][1] - fields["column"][0] + 1
-    operations = len(element.operations)
-    slots = slot_cycles(element, timing)
-    writes = any(operation.write for operation in element.operations)
-    write_recovery = timing.wr if writes else 0
+    operations = element.operations
+    spacings = _spacings(element, timing)
+    slots = sum(spacings)
+
+    # Column slot cycles of one row visit, and the offsets of its last access
+    # and its last write from its first access
+    visit = slots if element.order == ROW_FAST else columns * slots
+    last = visit - spacings[-1]
+    close = max(timing.ras, timing.rcd + last)
+    writes = [k for k, operation in enumerate(operations) if operation.write]
+    if writes:
+        last_write = visit - slots + sum(spacings[:writes[-1]])
+        close = max(close, timing.rcd + last_write + timing.wr)
+    bank_cycle = 2 + close + timing.rp
 
     if element.order == ROW_FAST:
-        bank_cycle = 2 + max(timing.ras, timing.rcd + slots - 1 + write_recovery) + timing.rp
-        return Fraction(operations, max(activate_spacing(timing), slots, _ceil(bank_cycle, banks)))
+        return Fraction(len(operations)) / max(Fraction(activate_spacing(timing)), Fraction(slots),
+                                               Fraction(bank_cycle, banks))
 
-    visit = columns * slots
-    bank_cycle = 2 + max(timing.ras, timing.rcd + visit - 1 + write_recovery) + timing.rp
-    limit = min(Fraction(1), Fraction(visit, max(4, timing.rrd + 2)), Fraction(banks * visit, bank_cycle))
-    return Fraction(operations, slots) * limit
+    # A visit whose last access cannot carry auto-precharge needs a PRE slot.
+    last_writes = int(operations[-1].write)
+    precharge_slot = 0 if close == timing.rcd + last + last_writes * timing.wr else 1
+    row_slot = max(3 + precharge_slot, timing.rrd + 2)
+    limit = min(Fraction(1), Fraction(visit, row_slot), Fraction(banks * visit, bank_cycle))
+    return Fraction(len(operations), slots) * limit
 
 
 def order_rates(settings, operations=(Operation(False, 0),)):
