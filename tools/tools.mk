@@ -1,0 +1,63 @@
+# ============================================================================
+# tools.mk
+# Synthesis, layout and equivalence tools with their options
+# ============================================================================
+
+GATESYN := gatesyn
+LAYPNR  := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The stock flow runs its OpenROAD scripts and the project's hooks on the
+# place-and-route tool, which reads and writes its own databases.
+PNR_EXE := $(LAYPNR)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_THREADS := 8
+SYNTH_EFFORT  := medium
+
+# Slow corner libraries with the macros' views last, the flow's barred
+# cells and tie cells, and the reset synchronizers that scan leaves plain.
+SYNTH_SETTINGS = \
+  SYNTH_TOP='$(TOP)' \
+  SYNTH_OUT='$(SYNTH_DIR)' \
+  SYNTH_SOURCES='$(RTL)' \
+  SYNTH_SDC='$(SDC)' \
+  SYNTH_LIBS='$(FLOW_SLOW_LIB_FILES)' \
+  SYNTH_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+  SYNTH_DONT_USE='$(FLOW_DONT_USE_CELLS)' \
+  SYNTH_TIE_CELLS='$(FLOW_TIEHI_CELL_AND_PORT) $(FLOW_TIELO_CELL_AND_PORT)' \
+  SYNTH_SYNC_MODULES='reset_domain sync_2ff' \
+  SYNTH_UNIT_DEPTH=2 \
+  SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+# $(call synthesize,LOG)
+synthesize = env $(SYNTH_SETTINGS) $(GATESYN) tools/synth.tcl > $(1) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The job runs in its own folder with its inputs one folder below. The
+# scan outputs come off the reference and off a copy of the netlist, and
+# scan_en is held at 0, so that the stitched chains drop out of the proof.
+EQCHECK_CLOCKS := clk_core rclk0 rclk1 pclk
+EQCHECK_BUDGET := 1800
+
+# $(call equivalence_reference,OUT)
+equivalence_reference = $(GATESYN) ref --top $(TOP) $(foreach lib,$(FLOW_SLOW_LIB_FILES),--lib $(lib)) \
+  --remove-port scan_out --findings $(1).findings --threads 8 -o $(1) $(RTL)
+
+# $(call equivalence_job,FOLDER,NETLIST)
+equivalence_job = tclsh tools/eqcheck_job.tcl $(1) $(2) $(TOP) '$(EQCHECK_CLOCKS)' \
+  '$(FLOW_SLOW_LIB_FILES)' $(SYNTH_DIR)/stages $(EQCHECK_BUDGET)
+
+# $(call equivalence_check,FOLDER,LOG)
+equivalence_check = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(abspath $(2)) 2>&1
