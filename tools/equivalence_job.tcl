@@ -1,16 +1,16 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# eqcheck_job.tcl
+# equivalence_job.tcl
 # Inputs and job file of the equivalence check
 # ============================================================================
 
 if { [llength $argv] != 7 } {
-  puts stderr "usage: eqcheck_job.tcl FOLDER NETLIST TOP CLOCKS LIBERTY STAGES BUDGET_S"
+  puts stderr "usage: equivalence_job.tcl FOLDER NETLIST TOP CLOCKS LIBERTY STAGES BUDGET_S"
   exit 2
 }
 lassign $argv folder netlist top clocks liberty stages budget
 
-# eqcheck takes no input from its own folder and no path through a link,
+# The checker takes no input from its own folder and no path through a link,
 # so the inputs are real copies one folder below the job.
 set folder [file normalize $folder]
 set inputs $folder/in
@@ -25,13 +25,13 @@ set text [read $file]
 close $file
 
 if { ![regexp {module\s+\S+\s*\(([^;]*)\);} $text -> ports] } {
-  puts stderr "eqcheck_job: no module header in $netlist"
+  puts stderr "equivalence_job: no module header in $netlist"
   exit 1
 }
 set kept [lsearch -all -inline -not -regexp [split $ports ,] {^\s*scan_out\s*$}]
 set text [string map [list $ports [join $kept ,]] $text]
 if { [regsub {\n\s*output\s+\[7:0\]\s+scan_out\s*;} $text "\n  wire \[7:0\] scan_out;" text] != 1 } {
-  puts stderr "eqcheck_job: no scan_out output in $netlist"
+  puts stderr "equivalence_job: no scan_out output in $netlist"
   exit 1
 }
 
