@@ -1,0 +1,176 @@
+# ============================================================================
+# Makefile
+# Block build from RTL through placement, by stage
+# ============================================================================
+
+TOP       := runnel_mbist
+BUILD     := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+SDC       := constraints/func.sdc
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+
+SYNTH_DIR := $(BUILD)/synth
+RESULTS   := $(BUILD)/results/asap7/$(TOP)/base
+REPORTS   := $(BUILD)/reports/asap7/$(TOP)/base
+LOGS      := $(BUILD)/logs/asap7/$(TOP)/base
+INPUTS    := $(BUILD)/inputs
+
+.PHONY: all synth floorplan place check equivalence picture pin-order ci-flow ci clean-flow FORCE
+all: place
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# The stock flow
+# ----------------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)) \
+  FLOW_SDC=$(abspath $(SDC)) \
+  FLOW_SYNCHRONIZERS=$(abspath $(SYNTH_DIR)/synchronizers.txt) \
+  OPENROAD_EXE=$(PNR_EXE)
+
+# Libraries, LEF and barred cells as the flow's configuration gives them,
+# for synthesis and the checks.
+FLOW_VARIABLES := SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+                  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+$(BUILD)/flow.mk: flow/config.mk
+	@mkdir -p $(@D)
+	$(ORFS) -s $(addprefix print-,$(FLOW_VARIABLES)) | sed -e 's/^\([A-Z_]*\): */FLOW_\1 := /' > $@.new
+	mv $@.new $@
+include $(BUILD)/flow.mk
+
+# ----------------------------------------------------------------------------
+# Content of each stage's inputs
+# ----------------------------------------------------------------------------
+
+# $(call content,NAME,FILES,SETTINGS) makes $(INPUTS)/NAME.sha256, which is
+# rewritten only when the contents of the files or the settings change, so
+# a stage is redone for a change of content and not of date.
+define content
+$(INPUTS)/$(1).sha256: $(2) FORCE
+	$$(file >$(INPUTS)/$(1).settings,$(3))
+	@sha256sum $(2) $(INPUTS)/$(1).settings > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+$(shell mkdir -p $(INPUTS))
+
+SYNTH_INPUTS     := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC) flow/config.mk \
+                    flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv \
+                    flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/views.tcl
+CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC) flow/check_place.tcl
+EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
+
+$(eval $(call content,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+$(eval $(call content,floorplan,$(FLOORPLAN_INPUTS),$(PNR_EXE)))
+$(eval $(call content,place,$(PLACE_INPUTS),$(PNR_EXE)))
+$(eval $(call content,check,$(CHECK_INPUTS),$(PNR_EXE)))
+$(eval $(call content,equivalence,$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_CLOCKS) $(EQUIVALENCE_BUDGET)))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt &: $(INPUTS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.txt
+
+# ============================================================================
+# Floorplan: outline, scan swap, pins, macros, keep-out, taps, power grid
+# ============================================================================
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(INPUTS)/floorplan.sha256
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@grep -h "^Outline:\|^Keep-out:\|^Macro \|^Pins:\|^Scan swap:" $(LOGS)/2_*.log
+
+flow/pin_order.csv: flow/pin_order.tcl
+	tclsh flow/pin_order.tcl $@
+
+pin-order: flow/pin_order.csv
+
+# ============================================================================
+# Placement: global placement at the slow corner, scan stitching, repair
+# ============================================================================
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(INPUTS)/place.sha256
+	$(ORFS) do-place
+	@grep -h "^Scan chain\|^Scan enable:" $(LOGS)/3_3_place_gp.log
+	@grep -h -A2 "report_tns\|report_wns" $(REPORTS)/3_global_place.rpt $(REPORTS)/3_detailed_place.rpt | grep "tns\|wns"
+
+# ============================================================================
+# Checks of the placed design
+# ============================================================================
+
+# Unconstrained endpoints, constraints that match nothing, macros and
+# placement, and the supply of every cell.
+check: $(BUILD)/checks/place.pass
+
+$(BUILD)/checks/place.pass: $(INPUTS)/check.sha256
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "checks of $(RESULTS)/3_place.odb against $(SDC)"
+	@ODB_FILE=$(abspath $(RESULTS)/3_place.odb) CHECK_SDC=$(abspath $(SDC)) \
+	  FLOW_SLOW_LIBS='$(FLOW_SLOW_LIB_FILES)' \
+	  $(PNR_EXE) -exit -no_init -threads 8 flow/check_place.tcl > $(BUILD)/checks/place.log 2>&1 \
+	  || { grep -h "^Check\|^  \|Error" $(BUILD)/checks/place.log; exit 1; }
+	@grep -h "^Check" $(BUILD)/checks/place.log
+	@touch $@
+
+# ============================================================================
+# Equivalence of the placed netlist with the RTL
+# ============================================================================
+
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+$(EQUIVALENCE_DIR)/pass: $(INPUTS)/equivalence.sha256 $(SYNTH_DIR)/$(TOP).v
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/ref.v) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	$(call equivalence_job,$(EQUIVALENCE_DIR),$(RESULTS)/3_place.v)
+	$(call equivalence_check,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/equivalence.log) \
+	  || { tail -5 $(abspath $(EQUIVALENCE_DIR))/equivalence.log; exit 1; }
+	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log
+	@touch $@
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+picture: doc/layout.png
+
+doc/layout.png: $(RESULTS)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	  PICTURE_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# ============================================================================
+# Continuous integration and cleaning
+# ============================================================================
+
+ci-flow: place check equivalence
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Every step of continuous integration, with a closing count
+ci:
+	bash scripts/ci.sh

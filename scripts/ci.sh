@@ -1,0 +1,67 @@
+#!/bin/bash
+# ============================================================================
+# ci.sh
+# Continuous integration steps with a closing count
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# step NAME COMMAND...
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A signoff run passes only with an exit code of 0 and a verdict line.
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
+}
+
+mkdir -p build/ci
+
+# Function: lock, design.json, the twelve bench runs, coverage and mutants
+step function signoff_step build/ci/function.log run signoff/runnel_mbist.toml \
+  --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/function
+
+# Reference model and its generated scenarios
+step model python3 -m unittest discover -s model -p 'test_*.py'
+step cases python3 tests/cases/generate.py --check
+
+# The floorplan check, seen to fail on each bad layout
+step targets-test tclsh tests/check_targets_test.tcl
+
+# Synthesis, floorplan, placement, placed checks and equivalence with the RTL
+step flow make ci-flow
+
+# Constraints and taps of the placed layout in every mode and corner
+step early signoff_step build/ci/early.log run signoff/runnel_mbist.toml \
+  --early build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/early
+
+# Floorplan and scan targets of the placed layout
+step targets openroad -exit -no_splash -threads 4 scripts/check_targets.tcl
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
