@@ -495,6 +495,18 @@ paths are centred at 87.8 ps. The same conditions are checked at FF, where all
 paths are shorter and the window is wider in proportion. The lane skew report
 of the project gives the measured figures at both corners.
 
+The constraints check this window with the only multicycle paths of the
+design. A word and its wclk edge leave on the same clk_core edge, and the PHY
+samples the word with that edge, so setup and hold are both checked against
+the launching edge: setup multicycle 0 moves the capture edge back from the
+next wclk edge to the launching one, and hold multicycle -1 moves the hold
+check to the same edge. With output delays of -40 ps (maximum) and 40 ps
+(minimum), the setup check then requires t_data <= t_wclk + 40 - 27 and the
+hold check t_data >= t_wclk - 40 + 8, which is exactly the window above. Both
+checks are tighter than the single-cycle defaults they replace, whose setup
+edge lies one period later and whose hold edge one period earlier, so no path
+is relaxed by them.
+
 7.3 Read lanes
 --------------
 

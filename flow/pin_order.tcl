@@ -84,6 +84,7 @@ foreach port $east {
 # ----------------------------------------------------------------------------
 
 set file [open [lindex $argv 0] w]
+puts $file "# pin_order.csv, written by flow/pin_order.tcl"
 puts $file "edge,order,port,lane,dq"
 foreach row $rows {
   puts $file [join $row ,]

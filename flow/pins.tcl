@@ -18,10 +18,12 @@ set track  [expr { double($track_step) / $dbu }]
 set origin [expr { double($track_origin) / $dbu }]
 
 set order [open $::env(PIN_ORDER_FILE) r]
-gets $order
 array set lane_pins {}
 set east_pins {}
 while { [gets $order line] >= 0 } {
+  if { [string match "#*" $line] || [string match "edge,*" $line] } {
+    continue
+  }
   lassign [split $line ,] edge index port lane
   if { [$block findBTerm $port] eq "NULL" } {
     error "pins: $port of the pin order is no port of the block"

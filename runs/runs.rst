@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+The runs of the flow that decided something are listed below, each with a
+record of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and 27 ps of setup uncertainty, from placement parasitics with ideal
+clocks. Register-to-register paths of clk_core are given; the write-lane
+outputs are timed against their forwarded clocks and wait for the clock tree.
+Hold, global route overflow and DRC come with the first routed run. Area is
+the design area (standard cells and macros) after detailed placement.
+
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC  Area (um2) Record
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+1   detailed placement, depth 6       43,740 +9.5     0        --   --       --   11,907     01_first_placement.rst
+2   detailed placement, depth 8       48,105 -79.9    --       --   --       --   12,675     02_depth8_placement.rst
+3   detailed placement, word stage    49,121 -23.2    -88.6    --   --       --   12,864     03_word_stage_placement.rst
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+
+A dash is a figure that the run did not produce. Run 2's total negative
+slack was not kept.

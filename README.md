@@ -1,0 +1,111 @@
+# Runnel-MBIST
+
+Runnel-MBIST is the test and repair engine of one HBM3 channel on an HBM logic
+die. It runs a programmed march algorithm on both pseudo-channels at once,
+writes and reads one 144-bit word per pseudo-channel per cycle through the
+channel PHY at 1.125 GHz, compares every returned word with regenerated
+expected data, logs failing words into SRAM, gives every failing row a spare
+and streams the repairs to the die's fuse controller. It is one flat hardened
+block, `runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on
+the die. The specification is `doc/specification.rst`, and the ports and
+registers are in `doc/interface.rst`.
+
+<img src="doc/layout.png" alt="placed layout" width="180">
+
+The picture shows the placed block (run 3 of `runs/runs.rst`): PHY pins on the
+west edge (lane 0 south, lane 1 north), the TSV keep-out at mid-height, each
+lane's two log macros and repair map in columns, and the program store by the
+east-edge pins.
+
+## Status
+
+The design has reached the trial netlist: the full-size RTL passes its
+testbench, and the whole block is synthesized and placed at the slow corner.
+It is not routed and **not signed off**; RTL freeze has not been declared.
+
+The table compares the targets with what was measured. Every figure comes from
+the RTL of commit `0a4f8f1` with the flow and scripts of commit `6c9aaa8`, in
+the run named (runs are recorded in `runs/`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core setup at SS, placed, ideal clocks | WNS >= -44 ps (5% of 888 ps) | -23.2 ps (u_seq.u_sweep) | run 3 |
+| Throughput per pseudo-channel | >= 162 Gb/s | 162.0 Gb/s (1.000 word per cycle, both lanes) | bench, +test=workload |
+| Bench runs | 12 pass, under 40 s | 12 pass, 37 s | signoff --only bench |
+| Line and branch coverage | >= 90% | 99.1% lines, 97.8% branches | signoff --only coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | signoff --only mutants |
+| Placed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | make equivalence |
+| Cells | about 48,000 | 49,121 (synthesis, depth 8) | run 3 |
+| Outline | 2:1, long edge west | 111.5 x 222.5 um die | run 3 |
+| Starting utilization | 53% | 53.4% placed | run 3, scripts/check_targets.tcl |
+| SLVT share | <= 35% | 4.3% of placed cells | run 3 |
+| Write lanes within +/-40 ps of wclk | both corners | not measured (needs the clock tree) | |
+| Read capture hold, rclk insertion and skew | 350 ps, 80 ps | not measured (needs the clock tree) | |
+| clk_core skew and insertion | 80 ps, 350 ps | not measured (needs the clock tree) | |
+| Static IR drop | <= 3% per rail | not measured (needs routing) | |
+| Sign-off in func and shift | SIGNOFF PASS | not run (no routed layout) | |
+
+## Closed and open
+
+Closed: the specification, interface and design review table; the reference
+model and its scenarios; the full-size RTL at a receive FIFO depth of 8; the
+testbench, which passes all twelve runs in the simulator and in the four-state
+simulator; constraints for both modes; synthesis, floorplan and placement with
+scan chains stitched; equivalence of the placed netlist; the early sign-off of
+constraints and taps on the placed design; the floorplan and scan target check.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Mutants: 22 of 30 caught against 26 needed. Two survivors look unobservable
+  (a reset value that no output can reach and an idle SRAM enable); the rest
+  need better tests.
+- The core reset reaches the fuse streamer's handshake through the
+  asynchronously gated `fuse_valid`, which the crossing check fails.
+- Clock trees, routing, GDS and the whole sign-off in both modes; the
+  write-lane window, capture hold, skew, insertion and IR drop targets rest on
+  them.
+- The locked limits give the planned size as 96,000 cells, twice the
+  specification's 48,000.
+- The throughput figure is measured with refresh off, as the interface defines
+  it.
+
+## Building and testing
+
+The test command, which CI runs from a clean checkout, is
+
+    make ci
+
+It runs the sign-off command's function checks (lock, design, the twelve bench
+runs, coverage, mutants and the throughput goal), the reference model's tests
+and scenario check, the floorplan check's own test on bad layouts, synthesis,
+floorplan and placement with the placed-design checks and the equivalence
+check, the early sign-off of the placed design in every mode and corner, and
+the floorplan and scan target check. It ends with a line `ci: N passed, M
+failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
+`make equivalence`, `make picture` and `make pin-order`. Each stage restarts
+from the saved database of the one before and is redone when the content of
+its inputs changes. Build output goes to `build/`.
+
+The project needs the installed sign-off command `signoff` (configured in
+`signoff/runnel_mbist.toml`), OpenROAD-flow-scripts with the ASAP7 platform in
+`$FLOW_HOME`, OpenROAD, Verilator and Python 3. The tools that run synthesis,
+place and route, four-state simulation and the equivalence check, with their
+versions and settings, are described in `tools/README.rst`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | testbench, PHY and HBM3 model, macro simulation models |
+| `model/` | reference model (Python) and its tests |
+| `tests/cases/` | scenarios written by the model's generator, floorplan check cases |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | flow settings, floorplan, pins, power grid and scan scripts |
+| `tools/` | tool-specific settings and scripts |
+| `scripts/` | the floorplan and scan target check, the CI steps |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, layout picture |
+| `runs/` | table of runs and a record of each run that decided something |
