@@ -440,22 +440,23 @@ that the two lanes mirror each other about mid-height.
 =========== ========== ==========================================================
 Position    Count      Pins
 =========== ========== ==========================================================
-1 to 144    18 groups  for p = 0 to 17: wrL_data[p], [36+p], [72+p], [108+p],
-                       rdL_data[p], [36+p], [72+p], [108+p]
-145 to 156  12         wrL_cmd[0] to wrL_cmd[11]
-157         1          wclkL
-158         1          rclkL
-159         1          rdL_valid
-160 to 171  12         wrL_cmd[12] to wrL_cmd[23]
-172 to 315  18 groups  for p = 18 to 35, in the same order as above
+1 to 159    18 groups  for DQ pin p = 0 to 17: wrL_data[p], [36+p], [72+p],
+                       [108+p], rdL_data[p], [36+p], [72+p], [108+p], followed
+                       by the next command bit when p is not 2 modulo 3
+                       (wrL_cmd[0] to wrL_cmd[11]), then wclkL, rclkL and
+                       rdL_valid after p = 17
+160 to 315  18 groups  for p = 18 to 35 in the same way, with wrL_cmd[12] to
+                       wrL_cmd[23]
 =========== ========== ==========================================================
 
-The write and read bits of each DQ pin sit together, and the clocks of a lane
-sit at the centre of its pins. The east edge carries, from south to north:
-scan_in[7:0], scan_out[7:0], scan_en, test_mode, fuse_data[31:0], fuse_valid,
-fuse_ready, rst_core_n, clk_core, pclk, presetn, apb_psel, apb_penable,
-apb_pwrite, apb_paddr[15:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready
-and apb_pslverr. clk_core is placed at mid-height, and the pins on either side
+The write and read bits of each DQ pin sit together, the command bits are
+spread evenly among them, and the clocks of a lane sit at the centre of its
+pins. The complete list is flow/pin_order.csv, which flow/pin_order.tcl
+writes. The east edge carries, from south to north: scan_in[i] and
+scan_out[i] in pairs for i = 0 to 7, scan_en, test_mode, fuse_ready,
+fuse_valid, fuse_data[31:0], rst_core_n, clk_core, pclk, presetn, apb_psel,
+apb_penable, apb_pwrite, apb_pready, apb_pslverr, apb_paddr[15:0], and
+apb_pwdata[i] and apb_prdata[i] in pairs for i = 0 to 31. clk_core is placed at mid-height, and the pins on either side
 of it are spread evenly over their half.
 
 
