@@ -149,8 +149,10 @@ testbench run.
      - serious
      - Two plain flops after each synchronizer make assertion clocked and
        timed. The direct path is kept only for the fuse_valid gate.
-     - +test=reset_min in each cycle of a macro write, and setup and hold in
-       sign-off
+     - static timing: the pipelined reset is an ordinary clk_core path to
+       every flop, macro controls included (placed in run 3, setup and hold
+       at sign-off); +test=reset_min and +test=selftest_reset for the
+       outcome after resets at many points
    * - R6
      - A self-test march of a repair map can race the sent-bit write of the
        streamer.
