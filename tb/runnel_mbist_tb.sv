@@ -750,13 +750,16 @@ module runnel_mbist_tb;
       end
   endtask
 
-  // expected STATUS of a finished run from the predictions
+  // Expected STATUS of a finished run from the predictions. An early end
+  // sets discarded_L of both lanes, enabled or not.
   function automatic logic [31:0] expected_status(bit run_ok, logic [31:0] extra);
     logic [31:0] s;
-    s = extra;
+    bit          early;
+    s     = extra;
+    early = !run_ok && !extra[ST_SELFTEST_FAIL];
     s[ST_DONE] = 1'b1;
     for (int lane = 0; lane < 2; lane++) begin
-      s[ST_DISCARDED0 + lane]        = !(run_ok && exp_tsv[lane] == '0) && lane_enabled(lane);
+      s[ST_DISCARDED0 + lane]        = early || (exp_tsv[lane] != '0 && lane_enabled(lane));
       s[ST_SPARE_EXHAUSTED0 + lane]  = exp_spare_exhausted[lane];
       s[ST_LOG_FULL0 + lane]         = exp_failing[lane] >= 512;
       s[ST_TSV0 + lane]              = exp_tsv[lane] != '0;
@@ -1956,6 +1959,41 @@ module runnel_mbist_tb;
       fail($sformatf("%0d repair records, expected 10", repairs_received));
     check_map_banks(0, 0, 0, 7);
     check_map_banks(1, 0, 0, 7);
+
+    // Records held back with FUSE_ENABLE at 0, then sent while the next
+    // run allocates spares in the same map. Each streamer access delays a
+    // row, and every row still gets its spare.
+    note("allocation while the streamer scans the map");
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    fuse_ready_mode = 1;
+    set_box(1, 1, 0, 7, 0, 0, 0, 7);
+    clear_faults();
+    for (int b = 0; b < 8; b++)
+      u_phy0.add_cell_fault(make_address(1, b, 0, b), b + 20, 2);
+    u_phy1.add_cell_fault(make_address(1, 3, 0, 2), 11, 2);
+    write_settings();
+    run_checked(1);
+
+    set_box(0, 0, 8, 15, 0, 1, 0, 15);
+    clear_faults();
+    for (int b = 8; b < 16; b++)
+      u_phy0.add_cell_fault(make_address(0, b, 0, b - 5), b + 30, 2);
+    u_phy0.add_cell_fault(make_address(0, 8, 1, 5), 60, 2);
+    u_phy0.add_cell_fault(make_address(0, 9, 1, 6), 61, 2);
+    u_phy1.add_cell_fault(make_address(0, 12, 1, 4), 12, 2);
+    write_settings();
+    start_run();
+    while (u_phy0.events.size() < 150)
+      @(posedge clk_core);
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    finish_checked(1);
+    wait_fuse_drained();
+    if (repairs_received != 30)
+      fail($sformatf("%0d repair records, expected 30", repairs_received));
+    check_map_banks(0, 0, 8, 15);
+    check_map_banks(0, 1, 0, 7);
+    check_map_banks(1, 0, 12, 12);
+    check_map_banks(1, 1, 3, 3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2158,6 +2196,23 @@ module runnel_mbist_tb;
         check_refresh(lane, 16, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
                       events[events.size() - 1].cycle);
     end
+
+    // Banks 13 and 14 stay open for tRAS while refresh falls due every 7
+    // cycles, so refreshes wait for their banks and then go out back to
+    // back, also while the next bank of the same SID is still open.
+    note("refresh behind open banks");
+    default_settings();
+    set_box(0, 1, 13, 14, 0, 7, 0, 1);
+    cfg.seed    = 32'h0013_0014;
+    cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'd60, 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    cfg.refresh = {6'b0, 10'd60, 16'd7};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_R0));
+    put(2, instr_end());
+    write_settings();
+    run_checked(1);
+
     wait_fuse_drained();
     check_map_banks(0, 0, 0, 15);
     check_map_banks(1, 0, 0, 15);
@@ -2199,6 +2254,83 @@ module runnel_mbist_tb;
       fail($sformatf("%0d repair records, expected the 5 of lane 1", repairs_received - repairs_before));
     check_map_banks(0, 0, 0, 7);
     check_map_banks(1, 0, 0, 7);
+    test_four_sids();
+  endtask
+
+  // banks of the four-SID sweep
+  task automatic check_four_sid_banks();
+    for (int lane = 0; lane < 2; lane++) begin
+      check_map_banks(lane, 2, 3, 3);
+      check_map_banks(lane, 3, 5, 5);
+      check_map_banks(lane, 3, 12, 12);
+    end
+  endtask
+
+  // Every SID of a small box in rows above 511, with repairs in SIDs 2 and
+  // 3 on both lanes. The last read of the run is the first failure of its
+  // row, so its record and spare come after every other word of the run.
+  task automatic test_four_sids();
+    logic [31:0] status;
+    int          r;
+    note("four SIDs, repairs in SIDs 2 and 3");
+    r = 512;
+    default_settings();
+    set_box(0, 3, 3, 12, r, r + 2, 0, 7);
+    cfg.seed = 32'h51D5_0123;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(3, 5, r + 1, 3), 3, 2);
+    u_phy0.add_cell_fault(make_address(3, 12, r, 6), 50, 2);
+    u_phy0.add_cell_fault(make_address(3, 12, r + 2, 7), 101, 2);
+    u_phy1.add_cell_fault(make_address(2, 3, r, 1), 7, 2);
+    u_phy1.add_cell_fault(make_address(2, 3, r + 1, 4), 80, 2);
+    u_phy1.add_cell_fault(make_address(3, 12, r, 7), 12, 2);
+    u_phy1.add_cell_fault(make_address(3, 12, r + 1, 2), 130, 2);
+    u_phy1.add_cell_fault(make_address(3, 12, r + 2, 7), 33, 2);
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1);
+    if (!(map_valid[1][4 * 35 + 1] && map_valid[1][4 * 60 + 2] && map_row[1][4 * 60 + 2] == r + 2 &&
+          map_valid[0][4 * 60 + 1] && map_row[0][4 * 60 + 1] == r + 2))
+      fail("bench model did not give the rows of SIDs 2 and 3 the planned spares");
+    wait_fuse_drained();
+    check_four_sid_banks();
+
+    // used-spare counts rebuilt after a core reset: the next rows of the
+    // same banks get the next spares
+    note("spares after a core reset");
+    core_reset(100.0);
+    wait_idle(status);
+    set_box(0, 3, 3, 12, r + 3, r + 3, 0, 7);
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(3, 12, r + 3, 5), 51, 2);
+    u_phy1.add_cell_fault(make_address(2, 3, r + 3, 0), 8, 2);
+    u_phy1.add_cell_fault(make_address(3, 12, r + 3, 3), 131, 2);
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    write_settings();
+    run_checked(1);
+    if (!(map_valid[1][4 * 35 + 2] && map_row[1][4 * 35 + 2] == r + 3 && map_valid[1][4 * 60 + 3] &&
+          map_row[1][4 * 60 + 3] == r + 3 && map_valid[0][4 * 60 + 2] && map_row[0][4 * 60 + 2] == r + 3))
+      fail("bench model did not give the rows after the reset the next spares");
+    wait_fuse_drained();
+    check_four_sid_banks();
+
+    // a map clear returns every bank to spare 0
+    note("spares after a map clear");
+    clear_maps();
+    set_box(2, 3, 3, 3, r, r + 1, 0, 7);
+    clear_faults();
+    u_phy1.add_cell_fault(make_address(2, 3, r + 1, 6), 9, 2);
+    u_phy1.add_cell_fault(make_address(3, 3, r, 1), 10, 2);
+    write_settings();
+    run_checked(1);
+    wait_fuse_drained();
+    for (int sid = 2; sid < 4; sid++)
+      check_map_banks(1, sid, 3, 3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2424,8 +2556,8 @@ module runnel_mbist_tb;
     check_map_banks(1, 0, 0, 7);
 
     // an illegal opcode ends the run
-    note("illegal instruction");
-    cfg.run_config = 32'h3;
+    note("illegal instruction, lane 0 disabled");
+    cfg.run_config = 32'h2;
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W0));
     put(1, {3'd5, 24'h00_0000});

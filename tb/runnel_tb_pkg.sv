@@ -391,13 +391,16 @@ package runnel_tb_pkg;
     return (a > b) ? a : b;
   endfunction
 
-  // steady accesses per cycle of one element with refresh off, as a ratio
+  // steady accesses per cycle of one element with refresh off
   function automatic real element_rate(logic [26:0] instr, logic [27:0] low, logic [27:0] high,
                                        logic [31:0] timing0, logic [31:0] timing1);
-    int n, s, w, cols, banks, a, pr, pc, v;
-    int t_rcd, t_rp, t_ras, t_wr, t_rtw, t_wtr, t_rrd;
-    bit writes [4];
-    real rate, limit;
+    int  n, s, d, cols, banks, visit_addresses, v, l, lw, a, e, p, pc;
+    int  t_rcd, t_rp, t_ras, t_wr, t_rtw, t_wtr, t_rrd;
+    int  offset [4];
+    int  last_write;
+    bit  writes [4];
+    real rate;
+    real limit;
     t_rcd = int'(timing0[5:0]);
     t_rp  = int'(timing0[13:8]);
     t_ras = int'(timing0[21:16]);
@@ -406,34 +409,56 @@ package runnel_tb_pkg;
     t_wtr = int'(timing1[13:8]);
     t_rrd = int'(timing1[21:16]);
     n     = int'(instr[21:20]) + 1;
-    w     = 0;
-    for (int k = 0; k < n; k++) begin
+    for (int k = 0; k < n; k++)
       writes[k] = instr[13 + 2 * k];
-      if (writes[k])
-        w = 1;
-    end
-    s = 0;
+
+    // spacings of the operations, d from the last one to the next address
+    s          = 0;
+    d          = 0;
+    last_write = -1;
     for (int k = 0; k < n; k++) begin
+      int spacing;
       bit next;
+      offset[k] = s;
+      if (writes[k])
+        last_write = k;
       next = writes[(k + 1) % n];
       if (writes[k] == next)
-        s += 1;
+        spacing = 1;
       else if (!writes[k])
-        s += t_rtw;
+        spacing = t_rtw;
       else
-        s += t_wtr;
+        spacing = t_wtr;
+      s += spacing;
+      if (k == n - 1)
+        d = spacing;
     end
-    cols  = int'(high[5:0]) - int'(low[5:0]) + 1;
-    banks = int'(high[25:22]) - int'(low[25:22]) + 1;
-    a     = max2(3, t_rrd + 2);
+
+    // one row visit
+    cols            = int'(high[5:0]) - int'(low[5:0]) + 1;
+    banks           = int'(high[25:22]) - int'(low[25:22]) + 1;
+    visit_addresses = (instr[22] == ROW_FAST) ? 1 : cols;
+    v  = visit_addresses * s;
+    l  = v - d;
+    lw = (visit_addresses - 1) * s + ((last_write >= 0) ? offset[last_write] : 0);
+    a  = max2(3, t_rrd + 2);
+    e  = max2(t_ras, t_rcd + l);
+    if (last_write >= 0)
+      e = max2(e, t_rcd + lw + t_wr);
+    pc = 2 + e + t_rp;
+    if (writes[n - 1])
+      p = (e == t_rcd + l + t_wr) ? 0 : 1;
+    else
+      p = (e == t_rcd + l) ? 0 : 1;
+
     if (instr[22] == ROW_FAST) begin
-      pr = 2 + max2(t_ras, t_rcd + s - 1 + w * t_wr) + t_rp;
-      return real'(n) / real'(max2(max2(a, s), (pr + banks - 1) / banks));
+      limit = real'(pc) / real'(banks);
+      if (limit < real'(max2(a, s)))
+        limit = real'(max2(a, s));
+      return real'(n) / limit;
     end
-    v     = cols * s;
-    pc    = 2 + max2(t_ras, t_rcd + v - 1 + w * t_wr) + t_rp;
     rate  = 1.0;
-    limit = real'(v) / real'(max2(4, t_rrd + 2));
+    limit = real'(v) / real'(max2(3 + p, t_rrd + 2));
     if (limit < rate)
       rate = limit;
     limit = real'(banks * v) / real'(pc);
