@@ -33,7 +33,7 @@ the run named (runs are recorded in `runs/`).
 | Throughput per pseudo-channel | >= 162 Gb/s | 162.0 Gb/s (1.000 word per cycle, both lanes) | bench, +test=workload |
 | Bench runs | 12 pass, under 40 s | 12 pass, 37 s | signoff --only bench |
 | Line and branch coverage | >= 90% | 99.1% lines, 97.8% branches | signoff --only coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | signoff --only mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 4, signoff --only mutants |
 | Placed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | make equivalence |
 | Cells | about 48,000 | 49,121 (synthesis, depth 8) | run 3 |
 | Outline | 2:1, long edge west | 111.5 x 222.5 um die | run 3 |
@@ -52,13 +52,12 @@ model and its scenarios; the full-size RTL at a receive FIFO depth of 8; the
 testbench, which passes all twelve runs in the simulator and in the four-state
 simulator; constraints for both modes; synthesis, floorplan and placement with
 scan chains stitched; equivalence of the placed netlist; the early sign-off of
-constraints and taps on the placed design; the floorplan and scan target check.
+constraints and taps on the placed design; the floorplan and scan target check;
+mutants (26 of 30 and 18 of 20, the survivors explained in run 4). `make ci`
+passes from a clean checkout in about 11 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Mutants: 22 of 30 caught against 26 needed. Two survivors look unobservable
-  (a reset value that no output can reach and an idle SRAM enable); the rest
-  need better tests.
 - The core reset reaches the fuse streamer's handshake through the
   asynchronously gated `fuse_valid`, which the crossing check fails.
 - Clock trees, routing, GDS and the whole sign-off in both modes; the
@@ -68,6 +67,8 @@ Open, each listed in `signoff/pending` with its figure:
   specification's 48,000.
 - The throughput figure is measured with refresh off, as the interface defines
   it.
+- The interface gives no pclk edge by which the APB side is in reset after
+  presetn falls, so one mutant there can't be checked.
 
 ## Building and testing
 
