@@ -78,3 +78,8 @@ puts "Scan swap: $swapped flops swapped for SDFH, $kept synchronizer flops kept"
 foreach entry $other {
   puts "Scan swap: not swapped, $entry"
 }
+
+# The rebuilt flops are new instances, and exceptions that named the old
+# ones were dropped with them; the constraints are read again so that they
+# bind to the scan flops.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
