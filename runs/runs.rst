@@ -10,14 +10,15 @@ outputs are timed against their forwarded clocks and wait for the clock tree.
 Hold, global route overflow and DRC come with the first routed run. Area is
 the design area (standard cells and macros) after detailed placement.
 
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC  Area (um2) Record
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 1   detailed placement, depth 6       43,740 +9.5     0        --   --       --   11,907     01_first_placement.rst
 2   detailed placement, depth 8       48,105 -79.9    --       --   --       --   12,675     02_depth8_placement.rst
 3   detailed placement, word stage    49,121 -23.2    -88.6    --   --       --   12,864     03_word_stage_placement.rst
 4   mutants (function only)           --     --       --       --   --       --   --         04_mutants.rst
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ==============================
+5   detailed placement, SDC re-read   49,121 +10.3    0        --   --       --   12,934     05_constraints_after_scan_swap.rst
+=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
 slack was not kept.

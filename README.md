@@ -12,7 +12,7 @@ registers are in `doc/interface.rst`.
 
 <img src="doc/layout.png" alt="placed layout" width="180">
 
-The picture shows the placed block (run 3 of `runs/runs.rst`): PHY pins on the
+The picture shows the placed block (run 5 of `runs/runs.rst`): PHY pins on the
 west edge (lane 0 south, lane 1 north), the TSV keep-out at mid-height, each
 lane's two log macros and repair map in columns, and the program store by the
 east-edge pins.
@@ -24,21 +24,22 @@ testbench, and the whole block is synthesized and placed at the slow corner.
 It is not routed and **not signed off**; RTL freeze has not been declared.
 
 The table compares the targets with what was measured. Every figure comes from
-the RTL of commit `0a4f8f1` with the flow and scripts of commit `6c9aaa8`, in
-the run named (runs are recorded in `runs/`).
+the RTL of commit `0a4f8f1`; runs 3 and 4 used the flow of commit `6c9aaa8`
+and run 5 that of commit `549f3b5`, made by `make ci` from a clean clone. Runs
+are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS >= -44 ps (5% of 888 ps) | -23.2 ps (u_seq.u_sweep) | run 3 |
+| clk_core setup at SS, placed, ideal clocks | WNS >= -44 ps (5% of 888 ps) | +10.3 ps, no failing register path | run 5 |
 | Throughput per pseudo-channel | >= 162 Gb/s | 162.0 Gb/s (1.000 word per cycle, both lanes) | bench, +test=workload |
 | Bench runs | 12 pass, under 40 s | 12 pass, 37 s | signoff --only bench |
 | Line and branch coverage | >= 90% | 99.1% lines, 97.8% branches | signoff --only coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | run 4, signoff --only mutants |
 | Placed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | make equivalence |
-| Cells | about 48,000 | 49,121 (synthesis, depth 8) | run 3 |
-| Outline | 2:1, long edge west | 111.5 x 222.5 um die | run 3 |
-| Starting utilization | 53% | 53.4% placed | run 3, scripts/check_targets.tcl |
-| SLVT share | <= 35% | 4.3% of placed cells | run 3 |
+| Cells | about 48,000 | 49,121 (synthesis, depth 8) | runs 3 and 5 |
+| Outline | 2:1, long edge west | 111.5 x 222.5 um die | run 5 |
+| Starting utilization | 53% | 53.7% placed | run 5, scripts/check_targets.tcl |
+| SLVT share | <= 35% | 4.3% of placed cells | runs 3 and 5 |
 | Write lanes within +/-40 ps of wclk | both corners | not measured (needs the clock tree) | |
 | Read capture hold, rclk insertion and skew | 350 ps, 80 ps | not measured (needs the clock tree) | |
 | clk_core skew and insertion | 80 ps, 350 ps | not measured (needs the clock tree) | |
@@ -54,7 +55,7 @@ simulator; constraints for both modes; synthesis, floorplan and placement with
 scan chains stitched; equivalence of the placed netlist; the early sign-off of
 constraints and taps on the placed design; the floorplan and scan target check;
 mutants (26 of 30 and 18 of 20, the survivors explained in run 4). `make ci`
-passes from a clean checkout in about 11 minutes.
+passes from a clean checkout in about 10 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
