@@ -15,6 +15,12 @@ EQCHECK := eqcheck
 # place-and-route tool, which reads and writes its own databases.
 PNR_EXE := $(LAYPNR)
 
+# The tree builder spends skew on timing unless a limit bounds it; the
+# limit (ps) keeps the registers well inside the specification's 80 ps.
+PNR_CTS_OPTIONS := -max_skew 40
+
+PNR_LAYOUT_SETTINGS = PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
