@@ -19,7 +19,7 @@ REPORTS   := $(BUILD)/reports/asap7/$(TOP)/base
 LOGS      := $(BUILD)/logs/asap7/$(TOP)/base
 INPUTS    := $(BUILD)/inputs
 
-.PHONY: all synth floorplan place check equivalence picture pin-order ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds check equivalence picture pin-order ci-flow ci clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -67,12 +67,20 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC) 
 PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/views.tcl
 CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC) flow/check_place.tcl
 EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
+CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     := $(RESULTS)/4_cts.odb flow/config.mk
+FINAL_INPUTS     := $(RESULTS)/5_route.odb flow/config.mk flow/final.tcl
+GDS_INPUTS       := $(RESULTS)/6_final.def flow/config.mk
 
 $(eval $(call content,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call content,floorplan,$(FLOORPLAN_INPUTS),$(PNR_EXE)))
 $(eval $(call content,place,$(PLACE_INPUTS),$(PNR_EXE)))
 $(eval $(call content,check,$(CHECK_INPUTS),$(PNR_EXE)))
 $(eval $(call content,equivalence,$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_CLOCKS) $(EQUIVALENCE_BUDGET)))
+$(eval $(call content,cts,$(CTS_INPUTS),$(PNR_EXE) $(PNR_LAYOUT_SETTINGS)))
+$(eval $(call content,route,$(ROUTE_INPUTS),$(PNR_EXE) $(PNR_LAYOUT_SETTINGS)))
+$(eval $(call content,final,$(FINAL_INPUTS),$(PNR_EXE) $(PNR_LAYOUT_SETTINGS)))
+$(eval $(call content,gds,$(GDS_INPUTS),$(PNR_EXE)))
 
 # ============================================================================
 # Synthesis
@@ -114,6 +122,46 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(INPUTS)/
 	$(ORFS) do-place
 	@grep -h "^Scan chain\|^Scan enable:" $(LOGS)/3_3_place_gp.log
 	@grep -h -A2 "report_tns\|report_wns" $(REPORTS)/3_global_place.rpt $(REPORTS)/3_detailed_place.rpt | grep "tns\|wns"
+
+# ============================================================================
+# Clock tree: macro clocks, constraints on the built tree, timing repair
+# ============================================================================
+
+# Stages after placement also take the layout tool's own options.
+ORFS_LAYOUT = $(ORFS) $(PNR_LAYOUT_SETTINGS)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(INPUTS)/cts.sha256
+	$(ORFS_LAYOUT) do-cts
+	@grep -h "^Macro clock\|^Spine\|^Scan outputs" $(LOGS)/4_1_cts.log
+	@sed -n '/^repair_timing/,$$p' $(LOGS)/4_1_cts.log | grep "^worst slack\|^tns max\|^wns max"
+
+# ============================================================================
+# Routing: global route with repair, detailed route, fill cells
+# ============================================================================
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(INPUTS)/route.sha256
+	$(ORFS_LAYOUT) do-route
+	@grep -h "Overflow\|overflow\|Total wirelength" $(LOGS)/5_1_grt.log | tail -3
+	@grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1
+
+# ============================================================================
+# Final views: database, DEF, netlist, parasitics and GDS
+# ============================================================================
+
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(INPUTS)/final.sha256
+	$(ORFS_LAYOUT) do-finish
+	@grep -h "^Final " $(LOGS)/6_report.log
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(INPUTS)/gds.sha256
+	$(ORFS_LAYOUT) do-gds
 
 # ============================================================================
 # Checks of the placed design

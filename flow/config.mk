@@ -72,6 +72,47 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/views.tcl
 export SCAN_CHAIN_CLOCKS     = clk_core clk_core clk_core clk_core clk_core rclk0 rclk1 pclk
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SDC path is read again after the tree, when SDC_FILE is no longer set.
+export BLOCK_SDC_FILE         = $(FLOW_SDC)
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                      $(PNR_CTS_OPTIONS)
+
+# Write lane spines: driver of each lane's launch flops and clock gate, one
+# buffer for each eighth of the output column below it, and the SLVT cells
+# of the forwarded clock's path to its port (port buffer by lane, 0 and 1,
+# which centres each lane's window). One driver for the whole
+# column spread the flops' clocks by 22 ps over the wire and broke the
+# clock slew limit.
+export WCLK_SPINE_CELL     = BUFx24_ASAP7_75t_SL
+export WCLK_SPINE_SEGMENTS = 8
+export WCLK_SEGMENT_CELL   = BUFx12_ASAP7_75t_SL
+export WCLK_GATE_CELL      = ICGx2_ASAP7_75t_SL
+export WCLK_DELAY_CELL     = HB3xp67_ASAP7_75t_SL
+export WCLK_PORT_CELL      = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+export MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+export SCAN_OUT_CELL    = HB2xp67_ASAP7_75t_R
+
+export HOLD_SLACK_MARGIN = 5
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+# Every row is filled with the platform's filler and decap cells of all
+# three thresholds, after detailed routing.
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,289 @@
+# ============================================================================
+# post_cts.tcl
+# Macro clocks, write lane spines, scan outputs, timing repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Leaf nets of each tree, reached from its root through buffers and an even
+# number of inverters, never through a clock gate.
+proc leaf_nets { root } {
+  set leaves {}
+  set nets [list [list $root 0]]
+  while { [llength $nets] > 0 } {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] } {
+        incr registers
+        continue
+      }
+      if { [$master isBlock] || [string match ICG* [$master getName]] } {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set flip [string match INV* [$master getName]]
+      lappend nets [list [$output getNet] [expr { $inverted ^ $flip }]]
+    }
+    if { $registers > 0 && !$inverted } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that
+# stands nearest to it, on that buffer's input net, so it is clocked at the
+# registers' depth. Its 25 fF pin on a leaf net slowed the edges of the
+# flops there beyond the clock slew limit.
+foreach entry $::macro_clocks {
+  lassign $entry name root_name
+  set inst [$block findInst $name]
+  set pin  [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best eq {} || $distance < $best_distance } {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if { $best eq {} } {
+    error "post_cts: no leaf net of $root_name for $name"
+  }
+  set parent [[[$best getInst] findITerm A] getNet]
+  set label  [string map {. _} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_CELL)] "${label}_clock_driver"]
+  set clock  [odb::dbNet_create $block "${label}_clock"]
+  $clock setSigType CLOCK
+  $buffer setLocation [expr { ($pin_x + [lindex [[$best getInst] getLocation] 0]) / 2 }] \
+    [expr { ($pin_y + [lindex [[$best getInst] getLocation] 1]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock
+  $pin connect $clock
+  puts [format "Macro clock: %-40s on %s, beside %s %.1f um away" $name [$parent getName] \
+    [[$best getInst] getName] [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
+}
+
+# ----------------------------------------------------------------------------
+# Write lane spines
+# ----------------------------------------------------------------------------
+
+# Each lane's 168 launch flops and its forwarding clock gate hang below one
+# SLVT driver, which takes the place of a leaf buffer on the net above the
+# leaf nearest to it. The driver feeds one buffer for each stretch of the
+# output column, so that no flop sits at the far end of a long wire.
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc remove_idle_buffers { nets } {
+  while { [llength $nets] > 0 } {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if { [$net getBTermCount] > 0 || [$net getITermCount] > 1 || $driver eq "NULL" } {
+      continue
+    }
+    set inst  [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend nets $input
+  }
+}
+
+foreach lane {0 1} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_wlane${lane}\\.u_launch\\.(wr_data|wr_cmd)" [$inst getName]] &&
+         [[$inst getMaster] isSequential] } {
+      lappend sinks [$inst findITerm CLK]
+    }
+  }
+  if { [llength $sinks] != 168 } {
+    error "post_cts: [llength $sinks] launch flops in lane $lane, not 168"
+  }
+  set gate [$block findInst "u_wlane${lane}.u_launch.u_wclk_gate.u_icg"]
+  if { $gate eq "NULL" } {
+    error "post_cts: no forwarding clock gate in lane $lane"
+  }
+  lappend sinks [$gate findITerm CLK]
+
+  set placed {}
+  set x_sum 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $y $iterm]
+    incr x_sum $x
+  }
+  set placed  [lsort -integer -index 0 $placed]
+  set spine_x [expr { $x_sum / [llength $sinks] + round(2.0 * $dbu) }]
+  set spine_y [lindex $placed [expr { [llength $placed] / 2 }] 0]
+
+  set leaves [lsort -unique [lmap iterm $sinks { $iterm getNet }]]
+  set nearest {}
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr { abs($x - $spine_x) + abs($y - $spine_y) }]
+    if { $nearest eq {} || $distance < $nearest_distance } {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set parent [[[$nearest getInst] findITerm A] getNet]
+
+  # The segment buffers add a level to the tree, so the driver is fed one
+  # level further up, which keeps the launch flops near the mean arrival.
+  if { $::env(WCLK_SPINE_SEGMENTS) > 1 } {
+    set above [$parent getFirstOutput]
+    if { $above ne "NULL" && [[$above getInst] findITerm A] ne "NULL" } {
+      set parent [[[$above getInst] findITerm A] getNet]
+    }
+  }
+
+  set driver [odb::dbInst_create $block [$db findMaster $::env(WCLK_SPINE_CELL)] "wclk${lane}_spine_driver"]
+  set spine  [odb::dbNet_create $block "wclk${lane}_spine"]
+  $spine setSigType CLOCK
+  $driver setLocation $spine_x $spine_y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $parent
+  [$driver findITerm Y] connect $spine
+  set touched [list [$driver getName]]
+
+  # Stretches of the column, south to north
+  set segments $::env(WCLK_SPINE_SEGMENTS)
+  set count    [llength $placed]
+  for { set part 0 } { $part < $segments } { incr part } {
+    set group [lrange $placed [expr { $part * $count / $segments }] \
+      [expr { ($part + 1) * $count / $segments - 1 }]]
+    set net $spine
+    if { $segments > 1 } {
+      set y_sum 0
+      foreach entry $group {
+        incr y_sum [lindex $entry 0]
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(WCLK_SEGMENT_CELL)] \
+        "wclk${lane}_segment_driver_$part"]
+      set net [odb::dbNet_create $block "wclk${lane}_segment_$part"]
+      $net setSigType CLOCK
+      $buffer setLocation $spine_x [expr { $y_sum / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $spine
+      [$buffer findITerm Y] connect $net
+      lappend touched [$buffer getName]
+    }
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set_dont_touch [$net getName]
+  }
+  remove_idle_buffers $leaves
+
+  # Forwarded clock path in SLVT. The delay cell behind the clock gate
+  # centres wclk in the window of its data, which leave through a flop, an
+  # inverter and the port buffer.
+  $gate swapMaster [$db findMaster $::env(WCLK_GATE_CELL)]
+  set port_buffer [[[[$block findBTerm wclk$lane] getNet] getFirstOutput] getInst]
+  $port_buffer swapMaster [$db findMaster [lindex $::env(WCLK_PORT_CELL) $lane]]
+  set delay [insert_buffer -buffer_cell $::env(WCLK_DELAY_CELL) \
+    -net [[[$gate findITerm GCLK] getNet] getName] \
+    -buffer_name wclk${lane}_delay -net_name wclk${lane}_gated]
+
+  set_dont_touch [concat $touched [list [$gate getName] [$port_buffer getName] [get_full_name $delay]]]
+  set_dont_touch [$spine getName]
+  puts [format "Spine: lane %d, %d sinks on %s at %.1f %.1f um, fed from %s" $lane [llength $sinks] \
+    [$spine getName] [expr { double($spine_x) / $dbu }] [expr { double($spine_y) / $dbu }] [$parent getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
+# Shift mode is not timed here, and its hold at the scan outputs needs a
+# delay before the port: the port buffer becomes a delay cell, or one is
+# put in where the port hangs on a flop's output net beside its logic.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if { ![string match "scan_out*" [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  set net    [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set delay_cell [$db findMaster $::env(SCAN_OUT_CELL)]
+  if { [$net getITermCount] == 1 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+    [$driver getInst] swapMaster $delay_cell
+    incr buffered
+    continue
+  }
+  set name   [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $delay_cell "${name}_delay"]
+  set output [odb::dbNet_create $block "${name}_delayed"]
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  incr buffered
+}
+puts "Scan outputs: $buffered delay cells"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the block's constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
