@@ -9,6 +9,9 @@ clocks. Register-to-register paths of clk_core are given; the write-lane
 outputs are timed against their forwarded clocks and wait for the clock tree.
 Hold, global route overflow and DRC come with the first routed run. Area is
 the design area (standard cells and macros) after detailed placement.
+Run 6 is routed: its slack is the sign-off's with extracted parasitics and
+propagated clocks, its cell count the placed cells after the tree and repair,
+its overflow the global route's after repair, and its DRC the router's.
 
 === ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC  Area (um2) Record
@@ -18,6 +21,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC
 3   detailed placement, word stage    49,121 -23.2    -88.6    --   --       --   12,864     03_word_stage_placement.rst
 4   mutants (function only)           --     --       --       --   --       --   --         04_mutants.rst
 5   detailed placement, SDC re-read   49,121 +10.3    0        --   --       --   12,934     05_constraints_after_scan_swap.rst
+6   routed, whole sign-off            57,079 +1.7     0        +5.3 3        0    13,379     06_first_route_signoff.rst
 === ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 
 A dash is a figure that the run did not produce. Run 2's total negative

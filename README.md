@@ -21,7 +21,8 @@ east-edge pins.
 
 The design has reached the trial netlist: the full-size RTL passes its
 testbench, and the whole block is synthesized and placed at the slow corner.
-It is not routed and **not signed off**; RTL freeze has not been declared.
+A first routed layout has had one whole sign-off run with three misses; the
+block is **not signed off**, and RTL freeze has not been declared.
 
 The table compares the targets with what was measured. Every figure comes from
 the RTL of commit `0a4f8f1`; runs 3 and 4 used the flow of commit `6c9aaa8`
@@ -40,11 +41,17 @@ are recorded in `runs/`.
 | Outline | 2:1, long edge west | 111.5 x 222.5 um die | run 5 |
 | Starting utilization | 53% | 53.7% placed | run 5, scripts/check_targets.tcl |
 | SLVT share | <= 35% | 4.3% of placed cells | runs 3 and 5 |
-| Write lanes within +/-40 ps of wclk | both corners | not measured (needs the clock tree) | |
-| Read capture hold, rclk insertion and skew | 350 ps, 80 ps | not measured (needs the clock tree) | |
-| clk_core skew and insertion | 80 ps, 350 ps | not measured (needs the clock tree) | |
-| Static IR drop | <= 3% per rail | not measured (needs routing) | |
-| Sign-off in func and shift | SIGNOFF PASS | not run (no routed layout) | |
+| Write lanes within +/-40 ps of wclk | both corners | met at SS and FF, 2 to 3 ps of margin (routed, flow run 14) | run 6 |
+| rclk0 and rclk1 insertion and spread | 350 ps, 80 ps | 147 to 153 ps and 138 to 146 ps at SS (layout tool, flow run 14) | run 6 |
+| clk_core skew and insertion | 80 ps, 350 ps | 46.9 ps skew, 202 ps mean arrival at SS (sign-off's figures, flow run 14) | run 6 |
+| Setup and hold, func and shift, SS/TT/FF | no negative slack | setup +1.7 ps, hold +5.3 ps worst (func); shift setup +37.9, hold +5.8 ps | run 6 |
+| Static IR drop | <= 3% per rail | 2.33%, with every M7 pin as a supply, not yet the die's feed points | run 6 |
+| Sign-off in func and shift | SIGNOFF PASS | FAIL: crossings, clock slew at TT (73.6 ps against 60), record | run 6 |
+
+The first whole sign-off (run 6) ran on the routed layout of flow run 14 (flow of
+commit `d69179a` less its last SRAM clock buffer change); its output was not
+committed beyond the figures here, and the whole run has not been repeated on
+the current flow.
 
 ## Closed and open
 
@@ -61,9 +68,14 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The core reset reaches the fuse streamer's handshake through the
   asynchronously gated `fuse_valid`, which the crossing check fails.
-- Clock trees, routing, GDS and the whole sign-off in both modes; the
-  write-lane window, capture hold, skew, insertion and IR drop targets rest on
-  them.
+- Clock slew at TT on the leaf nets that carried SRAM clock pins; fixed in the
+  flow, the whole sign-off not yet repeated.
+- The write-lane spine uses eight segment buffers below its driver, against
+  one driver in the specification; the specification must be revised or the
+  structure changed.
+- The project's own scripts for lane skew, clock skew and insertion, scan
+  shift and the four-state reset check are not written, and IR drop is not yet
+  fed from the die's M8 straps.
 - The locked limits give the planned size as 96,000 cells, twice the
   specification's 48,000.
 - The throughput figure is measured with refresh off, as the interface defines
@@ -86,7 +98,8 @@ the floorplan and scan target check. It ends with a line `ci: N passed, M
 failed`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
-`make equivalence`, `make picture` and `make pin-order`. Each stage restarts
+`make equivalence`, `make cts`, `make route`, `make final`, `make gds`,
+`make picture` and `make pin-order`. Each stage restarts
 from the saved database of the one before and is redone when the content of
 its inputs changes. Build output goes to `build/`.
 
