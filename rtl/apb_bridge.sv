@@ -48,6 +48,7 @@ module apb_bridge (
     .rst_n_in    (presetn),
     .test_mode   (test_mode),
     .rst_n_async (),
+    .rst_n_sync  (),
     .reset       (pclk_reset)
   );
 
@@ -56,6 +57,7 @@ module apb_bridge (
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
     .rst_n_async (),
+    .rst_n_sync  (),
     .reset       (core_in_reset)
   );
 
@@ -133,6 +135,7 @@ module apb_bridge (
     .rst_n_in    (presetn),
     .test_mode   (test_mode),
     .rst_n_async (),
+    .rst_n_sync  (),
     .reset       (pclk_in_reset)
   );
 

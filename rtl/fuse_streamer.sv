@@ -7,6 +7,7 @@ module fuse_streamer (
   input  logic        clk,
   input  logic        reset,
   input  logic        rst_n_async,
+  input  logic        rst_n_sync,
   input  logic        enable,
 
   // pause requests from the map owners
@@ -54,6 +55,7 @@ module fuse_streamer (
   logic          sendable;
   logic          issue;
   logic          valid_hold;
+  logic          offer_taken;
   logic [15:0]   row_hold;
 
   // --------------------------------------------------------------------------
@@ -88,6 +90,11 @@ module fuse_streamer (
   assign lane_ack   = position[8] ? lane1_ack : lane0_ack;
   assign lane_entry = position[8] ? lane1_entry : lane0_entry;
   assign sendable   = lane_entry[30] & lane_entry[29] & ~lane_entry[28];
+
+  // The handshake is gated by the reset synchronizer's output, as fuse_valid
+  // is, so a record refused by the asserted reset is not marked as sent. The
+  // raw reset input reaches only the output gate.
+  assign offer_taken = valid_hold & rst_n_sync & fuse_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,10 +138,8 @@ module fuse_streamer (
           end
         end
 
-        // The handshake is taken from the gated output, exactly as the fuse
-        // controller sees it.
         OFFER: begin
-          if (fuse_valid && fuse_ready) begin
+          if (offer_taken) begin
             valid_hold <= 1'b0;
             lane0_req  <= ~position[8];
             lane1_req  <= position[8];

@@ -83,6 +83,7 @@ module read_lane #(
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
     .rst_n_async (),
+    .rst_n_sync  (),
     .reset       (rclk_reset)
   );
 

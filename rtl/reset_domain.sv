@@ -8,6 +8,7 @@ module reset_domain (
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_async,
+  output logic rst_n_sync,
   output logic reset
 );
 
@@ -45,7 +46,10 @@ module reset_domain (
   // Outputs, bypassed in test mode
   // --------------------------------------------------------------------------
 
+  // rst_n_sync has no bypass, so logic that reads it never sees the raw reset
+  // through the test mux.
   assign rst_n_async = test_mode ? rst_n_in : sync_second;
+  assign rst_n_sync  = sync_second;
   assign reset       = test_mode ? ~rst_n_in : pipe_second;
 
 endmodule

@@ -58,6 +58,7 @@ module runnel_mbist #(
   // ==========================================================================
 
   logic core_rst_n_async;
+  logic core_rst_n_sync;
   logic core_reset;
 
   reset_domain u_core_reset (
@@ -65,6 +66,7 @@ module runnel_mbist #(
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
     .rst_n_async (core_rst_n_async),
+    .rst_n_sync  (core_rst_n_sync),
     .reset       (core_reset)
   );
 
@@ -576,6 +578,7 @@ module runnel_mbist #(
     .clk            (clk_core),
     .reset          (core_reset),
     .rst_n_async    (core_rst_n_async),
+    .rst_n_sync     (core_rst_n_sync),
     .enable         (fuse_enable),
     .selftest_pause (selftest_fuse_pause),
     .lane0_pause    (fuse_lane0_pause),
