@@ -67,3 +67,18 @@ equivalence_job = tclsh tools/equivalence_job.tcl $(1) $(2) $(TOP) '$(EQUIVALENC
 
 # $(call equivalence_check,FOLDER,LOG)
 equivalence_check = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(abspath $(2)) 2>&1
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# The routed netlist runs in four states with the kit's cell models, without
+# their specify blocks, so it starts from X and has no timing. Files without
+# a timescale (the netlist and the generated cell models) take 1ns/1ps.
+SIM         := poppy sim
+SIM_THREADS := 4
+SIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+               --build-threads $(SIM_THREADS) --seed 1
+
+# $(call gate_simulation,FILE_LIST,TOP,LOG,MORE_FILES)
+gate_simulation = $(SIM) -f $(1) $(4) --top $(2) $(SIM_OPTIONS) > $(3) 2>&1
