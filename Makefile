@@ -222,3 +222,9 @@ clean-flow:
 # Every step of continuous integration, with a closing count
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Own checks of the routed layout
+# ============================================================================
+
+include mk/gatesim.mk
