@@ -137,9 +137,25 @@ not cleared then, because they hold the repairs of earlier runs.
 The block has one VDD and one VSS. Its supply pins are its M7 straps, and the
 die grid above is taken as M8 straps that feed each rail where they cross them
 (specification, section 8). The specification holds the block to a static drop
-of 3% per rail, and the drop of the die grid adds to it. The feed pitch and the
-split of the drop between block and die grid are set with the power grid, and
-are given here with the feed points used by sign-off once the block is routed.
+of 3% per rail, and the drop of the die grid adds to it.
+
+The die's M8 straps run east-west, VDD and VSS alternating, with each rail at a
+pitch of 20 um. The first VDD strap lies 5 um above the block's south edge and
+each VSS strap 10 um above a VDD strap. Every M8 strap crosses all ten M7 straps
+of its net, which stand 10.816 um apart, and each crossing is one feed point.
+The straps and feed points of each rail are given in the table below.
+
+====== ============================= ============================= ===========
+Rail   M8 straps (y from south edge) M7 straps (x from west edge)  Feed points
+====== ============================= ============================= ===========
+VDD    5 to 205 um, 11 straps        8.488 to 105.832 um, 10       110
+VSS    15 to 215 um, 11 straps       3.080 to 100.424 um, 10       110
+====== ============================= ============================= ===========
+
+Sign-off feeds the static IR check at these points only. They stand in
+``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the
+routed DEF, and its ``--check`` option fails when the file no longer matches
+the layout.
 
 
 7 Scan

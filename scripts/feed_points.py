@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+# ============================================================================
+# feed_points.py
+# Die grid feed points on the block's M7 straps
+# ============================================================================
+
+import argparse
+import difflib
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_DEF = os.path.join(ROOT, "build/flow/results/asap7/runnel_mbist/base/6_final.def")
+DEFAULT_OUT = os.path.join(ROOT, "signoff/feed_points.toml")
+
+RAILS = ("VDD", "VSS")
+STRAP_LAYER = "M7"
+
+# ----------------------------------------------------------------------------
+# Die grid above the block, in um from the block's south edge
+# ----------------------------------------------------------------------------
+
+DIE_STRAP_PITCH = 20.0
+FIRST_VDD_STRAP = 5.0
+VSS_STRAP_OFFSET = 10.0
+
+
+class DefError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# DEF reading
+# ----------------------------------------------------------------------------
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+WIRE = re.compile(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+" + STRAP_LAYER + r"\s+\d+")
+
+
+def read_def(path):
+    """Units, die box and the M7 strap centre lines (x, y low, y high) by rail."""
+    units = None
+    die = None
+    straps = {rail: [] for rail in RAILS}
+    net = None
+    in_special = False
+    closed = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = int(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                points = [(int(x), int(y)) for x, y in POINT.findall(line)]
+                if len(points) != 2:
+                    raise DefError("DIEAREA is not a rectangle: " + line.strip())
+                die = points
+            elif words[0] == "SPECIALNETS":
+                in_special = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                closed = True
+                break
+            elif in_special:
+                if words[0] == "-":
+                    net = words[1]
+                if net not in straps:
+                    continue
+                wire = WIRE.search(line)
+                if wire:
+                    segment = strap_segment(POINT.findall(line, wire.end()))
+                    if segment:
+                        straps[net].append(segment)
+    if units is None:
+        raise DefError("no UNITS DISTANCE MICRONS line")
+    if die is None:
+        raise DefError("no DIEAREA line")
+    if not closed:
+        raise DefError("no complete SPECIALNETS section")
+    for rail in RAILS:
+        if not straps[rail]:
+            raise DefError(f"no {STRAP_LAYER} strap on {rail}")
+    return units, die, straps
+
+
+def strap_segment(points):
+    """A north-south wire as (x, y low, y high), else None."""
+    if len(points) < 2:
+        return None
+    (x1, y1), (x2, y2) = points[:2]
+    x2 = x1 if x2 == "*" else x2
+    y2 = y1 if y2 == "*" else y2
+    if x1 != x2 or y1 == y2:
+        return None
+    low, high = sorted((int(y1), int(y2)))
+    return int(x1), low, high
+
+
+# ----------------------------------------------------------------------------
+# Crossings of the die's M8 straps with the block's M7 straps
+# ----------------------------------------------------------------------------
+
+def die_straps(die_height, first, pitch):
+    count = int((die_height - first) // pitch) + 1 if first <= die_height else 0
+    return [first + index * pitch for index in range(count)]
+
+
+def feed_points(units, die, straps, pitch, first_vdd, vss_offset):
+    height = (die[1][1] - die[0][1]) / units
+    south = die[0][1] / units
+    firsts = {"VDD": first_vdd, "VSS": first_vdd + vss_offset}
+    points = {}
+    rows = {}
+    for rail in RAILS:
+        rows[rail] = [south + y for y in die_straps(height, firsts[rail], pitch)]
+        found = set()
+        for x, low, high in straps[rail]:
+            for y in rows[rail]:
+                if low / units <= y <= high / units:
+                    found.add((x / units, y))
+        if not found:
+            raise DefError(f"no die strap of {rail} crosses its {STRAP_LAYER} straps")
+        points[rail] = sorted(found, key=lambda point: (point[1], point[0]))
+    return rows, points
+
+
+# ----------------------------------------------------------------------------
+# TOML text
+# ----------------------------------------------------------------------------
+
+def render(units, die, straps, rows, points, pitch, first_vdd, vss_offset):
+    width = (die[1][0] - die[0][0]) / units
+    height = (die[1][1] - die[0][1]) / units
+    lines = [
+        "# " + "=" * 76,
+        "# feed_points.toml",
+        "# Feed points of the die's M8 straps on the block",
+        "# " + "=" * 76,
+        "",
+        "# Generated by scripts/feed_points.py from the routed DEF.",
+        f"# The die's M8 straps run east-west at a pitch of {pitch:g} um for each rail,",
+        f"# the first VDD strap {first_vdd:g} um above the block's south edge and each",
+        f"# VSS strap {vss_offset:g} um above a VDD strap. A point stands at each crossing",
+        "# with an M7 strap of the same net, on the strap's centre line, in um.",
+        f"# Block outline {width:.3f} x {height:.3f} um.",
+        "",
+    ]
+    for rail in RAILS:
+        columns = sorted({x for x, _, _ in straps[rail]})
+        lines.append(f"# {rail}: {len(rows[rail])} die straps x {len(columns)} M7 straps, "
+                     f"{len(points[rail])} points")
+    lines += ["", "[power]"]
+    for rail in RAILS:
+        lines.append(f"sources.{rail} = [")
+        for x, y in points[rail]:
+            lines.append(f'  ["{STRAP_LAYER}", {x:.3f}, {y:.3f}],')
+        lines.append("]")
+    return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Feed points of the die's M8 straps for the static IR check.")
+    parser.add_argument("--def", dest="def_file", default=DEFAULT_DEF, help="routed DEF")
+    parser.add_argument("--out", default=DEFAULT_OUT, help="feed point file")
+    parser.add_argument("--pitch", type=float, default=DIE_STRAP_PITCH, help="pitch of each rail's die straps, um")
+    parser.add_argument("--first-vdd", type=float, default=FIRST_VDD_STRAP, help="first VDD strap above the south edge, um")
+    parser.add_argument("--vss-offset", type=float, default=VSS_STRAP_OFFSET, help="VSS strap above each VDD strap, um")
+    parser.add_argument("--check", action="store_true", help="compare the file with the DEF and fail on a difference")
+    options = parser.parse_args()
+
+    try:
+        units, die, straps = read_def(options.def_file)
+        rows, points = feed_points(units, die, straps, options.pitch, options.first_vdd, options.vss_offset)
+    except (OSError, DefError, ValueError) as error:
+        print(f"feed_points: {options.def_file}: {error}", file=sys.stderr)
+        return 1
+    text = render(units, die, straps, rows, points, options.pitch, options.first_vdd, options.vss_offset)
+    counts = ", ".join(f"{rail} {len(points[rail])}" for rail in RAILS)
+
+    if options.check:
+        try:
+            with open(options.out) as committed:
+                old = committed.read()
+        except OSError as error:
+            print(f"feed_points: {error}", file=sys.stderr)
+            return 1
+        if old != text:
+            diff = difflib.unified_diff(old.splitlines(), text.splitlines(), options.out, "from the DEF", lineterm="", n=0)
+            print("\n".join(list(diff)[:40]), file=sys.stderr)
+            print(f"feed_points: FAIL, {options.out} differs from the DEF", file=sys.stderr)
+            return 1
+        print(f"feed_points: {options.out} matches the DEF ({counts} points)")
+        return 0
+
+    with open(options.out, "w") as output:
+        output.write(text)
+    print(f"feed_points: wrote {options.out} ({counts} points)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
