@@ -50,9 +50,11 @@ testbench run.
      - serious
      - Map entries carry a sent bit set on the handshake, the streamer sends
        committed, unsent entries, and fuse_valid is gated by the asynchronously
-       asserted reset.
+       asserted reset. The streamer's handshake reads the same gate from the
+       reset synchronizer's output, without the test-mode bypass, so the raw
+       reset reaches no flop but the synchronizer's.
      - +test=fuse_reset, with an assertion that fuse_valid is 0 while
-       rst_core_n is low
+       rst_core_n is low; sign-off crossings (run 7)
    * - D4
      - Reads in flight across a core reset return untagged and shift every
        later tag. A read that the PHY never returns gives false records on
@@ -148,7 +150,8 @@ testbench run.
        synchronously reset flops can corrupt a macro write in flight.
      - serious
      - Two plain flops after each synchronizer make assertion clocked and
-       timed. The direct path is kept only for the fuse_valid gate.
+       timed. The synchronizer's output is read directly only by the
+       fuse_valid gate and the streamer's handshake.
      - static timing: the pipelined reset is an ordinary clk_core path to
        every flop, macro controls included (placed in run 3, setup and hold
        at sign-off); +test=reset_min and +test=selftest_reset for the

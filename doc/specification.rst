@@ -289,10 +289,14 @@ flight completes cleanly. The synchronizer flops are the only flops with an
 asynchronous reset. All other flops reset synchronously, so every one of them
 can become an SDFH scan flop. The asynchronous output of the clk_core
 synchronizer has one use only. It gates fuse_valid, so that fuse_valid falls
-with rst_core_n and not a few edges later. Each reset pin also has a
-reset_domain in the other APB domain (rst_core_n in pclk, presetn in clk_core),
-which tells that half of the APB handshake that the other half is in reset. With
-test_mode at 1 both outputs of every reset_domain follow the reset pin.
+with rst_core_n and not a few edges later, and the streamer takes the record
+handshake through the same gate, so that a record refused by the reset is not
+marked as sent. Each reset pin also has a reset_domain in the other APB domain
+(rst_core_n in pclk, presetn in clk_core), which tells that half of the APB
+handshake that the other half is in reset. With test_mode at 1 the outputs of
+every reset_domain follow the reset pin, except the copy of the asynchronous
+output that the streamer's handshake reads, so that the raw reset never reaches
+a flop other than the synchronizer's.
 
 5.2 Minimum lengths
 -------------------
@@ -388,8 +392,23 @@ utilization at the chosen outline             52.4%
 ============================================= ===================
 
 The hold delay cells on the capture inputs and the macro inputs (about 3,200
-cells, 235 um2) come on top, which gives 53.3% at the start. The outline is set
-again from the first synthesis at RTL freeze.
+cells, 235 um2) come on top, which gives 53.3% at the start.
+
+The floorplan step sets the outline again from each synthesis, with the same
+rule. At RTL freeze (runs, run 7) the synthesized netlist gives the figures
+below, taken from the floorplan log, with areas from the kit's LEF.
+
+============================================= ===================
+Quantity at RTL freeze                        Value
+============================================= ===================
+standard cells, 49,636 from synthesis         7,846.7 um2
+scan flops, 14,441 SDFH in place of DFFHQN    +1,052.7 um2
+tap cells                                     122.1 um2
+macros (section 3)                            3,599.0 um2
+total                                         12,620.5 um2
+core at 53%, 2:1, in whole site steps         109.296 x 220.320 um
+die, with a 1.08 um margin                    111.456 x 222.480 um
+============================================= ===================
 
 The west edge carries 630 lane pins on 225 um, 0.357 um per pin, or seven M4
 tracks. Pins are placed on M4.
