@@ -77,10 +77,12 @@ testbench run.
        path at SS leaves about 1 ps for the spread of 168 flops inside the
        write window.
      - serious
-     - Launch flops and forwarding cell on one driver and spine with no buffer
-       below the shared point, in SLVT, with the wclk path at 88 to 108 ps.
-     - output budget items of wr0_* and wr1_* in func at both corners, and the
-       lane skew report at both corners
+     - Launch flops and forwarding cell on one SLVT spine driver, with the
+       wclk path at 88 to 108 ps. Below the driver sits one level of eight
+       equal segment buffers, because one driver alone broke the clock slew
+       limit and missed the window by 4 to 9 ps (run 8).
+     - output budget items of wr0_* and wr1_* in func at both corners (run
+       7), and the lane skew report at both corners (make clock-report)
    * - D7
      - Depths 5 and 7 have no pointer code that changes one bit per step, so
        the synchronizer can see a false pointer.

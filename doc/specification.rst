@@ -496,11 +496,22 @@ The write window is the tightest budget. Each of the 168 outputs of a lane must
 lie within +/-40 ps of wclkL at the pins. After 27 ps of setup and 8 ps of hold
 uncertainty, a data pin must arrive between 32 ps before and 13 ps after wclkL.
 The 168 launch flops of a lane and its forwarding cell (u_wlaneL/u_launch/
-u_wclk_gate) therefore hang on one clock driver and a spine along the lane's
-output column, with no buffer below that shared point. The launch flops, the
-forwarding cell and the wclk output path are SLVT. The forwarding cell is a
-clock gate held enabled, a clock arc, so the shared tree above it earns
-pessimism removal.
+u_wclk_gate) therefore share one clock driver, the lane's spine driver, and
+below it only one level of eight equal segment buffers, each serving an eighth
+of the lane's output column. The forwarding cell hangs on one of them. The
+launch flops, the spine and segment buffers, the forwarding cell and the wclk
+output path are SLVT. The forwarding cell is a clock gate held enabled, a clock
+arc, so the shared tree above it earns pessimism removal.
+
+A single driver with nothing below it cannot drive the column. The 168 clock
+pins and the column's wire load it with 120 to 150 fF, and even BUFx24 gives an
+edge of more than 60 ps (the clock slew limit at TT) into that. In the routed
+trials of run 8 such a spine gave clock edges of 131 to 172 ps at TT and spread
+the launch flops' clocks by 21 to 32 ps at SS, and with the window centred it
+still missed by 4 to 9 ps on each side. Wider wires did not help, because the
+kit allows only a few widths and the router tapers the others to the minimum.
+The segment buffers lie below the shared point, so OCV applies to them, and
+they hold the launch flops of a lane within 4.5 ps of each other at SS.
 
 With W the wclk path and D the data path below the shared point, 5% OCV gives
 these two conditions:
@@ -509,11 +520,12 @@ these two conditions:
 - hold: 0.95 D - 1.05 W >= -32 ps
 
 At SS the wclk path lies between about 88 and 108 ps. For W = 98 ps, D must lie
-between 74.6 and 101.0 ps, a window of 26.4 ps. The spine spreads the data paths
-by at most about 15 ps, which leaves about 5.7 ps on each side when the data
-paths are centred at 87.8 ps. The same conditions are checked at FF, where all
-paths are shorter and the window is wider in proportion. The lane skew report
-of the project gives the measured figures at both corners.
+between 74.6 and 101.0 ps, a window of 26.4 ps. The launch flop, inverter and
+port buffer rise and fall at different speeds, which takes about 11 ps of that
+window, and the flops' spread along the column takes about 4.5 ps. The same
+conditions are checked at FF, where all paths are shorter and the window is
+wider in proportion. The lane skew report of the project gives the measured
+figures at both corners.
 
 The constraints check this window with the only multicycle paths of the
 design. A word and its wclk edge leave on the same clk_core edge, and the PHY

@@ -89,9 +89,10 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CT
 # Write lane spines: driver of each lane's launch flops and clock gate, one
 # buffer for each eighth of the output column below it, and the SLVT cells
 # of the forwarded clock's path to its port (port buffer by lane, 0 and 1,
-# which centres each lane's window). One driver for the whole
-# column spread the flops' clocks by 22 ps over the wire and broke the
-# clock slew limit.
+# which centres each lane's window). One driver for the whole column breaks
+# the clock slew limit, because the lane's 168 clock pins and the column's
+# wire load it with 120 to 150 fF, and even BUFx24 gives an edge of over
+# 60 ps into that at TT.
 export WCLK_SPINE_CELL     = BUFx24_ASAP7_75t_SL
 export WCLK_SPINE_SEGMENTS = 8
 export WCLK_SEGMENT_CELL   = BUFx12_ASAP7_75t_SL

@@ -24,6 +24,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC
 5   detailed placement, SDC re-read   49,121 +10.3    0        --   --       --   12,934     05_constraints_after_scan_swap.rst
 6   routed, whole sign-off            57,079 +1.7     0        +5.3 3        0    13,379     06_first_route_signoff.rst
 7   routed, whole sign-off            56,883 +1.2     0        +2.2 1        0    13,237     07_reset_handshake_signoff.rst
+8   write spine trials, one driver    --     -37.7    --       --   --       --   --         08_write_spine_one_driver.rst
 === ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
