@@ -19,7 +19,8 @@ REPORTS   := $(BUILD)/reports/asap7/$(TOP)/base
 LOGS      := $(BUILD)/logs/asap7/$(TOP)/base
 INPUTS    := $(BUILD)/inputs
 
-.PHONY: all synth floorplan place cts route final gds check equivalence picture pin-order ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds check equivalence picture pin-order ci-flow ci clean-flow \
+        targets signoff FORCE
 all: place
 
 include tools/tools.mk
@@ -211,6 +212,26 @@ doc/layout.png: $(RESULTS)/3_place.def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # ============================================================================
+# Floorplan and scan targets of the placed layout
+# ============================================================================
+
+targets: $(RESULTS)/3_place.def
+	PLACED_DEF=$(abspath $<) openroad -exit -no_splash -threads 4 scripts/check_targets.tcl
+
+# ============================================================================
+# Sign-off: the layout to GDS, the project's own checks, the sign-off command
+# ============================================================================
+
+# The own checks measure what the sign-off command does not: floorplan and
+# scan targets, feed points, threshold mix and utilization, clock and lane
+# skew, scan shift through every chain, the four-state reset check and the
+# hand-off views. Each runs even when one before it fails.
+OWN_CHECKS := targets feed-points-check layout-figures clock-report scan-shift reset-x views
+
+signoff: gds
+	OWN_CHECKS='$(OWN_CHECKS)' bash scripts/signoff.sh
+
+# ============================================================================
 # Continuous integration and cleaning
 # ============================================================================
 
@@ -228,3 +249,6 @@ ci:
 # ============================================================================
 
 include mk/gatesim.mk
+include mk/power.mk
+include mk/views.mk
+include mk/clock_report.mk

@@ -11,25 +11,32 @@ Runnel-MBIST specification. The die provides its clocks, resets and supply.
 1 Hand-off views
 ================
 
-The hand-off views are listed below, with their files under
-``build/flow/results/asap7/runnel_mbist/base/`` unless a folder is given. The
-block has reached the placed trial netlist, and the routed views do not exist
-yet.
+``make views`` writes the hand-off views of the routed block into
+``build/views/``, and ``make clock-report`` writes the lane skew and clock
+reports into ``build/reports/``. They are listed below. The block has one
+level, so its flat timing at sign-off is its own timing.
 
-========================================= ======================== ============
-View                                      File                     State
-========================================= ======================== ============
-constraints, one file per mode            constraints/\*.sdc       exist
-pin order                                 flow/pin_order.csv       exists
-netlist and DEF, scan stitched            3_place.v, 3_place.def   placed
-GDS, DEF                                  6_final.gds, 6_final.def with routing
-netlist, LEF, Liberty (SS, FF), SPEF, SDC                          with routing
-lane skew report at both corners                                   with routing
-========================================= ======================== ============
+========================================= ======================================= ===================
+View                                      File                                    Made by
+========================================= ======================================= ===================
+abstract LEF                              runnel_mbist.lef                        make views
+Liberty timing model, SS, TT and FF       runnel_mbist_SS.lib and so on           make views
+netlist, routed                           runnel_mbist.v                          make views
+parasitics, one file per corner           runnel_mbist_SS.spef and so on          make views
+constraints, one file per mode            runnel_mbist_func.sdc, _shift.sdc       make views
+GDS                                       runnel_mbist.gds                        make views
+pin order                                 flow/pin_order.csv                      committed
+lane skew and clock report, SS and FF     lane_skew_SS.rpt, clock_SS.rpt, and FF  make clock-report
+========================================= ======================================= ===================
 
-``make place`` builds the placed views. The Makefile has no target for the
-routed views yet. The placed views serve die floorplanning and early timing
-only, because the block is neither routed nor signed off.
+Each Liberty model is written in a session of its own with only its corner's
+libraries loaded, from the functional constraints without their driving
+cell, so that the fast model never takes the slow clock-to-output and the
+driving cell is not counted into every arc. The models carry the
+constraints' 5% derate, so a die that adds its own derate counts it twice.
+They leave out the write lanes' multicycle paths, whose window the lane skew
+report gives instead. The kit has one set of extraction rules, so the three
+parasitic files are equal.
 
 
 2 Placement and pins

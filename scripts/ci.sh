@@ -49,6 +49,9 @@ step cases python3 tests/cases/generate.py --check
 # The floorplan check, seen to fail on each bad layout
 step targets-test tclsh tests/check_targets_test.tcl
 
+# Feed point and layout figure scripts on a small layout, good and bad
+step layout-scripts-test bash tests/layout_scripts_test.sh
+
 # Synthesis, floorplan, placement, placed checks and equivalence with the RTL
 step flow make ci-flow
 
@@ -57,7 +60,7 @@ step early signoff_step build/ci/early.log run signoff/runnel_mbist.toml \
   --early build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/early
 
 # Floorplan and scan targets of the placed layout
-step targets openroad -exit -no_splash -threads 4 scripts/check_targets.tcl
+step targets make --no-print-directory targets
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -3,7 +3,7 @@
 # Sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/runnel_mbist.limits.toml"
+include = ["signoff/runnel_mbist.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -148,6 +148,10 @@ reason = "byte address bits of word-aligned registers, ignored by the interface"
 # Power
 # ----------------------------------------------------------------------------
 
+# Static drop is judged at the slow corner, where the specification sets its
+# 3% limit (18.9 mV at 0.63 V), with the die grid's feed points of
+# signoff/feed_points.toml.
 [power]
 workload = "test=workload"
 mode     = "func"
+corner   = "SS"
