@@ -206,7 +206,7 @@ $(EQUIVALENCE_DIR)/pass: $(INPUTS)/equivalence.sha256 $(SYNTH_DIR)/$(TOP).v
 
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS)/3_place.def flow/picture.tcl
+doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
 	  PICTURE_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Small picture of the placed block
+# Small picture of the routed block
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -8,8 +8,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cell outlines, macros, pins and the keep-out show; the power grid and
-# the cells' own shapes would hide them.
+# Cell outlines, macros, pins, the keep-out and the routing on M6 and M7
+# show; the power grid, the lower routing and the cells' own shapes would
+# hide them.
 set options {}
 foreach {control value} {
   Nets/Power                  false
@@ -18,8 +19,13 @@ foreach {control value} {
   Layers/M1                   false
   Layers/M2                   false
   Layers/M3                   false
+  Layers/M4                   false
+  Layers/M5                   false
   Layers/V1                   false
   Layers/V2                   false
+  Layers/V3                   false
+  Layers/V4                   false
+  Layers/V5                   false
   {Misc/Instances/Pins}       false
   {Instances/Physical/*}      false
 } {
