@@ -7,39 +7,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-# step NAME COMMAND...
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
-
-# A signoff run passes only with an exit code of 0 and a verdict line.
-signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
-}
+source scripts/steps.sh
 
 mkdir -p build/ci
 
 # Function: lock, design.json, the twelve bench runs, coverage and mutants
-step function signoff_step build/ci/function.log run signoff/runnel_mbist.toml \
+step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
   --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/function
 
 # Reference model and its generated scenarios
@@ -56,7 +29,7 @@ step layout-scripts-test bash tests/layout_scripts_test.sh
 step flow make ci-flow
 
 # Constraints and taps of the placed layout in every mode and corner
-step early signoff_step build/ci/early.log run signoff/runnel_mbist.toml \
+step early signoff_step build/ci/early.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
   --early build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/early
 
 # Floorplan and scan targets of the placed layout

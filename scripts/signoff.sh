@@ -7,34 +7,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-# step NAME COMMAND...
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # The sign-off command passes with exit 0 and a verdict line; OPEN means
 # that every failure stands in signoff/pending with its figure.
 whole_signoff() {
-  local log=build/signoff/whole.log
-  signoff run signoff/runnel_mbist.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_RECORD:+--record} \
-    --out build/signoff/runnel_mbist 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
+  signoff_step build/signoff/whole.log "PASS\|OPEN" run signoff/runnel_mbist.toml \
+    -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_RECORD:+--record} --out build/signoff/runnel_mbist
 }
 
 mkdir -p build/signoff
