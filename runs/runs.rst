@@ -8,9 +8,9 @@ OCV and 27 ps of setup uncertainty, from placement parasitics with ideal
 clocks. Register-to-register paths of clk_core are given; the write-lane
 outputs are timed against their forwarded clocks and wait for the clock tree.
 Hold, global route overflow and DRC come with the first routed run. Area is
-the design area (standard cells and macros) after detailed placement. Runs 6
-and 7 are routed: their slack is the sign-off's with extracted parasitics and
-propagated clocks, their cell count the placed cells after the tree and
+the design area (standard cells and macros) after detailed placement. Runs 6,
+7 and 9 are routed: their slack is the sign-off's with extracted parasitics
+and propagated clocks, their cell count the placed cells after the tree and
 repair, their overflow the global route's after repair, and their DRC the
 router's.
 
@@ -25,6 +25,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC
 6   routed, whole sign-off            57,079 +1.7     0        +5.3 3        0    13,379     06_first_route_signoff.rst
 7   routed, whole sign-off            56,883 +1.2     0        +2.2 1        0    13,237     07_reset_handshake_signoff.rst
 8   write spine trials, one driver    --     -37.7    --       --   --       --   --         08_write_spine_one_driver.rst
+9   make signoff, clean clone         57,397 +2.2     0        +2.7 2        0    13,253     09_make_signoff.rst
 === ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
