@@ -159,7 +159,10 @@ VDD    5 to 205 um, 11 straps        8.488 to 105.832 um, 10       110
 VSS    15 to 215 um, 11 straps       3.080 to 100.424 um, 10       110
 ====== ============================= ============================= ===========
 
-Sign-off feeds the static IR check at these points only. They stand in
+Sign-off feeds the static IR check at these points only, at SS, where the
+block's own drop was 13.9 mV (2.20%) on VDD and 8.0 mV (1.28%) on VSS in run 9.
+The worst point is the program store, which has M5 and M6 straps of its own
+at a fifth of the core's strap pitch. The feed points stand in
 ``signoff/feed_points.toml``, which ``scripts/feed_points.py`` writes from the
 routed DEF, and its ``--check`` option fails when the file no longer matches
 the layout.
