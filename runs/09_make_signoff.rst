@@ -87,5 +87,14 @@ the same run):
     SCAN SHIFT PASS: 8 chains, 5889 shift cycles
     RESET X PASS: control outputs known from their documented cycles on
 
+With the recorded figures committed (commit f11b228), ``make signoff`` ran
+again in the working tree on the same layout, where the lock is compared. All
+own checks passed again, and the sign-off command judged the lock and the
+record too:
+
+    PASS   lock        2 of 2 items passed
+    PASS   record      19 of 19 items passed
+    SIGNOFF PASS runnel_mbist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The write windows remain the thinnest margins of the block, 2.2 ps (setup,
 lane 0) and 2.7 ps (hold, lane 1) at SS.

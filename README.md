@@ -23,7 +23,9 @@ The RTL is frozen, and the routed block has had whole sign-off runs in both
 modes (func and shift) at every corner. The block has one level, so its flat
 timing at sign-off is its own timing. `make signoff` from a clean checkout of
 commit `1ccf556` built the layout, passed every own check and gave **SIGNOFF
-PASS** (run 9). Two project items stay open, listed below.
+PASS** (run 9). Run again in the working tree at commit `f11b228`, with the
+recorded figures and the locked limits compared, it gave SIGNOFF PASS with
+29 checks passed. Two project items stay open, listed below.
 
 ### RTL freeze
 
