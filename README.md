@@ -89,7 +89,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The write-lane clock has one spine driver with eight segment buffers below
   it, not one driver alone, because one driver breaks the clock slew limit
   and misses the window (run 8). The specification's write-lane section gives
-  the structure and the reason. The window is met with only 1 to 3 ps to
+  the structure and the reason. The window is met with only 2 to 3 ps to
   spare at SS.
 - The locked limits give the planned size as 96,000 cells, twice the
   specification's 48,000.
@@ -121,7 +121,8 @@ on good and bad layouts, synthesis, floorplan and placement with the
 placed-design checks and the equivalence check, the early sign-off of the
 placed design in every mode and corner, and the floorplan and scan target
 check. It ends with a line `ci: N passed, M failed`, and takes about 11
-minutes.
+minutes. It passed from a clean clone of commit `41b03d5` with an empty HOME
+(8 of 8 steps, 11 minutes).
 
 The sign-off command is
 
