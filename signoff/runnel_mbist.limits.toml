@@ -102,3 +102,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pc_gbps"
 min = 162.0
+
+# Outline at RTL freeze: 2:1, long edge west, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24800
