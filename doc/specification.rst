@@ -410,6 +410,13 @@ core at 53%, 2:1, in whole site steps         109.296 x 220.320 um
 die, with a 1.08 um margin                    111.456 x 222.480 um
 ============================================= ===================
 
+Size is judged against two figures. The planned size is about 48,000 cells,
+and the README compares the synthesized count with it (49,636 at RTL freeze).
+The sign-off's size check takes 96,000 cells as its basis, twice the plan,
+because synthesis settings alone move the count by about half (kept registers,
+the mapping script and the threshold mix). The frozen die of 111.456 x
+222.480 um (24,796.7 um2) is held to a die area of at most 24,800 um2.
+
 The west edge carries 630 lane pins on 225 um, 0.357 um per pin, or seven M4
 tracks. Pins are placed on M4.
 
