@@ -21,6 +21,13 @@ PNR_CTS_OPTIONS := -max_skew 40
 
 PNR_LAYOUT_SETTINGS = PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
 
+# Hold repair pads by default also the ends that meet the margin narrowly.
+# In the routed block's ECO only the ends that miss it are padded: a 3 ps
+# miss at 22 ends took 1,399 buffers the default way and 23 this way.
+PNR_ECO_HOLD_OPTIONS := -hold_missed_only
+
+PNR_ECO_SETTINGS = PNR_ECO_HOLD_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)'
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
