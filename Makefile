@@ -70,7 +70,7 @@ CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC) flow/check_place.tcl
 EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
 CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := $(RESULTS)/4_cts.odb flow/config.mk
-FINAL_INPUTS     := $(RESULTS)/5_route.odb flow/config.mk flow/final.tcl
+FINAL_INPUTS     := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final.tcl
 GDS_INPUTS       := $(RESULTS)/6_final.def flow/config.mk
 
 $(eval $(call content,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
@@ -139,15 +139,51 @@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(INPUTS)/cts.sha256
 	@sed -n '/^repair_timing/,$$p' $(LOGS)/4_1_cts.log | grep "^worst slack\|^tns max\|^wns max"
 
 # ============================================================================
-# Routing: global route with repair, detailed route, fill cells
+# Routing: global route with repair, detailed route, fill cells, ECO
 # ============================================================================
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(INPUTS)/route.sha256
-	$(ORFS_LAYOUT) do-route
+$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc &: $(INPUTS)/route.sha256
+	$(ORFS_LAYOUT) do-5_1_grt do-5_2_route do-5_3_fillcell
 	@grep -h "Overflow\|overflow\|Total wirelength" $(LOGS)/5_1_grt.log | tail -3
 	@grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1
+
+# Repair of setup, hold, the limits and the write windows on the routed
+# database, which writes the database that the final stage reads.
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC) flow/config.mk flow/eco.tcl
+$(eval $(call content,eco,$(ECO_INPUTS),$(PNR_EXE) $(PNR_ECO_SETTINGS)))
+
+# $(call eco_run,VARIANT,SETTINGS)
+eco_run = $(ORFS) $(PNR_ECO_SETTINGS) FLOW_VARIANT=$(1) $(2) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+.PHONY: eco eco-test
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(INPUTS)/eco.sha256
+	$(call eco_run,base) > /dev/null || { grep -h "^ECO\|^Error" $(LOGS)/5_4_eco.log; exit 1; }
+	@grep -h "^ECO" $(LOGS)/5_4_eco.log | grep -v "^ECO added\|^ECO resized\|^ECO removed"
+
+# The stage on copies of the routed database: with a hold margin that the
+# layout misses it must add cells and pass, and with a window margin that
+# sizing cannot reach it must fail.
+ECO_TEST_HOLD_MARGIN   := 10
+ECO_TEST_WINDOW_MARGIN := 10
+
+eco-test:
+	@test -f $(RESULTS)/5_3_fillcell.odb || { echo "eco test: no routed database $(RESULTS)/5_3_fillcell.odb"; exit 1; }
+	@for variant in eco_hold eco_window; do \
+	  mkdir -p $(BUILD)/results/asap7/$(TOP)/$$variant; \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(BUILD)/results/asap7/$(TOP)/$$variant; \
+	done
+	$(call eco_run,eco_hold,ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN)) > /dev/null \
+	  || { grep -h "^ECO\|^Error" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log; exit 1; }
+	@grep -h "^ECO" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log | grep -v "^ECO added\|^ECO resized"
+	@grep -q "^ECO added" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log || { echo "eco test: no cell added"; exit 1; }
+	@if $(call eco_run,eco_window,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
+	  echo "eco test: a window miss passed"; exit 1; fi
+	@grep -h "ECO: write window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco.log
+	@echo "eco test: pass"
 
 # ============================================================================
 # Final views: database, DEF, netlist, parasitics and GDS

@@ -106,6 +106,17 @@ export SCAN_OUT_CELL    = HB2xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
 
 # ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+
+# Register paths are held to the tree's margins (ps) and the write windows
+# to zero, at every corner, on the router's extracted wires.
+export ECO_SETUP_MARGIN  = 0
+export ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+export ECO_WINDOW_MARGIN = 0
+export ECO_THREADS       = 4
+
+# ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
