@@ -10,7 +10,7 @@ read_liberty $::env(ARCS_LIB)
 # The block in a small frame
 # ----------------------------------------------------------------------------
 
-set frame [file join [file dirname $::env(ARCS_OUT)] arcs_frame.v]
+set frame [file rootname $::env(ARCS_OUT)]_frame.v
 set text [open $frame w]
 puts $text "module arcs_frame (clk_core, pclk, wr0_data, apb_pwdata);
   input clk_core;

@@ -1,23 +1,16 @@
 # ============================================================================
 # views_handoff.tcl
-# Liberty timing model and parasitics of one corner
+# Liberty timing model of one corner and mode
 # ============================================================================
 
 set corner $::env(VIEWS_CORNER)
-set stem   $::env(VIEWS_DIR)/runnel_mbist_$corner
+set mode   $::env(VIEWS_MODE)
 
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
 }
 read_db $::env(VIEWS_ODB)
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $stem.spef
-read_spef $stem.spef
+read_spef $::env(VIEWS_SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -32,4 +25,5 @@ set_propagated_clock [all_clocks]
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name runnel_mbist_$corner -cell_name runnel_mbist $stem.lib
+write_timing_model -library_name runnel_mbist_${corner}_$mode -cell_name runnel_mbist \
+  $::env(VIEWS_DIR)/runnel_mbist_${corner}_$mode.lib

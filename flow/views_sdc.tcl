@@ -4,6 +4,7 @@
 # ============================================================================
 
 set mode $::env(VIEWS_MODE)
+set file $::env(VIEWS_DIR)/runnel_mbist_$mode.sdc
 
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
@@ -17,4 +18,21 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_sdc -no_timestamp $::env(VIEWS_DIR)/runnel_mbist_$mode.sdc
+write_sdc -no_timestamp $file.new
+
+# ----------------------------------------------------------------------------
+# Title lines for the reader
+# ----------------------------------------------------------------------------
+
+set text [open $file.new]
+set body [read $text]
+close $text
+file delete $file.new
+
+set text [open $file w]
+puts $text "# runnel_mbist, $mode mode, resolved on the routed block (ps, fF)"
+puts $text "# Read with runnel_mbist.v and the kit's Liberty. Port budgets count from the"
+puts $text "# clock arrival at each -reference_pin, the register nearest the mean arrival"
+puts $text "# of the built tree at SS."
+puts -nonewline $text $body
+close $text
