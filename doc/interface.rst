@@ -137,6 +137,13 @@ the reads in flight as in step 4, except after read_lost, when it goes on at
 once. Both lanes then set discarded_L, enabled or not, and every new entry of
 the run is discarded in step 5.
 
+After read_lost a late word can still leave the receive FIFO in the last cycles
+before step 5. It is compared like every other word of the run: it is counted
+and logged, and its allocator takes its row before the walk of step 5 begins.
+A row refused for lack of a spare therefore sets spare_exhausted_L and counts
+in EXHAUSTED_L, and an allocated spare is discarded by the walk. A word that
+leaves the FIFO after that is dropped and counted in UNTAGGED_L (section 7.1).
+
 An abort sets STATUS.aborted. It is acted on from an accepted start until step 5
 begins and is ignored at all other times, also when it is written together with
 start. An abort during the self-test takes effect when the march ends. The four
@@ -406,10 +413,26 @@ read over one column and 16 banks with tRCD 4, tRP 4, tRAS 63 and tRRD 1 takes
 --------------
 
 The throughput of a lane is its compared words per clk_core cycle over a steady
-window of back-to-back reads, times 144 bits, times 1.125 GHz. It is measured on
-a column-fast read element with refresh off (REFI_PB = 0). The workload run of
-the testbench prints ``FIGURE pc_gbps X``, where X is the lower of the two
-lanes. The goal is at least 162 Gb/s, which is one compared word per cycle.
+window of back-to-back reads, times 144 bits, times 1.125 GHz. It is measured
+with per-bank refresh at the reset values of REFRESH (REFI_PB 68, tRFC 180), as
+a test of the stack runs. The read element is column-fast and going up over the
+16 banks, 64 columns and four rows of one SID, and a LOOP runs it eight times.
+The window is the last four passes, because the sweep settles against the
+refresh schedule within four refresh rounds of 64 x REFI_PB cycles.
+
+The same box is also read once with refresh off (REFI_PB = 0), where section 5.3
+gives one access per cycle. The measurements are listed below, each taken as the
+lower of the two lanes and printed by the workload run of the testbench.
+
+=============================== ====================== ================================
+Measurement                     Refresh                Testbench line
+=============================== ====================== ================================
+throughput                      REFI_PB 68, tRFC 180   ``FIGURE pc_gbps X``
+throughput with refresh off     REFI_PB 0              ``FIGURE pc_gbps_refresh_off X``
+=============================== ====================== ================================
+
+The goal applies to the throughput with refresh on and is at least 162 Gb/s,
+which is one compared word per cycle.
 
 
 6 Backgrounds
@@ -825,11 +848,18 @@ are served.
 11.3 APB reset alone
 --------------------
 
-When presetn is asserted, a transfer in flight is abandoned. A write in flight
-is either done completely at clk_core or not at all (order free). The core
-logic is not reset and a run goes on. apb_pready stays 0 while the pclk
-logic is in reset, which lasts until the fourth pclk edge after presetn rises. A
-transfer started in that time waits and is then served.
+When presetn is asserted, the pclk logic enters reset on the third rising pclk
+edge after presetn falls, counting the first rising edge after the fall as the
+first. From that edge until the fourth pclk edge after presetn rises,
+apb_pready, apb_pslverr and apb_prdata are 0. The core logic is not reset and a
+run goes on.
+
+A transfer in flight when presetn falls ends with its normal response if the
+bridge gives that response on the first or second edge. Otherwise it gets no
+response and is abandoned, as the requester is reset by presetn too. A write
+that gets no response is either done completely at clk_core or not at all
+(order free). A transfer started before the pclk logic leaves reset waits and
+is then served.
 
 11.4 No transfer during reset
 -----------------------------
@@ -869,6 +899,9 @@ spares of a bank exhausted                      row refused, spare_exhausted_L s
 row queue full                                  word dropped, repair_incomplete_L set. Which rows are dropped
                                                 depends on timing, but no row is repaired twice.
 read lost                                       run ends with read_lost, both lanes discard
+word arriving as a read_lost run ends           compared in full, its row taken by the allocator before the
+                                                walk, or dropped as untagged if it leaves the FIFO later
+                                                (section 3)
 word with no tag, or outside a run              dropped, UNTAGGED_L counts
 TSV pin flagged in lane L                       lane L discards its new repairs, sets discarded_L and tsvL
 fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits before its
@@ -879,4 +912,7 @@ both resets                                     each as alone
 refresh due while its bank is open              waits for the bank to close. No ACT1 to that pair meanwhile.
 streamer against the self-test                  streamer pauses first (section 8.2)
 streamer against a map clear                    streamer pauses first
+FUSE_ENABLE cleared or a pause while the        the entry is read again once FUSE_ENABLE is 1 and the pause
+streamer reads an entry                         has ended, with no new walk, and sent once unless a map clear
+                                                has emptied it
 =============================================== =================================================================

@@ -413,6 +413,33 @@ module runnel_mbist_tb;
     presetn = 1'b1;
   endtask
 
+  // The pclk logic is in reset from the third pclk edge after presetn falls
+  // to the fourth after it rises, and the APB outputs then hold 0. A
+  // response due on the first or second edge still goes out.
+  int presetn_low_edges  = 0;
+  int presetn_high_edges = 0;
+  bit apb_side_in_reset  = 0;
+
+  always @(negedge presetn)
+    presetn_low_edges = 0;
+
+  always @(posedge pclk)
+    if (presetn === 1'b0) begin
+      presetn_low_edges++;
+      presetn_high_edges = 0;
+      if (presetn_low_edges >= 3)
+        apb_side_in_reset = 1;
+    end else begin
+      presetn_high_edges++;
+      if (presetn_high_edges > 4)
+        apb_side_in_reset = 0;
+    end
+
+  always @(negedge pclk)
+    if (apb_side_in_reset && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
+      fail($sformatf("APB outputs pready %b pslverr %b prdata %h while the pclk logic is in reset", apb_pready,
+                     apb_pslverr, apb_prdata));
+
   // polls STATUS until the block is idle, accepting PSLVERR while the core
   // side is still in reset
   task automatic wait_idle_body(output logic [31:0] status, input real limit_ns);
@@ -943,16 +970,18 @@ module runnel_mbist_tb;
   // Measurements
   // ==========================================================================
 
-  // compared words per core cycle over the steady part of one element, from
-  // the cycles in which the words reached the read port
-  function automatic real read_rate(int lane, int element, int skip);
+  // compared words per core cycle over the steady part of elements
+  // first_element to last_element, from the cycles in which the words
+  // reached the read port
+  function automatic real read_rate(int lane, int first_element, int last_element, int skip);
     column_event_t events [$];
     int            index [$];
     int            first;
     int            last;
     get_events(lane, events);
     for (int i = 0; i < events.size() && i < expected.size(); i++)
-      if (expected[i].element == element && !events[i].write && !events[i].dropped)
+      if (expected[i].element >= first_element && expected[i].element <= last_element && !events[i].write &&
+          !events[i].dropped)
         index.push_back(i);
     if (index.size() < 2 * skip + 2)
       return 0.0;
@@ -1433,6 +1462,7 @@ module runnel_mbist_tb;
     run_case("workload");
 
     // column range 64 over 16 banks, refresh off as the rates are stated
+    note("column-fast traffic with refresh off");
     default_settings();
     set_box(0, 0, 0, 15, 0, 3, 0, 63);
     cfg.seed          = 32'hC0FF_EE11;
@@ -1464,17 +1494,16 @@ module runnel_mbist_tb;
     apb_write(REG_FUSE_ENABLE, 32'h1);
     write_settings();
     run_checked(1, '0, STATUS_RESULT_MASK, 1);
-    $display("FIGURE traffic_end_ns %0.1f", run_done_ns);
 
     for (int lane = 0; lane < 2; lane++) begin
-      rate[lane] = read_rate(lane, 1, 128);
+      rate[lane] = read_rate(lane, 1, 1, 128);
       note($sformatf("lane %0d: %0.4f compared words per cycle over the steady read element", lane, rate[lane]));
       report_gaps(lane, 1);
       report_gaps(lane, 3);
       check_element_rates(lane);
     end
     gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
-    $display("FIGURE pc_gbps %0.2f", gbps);
+    $display("FIGURE pc_gbps_refresh_off %0.2f", gbps);
 
     check_back_to_back(0, find_access(1, make_address(0, 5, 2, 0)), 72);
     check_back_to_back(0, find_access(1, make_address(0, 3, 1, 60)), 8);
@@ -1486,6 +1515,39 @@ module runnel_mbist_tb;
     check_map_banks(1, 0, 0, 0);
     check_map_banks(1, 0, 9, 9);
     check_map_banks(1, 0, 15, 15);
+    test_workload_refresh();
+  endtask
+
+  // The read element of the same box, eight passes with refresh at its reset
+  // interval. The sweep settles against the refresh schedule within four
+  // refresh rounds (4,352 cycles each), so the rate is taken over the last
+  // four passes.
+  task automatic test_workload_refresh();
+    real rate [2];
+    real gbps;
+    note("column-fast reads with refresh on");
+    cfg.refresh = RESET_REFRESH;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R1));
+    put(1, instr_loop(0, 7));
+    put(2, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(0);
+    $display("FIGURE traffic_end_ns %0.1f", run_done_ns);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      column_event_t events [$];
+      rate[lane] = read_rate(lane, 4, 7, 0);
+      note($sformatf("lane %0d: %0.4f compared words per cycle over passes 4 to 7", lane, rate[lane]));
+      for (int element = 0; element < 8; element++)
+        report_gaps(lane, element);
+      get_events(lane, events);
+      check_refresh(lane, RESET_REFI, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
+                    events[events.size() - 1].cycle);
+    end
+    gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
+    $display("FIGURE pc_gbps %0.2f", gbps);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1681,6 +1743,23 @@ module runnel_mbist_tb;
         end
       join
       check_works($sformatf("an APB reset in cycle %0d of a write", k));
+    end
+
+    // Each pclk cycle of a write from its access phase on, with presetn
+    // falling 1 ns ahead of a pclk edge, which that edge already counts.
+    // The response crossing back is then taken by the pclk side while the
+    // core side clears its toggle.
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(1, REG_SEED, 32'h3000 + k, data, slverr, completed);
+        begin
+          @(posedge apb_penable);
+          #(10.0 * k + 4.0);
+          apb_reset(APB_RESET_MIN_NS);
+        end
+      join
+      apb_write(REG_SEED, 32'h4000 + k);
+      check_read(REG_SEED, 32'h4000 + k, "SEED after an APB reset");
     end
     for (int k = 0; k < 6; k++) begin
       fork
@@ -1994,6 +2073,63 @@ module runnel_mbist_tb;
     check_map_banks(0, 1, 0, 7);
     check_map_banks(1, 0, 12, 12);
     check_map_banks(1, 1, 3, 3);
+    last_entry_disable();
+  endtask
+
+  // Lane 1's entry 255 (SID 3, bank 15, spare 3) is the last that the
+  // streamer reads. Its read begins four cycles after the handshake of entry
+  // 254, and FUSE_ENABLE falls five core cycles after the first core edge
+  // that follows the access phase of its write, so the handshake is timed
+  // from that edge to drop FUSE_ENABLE in the read. Lane 0 stays disabled,
+  // so that one walk starts the scan and no second scan is pending. The map
+  // read before it leaves an empty entry in the map's read register, as a
+  // scan over sent entries would.
+  task automatic last_entry_disable();
+    logic [31:0] data;
+    note("FUSE_ENABLE cleared while lane 1's entry 255 is read");
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    cfg.run_config = 32'h2;
+    set_box(3, 3, 15, 15, 0, 3, 0, 1);
+    clear_faults();
+    for (int r = 0; r < 4; r++)
+      u_phy1.add_cell_fault(make_address(3, 15, r, 1), 40 + r, 2);
+    write_settings();
+    run_checked(1);
+
+    fuse_ready_mode = 0;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    for (int e = 252; e < 254; e++) begin
+      wait_fuse_valid();
+      if (fuse_data !== {8'h81, 8'(e), 16'(e - 252)})
+        fail($sformatf("repair record %h offered, expected lane 1 entry %0d", fuse_data, e));
+      fuse_ready_mode = 3;
+      repeat (2) @(posedge clk_core);
+    end
+    wait_fuse_valid();
+    apb_read(map_reg(1, 0), data);
+    fork
+      apb_write(REG_FUSE_ENABLE, 32'h0);
+      begin
+        @(posedge apb_penable);
+        @(posedge pclk);
+        @(posedge clk_core);
+        fuse_ready_mode = 3;
+      end
+    join
+    repeat (40) @(posedge clk_core);
+    if (fuse_valid !== 1'b0)
+      fail($sformatf("record %h offered after FUSE_ENABLE fell in the read of entry 255", fuse_data));
+    process_fuse();
+    if (repairs_received != 33)
+      fail($sformatf("%0d repair records before entry 255, expected 33", repairs_received));
+
+    // the entry is read again once FUSE_ENABLE is set, with no new walk
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_drained();
+    if (repairs_received != 34)
+      fail($sformatf("%0d repair records, expected 34", repairs_received));
+    check_map_banks(1, 3, 15, 15);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2018,6 +2154,8 @@ module runnel_mbist_tb;
     put(2, instr_end());
     u_phy0.add_row_fault(0, 1, 0, bits_mask(33));
     u_phy1.add_row_fault(0, 2, 2, bits_mask(34));
+    for (int r = 0; r < 4; r++)
+      u_phy1.add_cell_fault(make_address(0, 3, r, 5 + r), 60 + r, 2);
     fuse_ready_mode = 1;
     apb_write(REG_FUSE_ENABLE, 32'h1);
     write_settings();
@@ -2086,6 +2224,69 @@ module runnel_mbist_tb;
     finish_checked(1, '0, STATUS_RESULT_MASK, 0, 1);
     wait_fuse_drained();
     check_map_banks(0, 0, 0, 3);
+    late_words();
+  endtask
+
+  // The only read of a run returns a few cycles after its timeout, in steps
+  // of one cycle, so that its word leaves the FIFO just before or just after
+  // the run's end. Its row is new in a bank whose spares lane 1 has used up.
+  task automatic late_words();
+    logic [31:0] status;
+    int          compared;
+    int          compared_runs [2];
+    int          untagged_runs [2];
+    note("words returned around the end of a read_lost run");
+    set_box(0, 0, 3, 3, 5, 5, 0, 0);
+    cfg.read_timeout = 40;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_cell_fault(make_address(0, 3, 5, 0), 7, 2);
+    u_phy1.add_cell_fault(make_address(0, 3, 5, 0), 9, 2);
+    write_settings();
+    for (int lane = 0; lane < 2; lane++) begin
+      compared_runs[lane] = 0;
+      untagged_runs[lane] = 0;
+    end
+    for (int late = 35; late <= 38; late++) begin
+      u_phy0.latency = late;
+      u_phy1.latency = late;
+      start_run();
+      wait_run_done(status);
+      check_status(status, (1 << ST_DONE) | (1 << ST_READ_LOST) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1),
+                   (1 << ST_DONE) | (1 << ST_READ_LOST) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1));
+      for (int lane = 0; lane < 2; lane++) begin
+        apb_read(lane_reg(lane, LANE_COMPARED), compared);
+        if (compared == 1) begin
+          compared_runs[lane]++;
+          check_read(lane_reg(lane, LANE_FAILING), 1, $sformatf("FAILING_%0d of a late compared word", lane));
+          check_read(lane_reg(lane, LANE_UNTAGGED), 0, $sformatf("UNTAGGED_%0d of a late compared word", lane));
+          check_record(lane, 0, make_address(0, 3, 5, 0), (lane == 0) ? 36'(1) << 7 : 36'(1) << 9);
+          check_read(lane_reg(lane, LANE_EXHAUSTED), lane, $sformatf("EXHAUSTED_%0d of a late compared word", lane));
+          if (status[ST_SPARE_EXHAUSTED0 + lane] !== 1'(lane))
+            fail($sformatf("spare_exhausted_%0d is %b after a late compared word", lane,
+                           status[ST_SPARE_EXHAUSTED0 + lane]));
+        end else begin
+          untagged_runs[lane]++;
+          check_read(lane_reg(lane, LANE_COMPARED), 0, $sformatf("COMPARED_%0d of a late word", lane));
+          check_read(lane_reg(lane, LANE_FAILING), 0, $sformatf("FAILING_%0d of a late untagged word", lane));
+          check_read(lane_reg(lane, LANE_UNTAGGED), 1, $sformatf("UNTAGGED_%0d of a late untagged word", lane));
+          check_read(lane_reg(lane, LANE_EXHAUSTED), 0, $sformatf("EXHAUSTED_%0d of a late untagged word", lane));
+          if (status[ST_SPARE_EXHAUSTED0 + lane] !== 1'b0)
+            fail($sformatf("spare_exhausted_%0d set by a late untagged word", lane));
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (compared_runs[lane] == 0 || untagged_runs[lane] == 0)
+        fail($sformatf("lane %0d: late words compared in %0d runs and dropped in %0d, the end of the run was missed",
+                       lane, compared_runs[lane], untagged_runs[lane]));
+    u_phy0.latency = 24;
+    u_phy1.latency = 24;
+    check_map_banks(0, 0, 3, 3);
+    check_map_banks(1, 0, 3, 3);
   endtask
 
   // --------------------------------------------------------------------------
