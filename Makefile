@@ -180,7 +180,7 @@ eco-test:
 	  || { grep -h "^ECO\|^Error" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log; exit 1; }
 	@grep -h "^ECO" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log | grep -v "^ECO added\|^ECO resized"
 	@grep -q "^ECO added" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log || { echo "eco test: no cell added"; exit 1; }
-	@if $(call eco_run,eco_window,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
+	@if $(call eco_run,eco_window,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN) ECO_WINDOW_TARGET=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
 	  echo "eco test: a window miss passed"; exit 1; fi
 	@grep -h "ECO: write window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco.log
 	@echo "eco test: pass"

@@ -7,7 +7,9 @@ working concrete cases through it and recomputing its budgets. Each finding
 below was shown with a failing case, and each fix is part of the specification
 and the interface document. Findings D1 to D11 came from the first reading and
 R1 to R6 from a second reading of the plan. C1 came from the review of a later
-change to the units.
+change to the units, and S1 to S8 from the review of the write-lane clock
+plan after it gained segment buffers, given only the requirements and the
+changed section of the specification.
 
 
 1 Findings
@@ -77,12 +79,14 @@ testbench run.
        path at SS leaves about 1 ps for the spread of 168 flops inside the
        write window.
      - serious
-     - Launch flops and forwarding cell on one SLVT spine driver, with the
-       wclk path at 88 to 108 ps. Below the driver sits one level of eight
-       equal segment buffers, because one driver alone broke the clock slew
-       limit and missed the window by 4 to 9 ps (run 8).
-     - output budget items of wr0_* and wr1_* in func at both corners (run
-       7), and the lane skew report at both corners (make clock-report)
+     - Launch flops and forwarding cell on one SLVT spine driver. Below the
+       driver sits one level of eight segment buffers, because one driver
+       alone broke the clock slew limit and missed the window by 4 to 9 ps
+       (run 8). A chain of three buffers behind the forwarding cell centres
+       wclk, and the ECO stage sizes the outputs left near the window's edge
+       (runs 13 to 16, review S1 to S8).
+     - output budget items of wr0_* and wr1_* in func at both corners, and
+       the lane skew report at both corners (make clock-report)
    * - D7
      - Depths 5 and 7 have no pointer code that changes one bit per step, so
        the synchronizer can see a false pointer.
@@ -175,3 +179,66 @@ testbench run.
      - One address_generator inside the march_sequencer sweeps for both lanes
        and feeds the row scheduler ahead of the column issue.
      - all twelve testbench runs, every one with both lanes in lock step
+   * - S1
+     - The section gave the wclk path as the segment buffer, the forwarding
+       cell and the port buffer, about 83 ps at SS, against a data path of
+       about 126 ps. Every data pin then misses setup by about 44 ps at SS.
+     - serious
+     - The section now gives the delay behind the forwarding cell, a chain of
+       three buffers of each lane, and the derivation of the window from the
+       measured paths.
+     - lane skew report at SS and FF (make clock-report), window items in
+       sign-off (runs 13 to 15)
+   * - S2
+     - A launch flop's output also drives the next flop's scan input. With
+       SDFHx1 a neighbour adds 8 ps at SS, and a 20 um hop out of the column
+       25 ps.
+     - minor
+     - The launch flops are SDFHx4, the chains are stitched by location, and
+       the window is measured on the routed scan netlist.
+     - lane skew report on the routed layout (make clock-report)
+   * - S3
+     - The clock slew limit is judged at TT only. A BUFx4f spine driver that
+       meets 60 ps at TT gives 73 ps at SS.
+     - minor
+     - None needed for the limit, which the specification sets at TT, and
+       the constraints set no clock-path slew limit. The spine is BUFx24 and
+       the segments BUFx12: at SS their outputs have edges of 22 to 27 ps,
+       and the wclk pins 40 ps (run 9).
+     - sign-off clocks item at TT, report_checks at SS (run 13)
+   * - S4
+     - The threshold of the data inverter and port buffer was not given. In
+       RVT the data path grows 20 ps at SS and 6 ps at FF.
+     - minor
+     - They take any threshold, because the ECO stage sizes each output on
+       the routed layout at SS and FF, and the clock side is SLVT.
+     - lane skew report at SS and FF, SLVT share (make layout-figures)
+   * - S5
+     - The output load was not given. A port buffer moves 1.2 ps per fF at
+       SS, so 5 fF more on wclk than on its data fails hold.
+     - minor
+     - The section gives 10 fF on every port, the limits' load, and the
+       integration notes give the effect of other loads.
+     - constraints (set_load from the limits), integration notes section 3
+   * - S6
+     - The segment buffers' spread of 4.5 ps holds only if the spine is fed at
+       its middle; fed from one end it is 16 to 24 ps.
+     - minor
+     - The spine driver stands at the middle of the column, which the section
+       now says, and the segment buffers at the middle of their eighths.
+     - lane skew report (make clock-report)
+   * - S7
+     - The section said that the default hold edge lies one period before the
+       launching edge. It is the launching edge, and hold multicycle -1 only
+       undoes the move that setup multicycle 0 would make.
+     - minor
+     - Text corrected. The conclusion that no path is relaxed stands.
+     - report_checks -path_delay min on a write pin, capture edge equal to
+       the launching edge (run 13)
+   * - S8
+     - The section credited pessimism removal to the forwarding cell being a
+       clock gate. Any shared buffer earns it, and at about 22 ps it is
+       larger than what the window leaves.
+     - minor
+     - Text corrected. The lane skew report gives the credit of every pin.
+     - lane skew report, columns Credit (make clock-report)

@@ -501,24 +501,38 @@ ordinary tree of the core logic and one clock driver per write lane.
 
 The write window is the tightest budget. Each of the 168 outputs of a lane must
 lie within +/-40 ps of wclkL at the pins. After 27 ps of setup and 8 ps of hold
-uncertainty, a data pin must arrive between 32 ps before and 13 ps after wclkL.
+uncertainty, a data pin must arrive between 32 ps before and 13 ps after wclkL,
+a window of 45 ps. Every port is loaded with 10 fF, as the limits give.
+
 The 168 launch flops of a lane and its forwarding cell (u_wlaneL/u_launch/
-u_wclk_gate) therefore share one clock driver, the lane's spine driver, and
-below it only one level of eight equal segment buffers, each serving an eighth
-of the lane's output column. The forwarding cell hangs on one of them. The
-launch flops, the spine and segment buffers, the forwarding cell and the wclk
-output path are SLVT. The forwarding cell is a clock gate held enabled, a clock
-arc, so the shared tree above it earns pessimism removal.
+u_wclk_gate) share one clock driver, the lane's spine driver, placed at the
+middle of the lane's output column. Below it sits one level of eight segment
+buffers, each serving an eighth of the column, and the forwarding cell hangs
+on one of them. Behind the forwarding cell, a chain of three buffers and the
+port buffer carry wclkL to its pin. The clock side (spine, segment buffers,
+forwarding cell, chain and port buffer) is SLVT and kept from repair. The
+forwarding cell is a clock gate held enabled, so that wclkL is a clock, and
+the shared tree above the spine driver output earns pessimism removal, as
+would any shared buffer.
+
+The table below gives the cells of the clock side of each lane.
+
+=========================== ======================================== ========================================
+Cell                        Lane 0                                   Lane 1
+=========================== ======================================== ========================================
+spine driver                BUFx24                                   BUFx24
+segment buffers             8 x BUFx12                               8 x BUFx12
+forwarding cell             ICGx2                                    ICGx2
+chain                       BUFx3, BUFx3, BUFx3                      BUFx4f, BUFx4f, BUFx6f
+port buffer                 BUFx3                                    BUFx5
+=========================== ======================================== ========================================
 
 A single driver with nothing below it cannot drive the column. The 168 clock
 pins and the column's wire load it with 120 to 150 fF, and even BUFx24 gives an
 edge of more than 60 ps (the clock slew limit at TT) into that. In the routed
 trials of run 8 such a spine gave clock edges of 131 to 172 ps at TT and spread
 the launch flops' clocks by 21 to 32 ps at SS, and with the window centred it
-still missed by 4 to 9 ps on each side. Wider wires did not help, because the
-kit allows only a few widths and the router tapers the others to the minimum.
-The segment buffers lie below the shared point, so OCV applies to them, and
-they hold the launch flops of a lane within 4.5 ps of each other at SS.
+still missed by 4 to 9 ps on each side.
 
 With W the wclk path and D the data path below the shared point, 5% OCV gives
 these two conditions:
@@ -526,25 +540,38 @@ these two conditions:
 - setup: 1.05 D - 0.95 W <= 13 ps
 - hold: 0.95 D - 1.05 W >= -32 ps
 
-At SS the wclk path lies between about 88 and 108 ps. For W = 98 ps, D must lie
-between 74.6 and 101.0 ps, a window of 26.4 ps. The launch flop, inverter and
-port buffer rise and fall at different speeds, which takes about 11 ps of that
-window, and the flops' spread along the column takes about 4.5 ps. The same
-conditions are checked at FF, where all paths are shorter and the window is
-wider in proportion. The lane skew report of the project gives the measured
-figures at both corners.
+The window for D is 46.1 - 0.2 W ps wide, so every picosecond below the shared
+point costs window. D is the segment buffer, the launch flop's clock to output
+(45 ps at SS), an inverter and the port buffer, about 115 ps at SS, and W must
+match it with the segment buffer, the forwarding cell and the chain. On the
+routed layouts of runs 13 to 15, OCV and the slews that follow from it take 32
+to 34 ps of the 45 ps for a pin whose flop sits on another segment than the
+forwarding cell, and 21 ps for one on the same segment, which shares its
+segment buffer with wclk. A pin in the middle of its window therefore keeps 5
+to 6 ps on each side at SS.
+
+The chain is made of plain buffers, because they slow down from FF to SS as the
+data path does, so that a lane centred at SS stays near the middle at FF. Its
+cells are chosen for each lane on the routed layout. What is left is the spread
+of the pins' centres, from the segment buffers' places on the spine, the
+inverter's rise and fall and the port buffers, 5 to 6 ps in a lane. The ECO
+stage on the routed layout sizes the inverter and port buffer of every output
+below 5 ps to the drive and threshold that gives it the most margin at SS and
+FF. Sizing every output to the middle changed so many wires that the
+rerouted result was worse (run 16). The lane skew report of the project gives
+the measured figures at both corners.
 
 The constraints check this window with the only multicycle paths of the
 design. A word and its wclk edge leave on the same clk_core edge, and the PHY
 samples the word with that edge, so setup and hold are both checked against
-the launching edge: setup multicycle 0 moves the capture edge back from the
-next wclk edge to the launching one, and hold multicycle -1 moves the hold
-check to the same edge. With output delays of -40 ps (maximum) and 40 ps
-(minimum), the setup check then requires t_data <= t_wclk + 40 - 27 and the
-hold check t_data >= t_wclk - 40 + 8, which is exactly the window above. Both
-checks are tighter than the single-cycle defaults they replace, whose setup
-edge lies one period later and whose hold edge one period earlier, so no path
-is relaxed by them.
+the launching edge. Setup multicycle 0 moves the capture edge back from the
+next wclk edge to the launching one. It would also move the hold check one
+period earlier, and hold multicycle -1 moves it back to the launching edge.
+With output delays of -40 ps (maximum) and 40 ps (minimum), the setup check
+then requires t_data <= t_wclk + 40 - 27 and the hold check t_data >= t_wclk -
+40 + 8, which is exactly the window above. The setup check is one period
+tighter than the single-cycle default, and the hold check is the default's, so
+no path is relaxed.
 
 7.3 Read lanes
 --------------

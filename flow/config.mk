@@ -88,17 +88,19 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CT
 
 # Write lane spines: driver of each lane's launch flops and clock gate, one
 # buffer for each eighth of the output column below it, and the SLVT cells
-# of the forwarded clock's path to its port (port buffer by lane, 0 and 1,
-# which centres each lane's window). One driver for the whole column breaks
-# the clock slew limit, because the lane's 168 clock pins and the column's
-# wire load it with 120 to 150 fF, and even BUFx24 gives an edge of over
-# 60 ps into that at TT.
+# of the forwarded clock's path to its port, by lane, 0 and 1. The chain of
+# buffers behind the clock gate centres each lane's window and slows down
+# from FF to SS as the data path does. One driver for the whole column
+# breaks the clock slew limit, because the lane's 168 clock pins and the
+# column's wire load it with 120 to 150 fF, and even BUFx24 gives an edge
+# of over 60 ps into that at TT.
 export WCLK_SPINE_CELL     = BUFx24_ASAP7_75t_SL
 export WCLK_SPINE_SEGMENTS = 8
 export WCLK_SEGMENT_CELL   = BUFx12_ASAP7_75t_SL
 export WCLK_GATE_CELL      = ICGx2_ASAP7_75t_SL
-export WCLK_DELAY_CELL     = HB3xp67_ASAP7_75t_SL
-export WCLK_PORT_CELL      = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export WCLK0_DELAY_CELLS   = BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+export WCLK1_DELAY_CELLS   = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export WCLK_PORT_CELL      = BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
 
 export MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_SL
 export SCAN_OUT_CELL    = HB2xp67_ASAP7_75t_R
@@ -109,11 +111,14 @@ export HOLD_SLACK_MARGIN = 5
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# Register paths are held to the tree's margins (ps) and the write windows
-# to zero, at every corner, on the router's extracted wires.
+# Register paths are held to the tree's margins (ps), at every corner, on
+# the router's extracted wires. Write window outputs below the target are
+# sized on their data side towards the middle of the window, and one left
+# below the margin fails the stage.
 export ECO_SETUP_MARGIN  = 0
 export ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 export ECO_WINDOW_MARGIN = 0
+export ECO_WINDOW_TARGET = 5
 export ECO_THREADS       = 4
 
 # ----------------------------------------------------------------------------

@@ -60,6 +60,13 @@ set setup_margin  $::env(ECO_SETUP_MARGIN)
 set hold_margin   $::env(ECO_HOLD_MARGIN)
 set window_margin $::env(ECO_WINDOW_MARGIN)
 
+# Window outputs below the target are sized towards the middle of their
+# window, and only those left below the margin fail the stage.
+set window_target $::env(ECO_WINDOW_TARGET)
+if { $window_target < $window_margin } {
+  error "ECO: window target [format %+.1f $window_target] ps below the margin [format %+.1f $window_margin] ps"
+}
+
 # Write window outputs, 168 a lane
 set window_ports [get_ports {wr0_* wr1_*}]
 set window_names [lmap port $window_ports { get_full_name $port }]
@@ -125,8 +132,11 @@ proc report_figures { label figures } {
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
 }
 
-# Checks below their margins
-proc misses { figures kind } {
+# Checks below their margins, the windows below the given one
+proc misses { figures kind {window_limit {}} } {
+  if { $window_limit eq {} } {
+    set window_limit $::window_margin
+  }
   set found {}
   foreach corner $::env(CORNERS) {
     set at [dict get $figures $corner]
@@ -138,7 +148,7 @@ proc misses { figures kind } {
       }
     } else {
       foreach check {setup hold} {
-        if { [dict get $at window_$check] < $::window_margin } {
+        if { [dict get $at window_$check] < $window_limit } {
           lappend found [format "%s window %s %+.1f ps" $corner $check [dict get $at window_$check]]
         }
       }
@@ -157,7 +167,7 @@ proc misses { figures kind } {
 set before [measure]
 report_figures before $before
 set register_misses [misses $before registers]
-set window_misses   [misses $before windows]
+set window_misses   [misses $before windows $window_target]
 
 if { [llength $register_misses] == 0 && [llength $window_misses] == 0 } {
   set setup  [least [lmap corner $::env(CORNERS) { dict get $before $corner setup }]]
@@ -296,7 +306,7 @@ proc sizes { inst } {
 if { [llength $window_misses] > 0 } {
   foreach port $window_ports {
     set slack [window_slack $port]
-    if { $slack >= $window_margin } {
+    if { $slack >= $window_target } {
       continue
     }
     foreach name [dict get $window_cells [get_full_name $port]] {

@@ -205,17 +205,25 @@ foreach lane {0 1} {
   }
   remove_idle_buffers $leaves
 
-  # Forwarded clock path in SLVT. The delay cell behind the clock gate
-  # centres wclk in the window of its data, which leave through a flop, an
-  # inverter and the port buffer.
+  # Forwarded clock path in SLVT. The buffers behind the clock gate centre
+  # wclk in the window of its data, which leave through a flop, an inverter
+  # and the port buffer. They are plain buffers, so that both paths slow
+  # down alike from FF to SS.
   $gate swapMaster [$db findMaster $::env(WCLK_GATE_CELL)]
   set port_buffer [[[[$block findBTerm wclk$lane] getNet] getFirstOutput] getInst]
   $port_buffer swapMaster [$db findMaster [lindex $::env(WCLK_PORT_CELL) $lane]]
-  set delay [insert_buffer -buffer_cell $::env(WCLK_DELAY_CELL) \
-    -net [[[$gate findITerm GCLK] getNet] getName] \
-    -buffer_name wclk${lane}_delay -net_name wclk${lane}_gated]
+  lappend touched [$gate getName] [$port_buffer getName]
+  set net [[[$gate findITerm GCLK] getNet] getName]
+  set stage 0
+  foreach cell $::env(WCLK${lane}_DELAY_CELLS) {
+    set delay [insert_buffer -buffer_cell $cell -net $net \
+      -buffer_name wclk${lane}_delay_$stage -net_name wclk${lane}_delayed_$stage]
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects $delay -filter "direction==output"]]]
+    lappend touched [get_full_name $delay]
+    incr stage
+  }
 
-  set_dont_touch [concat $touched [list [$gate getName] [$port_buffer getName] [get_full_name $delay]]]
+  set_dont_touch $touched
   set_dont_touch [$spine getName]
   puts [format "Spine: lane %d, %d sinks on %s at %.1f %.1f um, fed from %s" $lane [llength $sinks] \
     [$spine getName] [expr { double($spine_x) / $dbu }] [expr { double($spine_y) / $dbu }] [$parent getName]]
