@@ -14,19 +14,31 @@ and propagated clocks, their cell count the placed cells after the tree and
 repair, their overflow the global route's after repair, and their DRC the
 router's.
 
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
-Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold Overflow DRC  Area (um2) Record
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
-1   detailed placement, depth 6       43,740 +9.5     0        --   --       --   11,907     01_first_placement.rst
-2   detailed placement, depth 8       48,105 -79.9    --       --   --       --   12,675     02_depth8_placement.rst
-3   detailed placement, word stage    49,121 -23.2    -88.6    --   --       --   12,864     03_word_stage_placement.rst
-4   mutants (function only)           --     --       --       --   --       --   --         04_mutants.rst
-5   detailed placement, SDC re-read   49,121 +10.3    0        --   --       --   12,934     05_constraints_after_scan_swap.rst
-6   routed, whole sign-off            57,079 +1.7     0        +5.3 3        0    13,379     06_first_route_signoff.rst
-7   routed, whole sign-off            56,883 +1.2     0        +2.2 1        0    13,237     07_reset_handshake_signoff.rst
-8   write spine trials, one driver    --     -37.7    --       --   --       --   --         08_write_spine_one_driver.rst
-9   make signoff, clean clone         57,397 +2.2     0        +2.7 2        0    13,253     09_make_signoff.rst
-=== ================================= ====== ======== ======== ==== ======== ==== ========== ===================================
+=== ================================= ====== ======== ======== ===== ======== === ========== ==================================
+Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DRC Area (um2) Record
+=== ================================= ====== ======== ======== ===== ======== === ========== ==================================
+1   detailed placement, depth 6       43,740 +9.5     0        --    --       --  11,907     01_first_placement.rst
+2   detailed placement, depth 8       48,105 -79.9    --       --    --       --  12,675     02_depth8_placement.rst
+3   detailed placement, word stage    49,121 -23.2    -88.6    --    --       --  12,864     03_word_stage_placement.rst
+4   mutants (function only)           --     --       --       --    --       --  --         04_mutants.rst
+5   detailed placement, SDC re-read   49,121 +10.3    0        --    --       --  12,934     05_constraints_after_scan_swap.rst
+6   routed, whole sign-off            57,079 +1.7     0        +5.3  3        0   13,379     06_first_route_signoff.rst
+7   routed, whole sign-off            56,883 +1.2     0        +2.2  1        0   13,237     07_reset_handshake_signoff.rst
+8   write spine trials, one driver    --     -37.7    --       --    --       --  --         08_write_spine_one_driver.rst
+9   make signoff, clean clone         57,397 +2.2     0        +2.7  2        0   13,253     09_make_signoff.rst
+10  ECO stage, planted hold miss      --     +20.7    0        +10.0 --       0   13,378     10_eco_stage.rst
+11  mutants (function only)           --     --       --       --    --       --  --         11_mutants_interface.rst
+12  throughput with refresh           --     --       --       --    --       --  --         12_refresh_throughput.rst
+13  write windows, chain, 16 segments --     -2.4     --       --    --       0   --         13_write_window_chain.rst
+14  write windows, chain by lane      --     +1.7     --       --    --       0   --         14_write_window_recentred.rst
+15  write windows, outputs sized      --     +4.4     --       --    --       0   --         15_write_window_sizing.rst
+16  write windows, sized to 8 ps      --     +0.3     --       --    --       0   --         16_write_window_target.rst
+=== ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
-slack was not kept.
+slack was not kept. Run 10 gives the ECO stage's own figures on its copy of
+the routed block: register setup at SS and hold at FF after the repair.
+Runs 13 to 16 give the least write-window margin of ``make clock-report``
+over both lanes, both sides and both corners as their WNS (run 16: the ECO
+stage's own figure after routing, where it stopped). Their DRC is the
+router's.
