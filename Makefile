@@ -163,6 +163,7 @@ eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(INPUTS)/eco.sha256
 	$(call eco_run,base) > /dev/null || { grep -h "^ECO\|^Error" $(LOGS)/5_4_eco.log; exit 1; }
 	@grep -h "^ECO" $(LOGS)/5_4_eco.log | grep -v "^ECO added\|^ECO resized\|^ECO removed"
+	@touch $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 # The stage on copies of the routed database: with a hold margin that the
 # layout misses it must add cells and pass, and with a window margin that
