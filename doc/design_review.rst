@@ -9,7 +9,11 @@ and the interface document. Findings D1 to D11 came from the first reading and
 R1 to R6 from a second reading of the plan. C1 came from the review of a later
 change to the units, and S1 to S8 from the review of the write-lane clock
 plan after it gained segment buffers, given only the requirements and the
-changed section of the specification.
+changed section of the specification. V1 to V7 came from the review of the
+refresh rule of run 17 and of the write-lane section as it stands, given
+only the requirements and the changed sections. Its throughput figures come
+from a cycle model of the written rules built for that review, with timing
+values that the sections do not give, and not from the testbench.
 
 
 1 Findings
@@ -242,3 +246,69 @@ testbench run.
      - minor
      - Text corrected. The lane skew report gives the credit of every pin.
      - lane skew report, columns Credit (make clock-report)
+   * - V1
+     - A column-fast sweep going up over all four SIDs, SID slowest, 64
+       columns a visit, REFI_PB 68. Banks just ahead of the sweep were last
+       activated under the SID before, so they count as idle, their
+       refreshes go on time in front of the sweep, and after about 61,000
+       cycles it locks behind them at 152.5 Gb/s.
+     - serious
+     - None in this release. The rule reaches 162 Gb/s on the sweep of one
+       SID that the throughput figure measures. The fix found by the review,
+       a refresh of any closed pair that the sweep will not activate within
+       tRFC, the hold and its activate lead, in any order within a round of
+       64, needs a lookahead of the sweep in the sequencer. Listed open in
+       the README.
+     - +test=workload (one SID, FIGURE pc_gbps); the four-SID case is not
+       run
+   * - V2
+     - The sweep comes before the postponement limit only while one lap of
+       the sweep is shorter than 23 intervals, so from REFI_PB 48 up. At
+       REFI_PB 34, with a read and a write per address, going down, or with
+       the SID fastest, the review's model gives 133 to 157 Gb/s.
+     - serious
+     - None in this release. The interface states the conditions of the
+       throughput figure (section 5.4), and the README lists the cases.
+     - +test=workload; the other cases are not run
+   * - V3
+     - Refreshes outstanding at END are not sent, and every run starts again
+       at pair 0, so runs shorter than 64 intervals refresh only the low
+       pairs. The specification said due refreshes were never dropped.
+     - minor
+     - None needed in the block, which refreshes only during its own runs
+       (the rule predates the change). The interface now says so and that
+       the die refreshes the stack between runs, and the specification
+       speaks of refreshes counted within a run.
+     - +test=row_fast, check of the refresh count and the longest gap
+   * - V4
+     - The text did not give a verifier the cycle at which a bank closed by
+       RDA or WRA counts as closed, the order of a REFpb and an ACT1 ready in
+       the same cycle, or the hold after tRFC.
+     - minor
+     - The interface now refers the close of RDA and WRA to the
+       auto-precharge timing of section 4.3 and gives the order of the row
+       slot (section 4.4).
+     - the HBM model's refresh checks in every run
+   * - V5
+     - The range 64 x REFI_PB > tRFC does not keep a postponed refresh from
+       following the previous one to its pair within tRFC, for tRFC near
+       2,900 cycles.
+     - minor
+     - The sequencer never sends a refresh to a pair within tRFC of its
+       last one, whatever the range (the in-flight check). The interface
+       says so.
+     - the HBM model's tRFC check in every run
+   * - V6
+     - The clock slew limit is judged at TT, while the wclk0 port buffer
+       (BUFx3) reaches 60 ps at SS from 16.7 fF of load.
+     - minor
+     - The limit is the specification's at TT. The integration notes give
+       the load up to which the wclk pins stay within 60 ps at SS.
+     - sign-off clocks item at TT, integration notes section 3
+   * - V7
+     - Outputs sized one by one have port buffers of different drive, so a
+       load other than 10 fF moves them apart, by about 3.4 ps for 5 fF.
+     - minor
+     - None in the block. The integration notes give the window's change per
+       fF of load, and the die must load the pins of a lane alike.
+     - integration notes section 3

@@ -208,22 +208,43 @@ ACT1 or ACT2, because the command outputs go to NOP when the reset reaches them.
 Refresh is per bank, in round-robin order over the 64 (sid, bank) pairs, with
 pair j = 16*sid + bank. Counting the cycle of the first PREA of the program as
 cycle 0, the k-th refresh of a run (k = 1, 2, ...) goes to pair (k - 1) mod 64
-and falls due in cycle k*REFI_PB. A due refresh is sent as REFpb in the first
-cycle at or after it falls due in which the row slot is free (section 4.4) and
-its bank is closed, that is, not open and at least tRP after its last precharge.
-Refreshes are sent in order, so one that falls due later waits behind an earlier
-one. Every due refresh bars ACT1 to its pair until it is sent. After its REFpb a
-pair stays barred for tRFC and may be held for up to ceil(tRFC/2) cycles more.
-Refresh goes on during PAUSE and stops when the program has reached END, or the
-run has stopped early, and every bank is closed. A refresh still due then is not
-sent. REFI_PB = 0 turns refresh off.
+and falls due in cycle k*REFI_PB. Refreshes are sent in order, and a refresh is
+outstanding from the cycle in which it falls due until its REFpb. The oldest
+outstanding refresh is sent as REFpb in the first cycle at or after it falls due
+in which the row slot is free (section 4.4), its bank is closed, that is, not
+open and at least tRP after its last precharge, where an RDA or a WRA counts as
+the precharge of its bank in the cycle that section 4.3 gives, its pair is at
+least tRFC after its last REFpb, and one of these conditions holds:
+
+- Its bank is idle: the bank index was last activated under another SID, or not
+  at all since the PREA of the program.
+- Its pair is the pair of the latest PRE, RDA or WRA of the run. An RDA or WRA
+  in the same cycle as a PRE counts as the later of the two.
+- It is postponed to the limit: 24 or more refreshes are outstanding.
+
+The second condition lets a refresh follow a sweep through its bank. A due
+refresh bars ACT1 to its pair only while 24 or more refreshes are outstanding.
+After its REFpb a pair stays barred for tRFC and may be held for up to
+ceil(tRFC/2) cycles more.
+
+A refresh is sent at most 23*REFI_PB cycles after it falls due (1,564 cycles at
+the reset value), plus the time that the banks of the outstanding pairs then
+take to close, which is the rest of the row visits already activated on them and
+tRP. Refresh goes on during PAUSE and stops when the program has reached END, or
+the run has stopped early, and every bank is closed. Refreshes still
+outstanding then are not sent, and the next run starts again at pair 0, so the
+block refreshes the stack only during its own runs. Between runs, and across
+runs shorter than 64*REFI_PB cycles, the die's memory controller must refresh
+it. REFI_PB = 0 turns refresh off.
 
 A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must exceed tRFC. The
 first bound lets the first refresh go when it falls due, tRP after the last of
 the four PREA. The second keeps a refresh from falling due while its pair is
-still within tRFC of its previous one. Outside this range every timing rule is
-still kept, but refreshes fall behind their schedule, and with REFI_PB = 1 no
-row slot is left for activates.
+still within tRFC of a previous refresh that went out when it fell due. A
+postponed refresh can still fall due within tRFC of the previous one to its
+pair, and then waits for it. Outside this range every timing rule is still
+kept, but refreshes fall behind their schedule, and with REFI_PB = 1 no row
+slot is left for activates.
 
 4.3 Timing rules
 ----------------
@@ -418,7 +439,12 @@ with per-bank refresh at the reset values of REFRESH (REFI_PB 68, tRFC 180), as
 a test of the stack runs. The read element is column-fast and going up over the
 16 banks, 64 columns and four rows of one SID, and a LOOP runs it eight times.
 The window is the last four passes, because the sweep settles against the
-refresh schedule within four refresh rounds of 64 x REFI_PB cycles.
+refresh schedule within four refresh rounds of 64 x REFI_PB cycles. The sweep
+meets the pairs of its SID in refresh order, so each of their refreshes follows
+the sweep's RDA of its bank and is over before the sweep comes back to that
+bank. The refreshes of the other SIDs find their banks idle. Fewer than 24
+refreshes are then outstanding at any time, no ACT1 of the sweep is barred
+(section 4.2), and the throughput is that of section 5.3.
 
 The same box is also read once with refresh off (REFI_PB = 0), where section 5.3
 gives one access per cycle. The measurements are listed below, each taken as the
@@ -432,7 +458,12 @@ throughput with refresh off     REFI_PB 0              ``FIGURE pc_gbps_refresh_
 =============================== ====================== ================================
 
 The goal applies to the throughput with refresh on and is at least 162 Gb/s,
-which is one compared word per cycle.
+which is one compared word per cycle. With refresh on it holds for sweeps like
+the measured one, going up over one SID with row visits of 64 columns, at
+REFI_PB of 48 or more, where one lap of the sweep is shorter than the
+postponement limit. Sweeps over several SIDs, going down, with two operations
+per address or at a shorter interval can fall below it (Runnel-MBIST design
+review, rows V1 and V2).
 
 
 6 Backgrounds
@@ -909,7 +940,12 @@ fuse_ready held low                             fuse_valid and fuse_data hold. T
 core reset                                      section 11.2. No record is lost or sent twice.
 APB reset                                       section 11.3
 both resets                                     each as alone
-refresh due while its bank is open              waits for the bank to close. No ACT1 to that pair meanwhile.
+refresh due while its bank is open              waits for the bank to close. ACT1 to that pair is barred only
+                                                while 24 or more refreshes are outstanding (section 4.2)
+refresh due while its pair is within tRFC of    waits until the pair is no longer barred, at most
+its last REFpb                                  tRFC + ceil(tRFC/2) cycles after that REFpb. A refresh never
+                                                goes to a pair within tRFC of its last REFpb.
+RDA or WRA in the cycle of a PRE                the RDA or WRA is the latest precharge (section 4.2)
 streamer against the self-test                  streamer pauses first (section 8.2)
 streamer against a map clear                    streamer pauses first
 FUSE_ENABLE cleared or a pause while the        the entry is read again once FUSE_ENABLE is 1 and the pause

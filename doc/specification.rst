@@ -160,10 +160,33 @@ A row is activated only while the column accesses queued ahead of it, counted as
 one cycle each, come to at most max(tRCD, tRAS) + tRRD + 12. A row-fast sweep
 can then keep enough rows opening ahead to reach its rate, while a column-fast
 sweep does not open banks long before their turn, where they would hold off the
-refresh of those banks. Due refreshes are counted and never dropped. The pairs
+refresh of those banks. Due refreshes are counted and never dropped within a run. The pairs
 refreshed less than tRFC ago are tracked in groups opened at least ceil(tRFC/2)
 cycles apart, which is why a pair can stay barred from activates a little
 beyond tRFC.
+
+A refresh that falls due waits until its bank is idle, or until the sweep has
+just precharged that bank, and bars activates to its pair only once it is
+postponed to the limit of 24 outstanding refreshes (interface document,
+section 4.2). A column-fast sweep over the 16 banks of one SID meets the
+refresh pairs in their own order. Were every due pair barred at once, the sweep
+could not pass the refresh wave, and it would wait tRFC and the group hold at
+one bank in every round. Instead each refresh of that SID goes out behind the
+sweep's RDA of its bank, tRP after it at the earliest, and is over long before
+the sweep returns there.
+The wait for the sweep is at most one lap, 16 visits of 64 columns and one more
+visit, or 1,088 cycles. The limit is reached 23 intervals after the oldest
+refresh falls due, 1,564 cycles at REFI_PB 68, so the sweep always comes first.
+A limit of 16 would leave 1,020 cycles. A sweep going down meets the pairs of
+its SID in the opposite order, so many of its refreshes reach the limit, where
+the sweep can still wait for them.
+
+The postponement cannot lock the row slot. A refresh that waits for the sweep
+bars nothing, and once at the limit it needs only its bank to close, which the
+queued column accesses and at most one PRE do without any activate. An ACT1
+that is not barred waits only for the refreshes and PRE commands ahead of it in
+the row slot. The outstanding count exceeds the limit only by the refreshes
+that fall due while the barred banks close, far inside its 16 bits.
 
 The sequencer drives the column slot, the row slot and the tag of each read from
 one output register. Each write_lane registers the slots again, forms the write
@@ -395,23 +418,24 @@ The hold delay cells on the capture inputs and the macro inputs (about 3,200
 cells, 235 um2) come on top, which gives 53.3% at the start.
 
 The floorplan step sets the outline again from each synthesis, with the same
-rule. At RTL freeze (runs, run 7) the synthesized netlist gives the figures
+rule. The RTL was frozen at run 7 and changed once since, in the refresh
+schedule (run 17). The synthesized netlist of the frozen RTL gives the figures
 below, taken from the floorplan log, with areas from the kit's LEF.
 
 ============================================= ===================
 Quantity at RTL freeze                        Value
 ============================================= ===================
-standard cells, 49,636 from synthesis         7,846.7 um2
-scan flops, 14,441 SDFH in place of DFFHQN    +1,052.7 um2
-tap cells                                     122.1 um2
+standard cells, 49,661 from synthesis         7,858.9 um2
+scan flops, 14,465 SDFH in place of DFFHQN    +1,054.5 um2
+tap cells                                     122.2 um2
 macros (section 3)                            3,599.0 um2
-total                                         12,620.5 um2
+total                                         12,634.6 um2
 core at 53%, 2:1, in whole site steps         109.296 x 220.320 um
 die, with a 1.08 um margin                    111.456 x 222.480 um
 ============================================= ===================
 
 Size is judged against two figures. The planned size is about 48,000 cells,
-and the README compares the synthesized count with it (49,636 at RTL freeze).
+and the README compares the synthesized count with it (49,661 at RTL freeze).
 The sign-off's size check takes 96,000 cells as its basis, twice the plan,
 because synthesis settings alone move the count by about half (kept registers,
 the mapping script and the threshold mix). The frozen die of 111.456 x

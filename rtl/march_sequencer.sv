@@ -108,6 +108,13 @@ module march_sequencer (
   localparam int BANKS          = 16;
   localparam int REFRESH_GROUPS = 4;
 
+  // A refresh that follows a column-fast sweep over the 16 banks of one SID
+  // may wait one lap for it, 16 visits of 64 columns plus a row visit, or
+  // 1,088 cycles. The limit is reached 23 intervals after the oldest
+  // refresh falls due, 1,564 cycles at REFI_PB 68, so the sweep always
+  // passes the refresh first. A limit of 16 would leave 1,020 cycles.
+  localparam int POSTPONE_LIMIT = 24;
+
   typedef enum logic [2:0] {
     RUN_IDLE,
     RUN_WAIT_MAPS,
@@ -479,6 +486,7 @@ module march_sequencer (
   logic        refresh_waiting;
   logic        refresh_sent;
   logic        refresh_due;
+  logic        refresh_postponed;
   logic        refresh_blocked;
   logic [6:0]  refresh_inflight;
 
@@ -491,6 +499,8 @@ module march_sequencer (
   logic             row_free;
   logic [3:0]       precharge_bank;
   logic             refresh_bank_closed;
+  logic             refresh_bank_idle;
+  logic             refresh_follows;
   logic             refresh_ok;
   logic             open_ok;
 
@@ -539,13 +549,16 @@ module march_sequencer (
   end
 
   // A refresh goes to a closed bank, tRP after its precharge. The bank
-  // timers count per bank index, for the SID that last opened it, so an
-  // index opened under another SID since leaves this SID's bank closed.
-  // The bank of the refresh is kept one-hot beside refresh_pair, and the
-  // SID compare is registered for the SID of the next cycle's refresh. It
-  // sees an activate a cycle late, while ACT2 holds the row slot anyway.
+  // timers count per bank index, for the SID that last opened it. A bank
+  // index is idle for the refresh's SID when it was opened under another
+  // SID since, or not at all since the PREA, and the bank is then closed
+  // once the PREA has settled. The bank of the refresh is kept one-hot
+  // beside refresh_pair, and the idle test is registered for the SID of the
+  // next cycle's refresh. It sees an activate a cycle late, while ACT2
+  // holds the row slot anyway.
   logic [BANKS-1:0] refresh_bank_select;
-  logic [BANKS-1:0] bank_other_sid;
+  logic [BANKS-1:0] bank_used;
+  logic [BANKS-1:0] bank_idle;
   logic [BANKS-1:0] bank_closed;
   logic [1:0]       refresh_sid_after;
 
@@ -553,31 +566,66 @@ module march_sequencer (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
+      if (reset | prea_active) begin
+        bank_used[b] <= 1'b0;
+      end else if (row_act & segment_bank_select[b]) begin
+        bank_used[b] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (reset) begin
-        bank_other_sid[b] <= 1'b0;
+        bank_idle[b] <= 1'b0;
       end else if (row_refresh & (refresh_pair[3:0] == 4'd15)) begin
-        bank_other_sid[b] <= (bank_sid[b] != refresh_sid_after);
+        bank_idle[b] <= ~bank_used[b] | (bank_sid[b] != refresh_sid_after);
       end else begin
-        bank_other_sid[b] <= (bank_sid[b] != refresh_pair[5:4]);
+        bank_idle[b] <= ~bank_used[b] | (bank_sid[b] != refresh_pair[5:4]);
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_closed[b] = bank_other_sid[b] ? prea_settled : (~bank_open[b] & act_expired[b]);
+      bank_closed[b] = bank_idle[b] ? prea_settled : (~bank_open[b] & act_expired[b]);
     end
   end
 
   assign refresh_bank_closed = |(refresh_bank_select & bank_closed);
+  assign refresh_bank_idle   = |(refresh_bank_select & bank_idle);
 
-  // A refresh never waits for a group (see below), and none goes to a pair
-  // still within tRFC of its last refresh. The in-flight count also takes a
-  // sent refresh a cycle late.
+  // An RDA or WRA in the cycle of a PRE belongs to a later row visit than
+  // the PRE, so it counts as the latest precharge.
+  logic [5:0] last_precharge_pair;
+  logic       last_precharge_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset | ~running_program) begin
+      last_precharge_pair  <= '0;
+      last_precharge_valid <= 1'b0;
+    end else if (issue & auto_precharge) begin
+      last_precharge_pair  <= {head.sid, head.bank};
+      last_precharge_valid <= 1'b1;
+    end else if (row_precharge) begin
+      last_precharge_pair  <= {bank_sid[precharge_bank], precharge_bank};
+      last_precharge_valid <= 1'b1;
+    end
+  end
+
+  assign refresh_follows = last_precharge_valid & (last_precharge_pair == refresh_pair);
+
+  // The head refresh goes to an idle bank, right behind the precharge of
+  // its own bank, or once it is postponed to the limit. A refresh never
+  // waits for a group (see below), and none goes to a pair still within
+  // tRFC of its last refresh. The in-flight count also takes a sent
+  // refresh a cycle late.
   logic all_pairs_inflight;
+  logic refresh_released;
 
   assign all_pairs_inflight = refresh_inflight[6] | (refresh_sent & (refresh_inflight == 7'd63));
-  assign refresh_ok         = refresh_waiting & refresh_bank_closed & ~all_pairs_inflight;
+  assign refresh_released   = refresh_bank_idle | refresh_follows | refresh_postponed;
+  assign refresh_ok         = refresh_waiting & refresh_bank_closed & refresh_released & ~all_pairs_inflight;
 
   // The candidate's checks against due and recent refreshes are registered,
   // so a new candidate waits one cycle before its activate.
@@ -879,8 +927,9 @@ module march_sequencer (
   end
 
   // Refreshes that fall due behind one that waits for its bank are counted,
-  // never dropped. The count stays far below its limit, because every due
-  // pair is barred from activates and so waits at most for one row visit.
+  // never dropped. The count stays far below its width, because once
+  // POSTPONE_LIMIT refreshes are outstanding every due pair is barred from
+  // activates, and the oldest then waits at most for one row visit.
   // A sent refresh leaves the count a cycle late, to keep the refresh
   // decision out of the counter; the count is then one high for a cycle,
   // and refresh_waiting, a flop of its own, allows for that. The count is
@@ -904,6 +953,18 @@ module march_sequencer (
   assign waiting_unless_sent = ~(count_at_sent & ~refresh_due);
   assign waiting_after       = ~(count_at_sent | (count_above_sent & ~refresh_due));
 
+  // Postponed to the limit in the next cycle, without and with a send now.
+  // A count of 64 or more is always at the limit.
+  logic [6:0] outstanding_next;
+  logic       postponed_unless_sent;
+  logic       postponed_after;
+  logic       postponed_next;
+
+  assign outstanding_next      = {1'b0, pending_low} - {6'd0, refresh_sent} + {6'd0, refresh_due};
+  assign postponed_unless_sent = ~pending_small | (outstanding_next >= 7'(POSTPONE_LIMIT));
+  assign postponed_after       = ~pending_small | (outstanding_next >= 7'(POSTPONE_LIMIT + 1));
+  assign postponed_next        = row_refresh ? postponed_after : postponed_unless_sent;
+
   always_ff @(posedge clk) begin
     if (reset | ~running_program) begin
       pending_low         <= '0;
@@ -912,6 +973,7 @@ module march_sequencer (
       pending_borrow      <= 1'b0;
       refresh_sent        <= 1'b0;
       refresh_waiting     <= 1'b0;
+      refresh_postponed   <= 1'b0;
       refresh_pair        <= '0;
       refresh_bank_select <= BANKS'(1);
     end else begin
@@ -927,8 +989,9 @@ module march_sequencer (
       end else if (pending_borrow) begin
         pending_high <= pending_high - 10'd1;
       end
-      refresh_sent    <= row_refresh;
-      refresh_waiting <= row_refresh ? waiting_after : waiting_unless_sent;
+      refresh_sent      <= row_refresh;
+      refresh_waiting   <= row_refresh ? waiting_after : waiting_unless_sent;
+      refresh_postponed <= postponed_next;
       if (row_refresh) begin
         refresh_pair        <= refresh_pair + 6'd1;
         refresh_bank_select <= {refresh_bank_select[BANKS-2:0], refresh_bank_select[BANKS-1]};
@@ -1038,25 +1101,36 @@ module march_sequencer (
     end
   end
 
-  // No ACT1 goes to a pair whose refresh is due or was sent less than tRFC
-  // ago. Those pairs form one run from refresh_oldest, whose length is
-  // registered together with the check of the candidate. The refresh that
-  // falls due in this cycle is counted in already. A sent refresh moves
-  // from the pending count to the in-flight count in one step, so the sum
-  // is exact.
+  // No ACT1 goes to a pair refreshed less than tRFC ago, nor, while refresh
+  // is postponed to its limit, to a due pair. These pairs form one run from
+  // refresh_oldest, whose length is registered together with the check of
+  // the candidate. The recent pairs take a sent refresh before the in-flight
+  // count does, and the refresh sent now joins them as the pair at their
+  // end. The refresh that falls due in this cycle is counted in already. A
+  // sent refresh moves from the pending count to the in-flight count in one
+  // step, so the sum is exact.
   logic [5:0] candidate_offset;
   logic [6:0] pending_capped;
   logic [7:0] barred_length;
+  logic [6:0] recent_length;
+  logic       recent_barred;
+  logic       sent_barred;
+  logic       due_barred;
 
   assign candidate_offset = {segment_sid, segment_bank} - refresh_oldest;
   assign pending_capped   = pending_small ? {1'b0, pending_low} : 7'd64;
   assign barred_length    = {1'b0, refresh_inflight} + {1'b0, pending_capped} + {7'd0, refresh_due};
+  assign recent_length    = refresh_inflight + {6'd0, refresh_sent};
+
+  assign recent_barred = recent_length > {1'b0, candidate_offset};
+  assign sent_barred   = row_refresh & (recent_length == {1'b0, candidate_offset});
+  assign due_barred    = postponed_next & (barred_length > {2'b0, candidate_offset});
 
   always_ff @(posedge clk) begin
     if (reset) begin
       refresh_blocked <= 1'b0;
     end else begin
-      refresh_blocked <= refresh_running & (barred_length > {2'b0, candidate_offset});
+      refresh_blocked <= refresh_running & (recent_barred | sent_barred | due_barred);
     end
   end
 

@@ -23,8 +23,8 @@ module hbm_channel_model #(
 
   // core outputs reach their reset values within this many cycles
   localparam int RESET_REACH = 4;
-  // tolerance on the start of the refresh schedule
-  localparam int REFRESH_SLACK = 8;
+  // outstanding refreshes at which postponing ends
+  localparam int POSTPONE_LIMIT = 24;
 
   // --------------------------------------------------------------------------
   // Settings written by the testbench
@@ -63,6 +63,10 @@ module hbm_channel_model #(
   int             unwritten_reads;
   longint         max_open_cycles;
   longint         max_refresh_lateness;
+  int             max_outstanding;
+  int             refreshes_at_limit;
+  int             refreshes_after_tie;
+  int             refreshes_after_hold;
   longint         program_start_cycle;
   int             errors;
 
@@ -102,6 +106,11 @@ module hbm_channel_model #(
   bit     prea_seen [4];
   bit     act_seen;
   int     refresh_count;
+  int     bank_last_sid [16];
+  int     last_precharge_pair;
+  bit     last_precharge_tie;
+  int     column_precharge_pair;
+  int     row_precharge_pair;
 
   logic [143:0] previous_wr_data;
   bit           previous_wr_valid;
@@ -156,6 +165,12 @@ module hbm_channel_model #(
     unwritten_reads      = 0;
     max_open_cycles      = 0;
     max_refresh_lateness = 0;
+    max_outstanding      = 0;
+    refreshes_at_limit   = 0;
+    refreshes_after_tie  = 0;
+    refreshes_after_hold = 0;
+    last_precharge_pair  = -1;
+    last_precharge_tie   = 0;
     program_started      = 0;
     program_start_cycle  = -1;
     act_seen             = 0;
@@ -166,6 +181,8 @@ module hbm_channel_model #(
     missed_texts.delete();
     for (int s = 0; s < 4; s++)
       prea_seen[s] = 0;
+    for (int b = 0; b < 16; b++)
+      bank_last_sid[b] = -1;
   endtask
 
   task automatic clear_faults();
@@ -318,16 +335,37 @@ module hbm_channel_model #(
     precharge_cycle[sid][bank] = at_cycle;
   endtask
 
-  // the refresh that is due now, or -1
-  function automatic int refresh_due_pair();
+  // refreshes fallen due and not yet sent
+  function automatic int refreshes_outstanding();
     if (!program_started || refi == 0)
-      return -1;
-    if (cycle > program_start_cycle + longint'(refresh_count + 1) * refi + REFRESH_SLACK)
-      return refresh_count % 64;
-    return -1;
+      return 0;
+    return int'((cycle - program_start_cycle) / refi) - refresh_count;
+  endfunction
+
+  function automatic bit pair_outstanding(int pair, int outstanding);
+    return outstanding >= 64 || (pair - refresh_count % 64 + 64) % 64 < outstanding;
+  endfunction
+
+  function automatic bit bank_closed(int sid, int bank);
+    return !bank_open[sid][bank] && !bank_activating[sid][bank] && cycle - precharge_cycle[sid][bank] >= t_rp;
+  endfunction
+
+  // An idle bank index was last opened under another SID, or not at all
+  // since the PREA. The oldest refresh goes to such a bank, right behind
+  // the latest precharge when that was its own pair, or once postponed to
+  // the limit.
+  function automatic string release_reason(int sid, int bank, int outstanding);
+    if (bank_last_sid[bank] != sid)
+      return "idle";
+    if (last_precharge_pair == 16 * sid + bank)
+      return "behind its precharge";
+    if (outstanding >= POSTPONE_LIMIT)
+      return "at the limit";
+    return "";
   endfunction
 
   task automatic activate_first(int sid, int bank);
+    int outstanding;
     if (bank_open[sid][bank] || bank_activating[sid][bank])
       report($sformatf("ACT1 to open sid %0d bank %0d", sid, bank));
     for (int s = 0; s < 4; s++)
@@ -342,8 +380,10 @@ module hbm_channel_model #(
     if ((sid != last_act3_sid || bank != last_act3_bank) && cycle - last_act3_cycle < t_rrd)
       report($sformatf("ACT1 sid %0d bank %0d %0d cycles after ACT3 of another bank, tRRD %0d", sid, bank,
                        cycle - last_act3_cycle, t_rrd));
-    if (refresh_due_pair() == 16 * sid + bank)
-      report($sformatf("ACT1 sid %0d bank %0d while its refresh is due", sid, bank));
+    outstanding = refreshes_outstanding();
+    if (outstanding >= POSTPONE_LIMIT && pair_outstanding(16 * sid + bank, outstanding))
+      report($sformatf("ACT1 sid %0d bank %0d while its refresh is outstanding, %0d outstanding", sid, bank,
+                       outstanding), "ACT1 to a postponed pair");
     if (!act_seen) begin
       act_seen = 1;
       for (int s = 0; s < 4; s++)
@@ -351,30 +391,54 @@ module hbm_channel_model #(
           report($sformatf("first ACT1 of the run with no PREA to sid %0d before it", s), "no PREA");
     end
     bank_activating[sid][bank] = 1;
+    bank_last_sid[bank]        = sid;
   endtask
 
   task automatic refresh_bank(int sid, int bank);
     longint due;
+    int     outstanding;
+    string  reason;
+    outstanding = 0;
     if (bank_open[sid][bank] || bank_activating[sid][bank])
       report($sformatf("REFpb to open sid %0d bank %0d", sid, bank));
+    else if (cycle - precharge_cycle[sid][bank] < t_rp)
+      report($sformatf("REFpb sid %0d bank %0d %0d cycles after precharge, tRP %0d", sid, bank,
+                       cycle - precharge_cycle[sid][bank], t_rp));
+    if (cycle - refresh_cycle[sid][bank] < t_rfc)
+      report($sformatf("REFpb sid %0d bank %0d %0d cycles after its last REFpb, tRFC %0d", sid, bank,
+                       cycle - refresh_cycle[sid][bank], t_rfc));
     if (!program_started || refi == 0)
       report($sformatf("REFpb to sid %0d bank %0d outside a run with refresh on", sid, bank), "stray refresh");
     else begin
-      due = program_start_cycle + longint'(refresh_count + 1) * refi;
+      due         = program_start_cycle + longint'(refresh_count + 1) * refi;
+      outstanding = refreshes_outstanding();
+      reason      = release_reason(sid, bank, outstanding);
       if (16 * sid + bank != refresh_count % 64)
         report($sformatf("refresh %0d of the run went to sid %0d bank %0d, expected pair %0d", refresh_count + 1,
                          sid, bank, refresh_count % 64));
-      if (cycle < due - REFRESH_SLACK)
+      else if (cycle < due)
         report($sformatf("refresh %0d sent %0d cycles before it fell due", refresh_count + 1, due - cycle),
                "early refresh");
+      else if (reason == "")
+        report($sformatf("refresh %0d to sid %0d bank %0d sent with its bank in use, %0d outstanding", refresh_count + 1,
+                         sid, bank, outstanding), "refresh not released");
+      else if (reason == "at the limit")
+        refreshes_at_limit++;
+      else if (reason == "behind its precharge" && last_precharge_tie)
+        refreshes_after_tie++;
+      if (due < refresh_cycle[sid][bank] + t_rfc + (t_rfc + 1) / 2)
+        refreshes_after_hold++;
+      if (outstanding > max_outstanding)
+        max_outstanding = outstanding;
       if (cycle - due > max_refresh_lateness)
         max_refresh_lateness = cycle - due;
+      if (trace)
+        $display("%t lane %0d cycle %0d REFpb %0d to sid %0d bank %0d, %0d outstanding, %s", $realtime, LANE, cycle,
+                 refresh_count + 1, sid, bank, outstanding, reason);
     end
-    if (trace)
-      $display("%t lane %0d cycle %0d REFpb %0d to sid %0d bank %0d", $realtime, LANE, cycle, refresh_count + 1, sid, bank);
     refresh_count++;
     refresh_cycle[sid][bank] = cycle;
-    refreshes.push_back('{cycle, sid, bank});
+    refreshes.push_back('{cycle, sid, bank, outstanding});
   endtask
 
   // --------------------------------------------------------------------------
@@ -396,8 +460,17 @@ module hbm_channel_model #(
         for (int s = 0; s < 4; s++)
           for (int b = 0; b < 16; b++)
             bank_activating[s][b] = 0;
-      end else
+      end else begin
+        column_precharge_pair = -1;
+        row_precharge_pair    = -1;
         decode_cycle();
+        if (column_precharge_pair >= 0 || row_precharge_pair >= 0)
+          last_precharge_tie = column_precharge_pair >= 0 && row_precharge_pair >= 0;
+        if (column_precharge_pair >= 0)
+          last_precharge_pair = column_precharge_pair;
+        else if (row_precharge_pair >= 0)
+          last_precharge_pair = row_precharge_pair;
+      end
     end
     wclk_edges_seen = wclk_edges;
   end
@@ -440,6 +513,8 @@ module hbm_channel_model #(
       program_started     = 1;
       program_start_cycle = cycle;
       run_armed           = 0;
+      last_precharge_pair = -1;
+      last_precharge_tie  = 0;
     end
 
     // command word legality
@@ -512,8 +587,10 @@ module hbm_channel_model #(
         events.push_back(e);
 
       // auto-precharge: a WRA closes the bank tWR after its cycle
-      if (cop[2] && open_count > 0)
+      if (cop[2] && open_count > 0) begin
         close_bank(sid, bank, write ? cycle + t_wr : cycle, write ? "WRA" : "RDA");
+        column_precharge_pair = 16 * sid + bank;
+      end
     end
 
     if (!wrote && previous_wr_valid && !in_reset && wr_data != previous_wr_data)
@@ -552,6 +629,7 @@ module hbm_channel_model #(
 
     case (rop)
       ROP_ACT1: begin
+        check_refresh_sent();
         act_sid        = int'(payload[7:6]);
         act_bank       = int'(payload[5:2]);
         act_row        = '0;
@@ -565,12 +643,18 @@ module hbm_channel_model #(
         sid  = int'(payload[5:4]);
         bank = int'(payload[3:0]);
         case (payload[7:6])
-          SUB_PRE: close_bank(sid, bank, cycle, "PRE");
+          SUB_PRE: begin
+            close_bank(sid, bank, cycle, "PRE");
+            row_precharge_pair = 16 * sid + bank;
+          end
           SUB_PREA: begin
             if (bank != 0)
               report("PREA with a bank field other than 0");
-            for (int b = 0; b < 16; b++)
+            for (int b = 0; b < 16; b++) begin
               close_bank(sid, b, cycle, "PREA");
+              precharge_cycle[sid][b] = cycle;
+              bank_last_sid[b]        = -1;
+            end
             prea_seen[sid] = 1;
           end
           SUB_REFPB: refresh_bank(sid, bank);
@@ -581,20 +665,31 @@ module hbm_channel_model #(
     endcase
   endtask
 
-  // a due refresh whose bank is closed goes out in the first free row slot
+  // The oldest outstanding refresh goes in the first row slot that is
+  // free of PREA, ACT2 and ACT3 once its bank is closed and it is
+  // released. It takes the slot ahead of an ACT1 at every tRRD. A pair
+  // refreshed late can fall due again while it is still barred by its
+  // last REFpb, for tRFC and the hold of up to half of tRFC after it.
   task automatic check_refresh_sent();
     int     pair;
+    int     outstanding;
     longint due;
+    string  reason;
     if (!program_started || refi == 0 || expect_idle)
       return;
-    pair = refresh_count % 64;
-    due  = program_start_cycle + longint'(refresh_count + 1) * refi;
-    if (cycle > due + REFRESH_SLACK && !bank_open[pair / 16][pair % 16] && !bank_activating[pair / 16][pair % 16] &&
-        cycle - precharge_cycle[pair / 16][pair % 16] >= t_rp && missed_refresh != refresh_count) begin
+    outstanding = refreshes_outstanding();
+    if (outstanding <= 0 || missed_refresh == refresh_count)
+      return;
+    pair   = refresh_count % 64;
+    due    = program_start_cycle + longint'(refresh_count + 1) * refi;
+    reason = release_reason(pair / 16, pair % 16, outstanding);
+    if (cycle - refresh_cycle[pair / 16][pair % 16] < t_rfc + (t_rfc + 1) / 2)
+      return;
+    if (bank_closed(pair / 16, pair % 16) && reason != "") begin
       missed_refresh = refresh_count;
       missed_cycles.push_back(cycle);
-      missed_texts.push_back($sformatf("at %t refresh %0d of sid %0d bank %0d, due %0d cycles before, not sent in a free row slot with its bank closed",
-                                       $realtime, refresh_count + 1, pair / 16, pair % 16, cycle - due));
+      missed_texts.push_back($sformatf("at %t refresh %0d of sid %0d bank %0d, due %0d cycles before, %s, not sent in a free row slot with its bank closed",
+                                       $realtime, refresh_count + 1, pair / 16, pair % 16, cycle - due, reason));
     end
   endtask
 

@@ -1025,24 +1025,39 @@ module runnel_mbist_tb;
     end
   endtask
 
-  // refresh spacing of every bank over the program
+  // Refresh lateness and the spacing of every bank over the program. A
+  // refresh is postponed at most until 24 are outstanding, 23 intervals
+  // after it fell due, and then waits for the banks of the outstanding
+  // pairs to close: the rest of a row visit from its ACT1, and tRP. Eight
+  // cycles more cover the row slots of an activate and a PRE ahead of it.
   task automatic check_refresh(int lane, int interval, longint from_cycle, longint to_cycle);
     refresh_event_t refreshes [$];
     longint         last [64];
     longint         worst;
     longint         bound;
+    longint         late_bound;
     longint         max_open;
     longint         lateness;
+    int             outstanding;
+    int             at_limit;
+    int             held;
     if (lane == 0) begin
-      refreshes = u_phy0.refreshes;
-      max_open  = u_phy0.max_open_cycles;
-      lateness  = u_phy0.max_refresh_lateness;
+      refreshes   = u_phy0.refreshes;
+      max_open    = u_phy0.max_open_cycles;
+      lateness    = u_phy0.max_refresh_lateness;
+      outstanding = u_phy0.max_outstanding;
+      at_limit    = u_phy0.refreshes_at_limit;
+      held        = u_phy0.refreshes_after_hold;
     end else begin
-      refreshes = u_phy1.refreshes;
-      max_open  = u_phy1.max_open_cycles;
-      lateness  = u_phy1.max_refresh_lateness;
+      refreshes   = u_phy1.refreshes;
+      max_open    = u_phy1.max_open_cycles;
+      lateness    = u_phy1.max_refresh_lateness;
+      outstanding = u_phy1.max_outstanding;
+      at_limit    = u_phy1.refreshes_at_limit;
+      held        = u_phy1.refreshes_after_hold;
     end
-    bound = 64 * interval + max_open + 64;
+    late_bound = 23 * interval + 2 + max_open + int'(cfg.timing0[13:8]) + 8;
+    bound      = 64 * interval + late_bound;
     worst = 0;
     for (int p = 0; p < 64; p++)
       last[p] = from_cycle;
@@ -1056,13 +1071,28 @@ module runnel_mbist_tb;
     for (int p = 0; p < 64; p++)
       if (to_cycle - last[p] > worst)
         worst = to_cycle - last[p];
-    note($sformatf("lane %0d: %0d refreshes in %0d cycles, longest gap of one bank %0d (bound %0d), latest %0d cycles after due",
-                   lane, refreshes.size(), to_cycle - from_cycle, worst, bound, lateness));
+    note($sformatf("lane %0d: %0d refreshes in %0d cycles, longest gap of one bank %0d (bound %0d), latest %0d cycles after due (bound %0d), at most %0d outstanding, %0d sent at the limit, %0d due while their pair was held",
+                   lane, refreshes.size(), to_cycle - from_cycle, worst, bound, lateness, late_bound, outstanding,
+                   at_limit, held));
+    if (lateness > late_bound)
+      fail($sformatf("lane %0d: a refresh went %0d cycles after it fell due, bound %0d", lane, lateness, late_bound));
     if (worst > bound)
       fail($sformatf("lane %0d: a bank went %0d cycles without refresh, bound %0d", lane, worst, bound));
-    if (refreshes.size() < (to_cycle - from_cycle) / interval - 2 - lateness / interval)
+    if (refreshes.size() < (to_cycle - from_cycle - late_bound) / interval)
       fail($sformatf("lane %0d: %0d refreshes in %0d cycles at REFI_PB %0d", lane, refreshes.size(),
                      to_cycle - from_cycle, interval));
+  endtask
+
+  task automatic check_refresh_run(int interval);
+    for (int lane = 0; lane < 2; lane++) begin
+      column_event_t events [$];
+      get_events(lane, events);
+      if (events.size() == 0)
+        fail($sformatf("lane %0d: no column command to check refresh against", lane));
+      else
+        check_refresh(lane, interval, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
+                      events[events.size() - 1].cycle);
+    end
   endtask
 
   // ==========================================================================
@@ -1525,6 +1555,7 @@ module runnel_mbist_tb;
   task automatic test_workload_refresh();
     real rate [2];
     real gbps;
+    int  window_first;
     note("column-fast reads with refresh on");
     cfg.refresh = RESET_REFRESH;
     new_program();
@@ -1535,16 +1566,30 @@ module runnel_mbist_tb;
     write_settings();
     run_checked(0);
     $display("FIGURE traffic_end_ns %0.1f", run_done_ns);
+    check_refresh_run(RESET_REFI);
 
+    // the settled sweep postpones no refresh to the limit
+    window_first = find_access(4, make_address(0, 0, 0, 0));
     for (int lane = 0; lane < 2; lane++) begin
-      column_event_t events [$];
+      column_event_t  events [$];
+      refresh_event_t refreshes [$];
+      int             most;
       rate[lane] = read_rate(lane, 4, 7, 0);
       note($sformatf("lane %0d: %0.4f compared words per cycle over passes 4 to 7", lane, rate[lane]));
       for (int element = 0; element < 8; element++)
         report_gaps(lane, element);
       get_events(lane, events);
-      check_refresh(lane, RESET_REFI, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
-                    events[events.size() - 1].cycle);
+      refreshes = (lane == 0) ? u_phy0.refreshes : u_phy1.refreshes;
+      most      = 0;
+      if (window_first < 0 || window_first >= events.size())
+        fail($sformatf("lane %0d: no first access of pass 4", lane));
+      else
+        foreach (refreshes[i])
+          if (refreshes[i].cycle >= events[window_first].cycle && refreshes[i].outstanding > most)
+            most = refreshes[i].outstanding;
+      note($sformatf("lane %0d: at most %0d refreshes outstanding over passes 4 to 7", lane, most));
+      if (most >= 24)
+        fail($sformatf("lane %0d: %0d refreshes outstanding over passes 4 to 7", lane, most));
     end
     gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
     $display("FIGURE pc_gbps %0.2f", gbps);
@@ -2390,13 +2435,7 @@ module runnel_mbist_tb;
     clear_faults();
     write_settings();
     run_checked(1);
-    for (int lane = 0; lane < 2; lane++) begin
-      column_event_t events [$];
-      get_events(lane, events);
-      if (events.size() > 0)
-        check_refresh(lane, 16, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
-                      events[events.size() - 1].cycle);
-    end
+    check_refresh_run(16);
 
     // Banks 13 and 14 stay open for tRAS while refresh falls due every 7
     // cycles, so refreshes wait for their banks and then go out back to
@@ -2413,10 +2452,75 @@ module runnel_mbist_tb;
     put(2, instr_end());
     write_settings();
     run_checked(1);
+    test_refresh_limit();
+    test_refresh_tie();
 
     wait_fuse_drained();
     check_map_banks(0, 0, 0, 15);
     check_map_banks(1, 0, 0, 15);
+  endtask
+
+  // Refreshes fall due every 7 cycles, while each row visit of a sweep over
+  // four banks of SID 0 lasts 256 cycles (64 columns of four reads). The
+  // refresh of a bank that the sweep has left waits until 24 are
+  // outstanding, which then bars the next activate of its pair, and one
+  // whose bank is open at that point waits for the visit to end. Some are
+  // so late that their pair falls due again while the last REFpb still
+  // holds it.
+  task automatic test_refresh_limit();
+    note("refresh postponed to the limit");
+    default_settings();
+    set_box(0, 0, 0, 3, 0, 1, 0, 63);
+    cfg.seed    = 32'h0024_0007;
+    cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    cfg.refresh = {6'b0, 10'd60, 16'd7};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R0, OP_R0, OP_R0, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(1);
+    check_refresh_run(7);
+    for (int lane = 0; lane < 2; lane++) begin
+      int     at_limit;
+      int     held;
+      longint lateness;
+      at_limit = (lane == 0) ? u_phy0.refreshes_at_limit : u_phy1.refreshes_at_limit;
+      held     = (lane == 0) ? u_phy0.refreshes_after_hold : u_phy1.refreshes_after_hold;
+      lateness = (lane == 0) ? u_phy0.max_refresh_lateness : u_phy1.max_refresh_lateness;
+      if (at_limit == 0)
+        fail($sformatf("lane %0d: no refresh went at the limit", lane));
+      if (lateness <= 23 * 7)
+        fail($sformatf("lane %0d: no refresh waited past the limit, latest %0d cycles after due", lane, lateness));
+      if (held == 0)
+        fail($sformatf("lane %0d: no refresh fell due while its pair was held", lane));
+    end
+  endtask
+
+  // The last visit of the write and read element ends with RD, because tWR
+  // has not passed since its WR, and gets its PRE tWR after that WR. The
+  // first visit of the read element, tWR - tWTR reads long, closes with
+  // RDA in the same cycle, and the refresh of its pair, due while it was
+  // open, must follow that RDA.
+  task automatic test_refresh_tie();
+    note("refresh behind an RDA in the cycle of a PRE");
+    default_settings();
+    set_box(0, 0, 0, 1, 0, 0, 0, 5);
+    cfg.seed    = 32'h0000_7E1E;
+    cfg.timing0 = {2'b0, 6'd14, 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    cfg.timing1 = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd8, 2'b0, 6'(RESET_TRTW)};
+    cfg.refresh = {6'b0, 10'd60, 16'd150};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_W0, OP_R0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(3, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(1);
+    if (u_phy0.refreshes_after_tie == 0 || u_phy1.refreshes_after_tie == 0)
+      fail("no refresh followed an RDA in the cycle of a PRE");
   endtask
 
   // --------------------------------------------------------------------------

@@ -503,6 +503,7 @@ package runnel_tb_pkg;
     longint cycle;
     int     sid;
     int     bank;
+    int     outstanding;      // refreshes outstanding at the REFpb, itself included
   } refresh_event_t;
 
   typedef struct {
