@@ -150,19 +150,28 @@ $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc &: $(INPUTS)/route.sha256
 	@grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1
 
 # Repair of setup, hold, the limits and the write windows on the routed
-# database, which writes the database that the final stage reads.
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC) flow/config.mk flow/eco.tcl
+# database, which writes the database that the final stage reads. It runs
+# in shift mode first and then in the functional mode, because the flow's
+# repairs before it see only the functional constraints.
+SHIFT_SDC  := constraints/shift.sdc
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC) $(SHIFT_SDC) flow/config.mk flow/eco.tcl
 $(eval $(call content,eco,$(ECO_INPUTS),$(PNR_EXE) $(PNR_ECO_SETTINGS)))
 
-# $(call eco_run,VARIANT,SETTINGS)
-eco_run = $(ORFS) $(PNR_ECO_SETTINGS) FLOW_VARIANT=$(1) $(2) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+# $(call eco_run,VARIANT,MODE,INPUT,OUTPUT,SETTINGS)
+eco_run = $(ORFS) $(PNR_ECO_SETTINGS) FLOW_VARIANT=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+  ECO_SDC_FILE=$(abspath $(if $(filter shift,$(2)),$(SHIFT_SDC),$(SDC))) $(5) \
+  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(2)
 
 .PHONY: eco eco-test
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc &: $(INPUTS)/eco.sha256
-	$(call eco_run,base) > /dev/null || { grep -h "^ECO\|^Error" $(LOGS)/5_4_eco.log; exit 1; }
-	@grep -h "^ECO" $(LOGS)/5_4_eco.log | grep -v "^ECO added\|^ECO resized\|^ECO removed"
+	$(call eco_run,base,shift,5_3_fillcell.odb,5_4_eco_shift.odb) > /dev/null \
+	  || { grep -h "^ECO\|^Error" $(LOGS)/5_4_eco_shift.log; exit 1; }
+	@grep -h "^ECO" $(LOGS)/5_4_eco_shift.log | grep -v "^ECO added\|^ECO resized\|^ECO removed"
+	$(call eco_run,base,func,5_4_eco_shift.odb,5_route.odb) > /dev/null \
+	  || { grep -h "^ECO\|^Error" $(LOGS)/5_4_eco_func.log; exit 1; }
+	@grep -h "^ECO" $(LOGS)/5_4_eco_func.log | grep -v "^ECO added\|^ECO resized\|^ECO removed"
 	@touch $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 # The stage on copies of the routed database: with a hold margin that the
@@ -177,13 +186,13 @@ eco-test:
 	  mkdir -p $(BUILD)/results/asap7/$(TOP)/$$variant; \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(BUILD)/results/asap7/$(TOP)/$$variant; \
 	done
-	$(call eco_run,eco_hold,ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN)) > /dev/null \
-	  || { grep -h "^ECO\|^Error" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log; exit 1; }
-	@grep -h "^ECO" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log | grep -v "^ECO added\|^ECO resized"
-	@grep -q "^ECO added" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco.log || { echo "eco test: no cell added"; exit 1; }
-	@if $(call eco_run,eco_window,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN) ECO_WINDOW_TARGET=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
+	$(call eco_run,eco_hold,func,5_3_fillcell.odb,5_route.odb,ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN)) > /dev/null \
+	  || { grep -h "^ECO\|^Error" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco_func.log; exit 1; }
+	@grep -h "^ECO" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco_func.log | grep -v "^ECO added\|^ECO resized"
+	@grep -q "^ECO added" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco_func.log || { echo "eco test: no cell added"; exit 1; }
+	@if $(call eco_run,eco_window,func,5_3_fillcell.odb,5_route.odb,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN) ECO_WINDOW_TARGET=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
 	  echo "eco test: a window miss passed"; exit 1; fi
-	@grep -h "ECO: write window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco.log
+	@grep -h "ECO: write window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco_func.log
 	@echo "eco test: pass"
 
 # ============================================================================

@@ -111,15 +111,17 @@ export HOLD_SLACK_MARGIN = 5
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# Register paths are held to the tree's margins (ps), at every corner, on
-# the router's extracted wires. Write window outputs below the target are
-# sized on their data side towards the middle of the window, and one left
-# below the margin fails the stage.
-export ECO_SETUP_MARGIN  = 0
-export ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
-export ECO_WINDOW_MARGIN = 0
-export ECO_WINDOW_TARGET = 5
-export ECO_THREADS       = 4
+# Register paths are held to the tree's margins (ps) in the functional
+# mode and to zero in shift, at every corner, on the router's extracted
+# wires. Write window outputs below the target are sized on their data
+# side towards the middle of the window, and one left below the margin
+# fails the stage.
+export ECO_SETUP_MARGIN      = 0
+export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export ECO_SHIFT_HOLD_MARGIN = 0
+export ECO_WINDOW_MARGIN     = 0
+export ECO_WINDOW_TARGET     = 5
+export ECO_THREADS           = 4
 
 # ----------------------------------------------------------------------------
 # Fill and final views

@@ -6,9 +6,16 @@
 set started [clock seconds]
 set_thread_count $::env(ECO_THREADS)
 
-set routed  $::env(RESULTS_DIR)/5_3_fillcell.odb
-set written $::env(RESULTS_DIR)/5_route.odb
-file delete -force $written $::env(RESULTS_DIR)/5_route.sdc
+# The stage runs once for each mode, shift first, each on the database that
+# the run before wrote. Only the functional run writes the constraints that
+# the final stage reads.
+set mode    $::env(ECO_MODE)
+set routed  $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set written $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+file delete -force $written
+if { $mode eq "func" } {
+  file delete -force $::env(RESULTS_DIR)/5_route.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Routed block, parasitics and constraints
@@ -48,7 +55,7 @@ extract $spef
 # the constraints take from the extracted tree. Their loads then need the
 # parasitics read once more.
 set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_parasitics $spef
 
@@ -58,6 +65,9 @@ read_parasitics $spef
 
 set setup_margin  $::env(ECO_SETUP_MARGIN)
 set hold_margin   $::env(ECO_HOLD_MARGIN)
+if { $mode eq "shift" } {
+  set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+}
 set window_margin $::env(ECO_WINDOW_MARGIN)
 
 # Window outputs below the target are sized towards the middle of their
@@ -165,23 +175,28 @@ proc misses { figures kind {window_limit {}} } {
 }
 
 set before [measure]
-report_figures before $before
+report_figures "$mode before" $before
 set register_misses [misses $before registers]
-set window_misses   [misses $before windows $window_target]
+set window_misses {}
+if { $mode eq "func" } {
+  set window_misses [misses $before windows $window_target]
+}
 
 if { [llength $register_misses] == 0 && [llength $window_misses] == 0 } {
   set setup  [least [lmap corner $::env(CORNERS) { dict get $before $corner setup }]]
   set hold   [least [lmap corner $::env(CORNERS) { dict get $before $corner hold }]]
   set window [least [lmap corner $::env(CORNERS) {
     least [list [dict get $before $corner window_setup] [dict get $before $corner window_hold]] }]]
-  puts [format "ECO: nothing to repair (setup %+.1f ps, hold %+.1f ps, window %+.1f ps,\
+  puts [format "ECO: nothing to repair in $mode (setup %+.1f ps, hold %+.1f ps, window %+.1f ps,\
                 slew, capacitance and fanout clean, %d s)" $setup $hold $window \
     [expr { [clock seconds] - $started }]]
   file copy -force $routed $written
-  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  if { $mode eq "func" } {
+    file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  }
   exit
 }
-puts "ECO: repair of [join [concat $register_misses $window_misses] {, }]"
+puts "ECO: repair in $mode of [join [concat $register_misses $window_misses] {, }]"
 
 # ----------------------------------------------------------------------------
 # State before repair
@@ -330,7 +345,7 @@ if { [llength $window_misses] > 0 } {
   set sized [measure]
   set remaining [misses $sized windows]
   if { [llength $remaining] > 0 } {
-    report_figures sized $sized
+    report_figures "$mode sized" $sized
     error "ECO: write window below [format %+.1f $window_margin] ps after sizing: [join $remaining {, }]"
   }
 }
@@ -473,7 +488,7 @@ foreach name $added {
 
 extract $spef
 set after [measure]
-report_figures after $after
+report_figures "$mode after" $after
 
 puts [format "ECO: %d cells added, %d resized, %d removed, %d moved, %d nets routed again" \
   [llength $added] [llength $resized] [llength $removed] [llength $moved] [dict size $touched]]
@@ -488,11 +503,16 @@ foreach name [lsort $removed] {
   puts [format "ECO removed %-50s %s" $name [lindex [dict get $original_cells $name] 0]]
 }
 
-set remaining [concat [misses $after registers] [misses $after windows]]
+set remaining [misses $after registers]
+if { $mode eq "func" } {
+  set remaining [concat $remaining [misses $after windows]]
+}
 if { [llength $remaining] > 0 } {
   error "ECO: misses left after repair: [join $remaining {, }]"
 }
 
 write_db $written
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+if { $mode eq "func" } {
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+}
 puts "ECO: repaired in [expr { [clock seconds] - $started }] s"
