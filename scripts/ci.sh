@@ -11,10 +11,6 @@ source scripts/steps.sh
 
 mkdir -p build/ci
 
-# Function: lock, design.json, the twelve bench runs, coverage and mutants
-step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
-  --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/function
-
 # Reference model and its generated scenarios
 step model python3 -m unittest discover -s model -p 'test_*.py'
 step cases python3 tests/cases/generate.py --check
@@ -27,6 +23,12 @@ step layout-scripts-test bash tests/layout_scripts_test.sh
 
 # Synthesis, floorplan, placement, placed checks and equivalence with the RTL
 step flow make ci-flow
+
+# Function: lock, design.json, the twelve bench runs, coverage, mutants and
+# the goals, whose die area comes from the placed layout's outline
+step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
+  --only lock,design,bench,coverage,mutants,placement,goals \
+  -D layout=build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/function
 
 # Constraints and taps of the placed layout in every mode and corner
 step early signoff_step build/ci/early.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \

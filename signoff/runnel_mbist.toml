@@ -10,9 +10,14 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
+# The routed layout, or in continuous integration the placed one, whose
+# outline the die area goal needs (-D layout=...).
+[vars]
+layout = "build/flow/results/asap7/runnel_mbist/base/6_final.def"
+
 [files]
 synth = "build/flow/results/asap7/runnel_mbist/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/runnel_mbist/base/6_final.def"
+def   = "$layout"
 gds   = "build/flow/results/asap7/runnel_mbist/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
