@@ -133,3 +133,15 @@ Not run or unchecked
   ``u_wlane1.word[132]``, while run 9's sign-off read +37.9 ps on the same
   endpoint. Hold and window figures agree within 0.8 ps. The cause was not
   looked into. The stage's figure is the more pessimistic one.
+
+Later changes
+=============
+
+Since this run the stage sizes every window output below a target of 5 ps
+towards the middle of its window and fails only on a missed window (runs 15
+and 16), and it runs twice, in shift mode first and then in the functional
+mode, each on the database the run before wrote, because the flow's repairs
+before it see only the functional constraints. On the release layout the
+shift pass repaired 50 APB input paths and one scan hold path that the
+functional constraints do not see (run 18). ``make eco-test`` runs the
+functional pass on its copies.

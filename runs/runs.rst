@@ -33,6 +33,8 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 14  write windows, chain by lane      --     +1.7     --       --    --       0   --         14_write_window_recentred.rst
 15  write windows, outputs sized      --     +4.4     --       --    --       0   --         15_write_window_sizing.rst
 16  write windows, sized to 8 ps      --     +0.3     --       --    --       0   --         16_write_window_target.rst
+17  refresh rule (function only)      --     --       --       --    --       --  --         17_refresh_rule.rst
+18  release, make signoff, clean      57,836 +4.7     0        +5.0  4        0   13,321     18_release.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -40,5 +42,6 @@ slack was not kept. Run 10 gives the ECO stage's own figures on its copy of
 the routed block: register setup at SS and hold at FF after the repair.
 Runs 13 to 16 give the least write-window margin of ``make clock-report``
 over both lanes, both sides and both corners as their WNS (run 16: the ECO
-stage's own figure after routing, where it stopped). Their DRC is the
-router's.
+stage's own figure after routing, where it stopped), and their DRC is the
+router's. Run 18 gives the sign-off's slack, the write windows at SS, as its
+WNS and hold; its register paths are in its record.
