@@ -26,8 +26,10 @@ clean checkout of commit `370ec1b`, which differs from the release commit only
 in the recorded figures, the layout picture, the integration notes and the
 CI's goals step. That run (run 18) passed every own check and gave **SIGNOFF
 PASS** with 28 checks passed, the locked limits and the die area goal
-included. `signoff run signoff/runnel_mbist.toml --release` on that build, from a checkout of the release commit, gave **SIGNOFF PASS** with 29 checks passed, the recorded figures judged and nothing open. The block is signed off. What stays open is listed under
-"Closed and open" below.
+included. `signoff run signoff/runnel_mbist.toml --release` on that build,
+from a checkout of the release commit, gave **SIGNOFF PASS** with 29 checks
+passed, the recorded figures judged and nothing open. The block is signed
+off. What stays open is listed under "Closed and open" below.
 
 ### Targets and measured figures
 
@@ -124,7 +126,9 @@ check, the sign-off command's function checks (lock, design, the twelve bench
 runs, coverage, mutants, and the goals: throughput and the die area of the
 placed outline), the early sign-off of the placed design in every mode and
 corner, and the floorplan and scan target check. It ends with a line
-`ci: N passed, M failed`, and takes about 12 minutes.
+`ci: N passed, M failed`, and takes about 9 minutes. It passed from a clean
+clone of commit `d2c9300` (the release commit with its run record and README)
+with an empty HOME, 8 of 8 steps.
 
 The sign-off command is
 
