@@ -252,10 +252,16 @@ $(EQUIVALENCE_DIR)/pass: $(INPUTS)/equivalence.sha256 $(SYNTH_DIR)/$(TOP).v
 
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+# Logic cells, the read capture flops, the macros and the keep-out over
+# lighter routing, large enough to tell them apart
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+PYTHON_EXE  ?= python3
+
+doc/layout.png: $(PICTURE_DEF) flow/picture.py
+	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) \
 	  PICTURE_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	  $(PYTHON_EXE) flow/picture.py > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	@cat $(BUILD)/picture.log
 
 # ============================================================================
 # Floorplan and scan targets of the placed layout

@@ -11,13 +11,15 @@ the die. The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`, and the die integrator's notes are in
 `doc/integration.rst`.
 
-<img src="doc/layout.png" alt="routed layout" width="180">
+<a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
-The picture shows the routed block of the release run, run 18
-(`runs/runs.rst`), with its M6 and M7 wiring: PHY pins on the west edge
-(lane 0 south, lane 1 north), the TSV keep-out at mid-height, each lane's two
-log macros and repair map in columns, and the program store by the east-edge
-pins.
+The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
+layout of release 1.0, as `make gds` builds it from the release commit: logic
+cells in gray, the read capture flops in blue along the west edge (lane 0
+south, lane 1 north), the seven SRAM macros framed in red (each lane's two log
+macros and repair map in columns, the program store by the east-edge pins),
+the TSV keep-out framed in yellow at mid-height, and the routing of M2 to M7
+in light colors beneath.
 
 ## Release 1.0
 
