@@ -300,6 +300,14 @@ ci:
 # Own checks of the routed layout
 # ============================================================================
 
+# The own checks and the hand-off views read release 1.0's layout, or with
+# CHECK_VARIANT=refresh the layout of the refresh ECO, each into build
+# folders of its own.
+CHECK_VARIANT ?= base
+CHECK_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
+CHECK_DIR     := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))
+CHECK_RELEASE := $(if $(filter base,$(CHECK_VARIANT)),1.0,1.1)
+
 include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk

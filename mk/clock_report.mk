@@ -3,8 +3,8 @@
 # Clock skew, insertion and lane skew of the routed block
 # ============================================================================
 
-CLOCK_REPORT_DIR := build/clock_report
-CLOCK_REPORTS    := build/reports
+CLOCK_REPORT_DIR := $(CHECK_DIR)/clock_report
+CLOCK_REPORTS    := $(CHECK_DIR)/reports
 CLOCK_DEF        := $(CLOCK_REPORT_DIR)/6_final.def
 CLOCK_LEFS       = $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)
 CLOCK_RULES      = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -34,8 +34,8 @@ CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 4 scripts/clock_repor
 # every call.
 clock-report-layout:
 	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_REPORTS)
-	@test -f $(RESULTS)/6_final.def || { echo "clock report: no routed layout $(RESULTS)/6_final.def"; exit 1; }
-	@cmp -s $(RESULTS)/6_final.def $(CLOCK_DEF) || { cp $(RESULTS)/6_final.def $(CLOCK_DEF); echo "clock report: copied $(RESULTS)/6_final.def"; }
+	@test -f $(CHECK_RESULTS)/6_final.def || { echo "clock report: no routed layout $(CHECK_RESULTS)/6_final.def"; exit 1; }
+	@cmp -s $(CHECK_RESULTS)/6_final.def $(CLOCK_DEF) || { cp $(CHECK_RESULTS)/6_final.def $(CLOCK_DEF); echo "clock report: copied $(CHECK_RESULTS)/6_final.def"; }
 
 clock-report: clock-report-SS clock-report-FF
 

@@ -3,7 +3,7 @@
 # Scan shift and reset simulations of the routed netlist
 # ============================================================================
 
-GATESIM_DIR     := build/gatesim
+GATESIM_DIR     := $(CHECK_DIR)/gatesim
 GATESIM_NETLIST := $(GATESIM_DIR)/6_final.v
 GATESIM_LOG     := $(GATESIM_DIR)/3_3_place_gp.log
 
@@ -33,10 +33,10 @@ gatesim-test: scan-shift-test reset-x-test
 # routed netlist has changed.
 $(GATESIM_NETLIST): FORCE
 	@mkdir -p $(@D)
-	@test -f $(RESULTS)/6_final.v || { echo "gatesim: no routed netlist $(RESULTS)/6_final.v"; exit 1; }
+	@test -f $(CHECK_RESULTS)/6_final.v || { echo "gatesim: no routed netlist $(CHECK_RESULTS)/6_final.v"; exit 1; }
 	@test -f $(LOGS)/3_3_place_gp.log || { echo "gatesim: no placement log $(LOGS)/3_3_place_gp.log"; exit 1; }
 	@cmp -s $(LOGS)/3_3_place_gp.log $(GATESIM_LOG) || cp $(LOGS)/3_3_place_gp.log $(GATESIM_LOG)
-	@cmp -s $(RESULTS)/6_final.v $@ || { cp $(RESULTS)/6_final.v $@; echo "gatesim: copied $(RESULTS)/6_final.v"; }
+	@cmp -s $(CHECK_RESULTS)/6_final.v $@ || { cp $(CHECK_RESULTS)/6_final.v $@; echo "gatesim: copied $(CHECK_RESULTS)/6_final.v"; }
 
 # Models for the cells that the kit's Verilog does not cover, from Liberty
 $(GATESIM_DIR)/cell_models.v $(GATESIM_DIR)/cell_models.txt &: $(GATESIM_NETLIST) tb/gate/cell_models.py

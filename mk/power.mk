@@ -3,7 +3,7 @@
 # Feed points, threshold mix and utilization of the layout
 # ============================================================================
 
-FIGURES_DIR := $(BUILD)/figures
+FIGURES_DIR := $(CHECK_DIR)/figures
 
 .PHONY: feed-points feed-points-check layout-figures layout-scripts-test
 
@@ -14,7 +14,7 @@ FIGURES_DIR := $(BUILD)/figures
 feed-points: $(RESULTS)/6_final.def
 	python3 scripts/feed_points.py --def $< --out signoff/feed_points.toml
 
-feed-points-check: $(RESULTS)/6_final.def
+feed-points-check: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/feed_points.py --def $< --check
 
 # ----------------------------------------------------------------------------
@@ -31,9 +31,9 @@ $(FIGURES_DIR)/4_cts.def: $(RESULTS)/4_cts.odb flow/layout_def.tcl
 
 FIGURES_LEFS = $(filter-out $(FLOW_TECH_LEF),$(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS))
 
-layout-figures: $(FIGURES_DIR)/4_cts.def $(RESULTS)/6_final.def
+layout-figures: $(FIGURES_DIR)/4_cts.def $(CHECK_RESULTS)/6_final.def
 	python3 scripts/layout_figures.py $(addprefix --lef ,$(FIGURES_LEFS)) \
-	  4_cts=$(FIGURES_DIR)/4_cts.def 6_final=$(RESULTS)/6_final.def > $(FIGURES_DIR)/layout_figures.txt; \
+	  4_cts=$(FIGURES_DIR)/4_cts.def 6_final=$(CHECK_RESULTS)/6_final.def > $(FIGURES_DIR)/layout_figures.txt; \
 	  status=$$?; cat $(FIGURES_DIR)/layout_figures.txt; exit $$status
 
 # ----------------------------------------------------------------------------

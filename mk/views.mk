@@ -3,7 +3,7 @@
 # Hand-off views of the routed block, with their checks
 # ============================================================================
 
-VIEWS_DIR           ?= build/views
+VIEWS_DIR           ?= $(CHECK_DIR)/views
 VIEWS_WORK           = $(VIEWS_DIR)/work
 VIEWS_JOBS          ?= 4
 VIEWS_CORNERS       := SS TT FF
@@ -15,9 +15,9 @@ VIEWS_PIN_LAYER     := M4
 
 # The routed layout is read in place and never made by a rule here, so that
 # no flow stage can start from the views.
-VIEWS_ODB            = $(RESULTS)/6_final.odb
-VIEWS_GDS            = $(RESULTS)/6_final.gds
-VIEWS_DEF            = $(RESULTS)/6_final.def
+VIEWS_ODB            = $(CHECK_RESULTS)/6_final.odb
+VIEWS_GDS            = $(CHECK_RESULTS)/6_final.gds
+VIEWS_DEF            = $(CHECK_RESULTS)/6_final.def
 VIEWS_RULES          = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_RC             = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
@@ -31,7 +31,7 @@ VIEWS_LIBS_FF        = $(subst _SS_,_FF_,$(FLOW_SLOW_LIB_FILES))
 # rules below, which record them for every file they make.
 VIEWS_COMMIT        ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell \
                          test -z "$$(git status --porcelain 2>/dev/null)" || echo -dirty)
-VIEWS_RUN           ?= make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS)) at $(shell date -u '+%Y-%m-%d %H:%M UTC')
+VIEWS_RUN           ?= release $(CHECK_RELEASE), make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS)) at $(shell date -u '+%Y-%m-%d %H:%M UTC')
 
 VIEWS_BLOCK          = $(VIEWS_DIR)/runnel_mbist
 VIEWS_FILES          = $(foreach corner,$(VIEWS_SKEW_CORNERS),$(VIEWS_BLOCK)_lane_skew_$(corner).rpt) \
