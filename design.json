@@ -86,7 +86,8 @@
       "+test=row_fast",
       "+test=tsv_pin",
       "+test=apb",
-      "+test=selftest_fail"
+      "+test=selftest_fail",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@ module hbm_channel_model #(
   bit     trace;          // print every command
   bit     expect_idle;    // no command may appear
   bit     run_armed;      // a start was written, the program has not begun
+  bit     check_closing;  // each row closed by RDA or WRA where allowed, else by the first free PRE
   real    period_ns;
   int     latency;
   int     t_rcd;
@@ -67,6 +68,8 @@ module hbm_channel_model #(
   int             refreshes_at_limit;
   int             refreshes_after_tie;
   int             refreshes_after_hold;
+  int             closings_checked;
+  limit_crossing_t crossings [$];
   longint         program_start_cycle;
   int             errors;
 
@@ -87,6 +90,9 @@ module hbm_channel_model #(
   longint precharge_cycle [4][16];
   longint write_cycle [4][16];
   longint refresh_cycle [4][16];
+  longint column_cycle [4][16];
+  bit     column_write [4][16];
+  bit     column_auto [4][16];
   longint last_read_cycle;
   longint last_write_cycle;
   longint last_act3_cycle;
@@ -111,6 +117,22 @@ module hbm_channel_model #(
   bit     last_precharge_tie;
   int     column_precharge_pair;
   int     row_precharge_pair;
+
+  // row slot of recent cycles, and the state at the latest cycle in which
+  // the 24th outstanding refresh fell due
+  localparam int HISTORY = 4096;
+  int     row_kind [HISTORY];
+  bit     crossing_open;
+  longint crossing_cycle;
+  int     crossing_row;
+  bit     crossing_busy [4][16];
+  longint crossing_precharge [4][16];
+  longint crossing_refresh [4][16];
+  bit     crossing_owed [4][16];
+  longint crossing_act3_cycle;
+  int     crossing_act3_sid;
+  int     crossing_act3_bank;
+  int     previous_outstanding;
 
   logic [143:0] previous_wr_data;
   bit           previous_wr_valid;
@@ -144,6 +166,9 @@ module hbm_channel_model #(
         precharge_cycle[s][b] = LONG_AGO;
         write_cycle[s][b]     = LONG_AGO;
         refresh_cycle[s][b]   = LONG_AGO;
+        column_cycle[s][b]    = LONG_AGO;
+        column_write[s][b]    = 0;
+        column_auto[s][b]     = 0;
       end
     last_read_cycle   = LONG_AGO;
     last_write_cycle  = LONG_AGO;
@@ -169,6 +194,9 @@ module hbm_channel_model #(
     refreshes_at_limit   = 0;
     refreshes_after_tie  = 0;
     refreshes_after_hold = 0;
+    crossings.delete();
+    crossing_open        = 0;
+    previous_outstanding = 0;
     last_precharge_pair  = -1;
     last_precharge_tie   = 0;
     program_started      = 0;
@@ -282,6 +310,8 @@ module hbm_channel_model #(
     trace           = $test$plusargs("trace_commands");
     expect_idle     = 1;
     run_armed       = 0;
+    check_closing   = 0;
+    closings_checked = 0;
     period_ns       = 0.888;
     latency         = 24;
     rd_valid        = 1'b0;
@@ -364,6 +394,97 @@ module hbm_channel_model #(
     return "";
   endfunction
 
+  function automatic int row_slot_kind(logic [23:0] command);
+    case (command[23:22])
+      ROP_NOP:   return ROW_NOP;
+      ROP_ACT1:  return ROW_ACT1;
+      ROP_ACT23: return ROW_ACT23;
+      default:
+        case (command[21:20])
+          SUB_PRE:   return ROW_PRE;
+          SUB_PREA:  return ROW_PREA;
+          SUB_REFPB: return ROW_REFPB;
+          default:   return ROW_OTHER;
+        endcase
+    endcase
+  endfunction
+
+  // state at the start of a cycle in which the 24th outstanding refresh
+  // falls due
+  task automatic open_crossing(int outstanding);
+    crossing_open       = 1;
+    crossing_cycle      = cycle;
+    crossing_row        = ROW_NOP;
+    crossing_act3_cycle = last_act3_cycle;
+    crossing_act3_sid   = last_act3_sid;
+    crossing_act3_bank  = last_act3_bank;
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 16; b++) begin
+        crossing_busy[s][b]      = bank_open[s][b] || bank_activating[s][b];
+        crossing_precharge[s][b] = precharge_cycle[s][b];
+        crossing_refresh[s][b]   = refresh_cycle[s][b];
+        crossing_owed[s][b]      = pair_outstanding(16 * s + b, outstanding);
+      end
+  endtask
+
+  // The first ACT1 after the crossing was ready in its cycle when every
+  // rule of section 4.3 allowed it there and the row slot held no part of
+  // another activate or a PREA.
+  task automatic close_crossing(int sid, int bank);
+    limit_crossing_t c;
+    c.cycle     = crossing_cycle;
+    c.act_cycle = cycle;
+    c.sid       = sid;
+    c.bank      = bank;
+    c.barred    = crossing_owed[sid][bank];
+    c.row_kind  = crossing_row;
+    c.ready     = crossing_row != ROW_ACT23 && crossing_row != ROW_PREA &&
+                  crossing_cycle - crossing_precharge[sid][bank] >= t_rp &&
+                  crossing_cycle - crossing_refresh[sid][bank] >= t_rfc &&
+                  ((sid == crossing_act3_sid && bank == crossing_act3_bank) ||
+                   crossing_cycle - crossing_act3_cycle >= t_rrd);
+    for (int s = 0; s < 4; s++)
+      if (crossing_busy[s][bank])
+        c.ready = 0;
+    crossings.push_back(c);
+    crossing_open = 0;
+  endtask
+
+  // A row closed by PRE: its last access could not carry auto-precharge,
+  // and no row slot after tRAS and tWR allowed the PRE went free or, with
+  // tRRD of 0 or 1, went to a REFpb or an ACT1 instead.
+  task automatic check_precharge_time(int sid, int bank);
+    longint last;
+    longint allowed;
+    int     kind;
+    last = column_cycle[sid][bank];
+    if (last >= act3_cycle[sid][bank]) begin
+      if (!column_write[sid][bank] && !column_auto[sid][bank] && last - act3_cycle[sid][bank] >= t_ras &&
+          last - write_cycle[sid][bank] >= t_wr)
+        report($sformatf("RD to sid %0d bank %0d in cycle %0d closed by a later PRE, where RDA was allowed", sid,
+                         bank, last), "RD where RDA was allowed");
+      if (column_write[sid][bank] && !column_auto[sid][bank] && last + t_wr - act3_cycle[sid][bank] >= t_ras)
+        report($sformatf("WR to sid %0d bank %0d in cycle %0d closed by a later PRE, where WRA was allowed", sid,
+                         bank, last), "WR where WRA was allowed");
+    end
+    allowed = act3_cycle[sid][bank] + t_ras;
+    if (write_cycle[sid][bank] + t_wr > allowed)
+      allowed = write_cycle[sid][bank] + t_wr;
+    if (last + 1 > allowed)
+      allowed = last + 1;
+    if (cycle - allowed >= HISTORY)
+      allowed = cycle - HISTORY + 1;
+    for (longint x = allowed; x < cycle; x++) begin
+      kind = row_kind[int'(x % HISTORY)];
+      if (kind == ROW_NOP || (t_rrd <= 1 && (kind == ROW_ACT1 || kind == ROW_REFPB))) begin
+        report($sformatf("PRE to sid %0d bank %0d %0d cycles after its row slot in cycle %0d (kind %0d), allowed from cycle %0d",
+                         sid, bank, cycle - x, x, kind, allowed), "late PRE");
+        break;
+      end
+    end
+    closings_checked++;
+  endtask
+
   task automatic activate_first(int sid, int bank);
     int outstanding;
     if (bank_open[sid][bank] || bank_activating[sid][bank])
@@ -384,6 +505,8 @@ module hbm_channel_model #(
     if (outstanding >= POSTPONE_LIMIT && pair_outstanding(16 * sid + bank, outstanding))
       report($sformatf("ACT1 sid %0d bank %0d while its refresh is outstanding, %0d outstanding", sid, bank,
                        outstanding), "ACT1 to a postponed pair");
+    if (crossing_open)
+      close_crossing(sid, bank);
     if (!act_seen) begin
       act_seen = 1;
       for (int s = 0; s < 4; s++)
@@ -463,7 +586,13 @@ module hbm_channel_model #(
       end else begin
         column_precharge_pair = -1;
         row_precharge_pair    = -1;
+        if (program_started && refi != 0 && !expect_idle &&
+            refreshes_outstanding() >= POSTPONE_LIMIT && previous_outstanding < POSTPONE_LIMIT)
+          open_crossing(refreshes_outstanding());
         decode_cycle();
+        if (crossing_open && crossing_cycle == cycle)
+          crossing_row = row_slot_kind(wr_cmd);
+        previous_outstanding = refreshes_outstanding();
         if (column_precharge_pair >= 0 || row_precharge_pair >= 0)
           last_precharge_tie = column_precharge_pair >= 0 && row_precharge_pair >= 0;
         if (column_precharge_pair >= 0)
@@ -472,6 +601,7 @@ module hbm_channel_model #(
           last_precharge_pair = row_precharge_pair;
       end
     end
+    row_kind[int'(cycle % HISTORY)] = $isunknown(wr_cmd) ? ROW_OTHER : row_slot_kind(wr_cmd);
     wclk_edges_seen = wclk_edges;
   end
 
@@ -586,6 +716,12 @@ module hbm_channel_model #(
       if (!in_reset)
         events.push_back(e);
 
+      if (open_count > 0) begin
+        column_cycle[sid][bank] = cycle;
+        column_write[sid][bank] = write;
+        column_auto[sid][bank]  = cop[2];
+      end
+
       // auto-precharge: a WRA closes the bank tWR after its cycle
       if (cop[2] && open_count > 0) begin
         close_bank(sid, bank, write ? cycle + t_wr : cycle, write ? "WRA" : "RDA");
@@ -644,6 +780,8 @@ module hbm_channel_model #(
         bank = int'(payload[3:0]);
         case (payload[7:6])
           SUB_PRE: begin
+            if (check_closing && bank_open[sid][bank])
+              check_precharge_time(sid, bank);
             close_bank(sid, bank, cycle, "PRE");
             row_precharge_pair = 16 * sid + bank;
           end

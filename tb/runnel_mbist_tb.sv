@@ -1596,6 +1596,139 @@ module runnel_mbist_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // sweeps: throughput of other sweeps, refresh on and off
+  // --------------------------------------------------------------------------
+
+  // accesses per core cycle from the column commands of elements first to
+  // last, one entry per element and the whole span last
+  function automatic void access_rates(int lane, int first, int last, output real rates [$]);
+    column_event_t events [$];
+    longint        start_cycle [$];
+    longint        end_cycle [$];
+    int            count [$];
+    int            element;
+    get_events(lane, events);
+    for (int k = first; k <= last; k++) begin
+      start_cycle.push_back(-1);
+      end_cycle.push_back(-1);
+      count.push_back(0);
+    end
+    for (int i = 0; i < events.size() && i < expected.size(); i++) begin
+      element = expected[i].element;
+      if (element >= first && element <= last) begin
+        if (start_cycle[element - first] < 0)
+          start_cycle[element - first] = events[i].cycle;
+        end_cycle[element - first] = events[i].cycle;
+        count[element - first]++;
+      end
+    end
+    rates.delete();
+    for (int k = 0; k <= last - first; k++)
+      rates.push_back((end_cycle[k] > start_cycle[k]) ?
+                      real'(count[k] - 1) / real'(end_cycle[k] - start_cycle[k]) : 0.0);
+    begin
+      int total;
+      total = 0;
+      foreach (count[k])
+        total += count[k];
+      rates.push_back((end_cycle[last - first] > start_cycle[0]) ?
+                      real'(total - 1) / real'(end_cycle[last - first] - start_cycle[0]) : 0.0);
+    end
+  endfunction
+
+  // The box is filled by one write pass, then the element runs passes
+  // times by a LOOP. The figure is taken over the last half of the passes,
+  // after the sweep has settled against the refresh schedule. A read
+  // element gives compared words per cycle, as the workload's figure, and
+  // one with writes gives column commands per cycle.
+  task automatic measure_sweep(string name, logic [26:0] element, int passes, logic [31:0] refresh,
+                               logic [31:0] timing1 = RESET_TIMING1);
+    real   rate [2];
+    real   rates [$];
+    real   gbps;
+    int    first;
+    bit    writes;
+    string line;
+    note($sformatf("sweep %s, %0d passes, REFI_PB %0d", name, passes, refresh[15:0]));
+    cfg.refresh = refresh;
+    cfg.timing1 = timing1;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, element);
+    put(2, instr_loop(1, passes - 1));
+    put(3, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(0);
+    if (refresh[15:0] != 0)
+      check_refresh_run(int'(refresh[15:0]));
+
+    first  = passes / 2 + 1;
+    writes = element[13] || element[15] || element[17] || element[19];
+    for (int lane = 0; lane < 2; lane++) begin
+      access_rates(lane, 1, passes, rates);
+      line = "";
+      for (int k = 0; k < passes; k++)
+        line = {line, $sformatf(" %0.4f", rates[k])};
+      note($sformatf("lane %0d: accesses per cycle by pass%s", lane, line));
+      if (writes) begin
+        access_rates(lane, first, passes, rates);
+        rate[lane] = rates[rates.size() - 1];
+      end else
+        rate[lane] = read_rate(lane, first, passes, 0);
+      note($sformatf("lane %0d: %0.4f %s per cycle over passes %0d to %0d", lane, rate[lane],
+                     writes ? "accesses" : "compared words", first, passes));
+    end
+    gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
+    $display("FIGURE %s %0.2f", name, gbps);
+  endtask
+
+  // The sweeps of the design review's rows V1 and V2. No bar is set, and
+  // the channel model checks every command against the refresh rule. A
+  // sweep can run at full rate for some 61,000 cycles before it locks
+  // behind the refresh, so each runs 96,000 cycles or more and is measured
+  // over the last half: 24 passes of 16,384 reads over four SIDs, 48
+  // passes of 4,096 with the SID fastest, and 16 to 24 passes of the
+  // one-SID box.
+  task automatic test_sweeps();
+    logic [31:0] refresh_off;
+    logic [31:0] turnaround;
+    power_up();
+    default_settings();
+    cfg.seed          = 32'h5EE9_0001;
+    cfg.tsv_threshold = 1000;
+    refresh_off = {6'b0, 10'(RESET_TRFC), 16'd0};
+    turnaround  = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd1, 2'b0, 6'd1};
+
+    set_box(0, 3, 0, 15, 0, 3, 0, 63);
+    measure_sweep("pc_gbps_four_sids", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 24, RESET_REFRESH);
+    measure_sweep("pc_gbps_four_sids_refresh_off", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 2,
+                  refresh_off);
+
+    set_box(0, 0, 0, 15, 0, 3, 0, 63);
+    measure_sweep("pc_gbps_down", instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0), 24, RESET_REFRESH);
+    measure_sweep("pc_gbps_down_refresh_off", instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
+                  refresh_off);
+
+    // tRTW = tWTR = 1 gives one access per cycle with refresh off
+    measure_sweep("pc_gbps_read_write", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W0), 16,
+                  RESET_REFRESH, turnaround);
+    measure_sweep("pc_gbps_read_write_refresh_off", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W0),
+                  2, refresh_off, turnaround);
+
+    set_box(0, 3, 0, 15, 0, 0, 0, 63);
+    measure_sweep("pc_gbps_sid_fastest", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 48, RESET_REFRESH);
+    measure_sweep("pc_gbps_sid_fastest_refresh_off", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
+                  refresh_off);
+
+    set_box(0, 0, 0, 15, 0, 3, 0, 63);
+    measure_sweep("pc_gbps_refi34", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 24,
+                  {6'b0, 10'(RESET_TRFC), 16'd34});
+    measure_sweep("pc_gbps_refi48", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 24,
+                  {6'b0, 10'(RESET_TRFC), 16'd48});
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets: each reset alone in mid-traffic, and the first cycle after
   // --------------------------------------------------------------------------
 
@@ -2454,6 +2587,8 @@ module runnel_mbist_tb;
     run_checked(1);
     test_refresh_limit();
     test_refresh_tie();
+    test_precharge_closing();
+    test_limit_crossing();
 
     wait_fuse_drained();
     check_map_banks(0, 0, 0, 15);
@@ -2521,6 +2656,118 @@ module runnel_mbist_tb;
     run_checked(1);
     if (u_phy0.refreshes_after_tie == 0 || u_phy1.refreshes_after_tie == 0)
       fail("no refresh followed an RDA in the cycle of a PRE");
+  endtask
+
+  // Rows of bank 0 closed at tRAS 30 and 31. The box holds bank 0 alone,
+  // so that every visit starts tRCD after its ACT3: visits end just
+  // before, at and after tRAS, single accesses come right after ACT3 and
+  // row-fast visits wait for tRAS. The channel model checks that
+  // each row closes by RDA or WRA exactly where section 4.4 allows it and
+  // otherwise by a PRE in the first row slot that tRAS, tWR and the row
+  // slot order leave.
+  task automatic test_precharge_closing();
+    int checked [2];
+    checked[0] = u_phy0.closings_checked;
+    checked[1] = u_phy1.closings_checked;
+    u_phy0.check_closing = 1;
+    u_phy1.check_closing = 1;
+    for (int t_ras = 30; t_ras <= 31; t_ras++)
+      for (int variant = 0; variant < 6; variant++) begin
+        int t_rcd;
+        int t_rrd;
+        int cols;
+        bit order;
+        t_rcd = (variant < 3) ? RESET_TRCD : variant - 2;
+        t_rrd = (variant % 2 == 0) ? 1 : RESET_TRRD;
+        cols  = (variant < 3) ? t_ras - t_rcd + variant : 1;
+        order = (variant == 5) ? ROW_FAST : COLUMN_FAST;
+        note($sformatf("rows closed at tRAS %0d, tRCD %0d, tRRD %0d, %0d columns a visit%s", t_ras, t_rcd, t_rrd,
+                       cols, (order == ROW_FAST) ? ", row-fast" : ""));
+        default_settings();
+        set_box(0, 0, 0, 0, 0, 3, 0, cols - 1);
+        cfg.seed    = 32'h0030_0000 + 32'(16 * t_ras + variant);
+        cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(t_ras), 2'b0, 6'(RESET_TRP), 2'b0, 6'(t_rcd)};
+        cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
+        cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+        new_program();
+        put(0, instr_march(DIR_UP, order, BG_LFSR, 1, OP_W0));
+        put(1, instr_march(DIR_UP, order, BG_LFSR, 1, OP_R0));
+        put(2, instr_march(DIR_DOWN, order, BG_LFSR, 2, OP_R0, OP_W1));
+        put(3, instr_march(DIR_UP, order, BG_LFSR, 1, OP_R1));
+        put(4, instr_end());
+        clear_faults();
+        write_settings();
+        run_checked(1);
+      end
+    u_phy0.check_closing = 0;
+    u_phy1.check_closing = 0;
+    note($sformatf("PRE timing checked on %0d and %0d rows", u_phy0.closings_checked - checked[0],
+                   u_phy1.closings_checked - checked[1]));
+    if (u_phy0.closings_checked == checked[0] || u_phy1.closings_checked == checked[1])
+      fail("no row closed by PRE in the tRAS 30 and 31 cases");
+  endtask
+
+  // A row-fast read sweep of one SID keeps an activate ready nearly every
+  // third cycle, while the refreshes of its pairs wait for the limit of 24.
+  // Each time the 24th falls due, the first ACT1 after it is looked at. The
+  // case needs one on each lane that every timing rule allowed in that
+  // very cycle, to a pair owed a refresh. That ACT1 must not go in the
+  // cycle, and the REFpb of the oldest refresh goes first where its bank
+  // is closed (the channel model's checks).
+  task automatic test_limit_crossing();
+    int ready_barred [2];
+    int ready_free [2];
+    int total [2];
+    for (int lane = 0; lane < 2; lane++) begin
+      ready_barred[lane] = 0;
+      ready_free[lane]   = 0;
+      total[lane]        = 0;
+    end
+    for (int variant = 0; variant < 6; variant++) begin
+      int t_rrd;
+      int interval;
+      t_rrd    = (variant < 3) ? 1 : RESET_TRRD;
+      interval = 7 + variant % 3;
+      note($sformatf("activate ready as the 24th refresh falls due, tRRD %0d, REFI_PB %0d", t_rrd, interval));
+      default_settings();
+      set_box(0, 0, 0, 15, 0, 7, 0, 1);
+      cfg.seed    = 32'h0024_0000 + 32'(variant);
+      cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'd30, 2'b0, 6'd4, 2'b0, 6'd4};
+      cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
+      cfg.refresh = {6'b0, 10'd60, 16'(interval)};
+      new_program();
+      put(0, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_W0));
+      put(1, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_R0));
+      put(2, instr_end());
+      clear_faults();
+      write_settings();
+      run_checked(1);
+      check_refresh_run(interval);
+      for (int lane = 0; lane < 2; lane++) begin
+        limit_crossing_t crossings [$];
+        crossings = (lane == 0) ? u_phy0.crossings : u_phy1.crossings;
+        foreach (crossings[i]) begin
+          total[lane]++;
+          if (crossings[i].ready && crossings[i].barred) begin
+            if (ready_barred[lane] < 2)
+              note($sformatf("lane %0d: 24th refresh due in cycle %0d, ACT1 sid %0d bank %0d ready and barred, sent in cycle %0d, row slot kind %0d in the cycle",
+                             lane, crossings[i].cycle, crossings[i].sid, crossings[i].bank, crossings[i].act_cycle,
+                             crossings[i].row_kind));
+            ready_barred[lane]++;
+            if (crossings[i].act_cycle == crossings[i].cycle || crossings[i].row_kind == ROW_ACT1)
+              fail($sformatf("lane %0d: ACT1 to a barred pair in cycle %0d, as the 24th refresh fell due", lane,
+                             crossings[i].cycle));
+          end else if (crossings[i].ready)
+            ready_free[lane]++;
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      note($sformatf("lane %0d: %0d crossings of the limit, %0d with an ACT1 ready to a barred pair, %0d to a free pair",
+                     lane, total[lane], ready_barred[lane], ready_free[lane]));
+      if (ready_barred[lane] == 0)
+        fail($sformatf("lane %0d: no ACT1 to a barred pair was ready as the 24th refresh fell due", lane));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3158,6 +3405,15 @@ module runnel_mbist_tb;
     if (test_name == "selftest_fail") begin
       test_found = 1;
       test_selftest_fail();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_sweeps
+    wait (tests_go);
+    if (test_name == "sweeps") begin
+      test_found = 1;
+      test_sweeps();
       test_over = 1;
     end
   end

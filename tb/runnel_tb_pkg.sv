@@ -163,6 +163,15 @@ package runnel_tb_pkg;
   localparam logic [1:0] ROP_ACT23 = 2'b10;
   localparam logic [1:0] ROP_PRE = 2'b11;
 
+  // row slot kinds as the channel model records them
+  localparam int ROW_NOP   = 0;
+  localparam int ROW_ACT1  = 1;
+  localparam int ROW_ACT23 = 2;
+  localparam int ROW_PRE   = 3;
+  localparam int ROW_PREA  = 4;
+  localparam int ROW_REFPB = 5;
+  localparam int ROW_OTHER = 6;
+
   localparam logic [1:0] SUB_PRE   = 2'b00;
   localparam logic [1:0] SUB_PREA  = 2'b01;
   localparam logic [1:0] SUB_REFPB = 2'b10;
@@ -505,6 +514,18 @@ package runnel_tb_pkg;
     int     bank;
     int     outstanding;      // refreshes outstanding at the REFpb, itself included
   } refresh_event_t;
+
+  // the first ACT1 at or after a cycle in which the 24th outstanding
+  // refresh fell due, and whether it could have gone in that cycle
+  typedef struct {
+    longint cycle;
+    longint act_cycle;
+    int     sid;
+    int     bank;
+    bit     ready;
+    bit     barred;
+    int     row_kind;
+  } limit_crossing_t;
 
   typedef struct {
     real          due_ns;
