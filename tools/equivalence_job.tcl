@@ -4,11 +4,11 @@
 # Inputs and job file of the equivalence check
 # ============================================================================
 
-if { [llength $argv] != 7 } {
-  puts stderr "usage: equivalence_job.tcl FOLDER NETLIST TOP CLOCKS LIBERTY STAGES BUDGET_S"
+if { [llength $argv] != 8 } {
+  puts stderr "usage: equivalence_job.tcl FOLDER NETLIST TOP CLOCKS LIBERTY STAGES BUDGET_S THREADS"
   exit 2
 }
-lassign $argv folder netlist top clocks liberty stages budget
+lassign $argv folder netlist top clocks liberty stages budget threads
 
 # The checker takes no input from its own folder and no path through a link,
 # so the inputs are real copies one folder below the job.
@@ -77,7 +77,7 @@ puts $job "clock: \[[join $clocks {, }]\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
-puts $job "threads: 8"
+puts $job "threads: $threads"
 puts $job "budget_wall_s: $budget"
 puts $job "report_json: report.json"
 close $job

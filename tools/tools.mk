@@ -63,14 +63,15 @@ synthesize = env $(SYNTH_SETTINGS) $(GATESYN) tools/synth.tcl > $(1) 2>&1
 # scan_en is held at 0, so that the stitched chains drop out of the proof.
 EQUIVALENCE_CLOCKS := clk_core rclk0 rclk1 pclk
 EQUIVALENCE_BUDGET := 1800
+EQUIVALENCE_THREADS ?= 8
 
 # $(call equivalence_reference,OUT)
 equivalence_reference = $(GATESYN) ref --top $(TOP) $(foreach lib,$(FLOW_SLOW_LIB_FILES),--lib $(lib)) \
-  --remove-port scan_out --findings $(1).findings --threads 8 -o $(1) $(RTL)
+  --remove-port scan_out --findings $(1).findings --threads $(EQUIVALENCE_THREADS) -o $(1) $(RTL)
 
 # $(call equivalence_job,FOLDER,NETLIST)
 equivalence_job = tclsh tools/equivalence_job.tcl $(1) $(2) $(TOP) '$(EQUIVALENCE_CLOCKS)' \
-  '$(FLOW_SLOW_LIB_FILES)' $(SYNTH_DIR)/stages $(EQUIVALENCE_BUDGET)
+  '$(FLOW_SLOW_LIB_FILES)' $(SYNTH_DIR)/stages $(EQUIVALENCE_BUDGET) $(EQUIVALENCE_THREADS)
 
 # $(call equivalence_check,FOLDER,LOG)
 equivalence_check = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(abspath $(2)) 2>&1
