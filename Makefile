@@ -312,3 +312,4 @@ include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk
 include mk/clock_report.mk
+include mk/eco.mk
