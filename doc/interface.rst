@@ -205,46 +205,107 @@ An activate is ACT1 followed by ACT2 and ACT3 in the two cycles directly after
 it, with no other row command in between. A core reset can cut an activate after
 ACT1 or ACT2, because the command outputs go to NOP when the reset reaches them.
 
-Refresh is per bank, in round-robin order over the 64 (sid, bank) pairs, with
-pair j = 16*sid + bank. Counting the cycle of the first PREA of the program as
-cycle 0, the k-th refresh of a run (k = 1, 2, ...) goes to pair (k - 1) mod 64
-and falls due in cycle k*REFI_PB. Refreshes are sent in order, and a refresh is
-outstanding from the cycle in which it falls due until its REFpb. The oldest
-outstanding refresh is sent as REFpb in the first cycle at or after it falls due
-in which the row slot is free (section 4.4), its bank is closed, that is, not
-open and at least tRP after its last precharge, where an RDA or a WRA counts as
-the precharge of its bank in the cycle that section 4.3 gives, its pair is at
+Refresh is per bank, to the 64 (sid, bank) pairs, with pair j = 16*sid + bank.
+Counting the cycle of the first PREA of the program as cycle 0, the k-th
+refresh of a run (k = 1, 2, ...) falls due in cycle k*REFI_PB. A refresh is
+outstanding from the cycle in which it falls due until a REFpb is sent for it.
+Every REFpb takes the oldest outstanding refresh, and the rules below choose
+its pair.
+
+The REFpb commands of a run form rounds of 64, and the first round starts at
+the first PREA. In each round every pair is refreshed exactly once. A pair is
+owed while it has not been refreshed in the current round, and when the last
+owed pair is refreshed the next round starts with all 64 pairs owed. The rules
+use the terms below, where a closing is a PRE, RDA or WRA (not a PREA). A
+REFpb sees a PRE from the cycle after the PRE on, and an RDA or WRA from the
+second cycle after its command on. Each closing sets the count of its own bank
+index to 0 and adds one to the count of every other bank index, and two
+closings that a REFpb sees from the same cycle on add two.
+
+=========== ============ ===================================================
+Term        Applies to   Holds when
+=========== ============ ===================================================
+closed      bank index   no row is open under the bank index in any SID, tRP
+                         has passed since its latest precharge (an RDA or WRA
+                         counts in the cycle that section 4.3 gives), and tRP
+                         has passed since the last PREA of the program
+recent      pair         from the REFpb of the pair until tRFC cycles after
+                         the latest REFpb to any pair of its bank index
+released    bank index   the bank index has not been activated since the
+                         PREA of the program, or fewer than 4 closings of
+                         other bank indexes have followed its own latest
+                         closing
+eligible    pair         the pair is owed, its bank index is closed, the pair
+                         is not recent, and its bank index is released or 24
+                         or more refreshes are outstanding (the limit)
+=========== ============ ===================================================
+
+In a cycle in which the row slot can take a REFpb (section 4.4), a REFpb is
+sent when at least one refresh is outstanding and at least one pair is
+eligible. It goes to the eligible pair with the lowest j. That pair is then no
+longer owed and becomes recent, and the outstanding count drops by one. An ACT1
+to a recent pair is not sent, and no other refresh condition holds back an
+activate. A recent pair therefore stays barred for at least tRFC after its
+REFpb and, because each REFpb to its bank index restarts the tRFC count, at
+most 4*tRFC - 3 cycles after it.
+
+A released bank index is one that a sweep has just left. A column-fast sweep
+over B bank indexes returns to a bank index only after closing each of the
+others, so a refresh sent while the bank index is released is over before the
+sweep opens it again when the sweep is long enough (section 5.4). Below the
+limit every refresh goes to a released bank index. At the limit the release is
+not needed, and a refresh can then go to a pair that the sweep opens next.
+
+A refresh is sent at most 23*REFI_PB + W cycles after it falls due, 1,564 + W
+at the reset value. The limit is reached at most 23 intervals after the
+refresh falls due, and from then on a REFpb goes as soon as an owed pair is
+closed and not recent. An owed pair can be recent from the previous round,
+which ends at most 4*tRFC - 3 cycles after its REFpb, and its bank index can
+then be opened by a visit, which closes it at most G + E - tRCD + tRP cycles
+after the ACT1, with E of section 5.3 and the activate lead G of section 5.4.
+A REFpb goes before an ACT1 in the row slot, so the bank index is not opened
+again once it is closed. W is the sum of the two waits, 4*tRFC - 3 + G + E -
+tRCD + tRP, which is 837 cycles at the reset values for a single-read element
+with 64 columns (G = 45, E = 75).
+
+Because REFpb number m of a run is sent in cycle m*REFI_PB or later and two
+refreshes of one pair are at most 127 REFpb apart, the gap between two
+refreshes of one pair is below 128*REFI_PB plus the lateness bound above.
+
+Refresh goes on during PAUSE and stops when the program has reached END, or
+the run has stopped early, and every bank is closed. Refreshes still
+outstanding then are not sent, and the next run starts afresh with a new
+round, so the block refreshes the stack only during its own runs. Between
+runs, and across runs shorter than 64*REFI_PB cycles, the die's memory
+controller must refresh it. REFI_PB = 0 turns refresh off.
+
+A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must exceed tRFC.
+The first bound lets the first refresh go when it falls due, tRP after the last
+of the four PREA, and the second lets a round take longer than the tRFC of its
+pairs. Outside this range every timing rule is still kept, but refreshes fall
+behind their schedule, and with REFI_PB = 1 no row slot is left for activates.
+
+4.2.1 Refresh in release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 keeps the schedule, the outstanding count and the limit of 24 but
+sends its refreshes in pair order: the k-th refresh of a run goes to pair
+(k - 1) mod 64. The oldest outstanding refresh is sent in the first free row
+slot at or after it falls due in which its bank is closed, its pair is at
 least tRFC after its last REFpb, and one of these conditions holds:
 
-- Its bank is idle: the bank index was last activated under another SID, or not
-  at all since the PREA of the program.
+- Its bank is idle: the bank index was last activated under another SID, or
+  not at all since the PREA of the program.
 - Its pair is the pair of the latest PRE, RDA or WRA of the run. An RDA or WRA
   in the same cycle as a PRE counts as the later of the two.
-- It is postponed to the limit: 24 or more refreshes are outstanding.
+- 24 or more refreshes are outstanding.
 
-The second condition lets a refresh follow a sweep through its bank. A due
-refresh bars ACT1 to its pair only while 24 or more refreshes are outstanding.
-After its REFpb a pair stays barred for tRFC and may be held for up to
-ceil(tRFC/2) cycles more.
-
-A refresh is sent at most 23*REFI_PB cycles after it falls due (1,564 cycles at
-the reset value), plus the time that the banks of the outstanding pairs then
-take to close, which is the rest of the row visits already activated on them and
-tRP. Refresh goes on during PAUSE and stops when the program has reached END, or
-the run has stopped early, and every bank is closed. Refreshes still
-outstanding then are not sent, and the next run starts again at pair 0, so the
-block refreshes the stack only during its own runs. Between runs, and across
-runs shorter than 64*REFI_PB cycles, the die's memory controller must refresh
-it. REFI_PB = 0 turns refresh off.
-
-A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must exceed tRFC. The
-first bound lets the first refresh go when it falls due, tRP after the last of
-the four PREA. The second keeps a refresh from falling due while its pair is
-still within tRFC of a previous refresh that went out when it fell due. A
-postponed refresh can still fall due within tRFC of the previous one to its
-pair, and then waits for it. Outside this range every timing rule is still
-kept, but refreshes fall behind their schedule, and with REFI_PB = 1 no row
-slot is left for activates.
+A due refresh bars ACT1 to its pair only while 24 or more refreshes are
+outstanding. After its REFpb a pair stays barred for tRFC and may be held for
+up to ceil(tRFC/2) cycles more. A refresh is sent at most 23*REFI_PB cycles
+after it falls due, plus the time that the banks of the outstanding pairs then
+take to close, which is the rest of the row visits already activated on them
+and tRP.
 
 4.3 Timing rules
 ----------------
@@ -433,38 +494,124 @@ read over one column and 16 banks with tRCD 4, tRP 4, tRAS 63 and tRRD 1 takes
 5.4 Throughput
 --------------
 
-The throughput of a lane is its compared words per clk_core cycle over a steady
-window of back-to-back reads, times 144 bits, times 1.125 GHz. It is measured
-with per-bank refresh at the reset values of REFRESH (REFI_PB 68, tRFC 180), as
-a test of the stack runs. The read element is column-fast and going up over the
-16 banks, 64 columns and four rows of one SID, and a LOOP runs it eight times.
-The window is the last four passes, because the sweep settles against the
-refresh schedule within four refresh rounds of 64 x REFI_PB cycles. The sweep
-meets the pairs of its SID in refresh order, so each of their refreshes follows
-the sweep's RDA of its bank and is over before the sweep comes back to that
-bank. The refreshes of the other SIDs find their banks idle. Fewer than 24
-refreshes are then outstanding at any time, no ACT1 of the sweep is barred
-(section 4.2), and the throughput is that of section 5.3.
+The throughput of a lane is its 144-bit accesses per clk_core cycle, reads and
+writes alike, over a steady window, times 144 bits, times 1.125 GHz. For a read
+element the accesses are the compared words. A LOOP runs the element for enough
+passes that the figure settles against the refresh schedule, and the window is
+the last half of the passes, from the first access of its first pass to the
+last access of the run. Each figure is taken as the lower of the two lanes.
 
-The same box is also read once with refresh off (REFI_PB = 0), where section 5.3
-gives one access per cycle. The measurements are listed below, each taken as the
-lower of the two lanes and printed by the workload run of the testbench.
+The measurements printed by the workload run of the testbench are listed below.
+Unless the table says otherwise, each uses the reset values of TIMING0, TIMING1
+and REFRESH and a single-read element (R), column-fast and going up, over the
+box of SID 0, banks 0 to 15, rows 0 to 3 and columns 0 to 63.
 
-=============================== ====================== ================================
-Measurement                     Refresh                Testbench line
-=============================== ====================== ================================
-throughput                      REFI_PB 68, tRFC 180   ``FIGURE pc_gbps X``
-throughput with refresh off     REFI_PB 0              ``FIGURE pc_gbps_refresh_off X``
-=============================== ====================== ================================
+==================================== ====================================================
+Testbench line                       Sweep and settings
+==================================== ====================================================
+``FIGURE pc_gbps``                   the box above
+``FIGURE pc_gbps_refresh_off``       REFI_PB = 0
+``FIGURE pc_gbps_four_sids``         SIDs 0 to 3 in the box, so that the SID changes
+                                     slowest
+``FIGURE pc_gbps_down``              the element going down
+``FIGURE pc_gbps_read_write``        a read and a write per address (element R then W),
+                                     counted as accesses, with tRTW = tWTR = 1
+``FIGURE pc_gbps_sid_fastest``       SIDs 0 to 3 and row 0 only, so that the SID changes
+                                     after every lap of the 16 banks
+``FIGURE pc_gbps_refi34``            REFI_PB = 34
+``FIGURE pc_gbps_refi48``            REFI_PB = 48
+==================================== ====================================================
 
-The goal applies to the throughput with refresh on and is at least 162 Gb/s,
-which is one compared word per cycle. With refresh on it holds for sweeps like
-the measured one, going up over one SID with row visits of 64 columns, at
-REFI_PB of 48 or more, where one lap of the sweep is shorter than the
-postponement limit. Sweeps over several SIDs, going down, with two operations
-per address or at a shorter interval can fall below it (Runnel-MBIST design
-review, rows V1 and V2).
+The goal of at least 162 Gb/s, one access per cycle, applies to pc_gbps with
+refresh on. Every other sweep in the table has a section 5.3 rate of one
+access per cycle too, and the refresh rule of section 4.2 keeps it whenever the
+three conditions below hold.
 
+5.4.1 Throughput condition
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Take a column-fast element with the section 5.3 rate R over a box of B bank
+indexes, whatever its number of SIDs, with n operations and C columns, so that
+one row visit takes T = C*n/R cycles. The activate lookahead of the
+specification (Runnel-MBIST specification, section 2.5) lets an ACT1 go while
+at most K = max(tRCD, tRAS) + tRRD + 12 accesses are queued ahead of it, so the
+visit's first access comes at most G = (K + n)/R cycles after its ACT1, and at
+least tRCD + 2. At the reset values K is 44 and G is 45 cycles for one access
+per cycle.
+
+The sweep closes bank index b in some cycle c and the next four bank indexes in
+the following T, 2T, 3T and 4T cycles. Below the limit every REFpb to b
+therefore goes before cycle c + 4T, and each recent pair of b is free again by
+c + 4T + tRFC. The sweep's next visit to b starts its accesses in cycle
+c + 1 + (B - 1)*T and sends its ACT1 at most G cycles before. The rate R is
+kept with refresh on when all of these hold:
+
+- (B - 5)*T >= tRFC + G, so that no ACT1 finds its pair recent,
+- 3 + p + T/REFI_PB <= T, so that the row slot holds the activate, the PRE
+  (p of section 5.3) and the 64 REFpb of every 64*REFI_PB cycles,
+- fewer than 24 refreshes are ever outstanding, so that no REFpb goes to a
+  bank index that is not released.
+
+The third condition is expected when B*T + tRP < 23*REFI_PB, an estimate
+from the lap of the sweep. Every owed pair becomes eligible within one lap, when its
+bank index is closed and released, and the outstanding count grows only while
+no pair is eligible. Where the estimate does not hold, the reference model
+predicts the most outstanding refreshes, and the testbench checks that fewer
+than 24 are outstanding over the window.
+
+The figures for the measured sweeps are derived below. T is 64 cycles and G is
+45 cycles for every single-read sweep, and 128 and 46 cycles for the read
+and write sweep. The predictions are those of the reference model (one lane, no data
+path, section 5.3 timing, the bank state updated in the cycle of each command,
+the lookahead counted exactly and the passes run back to back), for the
+rule of section 4.2 and for the rule of release 1.0 (section 4.2.1).
+
+===================== ============== ============ ============ ============= ============ ============
+Sweep                 (B - 5)*T,     row slots    B*T + tRP,   most          predicted,   predicted,
+                      tRFC + G       per visit    23*REFI_PB   outstanding   Gb/s         Gb/s (1.0)
+===================== ============== ============ ============ ============= ============ ============
+pc_gbps               704, 225       3.9 of 64    1,036, 1,564 9             162.00       162.00
+pc_gbps_refresh_off   (no refresh)   3 of 64      (none)       0             162.00       162.00
+pc_gbps_four_sids     704, 225       3.9 of 64    1,036, 1,564 9             162.00       162.00
+pc_gbps_down          704, 225       3.9 of 64    1,036, 1,564 11            162.00       157.21
+pc_gbps_read_write    1,408, 226     4.9 of 128   2,060, 1,564 18            162.00       152.47
+pc_gbps_sid_fastest   704, 225       3.9 of 64    1,036, 1,564 9             162.00       152.47
+pc_gbps_refi34        704, 225       4.9 of 64    1,036, 782   19            162.00       152.51
+pc_gbps_refi48        704, 225       4.3 of 64    1,036, 1,104 5             162.00       162.00
+===================== ============== ============ ============ ============= ============ ============
+
+For pc_gbps_read_write and pc_gbps_refi34 the estimate of the third condition
+does not hold, and the model finds at most 18 and 19 refreshes outstanding.
+The first lap of a run differs from the steady window, because the bank
+indexes ahead of the sweep have not been activated yet and count as released.
+Refreshes then go in front of the sweep, and one pass of pc_gbps alone takes
+4,389 cycles in the model (151.2 Gb/s) against 4,096.
+
+5.4.2 Sweeps below one access per cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An element whose section 5.3 rate R is below one access per cycle cannot reach
+162 Gb/s, with refresh on or off, because its throughput is at most
+R * 144 * 1.125 GHz. Examples are two operations per address at the reset
+tRTW and tWTR (R = 1/6, 27 Gb/s), row-fast order (R = 1/6 at the reset values
+over 16 banks, 27 Gb/s) and boxes of few banks or few columns, where the bank
+cycle P or the row slot limits R.
+
+Where the throughput condition fails, a REFpb can bar the ACT1 of a pair of its
+bank index. The column slot then waits at most tRFC + G cycles for each REFpb,
+because the recent time of a pair ends tRFC after the last REFpb to its bank
+index and the ACT1 comes G before the accesses. Below the limit the wait is at
+most D = tRFC + G - (B - 5)*T when that is smaller. Only REFpbs to the B bank
+indexes of the box can cost, which are B/16 of all REFpbs, so the throughput is
+at least
+
+  R * (1 - (B/16) * D / REFI_PB) * 144 * 1.125 GHz
+
+with D = min(tRFC + G, max(0, tRFC + G - (B - 5)*T)). For a single read over
+one bank and 64 columns at the reset values (R = 64/89, T = 89, G = 63) the
+bound is 90.5 Gb/s against 116.5 Gb/s with refresh off. The bound is empty for
+row-fast sweeps over many banks at the reset values, whose visits of 6 cycles
+give a lead G of 270 cycles.
 
 6 Backgrounds
 =============
@@ -940,12 +1087,15 @@ fuse_ready held low                             fuse_valid and fuse_data hold. T
 core reset                                      section 11.2. No record is lost or sent twice.
 APB reset                                       section 11.3
 both resets                                     each as alone
-refresh due while its bank is open              waits for the bank to close. ACT1 to that pair is barred only
-                                                while 24 or more refreshes are outstanding (section 4.2)
-refresh due while its pair is within tRFC of    waits until the pair is no longer barred, at most
-its last REFpb                                  tRFC + ceil(tRFC/2) cycles after that REFpb. A refresh never
-                                                goes to a pair within tRFC of its last REFpb.
-RDA or WRA in the cycle of a PRE                the RDA or WRA is the latest precharge (section 4.2)
+refresh outstanding while every owed pair has    waits until an owed pair is eligible (section 4.2). An
+its bank index open or within tRP                outstanding refresh bars no ACT1.
+several eligible pairs in one row slot           the REFpb goes to the pair with the lowest j
+every owed pair recent                           waits until the tRFC count of an owed pair's bank index
+                                                 ends, at most 4*tRFC - 3 cycles after that pair's REFpb.
+                                                 Neither a REFpb nor an ACT1 goes to a recent pair.
+REFpb and ACT1 ready in one row slot             the REFpb goes first, and the ACT1 waits (section 4.4)
+RDA or WRA in the cycle of a PRE                 both are closings, and the RDA or WRA is the latest
+                                                 precharge (section 4.2)
 streamer against the self-test                  streamer pauses first (section 8.2)
 streamer against a map clear                    streamer pauses first
 FUSE_ENABLE cleared or a pause while the        the entry is read again once FUSE_ENABLE is 1 and the pause

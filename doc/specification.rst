@@ -160,33 +160,48 @@ A row is activated only while the column accesses queued ahead of it, counted as
 one cycle each, come to at most max(tRCD, tRAS) + tRRD + 12. A row-fast sweep
 can then keep enough rows opening ahead to reach its rate, while a column-fast
 sweep does not open banks long before their turn, where they would hold off the
-refresh of those banks. Due refreshes are counted and never dropped within a run. The pairs
-refreshed less than tRFC ago are tracked in groups opened at least ceil(tRFC/2)
-cycles apart, which is why a pair can stay barred from activates a little
-beyond tRFC.
+refresh of those banks.
 
-A refresh that falls due waits until its bank is idle, or until the sweep has
-just precharged that bank, and bars activates to its pair only once it is
-postponed to the limit of 24 outstanding refreshes (interface document,
-section 4.2). A column-fast sweep over the 16 banks of one SID meets the
-refresh pairs in their own order. Were every due pair barred at once, the sweep
-could not pass the refresh wave, and it would wait tRFC and the group hold at
-one bank in every round. Instead each refresh of that SID goes out behind the
-sweep's RDA of its bank, tRP after it at the earliest, and is over long before
-the sweep returns there.
-The wait for the sweep is at most one lap, 16 visits of 64 columns and one more
-visit, or 1,088 cycles. The limit is reached 23 intervals after the oldest
-refresh falls due, 1,564 cycles at REFI_PB 68, so the sweep always comes first.
-A limit of 16 would leave 1,020 cycles. A sweep going down meets the pairs of
-its SID in the opposite order, so many of its refreshes reach the limit, where
-the sweep can still wait for them.
+Refreshes are counted as they fall due and never dropped within a run. Release
+1.1 sends each one to a pair chosen by round, bank state and release (interface
+document, section 4.2), and goes in as a functional ECO on the released layout,
+so the frozen RTL keeps the pair-order rule of release 1.0. The choice needs,
+beside the outstanding count, these states:
 
-The postponement cannot lock the row slot. A refresh that waits for the sweep
-bars nothing, and once at the limit it needs only its bank to close, which the
-queued column accesses and at most one PRE do without any activate. An ACT1
-that is not barred waits only for the refreshes and PRE commands ahead of it in
-the row slot. The outstanding count exceeds the limit only by the refreshes
-that fall due while the barred banks close, far inside its 16 bits.
+- an owed bit per pair, all set again when the last one clears,
+- a recent bit per pair and a tRFC timer per bank index, which every REFpb to
+  the bank index reloads and whose expiry clears the recent bits of its four
+  pairs,
+- a closing age per bank index, saturating at 4, cleared by its own PRE, RDA or
+  WRA and advanced by those of the other bank indexes, and a bit that marks a
+  bank index activated since the PREA,
+- the closed state of each bank index, from the bank timers already kept for
+  activates.
+
+The eligible bits of the 64 pairs feed a priority encoder that picks the
+lowest pair, and the REFpb takes the row slot of section 4.4 of the interface
+document. The only refresh term in the activate decision is the recent bit of
+the candidate's pair.
+
+The release window is what keeps a column-fast sweep at its rate. A refresh
+goes only to a bank index that the sweep left fewer than four closings ago, so
+its tRFC is over before the sweep comes back, by the margin (B - 5)*T -
+tRFC - G that the interface document derives in section 5.4. Any order within a
+round is allowed, so a sweep that meets the pairs in another order than the
+pair index, going down, over several SIDs, or with the SID changing fast, finds
+no refresh in front of it. The rule of release 1.0 let the refresh of an idle
+bank go just ahead of the sweep and then held the sweep behind the refresh
+wave, which locked those sweeps at 152 to 157 Gb/s (Runnel-MBIST design review,
+rows V1 and V2). The limit of 24 outstanding refreshes stays as the bound on
+lateness. At the limit the release is dropped and any owed pair that is closed
+and not recent is taken, so the wait is one row visit and the recent time of a
+pair at the most.
+
+Two weak points remain. In the first lap of a run the bank indexes ahead of the
+sweep have not been activated and count as released, so refreshes go just in
+front of the sweep until it has opened every bank index once. A pair stays
+recent for up to 4*tRFC - 3 cycles when the other SIDs of its bank index are
+refreshed one after another, each within tRFC of the one before.
 
 The sequencer drives the column slot, the row slot and the tag of each read from
 one output register. Each write_lane registers the slots again, forms the write
@@ -419,7 +434,8 @@ cells, 235 um2) come on top, which gives 53.3% at the start.
 
 The floorplan step sets the outline again from each synthesis, with the same
 rule. The RTL was frozen at run 7 and changed once since, in the refresh
-schedule (run 17). The synthesized netlist of the frozen RTL gives the figures
+schedule (run 17). Release 1.1 changes the refresh choice again by an ECO on
+the released layout, outside these figures. The synthesized netlist of the frozen RTL gives the figures
 below, taken from the floorplan log, with areas from the kit's LEF.
 
 ============================================= ===================

@@ -22,7 +22,7 @@ from runnel_model import (  # noqa: E402
     COLUMN_FAST, ROW_FAST, Fault, ReadPath, FAULT_CELL, FAULT_ROW, FAULT_PIN, FAULT_LOST_READ,
     RepairMap, Allocator, repair_record, map_index, VALID, COMMITTED, SENT, run,
 )
-from runnel_model import casefiles, cli  # noqa: E402
+from runnel_model import casefiles, cli, rowslot  # noqa: E402
 from runnel_model.engine import status_bit, STATUS_BAD_INSTRUCTION, STATUS_READ_LOST  # noqa: E402
 import generate  # noqa: E402
 
@@ -349,6 +349,134 @@ class ScenarioTest(unittest.TestCase):
                     self.assertEqual(cli.main([scenario, "--check"]), 1)
                 finally:
                     sys.stdout = stdout
+
+
+# ----------------------------------------------------------------------------
+# Row slot and refresh
+# ----------------------------------------------------------------------------
+
+def sweep(name):
+    return next(item for item in rowslot.SWEEPS if item.name == name)
+
+
+def shortened(name, passes):
+    item = sweep(name)
+    return rowslot.Sweep(item.name, item.element, item.timing, item.lo, item.hi, passes)
+
+
+def refresh_violations(result, timing):
+    """Rule 1.1 checks of every REFpb and ACT1, rebuilt from the command trace."""
+    problems = []
+    open_since = {}
+    precharged = [rowslot.PREA_CYCLES - 1] * 16
+    used = [False] * 16
+    closings = [0] * 16
+    closing_count = 0
+    last_refresh = {}
+    sent = 0
+    for cycle, command, sid, bank in result.trace:
+        pair = 16 * sid + bank
+        if command == "ACT1":
+            if pair in last_refresh and cycle < last_refresh[pair] + timing.rfc:
+                problems.append((cycle, "ACT1 within tRFC", sid, bank))
+            open_since[bank] = cycle
+            used[bank] = True
+        elif command in ("PRE", "RDA", "WRA"):
+            open_since.pop(bank, None)
+            precharged[bank] = cycle + (timing.wr if command == "WRA" else 0)
+            closing_count += 1
+            closings[bank] = closing_count
+        elif command == "REF":
+            outstanding = cycle // timing.refi_pb - sent
+            sent += 1
+            if bank in open_since or cycle < precharged[bank] + timing.rp:
+                problems.append((cycle, "REFpb to an open bank", sid, bank))
+            if pair in last_refresh and cycle < last_refresh[pair] + timing.rfc:
+                problems.append((cycle, "REFpb within tRFC", sid, bank))
+            released = not used[bank] or closing_count - closings[bank] < rowslot.RELEASE_CLOSINGS
+            if outstanding < rowslot.POSTPONE_LIMIT and not released:
+                problems.append((cycle, "REFpb to a bank that is not released", sid, bank))
+            last_refresh[pair] = cycle
+    return problems
+
+
+class RowSlotTest(unittest.TestCase):
+    def test_refresh_off_gives_section_5_3_rate(self):
+        timing = Timing(refi_pb=0)
+        read, write = Operation(False, 0), Operation(True, 1)
+        cases = [
+            (COLUMN_FAST, (read,), make_address(0, 15, 3, 63)),
+            (COLUMN_FAST, (read, write), make_address(0, 15, 3, 63)),
+            (COLUMN_FAST, (write,), make_address(0, 7, 3, 31)),
+            (COLUMN_FAST, (read,), make_address(0, 0, 15, 1)),
+            (COLUMN_FAST, (read,), make_address(0, 3, 15, 7)),
+            (ROW_FAST, (read,), make_address(0, 15, 3, 7)),
+            (ROW_FAST, (read, write), make_address(0, 15, 3, 7)),
+        ]
+        for order, operations, high in cases:
+            element = Element(0, False, order, operations, 0)
+            expected = access_rate(element, timing, 0, high)
+            per_pass = len(list(addresses(element, 0, high))) * len(operations)
+            result = rowslot.simulate(element, timing, 0, high, passes=2 * -(-2000 // per_pass))
+            self.assertLess(abs(result.rate / expected - 1), Fraction(2, 100), (order, operations, hex(high)))
+            self.assertEqual(result.refreshes, [])
+
+    def test_every_pair_once_per_round(self):
+        for name in ("pc_gbps", "pc_gbps_read_write", "pc_gbps_refi34"):
+            result = shortened(name, 8).run(rowslot.RULE_11)
+            pairs = [pair for _, pair in result.refreshes]
+            self.assertGreater(len(pairs), 64 * 5, name)
+            for start in range(0, len(pairs) - 63, 64):
+                self.assertEqual(sorted(pairs[start:start + 64]), list(range(64)), (name, start))
+
+    def test_never_to_a_recent_or_open_bank(self):
+        cases = [shortened("pc_gbps", 8), shortened("pc_gbps_down", 8), shortened("pc_gbps_read_write", 4),
+                 shortened("pc_gbps_four_sids", 2), shortened("pc_gbps_refi34", 8),
+                 # long visits, so that the last owed pairs of a round wait for the limit
+                 rowslot.Sweep("long_visits", Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1)), 0),
+                               Timing(), 0, make_address(0, 15, 1, 63), 4)]
+        for case in cases:
+            result = case.run(rowslot.RULE_11)
+            self.assertEqual(refresh_violations(result, case.timing)[:3], [], case.name)
+        self.assertGreaterEqual(cases[-1].run(rowslot.RULE_11).most_outstanding, rowslot.POSTPONE_LIMIT)
+
+    def test_release_after_the_sweep_leaves(self):
+        # A refresh below the limit goes to a bank index within four closings of its own
+        result = shortened("pc_gbps", 8).run(rowslot.RULE_11)
+        self.assertLess(result.most_outstanding, rowslot.POSTPONE_LIMIT)
+        self.assertEqual(result.barred_cycles, 0)
+
+    def test_release_1_0_cases(self):
+        # pc_gbps as the testbench measured it with the rule of release 1.0
+        result = shortened("pc_gbps", 8).run(rowslot.RULE_10)
+        self.assertEqual(result.gbps, 162.0)
+        self.assertEqual((result.most_outstanding, result.latest_after_due), (12, 804))
+
+        # review row V2: a read and a write per address locks below 162 Gb/s
+        result = shortened("pc_gbps_read_write", 8).run(rowslot.RULE_10)
+        self.assertAlmostEqual(result.gbps, 152.47, places=2)
+
+    def test_release_1_1_keeps_the_rate(self):
+        for item in rowslot.SWEEPS:
+            result = shortened(item.name, max(4, item.passes // 4)).run(rowslot.RULE_11)
+            self.assertEqual(result.rate, item.rate(), item.name)
+            self.assertLess(result.most_outstanding, rowslot.POSTPONE_LIMIT, item.name)
+            if item.timing.refi_pb:
+                visit = 64 * len(item.element.operations)
+                late = 23 * item.timing.refi_pb + visit + item.timing.rp
+                self.assertLessEqual(result.latest_after_due, late, item.name)
+                self.assertLess(result.longest_gap, 128 * item.timing.refi_pb + late, item.name)
+
+    def test_sweep_command(self):
+        with open(os.path.devnull, "w") as quiet:
+            stdout, sys.stdout = sys.stdout, quiet
+            try:
+                original = rowslot.SWEEPS
+                cli.SWEEPS = tuple(shortened(item.name, 2) for item in original[:2])
+                self.assertEqual(cli.main(["--sweeps"]), 0)
+            finally:
+                cli.SWEEPS = rowslot.SWEEPS
+                sys.stdout = stdout
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ import sys
 from . import casefiles
 from .engine import run
 from .repair import SERVICE_CYCLES
+from .rowslot import SWEEPS, RULE_10, RULE_11
 from .sequencer import throughput_gbps, order_rates, COLUMN_FAST, ROW_FAST
 
 
@@ -34,13 +35,33 @@ def report(result, settings):
     return "\n".join(lines)
 
 
+def sweep_report():
+    lines = ["%-21s %-4s %8s %9s %7s %6s %6s %6s %6s"
+             % ("sweep", "rule", "5.3 rate", "accesses", "Gb/s", "most", "latest", "gap", "barred")]
+    for sweep in SWEEPS:
+        for rule in (RULE_10, RULE_11):
+            result = sweep.run(rule)
+            lines.append("%-21s %-4s %8.4f %9.4f %7.2f %6d %6d %6d %6d"
+                         % (sweep.name, rule, float(sweep.rate()), float(result.rate), result.gbps,
+                            result.most_outstanding, result.latest_after_due, result.longest_gap,
+                            result.barred_cycles))
+    return "\n".join(lines)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="runnel_model", description="Runnel-MBIST reference model")
-    parser.add_argument("folder", help="scenario folder holding program.hex, settings.hex and faults.hex")
+    parser.add_argument("folder", nargs="?", help="scenario folder holding program.hex, settings.hex and faults.hex")
+    parser.add_argument("--sweeps", action="store_true",
+                        help="print the predicted throughput of the measured sweeps under both refresh rules")
     parser.add_argument("--check", action="store_true", help="compare the expected files of the folder")
     parser.add_argument("--service-cycles", type=int, default=SERVICE_CYCLES,
                         help="worst allocator cycles per queued row (default %(default)s)")
     args = parser.parse_args(argv)
+    if args.sweeps:
+        print(sweep_report())
+        return 0
+    if args.folder is None:
+        parser.error("a scenario folder or --sweeps is needed")
 
     program, settings, faults = casefiles.read_inputs(args.folder)
     result = run(program, settings, faults, service_cycles=args.service_cycles)
