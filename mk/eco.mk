@@ -201,3 +201,27 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_SYNTH)/$(TOP).v
 eco-equivalence: RTL       := $(ECO_RTL)
 eco-equivalence: EQUIVALENCE_THREADS := $(ECO_THREADS_USED)
 eco-equivalence: SYNTH_DIR := $(ECO_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Frozen table of the ECO's sign-off
+# ----------------------------------------------------------------------------
+
+# The committed table lists every cell that the ECO removed and every
+# register and clock buffer that it added. make eco-frozen writes it from
+# the ECO's log; the check fails when the ECO now changes other cells.
+ECO_FROZEN       := signoff/runnel_mbist_refresh.frozen.toml
+ECO_FROZEN_START := $(RESULTS)/6_final.def
+
+eco_frozen = python3 scripts/eco_frozen.py --log $(ECO_LOGS)/5_5_refresh.log --start $(ECO_FROZEN_START) --out $(1)
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_RESULTS)/5_5_refresh.odb
+	$(call eco_frozen,$(ECO_FROZEN))
+
+eco-frozen-check: $(ECO_RESULTS)/5_5_refresh.odb
+	@$(call eco_frozen,$(ECO_DIR)/frozen.toml)
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) \
+	  || { diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml | head -20; \
+	       echo "eco: the ECO's changes differ from $(ECO_FROZEN) (make eco-frozen writes it anew)"; exit 1; }
+	@echo "eco: the ECO's changes match $(ECO_FROZEN)"
