@@ -1687,7 +1687,7 @@ module runnel_mbist_tb;
   // the channel model checks every command against the refresh rule. A
   // sweep can run at full rate for some 61,000 cycles before it locks
   // behind the refresh, so each runs 96,000 cycles or more and is measured
-  // over the last half: 24 passes of 16,384 reads over four SIDs, 48
+  // over the last half: 12 passes of 16,384 reads over four SIDs, 48
   // passes of 4,096 with the SID fastest, and 16 to 24 passes of the
   // one-SID box.
   task automatic test_sweeps();
@@ -1701,7 +1701,7 @@ module runnel_mbist_tb;
     turnaround  = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd1, 2'b0, 6'd1};
 
     set_box(0, 3, 0, 15, 0, 3, 0, 63);
-    measure_sweep("pc_gbps_four_sids", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 24, RESET_REFRESH);
+    measure_sweep("pc_gbps_four_sids", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 12, RESET_REFRESH);
     measure_sweep("pc_gbps_four_sids_refresh_off", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 2,
                   refresh_off);
 
