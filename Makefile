@@ -313,6 +313,10 @@ CHECK_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
 CHECK_DIR     := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))
 CHECK_RELEASE := $(if $(filter base,$(CHECK_VARIANT)),1.0,1.1)
 
+# Log that lists the scan chains as stitched: placement for release 1.0,
+# the functional ECO, which adds flops to the chains, for the refresh ECO
+CHECK_CHAIN_LOG := $(if $(filter base,$(CHECK_VARIANT)),$(LOGS)/3_3_place_gp.log,$(BUILD)/logs/asap7/$(TOP)/$(CHECK_VARIANT)/5_5_refresh.log)
+
 include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk

@@ -330,6 +330,35 @@ proc scan_next { start } {
   return $found
 }
 
+# Flops of one chain, from its scan input to its scan output
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set chain_most   $::env(ECO_CHAIN_MOST)
+
+proc chain_members { index } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  while { 1 } {
+    set targets [scan_next $net]
+    if { [llength $targets] != 1 } {
+      error "Functional ECO: chain $index reaches [llength $targets] scan inputs or outputs after [llength $members] flops"
+    }
+    lassign [lindex $targets 0] kind pin
+    if { $kind eq "port" } {
+      if { [$pin getName] ne "scan_out\[$index\]" } {
+        error "Functional ECO: chain $index ends at [$pin getName]"
+      }
+      return $members
+    }
+    if { [llength $members] > 20000 } {
+      error "Functional ECO: chain $index loops"
+    }
+    set inst [$pin getInst]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
 # A removed register leaves its chain: what its output fed in the chain
 # moves to its own scan input.
 foreach name $removed_registers {
@@ -781,7 +810,18 @@ foreach inst [$block getInsts] {
 }
 
 # Each new scan flop goes between the nearest flop of its clock port and
-# the flop after it, and takes SE from the nearest scan_en buffer.
+# the flop after it, and takes SE from the nearest scan_en buffer. A chain
+# that already holds the most flops of the scan targets takes no more, so
+# the flops near a full chain go to the next nearest one of their clock.
+set chain_of {}
+set chain_length {}
+for { set index 0 } { $index < [llength $chain_clocks] } { incr index } {
+  set members [chain_members $index]
+  dict set chain_length $index [llength $members]
+  foreach member $members {
+    dict set chain_of $member $index
+  }
+}
 set chained {}
 foreach inst $new_insts {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
@@ -809,6 +849,9 @@ foreach inst $new_insts {
   set best {}
   foreach entry [lsort -integer -index 0 $ranked] {
     set other [lindex $entry 1]
+    if { ![dict exists $chain_of $other] || [dict get $chain_length [dict get $chain_of $other]] >= $chain_most } {
+      continue
+    }
     set output [[$other findITerm QN] getNet]
     if { $output eq "NULL" } {
       continue
@@ -830,6 +873,9 @@ foreach inst $new_insts {
   lassign [$inst getLocation] x y
   lappend scan_flops [list $inst $x $y $port]
   lappend chained [list [$inst getName] [$best getName] $port]
+  set index [dict get $chain_of $best]
+  dict set chain_of $inst $index
+  dict incr chain_length $index
 }
 step "clocks and chains"
 
@@ -1018,28 +1064,10 @@ foreach inst [$block getInsts] {
 
 # Each chain is traced from its scan input through flops, buffers and
 # inverters, in the form of the placement log, for the scan shift check.
-set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 for { set index 0 } { $index < [llength $chain_clocks] } { incr index } {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set members {}
-  while { 1 } {
-    set targets [scan_next $net]
-    if { [llength $targets] != 1 } {
-      error "Functional ECO: chain $index reaches [llength $targets] scan inputs or outputs after [llength $members] flops"
-    }
-    lassign [lindex $targets 0] kind pin
-    if { $kind eq "port" } {
-      if { [$pin getName] ne "scan_out\[$index\]" } {
-        error "Functional ECO: chain $index ends at [$pin getName]"
-      }
-      break
-    }
-    if { [llength $members] > 20000 } {
-      error "Functional ECO: chain $index loops"
-    }
-    set inst [$pin getInst]
-    lappend members $inst
-    set net [[$inst findITerm QN] getNet]
+  set members [chain_members $index]
+  if { [llength $members] > $chain_most } {
+    error "Functional ECO: chain $index holds [llength $members] flops, more than $chain_most"
   }
   puts [format "Scan chain %d: %-8s %6d flops, from %s to %s" $index [lindex $chain_clocks $index] \
     [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -126,9 +126,12 @@ $(ECO_CONES)/changes.tcl: $(ECO_SYNTH)/$(TOP).v $(ECO_RELEASED)/$(TOP).v $(ECO_R
 # Layout: the cones on a copy of the routed block
 # ----------------------------------------------------------------------------
 
+# The most flops in one scan chain, as the floorplan and scan targets allow
+ECO_CHAIN_MOST := 2400
+
 ECO_LAYOUT_INPUTS := $(ECO_CONES)/changes.tcl $(ECO_RELEASED)/5_route.odb $(ECO_RELEASED)/5_route.sdc $(SDC) \
                      flow/config.mk flow/eco_refresh.tcl
-$(eval $(call eco_content,layout,$(ECO_LAYOUT_INPUTS),$(PNR_EXE)))
+$(eval $(call eco_content,layout,$(ECO_LAYOUT_INPUTS),$(PNR_EXE) $(ECO_CHAIN_MOST)))
 
 eco-layout: $(ECO_RESULTS)/5_5_refresh.odb
 
@@ -137,7 +140,7 @@ eco-layout: $(ECO_RESULTS)/5_5_refresh.odb
 $(ECO_RESULTS)/5_5_refresh.odb $(ECO_RESULTS)/5_5_refresh.v &: $(ECO_HASHES)/layout.sha256
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_RELEASED)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) ECO_THREADS=$(ECO_THREADS_USED) ECO_CHANGES=$(abspath $(ECO_CONES)/changes.tcl) \
+	$(ECO_ORFS) ECO_THREADS=$(ECO_THREADS_USED) ECO_CHANGES=$(abspath $(ECO_CONES)/changes.tcl) ECO_CHAIN_MOST=$(ECO_CHAIN_MOST) \
 	  ECO_RELEASED_DB=$(abspath $(ECO_RELEASED)/5_route.odb) ECO_OUTPUT=5_5_refresh.odb \
 	  ECO_SDC_FILE=$(abspath $(SDC)) \
 	  run RUN_SCRIPT=$(abspath flow/eco_refresh.tcl) RUN_LOG_NAME_STEM=5_5_refresh > /dev/null \

@@ -5,7 +5,7 @@
 
 GATESIM_DIR     := $(CHECK_DIR)/gatesim
 GATESIM_NETLIST := $(GATESIM_DIR)/6_final.v
-GATESIM_LOG     := $(GATESIM_DIR)/3_3_place_gp.log
+GATESIM_LOG     := $(GATESIM_DIR)/chains.log
 
 GATESIM_KIT_MODELS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 GATESIM_MACRO_MODELS = tb/models/macro_fault_pkg.sv tb/models/fakeram_256x64.sv \
@@ -34,8 +34,8 @@ gatesim-test: scan-shift-test reset-x-test
 $(GATESIM_NETLIST): FORCE
 	@mkdir -p $(@D)
 	@test -f $(CHECK_RESULTS)/6_final.v || { echo "gatesim: no routed netlist $(CHECK_RESULTS)/6_final.v"; exit 1; }
-	@test -f $(LOGS)/3_3_place_gp.log || { echo "gatesim: no placement log $(LOGS)/3_3_place_gp.log"; exit 1; }
-	@cmp -s $(LOGS)/3_3_place_gp.log $(GATESIM_LOG) || cp $(LOGS)/3_3_place_gp.log $(GATESIM_LOG)
+	@test -f $(CHECK_CHAIN_LOG) || { echo "gatesim: no log of the scan chains $(CHECK_CHAIN_LOG)"; exit 1; }
+	@cmp -s $(CHECK_CHAIN_LOG) $(GATESIM_LOG) || cp $(CHECK_CHAIN_LOG) $(GATESIM_LOG)
 	@cmp -s $(CHECK_RESULTS)/6_final.v $@ || { cp $(CHECK_RESULTS)/6_final.v $@; echo "gatesim: copied $(CHECK_RESULTS)/6_final.v"; }
 
 # Models for the cells that the kit's Verilog does not cover, from Liberty
