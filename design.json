@@ -86,8 +86,7 @@
       "+test=row_fast",
       "+test=tsv_pin",
       "+test=apb",
-      "+test=selftest_fail",
-      "+test=sweeps"
+      "+test=selftest_fail"
     ]
   },
   "spec": "doc/specification.rst",

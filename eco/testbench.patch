@@ -1,6 +1,9 @@
-diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 15:45:41.471883949 +0000
-+++ b/tb/README.rst	2026-12-24 15:45:41.478464784 +0000
+Testbench of release 1.1. The channel model checks the refresh rule of
+interface section 4.2 instead of release 1.0's, and the directed refresh
+cases of row_fast test the new rule.
+
+--- a/tb/README.rst
++++ b/tb/README.rst
 @@ -76,11 +76,12 @@
                   read_lost run and just after it
  rclk_phase       eight rclk phases with read-back runs on both lanes
@@ -8,20 +11,19 @@ diff -ru a/tb/README.rst b/tb/README.rst
 -                 refreshes that wait for long-open banks and then go back to back,
 -                 refreshes postponed to the limit of 24 that bar activates, a
 -                 refresh behind an RDA in the cycle of a PRE, rows of bank 0
--                 closed at tRAS 30 and 31 with the time of every PRE checked, and
--                 activates ready in the cycle in which the 24th refresh falls due
+-                 closed at tRAS 30 and 31 with the time of every PRE checked,
+-                 activates ready in the cycle in which the 24th refresh falls due, and
 +                 refreshes of idle bank indexes and of bank indexes released
 +                 behind long-open banks, refreshes postponed to the limit of 24
 +                 that pass over recent pairs, refreshes after a PRE and an RDA in
 +                 one cycle, rows of bank 0 closed at tRAS 30 and 31 with the time
-+                 of every PRE checked, and activates ready in the cycle in which
-+                 the 24th refresh falls due, sent ahead of their pair's REFpb
- tsv_pin          model scenario, a dead pin that discards lane 0, exhausted spares,
-                  a sweep of all four SIDs with repairs in SIDs 2 and 3 and a
-                  failing last read, spares after a core reset and a map clear
-diff -ru a/tb/hbm_channel_model.sv b/tb/hbm_channel_model.sv
---- a/tb/hbm_channel_model.sv	2026-12-24 15:45:41.472646369 +0000
-+++ b/tb/hbm_channel_model.sv	2026-12-24 15:45:41.477177830 +0000
++                 of every PRE checked, activates ready in the cycle in which
++                 the 24th refresh falls due, sent ahead of their pair's REFpb, and
+                  the sweeps: throughput with refresh on of a sweep over four
+                  SIDs, one going down, a read and a write per address, one with
+                  the SID fastest and the workload's sweep at REFI_PB 34 and 48,
+--- a/tb/hbm_channel_model.sv
++++ b/tb/hbm_channel_model.sv
 @@ -25,6 +25,8 @@
    localparam int RESET_REACH = 4;
    // outstanding refreshes at which postponing ends
@@ -463,9 +465,8 @@ diff -ru a/tb/hbm_channel_model.sv b/tb/hbm_channel_model.sv
    endtask
  
    // The bench sees the end of a run only some cycles late, so a missed
-diff -ru a/tb/runnel_mbist_tb.sv b/tb/runnel_mbist_tb.sv
---- a/tb/runnel_mbist_tb.sv	2026-12-24 15:45:41.473001365 +0000
-+++ b/tb/runnel_mbist_tb.sv	2026-12-24 15:45:41.478524957 +0000
+--- a/tb/runnel_mbist_tb.sv
++++ b/tb/runnel_mbist_tb.sv
 @@ -1025,11 +1025,13 @@
      end
    endtask
@@ -792,9 +793,8 @@ diff -ru a/tb/runnel_mbist_tb.sv b/tb/runnel_mbist_tb.sv
      end
    endtask
  
-diff -ru a/tb/runnel_tb_pkg.sv b/tb/runnel_tb_pkg.sv
---- a/tb/runnel_tb_pkg.sv	2026-12-24 15:45:41.473257887 +0000
-+++ b/tb/runnel_tb_pkg.sv	2026-12-24 15:45:41.478345310 +0000
+--- a/tb/runnel_tb_pkg.sv
++++ b/tb/runnel_tb_pkg.sv
 @@ -516,17 +516,28 @@
    } refresh_event_t;
  
