@@ -667,57 +667,89 @@ def main():
             if len(words) == 2:
                 synchronizers.append(words[1] + ".")
     prefix = arguments.prefix
-    reference = {}
-    copied = {}
-    kept = set()
 
-    def resolve(root):
-        stack = [root]
-        while stack:
-            net = stack[-1]
-            if net in reference:
-                stack.pop()
-                continue
-            leaf = new.leaf(net)
-            if leaf is not None:
-                if leaf[0] == "undriven":
-                    fail(f"net {net} of the patched netlist has no driver")
-                if leaf[0] == "register":
-                    reference[net] = ("register", patched.driver[net][0])
-                elif leaf[0] == "constant":
-                    reference[net] = ("constant", leaf[1])
-                else:
-                    reference[net] = leaf
-                stack.pop()
-                continue
-            number = new.expression(net)
-            value = new.pattern(net)
-            found = by_expression.get(number) or by_pattern.get(value)
-            if found:
-                reference[net] = ("reuse",) + found
-                kept.add(found[0])
-                stack.pop()
-                continue
-            name, pin = patched.driver[net]
-            master = patched.masters[name]
-            inputs = [input_net for input_pin, input_net in patched.pins[name].items()
-                      if not library.is_output(master, input_pin)]
-            missing = [input_net for input_net in inputs if input_net not in reference]
-            if missing:
-                stack.extend(missing)
-                continue
-            copied[name] = master
-            for output_pin, output_net in patched.pins[name].items():
-                if library.is_output(master, output_pin):
-                    reference[output_net] = ("net", prefix + output_net)
-            stack.pop()
+    # A released net with the same expression is kept as it is. One whose
+    # patterns alone agree is kept only once the solver proves it equal,
+    # because random patterns miss a wide term such as the OR of 64 owed
+    # pairs. Each pass proves the pattern matches that it met, and the next
+    # pass resolves again with the proved ones; one left unproved is copied.
+    proved = {}
+    refused = set()
 
-    work = changed + added
-    for key in work:
-        for pin, net in new.endpoint_pins(key):
-            if key[0] == "register" and pin == "CLK":
-                continue
-            resolve(net)
+    def resolve_all():
+        reference = {}
+        copied = {}
+        kept = set()
+        unproved = {}
+
+        def resolve(root):
+            stack = [root]
+            while stack:
+                net = stack[-1]
+                if net in reference:
+                    stack.pop()
+                    continue
+                leaf = new.leaf(net)
+                if leaf is not None:
+                    if leaf[0] == "undriven":
+                        fail(f"net {net} of the patched netlist has no driver")
+                    if leaf[0] == "register":
+                        reference[net] = ("register", patched.driver[net][0])
+                    elif leaf[0] == "constant":
+                        reference[net] = ("constant", leaf[1])
+                    else:
+                        reference[net] = leaf
+                    stack.pop()
+                    continue
+                found = by_expression.get(new.expression(net)) or proved.get(net)
+                if not found and net not in refused:
+                    candidate = by_pattern.get(new.pattern(net))
+                    if candidate:
+                        unproved[net] = candidate
+                if found:
+                    reference[net] = ("reuse",) + found
+                    kept.add(found[0])
+                    stack.pop()
+                    continue
+                name, pin = patched.driver[net]
+                master = patched.masters[name]
+                inputs = [input_net for input_pin, input_net in patched.pins[name].items()
+                          if not library.is_output(master, input_pin)]
+                missing = [input_net for input_net in inputs if input_net not in reference]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                copied[name] = master
+                for output_pin, output_net in patched.pins[name].items():
+                    if library.is_output(master, output_pin):
+                        reference[output_net] = ("net", prefix + output_net)
+                stack.pop()
+
+        for key in changed + added:
+            for pin, net in new.endpoint_pins(key):
+                if key[0] == "register" and pin == "CLK":
+                    continue
+                resolve(net)
+        return reference, copied, kept, unproved
+
+    for round_number in range(8):
+        reference, copied, kept, unproved = resolve_all()
+        if not unproved:
+            break
+        nets = sorted(unproved)
+        pairs = [(released.pins[unproved[net][0]][unproved[net][1]], net) for net in nets]
+        answers = prove(pairs, old, new, arguments.budget_ms)
+        for net, answer in zip(nets, answers):
+            if answer == "unsat":
+                proved[net] = unproved[net]
+            else:
+                refused.add(net)
+        print(f"eco_cones: reuse pass {round_number + 1}: {answers.count('unsat')} of {len(nets)} "
+              f"pattern matches proved", file=sys.stderr)
+    else:
+        fail("reuse of released nets did not settle in 8 passes")
+    reuse_proved = len(proved)
+    reuse_refused = len(refused)
 
     # Released cells left without a load: an estimate of the sweep
     live = set()
@@ -787,7 +819,7 @@ def main():
             else:
                 connections.append(f"{pin} {{{ref(net)}}}")
         lines.append(f"cell {tcl(prefix + name)} {master} {{{' '.join(connections)}}}")
-    for key in work:
+    for key in changed + added:
         for pin, net in new.endpoint_pins(key):
             if key[0] == "register":
                 name = new.keys[key[1]]
@@ -829,6 +861,7 @@ def main():
         f"units touched:        {' '.join(units) if units else 'none'}",
         f"cells to copy:        {len(copied)}",
         f"released cells kept:  {len(kept)} (nets of the patched cones found in the layout)",
+        f"pattern matches:      {reuse_proved} proved and kept, {reuse_refused} not proved and copied",
         f"cells left unloaded:  {len(dead_estimate)} (estimate of the sweep, before buffers)",
         "",
         "changed, added and removed endpoints:",
