@@ -13,7 +13,10 @@ changed section of the specification. V1 to V7 came from the review of the
 refresh rule of run 17 and of the write-lane section as it stands, given
 only the requirements and the changed sections. Its throughput figures come
 from a cycle model of the written rules built for that review, with timing
-values that the sections do not give, and not from the testbench.
+values that the sections do not give, and not from the testbench. W1 to W7
+came from the review of release 1.1's refresh rule, given only the
+requirements and interface sections 4.2 to 4.4, 5.3, 5.4 and 12 and
+specification section 2.5, with worked cases and a model of its own.
 
 
 1 Findings
@@ -253,23 +256,27 @@ testbench run.
        refreshes go on time in front of the sweep, and after about 61,000
        cycles it locks behind them at 152.5 Gb/s.
      - serious
-     - None in this release. The rule reaches 162 Gb/s on the sweep of one
-       SID that the throughput figure measures. The fix found by the review,
-       a refresh of any closed pair that the sweep will not activate within
-       tRFC, the hold and its activate lead, in any order within a round of
-       64, needs a lookahead of the sweep in the sequencer. Listed open in
-       the README.
-     - +test=workload (one SID, FIGURE pc_gbps); the four-SID case is not
-       run
+     - Measured on release 1.0 by the testbench: the four-SID sweep did
+       not lock (162.00 Gb/s over 12 passes), but the sweep whose SID changes
+       every lap locked after about 61,000 cycles at 152.47 Gb/s. Fixed in
+       release 1.1 by refreshes in any order within a round of 64, to a
+       bank index that the sweep has just closed (interface, section 4.2):
+       162.00 Gb/s for both.
+     - +test=sweeps, FIGURE pc_gbps_four_sids and pc_gbps_sid_fastest, on
+       both releases (runs 19 and 20)
    * - V2
      - The sweep comes before the postponement limit only while one lap of
        the sweep is shorter than 23 intervals, so from REFI_PB 48 up. At
        REFI_PB 34, with a read and a write per address, going down, or with
        the SID fastest, the review's model gives 133 to 157 Gb/s.
      - serious
-     - None in this release. The interface states the conditions of the
-       throughput figure (section 5.4), and the README lists the cases.
-     - +test=workload; the other cases are not run
+     - Measured on release 1.0: 152.47 Gb/s at REFI_PB 34, 157.43 going
+       down and 152.47 with a read and a write per address; 162.00 at
+       REFI_PB 48. Fixed in release 1.1 (all 162.00). Interface section 5.4
+       derives when a sweep keeps its section 5.3 rate with refresh on and
+       a lower bound where it does not.
+     - +test=sweeps, FIGURE pc_gbps_refi34, pc_gbps_refi48, pc_gbps_down
+       and pc_gbps_read_write, on both releases (run 19)
    * - V3
      - Refreshes outstanding at END are not sent, and every run starts again
        at pair 0, so runs shorter than 64 intervals refresh only the low
@@ -312,3 +319,70 @@ testbench run.
      - None in the block. The integration notes give the window's change per
        fF of load, and the die must load the pins of a lane alike.
      - integration notes section 3
+   * - W1
+     - REFI_PB 15 with tRFC 958 or 959 lies inside the stated range
+       (64*REFI_PB > tRFC), but the four REFpb of a bank index in a round
+       each restart the tRFC count of all four pairs, which then stay recent
+       for at least tRFC + 3 cycles. On an idle stack the review saw the
+       outstanding count grow from 90 to 214 over 1.2 M cycles.
+     - serious
+     - The range is now 64*REFI_PB >= tRFC + 3 (interface, section 4.2).
+       The block does not enforce the range, as before.
+     - model test test_review_range (RowSlotTest)
+   * - W2
+     - The text let the die's controller stop refreshing across runs of
+       64*REFI_PB cycles or more. A run of one lap, a PAUSE and END at 79
+       intervals leaves 23 refreshes outstanding and at least 8 pairs
+       without a refresh.
+     - serious
+     - The interface now says that a run refreshes every pair only when it
+       lasts at least 87*REFI_PB + W cycles, and the integration notes tell
+       the die's controller so.
+     - model test test_review_short_run (RowSlotTest)
+   * - W3
+     - During a PAUSE no bank index closes, so only the last four closed
+       ones stay released, refreshes go about 23 intervals late, and the
+       sweep resumes at the limit, where a REFpb may go to a pair that it
+       opens next.
+     - minor
+     - None in the block, whose RTL is frozen by the ECO; the lateness
+       bound holds. The interface states the behaviour, and the README lists
+       it. The review's fix, every closed bank index released while no visit
+       is open or queued, is left for a later change.
+     - model test test_review_pause (RowSlotTest)
+   * - W4
+     - The throughput condition measured the closing from the last access.
+       A write then a read per address over 8 banks and 38 columns meets it
+       (228 against 226), but the last read cannot carry auto-precharge, its
+       PRE comes tWR - tWTR - 1 cycles later, and by the review's count an
+       ACT1 can find its pair recent from tWR 5 up. The reference model
+       bars an ACT1 in that box at tWR 13 and 14 (7 cycles at 14).
+     - minor
+     - The condition and the lower bound of section 5.4 now add the lag q
+       of the PRE. The measured sweeps close with RDA (q = 0).
+     - model test test_review_precharge_lag (RowSlotTest)
+   * - W5
+     - The text did not say what count a bank index has when its own
+       closing and another are seen from the same cycle, and section 12
+       cited a rule for an RDA in the cycle of a PRE that section 4.2 no
+       longer had.
+     - minor
+     - Section 4.2 now says that the bank index's own closing sets its
+       count to 0 whatever the other, and section 12 gives the case.
+     - +test=row_fast, case of a PRE and an RDA seen from one cycle with
+       refreshes 5, 25, 49 and 50 cycles later (release 1.1 testbench);
+       model test test_review_same_cycle_closings (RowSlotTest)
+   * - W6
+     - Section 4.4 did not say whether an ACT1 barred by a recent pair is
+       ready, which decides whether a PRE or a REFpb takes the slot.
+     - minor
+     - Section 4.4 now defines ready with the bar included, as the
+       sequencer decides it.
+     - the HBM model's row slot checks in every run of the release 1.1
+       testbench; no directed case aims at it
+   * - W7
+     - Section 4.2 named "the PREA of the program" without saying which PREA.
+     - minor
+     - The interface now says that the four PREA of the program's start are
+       the only PREA of a run.
+     - text only; the HBM model checks the four PREA at every start

@@ -220,7 +220,10 @@ use the terms below, where a closing is a PRE, RDA or WRA (not a PREA). A
 REFpb sees a PRE from the cycle after the PRE on, and an RDA or WRA from the
 second cycle after its command on. Each closing sets the count of its own bank
 index to 0 and adds one to the count of every other bank index, and two
-closings that a REFpb sees from the same cycle on add two.
+closings that a REFpb sees from the same cycle on add two. A bank index whose
+own closing is seen from that cycle on has count 0, whatever the other closing.
+The PREA named below are the four of the program's start, the only PREA of a
+run.
 
 =========== ============ ===================================================
 Term        Applies to   Holds when
@@ -228,11 +231,11 @@ Term        Applies to   Holds when
 closed      bank index   no row is open under the bank index in any SID, tRP
                          has passed since its latest precharge (an RDA or WRA
                          counts in the cycle that section 4.3 gives), and tRP
-                         has passed since the last PREA of the program
+                         has passed since the last of those PREA
 recent      pair         from the REFpb of the pair until tRFC cycles after
                          the latest REFpb to any pair of its bank index
 released    bank index   the bank index has not been activated since the
-                         PREA of the program, or fewer than 4 closings of
+                         PREA, or fewer than 4 closings of
                          other bank indexes have followed its own latest
                          closing
 eligible    pair         the pair is owed, its bank index is closed, the pair
@@ -275,14 +278,27 @@ refreshes of one pair is below 128*REFI_PB plus the lateness bound above.
 Refresh goes on during PAUSE and stops when the program has reached END, or
 the run has stopped early, and every bank is closed. Refreshes still
 outstanding then are not sent, and the next run starts afresh with a new
-round, so the block refreshes the stack only during its own runs. Between
-runs, and across runs shorter than 64*REFI_PB cycles, the die's memory
-controller must refresh it. REFI_PB = 0 turns refresh off.
+round, so the block refreshes the stack only during its own runs. A run
+refreshes every pair only when it lasts at least 87*REFI_PB + W cycles from
+the first PREA, the time by which REFpb number 64 is sure to be sent (64
+intervals, the limit's 23 and W). Between runs, and across shorter runs, the
+die's memory controller must refresh the stack. REFI_PB = 0 turns refresh off.
 
-A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must exceed tRFC.
-The first bound lets the first refresh go when it falls due, tRP after the last
-of the four PREA, and the second lets a round take longer than the tRFC of its
-pairs. Outside this range every timing rule is still kept, but refreshes fall
+While no row is open and no visit is queued, as in a PAUSE, no bank index
+closes, so only the last four closed bank indexes stay released. The
+outstanding count then climbs to the limit, and refreshes go about 23
+intervals after they fall due, within the bound above. A sweep that follows
+such a wait starts at the limit, where a REFpb may go to a pair that it opens
+next (Runnel-MBIST design review, row W3).
+
+A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must be at least
+tRFC + 3. The first bound lets the first refresh go when it falls due, tRP
+after the last of the four PREA. The second lets a round take longer than the
+time for which its pairs stay recent: the four REFpb of one bank index in a
+round come at least one cycle apart, and each restarts the tRFC count of all
+four, so the pairs of a bank index stay recent for at least tRFC + 3 cycles
+after the first of them. With 64*REFI_PB of tRFC + 2 or less the outstanding
+count can grow without bound on an idle stack. Outside this range every timing rule is still kept, but refreshes fall
 behind their schedule, and with REFI_PB = 1 no row slot is left for activates.
 
 4.2.1 Refresh in release 1.0
@@ -358,8 +374,9 @@ tRRD            Order
                 REFpb
 =============== ==========================================================
 
-With tRRD of 2 or more, every activate leaves a free row slot after its ACT3,
-which the PRE then takes. With a shorter tRRD the PRE goes first so that it is
+An ACT1 is ready when it can be sent in that cycle, every rule of section 4.3
+and the bar of a recent pair (section 4.2) included. With tRRD of 2 or more,
+every activate leaves a free row slot after its ACT3, which the PRE then takes. With a shorter tRRD the PRE goes first so that it is
 not starved.
 
 4.5 Write data and read return
@@ -539,14 +556,18 @@ visit's first access comes at most G = (K + n)/R cycles after its ACT1, and at
 least tRCD + 2. At the reset values K is 44 and G is 45 cycles for one access
 per cycle.
 
-The sweep closes bank index b in some cycle c and the next four bank indexes in
-the following T, 2T, 3T and 4T cycles. Below the limit every REFpb to b
-therefore goes before cycle c + 4T, and each recent pair of b is free again by
-c + 4T + tRFC. The sweep's next visit to b starts its accesses in cycle
-c + 1 + (B - 1)*T and sends its ACT1 at most G cycles before. The rate R is
-kept with refresh on when all of these hold:
+The sweep makes the last access of its visit to bank index b in some cycle a
+and closes the bank q cycles after a plus one, where q is 0 when that access
+carries auto-precharge and otherwise the wait of its PRE (tWR - tWTR - 1 for a
+read after a write, since the PRE waits for tWR after the write). The next
+four bank indexes close in the following T, 2T, 3T and 4T cycles, and a REFpb
+sees the fourth of them one or two cycles later (section 4.2). Below the limit
+every REFpb to b therefore goes at most q + 4T + 2 cycles after a, and each
+recent pair of b is free again tRFC later. The sweep's next visit to b starts
+its accesses in cycle a + 1 + (B - 1)*T and sends its ACT1 at most G cycles
+before. The rate R is kept with refresh on when all of these hold:
 
-- (B - 5)*T >= tRFC + G, so that no ACT1 finds its pair recent,
+- (B - 5)*T >= tRFC + G + q, so that no ACT1 finds its pair recent,
 - 3 + p + T/REFI_PB <= T, so that the row slot holds the activate, the PRE
   (p of section 5.3) and the 64 REFpb of every 64*REFI_PB cycles,
 - fewer than 24 refreshes are ever outstanding, so that no REFpb goes to a
@@ -564,7 +585,8 @@ The figures for the measured sweeps are derived below. T is 64 cycles and G is
 and write sweep. The predictions are those of the reference model (one lane, no data
 path, section 5.3 timing, the bank state updated in the cycle of each command,
 the lookahead counted exactly and the passes run back to back), for the
-rule of section 4.2 and for the rule of release 1.0 (section 4.2.1).
+rule of section 4.2 and for the rule of release 1.0 (section 4.2.1). Every
+one of these sweeps closes its rows with RDA, so q is 0.
 
 ===================== ============== ============ ============ ============= ============ ============
 Sweep                 (B - 5)*T,     row slots    B*T + tRP,   most          predicted,   predicted,
@@ -601,13 +623,13 @@ Where the throughput condition fails, a REFpb can bar the ACT1 of a pair of its
 bank index. The column slot then waits at most tRFC + G cycles for each REFpb,
 because the recent time of a pair ends tRFC after the last REFpb to its bank
 index and the ACT1 comes G before the accesses. Below the limit the wait is at
-most D = tRFC + G - (B - 5)*T when that is smaller. Only REFpbs to the B bank
+most D = tRFC + G + q - (B - 5)*T when that is smaller. Only REFpbs to the B bank
 indexes of the box can cost, which are B/16 of all REFpbs, so the throughput is
 at least
 
   R * (1 - (B/16) * D / REFI_PB) * 144 * 1.125 GHz
 
-with D = min(tRFC + G, max(0, tRFC + G - (B - 5)*T)). For a single read over
+with D = min(tRFC + G + q, max(0, tRFC + G + q - (B - 5)*T)). For a single read over
 one bank and 64 columns at the reset values (R = 64/89, T = 89, G = 63) the
 bound is 90.5 Gb/s against 116.5 Gb/s with refresh off. The bound is empty for
 row-fast sweeps over many banks at the reset values, whose visits of 6 cycles
@@ -1094,8 +1116,9 @@ every owed pair recent                           waits until the tRFC count of a
                                                  ends, at most 4*tRFC - 3 cycles after that pair's REFpb.
                                                  Neither a REFpb nor an ACT1 goes to a recent pair.
 REFpb and ACT1 ready in one row slot             the REFpb goes first, and the ACT1 waits (section 4.4)
-RDA or WRA in the cycle of a PRE                 both are closings, and the RDA or WRA is the latest
-                                                 precharge (section 4.2)
+RDA or WRA one cycle before a PRE                both closings are seen from the same cycle on, and each
+                                                 sets its own bank index's count to 0 and adds one to the
+                                                 other's (section 4.2)
 streamer against the self-test                  streamer pauses first (section 8.2)
 streamer against a map clear                    streamer pauses first
 FUSE_ENABLE cleared or a pause while the        the entry is read again once FUSE_ENABLE is 1 and the pause

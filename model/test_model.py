@@ -400,6 +400,11 @@ def refresh_violations(result, timing):
     return problems
 
 
+def most_outstanding_between(result, refi_pb, start, end):
+    """Most refreshes outstanding at a REFpb sent in cycles start to end - 1."""
+    return max(cycle // refi_pb - sent for sent, (cycle, _) in enumerate(result.refreshes) if start <= cycle < end)
+
+
 class RowSlotTest(unittest.TestCase):
     def test_refresh_off_gives_section_5_3_rate(self):
         timing = Timing(refi_pb=0)
@@ -466,6 +471,101 @@ class RowSlotTest(unittest.TestCase):
                 late = 23 * item.timing.refi_pb + visit + item.timing.rp
                 self.assertLessEqual(result.latest_after_due, late, item.name)
                 self.assertLess(result.longest_gap, 128 * item.timing.refi_pb + late, item.name)
+
+    def test_review_range(self):
+        # No sweep, only a PAUSE, so every bank index stays closed and released
+        element = sweep("pc_gbps").element
+        window = 60000
+        figures = {}
+        for rfc in (957, 958, 959):
+            timing = Timing(refi_pb=15, rfc=rfc)
+            result = rowslot.simulate(element, timing, 0, 0, passes=0, pause_until=2 * window)
+            figures[rfc] = [most_outstanding_between(result, 15, start, start + window) for start in (0, window)]
+
+        # 64*REFI_PB >= tRFC + 3 holds at 957 only
+        self.assertLessEqual(figures[957][1], figures[957][0], figures)
+        self.assertEqual(figures[957], [48, 48])
+        for rfc in (958, 959):
+            self.assertGreaterEqual(figures[rfc][1], figures[rfc][0] + 5, figures)
+
+    def test_review_short_run(self):
+        timing = Timing()
+        element = sweep("pc_gbps").element
+        lap = make_address(0, 15, 0, 63)
+
+        # One lap, then a PAUSE, then END at 79 intervals
+        end = 79 * timing.refi_pb
+        result = rowslot.simulate(element, timing, 0, lap, passes=1, pause_until=end)
+        pairs = {pair for _, pair in result.refreshes}
+        self.assertLess(result.last_cycle, 20 * timing.refi_pb)
+        self.assertGreater(result.cycles, 64 * timing.refi_pb)
+        self.assertEqual((result.cycles, len(result.refreshes), len(pairs)), (5372, 55, 55))
+
+        # W of section 4.2 for a single read over 64 columns
+        wait = 4 * timing.rfc - 3 + 45 + 75 - timing.rcd + timing.rp
+        self.assertEqual(wait, 837)
+        result = rowslot.simulate(element, timing, 0, lap, passes=1, pause_until=87 * timing.refi_pb)
+        self.assertLess(len({pair for _, pair in result.refreshes}), 64)
+        result = rowslot.simulate(element, timing, 0, lap, passes=1, pause_until=87 * timing.refi_pb + wait)
+        self.assertEqual({pair for _, pair in result.refreshes}, set(range(64)))
+
+    def test_review_pause(self):
+        timing = Timing()
+        element = sweep("pc_gbps").element
+        result = rowslot.simulate(element, timing, 0, make_address(0, 15, 0, 63), passes=1,
+                                  pause_until=4 * 64 * timing.refi_pb)
+        closings = [(cycle, bank) for cycle, command, _, bank in result.trace if command in ("PRE", "RDA", "WRA")]
+        pause_from = closings[-1][0]
+        self.assertEqual([bank for _, bank in closings[-4:]], [12, 13, 14, 15])
+
+        # Below the limit only the last four closed bank indexes take a REFpb
+        paused = [(cycle, pair, cycle // timing.refi_pb - sent, cycle - (sent + 1) * timing.refi_pb)
+                  for sent, (cycle, pair) in enumerate(result.refreshes) if cycle > pause_from]
+        below = {pair % 16 for _, pair, outstanding, _ in paused if outstanding < rowslot.POSTPONE_LIMIT}
+        self.assertEqual(below, {12, 13, 14, 15})
+
+        # The count sits at the limit and refreshes go 23 intervals late
+        self.assertEqual(result.most_outstanding, rowslot.POSTPONE_LIMIT)
+        self.assertEqual(result.latest_after_due, 23 * timing.refi_pb)
+        self.assertEqual([late for _, _, _, late in paused[-10:]], [1564] * 10)
+        self.assertLessEqual(result.latest_after_due, 23 * timing.refi_pb + 837)
+
+    def test_review_precharge_lag(self):
+        element = Element(0, False, COLUMN_FAST, (Operation(True, 0), Operation(False, 0)), 0)
+        figures = {}
+        for banks, write_recovery in ((8, 14), (8, 4), (16, 14)):
+            timing = Timing(rtw=1, wtr=1, wr=write_recovery)
+            high = make_address(3, banks - 1, 3, 37)
+            self.assertEqual(access_rate(element, timing, 0, high), 1)
+            visit = 38 * 2
+            lead = rowslot.lookahead_limit(timing) + 2
+            late = timing.wr - timing.wtr - 1
+            self.assertEqual((visit, lead), (76, 46))
+
+            result = rowslot.simulate(element, timing, 0, high, passes=8 if banks == 8 else 4)
+            commands = {command for _, command, _, _ in result.trace}
+            self.assertNotIn("RDA", commands)
+            self.assertNotIn("WRA", commands)
+            figures[banks, write_recovery] = ((banks - 5) * visit >= timing.rfc + lead,
+                                              (banks - 5) * visit >= timing.rfc + lead + late,
+                                              result.barred_cycles)
+
+        # Old condition holds at 8 banks (228 >= 226), corrected one fails at tWR 14
+        self.assertEqual(figures[8, 14][:2], (True, False))
+        self.assertGreater(figures[8, 14][2], 0, figures)
+        self.assertEqual(figures[8, 4], (True, True, 0))
+        self.assertEqual(figures[16, 14], (True, True, 0))
+
+    def test_review_same_cycle_closings(self):
+        rule = rowslot.RuleEleven(Timing())
+        for bank in range(16):
+            rule.closing(bank, 100 + bank)
+
+        # A PRE and an RDA of one cycle, as the lane applies them
+        rule.closing(3, 200)
+        rule.closing(5, 200)
+        self.assertEqual((rule.age[3], rule.age[5]), (0, 0))
+        self.assertEqual(rule.age[14], 3)
 
     def test_sweep_command(self):
         with open(os.path.devnull, "w") as quiet:

@@ -125,6 +125,7 @@ class RuleEleven:
         self.recent = set()
         self.timer = [0] * BANKS
         self.age = [RELEASE_CLOSINGS] * BANKS
+        self.closed_in = [None] * BANKS
 
     def is_recent(self, pair, t):
         return pair in self.recent and t < self.timer[pair % BANKS]
@@ -158,10 +159,11 @@ class RuleEleven:
         self.timer[bank] = t + self.timing.rfc
 
     def closing(self, bank, t):
+        self.closed_in[bank] = t
         for other in range(BANKS):
             if other == bank:
                 self.age[other] = 0
-            else:
+            elif self.closed_in[other] != t:
                 self.age[other] = min(RELEASE_CLOSINGS, self.age[other] + 1)
 
 
@@ -234,8 +236,10 @@ def lookahead_limit(timing):
     return max(timing.rcd, timing.ras) + timing.rrd + 12
 
 
-def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None):
+def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None, pause_until=0):
     """Run one element over its box and measure the steady window."""
+    # With pause_until the lane stays idle after the sweep, as in a PAUSE, and
+    # keeps closing banks and sending refreshes up to that cycle.
     # The bank state takes every command in its own cycle, where the sequencer
     # sees column closes a cycle late, and the lookahead counts the queued
     # accesses exactly. Passes run back to back, with no fetch, tag stop or
@@ -256,7 +260,7 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
     ends = []
     t = 0
 
-    while pending is not None or queue:
+    while pending is not None or queue or t < pause_until:
         if t > MAX_CYCLES:
             raise RuntimeError("sweep does not end within %d cycles" % MAX_CYCLES)
 
