@@ -896,8 +896,12 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 report_worst_slack -max
+# Sizing and buffering only: with logic rebuilt or buffers taken out, the
+# repair left an inverter of a split pair without its twin, and 6 registers
+# of an ECO netlist differed from the patched netlist.
 repair_design
-repair_timing -setup -setup_margin 0 -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -sequence {size buffer} -skip_gate_cloning -skip_pin_swap \
+  -skip_remap -skip_buffer_removal
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -925,11 +929,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Thousands of cells started at the centroids of their nets pile up over
-# the sequencer, and legalization alone left them too dense to route. The
-# placer spreads the new cells from there into the free rows, at the
-# flow's density and without changing the netlist, the locked cells held.
-global_placement -incremental -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus [lindex [dict get $original_cells [$inst getName]] 2]

@@ -645,6 +645,15 @@ def main():
 
     # Released nets by expression, for logic that is kept
     kept_cells = layout_cells(arguments.layout) if arguments.layout else None
+
+    # The layout's repairs rewire and rebuild logic and keep the names, so a
+    # released cell can drive a net of another function in the layout than
+    # in synthesis. A net is reused only once the solver proves the layout's
+    # net of that cell and pin equal to the patched net.
+    if not arguments.layout:
+        fail("the released layout netlist (--layout) is needed to reuse its nets")
+    layout = Netlist(arguments.layout, library)
+    laid = Cones(layout, expressions)
     by_expression = {}
     by_pattern = {}
     for net, (name, pin) in released.driver.items():
@@ -668,11 +677,12 @@ def main():
                 synchronizers.append(words[1] + ".")
     prefix = arguments.prefix
 
-    # A released net with the same expression is kept as it is. One whose
-    # patterns alone agree is kept only once the solver proves it equal,
-    # because random patterns miss a wide term such as the OR of 64 owed
-    # pairs. Each pass proves the pattern matches that it met, and the next
-    # pass resolves again with the proved ones; one left unproved is copied.
+    # A released net whose expression or patterns agree with a patched net
+    # is a candidate only. Random patterns miss a wide term such as the OR
+    # of 64 owed pairs, and the layout's net of the same cell may differ
+    # from the synthesized one. Each pass proves the candidates that it met
+    # against the layout's nets, and the next pass resolves again with the
+    # proved ones; one left unproved is copied.
     proved = {}
     refused = set()
 
@@ -701,10 +711,10 @@ def main():
                         reference[net] = leaf
                     stack.pop()
                     continue
-                found = by_expression.get(new.expression(net)) or proved.get(net)
+                found = proved.get(net)
                 if not found and net not in refused:
-                    candidate = by_pattern.get(new.pattern(net))
-                    if candidate:
+                    candidate = by_expression.get(new.expression(net)) or by_pattern.get(new.pattern(net))
+                    if candidate and candidate[0] in layout.pins and candidate[1] in layout.pins[candidate[0]]:
                         unproved[net] = candidate
                 if found:
                     reference[net] = ("reuse",) + found
@@ -737,15 +747,15 @@ def main():
         if not unproved:
             break
         nets = sorted(unproved)
-        pairs = [(released.pins[unproved[net][0]][unproved[net][1]], net) for net in nets]
-        answers = prove(pairs, old, new, arguments.budget_ms)
+        pairs = [(layout.pins[unproved[net][0]][unproved[net][1]], net) for net in nets]
+        answers = prove(pairs, laid, new, arguments.budget_ms)
         for net, answer in zip(nets, answers):
             if answer == "unsat":
                 proved[net] = unproved[net]
             else:
                 refused.add(net)
         print(f"eco_cones: reuse pass {round_number + 1}: {answers.count('unsat')} of {len(nets)} "
-              f"pattern matches proved", file=sys.stderr)
+              f"candidates proved on the layout's nets", file=sys.stderr)
     else:
         fail("reuse of released nets did not settle in 8 passes")
     reuse_proved = len(proved)
@@ -861,7 +871,7 @@ def main():
         f"units touched:        {' '.join(units) if units else 'none'}",
         f"cells to copy:        {len(copied)}",
         f"released cells kept:  {len(kept)} (nets of the patched cones found in the layout)",
-        f"pattern matches:      {reuse_proved} proved and kept, {reuse_refused} not proved and copied",
+        f"reuse candidates:     {reuse_proved} proved on the layout's nets and kept, {reuse_refused} copied",
         f"cells left unloaded:  {len(dead_estimate)} (estimate of the sweep, before buffers)",
         "",
         "changed, added and removed endpoints:",
