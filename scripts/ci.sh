@@ -30,6 +30,12 @@ step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signo
   --only lock,design,bench,coverage,mutants,placement,goals \
   -D layout=build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/function
 
+# Function of release 1.1: the patched RTL and testbench of eco/ on their
+# copies, lock, design.json, the bench runs and coverage
+step eco-rtl make --no-print-directory eco-rtl
+step function-1.1 signoff_step build/ci/function_refresh.log "PASS\|OPEN\|PARTIAL" \
+  run signoff/runnel_mbist_refresh.toml --only lock,design,bench,coverage -j 8 --out build/signoff/function_refresh
+
 # Constraints and taps of the placed layout in every mode and corner
 step early signoff_step build/ci/early.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
   --early build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/early
