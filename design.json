@@ -82,11 +82,11 @@
       "+test=selftest_reset",
       "+test=fuse_reset",
       "+test=lost_read",
-      "+test=rclk_phase",
       "+test=row_fast",
       "+test=tsv_pin",
       "+test=apb",
-      "+test=selftest_fail"
+      "+test=selftest_fail",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,7 +100,8 @@ testbench run.
      - minor
      - Depth 4, 6 or 8 only, and the depth must cover the crossing at every
        rclk phase. Depth 8 is used.
-     - +test=rclk_phase, with overflow and underflow assertions
+     - +test=lost_read (its eight rclk phases), with overflow and underflow
+       assertions
    * - D8
      - A row-fast sweep needs an activate over three slots and a precharge for
        every access, so it cannot reach one access per cycle.

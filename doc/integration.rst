@@ -569,22 +569,27 @@ not cleared then, because they hold the repairs of earlier runs.
 ===============
 
 The block refreshes the stack only during its own runs (interface, section
-4.2). Each run starts the per-bank schedule again at pair 0, counting from
-the run's first PREA, and stops it when the program has reached END, or the
-run has stopped early, and every bank is closed. Refreshes still outstanding
-then are not sent. The die's memory controller must therefore refresh the
-stack between runs. The block's refresh has stopped by the time STATUS.done
-is set (interface, section 3), which is when the controller can take over.
-The controller must also make up the pairs that a run shorter than
-64 x REFI_PB cycles leaves out (4,352 cycles at the reset value of REFI_PB,
-68). REFI_PB = 0 turns the block's refresh off.
+4.2). Each run starts a new round of per-bank refreshes at its first PREA, in
+which every pair is refreshed once, in an order that follows the sweep, and
+stops when the program has reached END, or the run has stopped early, and
+every bank is closed. Refreshes still outstanding then are not sent. The
+die's memory controller must therefore refresh the stack between runs. The
+block's refresh has stopped by the time STATUS.done is set (interface,
+section 3), which is when the controller can take over. REFI_PB = 0 turns the
+block's refresh off.
 
-At the start of a run, the block's first refresh of pair 63 falls due
-64 x REFI_PB cycles after the first PREA and can go up to 23 x REFI_PB
-cycles later, plus the rest of a row visit on its bank and tRP. The
-controller must therefore hand over a stack in which every pair can wait that
-long for its next refresh, 87 x REFI_PB cycles (5,916 cycles, or 5.26 us at
-1.125 GHz, at the reset value) and the close of its bank.
+A run refreshes every pair only when it lasts at least 87 x REFI_PB + W
+cycles from its first PREA (interface, section 4.2), 6,753 cycles or 6.0 us
+at 1.125 GHz for a single-read element at the reset values (W = 837). The
+controller must make up the pairs that a shorter run leaves out, and must
+hand over a stack in which every pair can wait that long for its next
+refresh. Release 1.0 sent its refreshes in pair order from pair 0, and there
+the first refresh of pair 63 could come 87 x REFI_PB cycles after the first
+PREA and the close of its bank (5,916 cycles at the reset value).
+
+A PAUSE lets the outstanding refreshes climb to the limit of 24, so that they
+go about 23 x REFI_PB cycles after they fall due (1,564 cycles at the reset
+value), within the same bound (Runnel-MBIST design review, row W3).
 
 
 8 Scan

@@ -434,9 +434,10 @@ cells, 235 um2) come on top, which gives 53.3% at the start.
 
 The floorplan step sets the outline again from each synthesis, with the same
 rule. The RTL was frozen at run 7 and changed once since, in the refresh
-schedule (run 17). Release 1.1 changes the refresh choice again by an ECO on
-the released layout, outside these figures. The synthesized netlist of the frozen RTL gives the figures
-below, taken from the floorplan log, with areas from the kit's LEF.
+schedule (run 17). Release 1.1 changes the refresh choice again by a
+functional ECO on the released layout, outside these figures (run 19). The
+synthesized netlist of the frozen RTL gives the figures below, taken from the
+floorplan log, with areas from the kit's LEF.
 
 ============================================= ===================
 Quantity at RTL freeze                        Value

@@ -5,23 +5,23 @@ cases of row_fast test the new rule.
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -76,11 +76,12 @@
-                  read_lost run and just after it
- rclk_phase       eight rclk phases with read-back runs on both lanes
+                  read_lost run and just after it, then eight rclk phases with
+                  read-back runs on both lanes
  row_fast         model scenario, row-fast rates, mixed operations, refresh, and
 -                 refreshes that wait for long-open banks and then go back to back,
 -                 refreshes postponed to the limit of 24 that bar activates, a
 -                 refresh behind an RDA in the cycle of a PRE, rows of bank 0
--                 closed at tRAS 30 and 31 with the time of every PRE checked,
--                 activates ready in the cycle in which the 24th refresh falls due, and
+-                 closed at tRAS 30 and 31 with the time of every PRE checked, and
+-                 activates ready in the cycle in which the 24th refresh falls due
 +                 refreshes of idle bank indexes and of bank indexes released
 +                 behind long-open banks, refreshes postponed to the limit of 24
 +                 that pass over recent pairs, refreshes after a PRE and an RDA in
 +                 one cycle, rows of bank 0 closed at tRAS 30 and 31 with the time
-+                 of every PRE checked, activates ready in the cycle in which
-+                 the 24th refresh falls due, sent ahead of their pair's REFpb, and
-                  the sweeps: throughput with refresh on of a sweep over four
-                  SIDs, one going down, a read and a write per address, one with
-                  the SID fastest and the workload's sweep at REFI_PB 34 and 48,
++                 of every PRE checked, and activates ready in the cycle in which
++                 the 24th refresh falls due, sent ahead of their pair's REFpb
+ tsv_pin          model scenario, a dead pin that discards lane 0, exhausted spares,
+                  a sweep of all four SIDs with repairs in SIDs 2 and 3 and a
+                  failing last read, spares after a core reset and a map clear
 --- a/tb/hbm_channel_model.sv
 +++ b/tb/hbm_channel_model.sv
 @@ -25,6 +25,8 @@
@@ -550,7 +550,7 @@ cases of row_fast test the new rule.
      end
      gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
      $display("FIGURE pc_gbps %0.2f", gbps);
-@@ -2571,8 +2579,9 @@
+@@ -2567,8 +2575,9 @@
      check_refresh_run(16);
  
      // Banks 13 and 14 stay open for tRAS while refresh falls due every 7
@@ -562,7 +562,7 @@ cases of row_fast test the new rule.
      note("refresh behind open banks");
      default_settings();
      set_box(0, 1, 13, 14, 0, 7, 0, 1);
-@@ -2585,6 +2594,9 @@
+@@ -2581,6 +2590,9 @@
      put(2, instr_end());
      write_settings();
      run_checked(1);
@@ -572,7 +572,7 @@ cases of row_fast test the new rule.
      test_refresh_limit();
      test_refresh_tie();
      test_precharge_closing();
-@@ -2596,16 +2608,16 @@
+@@ -2592,16 +2604,16 @@
    endtask
  
    // Refreshes fall due every 7 cycles, while each row visit of a sweep over
@@ -596,7 +596,7 @@ cases of row_fast test the new rule.
      cfg.seed    = 32'h0024_0007;
      cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
      cfg.refresh = {6'b0, 10'd60, 16'd7};
-@@ -2618,44 +2630,77 @@
+@@ -2614,44 +2626,77 @@
      run_checked(1);
      check_refresh_run(7);
      for (int lane = 0; lane < 2; lane++) begin
@@ -701,7 +701,7 @@ cases of row_fast test the new rule.
    endtask
  
    // Rows of bank 0 closed at tRAS 30 and 31. The box holds bank 0 alone,
-@@ -2707,21 +2752,22 @@
+@@ -2703,21 +2748,22 @@
        fail("no row closed by PRE in the tRAS 30 and 31 cases");
    endtask
  
@@ -734,7 +734,7 @@ cases of row_fast test the new rule.
      end
      for (int variant = 0; variant < 6; variant++) begin
        int t_rrd;
-@@ -2730,14 +2776,14 @@
+@@ -2726,14 +2772,14 @@
        interval = 7 + variant % 3;
        note($sformatf("activate ready as the 24th refresh falls due, tRRD %0d, REFI_PB %0d", t_rrd, interval));
        default_settings();
@@ -753,7 +753,7 @@ cases of row_fast test the new rule.
        put(2, instr_end());
        clear_faults();
        write_settings();
-@@ -2748,25 +2794,25 @@
+@@ -2744,25 +2790,25 @@
          crossings = (lane == 0) ? u_phy0.crossings : u_phy1.crossings;
          foreach (crossings[i]) begin
            total[lane]++;
