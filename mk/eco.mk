@@ -180,7 +180,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &
 	$(ECO_ORFS) $(PNR_LAYOUT_SETTINGS) do-finish
 	@grep -h "^Final " $(ECO_LOGS)/6_report.log
 
-eco-gds: $(ECO_RESULTS)/6_final.gds
+eco-gds: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/design.json
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_HASHES)/gds.sha256
 	$(ECO_ORFS) $(PNR_LAYOUT_SETTINGS) do-gds
