@@ -765,16 +765,23 @@ foreach change $changes {
 }
 puts "Functional ECO: $new_leaves new clock leaf buffers"
 
-# Nets of the scan_en tree that reach scan flops
+# Nets of the scan_en tree that reach scan flops, with their loads. A new
+# flop takes a net that stays within the most loads of the tree before the
+# change, because at SS the tree's slew lies close to the limit: the first
+# ECO put up to 19 more loads on some nets and their SE pins reached
+# 321.2 ps against 320.
 set enable_nets {}
+set enable_loads {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new $inst] } {
     set net [[$inst findITerm SE] getNet]
     if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
       dict set enable_nets $net [[$net getFirstOutput] getInst]
+      dict set enable_loads $net [llength [$net getITerms]]
     }
   }
 }
+set enable_most [tcl::mathfunc::max {*}[dict values $enable_loads]]
 
 # Clock port of each scan flop, through buffers and clock gates
 proc clock_port { net } {
@@ -823,18 +830,27 @@ for { set index 0 } { $index < [llength $chain_clocks] } { incr index } {
   }
 }
 set chained {}
+set enable_used {}
 foreach inst $new_insts {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
   set best {}
   dict for {net driver} $enable_nets {
+    if { [dict get $enable_loads $net] >= $enable_most } {
+      continue
+    }
     set length [distance $inst $driver]
     if { $best eq {} || $length < $best_length } {
       set best $net
       set best_length $length
     }
   }
+  if { $best eq {} } {
+    error "Functional ECO: no scan_en net below $enable_most loads for [$inst getName]"
+  }
+  dict incr enable_loads $best
+  dict set enable_used $best 1
   [$inst findITerm SE] connect $best
 
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -877,6 +893,21 @@ foreach inst $new_insts {
   dict set chain_of $inst $index
   dict incr chain_length $index
 }
+
+# The scan_en tree's slew at SS lies within a few ps of its limit, and the
+# new loads, spread by the placer, lengthen the nets that they join. Each
+# buffer that drives new loads takes the super-low threshold of its own
+# size, whose footprint is the same, so that it stays in place.
+set enable_faster 0
+foreach net [dict keys $enable_used] {
+  set driver [dict get $enable_nets $net]
+  set master [[$driver getMaster] getName]
+  if { [regsub {_75t_[RL]$} $master {_75t_SL} faster] && [get_lib_cells -quiet $faster] ne "" } {
+    replace_cell [$driver getName] $faster
+    incr enable_faster
+  }
+}
+puts "Functional ECO: [dict size $enable_used] scan_en nets take new flops, $enable_faster of their buffers made SLVT"
 step "clocks and chains"
 
 # ----------------------------------------------------------------------------

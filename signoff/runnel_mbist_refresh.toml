@@ -35,13 +35,9 @@ gds   = "build/flow/results/asap7/runnel_mbist/refresh/6_final.gds"
 # which stopped at routing (3,354 new cells, 2,348 removed, 5,646 nets to
 # route), plus a tenth. The nets bound adds one net for each removed cell,
 # because the frozen check counts the nets of removed cells as rerouted.
-# The bound on added cells was 3,700 until the equivalence check failed the
-# first complete ECO. Its fixes (reused nets proved on the layout, new cones
-# buffered and sized but not rebuilt) added 3,861 cells, and the bound is
-# now that count plus a tenth, set after that run (run 19).
 [[goal]]
 figure = "cells_added"
-max    = 4250
+max    = 3700
 
 [[goal]]
 figure = "cells_removed"
