@@ -15,7 +15,9 @@ built the RTL frozen at run 7 with the refresh rule of run 17 (specification,
 section 6.1), the write lanes' buffer chains of section 3.4 and the ECO stage
 in both modes, and made the clock report, the scan shift simulation and the
 hand-off set from its final layout. Its sign-off gave SIGNOFF PASS in both
-modes.
+modes. Release 1.1 changes the refresh schedule by a functional ECO on that
+layout. Section 10 gives what it changes for the die, with the figures of run
+19, which built and signed off both releases from one clean checkout.
 
 
 1 Hand-off set
@@ -659,3 +661,36 @@ total          50.1
 ============== ==========
 
 Sixteen instances take about 800 mW on this workload.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with the refresh rule of the interface, section
+4.2, put into the routed block by a functional ECO (runs, run 19). Its
+hand-off set is written by ``make views CHECK_VARIANT=refresh`` into
+``build/refresh/views/``, with a manifest that names release 1.1, its commit
+and its run. Nothing changes at the block's boundary:
+
+- The abstract LEF of run 19 is the same file for both releases, pins,
+  obstructions and supply straps included, and so is the pin order (773
+  rows). The outline, the pins, their order and the placement of every cell
+  that the ECO kept are held by the sign-off's frozen check.
+- Ports, clocks, resets, constraints and port budgets are unchanged, and the
+  same SDC files apply.
+
+What changes for the die:
+
+- The timing models, netlists, SPEF and GDS are new files and replace those
+  of release 1.0. In run 19, clk_core has 29.9 ps of skew and 208.7 ps mean
+  insertion at SS (26.5 and 207.6 ps in release 1.0) and 19.1 and 132.0 ps
+  at FF (18.3 and 131.3 ps). The rclk trees and the write and read windows
+  are as in release 1.0 (least write margin 4.9 ps at SS, 7.3 ps at FF).
+- The scan chains hold the ECO's new flops: chains 0 to 4 have 2,349, 2,392,
+  2,400, 2,400 and 2,400 flops (2,349 to 2,350 in release 1.0), with the
+  polarities that ``make scan-shift CHECK_VARIANT=refresh`` lists. Test
+  patterns must be made again from the release 1.1 netlist.
+- The stack's refresh follows section 7: the order of the pairs follows the
+  sweep, and a run refreshes every pair only when it lasts at least
+  87 x REFI_PB + W cycles.
+
