@@ -21,6 +21,68 @@ macros and repair map in columns, the program store by the east-edge pins),
 the TSV keep-out framed in yellow at mid-height, and the routing of M2 to M7
 in light colors beneath.
 
+## Release 1.1
+
+Release 1.1 changes the refresh schedule of the march sequencer so that
+every sweep of the throughput section, not only the one measured for
+release 1.0, keeps 162 Gb/s with refresh on (interface, sections 4.2 and
+5.4; design review, rows V1, V2 and W1 to W7). A block that the die places
+sixteen times is not re-spun for this: the change went into release 1.0's
+routed database as a functional ECO. `rtl/` stays as released; the RTL and
+testbench changes stand as patches in `eco/`, which `make eco-gds` applies to
+copies, synthesizes, copies as changed cones into the routed database with
+every other cell locked, and repairs, fills and streams. Its sign-off
+configuration is `signoff/runnel_mbist_refresh.toml`, with the locked limits,
+a frozen table of release 1.0's layout and its own goals.
+
+Its figures come from run 19 (`runs/19_release_1_1.rst`).
+`SIGNOFF_RECORD=1 make signoff` on a clean checkout of commit `ba817de`
+built release 1.0, passed every own check on it and gave **SIGNOFF PASS**
+(28 checks, figures recorded). Its release 1.1 half did not pass: the
+sign-off stopped at its first check because `make eco-gds` did not write the
+ECO's design description (fixed in commit `1532246`), and run again on that
+build it failed 19 scan_en pins at 321.2 ps of slew against 320 at SS (fixed
+in the ECO, commit `3e6ea84`). On commit `3e6ea84`, with release 1.0's build
+of that run kept (no later commit changes its inputs), `make eco-gds` rebuilt
+the ECO, its changes matched the frozen table, every own check passed on its
+layout and its sign-off gave **SIGNOFF PASS** (29 checks, the frozen table
+and the goals included, figures recorded). So both releases passed on one
+build, but not in one uninterrupted `make signoff`. The release bars
+(`signoff run signoff/runnel_mbist_refresh.toml --release`) were being run
+on that build at commit `c460b2a` when this README was written; their result
+is not yet recorded here. What stays open is listed under "Closed and open".
+`drc` on the ECO's layout with `--seed 2` and `--seed 3` drew 56 of the 276
+windows each and found no violation (24,350 and 23,290 markers in rules that
+stock blocks break too).
+
+### Targets and measured figures of release 1.1
+
+The table gives the ECO's targets and the block's targets with the figures
+of both releases in run 19. Throughputs are the testbench's FIGURE lines.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Throughput, one SID up (pc_gbps) | >= 162 Gb/s | 162.00 | 162.00 | bench, workload |
+| Four SIDs, SID slowest | >= 162 Gb/s | 162.00 | 162.00 | bench, sweeps |
+| One SID going down | >= 162 Gb/s | 157.33 | 162.00 | bench, sweeps |
+| A read and a write per address (tRTW = tWTR = 1) | >= 162 Gb/s | 152.47 | 162.00 | bench, sweeps |
+| SID changing every lap | >= 162 Gb/s | 162.00 in the short window, 152.47 after its lock at 61,000 cycles | 162.00 | bench, sweeps |
+| REFI_PB 34 / 48 | >= 162 Gb/s | 152.47 / 162.00 | 162.00 / 162.00 | bench, sweeps |
+| Cells added by the ECO | <= 3,700 | -- | 3,678 | sign-off, frozen |
+| Cells removed / resized | <= 2,600 / (no bound) | -- | 2,353 / 61 | sign-off, frozen |
+| Nets rerouted | <= 8,800 | -- | 7,931 | sign-off, frozen |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | -- | unchanged; LEF and pin order the same files | sign-off, frozen; make views |
+| Equivalence | patched RTL and its synthesis | -- | equivalent (scan_en held at 0) | sign-off, equiv and rtl |
+| All paths, func and shift | no negative slack | windows +4.7 / +5.0 ps SS; registers +56.7 ps SS, +5.2 ps FF; shift +11.5 / +6.7 ps | windows +4.9 / +5.0 ps SS; registers +13.8 ps SS (the new refresh logic), +4.3 ps FF; shift +11.5 / +4.3 ps | sign-off |
+| Write windows, least margin | +/-40 ps | 4.7 ps SS, 7.3 ps FF | 4.9 ps SS, 7.3 ps FF | make clock-report |
+| clk_core skew and insertion at SS | 80 ps, 350 ps | 26.5 ps, 207.6 ps | 29.9 ps, 208.7 ps | make clock-report |
+| Static IR drop at SS | <= 3% per rail | VDD 2.20%, VSS 1.28% | VDD 2.20%, VSS 1.28% | sign-off |
+| SLVT share, utilization routed | <= 35%; 53% start | 5.6%, 55.8% | 5.7%, 56.6% | make layout-figures |
+| DRC | no violation | 0 (56 windows) | 0 in the run's 56 windows and in two more draws (--seed 2 and 3, 56 windows each) | sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off |
+| Scan chains | 8, at most 2,400 flops | 85 to 2,350 | 85 to 2,400 | make scan-shift |
+| Power at SS on the workload | (no limit) | 50.1 mW | 50.6 mW | sign-off |
+
 ## Release 1.0
 
 Release 1.0 is commit `cf260ab`. Its layout was built by `make signoff` on a
@@ -83,37 +145,48 @@ floorplan (specification, section 6.1):
 
 ## Closed and open
 
-Closed in this release: the specification, interface, integration notes and
-design review table; the reference model and its scenarios; the full-size RTL
-with the refresh rule of run 17; the testbench, which passes all twelve runs in
-the simulator and in the four-state simulator, with coverage, mutants and the
-goals in CI; constraints for both modes; synthesis, floorplan, placement with
-scan chains stitched, clock trees, routing to M7, the ECO stage, fill and GDS;
-equivalence of the placed netlist; the whole sign-off of the routed block with
-the locked limits and the recorded figures; the project's own checks and the
-hand-off set. `signoff/pending` holds no row.
+Closed: the specification, interface, integration notes and design review
+table; the reference model with its cycle model of the row slot and its
+scenarios; the full-size RTL of release 1.0 and the refresh rule of release
+1.1 as a patch; the testbench of both releases, twelve runs each, in the
+simulator and the four-state simulator, with the sweeps of review rows V1
+and V2; constraints for both modes; synthesis, floorplan, placement with
+scan chains, clock trees, routing to M7, the ECO stage, fill and GDS; the
+functional ECO of release 1.1; equivalence; the whole sign-off of both
+releases with the locked limits, the recorded figures and, for release 1.1,
+the frozen table and its goals; the project's own checks and the hand-off set
+of both releases. `signoff/pending` holds no row.
 
 Open, not met or not measured:
 
-- The write windows are met with 4.7 ps to spare at SS and 7.3 ps at FF, short
-  of the aim of 8 ps on each side. Four attempts (runs 13 to 16) found that OCV
-  on about 115 ps of unshared path on each side of the window takes 33 of its
-  45 ps; only one clock driver for the whole column would share more of it,
-  and that breaks the clock slew limit (run 8).
-- The throughput with refresh on is 162 Gb/s for the measured sweep, going up
-  over one SID. The review of the refresh rule (design review V1 and V2) finds
-  by its own model that a sweep over all four SIDs with the SID slowest locks
-  at 152.5 Gb/s, and that sweeps going down, with a read and a write per
-  address or at REFI_PB below 48 fall to 133 to 157 Gb/s. No testbench run
-  measures these sweeps. The fix, refresh out of order outside the sweep's
-  lookahead, is not made.
+- The write windows are met with 4.9 ps to spare at SS (4.7 ps in release
+  1.0) and 7.3 ps at FF, short of the aim of 8 ps on each side. Four attempts
+  (runs 13 to 16) found that OCV on about 115 ps of unshared path on each side
+  of the window takes 33 of its 45 ps; only one clock driver for the whole
+  column would share more of it, and that breaks the clock slew limit (run 8).
+- Both releases passed their sign-off on one build, but not in one
+  uninterrupted `make signoff`: the release 1.1 half of that run was run
+  again after two fixes (run 19). A clean `make signoff` of the final commit
+  has not been made.
+- Refresh in release 1.1: during a PAUSE refreshes go about 23 intervals late
+  and the sweep resumes at the postponement limit (review row W3, left in the
+  block); in the first lap of a run refreshes go in front of the sweep (one
+  pass of the workload's sweep takes 4,389 cycles in the model instead of
+  4,096); the credit margin of the read-write and REFI_PB 34 sweeps is thin
+  (18 and 19 of 24 outstanding in the model). Elements whose section 5.3 rate
+  is below one access per cycle cannot reach 162 Gb/s, and the interface
+  derives their bound.
+- Mutant survivor 8 (a precharge timer's load value inverted only in the
+  ACT2 cycle) is not caught. A directed case checks every PRE, RDA and WRA at
+  tRAS 30 and 31 and passes with and without it; the one cycle that it
+  changes is one in which no command can reach the bank, so no test at the
+  ports sees it. Survivors 21 and, in release 1.1, 30 have the reasons given
+  in run 19.
 - Sign-off's power run gives each SRAM about 3.2 mW on the workload, against
   the 0.6 to 1.8 mW that the specification assumes, so static drop is judged
   with more macro current than specified. The SRAMs have typical views only.
 - The gate-level scan and reset simulations run without timing, and the
   reset check runs no traffic.
-- Two mutants survive, with the reason that no output shows them (runs 11 and
-  17).
 
 ## Building and testing
 
@@ -126,20 +199,23 @@ floorplan check and of the layout scripts on good and bad layouts, synthesis,
 floorplan and placement with the placed-design checks and the equivalence
 check, the sign-off command's function checks (lock, design, the twelve bench
 runs, coverage, mutants, and the goals: throughput and the die area of the
-placed outline), the early sign-off of the placed design in every mode and
-corner, and the floorplan and scan target check. It ends with a line
-`ci: N passed, M failed`, and takes about 9 minutes. It passed from a clean
-clone of commit `d2c9300` (the release commit with its run record and README)
-with an empty HOME, 8 of 8 steps.
+placed outline), the same function checks but mutants of release 1.1 on the
+patched copies of the RTL and testbench, the early sign-off of the placed
+design in every mode and corner, and the floorplan and scan target check. It
+ends with a line `ci: N passed, M failed`. It passed from a clean clone of
+commit `3e6ea84` with an empty HOME, 10 of 10 steps in about 13 minutes.
 
 The sign-off command is
 
     make signoff
 
-It builds the block from RTL to GDS, runs the project's own checks and then
-the whole sign-off (`signoff run signoff/runnel_mbist.toml`, about 40
-minutes at eight threads), and ends with a line `signoff: N passed, M
-failed`. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
+It builds release 1.0 from RTL to GDS, runs the project's own checks and the
+whole sign-off (`signoff run signoff/runnel_mbist.toml`, about 45 minutes at
+eight threads), then builds the functional ECO of release 1.1 (`make eco-gds`,
+about 3 minutes), checks its changes against the committed frozen table, runs
+the own checks on its layout and its sign-off
+(`signoff run signoff/runnel_mbist_refresh.toml`), and ends with a line
+`signoff: N passed, M failed`. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
 `runs/signoff.csv`. The flow's stages are synthesis, floorplan, placement,
 clock tree, routing, the ECO stage on the routed database (`make eco`: repair
 of setup and hold in shift and then in the functional mode, slew, capacitance,
@@ -172,6 +248,14 @@ netlist, every Liberty pin and arc to the netlist and the mode's constraints,
 each SDC to a read on the netlist with nothing unmatched, and FF to be faster
 than SS. The integration notes describe the set.
 
+The ECO's steps are `make eco-rtl` (the patches of `eco/` on copies of `rtl/`
+and `tb/`), `make eco-synth`, `make eco-cones` (the changed cones, with the
+solver `z3` proving every reused net), `make eco-layout`, `make eco-timing`,
+`make eco-final`, `make eco-gds`, `make eco-frozen` (writes the frozen table
+from the ECO's log) and `make eco-equivalence`. The own checks and `make
+views` read the ECO's layout with `CHECK_VARIANT=refresh`, into
+`build/refresh/`.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make equivalence`, `make cts`, `make route`, `make eco`, `make final`,
 `make gds`, `make picture` and `make pin-order`. Each stage restarts from the
@@ -179,8 +263,9 @@ saved database of the one before and is redone when the content of its inputs
 changes. Build output goes to `build/`.
 
 The project needs the installed sign-off command `signoff` (configured in
-`signoff/runnel_mbist.toml`), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, Verilator and Python 3. The tools that run synthesis,
+`signoff/runnel_mbist.toml` and `signoff/runnel_mbist_refresh.toml`),
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+KLayout's Python module (the picture), Verilator, Python 3 and Z3. The tools that run synthesis,
 place and route, simulation and the equivalence check, with their versions and
 settings, are described in `tools/README.rst`.
 
@@ -197,6 +282,7 @@ settings, are described in `tools/README.rst`.
 | `mk/` | make rules of the own checks and the hand-off views |
 | `tools/` | tool-specific settings and scripts |
 | `scripts/` | own check scripts, the CI and sign-off steps |
-| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both releases, shared settings, locked limits, feed points, frozen table and open items |
+| `eco/` | RTL and testbench patches of release 1.1 |
 | `doc/` | specification, interface, integration notes, design review, layout picture |
 | `runs/` | table of runs, a record of each run that decided something, recorded sign-off figures |
