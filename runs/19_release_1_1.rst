@@ -117,6 +117,14 @@ eco-frozen-check``, the own checks of the ECO's layout and its sign-off with
     PASS  goals        11 of 11 items passed
     SIGNOFF PASS runnel_mbist-refresh: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/runnel_mbist_refresh.toml --release -j 10`` on the same
+build, from a checkout of commit c460b2a, which records the figures of both
+sign-offs, gave SIGNOFF PASS with nothing open (47 minutes)::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS runnel_mbist-refresh: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Excerpts of release 1.1's report::
 
     goals cells_added    pass 3678 (at most 3700)

@@ -48,9 +48,11 @@ the ECO, its changes matched the frozen table, every own check passed on its
 layout and its sign-off gave **SIGNOFF PASS** (29 checks, the frozen table
 and the goals included, figures recorded). So both releases passed on one
 build, but not in one uninterrupted `make signoff`. The release bars
-(`signoff run signoff/runnel_mbist_refresh.toml --release`) were being run
-on that build at commit `c460b2a` when this README was written; their result
-is not yet recorded here. What stays open is listed under "Closed and open".
+(`signoff run signoff/runnel_mbist_refresh.toml --release`) on that build, at
+commit `c460b2a` with both releases' figures recorded, gave **SIGNOFF PASS**
+with 30 checks passed, the recorded figures judged (28 of 28) and nothing
+open. Release 1.1 is signed off. What stays open is listed under "Closed and
+open".
 `drc` on the ECO's layout with `--seed 2` and `--seed 3` drew 56 of the 276
 windows each and found no violation (24,350 and 23,290 markers in rules that
 stock blocks break too).
