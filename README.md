@@ -205,7 +205,8 @@ placed outline), the same function checks but mutants of release 1.1 on the
 patched copies of the RTL and testbench, the early sign-off of the placed
 design in every mode and corner, and the floorplan and scan target check. It
 ends with a line `ci: N passed, M failed`. It passed from a clean clone of
-commit `3e6ea84` with an empty HOME, 10 of 10 steps in about 13 minutes.
+commit `3e6ea84` and again of commit `3a896ef` (the release 1.1 records and
+README) with an empty HOME, 10 of 10 steps in about 13 minutes.
 
 The sign-off command is
 
