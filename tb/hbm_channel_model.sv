@@ -25,6 +25,8 @@ module hbm_channel_model #(
   localparam int RESET_REACH = 4;
   // outstanding refreshes at which postponing ends
   localparam int POSTPONE_LIMIT = 24;
+  // closings of other bank indexes that end the release of a bank index
+  localparam int RELEASE_CLOSINGS = 4;
 
   // --------------------------------------------------------------------------
   // Settings written by the testbench
@@ -66,8 +68,13 @@ module hbm_channel_model #(
   longint         max_refresh_lateness;
   int             max_outstanding;
   int             refreshes_at_limit;
+  int             refreshes_idle;
+  int             refreshes_released;
   int             refreshes_after_tie;
-  int             refreshes_after_hold;
+  longint         tie_offset;
+  int             refreshes_past_recent;
+  int             activates_owed_at_limit;
+  int             rounds;
   int             closings_checked;
   limit_crossing_t crossings [$];
   longint         program_start_cycle;
@@ -112,9 +119,18 @@ module hbm_channel_model #(
   bit     prea_seen [4];
   bit     act_seen;
   int     refresh_count;
-  int     bank_last_sid [16];
-  int     last_precharge_pair;
-  bit     last_precharge_tie;
+  bit     owed [64];
+  int     owed_count;
+  bit     recent_bit [64];
+  longint index_refresh_cycle [16];
+  bit     index_activated [16];
+  int     index_age [16];
+  int     index_tie_partner [16];
+  longint index_tie_counted [16];
+  longint index_closing_cycle [16];
+  longint last_closing_cycle;
+  longint last_prea_cycle;
+  closing_t closings [$];
   int     column_precharge_pair;
   int     row_precharge_pair;
 
@@ -129,6 +145,7 @@ module hbm_channel_model #(
   longint crossing_precharge [4][16];
   longint crossing_refresh [4][16];
   bit     crossing_owed [4][16];
+  bit     crossing_recent [4][16];
   longint crossing_act3_cycle;
   int     crossing_act3_sid;
   int     crossing_act3_bank;
@@ -191,14 +208,21 @@ module hbm_channel_model #(
     max_open_cycles      = 0;
     max_refresh_lateness = 0;
     max_outstanding      = 0;
-    refreshes_at_limit   = 0;
-    refreshes_after_tie  = 0;
-    refreshes_after_hold = 0;
+    refreshes_at_limit      = 0;
+    refreshes_idle          = 0;
+    refreshes_released      = 0;
+    refreshes_after_tie     = 0;
+    tie_offset              = -1;
+    refreshes_past_recent   = 0;
+    activates_owed_at_limit = 0;
+    rounds                  = 0;
+    owed_count              = 64;
+    last_prea_cycle         = LONG_AGO;
+    last_closing_cycle      = LONG_AGO;
+    closings.delete();
     crossings.delete();
     crossing_open        = 0;
     previous_outstanding = 0;
-    last_precharge_pair  = -1;
-    last_precharge_tie   = 0;
     program_started      = 0;
     program_start_cycle  = -1;
     act_seen             = 0;
@@ -209,8 +233,18 @@ module hbm_channel_model #(
     missed_texts.delete();
     for (int s = 0; s < 4; s++)
       prea_seen[s] = 0;
-    for (int b = 0; b < 16; b++)
-      bank_last_sid[b] = -1;
+    for (int pair = 0; pair < 64; pair++) begin
+      owed[pair]       = 1;
+      recent_bit[pair] = 0;
+    end
+    for (int b = 0; b < 16; b++) begin
+      index_refresh_cycle[b] = LONG_AGO;
+      index_activated[b]     = 0;
+      index_age[b]           = RELEASE_CLOSINGS;
+      index_tie_partner[b]   = -1;
+      index_tie_counted[b]   = LONG_AGO;
+      index_closing_cycle[b] = LONG_AGO;
+    end
   endtask
 
   task automatic clear_faults();
@@ -372,27 +406,88 @@ module hbm_channel_model #(
     return int'((cycle - program_start_cycle) / refi) - refresh_count;
   endfunction
 
-  function automatic bit pair_outstanding(int pair, int outstanding);
-    return outstanding >= 64 || (pair - refresh_count % 64 + 64) % 64 < outstanding;
+  // A pair is recent from its REFpb until tRFC after the latest REFpb to
+  // its bank index.
+  function automatic bit pair_recent(int pair);
+    return recent_bit[pair] && cycle - index_refresh_cycle[pair % 16] < t_rfc;
   endfunction
 
-  function automatic bit bank_closed(int sid, int bank);
-    return !bank_open[sid][bank] && !bank_activating[sid][bank] && cycle - precharge_cycle[sid][bank] >= t_rp;
+  // closed: the bank index is open in no SID, tRP after its latest
+  // precharge in every SID and after the latest PREA
+  function automatic bit index_closed(int bank);
+    if (cycle - last_prea_cycle < t_rp)
+      return 0;
+    for (int s = 0; s < 4; s++)
+      if (bank_open[s][bank] || bank_activating[s][bank] || cycle - precharge_cycle[s][bank] < t_rp)
+        return 0;
+    return 1;
   endfunction
 
-  // An idle bank index was last opened under another SID, or not at all
-  // since the PREA. The oldest refresh goes to such a bank, right behind
-  // the latest precharge when that was its own pair, or once postponed to
-  // the limit.
-  function automatic string release_reason(int sid, int bank, int outstanding);
-    if (bank_last_sid[bank] != sid)
+  // why a pair may take a REFpb now, or "" when it may not
+  function automatic string eligible_reason(int pair, int outstanding);
+    int bank;
+    bank = pair % 16;
+    if (!owed[pair] || pair_recent(pair) || !index_closed(bank))
+      return "";
+    if (!index_activated[bank])
       return "idle";
-    if (last_precharge_pair == 16 * sid + bank)
-      return "behind its precharge";
+    if (index_age[bank] < RELEASE_CLOSINGS)
+      return "released";
     if (outstanding >= POSTPONE_LIMIT)
       return "at the limit";
     return "";
   endfunction
+
+  function automatic int lowest_eligible(int outstanding);
+    for (int pair = 0; pair < 64; pair++)
+      if (eligible_reason(pair, outstanding) != "")
+        return pair;
+    return -1;
+  endfunction
+
+  // A PRE counts for the refreshes from the cycle after it, an RDA or WRA
+  // from the second cycle after it, whatever its own precharge time.
+  task automatic add_closing(int bank, bit column, int partner);
+    closing_t c;
+    c.cycle   = cycle + (column ? 2 : 1);
+    c.command = cycle;
+    c.bank    = bank;
+    c.partner = partner;
+    closings.push_back(c);
+  endtask
+
+  // Closings that count from this cycle on. Each resets the age of its own
+  // bank index and adds one to every other, and where two count from the
+  // same cycle the reset wins for both bank indexes.
+  task automatic apply_closings();
+    bit       closing [16];
+    int       count;
+    closing_t later [$];
+    count = 0;
+    for (int b = 0; b < 16; b++)
+      closing[b] = 0;
+    foreach (closings[i])
+      if (closings[i].cycle > cycle)
+        later.push_back(closings[i]);
+      else begin
+        if (!closing[closings[i].bank])
+          count++;
+        closing[closings[i].bank]             = 1;
+        index_closing_cycle[closings[i].bank] = closings[i].command;
+        index_tie_partner[closings[i].bank]   = closings[i].partner;
+        index_tie_counted[closings[i].bank]   = closings[i].command + 2;
+        if (closings[i].command > last_closing_cycle)
+          last_closing_cycle = closings[i].command;
+      end
+    closings = later;
+    if (count == 0)
+      return;
+    for (int b = 0; b < 16; b++)
+      if (closing[b])
+        index_age[b] = 0;
+      else
+        index_age[b] = (index_age[b] + count > RELEASE_CLOSINGS) ? RELEASE_CLOSINGS : index_age[b] + count;
+  endtask
 
   function automatic int row_slot_kind(logic [23:0] command);
     case (command[23:22])
@@ -423,7 +518,8 @@ module hbm_channel_model #(
         crossing_busy[s][b]      = bank_open[s][b] || bank_activating[s][b];
         crossing_precharge[s][b] = precharge_cycle[s][b];
         crossing_refresh[s][b]   = refresh_cycle[s][b];
-        crossing_owed[s][b]      = pair_outstanding(16 * s + b, outstanding);
+        crossing_owed[s][b]      = owed[16 * s + b];
+        crossing_recent[s][b]    = pair_recent(16 * s + b);
       end
   endtask
 
@@ -432,17 +528,18 @@ module hbm_channel_model #(
   // another activate or a PREA.
   task automatic close_crossing(int sid, int bank);
     limit_crossing_t c;
-    c.cycle     = crossing_cycle;
-    c.act_cycle = cycle;
-    c.sid       = sid;
-    c.bank      = bank;
-    c.barred    = crossing_owed[sid][bank];
-    c.row_kind  = crossing_row;
-    c.ready     = crossing_row != ROW_ACT23 && crossing_row != ROW_PREA &&
-                  crossing_cycle - crossing_precharge[sid][bank] >= t_rp &&
-                  crossing_cycle - crossing_refresh[sid][bank] >= t_rfc &&
-                  ((sid == crossing_act3_sid && bank == crossing_act3_bank) ||
-                   crossing_cycle - crossing_act3_cycle >= t_rrd);
+    c.cycle      = crossing_cycle;
+    c.act_cycle  = cycle;
+    c.sid        = sid;
+    c.bank       = bank;
+    c.owed       = crossing_owed[sid][bank];
+    c.still_owed = owed[16 * sid + bank];
+    c.row_kind   = crossing_row;
+    c.ready      = crossing_row != ROW_ACT23 && crossing_row != ROW_PREA &&
+                   crossing_cycle - crossing_precharge[sid][bank] >= t_rp &&
+                   crossing_cycle - crossing_refresh[sid][bank] >= t_rfc && !crossing_recent[sid][bank] &&
+                   ((sid == crossing_act3_sid && bank == crossing_act3_bank) ||
+                    crossing_cycle - crossing_act3_cycle >= t_rrd);
     for (int s = 0; s < 4; s++)
       if (crossing_busy[s][bank])
         c.ready = 0;
@@ -501,10 +598,12 @@ module hbm_channel_model #(
     if ((sid != last_act3_sid || bank != last_act3_bank) && cycle - last_act3_cycle < t_rrd)
       report($sformatf("ACT1 sid %0d bank %0d %0d cycles after ACT3 of another bank, tRRD %0d", sid, bank,
                        cycle - last_act3_cycle, t_rrd));
+    if (pair_recent(16 * sid + bank))
+      report($sformatf("ACT1 sid %0d bank %0d %0d cycles after the latest REFpb of its bank index, tRFC %0d", sid,
+                       bank, cycle - index_refresh_cycle[bank], t_rfc), "ACT1 to a recent pair");
     outstanding = refreshes_outstanding();
-    if (outstanding >= POSTPONE_LIMIT && pair_outstanding(16 * sid + bank, outstanding))
-      report($sformatf("ACT1 sid %0d bank %0d while its refresh is outstanding, %0d outstanding", sid, bank,
-                       outstanding), "ACT1 to a postponed pair");
+    if (outstanding >= POSTPONE_LIMIT && owed[16 * sid + bank])
+      activates_owed_at_limit++;
     if (crossing_open)
       close_crossing(sid, bank);
     if (!act_seen) begin
@@ -514,7 +613,7 @@ module hbm_channel_model #(
           report($sformatf("first ACT1 of the run with no PREA to sid %0d before it", s), "no PREA");
     end
     bank_activating[sid][bank] = 1;
-    bank_last_sid[bank]        = sid;
+    index_activated[bank]      = 1;
   endtask
 
   task automatic refresh_bank(int sid, int bank);
@@ -533,24 +632,43 @@ module hbm_channel_model #(
     if (!program_started || refi == 0)
       report($sformatf("REFpb to sid %0d bank %0d outside a run with refresh on", sid, bank), "stray refresh");
     else begin
+      int pair;
+      int lowest;
+      pair        = 16 * sid + bank;
       due         = program_start_cycle + longint'(refresh_count + 1) * refi;
       outstanding = refreshes_outstanding();
-      reason      = release_reason(sid, bank, outstanding);
-      if (16 * sid + bank != refresh_count % 64)
-        report($sformatf("refresh %0d of the run went to sid %0d bank %0d, expected pair %0d", refresh_count + 1,
-                         sid, bank, refresh_count % 64));
-      else if (cycle < due)
+      reason      = eligible_reason(pair, outstanding);
+      lowest      = lowest_eligible(outstanding);
+      if (cycle < due)
         report($sformatf("refresh %0d sent %0d cycles before it fell due", refresh_count + 1, due - cycle),
                "early refresh");
+      else if (!owed[pair])
+        report($sformatf("refresh %0d to sid %0d bank %0d, refreshed already in round %0d", refresh_count + 1, sid,
+                         bank, rounds + 1), "pair not owed");
+      else if (pair_recent(pair))
+        report($sformatf("refresh %0d to sid %0d bank %0d %0d cycles after the latest REFpb of its bank index",
+                         refresh_count + 1, sid, bank, cycle - index_refresh_cycle[bank]), "refresh to a recent pair");
       else if (reason == "")
-        report($sformatf("refresh %0d to sid %0d bank %0d sent with its bank in use, %0d outstanding", refresh_count + 1,
-                         sid, bank, outstanding), "refresh not released");
-      else if (reason == "at the limit")
+        report($sformatf("refresh %0d to sid %0d bank %0d not eligible (closed %0d, activated %0d, age %0d, own closing %0d and latest closing %0d cycles before), %0d outstanding",
+                         refresh_count + 1, sid, bank, index_closed(bank), index_activated[bank], index_age[bank],
+                         cycle - index_closing_cycle[bank], cycle - last_closing_cycle, outstanding), "refresh not eligible");
+      else if (lowest != pair)
+        report($sformatf("refresh %0d to sid %0d bank %0d while pair %0d was eligible", refresh_count + 1, sid, bank,
+                         lowest), "refresh not to the lowest pair");
+      if (reason == "at the limit")
         refreshes_at_limit++;
-      else if (reason == "behind its precharge" && last_precharge_tie)
-        refreshes_after_tie++;
-      if (due < refresh_cycle[sid][bank] + t_rfc + (t_rfc + 1) / 2)
-        refreshes_after_hold++;
+      else if (reason == "idle")
+        refreshes_idle++;
+      else if (reason == "released") begin
+        refreshes_released++;
+        if (index_tie_partner[bank] >= 0 && cycle >= index_tie_counted[bank])
+          refreshes_after_tie++;
+      end
+      for (int q = 0; q < pair; q++)
+        if (owed[q] && pair_recent(q) && index_closed(q % 16)) begin
+          refreshes_past_recent++;
+          break;
+        end
       if (outstanding > max_outstanding)
         max_outstanding = outstanding;
       if (cycle - due > max_refresh_lateness)
@@ -558,6 +676,23 @@ module hbm_channel_model #(
       if (trace)
         $display("%t lane %0d cycle %0d REFpb %0d to sid %0d bank %0d, %0d outstanding, %s", $realtime, LANE, cycle,
                  refresh_count + 1, sid, bank, outstanding, reason);
+
+      // rounds of 64, and the recent pairs of the bank index
+      if (cycle - index_refresh_cycle[bank] >= t_rfc)
+        for (int s = 0; s < 4; s++)
+          recent_bit[16 * s + bank] = 0;
+      recent_bit[pair]          = 1;
+      index_refresh_cycle[bank] = cycle;
+      if (owed[pair]) begin
+        owed[pair] = 0;
+        owed_count--;
+      end
+      if (owed_count == 0) begin
+        for (int q = 0; q < 64; q++)
+          owed[q] = 1;
+        owed_count = 64;
+        rounds++;
+      end
     end
     refresh_count++;
     refresh_cycle[sid][bank] = cycle;
@@ -586,6 +721,7 @@ module hbm_channel_model #(
       end else begin
         column_precharge_pair = -1;
         row_precharge_pair    = -1;
+        apply_closings();
         if (program_started && refi != 0 && !expect_idle &&
             refreshes_outstanding() >= POSTPONE_LIMIT && previous_outstanding < POSTPONE_LIMIT)
           open_crossing(refreshes_outstanding());
@@ -593,12 +729,14 @@ module hbm_channel_model #(
         if (crossing_open && crossing_cycle == cycle)
           crossing_row = row_slot_kind(wr_cmd);
         previous_outstanding = refreshes_outstanding();
-        if (column_precharge_pair >= 0 || row_precharge_pair >= 0)
-          last_precharge_tie = column_precharge_pair >= 0 && row_precharge_pair >= 0;
         if (column_precharge_pair >= 0)
-          last_precharge_pair = column_precharge_pair;
-        else if (row_precharge_pair >= 0)
-          last_precharge_pair = row_precharge_pair;
+          add_closing(column_precharge_pair % 16, 1, -1);
+        if (row_precharge_pair >= 0 && column_precharge_pair >= 0 &&
+            column_precharge_pair % 16 != row_precharge_pair % 16) begin
+          add_closing(row_precharge_pair % 16, 0, column_precharge_pair % 16);
+          tie_offset = cycle - program_start_cycle;
+        end else if (row_precharge_pair >= 0)
+          add_closing(row_precharge_pair % 16, 0, -1);
       end
     end
     row_kind[int'(cycle % HISTORY)] = $isunknown(wr_cmd) ? ROW_OTHER : row_slot_kind(wr_cmd);
@@ -643,8 +781,6 @@ module hbm_channel_model #(
       program_started     = 1;
       program_start_cycle = cycle;
       run_armed           = 0;
-      last_precharge_pair = -1;
-      last_precharge_tie  = 0;
     end
 
     // command word legality
@@ -791,8 +927,9 @@ module hbm_channel_model #(
             for (int b = 0; b < 16; b++) begin
               close_bank(sid, b, cycle, "PREA");
               precharge_cycle[sid][b] = cycle;
-              bank_last_sid[b]        = -1;
+              index_activated[b]      = 0;
             end
+            last_prea_cycle = cycle;
             prea_seen[sid] = 1;
           end
           SUB_REFPB: refresh_bank(sid, bank);
@@ -803,32 +940,27 @@ module hbm_channel_model #(
     endcase
   endtask
 
-  // The oldest outstanding refresh goes in the first row slot that is
-  // free of PREA, ACT2 and ACT3 once its bank is closed and it is
-  // released. It takes the slot ahead of an ACT1 at every tRRD. A pair
-  // refreshed late can fall due again while it is still barred by its
-  // last REFpb, for tRFC and the hold of up to half of tRFC after it.
+  // While a refresh is outstanding, a REFpb is expected in every row slot
+  // that is free of PREA, ACT2 and ACT3 where some pair is eligible. It
+  // takes the slot ahead of an ACT1 at every tRRD.
   task automatic check_refresh_sent();
     int     pair;
     int     outstanding;
     longint due;
-    string  reason;
     if (!program_started || refi == 0 || expect_idle)
       return;
     outstanding = refreshes_outstanding();
     if (outstanding <= 0 || missed_refresh == refresh_count)
       return;
-    pair   = refresh_count % 64;
-    due    = program_start_cycle + longint'(refresh_count + 1) * refi;
-    reason = release_reason(pair / 16, pair % 16, outstanding);
-    if (cycle - refresh_cycle[pair / 16][pair % 16] < t_rfc + (t_rfc + 1) / 2)
+    pair = lowest_eligible(outstanding);
+    if (pair < 0)
       return;
-    if (bank_closed(pair / 16, pair % 16) && reason != "") begin
-      missed_refresh = refresh_count;
-      missed_cycles.push_back(cycle);
-      missed_texts.push_back($sformatf("at %t refresh %0d of sid %0d bank %0d, due %0d cycles before, %s, not sent in a free row slot with its bank closed",
-                                       $realtime, refresh_count + 1, pair / 16, pair % 16, cycle - due, reason));
-    end
+    due            = program_start_cycle + longint'(refresh_count + 1) * refi;
+    missed_refresh = refresh_count;
+    missed_cycles.push_back(cycle);
+    missed_texts.push_back($sformatf("at %t refresh %0d, due %0d cycles before, not sent in a free row slot with sid %0d bank %0d eligible (%s)",
+                                     $realtime, refresh_count + 1, cycle - due, pair / 16, pair % 16,
+                                     eligible_reason(pair, outstanding)));
   endtask
 
   // The bench sees the end of a run only some cycles late, so a missed

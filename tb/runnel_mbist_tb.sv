@@ -1025,11 +1025,13 @@ module runnel_mbist_tb;
     end
   endtask
 
-  // Refresh lateness and the spacing of every bank over the program. A
+  // Refresh lateness and the spacing of every pair over the program. A
   // refresh is postponed at most until 24 are outstanding, 23 intervals
-  // after it fell due, and then waits for the banks of the outstanding
-  // pairs to close: the rest of a row visit from its ACT1, and tRP. Eight
-  // cycles more cover the row slots of an activate and a PRE ahead of it.
+  // after it fell due, and then waits until an owed pair is closed and not
+  // recent: the rest of a row visit from its ACT1 and tRP, or tRFC after a
+  // round boundary. Eight cycles more cover the row slots of an activate
+  // and a PRE ahead of it. Each pair is refreshed once a round, so its
+  // gap stays below two rounds and that lateness.
   task automatic check_refresh(int lane, int interval, longint from_cycle, longint to_cycle);
     refresh_event_t refreshes [$];
     longint         last [64];
@@ -1040,24 +1042,27 @@ module runnel_mbist_tb;
     longint         lateness;
     int             outstanding;
     int             at_limit;
-    int             held;
+    int             past_recent;
     if (lane == 0) begin
       refreshes   = u_phy0.refreshes;
       max_open    = u_phy0.max_open_cycles;
       lateness    = u_phy0.max_refresh_lateness;
       outstanding = u_phy0.max_outstanding;
       at_limit    = u_phy0.refreshes_at_limit;
-      held        = u_phy0.refreshes_after_hold;
+      past_recent = u_phy0.refreshes_past_recent;
     end else begin
       refreshes   = u_phy1.refreshes;
       max_open    = u_phy1.max_open_cycles;
       lateness    = u_phy1.max_refresh_lateness;
       outstanding = u_phy1.max_outstanding;
       at_limit    = u_phy1.refreshes_at_limit;
-      held        = u_phy1.refreshes_after_hold;
+      past_recent = u_phy1.refreshes_past_recent;
     end
-    late_bound = 23 * interval + 2 + max_open + int'(cfg.timing0[13:8]) + 8;
-    bound      = 64 * interval + late_bound;
+    late_bound = 2 + max_open + int'(cfg.timing0[13:8]);
+    if (late_bound < int'(cfg.refresh[25:16]))
+      late_bound = int'(cfg.refresh[25:16]);
+    late_bound = 23 * interval + late_bound + 8;
+    bound      = 128 * interval + late_bound;
     worst = 0;
     for (int p = 0; p < 64; p++)
       last[p] = from_cycle;
@@ -1071,13 +1076,13 @@ module runnel_mbist_tb;
     for (int p = 0; p < 64; p++)
       if (to_cycle - last[p] > worst)
         worst = to_cycle - last[p];
-    note($sformatf("lane %0d: %0d refreshes in %0d cycles, longest gap of one bank %0d (bound %0d), latest %0d cycles after due (bound %0d), at most %0d outstanding, %0d sent at the limit, %0d due while their pair was held",
+    note($sformatf("lane %0d: %0d refreshes in %0d cycles, longest gap of one bank %0d (bound %0d), latest %0d cycles after due (bound %0d), at most %0d outstanding, %0d sent at the limit, %0d past a recent pair",
                    lane, refreshes.size(), to_cycle - from_cycle, worst, bound, lateness, late_bound, outstanding,
-                   at_limit, held));
+                   at_limit, past_recent));
     if (lateness > late_bound)
       fail($sformatf("lane %0d: a refresh went %0d cycles after it fell due, bound %0d", lane, lateness, late_bound));
-    if (worst > bound)
-      fail($sformatf("lane %0d: a bank went %0d cycles without refresh, bound %0d", lane, worst, bound));
+    if (worst >= bound)
+      fail($sformatf("lane %0d: a pair went %0d cycles without refresh, bound below %0d", lane, worst, bound));
     if (refreshes.size() < (to_cycle - from_cycle - late_bound) / interval)
       fail($sformatf("lane %0d: %0d refreshes in %0d cycles at REFI_PB %0d", lane, refreshes.size(),
                      to_cycle - from_cycle, interval));
@@ -1587,9 +1592,12 @@ module runnel_mbist_tb;
         foreach (refreshes[i])
           if (refreshes[i].cycle >= events[window_first].cycle && refreshes[i].outstanding > most)
             most = refreshes[i].outstanding;
-      note($sformatf("lane %0d: at most %0d refreshes outstanding over passes 4 to 7", lane, most));
+      note($sformatf("lane %0d: at most %0d refreshes outstanding over passes 4 to 7, %0d released behind the sweep",
+                     lane, most, (lane == 0) ? u_phy0.refreshes_released : u_phy1.refreshes_released));
       if (most >= 24)
         fail($sformatf("lane %0d: %0d refreshes outstanding over passes 4 to 7", lane, most));
+      if (((lane == 0) ? u_phy0.refreshes_released : u_phy1.refreshes_released) == 0)
+        fail($sformatf("lane %0d: no refresh went to a bank index released behind the sweep", lane));
     end
     gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
     $display("FIGURE pc_gbps %0.2f", gbps);
@@ -2567,8 +2575,9 @@ module runnel_mbist_tb;
     check_refresh_run(16);
 
     // Banks 13 and 14 stay open for tRAS while refresh falls due every 7
-    // cycles, so refreshes wait for their banks and then go out back to
-    // back, also while the next bank of the same SID is still open.
+    // cycles. Pairs of the other bank indexes are idle and go at once, and
+    // the pairs of banks 13 and 14 wait until their bank index is closed
+    // and released.
     note("refresh behind open banks");
     default_settings();
     set_box(0, 1, 13, 14, 0, 7, 0, 1);
@@ -2581,6 +2590,9 @@ module runnel_mbist_tb;
     put(2, instr_end());
     write_settings();
     run_checked(1);
+    if (u_phy0.refreshes_idle == 0 || u_phy1.refreshes_idle == 0 || u_phy0.refreshes_released == 0 ||
+        u_phy1.refreshes_released == 0)
+      fail("refreshes of idle bank indexes and of released bank indexes were not both seen");
     test_refresh_limit();
     test_refresh_tie();
     test_precharge_closing();
@@ -2592,16 +2604,16 @@ module runnel_mbist_tb;
   endtask
 
   // Refreshes fall due every 7 cycles, while each row visit of a sweep over
-  // four banks of SID 0 lasts 256 cycles (64 columns of four reads). The
-  // refresh of a bank that the sweep has left waits until 24 are
-  // outstanding, which then bars the next activate of its pair, and one
-  // whose bank is open at that point waits for the visit to end. Some are
-  // so late that their pair falls due again while the last REFpb still
-  // holds it.
+  // the 16 banks of SID 0 lasts 256 cycles (64 columns of four reads). A
+  // bank index is released only for the four closings after its own, so
+  // the owed pairs run out of released bank indexes and refreshes reach
+  // the limit of 24. There they go to closed pairs that are not released.
+  // Near a round boundary the pairs refreshed last are owed again while
+  // still recent, and are passed over.
   task automatic test_refresh_limit();
     note("refresh postponed to the limit");
     default_settings();
-    set_box(0, 0, 0, 3, 0, 1, 0, 63);
+    set_box(0, 0, 0, 15, 0, 1, 0, 63);
     cfg.seed    = 32'h0024_0007;
     cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
     cfg.refresh = {6'b0, 10'd60, 16'd7};
@@ -2614,44 +2626,77 @@ module runnel_mbist_tb;
     run_checked(1);
     check_refresh_run(7);
     for (int lane = 0; lane < 2; lane++) begin
-      int     at_limit;
-      int     held;
-      longint lateness;
-      at_limit = (lane == 0) ? u_phy0.refreshes_at_limit : u_phy1.refreshes_at_limit;
-      held     = (lane == 0) ? u_phy0.refreshes_after_hold : u_phy1.refreshes_after_hold;
-      lateness = (lane == 0) ? u_phy0.max_refresh_lateness : u_phy1.max_refresh_lateness;
+      int at_limit;
+      int owed_activates;
+      int past_recent;
+      int released;
+      at_limit       = (lane == 0) ? u_phy0.refreshes_at_limit : u_phy1.refreshes_at_limit;
+      owed_activates = (lane == 0) ? u_phy0.activates_owed_at_limit : u_phy1.activates_owed_at_limit;
+      past_recent    = (lane == 0) ? u_phy0.refreshes_past_recent : u_phy1.refreshes_past_recent;
+      released       = (lane == 0) ? u_phy0.refreshes_released : u_phy1.refreshes_released;
+      note($sformatf("lane %0d: %0d refreshes released, %0d at the limit, %0d activates to owed pairs at the limit, %0d refreshes past a recent pair",
+                     lane, released, at_limit, owed_activates, past_recent));
       if (at_limit == 0)
         fail($sformatf("lane %0d: no refresh went at the limit", lane));
-      if (lateness <= 23 * 7)
-        fail($sformatf("lane %0d: no refresh waited past the limit, latest %0d cycles after due", lane, lateness));
-      if (held == 0)
-        fail($sformatf("lane %0d: no refresh fell due while its pair was held", lane));
+      if (past_recent == 0)
+        fail($sformatf("lane %0d: no refresh passed over a recent pair", lane));
     end
   endtask
 
-  // The last visit of the write and read element ends with RD, because tWR
-  // has not passed since its WR, and gets its PRE tWR after that WR. The
-  // first visit of the read element, tWR - tWTR reads long, closes with
-  // RDA in the same cycle, and the refresh of its pair, due while it was
-  // open, must follow that RDA.
-  task automatic test_refresh_tie();
-    note("refresh behind an RDA in the cycle of a PRE");
+  // Element 0 writes and reads each address going down, so its last visit,
+  // bank 0, ends with RD and gets its PRE tWR after its last WR. Element 1
+  // reads going down from bank 15, and its first visit, tWR - tWTR reads
+  // long, closes with RDA in the cycle of that PRE. The PRE counts one
+  // cycle ahead of the RDA, so bank index 0 restarts from age 0 and then
+  // counts the RDA. Bank 0 was busy from its first activate, so pair 0 is
+  // still owed, and the single refresh of the run must go to it when it
+  // falls due from tRP after the PRE until the fourth RDA counts, 50
+  // cycles after it. A run with refresh off gives the cycle of the PRE,
+  // and the intervals place the refresh 5, 25, 49 and 50 cycles after it.
+  // In the last, bank index 0 is no longer released.
+  localparam int TIE_DELAYS [4] = '{5, 25, 49, 50};
+
+  task automatic refresh_tie_run(int interval);
     default_settings();
-    set_box(0, 0, 0, 1, 0, 0, 0, 5);
-    cfg.seed    = 32'h0000_7E1E;
-    cfg.timing0 = {2'b0, 6'd14, 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    set_box(0, 0, 0, 15, 0, 0, 0, 15);
+    cfg.seed    = 32'h0000_7E1E + 32'(interval);
+    cfg.timing0 = {2'b0, 6'd24, 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
     cfg.timing1 = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd8, 2'b0, 6'(RESET_TRTW)};
-    cfg.refresh = {6'b0, 10'd60, 16'd150};
+    cfg.refresh = {6'b0, 10'd60, 16'(interval)};
     new_program();
-    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_W0, OP_R0));
-    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
-    put(2, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
-    put(3, instr_end());
+    put(0, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 2, OP_W0, OP_R0));
+    put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
     clear_faults();
     write_settings();
     run_checked(1);
-    if (u_phy0.refreshes_after_tie == 0 || u_phy1.refreshes_after_tie == 0)
-      fail("no refresh followed an RDA in the cycle of a PRE");
+  endtask
+
+  task automatic test_refresh_tie();
+    int     hits [2];
+    longint tie;
+    note("refresh behind a PRE in the cycle of an RDA, refresh off");
+    refresh_tie_run(0);
+    tie     = u_phy0.tie_offset;
+    hits[0] = 0;
+    hits[1] = 0;
+    if (tie < 0 || u_phy1.tie_offset != tie)
+      fail($sformatf("no PRE in the cycle of an RDA, or in different cycles on the lanes (%0d and %0d)", tie,
+                     u_phy1.tie_offset));
+    else
+      foreach (TIE_DELAYS[k]) begin
+        note($sformatf("refresh due %0d cycles after a PRE in the cycle of an RDA", TIE_DELAYS[k]));
+        refresh_tie_run(int'(tie) + TIE_DELAYS[k]);
+        hits[0] += u_phy0.refreshes_after_tie;
+        hits[1] += u_phy1.refreshes_after_tie;
+      end
+    for (int lane = 0; lane < 2; lane++) begin
+      note($sformatf("lane %0d: %0d refreshes to a bank index closed by PRE in the cycle of an RDA", lane,
+                     hits[lane]));
+      if (hits[lane] != 3)
+        fail($sformatf("lane %0d: %0d refreshes of 3 went to a bank index closed in the cycle of another closing",
+                       lane, hits[lane]));
+    end
   endtask
 
   // Rows of bank 0 closed at tRAS 30 and 31. The box holds bank 0 alone,
@@ -2703,21 +2748,22 @@ module runnel_mbist_tb;
       fail("no row closed by PRE in the tRAS 30 and 31 cases");
   endtask
 
-  // A row-fast read sweep of one SID keeps an activate ready nearly every
-  // third cycle, while the refreshes of its pairs wait for the limit of 24.
+  // A column-fast read sweep over the 16 banks of SID 0, with row visits of
+  // 256 cycles, takes refreshes to the limit of 24 (as in the limit case).
   // Each time the 24th falls due, the first ACT1 after it is looked at. The
   // case needs one on each lane that every timing rule allowed in that
-  // very cycle, to a pair owed a refresh. That ACT1 must not go in the
-  // cycle, and the REFpb of the oldest refresh goes first where its bank
-  // is closed (the channel model's checks).
+  // very cycle, to a pair owed a refresh, and one such ACT1 sent before
+  // the REFpb of its pair, since the limit bars no activate. The REFpb of
+  // the lowest eligible pair takes the cycle where one exists (the channel
+  // model's checks).
   task automatic test_limit_crossing();
-    int ready_barred [2];
-    int ready_free [2];
+    int ready_owed [2];
+    int ahead [2];
     int total [2];
     for (int lane = 0; lane < 2; lane++) begin
-      ready_barred[lane] = 0;
-      ready_free[lane]   = 0;
-      total[lane]        = 0;
+      ready_owed[lane] = 0;
+      ahead[lane]      = 0;
+      total[lane]      = 0;
     end
     for (int variant = 0; variant < 6; variant++) begin
       int t_rrd;
@@ -2726,14 +2772,14 @@ module runnel_mbist_tb;
       interval = 7 + variant % 3;
       note($sformatf("activate ready as the 24th refresh falls due, tRRD %0d, REFI_PB %0d", t_rrd, interval));
       default_settings();
-      set_box(0, 0, 0, 15, 0, 7, 0, 1);
+      set_box(0, 0, 0, 15, 0, 0, 0, 63);
       cfg.seed    = 32'h0024_0000 + 32'(variant);
-      cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'd30, 2'b0, 6'd4, 2'b0, 6'd4};
+      cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
       cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
       cfg.refresh = {6'b0, 10'd60, 16'(interval)};
       new_program();
-      put(0, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_W0));
-      put(1, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_R0));
+      put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+      put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R0, OP_R0, OP_R0, OP_R0));
       put(2, instr_end());
       clear_faults();
       write_settings();
@@ -2744,25 +2790,25 @@ module runnel_mbist_tb;
         crossings = (lane == 0) ? u_phy0.crossings : u_phy1.crossings;
         foreach (crossings[i]) begin
           total[lane]++;
-          if (crossings[i].ready && crossings[i].barred) begin
-            if (ready_barred[lane] < 2)
-              note($sformatf("lane %0d: 24th refresh due in cycle %0d, ACT1 sid %0d bank %0d ready and barred, sent in cycle %0d, row slot kind %0d in the cycle",
+          if (crossings[i].ready && crossings[i].owed) begin
+            if (ready_owed[lane] < 2)
+              note($sformatf("lane %0d: 24th refresh due in cycle %0d, ACT1 sid %0d bank %0d ready and owed, sent in cycle %0d %s its REFpb, row slot kind %0d in the cycle",
                              lane, crossings[i].cycle, crossings[i].sid, crossings[i].bank, crossings[i].act_cycle,
-                             crossings[i].row_kind));
-            ready_barred[lane]++;
-            if (crossings[i].act_cycle == crossings[i].cycle || crossings[i].row_kind == ROW_ACT1)
-              fail($sformatf("lane %0d: ACT1 to a barred pair in cycle %0d, as the 24th refresh fell due", lane,
-                             crossings[i].cycle));
-          end else if (crossings[i].ready)
-            ready_free[lane]++;
+                             crossings[i].still_owed ? "before" : "after", crossings[i].row_kind));
+            ready_owed[lane]++;
+            if (crossings[i].still_owed)
+              ahead[lane]++;
+          end
         end
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
-      note($sformatf("lane %0d: %0d crossings of the limit, %0d with an ACT1 ready to a barred pair, %0d to a free pair",
-                     lane, total[lane], ready_barred[lane], ready_free[lane]));
-      if (ready_barred[lane] == 0)
-        fail($sformatf("lane %0d: no ACT1 to a barred pair was ready as the 24th refresh fell due", lane));
+      note($sformatf("lane %0d: %0d crossings of the limit, %0d with an ACT1 ready to an owed pair, %0d of them sent before its REFpb",
+                     lane, total[lane], ready_owed[lane], ahead[lane]));
+      if (ready_owed[lane] == 0)
+        fail($sformatf("lane %0d: no ACT1 to an owed pair was ready as the 24th refresh fell due", lane));
+      else if (ahead[lane] == 0)
+        fail($sformatf("lane %0d: every ACT1 ready to an owed pair at the limit waited for its REFpb", lane));
     end
   endtask
 

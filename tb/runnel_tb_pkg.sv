@@ -516,16 +516,27 @@ package runnel_tb_pkg;
   } refresh_event_t;
 
   // the first ACT1 at or after a cycle in which the 24th outstanding
-  // refresh fell due, and whether it could have gone in that cycle
+  // refresh fell due, whether it could have gone in that cycle, and whether
+  // its pair was owed a refresh then and at the ACT1
   typedef struct {
     longint cycle;
     longint act_cycle;
     int     sid;
     int     bank;
     bit     ready;
-    bit     barred;
+    bit     owed;
+    bit     still_owed;
     int     row_kind;
   } limit_crossing_t;
+
+  // a closing of a bank index and the cycle from which refreshes count it,
+  // with the bank index of an RDA or WRA in the cycle of a PRE
+  typedef struct {
+    longint cycle;
+    longint command;
+    int     bank;
+    int     partner;
+  } closing_t;
 
   typedef struct {
     real          due_ns;
