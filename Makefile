@@ -6,7 +6,8 @@
 TOP       := runnel_mbist
 BUILD     := build/flow
 FLOW_HOME ?= /opt/orfs/flow
-SDC       := constraints/func.sdc
+SDC       := constraints/func_1300.sdc
+SDC_FILES := $(SDC) constraints/func_common.sdc
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL)),)
@@ -61,14 +62,14 @@ $(INPUTS)/$(1).sha256: $(2) FORCE
 endef
 $(shell mkdir -p $(INPUTS))
 
-SYNTH_INPUTS     := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC) flow/config.mk \
+SYNTH_INPUTS     := $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC_FILES) flow/config.mk \
                     flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv \
                     flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/views.tcl
-CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC) flow/check_place.tcl
+CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC_FILES) flow/check_place.tcl
 EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
-CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/cts.tcl flow/post_cts.tcl
+CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := $(RESULTS)/4_cts.odb flow/config.mk
 FINAL_INPUTS     := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final.tcl
 GDS_INPUTS       := $(RESULTS)/6_final.def flow/config.mk
@@ -104,7 +105,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(INPUTS)/floorplan.sha256
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	@grep -h "^Outline:\|^Keep-out:\|^Macro \|^Pins:\|^Scan swap:" $(LOGS)/2_*.log
 
@@ -154,7 +155,7 @@ $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc &: $(INPUTS)/route.sha256
 # in shift mode first and then in the functional mode, because the flow's
 # repairs before it see only the functional constraints.
 SHIFT_SDC  := constraints/shift.sdc
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC) $(SHIFT_SDC) flow/config.mk flow/eco.tcl
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC_FILES) $(SHIFT_SDC) flow/config.mk flow/eco.tcl
 $(eval $(call content,eco,$(ECO_INPUTS),$(PNR_EXE) $(PNR_ECO_SETTINGS)))
 
 # $(call eco_run,VARIANT,MODE,INPUT,OUTPUT,SETTINGS)
@@ -277,16 +278,13 @@ targets: $(RESULTS)/3_place.def
 # The own checks measure what the sign-off command does not: floorplan and
 # scan targets, feed points, threshold mix and utilization, clock and lane
 # skew, scan shift through every chain, the four-state reset check and the
-# hand-off views. Each runs even when one before it fails.
-OWN_CHECKS := targets feed-points-check layout-figures clock-report scan-shift reset-x views
-
-# Release 1.1 keeps release 1.0's placement outside the ECO's cells, which
-# the frozen check holds, so the placed-layout target check has nothing
-# new to judge there.
-ECO_OWN_CHECKS := feed-points-check layout-figures clock-report scan-shift reset-x views
+# hand-off views. Each runs even when one before it fails. The clock report
+# and the views depend on the grade's constraints and run at both grades.
+OWN_CHECKS   := targets feed-points-check layout-figures scan-shift reset-x
+GRADE_CHECKS := clock-report views
 
 signoff: gds
-	OWN_CHECKS='$(OWN_CHECKS)' ECO_OWN_CHECKS='$(ECO_OWN_CHECKS)' bash scripts/signoff.sh
+	OWN_CHECKS='$(OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
 
 # ============================================================================
 # Continuous integration and cleaning
@@ -305,20 +303,29 @@ ci:
 # Own checks of the routed layout
 # ============================================================================
 
-# The own checks and the hand-off views read release 1.0's layout, or with
-# CHECK_VARIANT=refresh the layout of the refresh ECO, each into build
-# folders of its own.
-CHECK_VARIANT ?= base
-CHECK_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
-CHECK_DIR     := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))
-CHECK_RELEASE := $(if $(filter base,$(CHECK_VARIANT)),1.0,1.1)
+# The own checks read the routed layout of the release. The clock report
+# and the hand-off views take the constraints of one speed grade, 1300 by
+# default or CHECK_GRADE=1125, each into build folders of its own.
+CHECK_GRADE     ?= 1300
+CHECK_RESULTS   := $(RESULTS)
+CHECK_DIR       := build$(if $(filter 1125,$(CHECK_GRADE)),/grade_1125)
+CHECK_SDC       := constraints/func_$(CHECK_GRADE).sdc
+CHECK_SDC_FILES := $(CHECK_SDC) constraints/func_common.sdc
+CHECK_RELEASE   := 2.0
+CHECK_CHAIN_LOG := $(LOGS)/3_3_place_gp.log
 
-# Log that lists the scan chains as stitched: placement for release 1.0,
-# the functional ECO, which adds flops to the chains, for the refresh ECO
-CHECK_CHAIN_LOG := $(if $(filter base,$(CHECK_VARIANT)),$(LOGS)/3_3_place_gp.log,$(BUILD)/logs/asap7/$(TOP)/$(CHECK_VARIANT)/5_5_refresh.log)
+# Design description of the 1.125 GHz grade for its sign-off: the committed
+# one with that grade's clock periods.
+GRADE_1125_DESIGN := build/grade_1125/design.json
+
+.PHONY: design-1125
+design-1125: $(GRADE_1125_DESIGN)
+
+$(GRADE_1125_DESIGN): design.json scripts/design_grade.py
+	@mkdir -p $(@D)
+	python3 scripts/design_grade.py design.json 0.888 constraints/func_1125.sdc $@
 
 include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk
 include mk/clock_report.mk
-include mk/eco.mk

@@ -31,18 +31,18 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "rclk0",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "rclk1",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "pclk",
@@ -100,7 +100,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1300.sdc"
     ]
   },
   "goal": {

@@ -21,7 +21,7 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
 =============== ====== ===== ============ =========================================
 Port            Dir    Width Clock        Function
 =============== ====== ===== ============ =========================================
-clk_core        in     1                  core clock, 1.125 GHz
+clk_core        in     1                  core clock, 1.125 or 1.3 GHz
 rst_core_n      in     1     async        core reset, active low
 pclk            in     1                  APB clock, 100 MHz
 presetn         in     1     async        APB reset, active low
@@ -69,38 +69,43 @@ chains are stitched after placement.
 2 Clocks
 ========
 
-The clocks at the ports are listed below. All logic works on rising edges.
+The clocks at the ports are listed below. All logic works on rising edges. The
+block comes in two speed grades, in which the PHY runs 4.5 or 5.2 Gb/s per pin
+in a 1:4 gear. T is the core period of the grade, 888 ps at 1.125 GHz and
+769 ps at 1.3 GHz.
 
 =========== ========== ======================================================
 Clock       Period     Source and relation
 =========== ========== ======================================================
-clk_core    888 ps     die PLL
-rclk0/1     888 ps     PHY, same frequency as clk_core, unknown constant phase
-wclk0/1     888 ps     clk_core through a clock gate held enabled (divide by 1)
+clk_core    T          die PLL
+rclk0/1     T          PHY, same frequency as clk_core, unknown constant phase
+wclk0/1     T          clk_core through a clock gate held enabled (divide by 1)
 pclk        10 ns      APB clock, asynchronous to all others
 =========== ========== ======================================================
 
 The write lane outputs are launched by clk_core and timed against the forwarded
-clock at the pins. Each of the 168 outputs of lane L lies within +/-40 ps of the
-rising edge of wclkL at the pins. wclkL follows clk_core from the second rising
-edge of clk_core after power-up, during every reset too, because the enable of
-its clock gate comes from a flop without reset that loads 1 on every edge.
+clock at the pins. Each of the 168 outputs of lane L lies within +/-40 ps of
+the rising edge of wclkL at the pins, at both grades. wclkL follows clk_core
+from the second rising edge of clk_core after power-up, during every reset too,
+because the enable of its clock gate comes from a flop without reset that loads
+1 on every edge.
 
 The PHY launches rdL_data and rdL_valid on a rising edge of rclkL. They arrive
-within +/-60 ps of that edge at the pins and are captured on the next rising
-edge. rdL_valid marks each cycle that carries a read word.
+within +/-60 ps of that edge at the pins, at both grades, and are captured on
+the next rising edge. rdL_valid marks each cycle that carries a read word.
 
-APB inputs and outputs have 4.5 ns of external delay against pclk, and the repair
-stream ports 445 ps against clk_core. Both count from the mean clock arrival at
-the registers.
+APB inputs and outputs have 4.5 ns of external delay against pclk. The repair
+stream ports have half a period of external delay against clk_core, 445 ps at
+1.125 GHz and 384 ps at 1.3 GHz. Both count from the mean clock arrival at the
+registers.
 
 The integration must meet these assumptions:
 
 - rclk0 and rclk1 run whenever clk_core runs, at exactly its frequency.
 - The PHY returns the word of every read, in issue order, one word per rdL_valid
   cycle. The round trip from a read at wrL_cmd to its word at rdL_valid is at
-  most 50 clk_core cycles for full read rate, and less than 240 cycles in every
-  case.
+  most 50 clk_core cycles for full read rate (44 ns at 1.125 GHz, 38 ns at
+  1.3 GHz), and less than 240 cycles in every case.
 - The PHY ignores an activate that a core reset has cut short (section 4.2).
 - After power-up, software clears the repair maps (CONTROL.clear_maps) before it
   sets FUSE_ENABLE.
@@ -298,30 +303,17 @@ time for which its pairs stay recent: the four REFpb of one bank index in a
 round come at least one cycle apart, and each restarts the tRFC count of all
 four, so the pairs of a bank index stay recent for at least tRFC + 3 cycles
 after the first of them. With 64*REFI_PB of tRFC + 2 or less the outstanding
-count can grow without bound on an idle stack. Outside this range every timing rule is still kept, but refreshes fall
-behind their schedule, and with REFI_PB = 1 no row slot is left for activates.
+count can grow without bound on an idle stack. Outside this range every timing
+rule is still kept, but refreshes fall behind their schedule, and with
+REFI_PB = 1 no row slot is left for activates.
 
-4.2.1 Refresh in release 1.0
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+4.2.1 Release history
+^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.0 keeps the schedule, the outstanding count and the limit of 24 but
-sends its refreshes in pair order: the k-th refresh of a run goes to pair
-(k - 1) mod 64. The oldest outstanding refresh is sent in the first free row
-slot at or after it falls due in which its bank is closed, its pair is at
-least tRFC after its last REFpb, and one of these conditions holds:
-
-- Its bank is idle: the bank index was last activated under another SID, or
-  not at all since the PREA of the program.
-- Its pair is the pair of the latest PRE, RDA or WRA of the run. An RDA or WRA
-  in the same cycle as a PRE counts as the later of the two.
-- 24 or more refreshes are outstanding.
-
-A due refresh bars ACT1 to its pair only while 24 or more refreshes are
-outstanding. After its REFpb a pair stays barred for tRFC and may be held for
-up to ceil(tRFC/2) cycles more. A refresh is sent at most 23*REFI_PB cycles
-after it falls due, plus the time that the banks of the outstanding pairs then
-take to close, which is the rest of the row visits already activated on them
-and tRP.
+Release 1.0 sent the k-th refresh of a run to pair (k - 1) mod 64, to an idle
+bank or right behind the precharge of its own pair, which held four sweeps of
+section 5.4 at about 152 to 157 Gb/s (Runnel-MBIST design review, rows V1 and
+V2). Release 1.1 replaced that order with the rule above.
 
 4.3 Timing rules
 ----------------
@@ -376,8 +368,8 @@ tRRD            Order
 
 An ACT1 is ready when it can be sent in that cycle, every rule of section 4.3
 and the bar of a recent pair (section 4.2) included. With tRRD of 2 or more,
-every activate leaves a free row slot after its ACT3, which the PRE then takes. With a shorter tRRD the PRE goes first so that it is
-not starved.
+every activate leaves a free row slot after its ACT3, which the PRE then takes.
+With a shorter tRRD the PRE goes first so that it is not starved.
 
 4.5 Write data and read return
 ------------------------------
@@ -512,16 +504,21 @@ read over one column and 16 banks with tRCD 4, tRP 4, tRAS 63 and tRRD 1 takes
 --------------
 
 The throughput of a lane is its 144-bit accesses per clk_core cycle, reads and
-writes alike, over a steady window, times 144 bits, times 1.125 GHz. For a read
-element the accesses are the compared words. A LOOP runs the element for enough
-passes that the figure settles against the refresh schedule, and the window is
-the last half of the passes, from the first access of its first pass to the
-last access of the run. Each figure is taken as the lower of the two lanes.
+writes alike, over a steady window, times 144 bits, times the clk_core
+frequency of the grade. One access per cycle is 162 Gb/s at 1.125 GHz and
+187.2 Gb/s at 1.3 GHz. For a read element the accesses are the compared words.
+A LOOP runs the element for enough passes that the figure settles against the
+refresh schedule, and the window is the last half of the passes, from the first
+access of its first pass to the last access of the run. Each figure is taken as
+the lower of the two lanes.
 
 The measurements printed by the workload run of the testbench are listed below.
-Unless the table says otherwise, each uses the reset values of TIMING0, TIMING1
-and REFRESH and a single-read element (R), column-fast and going up, over the
-box of SID 0, banks 0 to 15, rows 0 to 3 and columns 0 to 63.
+The testbench counts accesses per cycle and prints them times 144 bits at
+1.125 GHz, so at 1.3 GHz each figure is the printed one times 1.3/1.125, and a
+printed 162 Gb/s is 187.2 Gb/s. Unless the table says otherwise, each uses the
+reset values of TIMING0, TIMING1 and REFRESH and a single-read element (R),
+column-fast and going up, over the box of SID 0, banks 0 to 15, rows 0 to 3 and
+columns 0 to 63.
 
 ==================================== ====================================================
 Testbench line                       Sweep and settings
@@ -539,10 +536,10 @@ Testbench line                       Sweep and settings
 ``FIGURE pc_gbps_refi48``            REFI_PB = 48
 ==================================== ====================================================
 
-The goal of at least 162 Gb/s, one access per cycle, applies to pc_gbps with
-refresh on. Every other sweep in the table has a section 5.3 rate of one
-access per cycle too, and the refresh rule of section 4.2 keeps it whenever the
-three conditions below hold.
+The goal of one access per cycle, at least 162 Gb/s at 1.125 GHz and 187.2 Gb/s
+at 1.3 GHz, applies to pc_gbps with refresh on. Every other sweep in the table
+has a section 5.3 rate of one access per cycle too, and the refresh rule of
+section 4.2 keeps it whenever the three conditions below hold.
 
 5.4.1 Throughput condition
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -585,22 +582,23 @@ The figures for the measured sweeps are derived below. T is 64 cycles and G is
 and write sweep. The predictions are those of the reference model (one lane, no data
 path, section 5.3 timing, the bank state updated in the cycle of each command,
 the lookahead counted exactly and the passes run back to back), for the
-rule of section 4.2 and for the rule of release 1.0 (section 4.2.1). Every
-one of these sweeps closes its rows with RDA, so q is 0.
+rule of section 4.2. Every one of these sweeps closes its rows with RDA, so q
+is 0. The timing values are cycles, so the table holds at either grade in
+accesses per cycle, and the predicted figures are given at 1.125 GHz.
 
-===================== ============== ============ ============ ============= ============ ============
-Sweep                 (B - 5)*T,     row slots    B*T + tRP,   most          predicted,   predicted,
-                      tRFC + G       per visit    23*REFI_PB   outstanding   Gb/s         Gb/s (1.0)
-===================== ============== ============ ============ ============= ============ ============
-pc_gbps               704, 225       3.9 of 64    1,036, 1,564 9             162.00       162.00
-pc_gbps_refresh_off   (no refresh)   3 of 64      (none)       0             162.00       162.00
-pc_gbps_four_sids     704, 225       3.9 of 64    1,036, 1,564 9             162.00       162.00
-pc_gbps_down          704, 225       3.9 of 64    1,036, 1,564 11            162.00       157.21
-pc_gbps_read_write    1,408, 226     4.9 of 128   2,060, 1,564 18            162.00       152.47
-pc_gbps_sid_fastest   704, 225       3.9 of 64    1,036, 1,564 9             162.00       152.47
-pc_gbps_refi34        704, 225       4.9 of 64    1,036, 782   19            162.00       152.51
-pc_gbps_refi48        704, 225       4.3 of 64    1,036, 1,104 5             162.00       162.00
-===================== ============== ============ ============ ============= ============ ============
+===================== ============== ============ ============ ============= ============
+Sweep                 (B - 5)*T,     row slots    B*T + tRP,   most          predicted,
+                      tRFC + G       per visit    23*REFI_PB   outstanding   Gb/s
+===================== ============== ============ ============ ============= ============
+pc_gbps               704, 225       3.9 of 64    1,036, 1,564 9             162.00
+pc_gbps_refresh_off   (no refresh)   3 of 64      (none)       0             162.00
+pc_gbps_four_sids     704, 225       3.9 of 64    1,036, 1,564 9             162.00
+pc_gbps_down          704, 225       3.9 of 64    1,036, 1,564 11            162.00
+pc_gbps_read_write    1,408, 226     4.9 of 128   2,060, 1,564 18            162.00
+pc_gbps_sid_fastest   704, 225       3.9 of 64    1,036, 1,564 9             162.00
+pc_gbps_refi34        704, 225       4.9 of 64    1,036, 782   19            162.00
+pc_gbps_refi48        704, 225       4.3 of 64    1,036, 1,104 5             162.00
+===================== ============== ============ ============ ============= ============
 
 For pc_gbps_read_write and pc_gbps_refi34 the estimate of the third condition
 does not hold, and the model finds at most 18 and 19 refreshes outstanding.
@@ -613,11 +611,11 @@ Refreshes then go in front of the sweep, and one pass of pc_gbps alone takes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An element whose section 5.3 rate R is below one access per cycle cannot reach
-162 Gb/s, with refresh on or off, because its throughput is at most
-R * 144 * 1.125 GHz. Examples are two operations per address at the reset
-tRTW and tWTR (R = 1/6, 27 Gb/s), row-fast order (R = 1/6 at the reset values
-over 16 banks, 27 Gb/s) and boxes of few banks or few columns, where the bank
-cycle P or the row slot limits R.
+one access per cycle, with refresh on or off, because its throughput is at most
+R * 144 * f, with f the clk_core frequency. Examples are two operations per
+address at the reset tRTW and tWTR (R = 1/6, 27 Gb/s at 1.125 GHz), row-fast
+order (R = 1/6 at the reset values over 16 banks) and boxes of few banks or few
+columns, where the bank cycle P or the row slot limits R.
 
 Where the throughput condition fails, a REFpb can bar the ACT1 of a pair of its
 bank index. The column slot then waits at most tRFC + G cycles for each REFpb,
@@ -627,13 +625,13 @@ most D = tRFC + G + q - (B - 5)*T when that is smaller. Only REFpbs to the B ban
 indexes of the box can cost, which are B/16 of all REFpbs, so the throughput is
 at least
 
-  R * (1 - (B/16) * D / REFI_PB) * 144 * 1.125 GHz
+  R * (1 - (B/16) * D / REFI_PB) * 144 * f
 
-with D = min(tRFC + G + q, max(0, tRFC + G + q - (B - 5)*T)). For a single read over
-one bank and 64 columns at the reset values (R = 64/89, T = 89, G = 63) the
-bound is 90.5 Gb/s against 116.5 Gb/s with refresh off. The bound is empty for
-row-fast sweeps over many banks at the reset values, whose visits of 6 cycles
-give a lead G of 270 cycles.
+with D = min(tRFC + G + q, max(0, tRFC + G + q - (B - 5)*T)). For a single read
+over one bank and 64 columns at the reset values (R = 64/89, T = 89, G = 63)
+the bound is 90.5 Gb/s against 116.5 Gb/s with refresh off, at 1.125 GHz. The
+bound is empty for row-fast sweeps over many banks at the reset values, whose
+visits of 6 cycles give a lead G of 270 cycles.
 
 6 Backgrounds
 =============
@@ -916,6 +914,10 @@ PROG_START          [5:0]     first instruction
 PROGRAM[i]          [26:0]    instruction, read back corrected
 =================== ========= ==================================================
 
+The reset values of TIMING0, TIMING1 and REFRESH are cycles at 1.125 GHz. At
+1.3 GHz software writes the values of the grade before the first run
+(Runnel-MBIST specification, section 10.6).
+
 The bits of STATUS from 4 to 18 and SELFTEST_RESULT are sticky. They are cleared
 at start and by a core reset, and log_full_L and tsvL also by clear_counts. The
 bits per lane are set as described in section 7.
@@ -969,13 +971,13 @@ read back but has no effect.
 --------------
 
 The APB port takes one transfer at a time, with a setup phase and an access
-phase. The access phase lasts at least one wait state, because every transfer is
-passed to clk_core and back. While pclk and clk_core run and neither reset is
-asserted, every transfer completes within 16 pclk cycles of its setup phase,
+phase. The access phase lasts at least one wait state, because every transfer
+is passed to clk_core and back. While pclk and clk_core run and neither reset
+is asserted, every transfer completes within 16 pclk cycles of its setup phase,
 with one exception. A read of the program store while the self-test marches
-waits for the end of the march, at most about 2,560 clk_core cycles (2.3 us),
-and completes within 250 pclk cycles. apb_prdata is 0 on writes and on every
-transfer that ends with PSLVERR.
+waits for the end of the march, at most about 2,560 clk_core cycles (2.3 us at
+1.125 GHz, 2.0 us at 1.3 GHz), and completes within 250 pclk cycles. apb_prdata
+is 0 on writes and on every transfer that ends with PSLVERR.
 
 Reads are always served, busy or not. A read returns the value at the cycle in
 which clk_core reads it.

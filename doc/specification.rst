@@ -7,10 +7,12 @@ die. It runs a programmed march algorithm on both pseudo-channels at once,
 writes and reads one 144-bit word per pseudo-channel per clk_core cycle through
 the channel PHY, compares every returned word with regenerated expected data,
 logs the failing words, gives every failing row a spare row and streams the
-repairs to the fuse controller of the die. The block is implemented in ASAP7 at
-1.125 GHz as one flat hardened block, ``runnel_mbist``, which the die places
-sixteen times. What can be seen at its ports and registers is given in the
-Runnel-MBIST interface document, which this document does not repeat.
+repairs to the fuse controller of the die. The block is implemented in ASAP7 as
+one flat hardened block, ``runnel_mbist``, which the die places sixteen times.
+It is built for two speed grades, 1.125 GHz and 1.3 GHz (section 10), and one
+layout is signed off at both. What can be seen at its ports and registers is
+given in the Runnel-MBIST interface document, which this document does not
+repeat.
 
 
 1 Function
@@ -29,8 +31,9 @@ the run the new repairs are committed, or discarded when the run or the lane
 cannot be trusted, and the fuse streamer sends every committed, unsent repair to
 the fuse controller.
 
-Each pseudo-channel sustains one 144-bit access per cycle, which is 162 Gb/s
-and matches 36 pins at 4.5 Gb/s. The datapath of pseudo-channel L is lane L.
+Each pseudo-channel sustains one 144-bit access per cycle. That is 162 Gb/s at
+1.125 GHz, matching 36 pins at 4.5 Gb/s, and 187.2 Gb/s at 1.3 GHz, matching
+36 pins at 5.2 Gb/s. The datapath of pseudo-channel L is lane L.
 Lane 0 serves pseudo-channel 0 and lane 1 pseudo-channel 1.
 
 
@@ -104,18 +107,19 @@ order, each word that leaves the FIFO pops one tag.
 2.3 Receive FIFO depth
 ----------------------
 
-The FIFO has no back-pressure, so its depth D must cover the time from the write
-of an entry to its read at every rclk phase. In clk_core cycles of 888 ps, the
-word is captured one rclk edge after the PHY launches it and written into its
-entry on the next rclk edge, which also advances the Johnson-coded write
-pointer. The pointer then reaches the first synchronizer flop within one cycle,
-or two when that flop resolves late, passes the second flop in one more cycle,
-and the entry is read into the received-word register one cycle after that. An
-entry is therefore read at most 4 cycles after its write, and it is overwritten
-D cycles after its write at the earliest. Depth 4 leaves no margin at the worst
-phase, depth 6 leaves two cycles (1.78 ns) for jitter and phase drift, and
-depth 8 leaves four (3.55 ns). A Johnson pointer of D/2 bits changes one bit per
-step only for an even depth, so 5 and 7 are not allowed.
+The FIFO has no back-pressure, so its depth D must cover the time from the
+write of an entry to its read at every rclk phase. In clk_core cycles, the word
+is captured one rclk edge after the PHY launches it and written into its entry
+on the next rclk edge, which also advances the Johnson-coded write pointer. The
+pointer then reaches the first synchronizer flop within one cycle, or two when
+that flop resolves late, passes the second flop in one more cycle, and the
+entry is read into the received-word register one cycle after that. An entry is
+therefore read at most 4 cycles after its write, and it is overwritten D cycles
+after its write at the earliest. Depth 4 leaves no margin at the worst phase,
+depth 6 leaves two cycles for jitter and phase drift (1.78 ns at 1.125 GHz,
+1.54 ns at 1.3 GHz), and depth 8 leaves four (3.55 ns and 3.08 ns). The count
+holds at both grades (section 10.4). A Johnson pointer of D/2 bits changes one
+bit per step only for an even depth, so 5 and 7 are not allowed.
 
 RX_FIFO_DEPTH is 8, the allowed value that covers the crossing and whose
 synthesized total comes nearest the planned 48,000 cells. The first synthesis
@@ -141,9 +145,10 @@ synchronizer and read, at the worst phase                 4
 entry freed after the pop                                 1
 ========================================================= ==========
 
-With 64 entries, full rate holds for R up to 64 - 14 = 50 cycles (44 ns). A
-longer round trip lowers the read rate but loses no word. The drain of 255
-cycles after a reset covers any round trip below 240 cycles.
+With 64 entries, full rate holds for R up to 64 - 14 = 50 cycles, which is
+44 ns at 1.125 GHz and 38 ns at 1.3 GHz. A longer round trip lowers the read
+rate but loses no word. The drain of 255 cycles after a reset covers any round
+trip below 240 cycles.
 
 2.5 Command scheduling
 ----------------------
@@ -162,11 +167,10 @@ can then keep enough rows opening ahead to reach its rate, while a column-fast
 sweep does not open banks long before their turn, where they would hold off the
 refresh of those banks.
 
-Refreshes are counted as they fall due and never dropped within a run. Release
-1.1 sends each one to a pair chosen by round, bank state and release (interface
-document, section 4.2), and goes in as a functional ECO on the released layout,
-so the frozen RTL keeps the pair-order rule of release 1.0. The choice needs,
-beside the outstanding count, these states:
+Refreshes are counted as they fall due and never dropped within a run. Each
+one goes to a pair chosen by round, bank state and release, by the rules of the
+interface document (section 4.2). Beside the outstanding count, the choice
+keeps these states:
 
 - an owed bit per pair, all set again when the last one clears,
 - a recent bit per pair and a tRFC timer per bank index, which every REFpb to
@@ -185,23 +189,28 @@ the candidate's pair.
 
 The release window is what keeps a column-fast sweep at its rate. A refresh
 goes only to a bank index that the sweep left fewer than four closings ago, so
-its tRFC is over before the sweep comes back, by the margin (B - 5)*T -
-tRFC - G that the interface document derives in section 5.4. Any order within a
-round is allowed, so a sweep that meets the pairs in another order than the
-pair index, going down, over several SIDs, or with the SID changing fast, finds
-no refresh in front of it. The rule of release 1.0 let the refresh of an idle
-bank go just ahead of the sweep and then held the sweep behind the refresh
-wave, which locked those sweeps at 152 to 157 Gb/s (Runnel-MBIST design review,
-rows V1 and V2). The limit of 24 outstanding refreshes stays as the bound on
-lateness. At the limit the release is dropped and any owed pair that is closed
-and not recent is taken, so the wait is one row visit and the recent time of a
-pair at the most.
+its tRFC is over before the sweep comes back, by the margin (B - 5)*T - tRFC - G
+that the interface document derives in section 5.4. Any order within a round is
+allowed, so a sweep that meets the pairs in another order than the pair index,
+going down, over several SIDs, or with the SID changing fast, finds no refresh
+in front of it. The limit of 24 outstanding refreshes bounds the lateness. At
+the limit the release is dropped and any owed pair that is closed and not
+recent is taken, so the wait is one row visit and the recent time of a pair at
+the most.
 
-Two weak points remain. In the first lap of a run the bank indexes ahead of the
-sweep have not been activated and count as released, so refreshes go just in
-front of the sweep until it has opened every bank index once. A pair stays
-recent for up to 4*tRFC - 3 cycles when the other SIDs of its bank index are
-refreshed one after another, each within tRFC of the one before.
+The rule has three weak points. In the first lap of a run the bank indexes
+ahead of the sweep have not been activated and count as released, so
+refreshes go just in front of the sweep until it has opened every bank index
+once. A pair stays recent for up to 4*tRFC - 3 cycles when the other SIDs of
+its bank index are refreshed one after another, each within tRFC of the one
+before. During a PAUSE no bank index closes, so refreshes go about 23 intervals
+late and the sweep after it starts at the limit (Runnel-MBIST design review,
+row W3).
+
+Release 1.0 sent its refreshes in pair order instead, which let the refresh of
+an idle bank go just ahead of the sweep and held the sweep behind the refresh
+wave at 152 to 157 Gb/s (Runnel-MBIST design review, rows V1 and V2). Release
+1.1 replaced that order with the rule above.
 
 The sequencer drives the column slot, the row slot and the tag of each read from
 one output register. Each write_lane registers the slots again, forms the write
@@ -266,23 +275,25 @@ reset pipeline.
 4.1 Clocks
 ----------
 
-The clocks are listed below. Their names are fixed.
+The clocks are listed below. Their names are fixed. T is the core period of
+the grade, 888 ps at 1.125 GHz and 769 ps at 1.3 GHz.
 
 =========== ======================== ====================== ===========================================
 Clock       Source                   Period                 Clocks
 =========== ======================== ====================== ===========================================
-clk_core    input port, east edge,   888 ps                 all logic not named below
+clk_core    input port, east edge,   T                      all logic not named below
             mid-height
-rclk0/1     input ports, west edge,  888 ps, unknown phase  capture flops, FIFO entries, write pointer
+rclk0/1     input ports, west edge,  T, unknown phase       capture flops, FIFO entries, write pointer
             centre of each lane
-wclk0/1     output ports             888 ps, generated      nothing inside, forwarded with the lane
-                                     from clk_core
+wclk0/1     output ports             T, generated from      nothing inside, forwarded with the lane
+                                     clk_core
 pclk        input port, east edge    10 ns                  APB bridge, pclk side
 =========== ======================== ====================== ===========================================
 
 clk_core and rclk0/1 are held to at most 80 ps of skew and 350 ps of insertion,
 at the slow and the fast corner. Timing holds at SS, 0.63 V, 100 C with 5% OCV,
-and at FF. The uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+and at FF, at both grades. The uncertainty is 27 ps for setup and 8 ps for hold
+on every clock.
 
 4.2 Modes
 ---------
@@ -347,10 +358,10 @@ clock that each reset must clear.
 =========== ============================================================ ================
 Reset       Must clear                                                   Minimum
 =========== ============================================================ ================
-rst_core_n  clk_core and rclk logic (3 edges, 2.7 ns), and the pclk      8 pclk (80 ns)
-            side, which must see the core reset through its own
-            reset_domain and end any transfer (3 pclk edges, plus one
-            for the phase of the pin)
+rst_core_n  clk_core and rclk logic (3 edges, 2.7 ns at 1.125 GHz and    8 pclk (80 ns)
+            2.3 ns at 1.3 GHz), and the pclk side, which must see the
+            core reset through its own reset_domain and end any
+            transfer (3 pclk edges, plus one for the phase of the pin)
 presetn     pclk logic (3 pclk edges, plus one for the phase of the      4 pclk (40 ns)
             pin), and the clk_core half of the handshake (3 clk_core
             edges)
@@ -432,12 +443,14 @@ utilization at the chosen outline             52.4%
 The hold delay cells on the capture inputs and the macro inputs (about 3,200
 cells, 235 um2) come on top, which gives 53.3% at the start.
 
-The floorplan step sets the outline again from each synthesis, with the same
-rule. The RTL was frozen at run 7 and changed once since, in the refresh
-schedule (run 17). Release 1.1 changes the refresh choice again by a
-functional ECO on the released layout, outside these figures (run 19). The
-synthesized netlist of the frozen RTL gives the figures below, taken from the
-floorplan log, with areas from the kit's LEF.
+The outline was set by this rule from the synthesis of the RTL at its freeze
+(run 7), whose figures are given below, taken from the floorplan log, with
+areas from the kit's LEF. It is the die's slot for the block at both grades and
+stays fixed. The floorplan step keeps it and reports the starting utilization
+that each synthesis gives. The refresh schedule changed twice after the freeze
+(runs 17 and 19), inside the same outline. The rule of section 2.5 added 3,678
+cells and removed 2,353 in the routed layout of release 1.1, where routed
+utilization rose from 55.8% to 56.6%.
 
 ============================================= ===================
 Quantity at RTL freeze                        Value
@@ -518,13 +531,13 @@ Position    Count      Pins
 
 The write and read bits of each DQ pin sit together, the command bits are
 spread evenly among them, and the clocks of a lane sit at the centre of its
-pins. The complete list is flow/pin_order.csv, which flow/pin_order.tcl
-writes. The east edge carries, from south to north: scan_in[i] and
-scan_out[i] in pairs for i = 0 to 7, scan_en, test_mode, fuse_ready,
-fuse_valid, fuse_data[31:0], rst_core_n, clk_core, pclk, presetn, apb_psel,
-apb_penable, apb_pwrite, apb_pready, apb_pslverr, apb_paddr[15:0], and
-apb_pwdata[i] and apb_prdata[i] in pairs for i = 0 to 31. clk_core is placed at mid-height, and the pins on either side
-of it are spread evenly over their half.
+pins. The complete list is flow/pin_order.csv, which flow/pin_order.tcl writes.
+The east edge carries, from south to north: scan_in[i] and scan_out[i] in pairs
+for i = 0 to 7, scan_en, test_mode, fuse_ready, fuse_valid, fuse_data[31:0],
+rst_core_n, clk_core, pclk, presetn, apb_psel, apb_penable, apb_pwrite,
+apb_pready, apb_pslverr, apb_paddr[15:0], and apb_pwdata[i] and apb_prdata[i]
+in pairs for i = 0 to 31. clk_core is placed at mid-height, and the pins on
+either side of it are spread evenly over their half.
 
 
 7 Clock trees
@@ -629,8 +642,9 @@ For L = 60 ps at FF and t_hold of about 5 ps this gives d >= 143 ps. An
 HB1xp67 delay cell gives about 15 ps at FF, so about nine cells are placed in
 each of the 290 capture inputs (145 per lane). They are sized after the clock
 tree against the built insertion at FF and checked for setup at SS. There d is
-about 290 ps with derate, within a budget of 888 - 60 - 27 - t_setup, about
-790 ps, before the rclk insertion is even counted.
+about 290 ps with derate, within a budget of T - 60 - 27 - t_setup (t_setup
+about 40 ps), which is about 760 ps at 888 ps and 640 ps at 769 ps before the
+rclk insertion is even counted. Section 10.3 gives the window at each grade.
 
 
 8 Power
@@ -642,20 +656,23 @@ M8 straps, and each rail is fed where those cross the block's M7 straps, at the
 pitch given in the integration notes. Static drop is at most 3% on each rail
 (18.9 mV at 0.63 V).
 
-The macro powers below are estimates, and the standard-cell power comes from the
-activity of the workload run.
+The macro powers below are estimates, at each grade, and the standard-cell
+power comes from the activity of the workload run.
 
-================= ======= ============ ===========
-Macro             Count   Each (mW)    Total (mW)
-================= ======= ============ ===========
-fakeram_256x64    4       1.8          7.2
-fakeram7_256x32   2       1.2          2.4
-fakeram7_64x28    1       0.6          0.6
-total                                  10.2
-================= ======= ============ ===========
+================= ======= ============ =========== ============ ===========
+Macro             Count   1.125 GHz    1.125 GHz   1.3 GHz      1.3 GHz
+                          each (mW)    total (mW)  each (mW)    total (mW)
+================= ======= ============ =========== ============ ===========
+fakeram_256x64    4       1.8          7.2         2.1          8.4
+fakeram7_256x32   2       1.2          2.4         1.4          2.8
+fakeram7_64x28    1       0.6          0.6         0.7          0.7
+total                                  10.2                     11.9
+================= ======= ============ =========== ============ ===========
 
 SLVT cells are at most 35% of all cells. They are used for the write lanes
-(section 7.2) and for paths that miss timing in RVT.
+(section 7.2) and for paths that miss timing in RVT. Section 10.5 derives the
+static drop at 1.3 GHz, and section 10.7 gives the threshold plan of that
+grade.
 
 
 9 Test
@@ -692,3 +709,309 @@ software clears the maps. The streamer pauses before the march of the maps,
 because both write the map entries. A failing macro stops the run with a status
 bit. The simulation models of the macros are the project's own, since the kit's
 model ORs the written data and fakeram7_64x28 has none.
+
+
+10 The 1.3 GHz grade
+====================
+
+10.1 Grades
+-----------
+
+In the 1.3 GHz grade the channel PHY runs 5.2 Gb/s per pin in the same 1:4
+gear, so clk_core, rclk0/1 and wclk0/1 run at 1.3 GHz (769 ps) and each
+pseudo-channel carries 187.2 Gb/s at one access per cycle. The layout of this
+grade is also signed off at 1.125 GHz (888 ps). Outline, pins, pin order,
+keep-out, clocks, modes, resets, corners, uncertainty, lane windows and every
+other target stay as in the sections above. The quantities that differ
+between the grades are listed below.
+
+============================================ ================== ==================
+Quantity                                     1.125 GHz grade    1.3 GHz grade
+============================================ ================== ==================
+PHY rate per pin and unit interval           4.5 Gb/s, 222 ps   5.2 Gb/s, 192 ps
+period of clk_core, rclk0/1 and wclk0/1 (T)  888 ps             769 ps
+throughput per pseudo-channel                162 Gb/s           187.2 Gb/s
+repair stream input and output delay         445 ps             384 ps
+bound of every crossing path (section 4.3)   888 ps             769 ps
+SRAM power, 256x64, 256x32, program store    1.8, 1.2, 0.6 mW   2.1, 1.4, 0.7 mW
+============================================ ================== ==================
+
+The repair stream delay is half the period at both grades. The APB delays
+(4.5 ns on pclk), scan shift at 200 MHz and the reset lengths in pclk periods
+do not depend on the grade.
+
+10.2 Period budgets
+-------------------
+
+Each class of path is budgeted at SS, 0.63 V, 100 C with 5% OCV. For setup,
+data and the launching clock take a late derate of 1.05 and the capturing clock
+an early derate of 0.95, and for hold the reverse. The macros carry 10%
+(section 3). Pessimism is removed only on the part of a clock tree that both
+ends share. The cell figures come from the kit's Liberty at SS and are given
+below, for 35 to 40 ps edges and the load of one fanout.
+
+=========================== ==================== =========== =========
+Cell                        Clock to output (ps) Setup (ps)  Hold (ps)
+=========================== ==================== =========== =========
+SDFHx1, RVT                 84                   43          about 0
+DFFHQNx1, RVT               81                   30          about 0
+fakeram macros, typical     218                  50          50
+=========================== ==================== =========== =========
+
+The clk_core tree of release 1.0 had 208 ps of mean insertion at SS and 27 ps
+of skew (Runnel-MBIST integration notes, section 3.2). The budgets take the
+whole insertion as unshared, which costs 5% of it on each side, about 20 ps,
+and add the skew, so every clk_core path gives 47 ps to its clock besides the
+27 ps of uncertainty. Common path credit on a real pair of registers lowers
+this. The budgets of the clk_core paths are given below in ps, with what is
+left for logic and wires at late derate.
+
+============================ ======================== ============ =========== ======== ========
+Path class                   Launch                   Capture      Clock and   Left at  Left at
+                                                                   uncertainty 769 ps   888 ps
+============================ ======================== ============ =========== ======== ========
+register to register         88 (SDFHx1, 84 x 1.05)   43           74          564      683
+macro read, to a register    240 (218 x 1.10)         43           74          412      531
+macro write, from a register 88                       50           74          557      676
+repair stream output         88, and 15 after the     (port)       27          255      313
+                             mean arrival
+repair stream input          (port)                   43, and 36   27          279      337
+                                                      before the
+                                                      mean arrival
+============================ ======================== ============ =========== ======== ========
+
+The register budget is 537 ps of nominal SS delay at 769 ps (650 ps at 888 ps).
+The repair stream rows take the 384 and 445 ps of external delay from the
+period, and the spread of the port registers' arrivals about the mean of
+release 1.0. Macro read data goes to a register before any logic (section 3),
+so its 412 ps hold only the wire from the macro pin. The macro write budget
+also holds the delay cells that the macros' 50 ps of hold need at FF
+(section 6.1). The worst register path of release 1.0 had 56.7 ps of setup
+slack at 888 ps, so the same netlist misses by 62 ps at 769 ps, and its worst
+paths must become about 60 ps faster (section 10.7).
+
+The crossings of section 4.3 are bounded by one period with clock latency
+ignored, so their budget is the period less the flops' own times and the
+uncertainty. Each is a flop, a wire and, for the FIFO words, the read
+multiplexer. Their budgets are given below in ps.
+
+=============================================== ============== ============ ============
+Crossing path                                   Flop times     Left at      Left at
+                                                and            769 ps       888 ps
+                                                uncertainty
+=============================================== ============== ============ ============
+FIFO write pointer to its synchronizer          88 + 30 + 27   624          743
+FIFO entry to the received-word register        88 + 43 + 27   611          730
+APB request or acknowledge toggle to its        88 + 30 + 27   624          743
+synchronizer
+APB held address, data or response to the       88 + 43 + 27   611          730
+register that reads it
+reset pin to the reset synchronizers            27             742          861
+(recovery below 0)
+=============================================== ============== ============ ============
+
+The hold side of every path is set by the corner and the derates, not by the
+period, and is the same at both grades.
+
+10.3 Lane windows
+-----------------
+
+The write and read windows are set by the PHY, not by the core period. The
+PHY samples each write word with the wclk edge that leaves with it, and
+launches each read word with the rclk edge that it sends. The +/-40 ps and
++/-60 ps are what its own flops and clock spread leave to the block at the
+pins. Its serializer turns each 144-bit word into four beats inside the PHY,
+so the unit interval of 192 ps at 5.2 Gb/s applies to the DRAM side and not to
+these ports, where the period is four unit intervals (769 ps). The windows
+therefore stay in ps at both grades.
+
+The write window is checked with setup and hold both on the launching edge
+(section 7.2), so the period does not appear in it. A data pin must arrive
+between 32 ps before and 13 ps after wclkL at both grades, and the margins of
+a layout are the same at 769 and 888 ps. Release 1.0 kept 4.7 ps at SS and
+7.3 ps at FF. The word then stays at the pins until the next launch, so the
+PHY sees it stable for T - 80 ps, 689 ps at 769 ps.
+
+The read window is captured on the next rclk edge. With S = 1.05 d - 0.95 L,
+the capture path's skew between the data path d and the rclk insertion L, its
+setup side is
+
+  S <= T - 60 - 27 - t_setup
+
+so the data may arrive up to T - 27 - t_setup - S after rclk, and the window's
+setup side shrinks by 119 ps at 769 ps. Its hold side, 0.95 d >= 1.05 L + 60 +
+8 + t_hold (section 7.3), does not contain T. The figures below show the
+budget for S with t_setup of 43 ps, and what the capture paths of release 1.0
+accept at each grade.
+
+=============================================== ============ ============
+Read window                                     769 ps       888 ps
+=============================================== ============ ============
+budget for S at SS                              639 ps       758 ps
+latest data accepted at SS, release 1.0 paths   +243 ps      +362 ps
+latest data accepted at FF, release 1.0 paths   +536 ps      +655 ps
+earliest data accepted, SS and FF               -255, -100   -255, -100
+margin over +/-60 ps, least side                40 ps        40 ps
+=============================================== ============ ============
+
+The release 1.0 paths keep 183 ps on the setup side at SS at 769 ps. The hold
+side at FF stays the closest side at either grade, so the delay cells of
+section 7.3 are sized as before.
+
+10.4 Receive FIFO crossing
+--------------------------
+
+rclkL and clk_core run at the same frequency, derived from one PLL, with an
+unknown constant phase. The fill argument of section 2.3 counts in cycles of
+that common period and does not depend on its length. An entry is read at most
+4 cycles after its write, provided the write pointer reaches the first
+synchronizer flop within one period, which the crossing bound of section 4.3
+holds at 769 ps as at 888 ps. The depth stays at 8 entries. The margin that it
+leaves for jitter and phase drift is given below.
+
+============== ==================== ============ ============
+Depth          Cycles of margin     At 769 ps    At 888 ps
+============== ==================== ============ ============
+6              2                    1.54 ns      1.78 ns
+8 (built)      4                    3.08 ns      3.55 ns
+============== ==================== ============ ============
+
+The first synchronizer flop has the rest of a period to resolve before the
+second flop samples it. That time is the period less the clock to output of
+DFFHQNx1 at late derate (85 ps), the setup of the second flop (30 ps) and the
+uncertainty (27 ps), 627 ps at 769 ps and 746 ps at 888 ps, less the inverter
+that joins the two flops, about 35 ps. The same holds for the APB toggles into
+clk_core. The kit's Liberty gives no metastability data (no time constant or
+window), so no failure rate is derived. The resolution time falls by 119 ps at
+1.3 GHz.
+
+10.5 Static IR drop
+-------------------
+
+Release 1.0 used 50.1 mW on the workload at SS, with static drops of 2.20% on
+VDD and 1.28% on VSS (sign-off, run 18). Its standard cells took 17.8 mW
+(sequential 9.9, combinational 1.6, clock 6.3), and its macros 32.3 mW, the
+sum of the estimates of section 8 (10.2 mW) and the internal power of the
+macros' Liberty (22.1 mW). At 1.3 GHz the dynamic power of the same activity
+per cycle scales by 1.3/1.125 = 1.156, and the macro estimates become those of
+section 8. The power that follows is given below.
+
+===================================== ============== ==============
+Part                                  1.125 GHz (mW) 1.3 GHz (mW)
+===================================== ============== ==============
+standard cells, all scaled by 1.156   17.8           20.6
+macros, Liberty internal power        22.1           25.5
+macros, estimates of section 8        10.2           11.9
+total                                 50.1           58.0
+===================================== ============== ==============
+
+The drop of a fixed grid scales with its currents. The worst VDD point of
+release 1.0 lies at the program store, whose estimate rises by 0.7/0.6 =
+1.167, the largest factor of any part, so that factor bounds both rails. The
+predicted drops are given below against the limit of 3% (18.9 mV).
+
+====== =================== ===================== ==================
+Rail   Release 1.0         1.3 GHz, x 1.167      With leakage at
+                                                 the SLVT limit
+====== =================== ===================== ==================
+VDD    2.20% (13.9 mV)     2.57% (16.2 mV)       2.67% (16.8 mV)
+VSS    1.28% (8.1 mV)      1.50% (9.5 mV)        1.56% (9.8 mV)
+====== =================== ===================== ==================
+
+The last column allows for the threshold plan of section 10.7. At SS an LVT
+cell leaks about 7 times as much as its RVT twin and an SLVT cell about 43
+times, from the kit's Liberty. The standard cells of release 1.0 leaked about
+0.6 mW at SS (the flow's final power report). With 35% SLVT and the rest LVT
+they would leak about 3.3 mW, 2.7 mW more, which brings the total to 60.7 mW,
+1.21 times release 1.0. Both rails stay below 3% with at least 2.1 mV to spare.
+The figures rest on the macro estimates and on typical SRAM views, so they are
+estimates, and the sign-off measures the drop of the 1.3 GHz layout.
+
+10.6 HBM3 timing registers
+--------------------------
+
+The timing registers hold cycles of clk_core, so software programs them for the
+grade in use. Their reset values are cycles at 1.125 GHz. At 1.3 GHz they are
+too short for the same device, and software must write the values of this
+section before the first run. The table gives the time that each reset value
+covers at 1.125 GHz, taken as the device figure, and the cycles that cover the
+same time at 1.3 GHz, rounded up. REFI_PB is a longest interval and is rounded
+down, from the typical HBM3 tREFI of 3.9 us shared by the 64 pairs (60.9 ns).
+Widths are those of the register file and the sequencer.
+
+=========== ================= ====== ========= ========== ========= ======== ===============
+Field       Register, bits    Width  Largest   Time at    1.125 GHz 1.3 GHz  Largest time
+                                     value     reset (ns) (reset)   (cycles) at 1.3 GHz
+=========== ================= ====== ========= ========== ========= ======== ===============
+tRCD        TIMING0 [5:0]     6      63        10.7       12        14       48.5 ns
+tRP         TIMING0 [13:8]    6      63        10.7       12        14       48.5 ns
+tRAS        TIMING0 [21:16]   6      63        24.9       28        33       48.5 ns
+tWR         TIMING0 [29:24]   6      63        12.4       14        17       48.5 ns
+tRTW        TIMING1 [5:0]     6      63        3.6        4         5        48.5 ns
+tWTR        TIMING1 [13:8]    6      63        7.1        8         10       48.5 ns
+tRRD        TIMING1 [21:16]   6      63        3.6        4         5        48.5 ns
+tRFC        REFRESH [25:16]   10     1,023     160.0      180       208      786.9 ns
+REFI_PB     REFRESH [15:0]    16     65,535    60.9       68        79       50.4 us
+=========== ================= ====== ========= ========== ========= ======== ===============
+
+Every value fits its field with room to spare. The sequencer adds to the
+fields in wider registers, so no sum overflows for any field value: tRCD + 2,
+tRAS + 2 and tRRD + 2 in 7 bits (at most 65), tWR + tRP in 7 bits (at most
+126), the activate lookahead max(tRCD, tRAS) + tRRD + 12 in 8 bits (at most
+138), the tRFC timers in 10 bits and the interval counter in 16 bits. The
+ranges of the interface document hold at 1.3 GHz: REFI_PB 79 is at least tRP
++ 3 = 17, and 64 x 79 = 5,056 is at least tRFC + 3 = 211.
+
+The timings below have no field. The table says how the block keeps each at
+either grade.
+
+=============== ====================================================================
+Timing          How it is kept
+=============== ====================================================================
+tCCD            The column slot takes one command per cycle, and a cycle is the
+                four beats of one burst (4 unit intervals), so the spacing
+                follows the grade.
+tFAW            Activates are at least max(3, tRRD + 2) cycles apart (interface
+                document, section 5.3), so the first and fifth of any five
+                activates are at least 4 x max(3, tRRD + 2) cycles apart,
+                24 cycles (21.3 ns) at the reset values and 28 cycles
+                (21.5 ns) with tRRD 5 at 1.3 GHz. A device with a longer tFAW
+                needs tRRD of at least ceil(tFAW / 4) - 2 cycles.
+tRTP            Not kept. A PRE waits only for tRAS and tWR (interface
+                document, section 4.3), so it can follow the last RD of its bank
+                by one cycle at either grade.
+read latency    Not known to the block. Full read rate needs a round trip of at
+                most 50 cycles (section 2.4), 44.4 ns at 1.125 GHz and 38.5 ns
+                at 1.3 GHz, and every read must return within 240 cycles
+                (213 ns and 185 ns). The die must check its PHY's round trip
+                in cycles at the grade in use.
+=============== ====================================================================
+
+With the values of the 1.3 GHz column, the sweep of FIGURE pc_gbps keeps one
+access per cycle by the throughput condition of the interface document
+(section 5.4). With T = 64, K = 50 and G = 51, (B - 5)*T = 704 is at least
+tRFC + G = 259, the row slot takes 3.8 of every 64 cycles, and B*T + tRP =
+1,038 is below 23*REFI_PB = 1,817. With E = 77 and W = 957, a refresh is sent
+at most 23*REFI_PB + W = 2,774 cycles (2.1 us) after it falls due, and a run
+refreshes every pair when it lasts at least 87*REFI_PB + W = 7,830 cycles
+(6.0 us). Both times are as at 1.125 GHz.
+
+10.7 Threshold plan
+-------------------
+
+Release 1.0 is 88.0% RVT, 6.5% LVT and 5.6% SLVT by cell count, routed. At
+1.3 GHz synthesis and repair use LVT and SLVT on any path that needs them,
+with SLVT at most 35% of cells, the limit of section 8. Flops are mapped in
+RVT, the first threshold in the flow's list, apart from the write lanes'
+launch flops (section 7.2), and the clock tree keeps the SLVT buffers of its
+own list. At SS an eight-gate path with its flop takes 397 ps in RVT, 292 ps
+in LVT and 235 ps in SLVT (kit Liberty, one fanout each), so LVT gains about
+27% and SLVT about 41% of a gate's delay. The 62 ps that the worst register
+paths of release 1.0 miss at 769 ps are about a tenth of their logic delay,
+which LVT on about 40% of the cells of such a path recovers.
+
+The share is measured by ``make layout-figures`` on the layouts after the
+clock tree and after routing. It counts every standard cell by the threshold
+in its name (R, L or SL), leaves out tap, fill and decap cells and the macros,
+gives the SLVT cells as a share of the rest, and fails when that share is
+above 35%.

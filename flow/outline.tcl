@@ -41,11 +41,12 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Standard cells after scan insertion, taps and macros fill 53% of the core,
-# which is twice as tall as it is wide.
-set utilization 0.53
-set aspect      2.0
-set margin      1.08
+# The die keeps the slot that release 1.0 froze: a 2:1 core sized for 53%
+# of its synthesized cells, taps and macros, with a 1.08 um margin. The
+# synthesized area only sets the starting utilization that is reported.
+set core_w 109.296
+set core_h 220.320
+set margin 1.08
 
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -53,25 +54,14 @@ foreach lib [$db getLibs] {
     break
   }
 }
-set site_w [expr { double([$site getWidth]) / $dbu }]
-set row_h  [expr { double([$site getHeight]) / $dbu }]
-set tap    [$db findMaster $::env(TAP_CELL_NAME)]
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set row_h [expr { double([$site getHeight]) / $dbu }]
 
 # Taps stand every 50 um in a row, staggered, and at both ends of each row.
-set core_w 100.0
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set rows     [expr { $aspect * $core_w / $row_h }]
-  set tap_area [expr { $rows * ($core_w / 50.0 + 3) * [master_area $tap] }]
-  set total    [expr { $cell_area + $scan_area + $tap_area + $macro_area }]
-  set core_w   [expr { sqrt($total / $utilization / $aspect) }]
-}
-
-# Width in whole sites and height in whole rows, both in steps that keep
-# the M4 and M5 tracks in line with the macro pins.
-set step_x [expr { 8 * $site_w }]
-set step_y [expr { 8 * $row_h }]
-set core_w [expr { ceil($core_w / $step_x) * $step_x }]
-set core_h [expr { ceil($aspect * $core_w / $step_y) * $step_y }]
+set rows        [expr { $core_h / $row_h }]
+set tap_area    [expr { $rows * ($core_w / 50.0 + 3) * [master_area $tap] }]
+set total       [expr { $cell_area + $scan_area + $tap_area + $macro_area }]
+set utilization [expr { $total / ($core_w * $core_h) }]
 
 set die_w [expr { $core_w + 2 * $margin }]
 set die_h [expr { $core_h + 2 * $margin }]
@@ -82,5 +72,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Outline: cells %.1f um2, scan %.1f um2 (%d flops), taps %.1f um2, macros %.1f um2" \
   $cell_area $scan_area $flops $tap_area $macro_area]
-puts [format "Outline: core %.3f x %.3f um at %.0f%%, die %s" \
+puts [format "Outline: core %.3f x %.3f um at %.1f%%, die %s" \
   $core_w $core_h [expr { 100.0 * $utilization }] $::env(DIE_AREA)]

@@ -96,10 +96,17 @@ foreach entry $::macro_clocks {
 set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Nets are taken by name, since two idle buffers can share an input net
+# that the first removal already destroys.
 proc remove_idle_buffers { nets } {
-  while { [llength $nets] > 0 } {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap net $nets { $net getName }]]
+  while { [llength $names] > 0 } {
+    set net   [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
     set driver [$net getFirstOutput]
     if { [$net getBTermCount] > 0 || [$net getITermCount] > 1 || $driver eq "NULL" } {
       continue
@@ -108,7 +115,7 @@ proc remove_idle_buffers { nets } {
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
-    lappend nets $input
+    lappend names [$input getName]
   }
 }
 

@@ -18,7 +18,7 @@ CLOCK_LIBS_FF = $(subst _SS_,_FF_,$(FLOW_SLOW_LIB_FILES))
 # $(call clock_report_inputs,CORNER,REPORT_DIR)
 clock_report_inputs = REPORT_CORNER=$(1) ROUTED_DEF=$(CLOCK_DEF) \
   LEF_FILES='$(CLOCK_LEFS)' LIBERTY_FILES='$(CLOCK_LIBS_$(1))' \
-  CONSTRAINTS=$(SDC) EXTRACTION_RULES=$(CLOCK_RULES) RC_SETTINGS=$(CLOCK_RC) \
+  CONSTRAINTS=$(CHECK_SDC) EXTRACTION_RULES=$(CLOCK_RULES) RC_SETTINGS=$(CLOCK_RC) \
   WORK_DIR=$(CLOCK_REPORT_DIR) REPORT_DIR=$(2)
 
 CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl

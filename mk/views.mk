@@ -10,6 +10,11 @@ VIEWS_CORNERS       := SS TT FF
 VIEWS_MODES         := func shift
 VIEWS_SKEW_CORNERS  := SS FF
 
+# Constraints of each mode: the functional ones of the grade, which read
+# the common file, and the one shift file of both grades
+VIEWS_SDC_func       = $(CHECK_SDC_FILES)
+VIEWS_SDC_shift      = constraints/shift.sdc
+
 # Every pin stands on M4 (specification, section 6.1).
 VIEWS_PIN_LAYER     := M4
 
@@ -33,7 +38,7 @@ VIEWS_COMMIT        ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo
                          test -z "$$(git status --porcelain 2>/dev/null)" || echo -dirty)
 VIEWS_RUN           ?= release $(CHECK_RELEASE), make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS)) at $(shell date -u '+%Y-%m-%d %H:%M UTC')
 
-VIEWS_BLOCK          = $(VIEWS_DIR)/runnel_mbist
+VIEWS_BLOCK          = $(VIEWS_DIR)/runnel_mbist_$(CHECK_GRADE)
 VIEWS_FILES          = $(foreach corner,$(VIEWS_SKEW_CORNERS),$(VIEWS_BLOCK)_lane_skew_$(corner).rpt) \
                        $(VIEWS_BLOCK).gds $(VIEWS_BLOCK).lef $(VIEWS_BLOCK).v $(VIEWS_BLOCK)_physical.v \
                        $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),\
@@ -113,11 +118,13 @@ $(VIEWS_BLOCK)_%.spef: $(VIEWS_WORK)/layout.sha256 flow/views_spef.tcl
 
 # With several corners loaded, the fast model took the slow corner's
 # clock-to-output. The models are written from each mode's constraints
-# without their driving cell, which would otherwise count into every arc.
-$(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
+# without their driving cell, which would otherwise count into every arc,
+# joined into one file in place of the grade's source line.
+.SECONDEXPANSION:
+$(VIEWS_WORK)/%_model.sdc: $$(VIEWS_SDC_$$*)
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-	@! grep -n "set_driving_cell" $@ || { rm $@; exit 1; }
+	sed -e '/^set_driving_cell/d' -e '/^source .*func_common\.sdc/d' $^ > $@
+	@! grep -n "set_driving_cell\|^source .*func_common" $@ || { rm $@; exit 1; }
 
 define views_model
 $(VIEWS_BLOCK)_$(1)_$(2).lib: $(VIEWS_WORK)/layout.sha256 $(VIEWS_BLOCK)_$(1).spef $(VIEWS_WORK)/$(2)_model.sdc \
@@ -133,10 +140,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call vi
 # Constraints of each mode, resolved at the slow corner
 # ----------------------------------------------------------------------------
 
-$(VIEWS_BLOCK)_%.sdc: $(VIEWS_WORK)/layout.sha256 $(VIEWS_BLOCK)_SS.spef constraints/%.sdc flow/views_sdc.tcl
+$(VIEWS_BLOCK)_%.sdc: $(VIEWS_WORK)/layout.sha256 $(VIEWS_BLOCK)_SS.spef $$(VIEWS_SDC_$$*) flow/views_sdc.tcl
 	$(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,$@, \
 	  VIEWS_MODE=$* VIEWS_LIBS='$(VIEWS_LIBS_SS)' VIEWS_SPEF=$(abspath $(VIEWS_BLOCK)_SS.spef) \
-	  VIEWS_SDC=$(abspath constraints/$*.sdc))
+	  VIEWS_SDC=$(abspath $(firstword $(VIEWS_SDC_$*))))
 	$(call views_made,$@,$(VIEWS_ODB))
 
 # ----------------------------------------------------------------------------
@@ -146,7 +153,7 @@ $(VIEWS_BLOCK)_%.sdc: $(VIEWS_WORK)/layout.sha256 $(VIEWS_BLOCK)_SS.spef constra
 # The clock report's own script, run on the layout in place with its work
 # folder here. A lane that misses its window is the clock report's failure,
 # not the hand-off's: the report is handed off with its misses.
-$(VIEWS_BLOCK)_lane_skew_%.rpt: $(VIEWS_WORK)/layout.sha256 scripts/clock_report.tcl $(SDC)
+$(VIEWS_BLOCK)_lane_skew_%.rpt: $(VIEWS_WORK)/layout.sha256 scripts/clock_report.tcl $(CHECK_SDC_FILES)
 	@mkdir -p $(VIEWS_WORK)/clock_report
 	@$(call clock_report_inputs,$*,$(VIEWS_WORK)/clock_report) ROUTED_DEF=$(VIEWS_DEF) \
 	  WORK_DIR=$(VIEWS_WORK)/clock_report $(CLOCK_REPORT) > $(VIEWS_WORK)/clock_report_$*.log 2>&1; \

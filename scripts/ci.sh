@@ -24,21 +24,24 @@ step layout-scripts-test bash tests/layout_scripts_test.sh
 # Synthesis, floorplan, placement, placed checks and equivalence with the RTL
 step flow make ci-flow
 
-# Function: lock, design.json, the twelve bench runs, coverage, mutants and
-# the goals, whose die area comes from the placed layout's outline
-step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
-  --only lock,design,bench,coverage,mutants,placement,goals \
-  -D layout=build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/function
+# Function at 1.3 GHz: lock, design.json, the twelve bench runs, coverage,
+# mutants and the goals, whose die area comes from the placed layout's
+# outline
+placed=build/flow/results/asap7/runnel_mbist/base/3_place.def
+step function signoff_step build/ci/function.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist_1300.toml \
+  --only lock,design,bench,coverage,mutants,placement,goals -D layout=$placed -j 8 --out build/signoff/function
 
-# Function of release 1.1: the patched RTL and testbench of eco/ on their
-# copies, lock, design.json, the bench runs and coverage
-step eco-rtl make --no-print-directory eco-rtl
-step function-1.1 signoff_step build/ci/function_refresh.log "PASS\|OPEN\|PARTIAL" \
-  run signoff/runnel_mbist_refresh.toml --only lock,design,bench,coverage -j 8 --out build/signoff/function_refresh
+# Function at 1.125 GHz: the bench runs at that period and the goals
+step design-1125 make --no-print-directory design-1125
+step function-1125 signoff_step build/ci/function_1125.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
+  --only design,bench,goals -D layout=$placed -j 8 --out build/signoff/function_1125
 
-# Constraints and taps of the placed layout in every mode and corner
-step early signoff_step build/ci/early.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
-  --early build/flow/results/asap7/runnel_mbist/base/3_place.def -j 8 --out build/signoff/early
+# Constraints and taps of the placed layout in every mode and corner, at
+# each grade
+step early signoff_step build/ci/early.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist_1300.toml \
+  --early $placed -j 8 --out build/signoff/early
+step early-1125 signoff_step build/ci/early_1125.log "PASS\|OPEN\|PARTIAL" run signoff/runnel_mbist.toml \
+  --early $placed -j 8 --out build/signoff/early_1125
 
 # Floorplan and scan targets of the placed layout
 step targets make --no-print-directory targets

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # signoff.sh
-# Whole sign-off of both releases and the project's own checks
+# Whole sign-off at both speed grades and the project's own checks
 # ============================================================================
 
 set -u
@@ -20,20 +20,21 @@ whole_signoff() {
 
 mkdir -p build/signoff
 
-# Release 1.0: own checks of its layout, then the sign-off command
+# Own checks of the layout, then those that read a grade's constraints at
+# both grades
 for target in $OWN_CHECKS; do
   step "$target" make --no-print-directory "$target"
 done
-step signoff whole_signoff runnel_mbist
-
-# Release 1.1: the refresh ECO on release 1.0's routed database, its frozen
-# table against the committed one, its own checks and its sign-off
-step eco make --no-print-directory eco-gds
-step eco-frozen-check make --no-print-directory eco-frozen-check
-for target in $ECO_OWN_CHECKS; do
-  step "$target (1.1)" make --no-print-directory CHECK_VARIANT=refresh "$target"
+for grade in 1300 1125; do
+  for target in $GRADE_CHECKS; do
+    step "$target ($grade)" make --no-print-directory CHECK_GRADE=$grade "$target"
+  done
 done
-step "signoff (1.1)" whole_signoff runnel_mbist_refresh
+
+# The sign-off command on the one layout at each grade
+step signoff-1300 whole_signoff runnel_mbist_1300
+step design-1125 make --no-print-directory design-1125
+step signoff-1125 whole_signoff runnel_mbist
 
 echo "signoff: $passed passed, $failed failed${failures:+ (failed:$failures)}"
 [ "$failed" -eq 0 ]

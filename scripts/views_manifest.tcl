@@ -21,18 +21,19 @@ set files [lrange $argv 2 end]
 # Kinds of view, by file name
 # ----------------------------------------------------------------------------
 
+set block_pattern  {runnel_mbist_(?:1300|1125)}
 set corner_pattern {(SS|TT|FF)}
 set mode_pattern   {(func|shift)}
 set kinds [list \
-  {^runnel_mbist\.gds$}                                 "GDS, as streamed by the flow" \
-  {^runnel_mbist\.lef$}                                 "abstract LEF" \
-  {^runnel_mbist\.v$}                                   "netlist, routed, without fill, decap and tap cells" \
-  {^runnel_mbist_physical\.v$}                          "netlist, routed, with fill, decap and tap cells and supplies" \
-  "^runnel_mbist_${corner_pattern}_${mode_pattern}\\.lib\$" "Liberty timing model" \
-  "^runnel_mbist_${corner_pattern}\\.spef\$"              "parasitics" \
-  "^runnel_mbist_${mode_pattern}\\.sdc\$"                 "constraints, resolved" \
-  {^runnel_mbist_pin_order\.csv$}                       "pin order" \
-  "^runnel_mbist_lane_skew_${corner_pattern}\\.rpt\$"     "lane data-to-clock skew report"]
+  "^${block_pattern}\\.gds\$"                                 "GDS, as streamed by the flow" \
+  "^${block_pattern}\\.lef\$"                                 "abstract LEF" \
+  "^${block_pattern}\\.v\$"                                   "netlist, routed, without fill, decap and tap cells" \
+  "^${block_pattern}_physical\\.v\$"                          "netlist, routed, with fill, decap and tap cells and supplies" \
+  "^${block_pattern}_${corner_pattern}_${mode_pattern}\\.lib\$" "Liberty timing model" \
+  "^${block_pattern}_${corner_pattern}\\.spef\$"              "parasitics" \
+  "^${block_pattern}_${mode_pattern}\\.sdc\$"                 "constraints, resolved" \
+  "^${block_pattern}_pin_order\\.csv\$"                       "pin order" \
+  "^${block_pattern}_lane_skew_${corner_pattern}\\.rpt\$"     "lane data-to-clock skew report"]
 
 # ----------------------------------------------------------------------------
 # One row a file

@@ -1,19 +1,7 @@
 # ============================================================================
 # runnel_mbist.common.toml
-# Sign-off settings shared by every layout of the block
+# Sign-off settings shared by both speed grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets the specification leaves to the block
@@ -40,7 +28,8 @@ name       = "rd*_*"
 modes      = ["shift"]
 input_pct  = [0, 50]
 
-# APB and the repair stream keep their functional budgets in shift.
+# APB and the repair stream keep the 1.125 GHz budgets in shift, as the
+# one shift constraints file of both grades gives them.
 [[timing.port]]
 name      = "apb_*"
 modes     = ["shift"]

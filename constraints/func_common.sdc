@@ -1,16 +1,24 @@
 # ============================================================================
-# func.sdc
-# Functional mode constraints (ps, fF)
+# func_common.sdc
+# Functional mode constraints of both speed grades (ps, fF)
 # ============================================================================
+
+# The grade's file sets core_period and fuse_budget before it reads this one.
+foreach grade_value {core_period fuse_budget} {
+  if {![info exists $grade_value]} {
+    error "func_common.sdc: $grade_value is not set; read a grade's SDC"
+  }
+}
+set half_period [expr {$core_period / 2.0}]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 888   [get_ports clk_core]
-create_clock -name rclk0    -period 888   [get_ports rclk0]
-create_clock -name rclk1    -period 888   [get_ports rclk1]
-create_clock -name pclk     -period 10000 [get_ports pclk]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name rclk0    -period $core_period [get_ports rclk0]
+create_clock -name rclk1    -period $core_period [get_ports rclk1]
+create_clock -name pclk     -period 10000        [get_ports pclk]
 
 # Forwarded write clock of lane 0: clk_core through the lane's clock gate
 # (u_wlane0.u_launch.u_wclk_gate), held open after reset, so the lane's data
@@ -106,9 +114,9 @@ set_output_delay {*}$pclk_mean -min 0    $apb_outputs
 set fuse_inputs  [get_ports fuse_ready]
 set fuse_outputs [get_ports {fuse_valid fuse_data[*]}]
 set core_mean    [at_mean_arrival clk_core]
-set_input_delay  {*}$core_mean -max 445 $fuse_inputs
+set_input_delay  {*}$core_mean -max $fuse_budget $fuse_inputs
 set_input_delay  {*}$core_mean -min 0   $fuse_inputs
-set_output_delay {*}$core_mean -max 445 $fuse_outputs
+set_output_delay {*}$core_mean -max $fuse_budget $fuse_outputs
 set_output_delay {*}$core_mean -min 0   $fuse_outputs
 
 # ----------------------------------------------------------------------------
@@ -119,21 +127,21 @@ set_output_delay {*}$core_mean -min 0   $fuse_outputs
 # period of its own clock, so that nothing is left untimed.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_input_delay  {*}$core_mean -max 444 $core_scan_in
+set_input_delay  {*}$core_mean -max $half_period $core_scan_in
 set_input_delay  {*}$core_mean -min 0   $core_scan_in
-set_output_delay {*}$core_mean -max 444 $core_scan_out
+set_output_delay {*}$core_mean -max $half_period $core_scan_out
 set_output_delay {*}$core_mean -min 0   $core_scan_out
 
 set rclk0_mean [at_mean_arrival rclk0]
-set_input_delay  {*}$rclk0_mean -max 444 [get_ports {scan_in[5]}]
+set_input_delay  {*}$rclk0_mean -max $half_period [get_ports {scan_in[5]}]
 set_input_delay  {*}$rclk0_mean -min 0   [get_ports {scan_in[5]}]
-set_output_delay {*}$rclk0_mean -max 444 [get_ports {scan_out[5]}]
+set_output_delay {*}$rclk0_mean -max $half_period [get_ports {scan_out[5]}]
 set_output_delay {*}$rclk0_mean -min 0   [get_ports {scan_out[5]}]
 
 set rclk1_mean [at_mean_arrival rclk1]
-set_input_delay  {*}$rclk1_mean -max 444 [get_ports {scan_in[6]}]
+set_input_delay  {*}$rclk1_mean -max $half_period [get_ports {scan_in[6]}]
 set_input_delay  {*}$rclk1_mean -min 0   [get_ports {scan_in[6]}]
-set_output_delay {*}$rclk1_mean -max 444 [get_ports {scan_out[6]}]
+set_output_delay {*}$rclk1_mean -max $half_period [get_ports {scan_out[6]}]
 set_output_delay {*}$rclk1_mean -min 0   [get_ports {scan_out[6]}]
 
 set_input_delay  {*}$pclk_mean -max 5000 [get_ports {scan_in[7]}]
@@ -149,7 +157,7 @@ set_output_delay {*}$pclk_mean -min 0    [get_ports {scan_out[7]}]
 # reset synchronizer in each domain they reach. Their paths are bounded by
 # one core period, clock latency aside.
 set reset_ports [get_ports {rst_core_n presetn}]
-set_max_delay 888 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # No removal or hold check: every release is taken again by a synchronizer.
 set_false_path -hold -from $reset_ports
 
@@ -168,7 +176,7 @@ set_false_path -hold -from $reset_ports
 set pointer0_from [get_cells -regexp {u_rlane0[./]u_fifo[./]write_pointer.*}]
 set pointer0_to   [get_pins -regexp {u_rlane0[./]u_fifo[./]u_pointer_sync[./]first_stage.*/D}]
 # Lane 0 write pointer, Johnson coded, into its two-flop synchronizer.
-set_max_delay 888 -ignore_clock_latency -from $pointer0_from -to $pointer0_to
+set_max_delay $core_period -ignore_clock_latency -from $pointer0_from -to $pointer0_to
 # Synchronizer input: either value is taken.
 set_false_path -hold -from $pointer0_from -to $pointer0_to
 
@@ -176,14 +184,14 @@ set words0_from [get_cells -regexp {u_rlane0[./]u_fifo[./]g_entry.*data.*}]
 set words0_to   [get_pins -regexp {u_rlane0[./]u_fifo[./]word.*/D}]
 # Lane 0 FIFO entries into the received-word register, read only after the
 # synchronized pointer has passed the entry.
-set_max_delay 888 -ignore_clock_latency -from $words0_from -to $words0_to
+set_max_delay $core_period -ignore_clock_latency -from $words0_from -to $words0_to
 # The entry is still when it is read.
 set_false_path -hold -from $words0_from -to $words0_to
 
 set pointer1_from [get_cells -regexp {u_rlane1[./]u_fifo[./]write_pointer.*}]
 set pointer1_to   [get_pins -regexp {u_rlane1[./]u_fifo[./]u_pointer_sync[./]first_stage.*/D}]
 # Lane 1 write pointer, Johnson coded, into its two-flop synchronizer.
-set_max_delay 888 -ignore_clock_latency -from $pointer1_from -to $pointer1_to
+set_max_delay $core_period -ignore_clock_latency -from $pointer1_from -to $pointer1_to
 # Synchronizer input: either value is taken.
 set_false_path -hold -from $pointer1_from -to $pointer1_to
 
@@ -191,7 +199,7 @@ set words1_from [get_cells -regexp {u_rlane1[./]u_fifo[./]g_entry.*data.*}]
 set words1_to   [get_pins -regexp {u_rlane1[./]u_fifo[./]word.*/D}]
 # Lane 1 FIFO entries into the received-word register, read only after the
 # synchronized pointer has passed the entry.
-set_max_delay 888 -ignore_clock_latency -from $words1_from -to $words1_to
+set_max_delay $core_period -ignore_clock_latency -from $words1_from -to $words1_to
 # The entry is still when it is read.
 set_false_path -hold -from $words1_from -to $words1_to
 
@@ -202,27 +210,27 @@ set_false_path -hold -from $words1_from -to $words1_to
 set request_from [get_cells -regexp {u_apb[./]request_toggle.*}]
 set request_to   [get_pins -regexp {u_apb[./]u_request_sync[./]first_stage.*/D}]
 # Request toggle into the core's two-flop synchronizer.
-set_max_delay 888 -ignore_clock_latency -from $request_from -to $request_to
+set_max_delay $core_period -ignore_clock_latency -from $request_from -to $request_to
 # Synchronizer input: either value is taken.
 set_false_path -hold -from $request_from -to $request_to
 
 set held_request [get_cells -regexp {u_apb[./]bus_(write|address|wdata).*}]
 # Address, data and direction held in pclk registers, read by the core only
 # after the request toggle has been synchronized.
-set_max_delay 888 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 # Held still while they are read.
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
 
 set acknowledge_from [get_cells -regexp {u_apb[./]response_toggle.*}]
 set acknowledge_to   [get_pins -regexp {u_apb[./]u_acknowledge_sync[./]first_stage.*/D}]
 # Acknowledge toggle into the pclk two-flop synchronizer.
-set_max_delay 888 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+set_max_delay $core_period -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
 # Synchronizer input: either value is taken.
 set_false_path -hold -from $acknowledge_from -to $acknowledge_to
 
 set held_response [get_cells -regexp {u_apb[./]response_(data|error).*}]
 # Read data and error held in core registers, taken by pclk only after the
 # acknowledge toggle has been synchronized.
-set_max_delay 888 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 # Held still while they are read.
 set_false_path -hold -from $held_response -to [get_clocks pclk]
