@@ -71,6 +71,7 @@
       "tb/runnel_mbist_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/100fs",
     "data": [
       "tests/cases"
     ],
