@@ -16,7 +16,11 @@ from a cycle model of the written rules built for that review, with timing
 values that the sections do not give, and not from the testbench. W1 to W7
 came from the review of release 1.1's refresh rule, given only the
 requirements and interface sections 4.2 to 4.4, 5.3, 5.4 and 12 and
-specification section 2.5, with worked cases and a model of its own.
+specification section 2.5, with worked cases and a model of its own. G1 to
+G8 came from the review of the 1.3 GHz grade, given only the requirements,
+specification sections 2.3, 2.4, 4, 7, 8 and 10, the locked limits of both
+grades and the functional constraints of both grades, with figures
+recomputed from the kit's Liberty.
 
 
 1 Findings
@@ -387,3 +391,78 @@ testbench run.
      - The interface now says that the four PREA of the program's start are
        the only PREA of a run.
      - text only; the HBM model checks the four PREA at every start
+   * - G1
+     - The timing registers reset to cycle counts of 1.125 GHz. Started from
+       reset at 1.3 GHz, tRCD and tRP of 12 cycles give 9.2 ns against the
+       device's 10.7 ns, tRAS 21.5 ns against 24.9 ns and tRFC 138.5 ns
+       against 160 ns, so good rows fail and repairs are sent for them.
+     - serious
+     - The reset values stay, because the register interface of both
+       releases gives them and the block cannot tell its grade from its
+       pins. Specification section 10.6 gives the 1.3 GHz values and says
+       that software must write them before the first run, and the
+       integration notes make it a rule for the die's boot software.
+     - +test=apb checks the reset values at both grades. No run of the
+       testbench uses the 1.3 GHz values; the rule itself is not tested.
+   * - G2
+     - The 1.3 GHz constraints gave the repair stream 384 ps of external
+       delay, half the period, rounded down from 384.5 ps. A fuse controller
+       that keeps the 445 ps of the specification's target sees an output
+       that just meets 384 ps at 830 ps, 61 ps past the period.
+     - moderate
+     - The 1.3 GHz constraints keep 445 ps, which meets the grade's limit
+       of at least 384 ps and the specification's figure
+       (specification, sections 10.1 and 10.2).
+     - sign-off slack and port budgets at 1.3 GHz (run 21)
+   * - G3
+     - The sign-off's power run and the throughput goals of the 1.3 GHz
+       grade used a workload run at 888 ps, 15% off the grade's period.
+     - moderate
+     - The design description of the 1.3 GHz configuration gives the clocks
+       at 0.769 ns, so every testbench run, the workload's power run
+       included, runs at that period; the 1.125 GHz configuration reads a
+       copy at 0.888 ns. The part on the 1.3 GHz register values is G1.
+     - sign-off bench, power and goals at both grades (run 21)
+   * - G4
+     - The round trip that allows full read rate is 50 cycles, 44.4 ns at
+       1.125 GHz but 38.5 ns at 1.3 GHz. A PHY with a 40 ns round trip
+       would read at 64/66 of an access per cycle at 1.3 GHz.
+     - moderate
+     - No change of the tag queue. The PHY counts its latency in its own
+       cycles, which scale with the grade, and the interface states the
+       assumption in clk_core cycles. Specification section 10.6 and the
+       integration notes give it in ns at each grade for the die to check.
+     - +test=lost_read sweeps the round trip; text only at 1.3 GHz
+   * - G5
+     - The synchronizers' resolution time falls from 746 to 627 ps at
+       1.3 GHz, and their failure rate grows by the exponent of 119 ps over
+       the flop's time constant (70 times at 30 ps, 2,300 times at 16 ps).
+       The section also counted the flop's output inverter twice.
+     - moderate
+     - The 44 synchronizer and reset synchronizer flops are SLVT, the
+       threshold with the shortest time constant, set by the scan swap.
+       The kit has no metastability data, so no failure rate is derived
+       (specification, section 10.4).
+     - scan swap log of the flow; sign-off crossings (run 21)
+   * - G6
+     - The repair stream input row left out the 5% derates on the reference
+       clock, which the timer takes late at the reference pin and early at
+       the capturing register with no common path credit: 55 ps and not 36.
+     - minor
+     - Specification section 10.2 recomputes the row.
+     - sign-off slack at both grades (run 21)
+   * - G7
+     - Port registers must lie within 5% of the period or 30 ps of the mean
+       clock arrival, 38.5 ps at 1.3 GHz against 44.4 ps at 1.125 GHz. The
+       repair stream input register of release 1.0 was 36 ps early.
+     - minor
+     - No change of the plan. The tree is built at 769 ps, and the sign-off
+       holds the registers at each grade.
+     - sign-off clocks at both grades (run 21)
+   * - G8
+     - Both limits files set cells = 96000, twice the plan's 48,000, so a
+       netlist of 140,000 cells would pass the size check.
+     - minor
+     - None in the project: the limits are locked, and specification
+       section 6.1 states the size bar's basis, as for release 1.0.
+     - sign-off size at both grades (run 21)

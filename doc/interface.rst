@@ -94,10 +94,9 @@ The PHY launches rdL_data and rdL_valid on a rising edge of rclkL. They arrive
 within +/-60 ps of that edge at the pins, at both grades, and are captured on
 the next rising edge. rdL_valid marks each cycle that carries a read word.
 
-APB inputs and outputs have 4.5 ns of external delay against pclk. The repair
-stream ports have half a period of external delay against clk_core, 445 ps at
-1.125 GHz and 384 ps at 1.3 GHz. Both count from the mean clock arrival at the
-registers.
+APB inputs and outputs have 4.5 ns of external delay against pclk, and the
+repair stream ports 445 ps against clk_core at both grades. Both count from
+the mean clock arrival at the registers.
 
 The integration must meet these assumptions:
 

@@ -731,12 +731,13 @@ Quantity                                     1.125 GHz grade    1.3 GHz grade
 PHY rate per pin and unit interval           4.5 Gb/s, 222 ps   5.2 Gb/s, 192 ps
 period of clk_core, rclk0/1 and wclk0/1 (T)  888 ps             769 ps
 throughput per pseudo-channel                162 Gb/s           187.2 Gb/s
-repair stream input and output delay         445 ps             384 ps
+repair stream limit, and the constraint      445 ps, 445 ps     384 ps, 445 ps
 bound of every crossing path (section 4.3)   888 ps             769 ps
 SRAM power, 256x64, 256x32, program store    1.8, 1.2, 0.6 mW   2.1, 1.4, 0.7 mW
 ============================================ ================== ==================
 
-The repair stream delay is half the period at both grades. The APB delays
+The repair stream's limit is half the period at both grades. Its constraint
+keeps 445 ps at both, the tighter figure for the block (section 10.2). The APB delays
 (4.5 ns on pclk), scan shift at 200 MHz and the reset lengths in pclk periods
 do not depend on the grade.
 
@@ -773,17 +774,22 @@ Path class                   Launch                   Capture      Clock and   L
 register to register         88 (SDFHx1, 84 x 1.05)   43           74          564      683
 macro read, to a register    240 (218 x 1.10)         43           74          412      531
 macro write, from a register 88                       50           74          557      676
-repair stream output         88, and 15 after the     (port)       27          255      313
+repair stream output         88, and 15 after the     (port)       27          194      313
                              mean arrival
-repair stream input          (port)                   43, and 36   27          279      337
-                                                      before the
-                                                      mean arrival
+repair stream input          (port)                   43, and 55   27          199      318
+                                                      by the
+                                                      derates
 ============================ ======================== ============ =========== ======== ========
 
 The register budget is 537 ps of nominal SS delay at 769 ps (650 ps at 888 ps).
-The repair stream rows take the 384 and 445 ps of external delay from the
-period, and the spread of the port registers' arrivals about the mean of
-release 1.0. Macro read data goes to a register before any logic (section 3),
+The repair stream keeps 445 ps of external delay at both
+grades, which is more than the 1.3 GHz grade's half period (384.5 ps) and
+leaves the die's fuse controller the same time at either grade. Its rows take
+the 445 ps from the period. The output row counts the spread of the port
+registers' arrivals about the mean of release 1.0. For the input, the timer
+takes the clock at the reference pin late and at the capturing register
+early, with no credit for the path they share, which costs 1.05 x 208 - 0.95 x
+172 = 55 ps. Macro read data goes to a register before any logic (section 3),
 so its 412 ps hold only the wire from the macro pin. The macro write budget
 also holds the delay cells that the macros' 50 ps of hold need at FF
 (section 6.1). The worst register path of release 1.0 had 56.7 ps of setup
@@ -879,11 +885,15 @@ Depth          Cycles of margin     At 769 ps    At 888 ps
 The first synchronizer flop has the rest of a period to resolve before the
 second flop samples it. That time is the period less the clock to output of
 DFFHQNx1 at late derate (85 ps), the setup of the second flop (30 ps) and the
-uncertainty (27 ps), 627 ps at 769 ps and 746 ps at 888 ps, less the inverter
-that joins the two flops, about 35 ps. The same holds for the APB toggles into
-clk_core. The kit's Liberty gives no metastability data (no time constant or
-window), so no failure rate is derived. The resolution time falls by 119 ps at
-1.3 GHz.
+uncertainty (27 ps), 627 ps at 769 ps and 746 ps at 888 ps. The Liberty's
+clock to output of DFFHQNx1 already includes its output inverter. The same
+holds for the APB toggles into clk_core. The kit's Liberty gives no
+metastability data (no time constant or window), so no failure rate is
+derived. The resolution time falls by 119 ps at 1.3 GHz, and the failure rate
+grows with the exponent of that loss over the flop's time constant. The
+synchronizer flops and those of the reset synchronizers (44 flops) are
+therefore SLVT, the threshold with the shortest time constant of the kit,
+which the flow sets when it swaps the other flops for scan flops.
 
 10.5 Static IR drop
 -------------------
@@ -933,7 +943,10 @@ estimates, and the sign-off measures the drop of the 1.3 GHz layout.
 The timing registers hold cycles of clk_core, so software programs them for the
 grade in use. Their reset values are cycles at 1.125 GHz. At 1.3 GHz they are
 too short for the same device, and software must write the values of this
-section before the first run. The table gives the time that each reset value
+section before the first run, because a run at the reset values would fail good
+rows and send repairs for them. The reset values stay as they are. They are
+part of the register interface of both releases, and the block cannot tell its
+grade from its pins. The table gives the time that each reset value
 covers at 1.125 GHz, taken as the device figure, and the cycles that cover the
 same time at 1.3 GHz, rounded up. REFI_PB is a longest interval and is rounded
 down, from the typical HBM3 tREFI of 3.9 us shared by the 64 pairs (60.9 ns).

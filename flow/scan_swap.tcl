@@ -50,6 +50,12 @@ foreach inst [$block getInsts] {
     continue
   }
   if { [excluded $name] } {
+    # Synchronizer flops take the SLVT twin of their cell, whose shorter
+    # time constant resolves a metastable first stage soonest; the 1.3 GHz
+    # grade leaves them 119 ps less than 1.125 GHz does.
+    if { [regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> base] } {
+      $inst swapMaster [$db findMaster ${base}SL]
+    }
     incr kept
     continue
   }
@@ -74,7 +80,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops swapped for SDFH, $kept synchronizer flops kept"
+puts "Scan swap: $swapped flops swapped for SDFH, $kept synchronizer flops kept, in SLVT"
 foreach entry $other {
   puts "Scan swap: not swapped, $entry"
 }
