@@ -439,8 +439,8 @@ testbench run.
        the flop's time constant (70 times at 30 ps, 2,300 times at 16 ps).
        The section also counted the flop's output inverter twice.
      - moderate
-     - The 44 synchronizer and reset synchronizer flops are SLVT, the
-       threshold with the shortest time constant, set by the scan swap.
+     - The 20 flops of the crossing synchronizers are SLVT, the threshold
+       with the shortest time constant, set by the scan swap.
        The kit has no metastability data, so no failure rate is derived
        (specification, section 10.4).
      - scan swap log of the flow; sign-off crossings (run 21)

@@ -890,10 +890,11 @@ clock to output of DFFHQNx1 already includes its output inverter. The same
 holds for the APB toggles into clk_core. The kit's Liberty gives no
 metastability data (no time constant or window), so no failure rate is
 derived. The resolution time falls by 119 ps at 1.3 GHz, and the failure rate
-grows with the exponent of that loss over the flop's time constant. The
-synchronizer flops and those of the reset synchronizers (44 flops) are
-therefore SLVT, the threshold with the shortest time constant of the kit,
-which the flow sets when it swaps the other flops for scan flops.
+grows with the exponent of that loss over the flop's time constant. The 20
+flops of the crossing synchronizers (both FIFO write pointers and both APB
+toggles) are therefore SLVT, the threshold with the shortest time constant of
+the kit, which the flow sets when it swaps the other flops for scan flops. The
+reset synchronizers keep the thresholds that hold repair gives them.
 
 10.5 Static IR drop
 -------------------

@@ -3,17 +3,21 @@
 # Swap of the flip-flops for SDFH scan flops
 # ============================================================================
 
-global excluded
+global excluded crossing
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # Synchronizers, and the reset domains with their pipelines, stay plain.
 set excluded {}
+set crossing {}
 set list [open $::env(SCAN_SYNCHRONIZERS) r]
 while { [gets $list line] >= 0 } {
   if { [llength $line] == 2 } {
     lappend excluded "[lindex $line 1]."
+    if { [lindex $line 0] eq "sync_2ff" } {
+      lappend crossing "[lindex $line 1]."
+    }
   }
 }
 close $list
@@ -24,8 +28,8 @@ if { $scan_enable eq "NULL" } {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-proc excluded { name } {
-  foreach prefix $::excluded {
+proc excluded { name {prefixes excluded} } {
+  foreach prefix [set ::$prefixes] {
     if { [string first $prefix $name] == 0 } {
       return 1
     }
@@ -42,6 +46,7 @@ proc excluded { name } {
 # and SI stays open until the chains are stitched.
 set swapped 0
 set kept    0
+set slvt    0
 set other   {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -50,11 +55,12 @@ foreach inst [$block getInsts] {
     continue
   }
   if { [excluded $name] } {
-    # Synchronizer flops take the SLVT twin of their cell, whose shorter
-    # time constant resolves a metastable first stage soonest; the 1.3 GHz
-    # grade leaves them 119 ps less than 1.125 GHz does.
-    if { [regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> base] } {
+    # The flops of the crossing synchronizers take the SLVT twin of their
+    # cell, whose shorter time constant resolves a metastable first stage
+    # soonest; the 1.3 GHz grade leaves them 119 ps less than 1.125 GHz.
+    if { [excluded $name crossing] && [regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> base] } {
       $inst swapMaster [$db findMaster ${base}SL]
+      incr slvt
     }
     incr kept
     continue
@@ -80,7 +86,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops swapped for SDFH, $kept synchronizer flops kept, in SLVT"
+puts "Scan swap: $swapped flops swapped for SDFH, $kept synchronizer flops kept, $slvt of them in SLVT"
 foreach entry $other {
   puts "Scan swap: not swapped, $entry"
 }

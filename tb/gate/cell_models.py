@@ -296,6 +296,33 @@ def model(cell, body):
     return "\n".join(lines) + "\n"
 
 
+# A flop with clear or preset in another threshold takes the kit's model of
+# its RVT twin, which has the same pins and function.
+def twin_model(cell, body, twin):
+    pins = [name for name, pin in subgroups(body, "pin")
+            if attribute(pin, "direction") in ("input", "output")]
+    connections = ", ".join(f".{name}({name})" for name in pins)
+    lines = [f"module {cell} ({', '.join(pins)});"]
+    for name, pin in subgroups(body, "pin"):
+        direction = attribute(pin, "direction")
+        if direction in ("input", "output"):
+            lines.append(f"  {direction} {name};")
+    lines.append(f"  {twin} u_twin ({connections});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def rvt_twin(cell, body, kit):
+    twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
+    flops = subgroups(body, "ff")
+    if twin == cell or twin not in kit or not flops:
+        return None
+    flop = flops[0][1]
+    if not (attribute(flop, "clear") or attribute(flop, "preset")):
+        return None
+    return twin
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -328,13 +355,17 @@ def main():
         for cell in missing:
             if cell in physical:
                 handle.write(f"module {cell};\nendmodule\n\n")
+            elif rvt_twin(cell, found[cell][1], kit):
+                handle.write(twin_model(cell, found[cell][1], rvt_twin(cell, found[cell][1], kit)) + "\n")
             else:
                 handle.write(model(cell, found[cell][1]) + "\n")
 
     with open(arguments.report, "w") as handle:
         handle.write(f"{'cell':<28} {'instances':>9}  model\n")
         for cell in sorted(used):
+            twin = rvt_twin(cell, found[cell][1], kit) if cell in found else None
             source = kit.get(cell) or macros.get(cell) or \
+                (f"kit model of {twin}" if twin else None) or \
                 (f"Liberty, {found[cell][0]}" if cell in found else "physical only, empty model")
             handle.write(f"{cell:<28} {used[cell]:>9}  {source}\n")
 
