@@ -287,6 +287,37 @@ signoff: gds
 	OWN_CHECKS='$(OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
 
 # ============================================================================
+# Formal verdicts of the surviving mutants
+# ============================================================================
+
+# Mutant 8 must prove equivalent and mutant 30 must give a trace; the
+# self-test proves a mutant that does reach an output and must see it differ.
+MUTANT_PROOF_DIR := build/mutant_proof
+
+.PHONY: mutant-proof mutant-proof-test
+mutant-proof:
+	scripts/mutant_proof.sh $(MUTANT_PROOF_DIR) | tee $(MUTANT_PROOF_DIR).log
+	@grep -q "^mutant 8: equivalent" $(MUTANT_PROOF_DIR).log || { echo "mutant proof: mutant 8 not proved equivalent"; exit 1; }
+	@grep -q "^mutant 30: differs" $(MUTANT_PROOF_DIR).log || { echo "mutant proof: no trace of mutant 30"; exit 1; }
+
+mutant-proof-test:
+	@scripts/mutant_proof.sh $(MUTANT_PROOF_DIR)_test --self-test; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "mutant proof test: pass, the planted mutant differs"; \
+	  else echo "mutant proof test: FAIL, exit $$status on a mutant that differs"; exit 1; fi
+
+# ============================================================================
+# Abstract and pin order against an earlier release
+# ============================================================================
+
+# REFERENCE_VIEWS is a folder of an earlier release's hand-off views, such
+# as build/views of 'make views' at commit 09a29ef (release 1.0).
+.PHONY: abstract-compare
+abstract-compare:
+	@test -n "$(REFERENCE_VIEWS)" || { echo "abstract compare: give REFERENCE_VIEWS=FOLDER"; exit 1; }
+	python3 scripts/compare_abstracts.py $(REFERENCE_VIEWS)/runnel_mbist.lef build/views/runnel_mbist_1300.lef \
+	  $(REFERENCE_VIEWS)/runnel_mbist_pin_order.csv build/views/runnel_mbist_1300_pin_order.csv
+
+# ============================================================================
 # Continuous integration and cleaning
 # ============================================================================
 

@@ -7,7 +7,7 @@ read_db $::env(VIEWS_ODB)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set stem  $::env(VIEWS_DIR)/runnel_mbist
+set stem  $::env(VIEWS_STEM)
 set work  $::env(VIEWS_WORK)
 
 # ----------------------------------------------------------------------------

@@ -25,5 +25,5 @@ set_propagated_clock [all_clocks]
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name runnel_mbist_${corner}_$mode -cell_name runnel_mbist \
-  $::env(VIEWS_DIR)/runnel_mbist_${corner}_$mode.lib
+write_timing_model -library_name [file tail $::env(VIEWS_STEM)]_${corner}_$mode -cell_name runnel_mbist \
+  $::env(VIEWS_STEM)_${corner}_$mode.lib

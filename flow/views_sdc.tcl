@@ -4,7 +4,7 @@
 # ============================================================================
 
 set mode $::env(VIEWS_MODE)
-set file $::env(VIEWS_DIR)/runnel_mbist_$mode.sdc
+set file $::env(VIEWS_STEM)_$mode.sdc
 
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
@@ -30,8 +30,8 @@ close $text
 file delete $file.new
 
 set text [open $file w]
-puts $text "# runnel_mbist, $mode mode, resolved on the routed block (ps, fF)"
-puts $text "# Read with runnel_mbist.v and the kit's Liberty. Port budgets count from the"
+puts $text "# [file tail $::env(VIEWS_STEM)], $mode mode, resolved on the routed block (ps, fF)"
+puts $text "# Read with [file tail $::env(VIEWS_STEM)].v and the kit's Liberty. Port budgets count from the"
 puts $text "# clock arrival at each -reference_pin, the register nearest the mean arrival"
 puts $text "# of the built tree at SS."
 puts -nonewline $text $body

@@ -10,4 +10,4 @@ read_db $::env(VIEWS_ODB)
 source $::env(VIEWS_RC)
 
 extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $::env(VIEWS_DIR)/runnel_mbist_$::env(VIEWS_CORNER).spef
+write_spef $::env(VIEWS_STEM)_$::env(VIEWS_CORNER).spef

@@ -64,7 +64,7 @@ views-check: $(VIEWS_CHECKS) $(VIEWS_BLOCK)_pin_order.csv
 
 # $(call views_session,SCRIPT,LOG,FILES,SETTINGS) takes the files away when
 # the session fails, so that no partly written view counts as made.
-views_session = @echo "$(1) > $(2)"; env VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+views_session = @echo "$(1) > $(2)"; env VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEM=$(abspath $(VIEWS_BLOCK)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
   VIEWS_ODB=$(abspath $(VIEWS_ODB)) $(4) \
   $(PNR_EXE) -exit -no_init -threads 4 $(1) > $(2) 2>&1 || { tail -5 $(2); rm -f $(3); exit 1; }
 

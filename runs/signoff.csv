@@ -25,29 +25,3 @@ runnel_mbist,setup_slack_ns,0.004715
 runnel_mbist,synth_cells,49654
 runnel_mbist,timed_endpoints,59769
 runnel_mbist,wire_length_um,352603
-runnel_mbist-refresh,bench_pc_gbps,162
-runnel_mbist-refresh,bench_pc_gbps_down,162
-runnel_mbist-refresh,bench_pc_gbps_down_refresh_off,162
-runnel_mbist-refresh,bench_pc_gbps_four_sids,162
-runnel_mbist-refresh,bench_pc_gbps_read_write,162
-runnel_mbist-refresh,bench_pc_gbps_read_write_refresh_off,162
-runnel_mbist-refresh,bench_pc_gbps_refi34,162
-runnel_mbist-refresh,bench_pc_gbps_refi48,162
-runnel_mbist-refresh,bench_pc_gbps_refresh_off,162
-runnel_mbist-refresh,bench_pc_gbps_sid_fastest,162
-runnel_mbist-refresh,bench_traffic_end_ns,139867
-runnel_mbist-refresh,bench_traffic_start_ns,467.3
-runnel_mbist-refresh,cell_area_um2,9901.09
-runnel_mbist-refresh,core_area_um2,24080.1
-runnel_mbist-refresh,die_area_um2,24796.7
-runnel_mbist-refresh,excepted_endpoints,13318
-runnel_mbist-refresh,exceptions,42
-runnel_mbist-refresh,hold_slack_ns,0.004284
-runnel_mbist-refresh,max_delays_ns,5.888
-runnel_mbist-refresh,multicycles,-1
-runnel_mbist-refresh,period_ns,0.888
-runnel_mbist-refresh,power_mw,50.6168
-runnel_mbist-refresh,setup_slack_ns,0.004881
-runnel_mbist-refresh,synth_cells,50009
-runnel_mbist-refresh,timed_endpoints,60549
-runnel_mbist-refresh,wire_length_um,363538
