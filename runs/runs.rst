@@ -36,6 +36,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 17  refresh rule (function only)      --     --       --       --    --       --  --         17_refresh_rule.rst
 18  release, make signoff, clean      57,836 +4.7     0        +5.0  4        0   13,321     18_release.rst
 19  release 1.1, functional ECO       59,161 +4.9     0        +4.3  --       0   --         19_release_1_1.rst
+20  1.3 GHz grade, layouts a1 to a4   --     +0.9     0        +4.8  1        0   13,573     20_grade_1300.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -46,4 +47,6 @@ over both lanes, both sides and both corners as their WNS (run 16: the ECO
 stage's own figure after routing, where it stopped), and their DRC is the
 router's. Run 18 gives the sign-off's slack, the write windows at SS, as its
 WNS and hold; its register paths are in its record. Run 19 gives release 1.1's sign-off: the write windows'
-setup at SS as WNS and its least hold (FF).
+setup at SS as WNS and its least hold (FF). Run 20 gives the sign-off's
+slack check on its last layout (a4) at 769 ps, a write window's setup at SS
+as WNS, with the flow's overflow and router DRC and the final design area.
