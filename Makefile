@@ -6,6 +6,9 @@
 TOP       := runnel_mbist
 BUILD     := build/flow
 FLOW_HOME ?= /opt/orfs/flow
+
+# The flow and the own checks read the platform from the environment.
+export FLOW_HOME
 SDC       := constraints/func_1300.sdc
 SDC_FILES := $(SDC) constraints/func_common.sdc
 
