@@ -9,15 +9,24 @@ Runnel-MBIST specification. The die provides its clocks, resets and supply,
 and joins its scan chains. The block has one level, so its flat timing at
 sign-off is its own timing.
 
-Every figure in these notes names the run that made it. They come from run 18
-(runs, run 18), ``make signoff`` on a clean checkout of the release. That run
-built the RTL frozen at run 7 with the refresh rule of run 17 (specification,
-section 6.1), the write lanes' buffer chains of section 3.4 and the ECO stage
-in both modes, and made the clock report, the scan shift simulation and the
-hand-off set from its final layout. Its sign-off gave SIGNOFF PASS in both
-modes. Release 1.1 changes the refresh schedule by a functional ECO on that
-layout. Section 10 gives what it changes for the die, with the figures of run
-19, which built and signed off both releases from one clean checkout.
+Release 2.0 is a new layout of the block, built from RTL at the 1.3 GHz
+grade, where clk_core, rclk0/1 and wclk0/1 run at 769 ps (specification,
+section 10). The same layout is also signed off at the 1.125 GHz grade
+(888 ps), so one GDS serves both grades. Its outline, pins, pin order,
+keep-out and modes are those of releases 1.0 and 1.1. Section 10 gives what
+changes for the die.
+
+Every figure in these notes names the run that made it. They come from run 21
+(runs, run 21), ``make signoff`` on a clean checkout of commit 7886e77. That
+run built the layout from RTL to GDS, ran the project's own checks on it,
+wrote the clock report and the hand-off set at both grades, and ran the
+sign-off at each grade. The sign-off gave SIGNOFF PASS at 1.125 GHz and
+SIGNOFF OPEN at 1.3 GHz, where the only failures are the testbench run
+lost_read and the coverage, mutant and gate-level checks that need it. They
+are listed in ``signoff/pending`` with their cause, a read latency that the
+locked testbench's HBM3 model counts in units of 0.888 ns. Every layout,
+timing and power check passed at both grades. Where a figure depends on the
+grade, both are given.
 
 
 1 Hand-off set
@@ -26,34 +35,49 @@ layout. Section 10 gives what it changes for the die, with the figures of run
 1.1 Files
 ---------
 
-``make views`` writes the hand-off set of the routed block into
-``build/views/`` (the make variable VIEWS_DIR moves it). It reads the flow's
-final layout in place and never starts a flow stage. The files are listed
-below with their corner and mode and the step that makes each.
+``make views`` writes the hand-off set of the 1.3 GHz grade into
+``build/views/``, and ``make views CHECK_GRADE=1125`` that of the 1.125 GHz
+grade into ``build/grade_1125/views/`` (the make variable VIEWS_DIR moves
+either). Both read the flow's one final layout in place and never start a
+flow stage, and ``make signoff`` writes both. The files of the 1.3 GHz set
+are listed below with their corner and mode and the step that makes each.
+The 1.125 GHz set holds the same files, named ``runnel_mbist_1125`` in place
+of ``runnel_mbist_1300``.
 
-============================= ================================================= ====== ===== ======================================
-File                          View                                              Corner Mode  Made by
-============================= ================================================= ====== ===== ======================================
-runnel_mbist.gds              GDS, as streamed by the flow                                   copy of the final GDS
-runnel_mbist.lef              abstract, with pins, supply straps and keep-out                one session on the final database
-runnel_mbist.v                netlist, routed, without fill, decap and taps                  the same session
-runnel_mbist_physical.v       netlist, routed, with fill, decap, taps, supplies              the same session
-runnel_mbist_SS_func.lib      Liberty timing model                              SS     func  one session for each corner and mode
-runnel_mbist_SS_shift.lib     Liberty timing model                              SS     shift one session for each corner and mode
-runnel_mbist_TT_func.lib      Liberty timing model                              TT     func  one session for each corner and mode
-runnel_mbist_TT_shift.lib     Liberty timing model                              TT     shift one session for each corner and mode
-runnel_mbist_FF_func.lib      Liberty timing model                              FF     func  one session for each corner and mode
-runnel_mbist_FF_shift.lib     Liberty timing model                              FF     shift one session for each corner and mode
-runnel_mbist_SS.spef          parasitics                                        SS           one extraction session for each corner
-runnel_mbist_TT.spef          parasitics                                        TT           one extraction session for each corner
-runnel_mbist_FF.spef          parasitics                                        FF           one extraction session for each corner
-runnel_mbist_func.sdc         constraints, resolved on the routed block                func  one session for each mode, at SS
-runnel_mbist_shift.sdc        constraints, resolved on the routed block                shift one session for each mode, at SS
-runnel_mbist_pin_order.csv    pin order with pin centres                                     the pin check, from the abstract
-runnel_mbist_lane_skew_SS.rpt lane data-to-clock skew report                    SS     func  the clock report's script
-runnel_mbist_lane_skew_FF.rpt lane data-to-clock skew report                    FF     func  the clock report's script
-runnel_mbist_manifest.csv     manifest of the files above                                    written last, once every check passes
-============================= ================================================= ====== ===== ======================================
+================================== ================================================= ====== ===== ======================================
+File                               View                                              Corner Mode  Made by
+================================== ================================================= ====== ===== ======================================
+runnel_mbist_1300.gds              GDS, as streamed by the flow                                   copy of the final GDS
+runnel_mbist_1300.lef              abstract, with pins, supply straps and keep-out                one session on the final database
+runnel_mbist_1300.v                netlist, routed, without fill, decap and taps                  the same session
+runnel_mbist_1300_physical.v       netlist, routed, with fill, decap, taps, supplies              the same session
+runnel_mbist_1300_SS_func.lib      Liberty timing model                              SS     func  one session for each corner and mode
+runnel_mbist_1300_SS_shift.lib     Liberty timing model                              SS     shift one session for each corner and mode
+runnel_mbist_1300_TT_func.lib      Liberty timing model                              TT     func  one session for each corner and mode
+runnel_mbist_1300_TT_shift.lib     Liberty timing model                              TT     shift one session for each corner and mode
+runnel_mbist_1300_FF_func.lib      Liberty timing model                              FF     func  one session for each corner and mode
+runnel_mbist_1300_FF_shift.lib     Liberty timing model                              FF     shift one session for each corner and mode
+runnel_mbist_1300_SS.spef          parasitics                                        SS           one extraction session for each corner
+runnel_mbist_1300_TT.spef          parasitics                                        TT           one extraction session for each corner
+runnel_mbist_1300_FF.spef          parasitics                                        FF           one extraction session for each corner
+runnel_mbist_1300_func.sdc         constraints, resolved on the routed block                func  one session for each mode, at SS
+runnel_mbist_1300_shift.sdc        constraints, resolved on the routed block                shift one session for each mode, at SS
+runnel_mbist_1300_pin_order.csv    pin order with pin centres                                     the pin check, from the abstract
+runnel_mbist_1300_lane_skew_SS.rpt lane data-to-clock skew report                    SS     func  the clock report's script
+runnel_mbist_1300_lane_skew_FF.rpt lane data-to-clock skew report                    FF     func  the clock report's script
+runnel_mbist_1300_manifest.csv     manifest of the files above                                    written last, once every check passes
+================================== ================================================= ====== ===== ======================================
+
+The functional SDC and the lane skew reports are made from the constraints
+of their grade (specification, section 10.1). The shift mode has one
+constraints file for both grades, because the tester shifts at 5 ns at either
+grade. In run 21 the GDS, the abstract, both netlists, the SPEF files and the
+pin order of the two sets are equal byte for byte. The resolved shift SDCs and
+the Liberty models differ only in their names and, in the functional models,
+by less than 0.001 ps in the minimum period of clk_core, because the period
+enters none of their arcs. The functional SDCs differ in the periods and in
+the budgets that follow from them, and the lane skew reports in the read
+windows (section 3.5).
 
 1.2 How the set is made
 -----------------------
@@ -91,19 +115,22 @@ sign-off command and can be read with the netlist and the kit's Liberty alone.
 The lane skew reports are written by the script of ``make clock-report`` on
 the same layout.
 
-Before the manifest is written, every file is checked. The abstract's 771 pins
-are compared with the pin order and both netlists by name, edge, order and
-layer, and the keep-out's blockages are looked up in it. Each resolved SDC is
-read alone on the netlist with no warning and no unmatched object. Each Liberty
-model's pins and arcs are compared with the netlist, and the TT and FF models
-must be faster than the SS model of their mode on every arc reported. The
-manifest gives each file's view, corner and mode, the commit and the command
-that made it, the layout file it came from with the start of that file's
-checksum, and its SHA-256. ``make views-check-test`` shows every check failing
-on a bad input.
+Before the manifest is written, every file is checked. The abstract's 771
+signal pins are compared with the pin order and both netlists by name, edge,
+order and layer, and the keep-out's blockages are looked up in it. Each
+resolved SDC is read alone on the netlist with no warning and no unmatched
+object. Each Liberty model's pins and arcs are compared with the netlist, and
+the TT and FF models must be faster than the SS model of their mode on every
+arc reported. The manifest gives each file's view, corner and mode, the
+commit, the release and the command that made it, the layout file it came
+from with the start of that file's checksum, and its SHA-256. In run 21 both
+manifests list 18 files made at commit 7886e77 for release 2.0, by ``make
+CHECK_GRADE=1300 views`` and ``make CHECK_GRADE=1125 views``, every file from
+the same final layout. ``make views-check-test`` shows every check failing on
+a bad input.
 
-To rebuild the set, run ``make views`` after ``make signoff``, or after the
-flow's final stage.
+To rebuild both sets without the sign-off, run ``make views`` and ``make views
+CHECK_GRADE=1125`` after the flow's final stage.
 
 
 2 Placement
@@ -128,9 +155,10 @@ orientations are not characterised, for the reasons below.
 An instance in any orientation but R0 needs its own pin order and feed points
 and a new static drop check.
 
-The rows cover a core of 109.296 x 220.320 um. In run 18 they hold 57,836
-logic cells, 5.6% of them SLVT, with 4,242 tap cells and the seven SRAM
-macros, at 55.8% utilization. Fill and decap cells take the rest of the rows.
+The rows cover a core of 109.296 x 220.320 um. In run 21 they hold 58,549
+logic cells, 7.7% of them SLVT and 10.5% LVT, with 4,242 tap cells and the
+seven SRAM macros, at 56.4% utilization (``make layout-figures``). Fill and
+decap cells take the rest of the rows.
 
 2.2 TSV keep-out
 ----------------
@@ -174,10 +202,10 @@ lane 1     315   114.108 to 219.612        0.336
 east edge  141   75.612 to 169.692         0.672
 ========== ===== ========================= ==========
 
-The lane pitch is seven M4 tracks on average. ``runnel_mbist_pin_order.csv``
-gives every pin, with the columns below. It is written from the abstract and
-checked against the pin order that the floorplan uses (``flow/pin_order.csv``,
-written by ``make pin-order``).
+The lane pitch is seven M4 tracks on average. The pin order of the hand-off
+set (``runnel_mbist_1300_pin_order.csv``) gives every pin, with the columns
+below. It is written from the abstract and checked against the pin order that
+the floorplan uses (``flow/pin_order.csv``, written by ``make pin-order``).
 
 ========== ==================================================================
 Column     Content
@@ -199,13 +227,22 @@ x, y       pin centre in um from the block's south-west corner
 3.1 Clocks at the ports
 -----------------------
 
-The die provides clk_core from its PLL at 888 ps (1.125 GHz), pclk at 10 ns,
-asynchronous to the other clocks, and rclk0/1 from the PHY at the frequency of
-clk_core and any constant phase (interface, section 2). rclk0 and rclk1 must
-run whenever clk_core runs, resets included. wclk0 and wclk1 are outputs,
-clk_core forwarded with each write lane through a clock gate held enabled.
-They run from the second rising edge of clk_core after power-up and through
-every reset, so the PHY can rely on them whenever clk_core runs.
+The die provides clk_core from its PLL at the period T of the grade, 769 ps
+at 1.3 GHz or 888 ps at 1.125 GHz, pclk at 10 ns, asynchronous to the other
+clocks, and rclk0/1 from the PHY at the frequency of clk_core and any
+constant phase (interface, section 2). rclk0 and rclk1 must run whenever
+clk_core runs, resets included. wclk0 and wclk1 are outputs, clk_core
+forwarded with each write lane through a clock gate held enabled. They run
+from the second rising edge of clk_core after power-up and through every
+reset, so the PHY can rely on them whenever clk_core runs.
+
+The PHY's round trip, from a read at wrL_cmd to its word at rdL_valid, is
+counted in clk_core cycles (interface, section 2). Full read rate needs at
+most 50 cycles, which is 38.5 ns at 1.3 GHz and 44.4 ns at 1.125 GHz, and
+every read must return in less than 240 cycles (185 ns and 213 ns). The die
+must check its PHY's round trip in cycles at the grade in use, because a PHY
+that keeps the same latency in ns takes more cycles at 1.3 GHz (Runnel-MBIST
+design review, row G4).
 
 3.2 Insertion and skew
 ----------------------
@@ -214,31 +251,34 @@ The die balances clk_core at the clk_core pins of the sixteen instances. Every
 instance adds the same tree, whose arrivals from the clock pin to every sink
 are given below, late and early with the 5% derate, together with those of
 the read clocks. The figures are from ``make clock-report`` on the layout of
-run 18. The specification holds each tree to 80 ps of skew and 350 ps of
-insertion at both corners (specification, section 4.1).
+run 21. The period does not enter them, and the report at 1.125 GHz gave the
+same figures. The specification holds each tree to 80 ps of skew and 350 ps
+of insertion at both corners (specification, section 4.1).
 
 ======== ====== ======= ====== ========= ======== ======== =========
 Clock    Corner Arrival Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
 ======== ====== ======= ====== ========= ======== ======== =========
-clk_core SS     late    11,786 207.6     196.3    222.8    26.5
-clk_core SS     early   11,786 179.7     171.4    195.0    23.6
-clk_core FF     late    11,786 131.3     123.5    141.8    18.3
-clk_core FF     early   11,786 114.4     107.4    125.2    17.8
-rclk0    SS     late    1,305  108.0     105.5    111.6    6.1
-rclk0    SS     early   1,305  88.5      86.8     90.9     4.1
-rclk0    FF     late    1,305  65.8      62.4     70.1     7.7
-rclk0    FF     early   1,305  54.6      52.1     57.9     5.9
-rclk1    SS     late    1,305  131.7     129.0    134.7    5.7
-rclk1    SS     early   1,305  111.5     109.3    115.9    6.6
-rclk1    FF     late    1,305  81.2      78.4     83.8     5.4
-rclk1    FF     early   1,305  69.4      67.0     72.1     5.1
+clk_core SS     late    11,981 220.9     202.4    231.1    28.8
+clk_core SS     early   11,981 191.3     178.0    203.1    25.1
+clk_core FF     late    11,981 139.6     130.1    146.7    16.6
+clk_core FF     early   11,981 121.8     114.6    128.0    13.3
+rclk0    SS     late    1,305  126.9     124.0    129.7    5.7
+rclk0    SS     early   1,305  107.4     105.0    110.4    5.4
+rclk0    FF     late    1,305  78.8      75.7     82.2     6.5
+rclk0    FF     early   1,305  67.4      64.8     70.6     5.8
+rclk1    SS     late    1,305  135.3     133.6    137.2    3.7
+rclk1    SS     early   1,305  114.7     113.3    116.4    3.1
+rclk1    FF     late    1,305  82.9      81.1     85.3     4.2
+rclk1    FF     early   1,305  70.9      69.4     73.5     4.1
 ======== ====== ======= ====== ========= ======== ======== =========
 
 The sinks of clk_core include the 336 write launch flops and the seven SRAM
-clock pins. The port budgets count from the mean arrival at the port
-registers, which the sign-off measures on its own (section 4.2). A die
-register that exchanges data with the block on clk_core, such as the fuse
-controller's, is best clocked near that arrival.
+clock pins. The mean late insertion of clk_core at SS is 13.3 ps longer than
+release 1.0's 207.6 ps (run 18), so a die that balanced clk_core for release
+1.0 must balance it again. The port budgets count from the mean arrival at
+the port registers, which the sign-off measures on its own (section 4.2). A
+die register that exchanges data with the block on clk_core, such as the
+fuse controller's, is best clocked near that arrival.
 
 3.3 Read and write clocks
 -------------------------
@@ -255,15 +295,16 @@ and clk_core, which meet only in the receive FIFO.
 wclkL leaves the block at its own pin. The Liberty models hold it as an arc
 from clk_core to wclkL, and the resolved SDCs as a generated clock on the
 wclkL port. The delay from the clk_core pin to each wclk pin is given below,
-early and late with the derate, from the lane skew reports of run 18.
+early and late with the derate, from the lane skew reports of run 21. It is
+the same at both grades.
 
 ====== ==== ========== ==========
 Corner Lane Early (ps) Late (ps)
 ====== ==== ========== ==========
-SS     0    260.2      297.6
-SS     1    259.0      295.8
-FF     0    166.2      189.1
-FF     1    166.7      189.3
+SS     0    272.0      310.8
+SS     1    266.1      304.2
+FF     0    171.8      195.2
+FF     1    170.7      194.0
 ====== ==== ========== ==========
 
 A PHY that relates wclk to its own copy of clk_core must allow for this delay.
@@ -274,17 +315,19 @@ outputs and its wclk, so that the window of section 3.4 holds at the PHY.
 -----------------
 
 Each of the 168 outputs of lane L must lie within +/-40 ps of the rising edge
-of wclkL at the pins, at both corners (interface, section 2). After 27 ps of
-setup and 8 ps of hold uncertainty, the skew of an output to its wclk (data
-less wclk, with the credit of their shared tree) must lie between -32 and
-+13 ps.
+of wclkL at the pins, at both corners and both grades (interface, section 2).
+After 27 ps of setup and 8 ps of hold uncertainty, the skew of an output to
+its wclk (data less wclk, with the credit of their shared tree) must lie
+between -32 and +13 ps. Setup and hold are both checked on the launching
+edge, so the period does not enter the window and the margins below hold at
+both grades (specification, section 10.3).
 
 Each lane has a clock driver of its own, the spine driver, on a branch of the
 clk_core tree. Eight segment buffers below it clock the lane's 168 launch
 flops and its forwarding cell, a clock gate held enabled. Behind the gate a
 chain of three buffers and a port buffer carry wclkL to its pin
 (specification, section 7.2). These cells are SLVT and are kept from timing
-repair. They are listed below as found in the routed netlist of run 18.
+repair. They are listed below as found in the routed netlist of run 21.
 
 =============== ====================== ======================
 Cell            Lane 0                 Lane 1
@@ -299,12 +342,13 @@ port buffer     BUFx3                  BUFx5
 Each output is driven from its launch flop through an inverter and a port
 buffer. These two cells are sized one by one on the routed layout, to the
 drive and threshold that give the output the most margin at SS and FF. In
-run 18 the ECO stage resized 205 inverters and the port buffer of
-wr0_data[22] (BUFx12f, the others being BUFx6f). The outputs of a lane
+run 21 the ECO stage resized 159 inverters and four port buffers. Eight
+outputs have a BUFx12f port buffer (wr0_data[5], [76] and [108], wr1_data[40],
+[71], [72], [76] and [143]) and the others BUFx6f. The outputs of a lane
 therefore respond differently to load, and the die must load the pins of a
 lane alike (section 3.6).
 
-The figures below are from the lane skew reports of run 18, which give
+The figures below are from the lane skew reports of run 21, which give
 every output on both edges. The margins are those to the window after
 uncertainty. Those to the bare +/-40 ps are 8 ps larger early and 27 ps
 larger late.
@@ -312,17 +356,23 @@ larger late.
 ====== ==== ========================= ========================== =========== ================= ================
 Corner Lane Lowest skew (ps)          Highest skew (ps)          Spread (ps) Early margin (ps) Late margin (ps)
 ====== ==== ========================= ========================== =========== ================= ================
-SS     0    -26.7, wr0_data[111] fall +8.3, wr0_data[22] rise    35.0        5.3               4.7
-SS     1    -27.0, wr1_data[26] fall  +8.0, wr1_data[105] rise   35.1        5.0               5.0
-FF     0    -17.9, wr0_cmd[13] rise   +5.7, wr0_data[40] fall    23.6        14.1              7.3
-FF     1    -18.7, wr1_data[56] rise  +4.1, wr1_data[105] fall   22.8        13.3              8.9
+SS     0    -26.9, wr0_data[125] fall +8.3, wr0_data[64] rise    35.3        5.1               4.7
+SS     1    -27.2, wr1_cmd[8] fall    +12.1, wr1_data[76] rise   39.3        4.8               0.9
+FF     0    -17.2, wr0_data[123] rise +6.3, wr0_data[76] fall    23.5        14.8              6.7
+FF     1    -18.1, wr1_data[19] rise  +8.5, wr1_data[76] fall    26.6        13.9              4.5
 ====== ==== ========================= ========================== =========== ================= ================
 
-At SS the least margin is 4.7 ps in lane 0 (late) and 5.0 ps in lane 1
-(early and late). At FF it is 7.3 ps in lane 0 and 8.9 ps in lane 1, both
-late. The sign-off of run 18 read the same least margins at both corners, as
-output setup on wr0_data[22] and output hold on wr1_data[26] at SS, and as
-output setup on wr0_data[40] and output hold on wr1_data[56] at FF.
+At SS the least margin is 0.9 ps in lane 1 (late, wr1_data[76]) and 4.7 ps
+in lane 0 (late). At FF it is 4.5 ps in lane 1 and 6.7 ps in lane 0, both
+late. Before the ECO stage of run 21 the least margins at SS were 3.1 ps
+early and 4.7 ps late, by the stage's own timing. It sized the outputs for
+the early side, and routing them again left 0.9 ps late in lane 1, as in the
+layout of run 20, which lists this as open. Lane 1 is therefore met with
+almost no room for a load other than 10 fF
+(section 3.6). The sign-off of run 21 read the same least margins at both
+grades, as output setup on wr1_data[76] and output hold on wr1_cmd[8] at SS
+(0.9 and 4.8 ps), and as output setup on wr1_data[76] and output hold on
+wr1_data[19] at FF (4.5 and 13.9 ps).
 
 3.5 Read windows
 ----------------
@@ -333,20 +383,23 @@ section 2). The lane skew reports give, for every input and edge, the range of
 arrival at the pin, counted from the rclk edge at its pin, within which the
 capture flop meets hold and meets setup on the next edge, with the uncertainty
 and the flop's own times. A lane's range is that of its worst inputs, and it
-must reach from -60 to +60 ps. The figures below are from the reports of run
-18.
+must reach from -60 to +60 ps. The earliest arrival does not depend on the
+period, and the latest is 119 ps later at 888 ps than at 769 ps. The figures
+below are from the reports of run 21 at both grades.
 
-====== ==== ========================== ========================== ================= ================
-Corner Lane Earliest (ps)              Latest (ps)                Early margin (ps) Late margin (ps)
-====== ==== ========================== ========================== ================= ================
-SS     0    -254.9, rd0_data[84] rise  +370.3, rd0_data[79] fall  194.9             310.3
-SS     1    -255.5, rd1_data[83] rise  +361.8, rd1_data[139] fall 195.5             301.8
-FF     0    -100.7, rd0_valid rise     +656.9, rd0_data[79] fall  40.7              596.9
-FF     1    -101.4, rd1_data[134] rise +654.5, rd1_data[139] fall 41.4              594.5
-====== ==== ========================== ========================== ================= ================
+====== ==== ========================== ========================== ============ ============ ============ ============
+Corner Lane Earliest (ps)              Latest (ps), 769 ps        Latest (ps), Early margin Late margin  Late margin
+                                                                  888 ps       (ps)         (ps), 769 ps (ps), 888 ps
+====== ==== ========================== ========================== ============ ============ ============ ============
+SS     0    -247.9, rd0_data[108] rise +221.3, rd0_data[62] fall  +340.3       187.9        161.3        280.3
+SS     1    -254.1, rd1_data[37] rise  +225.2, rd1_data[135] fall +344.2       194.1        165.2        284.2
+FF     0    -101.2, rd0_data[36] rise  +528.3, rd0_data[62] fall  +647.3       41.2         468.3        587.3
+FF     1    -98.7, rd1_data[71] rise   +530.0, rd1_data[135] fall +649.0       38.7         470.0        589.0
+====== ==== ========================== ========================== ============ ============ ============ ============
 
-The least margin, 40.7 ps for hold at FF in lane 0, is set by the delay cells
-on the capture inputs (specification, section 7.3).
+The least margin, 38.7 ps for hold at FF in lane 1, is set by the delay cells
+on the capture inputs (specification, section 7.3) and is the same at both
+grades.
 
 3.6 Loads on the lanes
 ----------------------
@@ -361,52 +414,55 @@ against load, so a die timing run with a generated clock on each wclkL pin
 and the PHY's window as output delays recomputes the write margins.
 
 Added load moves wclk more than its data, because the wclk port buffers
-(BUFx3 and BUFx5) are weaker than those of the outputs. The models of run 18
-give the delays below for each fF of load added to 10 fF, by linear
+(BUFx3 and BUFx5) are weaker than those of the outputs. The functional models
+of run 21 give the delays below for each fF of load added to 10 fF, by linear
 interpolation in their tables between 10 and 20 fF. wclk is given for its
-rising edge, against which the windows are judged.
+rising edge, against which the windows are judged. The models of the two
+grades are equal in these arcs.
 
 ====== ================= ============ ============
 Corner Pins              Rise (ps/fF) Fall (ps/fF)
 ====== ================= ============ ============
-SS     wclk0             1.48
-SS     wclk1             0.98
-SS     wr0_data, wr0_cmd 0.43 to 0.77 0.39 to 0.61
-SS     wr1_data, wr1_cmd 0.76 to 0.77 0.61
-FF     wclk0             0.74
-FF     wclk1             0.53
-FF     wr0_data, wr0_cmd 0.26 to 0.39 0.23 to 0.38
-FF     wr1_data, wr1_cmd 0.39         0.37 to 0.38
+SS     wclk0             1.47
+SS     wclk1             0.92
+SS     wr0_data, wr0_cmd 0.42 to 0.77 0.38 to 0.62
+SS     wr1_data, wr1_cmd 0.42 to 0.77 0.38 to 0.62
+FF     wclk0             0.73
+FF     wclk1             0.47
+FF     wr0_data, wr0_cmd 0.25 to 0.40 0.22 to 0.38
+FF     wr1_data, wr1_cmd 0.25 to 0.40 0.22 to 0.38
 ====== ================= ============ ============
 
-The lowest figures of lane 0 are those of wr0_data[22], whose port buffer is
-the stronger one. Because the cells differ from pin to pin and between the
-edges, a load other than 10 fF also moves the outputs of a lane apart, at SS
-by up to 1.9 ps for 5 fF in lane 0 and 0.8 ps in lane 1.
+The lowest figures of each lane are those of its outputs with a BUFx12f port
+buffer. Because the cells differ from pin to pin and between the edges, a
+load other than 10 fF also moves the outputs of a lane apart, at SS by up to
+2.0 ps for 5 fF in either lane.
 
 To first order, the changes of load below each take up the least write
 margin of a lane at SS, counted from 10 fF on every pin, with the figures
-above and the margins of section 3.4.
+above and the skew of every output and edge in the lane skew reports.
 
 ==================================== =========== ============
 Pins whose load changes              Lane 0 (fF) Lane 1 (fF)
 ==================================== =========== ============
-every pin of the lane, wclk included +6.1, -4.3  +13.6, -13.6
-the data pins alone                  +6.4, -7.2  +6.6, -6.8
-wclk alone                           +3.6, -3.2  +5.1, -5.1
+every pin of the lane, wclk included +5.4, -4.8  +11.6, -2.0
+the data pins alone                  +6.2, -6.9  +1.9, -6.7
+wclk alone                           +3.5, -3.2  +5.2, -1.0
 ==================================== =========== ============
 
-wclk0 must therefore match the load of its lane's outputs within about 3 fF.
-At FF the least of these changes is 9.9 fF (wclk0 alone, less load). The
-read windows leave far more room (section 3.5).
+Lane 1 is the tighter lane in release 2.0, because its late margin at SS is
+0.9 ps. Its pins must be loaded within about 1 fF of 10 fF, with wclk1 never
+lighter than its data pins. wclk0 must match the load of its lane's outputs
+within about 3 fF. At FF the least of these changes is 9.2 fF (wclk0 alone,
+less load). The read windows leave far more room (section 3.5).
 
 The edges at the wclk pins also slow down with load. The sign-off holds the
 clock slew to 60 ps at TT (specification, section 7.2). By the same
-interpolation in the models of run 18, the rising edge reaches 60 ps at wclk0
-from about 16 fF at SS and 24 fF at TT, and at wclk1 from about 24 fF at SS
-and 35 fF at TT. At 10 fF it is 39 ps (wclk0) and 28 ps (wclk1) at SS, and
-the falling edges are faster. Within the load limits above, both wclk pins
-therefore stay within about 60 ps at SS.
+interpolation in the models of run 21, the rising edge reaches 60 ps at wclk0
+from about 16 fF at SS and 24 fF at TT, and at wclk1 from about 26 fF at SS
+and 39 fF at TT. At 10 fF it is 38.5 ps (wclk0) and 27.1 ps (wclk1) at SS,
+and the falling edges are faster. Within the load limits above, both wclk
+pins therefore stay below 60 ps at SS.
 
 
 4 Constraints and port budgets
@@ -418,7 +474,7 @@ therefore stay within about 60 ps at SS.
 The block is closed in two modes (specification, section 4.2). The functional
 mode holds scan_en and test_mode at 0, and the shift mode holds both at 1 and
 runs every clock port at 5 ns. The die's own constraints must give each block
-port the conditions below, with which the block is closed.
+port the conditions below, with which the block is closed at both grades.
 
 =================== ===================================================== =========
 Ports               Condition at the block pins                           Interface
@@ -431,10 +487,13 @@ APB                 4.5 ns of input and output delay, pclk                sectio
 repair stream       445 ps of input and output delay, clk_core            section 2
 =================== ===================================================== =========
 
-The scan ports, and the lane ports in shift, have budgets that the block sets,
-because neither document defines one. Each gets half a period of its clock.
-That is 444 ps in the functional mode for chains 0 to 6 (5 ns for chain 7 on
-pclk), and 2.5 ns in shift for every scan and lane port.
+The repair stream keeps 445 ps at 1.3 GHz as at 1.125 GHz, more than half the
+769 ps period, so the die's fuse controller has the same time at either grade
+(specification, section 10.2). The scan ports, and the lane ports in shift,
+have budgets that the block sets, because neither document defines one. Each
+gets half a period of its clock. In the functional mode that is 384.5 ps at
+1.3 GHz and 444 ps at 1.125 GHz for chains 0 to 6, and 5 ns for chain 7 on
+pclk. In shift every scan and lane port gets 2.5 ns at either grade.
 
 4.2 APB and repair stream budgets
 ---------------------------------
@@ -446,27 +505,31 @@ The resolved SDCs of the hand-off set give it as plain numbers. Each budget is
 a set_input_delay or set_output_delay of 4500 ps or 445 ps with a
 -reference_pin on the clock pin of the register whose arrival lies nearest the
 mean of the built tree at SS. Those registers, and the mean arrivals that the
-sign-off measured over the port registers in run 18, are given below.
+sign-off measured over the port registers in run 21, are given below. They
+are the same at both grades.
 
 ======== ===================== ===================================================== ======= ======= =======
 Clock    Budget                Reference pin                                         SS (ps) TT (ps) FF (ps)
 ======== ===================== ===================================================== ======= ======= =======
-pclk     APB, 4.5 ns           ``u_apb.u_acknowledge_sync.first_stage$_DFF_P_/CLK``  67.6    50.1    40.8
-clk_core repair stream, 445 ps ``u_rlane0.u_checker.g_tag[46].data[23]$_DFF_P_/CLK`` 193.7   147.6   122.9
+pclk     APB, 4.5 ns           ``u_apb.apb_prdata[16]$_DFF_P_/CLK``                  59.1    44.5    36.7
+clk_core repair stream, 445 ps ``u_rlane0.u_checker.pin_counts[3]$_DFFE_PP_/CLK``    206.1   157.2   130.7
 ======== ===================== ===================================================== ======= ======= =======
 
 The Liberty models hold the same paths from the clock pins, with the block's
 tree inside, so a die that times the block by its models needs no reference
 pin. Inside the block, the budgets leave the slack below, the least over the
 ports of each group in the functional mode, setup at SS and hold at FF, from
-the sign-off of run 18.
+the sign-off of run 21 at each grade. Hold does not depend on the period, and
+the APB budgets are on pclk, so only the setup of the repair stream differs
+between the grades, by the 119 ps between their periods.
 
-============= ================ =============== ================= ================
-Ports         Input setup (ps) Input hold (ps) Output setup (ps) Output hold (ps)
-============= ================ =============== ================= ================
-APB           5,011            13.1            5,236             64.8
-repair stream 133.6            20.8            122.1             61.3
-============= ================ =============== ================= ================
+============= ========= ================ =============== ================= ================
+Ports         Grade     Input setup (ps) Input hold (ps) Output setup (ps) Output hold (ps)
+============= ========= ================ =============== ================= ================
+APB           both      5,021            12.9            5,228             68.1
+repair stream 1.3 GHz   61.0             23.9            60.6              62.0
+repair stream 1.125 GHz 180.0            23.9            179.6             62.0
+============= ========= ================ =============== ================= ================
 
 
 5 Power and die grid
@@ -498,7 +561,7 @@ the die. Any other grid needs new feed points and a new static drop check.
 The feed points stand in ``signoff/feed_points.toml``, which
 ``scripts/feed_points.py`` writes from the routed DEF for the pitch and
 offsets above. Its ``--check`` option fails when the file no longer matches
-the layout.
+the layout, and it passed on the layout of run 21.
 
 5.2 Static drop and the block's share
 -------------------------------------
@@ -507,21 +570,23 @@ The static drops of the die grid and of the block add, so the die's budget is
 shared between them. The block's share is 3% of the supply on each rail
 (18.9 mV at 0.63 V), counted from its feed points (specification, section 8).
 Sign-off measures it at SS, with ideal supplies at the 110 feed points of each
-rail and the activity of the workload run. The figures of run 18 are given
-below.
+rail and the activity of the workload run at the grade's period. The figures
+of run 21 are given below.
 
-==== ========= ========= ===================================================
-Rail Drop (mV) Drop (%)  Worst point (x, y in um)
-==== ========= ========= ===================================================
-VDD  13.9      2.20 of 3 ``u_prog.u_macro`` (101.005, 115.440)
-VSS  8.1       1.28 of 3 ``u_rlane0.u_alloc.u_map.u_macro`` (87.124, 22.944)
-==== ========= ========= ===================================================
+========= ==== ========= ========= ===================================================
+Grade     Rail Drop (mV) Drop (%)  Worst point (x, y in um)
+========= ==== ========= ========= ===================================================
+1.3 GHz   VDD  16.0      2.53 of 3 ``u_prog.u_macro`` (101.005, 115.440)
+1.3 GHz   VSS  9.3       1.48 of 3 ``u_rlane0.u_alloc.u_map.u_macro`` (87.124, 22.944)
+1.125 GHz VDD  13.9      2.20 of 3 ``u_prog.u_macro`` (101.005, 115.440)
+1.125 GHz VSS  8.1       1.28 of 3 ``u_rlane0.u_alloc.u_map.u_macro`` (87.124, 22.944)
+========= ==== ========= ========= ===================================================
 
 The die grid's own drop, from its bumps to the feed points of every instance,
 must therefore stay within the die's total budget less 3% on each rail. Each
-instance draws about 80 mA on the workload at SS (the power of section 9 at
-0.63 V). Both the current and the drop rest on the macro power of section 9,
-which is an estimate.
+instance draws about 91 mA on the workload at SS at 1.3 GHz and 79 mA at
+1.125 GHz (the power of section 9 at 0.63 V). Both the current and the drop
+rest on the macro power of section 9, which is an estimate.
 
 
 6 Resets
@@ -531,6 +596,7 @@ Both resets are asserted asynchronously and released synchronously inside the
 block, alone or together (interface, section 11.1). Each must stay low for at
 least the time below, with every clock running, rclk0/1 and pclk included,
 because each domain is cleared on its own clock (specification, section 5.2).
+The lengths are the same at both grades.
 
 =========== ============================================= ========================
 Reset       Clears                                        Minimum low time
@@ -541,17 +607,19 @@ presetn     pclk logic of the APB bridge                  40 ns (4 pclk periods)
 =========== ============================================= ========================
 
 The reset pins are timed against no clock. Inside the block their paths are
-bounded by one core period (888 ps) in the functional mode and one shift
-period (5 ns) in shift, clock latency aside, with no removal check, because
-every release is taken again by a synchronizer. rst_core_n also gates
+bounded by one core period (769 ps or 888 ps) in the functional mode and one
+shift period (5 ns) in shift, clock latency aside, with no removal check,
+because every release is taken again by a synchronizer. rst_core_n also gates
 fuse_valid, which falls with it, and the Liberty models hold that as an arc
 from rst_core_n to fuse_valid.
 
 After rst_core_n rises, the block is busy while it drains its receive FIFOs
 for 255 cycles and rebuilds its used-spare counts from the repair maps
 (interface, section 11.2). A core reset returns all registers to their reset
-values, FUSE_ENABLE included, and keeps the program store, the logs and the
-repair maps. Software follows the steps below after power-up.
+values, FUSE_ENABLE and the timing registers included, and keeps the program
+store, the logs and the repair maps. The timing registers reset to cycle
+counts of the 1.125 GHz grade, and the block cannot tell its grade from its
+pins. Software follows the steps below after power-up.
 
 1. Release presetn and rst_core_n after their minimum lengths.
 2. Read STATUS until busy is 0. A transfer that starts within 6 pclk cycles of
@@ -559,12 +627,28 @@ repair maps. Software follows the steps below after power-up.
 3. Write CONTROL.clear_maps, because the map contents are random at power-up,
    and wait again for busy to be 0.
 4. Set FUSE_ENABLE, and not before the maps are cleared.
-5. Load the program and the run settings, and write CONTROL.start. A later
+5. At 1.3 GHz, write TIMING0, TIMING1 and REFRESH with the values of the
+   table below.
+6. Load the program and the run settings, and write CONTROL.start. A later
    start also waits for busy to be 0.
 
-After a later core reset, software repeats steps 2 and 4, writes again the
-run settings that differ from their reset values, and then starts. The maps are
-not cleared then, because they hold the repairs of earlier runs.
+Step 5 is a rule for the die's boot software (Runnel-MBIST design review, row
+G1). At the reset values a run at 1.3 GHz gives the DRAM 13% less time than
+its timings need, so good rows fail and repairs are sent for them. The words
+below hold the field values of the specification (section 10.6). At
+1.125 GHz they are the reset values.
+
+======== =========== =========== ===========================================================
+Register 1.125 GHz   1.3 GHz     Fields at 1.3 GHz
+======== =========== =========== ===========================================================
+TIMING0  0x0E1C0C0C  0x11210E0E  tRCD 14, tRP 14, tRAS 33, tWR 17
+TIMING1  0x00040804  0x00050A05  tRTW 5, tWTR 10, tRRD 5
+REFRESH  0x00B40044  0x00D0004F  REFI_PB 79, tRFC 208
+======== =========== =========== ===========================================================
+
+After a later core reset, software repeats steps 2, 4 and 5, writes again the
+run settings that differ from their reset values, and then starts. The maps
+are not cleared then, because they hold the repairs of earlier runs.
 
 
 7 Stack refresh
@@ -581,17 +665,17 @@ section 3), which is when the controller can take over. REFI_PB = 0 turns the
 block's refresh off.
 
 A run refreshes every pair only when it lasts at least 87 x REFI_PB + W
-cycles from its first PREA (interface, section 4.2), 6,753 cycles or 6.0 us
-at 1.125 GHz for a single-read element at the reset values (W = 837). The
-controller must make up the pairs that a shorter run leaves out, and must
-hand over a stack in which every pair can wait that long for its next
-refresh. Release 1.0 sent its refreshes in pair order from pair 0, and there
-the first refresh of pair 63 could come 87 x REFI_PB cycles after the first
-PREA and the close of its bank (5,916 cycles at the reset value).
+cycles from its first PREA (interface, section 4.2). For a single-read
+element that is 6,753 cycles at 1.125 GHz with the reset values (W = 837) and
+7,830 cycles at 1.3 GHz with the values of section 6 (W = 957), 6.0 us at
+either grade (specification, section 10.6). The controller must make up the
+pairs that a shorter run leaves out, and must hand over a stack in which
+every pair can wait that long for its next refresh.
 
 A PAUSE lets the outstanding refreshes climb to the limit of 24, so that they
-go about 23 x REFI_PB cycles after they fall due (1,564 cycles at the reset
-value), within the same bound (Runnel-MBIST design review, row W3).
+go about 23 x REFI_PB cycles after they fall due, 1,564 cycles at 1.125 GHz
+and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the same bound
+(Runnel-MBIST design review, row W3).
 
 
 8 Scan
@@ -599,28 +683,29 @@ value), within the same bound (Runnel-MBIST design review, row W3).
 
 Full scan runs in eight chains, one clock to a chain, each from scan_in[i] to
 scan_out[i] (specification, section 9.1). The chains are listed below as
-traced in the routed netlist of run 18 by ``make scan-shift``, which shifted
+traced in the routed netlist of run 21 by ``make scan-shift``, which shifted
 a pattern through every chain without error. A chain of inverted polarity
 returns at scan_out the complement of what entered at scan_in.
 
 ===== ======== ===== ============
 Chain Clock    Flops Polarity
 ===== ======== ===== ============
-0     clk_core 2,349 inverted
-1     clk_core 2,349 inverted
-2     clk_core 2,349 inverted
-3     clk_core 2,349 inverted
-4     clk_core 2,350 non-inverted
+0     clk_core 2,388 non-inverted
+1     clk_core 2,388 non-inverted
+2     clk_core 2,388 non-inverted
+3     clk_core 2,388 non-inverted
+4     clk_core 2,389 inverted
 5     rclk0    1,301 inverted
 6     rclk1    1,301 inverted
 7     pclk     85    inverted
 ===== ======== ===== ============
 
 The 44 flops of the synchronizers and of the reset_domain instances stay
-outside the chains, which hold the other 14,433. In shift, scan_en and
+outside the chains, which hold the other 14,628. In shift, scan_en and
 test_mode are 1 and all four clock ports run at 5 ns (200 MHz) with one
 waveform, so the die drives them from one test clock, rclk0 and rclk1
-included. The longest chain takes 2,350 shift cycles (11.75 us at 200 MHz).
+included. Shift has one constraints file and one resolved SDC for both
+grades. The longest chain takes 2,389 shift cycles (11.9 us at 200 MHz).
 With test_mode at 1 each reset synchronizer follows its pin (interface,
 section 1), so the tester drives the resets directly and holds them still
 while shifting.
@@ -630,7 +715,7 @@ that joins chains of different clocks, or of different instances, adds its own
 lockup latch or times the join, because the block leaves half a shift period
 outside each chain end (section 4.1). The chains are stitched by placement,
 so the order of their flops, and with it their polarity, holds for the routed
-netlist of run 18 only. ``make scan-shift`` lists the order.
+netlist of run 21 only. ``make scan-shift`` lists the order.
 
 
 9 Estimates
@@ -642,55 +727,98 @@ section 3). Every timing figure of a path through a macro is therefore an
 estimate, in the sign-off and in the Liberty models alike.
 
 The specification takes 1.8 mW for each 256x64 macro, 1.2 mW for each 256x32
-and 0.6 mW for the program store, 10.2 mW for the seven. The macros' Liberty
-views give about 3.16 mW each on the workload at SS, 22.1 mW for the seven,
-and the sign-off's macro power of 32.3 mW in run 18 is the sum of both. The
-block's power and the static drop of section 5.2 therefore rest on more macro
-current than the specification assumes. The power of run 18 on the workload at
-SS is given below. Its activity comes from a simulation without cell delays,
-so glitch power is left out.
+and 0.6 mW for the program store at 1.125 GHz, 10.2 mW for the seven, and
+11.9 mW for the seven at 1.3 GHz (specification, section 8). The sign-off
+adds these estimates to the internal power that the macros' Liberty views
+give on the workload, 22.1 mW at 1.125 GHz and 25.4 mW at 1.3 GHz in run 21.
+The block's power and the static drop of section 5.2 therefore rest on more
+macro current than the specification assumes. The power of run 21 on the
+workload at SS is given below, at each grade from the sign-off of that grade,
+whose workload runs at its period. Its activity comes from a simulation
+without cell delays, so glitch power is left out.
 
-============== ==========
-Group          Power (mW)
-============== ==========
-sequential     9.9
-combinational  1.6
-clock network  6.3
-macros         32.3
-total          50.1
-============== ==========
+============== ================ ==================
+Group          1.3 GHz (mW)     1.125 GHz (mW)
+============== ================ ==================
+sequential     11.7             10.2
+combinational  1.9              1.7
+clock network  6.5              5.6
+macros         37.3             32.3
+total          57.5             49.9
+============== ================ ==================
 
-Sixteen instances take about 800 mW on this workload.
+Sixteen instances take about 920 mW on this workload at 1.3 GHz and
+800 mW at 1.125 GHz.
 
 
-10 Release 1.1
-==============
+10 What changes for the die integrator
+======================================
 
-Release 1.1 is release 1.0 with the refresh rule of the interface, section
-4.2, put into the routed block by a functional ECO (runs, run 19). Its
-hand-off set is written by ``make views CHECK_VARIANT=refresh`` into
-``build/refresh/views/``, with a manifest that names release 1.1, its commit
-and its run. Nothing changes at the block's boundary:
+10.1 Boundary
+-------------
 
-- The abstract LEF of run 19 is the same file for both releases, pins,
-  obstructions and supply straps included, and so is the pin order (773
-  rows). The outline, the pins, their order and the placement of every cell
-  that the ECO kept are held by the sign-off's frozen check.
-- Ports, clocks, resets, constraints and port budgets are unchanged, and the
-  same SDC files apply.
+Nothing changes at the pins. Release 2.0 keeps the outline, the pins, their
+order, layers and shapes, the TSV keep-out and the two modes of releases 1.0
+and 1.1, so the die's floorplan and its routes to the block need no change.
+The abstract and pin order of release 1.0, from the hand-off set that ``make
+views`` wrote in the build of run 18, were compared with those of run 21 by
+``python3 scripts/compare_abstracts.py``, which compares the outline, every
+pin's direction, use, layer and shapes, and every row of the pin order. It
+gave the lines below.
 
-What changes for the die:
+::
 
-- The timing models, netlists, SPEF and GDS are new files and replace those
-  of release 1.0. In run 19, clk_core has 29.9 ps of skew and 208.7 ps mean
-  insertion at SS (26.5 and 207.6 ps in release 1.0) and 19.1 and 132.0 ps
-  at FF (18.3 and 131.3 ps). The rclk trees and the write and read windows
-  are as in release 1.0 (least write margin 4.9 ps at SS, 7.3 ps at FF).
-- The scan chains hold the ECO's new flops: chains 0 to 4 have 2,349, 2,392,
-  2,400, 2,400 and 2,400 flops (2,349 to 2,350 in release 1.0), with the
-  polarities that ``make scan-shift CHECK_VARIANT=refresh`` lists. Test
-  patterns must be made again from the release 1.1 netlist.
-- The stack's refresh follows section 7: the order of the pairs follows the
-  sweep, and a run refreshes every pair only when it lasts at least
-  87 x REFI_PB + W cycles.
+    Abstracts: runnel_mbist 111.456 x 222.48 um, 773 pins against 773; pin order 771 rows against 771
+    Abstracts: pass, outline, every pin's direction, use, layer and shape, and the pin order are equal
 
+The 773 pins of the abstract are the 771 signal pins and the two supplies,
+whose M7 straps are among the shapes compared. The script does not compare
+the obstructions, but the two abstracts, and the two pin orders, are in fact
+equal byte for byte, the keep-out's blockages on M1 to M5 included. ``make
+abstract-compare REFERENCE_VIEWS=FOLDER`` repeats the comparison for the set
+in ``build/views/``. The ports, resets, reset lengths, port conditions and
+budgets of section 4.1 are those of release 1.0, the repair stream's 445 ps
+included.
+
+10.2 What is new
+----------------
+
+The die must take the changes below.
+
+- The block runs at 1.3 GHz (769 ps) as well as 1.125 GHz. Each grade has its
+  own hand-off set (section 1), with Liberty models at SS, TT and FF for func
+  and shift, SPEF at each corner, a resolved SDC of each mode and lane skew
+  reports at SS and FF. The functional SDC is that of the grade in use, and
+  the Liberty models of the two sets hold the same arcs. The shift SDC is
+  common to both grades.
+- Every view but the abstract and the pin order is new, and replaces that of
+  release 1.1. The layout differs cell by cell, so the netlist, SPEF, timing
+  models and GDS must all be taken from one set. The clk_core tree has
+  220.9 ps of mean insertion and 28.8 ps of skew at SS in run 21 (207.6 and
+  26.5 ps in release 1.0, run 18), and the die's clock balancing must follow
+  it (section 3.2).
+- The write windows are met with less room in lane 1 (0.9 ps at SS in run
+  21), so its pins must be loaded within about 1 fF of 10 fF (sections 3.4
+  and 3.6).
+- The power is given at both grades, 57.5 mW at 1.3 GHz and 49.9 mW at
+  1.125 GHz on the workload at SS in run 21 (50.1 mW in release 1.0, run
+  18), with the static drops of section 5.2.
+- The timing registers reset to cycle counts of 1.125 GHz. At 1.3 GHz the boot
+  software must write TIMING0, TIMING1 and REFRESH before the first run
+  (section 6).
+- Full read rate needs a PHY round trip of at most 50 clk_core cycles, 38.5 ns
+  at 1.3 GHz against 44.4 ns at 1.125 GHz (section 3.1).
+- The scan chains hold new flops in a new order (section 8). Test patterns
+  must be made again from the release 2.0 netlist.
+- The stack's refresh follows the rule of release 1.1 at both grades
+  (section 7).
+
+10.3 Earlier releases
+---------------------
+
+Release 1.0 was the block at 1.125 GHz, signed off in run 18, and release 1.1
+put the refresh rule of the interface (section 4.2) into its routed layout by
+a functional ECO, signed off in run 19 with the same abstract and pin order.
+Their figures stand in the README and in runs 18 and 19, and commit 09a29ef
+rebuilds both with ``make signoff``. Release 2.0 carries release 1.1's
+refresh rule in its RTL.

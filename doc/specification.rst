@@ -760,7 +760,7 @@ fakeram macros, typical     218                  50          50
 =========================== ==================== =========== =========
 
 The clk_core tree of release 1.0 had 208 ps of mean insertion at SS and 27 ps
-of skew (Runnel-MBIST integration notes, section 3.2). The budgets take the
+of skew (sign-off of release 1.0, run 18). The budgets take the
 whole insertion as unshared, which costs 5% of it on each side, about 20 ps,
 and add the skew, so every clk_core path gives 47 ps to its clock besides the
 27 ps of uncertainty. Common path credit on a real pair of registers lowers
