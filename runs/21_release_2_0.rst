@@ -122,8 +122,28 @@ that pin, then a read of PIN_COUNT_0_32), so it is a listed weakness of the
 testbench. Not covered by the proof: the two clk_core edges after power-up
 before the reset pipeline asserts.
 
-Not done
-========
+Release bars
+============
 
-The release bars (``--release``) were run as the README says. The write
-window aim of 8 ps is further off than in release 1.1.
+``signoff run CONFIG --release`` on the run's build, at commit ``e45ccdf``
+(the figures recorded), both grades side by side at ``-j 7``:
+
+::
+
+    SIGNOFF PASS runnel_mbist: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    SIGNOFF FAIL runnel_mbist_1300 (not signed off): 25 passed; failed: bench,
+      coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+      levels, faults
+
+The recorded figures held (28 of 28 and 35 of 35). At 1.3 GHz the release
+bars do not allow the pending lost_read run to stand open, so the grade
+fails them for that run alone.
+
+What stays open
+===============
+
+The 1.3 GHz grade is not signed off until the testbench's HBM model takes
+the bench's period. The write windows' margin (0.9 ps at SS) is further from
+the aim of 8 ps than in release 1.1. The two release-bar runs ran side by
+side, not one at a time.

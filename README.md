@@ -3,23 +3,97 @@
 Runnel-MBIST is the test and repair engine of one HBM3 channel on an HBM logic
 die. It runs a programmed march algorithm on both pseudo-channels at once,
 writes and reads one 144-bit word per pseudo-channel per cycle through the
-channel PHY at 1.125 GHz, compares every returned word with regenerated
-expected data, logs failing words into SRAM, gives every failing row a spare
-and streams the repairs to the die's fuse controller. It is one flat hardened
-block, `runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on
-the die. The specification is `doc/specification.rst`, the ports and
-registers are in `doc/interface.rst`, and the die integrator's notes are in
-`doc/integration.rst`.
+channel PHY, compares every returned word with regenerated expected data, logs
+failing words into SRAM, gives every failing row a spare and streams the
+repairs to the die's fuse controller. It is one flat hardened block,
+`runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on the
+die. Release 2.0 is one layout for two speed grades: the PHY at 5.2 Gb/s per
+pin, with the core, read and write clocks at 1.3 GHz (187.2 Gb/s per
+pseudo-channel), and at 4.5 Gb/s with the clocks at 1.125 GHz (162 Gb/s). The
+specification is `doc/specification.rst` (section 10 for the grades), the
+ports and registers are in `doc/interface.rst`, and the die integrator's notes
+are in `doc/integration.rst`.
 
 <a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
 The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
-layout of release 1.0, as `make gds` builds it from the release commit: logic
-cells in gray, the read capture flops in blue along the west edge (lane 0
-south, lane 1 north), the seven SRAM macros framed in red (each lane's two log
-macros and repair map in columns, the program store by the east-edge pins),
-the TSV keep-out framed in yellow at mid-height, and the routing of M2 to M7
-in light colors beneath.
+layout of release 2.0, as `make gds` builds it: logic cells in gray, the read
+capture flops in blue near the west edge (lane 0 south, lane 1 north), the
+seven SRAM macros framed in red (each lane's two log macros and repair map in
+columns, the program store by the east-edge pins), the TSV keep-out framed in
+yellow at mid-height, and the routing of M2 to M7 in light colors beneath.
+
+## Release 2.0
+
+Release 2.0 implements the block again from RTL for the die's 1.3 GHz bin,
+in which the channel PHY runs 5.2 Gb/s per pin in the same 1:4 gear, and signs
+the same layout off at 1.125 GHz too. Outline, pins, pin order, keep-out,
+clocks, modes and every other target stay; the abstract and pin order equal
+release 1.0's pin for pin (`make abstract-compare`). Release 1.1's refresh
+rule is part of `rtl/`. The constraints of the grades are
+`constraints/func_1300.sdc` (769 ps) and `constraints/func_1125.sdc`
+(888 ps), both with the specification's 445 ps on the repair stream, and
+the sign-off configurations are `signoff/runnel_mbist_1300.toml` and
+`signoff/runnel_mbist.toml`. Specification section 10 derives the grade's
+budgets, and the review of it gave design review rows G1 to G8. Boot
+software of a 1.3 GHz die must write the timing registers with the values of
+specification section 10.6 before the first run (row G1).
+
+Its figures come from run 21 (`runs/21_release_2_0.rst`): `make signoff` on
+a clean clone of commit `7886e77`, with an empty HOME and
+`SIGNOFF_RECORD=1`, in 1 h 58 min. The layout was built at 769 ps, every own
+check passed at both grades, and the sign-off gave:
+
+- at 1.125 GHz: **SIGNOFF PASS**, 28 checks passed, every testbench run, gate
+  simulation, coverage and the mutants included. Release 2.0 is signed off at
+  1.125 GHz.
+- at 1.3 GHz: **SIGNOFF OPEN**, 24 checks passed and four open: bench,
+  coverage, mutants and gatesim. Every check of the layout, the timing at
+  769 ps, the power grid and the netlists passes. The one failing item is the
+  testbench run lost_read, whose HBM model counts read latency in 0.888 ns
+  units whatever the clock, so at 769 ps its late-word case returns every word
+  after the read timeout. The testbench is locked in this release, so the run
+  stays and stands in `signoff/pending` with the gate simulations, coverage
+  and mutants that need every run to pass. **Release 2.0 is therefore not
+  signed off at 1.3 GHz.** The RTL is not at fault: every run passes at
+  888 ps on the same RTL and netlists.
+
+The release bars (`signoff run ... --release`) on that build, at commit
+`e45ccdf` with both grades' figures recorded, gave **SIGNOFF PASS** at
+1.125 GHz (29 checks, the recorded figures 28 of 28, nothing open) and
+**SIGNOFF FAIL** at 1.3 GHz (25 checks passed, the recorded figures 35 of 35;
+bench, coverage, mutants and gatesim failed on the lost_read run, which a
+release does not allow to stand open). `drc` on the release GDS with `--seed 2` and `--seed 3`
+drew 56 of the 276 windows each and found no violation.
+
+### Targets and measured figures of release 2.0
+
+The table gives the targets with the figures of run 21 at both grades.
+Throughputs at 1.3 GHz come from the testbench run at 769 ps; it prints
+accesses per cycle times 144 bits at 1.125 GHz, and the goals scale that by
+1.3/1.125 (162.00 printed is 187.2 Gb/s).
+
+| Target | Limit | 1.3 GHz (769 ps) | 1.125 GHz (888 ps) | Source |
+|---|---|---|---|---|
+| Throughput, workload and six sweeps | one access per cycle: 187.2 / 162 Gb/s | 187.2 Gb/s each (162.00 printed) | 162.00 each | bench |
+| All paths, func and shift | no negative slack | write windows +0.9 ps setup, +4.8 ps hold, SS; registers +26.4 ps SS, +6.0 ps FF; shift +21.1 / +6.0 ps | write windows +0.9 ps setup, +4.8 ps hold, SS; registers +145.4 ps SS, +6.0 ps FF; shift as at 1.3 GHz | sign-off |
+| Write lanes within +/-40 ps of wclk | both corners | least margin 0.9 ps SS (lane 1, late), 4.5 ps FF | the same windows | make clock-report |
+| Read lanes, capture window | +/-60 ps | accepts -248 to +221 ps SS, -101 to +528 ps FF | -248 to +340 ps SS, -101 to +647 ps FF | make clock-report |
+| clk_core skew and insertion | 80 ps, 350 ps | 28.8 ps, 220.9 ps SS; 16.6 ps, 139.6 ps FF | the same tree | make clock-report |
+| rclk0 and rclk1 skew and insertion | 80 ps, 350 ps | 5.7 and 3.7 ps, 126.9 and 135.3 ps SS | the same tree | make clock-report |
+| Repair stream | 384 ps (1.3 GHz limit), 445 ps | constrained and met at 445 ps | 445 ps, met | sign-off |
+| Static IR drop at SS | <= 3% per rail | VDD 2.53%, VSS 1.48% | VDD 2.20%, VSS 1.28% | sign-off |
+| Power on the workload at SS | (no limit) | 57.5 mW (macros 37.3 mW, estimates) | 49.9 mW (macros 32.3 mW, estimates) | sign-off |
+| SLVT share, utilization | <= 35%; 53% start | 7.7%, 56.4% routed (53.1% at the start) | the same layout | make layout-figures |
+| Outline | 2:1, die <= 24,800 um2 | 111.456 x 222.480 um (24,797 um2) | the same | sign-off |
+| Cells | about 48,000 | 50,291 synthesized, 58,549 after routing | the same | sign-off |
+| DRC, LVS, routing | no violation | 0 in three draws of 56 windows; LVS clean; router 0 | the same layout | sign-off |
+| Bench runs | 12 pass | 11 pass, lost_read fails (pending) | 12 pass, 18 of 18 items | sign-off |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | not judged: lost_read fails | 99.3% lines, 98.3% branches; 28 of 30, 20 of 20 (survivors 21 and 30) | sign-off |
+| Mutant survivors 8 and 30 | a verdict each | 8 proved equivalent; 30 differs (trace of 3,907 cycles) | -- | make mutant-proof |
+| Scan chains | 8, at most 2,400 flops | 2,388 to 2,389 on clk_core, 1,301 on each rclk, 85 | the same | make scan-shift |
+| Reset, four states | no control output unknown | pass | the same netlist | make reset-x |
+| Hand-off views | complete set per grade | 18 files, every check passes | 18 files, every check passes | make views |
 
 ## Release 1.1
 
@@ -28,12 +102,11 @@ every sweep of the throughput section, not only the one measured for
 release 1.0, keeps 162 Gb/s with refresh on (interface, sections 4.2 and
 5.4; design review, rows V1, V2 and W1 to W7). A block that the die places
 sixteen times is not re-spun for this: the change went into release 1.0's
-routed database as a functional ECO. `rtl/` stays as released; the RTL and
-testbench changes stand as patches in `eco/`, which `make eco-gds` applies to
-copies, synthesizes, copies as changed cones into the routed database with
-every other cell locked, and repairs, fills and streams. Its sign-off
-configuration is `signoff/runnel_mbist_refresh.toml`, with the locked limits,
-a frozen table of release 1.0's layout and its own goals.
+routed database as a functional ECO, with the RTL and testbench changes as
+patches applied to copies, and its own sign-off configuration with the
+locked limits, a frozen table of release 1.0's layout and its own goals.
+Release 2.0 folded the change into `rtl/` and took the ECO machinery off
+main; commit `09a29ef` holds it.
 
 Its figures come from run 19 (`runs/19_release_1_1.rst`).
 `SIGNOFF_RECORD=1 make signoff` on a clean checkout of commit `ba817de`
@@ -147,46 +220,44 @@ floorplan (specification, section 6.1):
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review
-table; the reference model with its cycle model of the row slot and its
-scenarios; the full-size RTL of release 1.0 and the refresh rule of release
-1.1 as a patch; the testbench of both releases, twelve runs each, in the
-simulator and the four-state simulator, with the sweeps of review rows V1
-and V2; constraints for both modes; synthesis, floorplan, placement with
-scan chains, clock trees, routing to M7, the ECO stage, fill and GDS; the
-functional ECO of release 1.1; equivalence; the whole sign-off of both
-releases with the locked limits, the recorded figures and, for release 1.1,
-the frozen table and its goals; the project's own checks and the hand-off set
-of both releases. `signoff/pending` holds no row.
+Closed: the specification with the 1.3 GHz grade (section 10), interface,
+integration notes and design review table, rows G1 to G8 included; the
+reference model; the full-size RTL with release 1.1's refresh rule folded in;
+the testbench of release 1.1, twelve runs, in the simulator and the four-state
+simulator; constraints of both grades and the shift mode; synthesis,
+floorplan in the die's slot, placement with scan chains, clock trees, routing
+to M7, the ECO stage, fill and GDS at 769 ps; equivalence; the whole sign-off
+at 1.125 GHz and every layout and timing check at 1.3 GHz; the project's own
+checks and the hand-off set at both grades; formal verdicts of mutant
+survivors 8 and 30.
 
 Open, not met or not measured:
 
-- The write windows are met with 4.9 ps to spare at SS (4.7 ps in release
-  1.0) and 7.3 ps at FF, short of the aim of 8 ps on each side. Four attempts
-  (runs 13 to 16) found that OCV on about 115 ps of unshared path on each side
-  of the window takes 33 of its 45 ps; only one clock driver for the whole
-  column would share more of it, and that breaks the clock slew limit (run 8).
-- Both releases passed their sign-off on one build, but not in one
-  uninterrupted `make signoff`: the release 1.1 half of that run was run
-  again after two fixes (run 19). A clean `make signoff` of the final commit
-  has not been made.
-- Refresh in release 1.1: during a PAUSE refreshes go about 23 intervals late
-  and the sweep resumes at the postponement limit (review row W3, left in the
-  block); in the first lap of a run refreshes go in front of the sweep (one
-  pass of the workload's sweep takes 4,389 cycles in the model instead of
-  4,096); the credit margin of the read-write and REFI_PB 34 sweeps is thin
-  (18 and 19 of 24 outstanding in the model). Elements whose section 5.3 rate
-  is below one access per cycle cannot reach 162 Gb/s, and the interface
-  derives their bound.
-- Mutant survivor 8 (a precharge timer's load value inverted only in the
-  ACT2 cycle) is not caught. A directed case checks every PRE, RDA and WRA at
-  tRAS 30 and 31 and passes with and without it; the one cycle that it
-  changes is one in which no command can reach the bank, so no test at the
-  ports sees it. Survivors 21 and, in release 1.1, 30 have the reasons given
-  in run 19.
-- Sign-off's power run gives each SRAM about 3.2 mW on the workload, against
-  the 0.6 to 1.8 mW that the specification assumes, so static drop is judged
-  with more macro current than specified. The SRAMs have typical views only.
+- Release 2.0 is not signed off at 1.3 GHz. The locked testbench's HBM model
+  keeps a read latency unit of 0.888 ns, so lost_read fails at 769 ps, and
+  the gate simulations of that run, coverage and mutants fail with it
+  (`signoff/pending`, five rows; run 20). The fix belongs to the next
+  testbench release: the model should take the bench's period.
+- The write windows are met with 0.9 ps to spare at SS on lane 1's late side
+  (4.5 ps at FF), down from 4.9 ps in release 1.1, far from the aim of 8 ps.
+  The ECO stage sized the window outputs for the hold side with the wires
+  before its own routing, and its routing took 3.8 ps more from the setup
+  side than the sizing gained (run 20). A die load more than about 1 fF
+  above 10 fF on those pins would break the window (integration notes).
+- The timing registers reset to 1.125 GHz cycle counts. At 1.3 GHz software
+  must write the values of specification section 10.6 before the first run;
+  no testbench run uses them (design review, row G1).
+- No metastability data exists in the kit, so the synchronizers' failure
+  rate at 627 ps of resolution time is not derived; their flops are SLVT
+  (row G5).
+- Mutant survivor 30 (the count of one pin held at 0 outside reset) gives a
+  trace from reset to apb_prdata, a weakness of the locked testbench; 21 is
+  as in release 1.1. Survivor 8 is proved equivalent (`make mutant-proof`).
+- Refresh during PAUSE goes about 23 intervals late (review row W3), and the
+  first lap of a run loses throughput, as in release 1.1.
+- Sign-off's power run gives each SRAM the typical view's power; static
+  drop is judged with more macro current than the specification assumes.
+  The SRAMs have typical views only.
 - The gate-level scan and reset simulations run without timing, and the
   reset check runs no traffic.
 
@@ -198,79 +269,86 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the reference model's tests and scenario check, the tests of the
 floorplan check and of the layout scripts on good and bad layouts, synthesis,
-floorplan and placement with the placed-design checks and the equivalence
-check, the sign-off command's function checks (lock, design, the twelve bench
-runs, coverage, mutants, and the goals: throughput and the die area of the
-placed outline), the same function checks but mutants of release 1.1 on the
-patched copies of the RTL and testbench, the early sign-off of the placed
-design in every mode and corner, and the floorplan and scan target check. It
-ends with a line `ci: N passed, M failed`. It passed from a clean clone of
-commit `3e6ea84` and again of commit `3a896ef` (the release 1.1 records and
-README) with an empty HOME, 10 of 10 steps in about 13 minutes.
+floorplan and placement at 769 ps with the placed-design checks and the
+equivalence check, the sign-off command's function checks at 1.3 GHz (lock,
+design, the twelve bench runs at 769 ps, placement, and the goals: the seven
+throughputs scaled to 1.3 GHz and the die area of the placed outline), the
+same at 1.125 GHz with coverage and mutants (every run passes at 888 ps), the
+early sign-off of the placed design in every mode and corner at both grades,
+and the floorplan and scan target check. It ends with a line `ci: N passed,
+M failed`. It passed from a clean clone of commit `7886e77` with only PATH
+and an empty HOME, 11 of 11 steps in 18 minutes.
 
 The sign-off command is
 
     make signoff
 
-It builds release 1.0 from RTL to GDS, runs the project's own checks and the
-whole sign-off (`signoff run signoff/runnel_mbist.toml`, about 45 minutes at
-eight threads), then builds the functional ECO of release 1.1 (`make eco-gds`,
-about 3 minutes), checks its changes against the committed frozen table, runs
-the own checks on its layout and its sign-off
-(`signoff run signoff/runnel_mbist_refresh.toml`), and ends with a line
-`signoff: N passed, M failed`. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
-`runs/signoff.csv`. The flow's stages are synthesis, floorplan, placement,
-clock tree, routing, the ECO stage on the routed database (`make eco`: repair
-of setup and hold in shift and then in the functional mode, slew, capacitance,
-and sizing of the write-window outputs below 5 ps, with incremental routing),
-the final views and GDS. The own checks measure what the sign-off command does
-not:
+It builds the layout from RTL to GDS at 769 ps, runs the project's own checks
+(the clock report and the hand-off views at both grades), then the whole
+sign-off at 1.3 GHz (`signoff run signoff/runnel_mbist_1300.toml`) and at
+1.125 GHz on the same layout (`signoff run signoff/runnel_mbist.toml`, with
+the design description at 0.888 ns that `make design-1125` writes), and ends
+with a line `signoff: N passed, M failed`. It took 1 h 58 min at eight
+threads in run 21. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
+`runs/signoff.csv`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
+checkout of commit `09a29ef`, beside the locked limits of release 1.1: a
+clean run of it with an empty HOME passed without a break in 2 h 22 min, own
+checks 17 of 17, SIGNOFF PASS for release 1.0 (29 checks, the lock and the
+recorded figures judged) and for release 1.1 (30 checks, the frozen table and
+its goals included).
+
+The flow's stages are synthesis, floorplan, placement, clock tree, routing,
+the ECO stage on the routed database (`make eco`: repair of setup and hold in
+shift and then in the functional mode, slew, capacitance, and sizing of the
+write-window outputs below 5 ps, with incremental routing), the final views
+and GDS. The own checks measure what the sign-off command does not:
 
 | Target | Check |
 |---|---|
 | `make targets` | outline, utilization, keep-out, pins, macros, scan chains and scan_en tree of the placed layout |
 | `make feed-points-check` | `signoff/feed_points.toml` matches the routed layout's M7 straps |
 | `make layout-figures` | threshold mix, SLVT share and utilization after the tree and after routing |
-| `make clock-report` | skew and insertion of clk_core, rclk0 and rclk1, and the lane windows, at SS and FF |
+| `make clock-report` | skew and insertion of clk_core, rclk0 and rclk1, and the lane windows, at SS and FF (`CHECK_GRADE=1125` for 1.125 GHz) |
 | `make scan-shift` | a pattern through every scan chain of the routed netlist |
 | `make reset-x` | no control output unknown after reset, from an all-X start |
-| `make views` | the hand-off set and its checks (below) |
+| `make views` | the hand-off set and its checks (below), `CHECK_GRADE=1125` for 1.125 GHz |
 
 Each check has a test that sees it fail on a bad input: `make
 clock-report-test`, `make gatesim-test`, `make views-check-test`,
 `make eco-test` (the ECO stage must repair a planted hold miss and fail on a
-window margin it cannot reach), `tests/layout_scripts_test.sh` and
-`tests/check_targets_test.tcl`.
+window margin it cannot reach), `make mutant-proof-test`,
+`tests/layout_scripts_test.sh` and `tests/check_targets_test.tcl`.
 
-`make views` writes the hand-off set into `build/views/`: GDS, the LEF
-abstract, the routed netlist with and without physical cells, Liberty models
-at SS, TT and FF for func and shift, SPEF at each corner, the resolved SDC of
-each mode, the pin order, the lane skew reports at SS and FF and a manifest
-with the commit and run. Its checks hold the LEF pins to the pin order and the
-netlist, every Liberty pin and arc to the netlist and the mode's constraints,
-each SDC to a read on the netlist with nothing unmatched, and FF to be faster
-than SS. The integration notes describe the set.
+`make views` writes the hand-off set of the 1.3 GHz grade into `build/views/`
+as `runnel_mbist_1300_*`, and `make views CHECK_GRADE=1125` that of the
+1.125 GHz grade into `build/grade_1125/views/` as `runnel_mbist_1125_*`: GDS,
+the LEF abstract, the routed netlist with and without physical cells, Liberty
+models at SS, TT and FF for func and shift, SPEF at each corner, the resolved
+SDC of each mode, the pin order, the lane skew reports at SS and FF and a
+manifest with the release, commit and run. Its checks hold the LEF pins to the
+pin order and the netlist, every Liberty pin and arc to the netlist and the
+mode's constraints, each SDC to a read on the netlist with nothing unmatched,
+and FF to be faster than SS. `make abstract-compare REFERENCE_VIEWS=FOLDER`
+compares the abstract and pin order with an earlier release's. The
+integration notes describe the set.
 
-The ECO's steps are `make eco-rtl` (the patches of `eco/` on copies of `rtl/`
-and `tb/`), `make eco-synth`, `make eco-cones` (the changed cones, with the
-solver `z3` proving every reused net), `make eco-layout`, `make eco-timing`,
-`make eco-final`, `make eco-gds`, `make eco-frozen` (writes the frozen table
-from the ECO's log) and `make eco-equivalence`. The own checks and `make
-views` read the ECO's layout with `CHECK_VARIANT=refresh`, into
-`build/refresh/`.
+`make mutant-proof` gives the formal verdicts of mutant survivors 8 and 30
+(`scripts/mutant_proof.sh`, with Yosys and ABC, about 5 minutes).
+`scripts/path_classes.tcl` sorts a layout's failing paths into classes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make equivalence`, `make cts`, `make route`, `make eco`, `make final`,
-`make gds`, `make picture` and `make pin-order`. Each stage restarts from the
-saved database of the one before and is redone when the content of its inputs
-changes. Build output goes to `build/`.
+`make gds`, `make picture`, `make pin-order` and `make design-1125`. Each
+stage restarts from the saved database of the one before and is redone when
+the content of its inputs changes. Build output goes to `build/`.
 
 The project needs the installed sign-off command `signoff` (configured in
-`signoff/runnel_mbist.toml` and `signoff/runnel_mbist_refresh.toml`),
+`signoff/runnel_mbist_1300.toml` and `signoff/runnel_mbist.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-KLayout's Python module (the picture), Verilator, Python 3 and Z3. The tools that run synthesis,
-place and route, simulation and the equivalence check, with their versions and
-settings, are described in `tools/README.rst`.
+KLayout's Python module (the picture), Verilator, Yosys with ABC, and
+Python 3. The tools that run synthesis, place and route, simulation and the
+equivalence check, with their versions and settings, are described in
+`tools/README.rst`.
 
 ## Contents
 
@@ -279,13 +357,12 @@ settings, are described in `tools/README.rst`.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | testbench, PHY and HBM3 model, macro simulation models, gate-level benches in `tb/gate/` |
 | `model/` | reference model (Python) and its tests |
-| `tests/` | scenarios written by the model's generator, layout cases, tests of the own scripts |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `tests/` | scenarios written by the model's generator, layout cases, mutant cases, tests of the own scripts |
+| `constraints/` | `func_1300.sdc` and `func_1125.sdc` (each grade, reading `func_common.sdc`) and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree, ECO and view scripts |
 | `mk/` | make rules of the own checks and the hand-off views |
 | `tools/` | tool-specific settings and scripts |
-| `scripts/` | own check scripts, the CI and sign-off steps |
-| `signoff/` | sign-off configurations of both releases, shared settings, locked limits, feed points, frozen table and open items |
-| `eco/` | RTL and testbench patches of release 1.1 |
+| `scripts/` | own check scripts, the CI and sign-off steps, the mutant proofs |
+| `signoff/` | sign-off configurations of both grades, shared settings, locked limits, feed points and open items |
 | `doc/` | specification, interface, integration notes, design review, layout picture |
 | `runs/` | table of runs, a record of each run that decided something, recorded sign-off figures |
