@@ -276,8 +276,9 @@ throughputs scaled to 1.3 GHz and the die area of the placed outline), the
 same at 1.125 GHz with coverage and mutants (every run passes at 888 ps), the
 early sign-off of the placed design in every mode and corner at both grades,
 and the floorplan and scan target check. It ends with a line `ci: N passed,
-M failed`. It passed from a clean clone of commit `7886e77` with only PATH
-and an empty HOME, 11 of 11 steps in 18 minutes.
+M failed`. It passed from a clean clone of commit `7886e77` and again of commit
+`580b1d7` (the release 2.0 records and README) with only PATH and an empty
+HOME, 11 of 11 steps in 17 to 18 minutes.
 
 The sign-off command is
 
