@@ -114,13 +114,18 @@ export HOLD_SLACK_MARGIN = 5
 # Register paths are held to the tree's margins (ps) in the functional
 # mode and to zero in shift, at every corner, on the router's extracted
 # wires. Write window outputs below the target are sized on their data
-# side towards the middle of the window, and one left below the margin
-# fails the stage.
+# side towards the middle of the window, each cell only to a size that
+# fits where it stands, because a cell that the legalizer moved lost more
+# on its new wire than the size gained. Later rounds size again on the
+# rerouted wires while an output gains more than the step (ps). One
+# output left below the margin fails the stage.
 export ECO_SETUP_MARGIN      = 0
 export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export ECO_SHIFT_HOLD_MARGIN = 0
-export ECO_WINDOW_MARGIN     = 0
-export ECO_WINDOW_TARGET     = 5
+export ECO_WINDOW_MARGIN     = 4.7
+export ECO_WINDOW_TARGET     = 8
+export ECO_WINDOW_STEP       = 0.2
+export ECO_WINDOW_ROUNDS     = 3
 export ECO_THREADS           = 4
 
 # ----------------------------------------------------------------------------

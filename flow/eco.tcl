@@ -209,6 +209,9 @@ global_route -start_incremental
 proc cells { } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+      continue
+    }
     dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
   return $found
@@ -316,62 +319,313 @@ proc sizes { inst } {
   lsort -unique $found
 }
 
-# Each inverter and port buffer of a missing output takes the size that
-# gives it the most slack. The launch flop and the clock side stay.
-if { [llength $window_misses] > 0 } {
-  foreach port $window_ports {
-    set slack [window_slack $port]
-    if { $slack >= $window_target } {
+# Cells and blockages of each row, as {xmin xmax name}, keyed by the row's
+# lower edge. Fill cells are left out, and so are cells that repair
+# added, because detailed placement moves them afterwards.
+proc row_occupancy { new_cells } {
+  set block  [ord::get_db_block]
+  set height [[lindex [$block getRows] 0] getBBox]
+  set height [expr { [$height yMax] - [$height yMin] }]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $new_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER" } {
       continue
     }
-    foreach name [dict get $window_cells [get_full_name $port]] {
+    set box [$inst getBBox]
+    for { set y [$box yMin] } { $y < [$box yMax] } { incr y $height } {
+      dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    for { set y [$box yMin] } { $y < [$box yMax] } { incr y $height } {
+      dict lappend rows $y [list [$box xMin] [$box xMax] blockage]
+    }
+  }
+  return $rows
+}
+
+# True where the cell's box overlaps nothing else in its row and lies
+# inside a row of the core
+proc fits_in_row { inst } {
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  set inside 0
+  foreach row [[ord::get_db_block] getRows] {
+    set area [$row getBBox]
+    if { [$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$box xMax] <= [$area xMax] } {
+      set inside 1
+      break
+    }
+  }
+  if { !$inside || ![dict exists $::occupancy [$box yMin]] } {
+    return 0
+  }
+  foreach entry [dict get $::occupancy [$box yMin]] {
+    lassign $entry low high other
+    if { $other ne $name && $low < [$box xMax] && [$box xMin] < $high } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gives the cell a master and moves it so that it keeps its left or its
+# right edge, whichever fits. Returns 0, with the cell as it was, where
+# neither fits.
+proc resize_in_place { inst size } {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set left  [[$inst getBBox] xMin]
+  set right [[$inst getBBox] xMax]
+  replace_cell $name $size
+  foreach edge {left right} {
+    set box   [$inst getBBox]
+    set shift [expr { $edge eq "left" ? $left - [$box xMin] : $right - [$box xMax] }]
+    lassign [$inst getLocation] now_x now_y
+    $inst setLocation [expr { $now_x + $shift }] $now_y
+    if { [fits_in_row $inst] } {
+      return 1
+    }
+  }
+  replace_cell $name $master
+  $inst setLocation $x $y
+  return 0
+}
+
+# Occupancy kept up to date for a cell that took a new size and place
+proc occupy { inst } {
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  set kept [lsearch -all -inline -not -index 2 [dict get $::occupancy [$box yMin]] $name]
+  lappend kept [list [$box xMin] [$box xMax] $name]
+  dict set ::occupancy [$box yMin] $kept
+}
+
+# Each inverter and port buffer of an output below the target takes the
+# size that gives it the most slack, provided the larger cell fits where
+# it stands. The launch flop and the clock side stay. A size must gain
+# more than ECO_WINDOW_STEP ps to be taken.
+proc size_windows { target new_cells } {
+  set block [ord::get_db_block]
+  set ::occupancy [row_occupancy $new_cells]
+  set step $::env(ECO_WINDOW_STEP)
+  set changed {}
+  foreach port $::window_ports {
+    set slack [window_slack $port]
+    if { $slack >= $target } {
+      continue
+    }
+    foreach name [dict get $::window_cells [get_full_name $port]] {
       set inst [$block findInst $name]
       set cell [get_lib_cells -of_objects [get_cells $name]]
       if { [$inst isDoNotTouch] || !([get_property $cell is_inverter] || [get_property $cell is_buffer]) } {
         continue
       }
-      set best [[$inst getMaster] getName]
+      set best     [[$inst getMaster] getName]
+      set place    [$inst getLocation]
+      set original $best
       foreach size [sizes $inst] {
-        replace_cell $name $size
+        if { $size eq $original || ![resize_in_place $inst $size] } {
+          continue
+        }
         set trial [window_slack $port]
-        if { $trial > $slack } {
+        if { $trial > $slack + $step } {
           set slack $trial
           set best  $size
+          set place [$inst getLocation]
         }
+        replace_cell $name $original
+        $inst setLocation {*}[dict get $::cell_places $name]
       }
-      replace_cell $name $best
+      if { $best ne $original } {
+        replace_cell $name $best
+        $inst setLocation {*}$place
+        occupy $inst
+        lappend changed $name
+      }
     }
   }
-  set sized [measure]
-  set remaining [misses $sized windows]
-  if { [llength $remaining] > 0 } {
-    report_figures "$mode sized" $sized
-    error "ECO: write window below [format %+.1f $window_margin] ps after sizing: [join $remaining {, }]"
-  }
+  return $changed
 }
 
 # ----------------------------------------------------------------------------
-# Placement of the changes
+# Placement and routing of the changes
 # ----------------------------------------------------------------------------
 
-# Only new and changed cells move. The others are locked meanwhile and get
-# their own status back.
-set repaired [cells]
-set unchanged {}
-dict for {name state} $repaired {
-  if { [dict exists $original_cells $name] &&
-       [lrange [dict get $original_cells $name] 0 1] eq [lrange $state 0 1] } {
-    lappend unchanged $name
-    [$block findInst $name] setPlacementStatus LOCKED
+# Only cells that repair added move. The others, resized window cells
+# included, are locked meanwhile and get their own status back.
+proc place_changes { before } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  check_placement
+}
+
+# Nets whose pins changed, or whose cells changed or moved, lose their
+# wires and are routed again
+proc route_changes { before_cells before_pins } {
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins } {
+      dict set touched $name 1
+    }
+  }
+  dict for {name state} [cells] {
+    if { [dict exists $before_cells $name] && [lrange [dict get $before_cells $name] 0 1] eq [lrange $state 0 1] } {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file delete -force $drc_report
+  set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the ECO did not touch. Every signal wire is then destroyed,
+  # the guides kept, and the route is run once more.
+  if { [catch { detailed_route {*}$route_args } message] } {
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    puts "ECO: $message, routing every signal net again"
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+
+  # Router and antenna violations
+  if { ![file exists $drc_report] } {
+    error "ECO: no router report $drc_report"
+  }
+  set violations [regexp -all -line {^\s*violation type} [read [set file [open $drc_report]]]]
+  close $file
+  if { $violations > 0 || [file size $drc_report] > 0 } {
+    error "ECO: router left $violations violations, see $drc_report"
+  }
+  if { [check_antennas] > 0 } {
+    error "ECO: antenna violations after routing"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  return [dict size $touched]
+}
+
+# Least window slack of a set of figures
+proc least_window { figures } {
+  least [lmap corner $::env(CORNERS) {
+    least [list [dict get $figures $corner window_setup] [dict get $figures $corner window_hold]] }]
+}
+
+# ----------------------------------------------------------------------------
+# Rounds of window sizing, placement and routing
+# ----------------------------------------------------------------------------
+
+# The first round sizes on the router's wires and places and routes the
+# register repair with it. Each later round sizes again on the wires that
+# the round before routed, while an output stays below the target. A
+# round that sizes nothing, or that does not raise the least window
+# slack, ends the rounds.
+set rounds $::env(ECO_WINDOW_ROUNDS)
+set cell_places {}
+dict for {name state} $original_cells {
+  dict set cell_places $name [lindex $state 1]
+}
+set round_cells $original_cells
+set round_pins  $original_pins
+set routed_nets 0
+set after       $before
+for { set round 1 } { $round <= $rounds } { incr round } {
+  if { $round > 1 } {
+    set round_cells [cells]
+    set round_pins  [net_pins]
+    dict for {name state} $round_cells {
+      dict set cell_places $name [lindex $state 1]
+    }
+  }
+  set new_cells {}
+  dict for {name state} [cells] {
+    if { ![dict exists $round_cells $name] } {
+      dict set new_cells $name 1
+    }
+  }
+  set sized {}
+  if { $mode eq "func" } {
+    set sized [size_windows $window_target $new_cells]
+  }
+  puts "ECO: round $round sizes [llength $sized] window cells"
+  if { $round > 1 } {
+    if { [llength $sized] == 0 } {
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+  }
+
+  place_changes $round_cells
+  set routed_nets [expr { $routed_nets + [route_changes $round_cells $round_pins] }]
+
+  set previous $after
+  extract $spef
+  set after [measure]
+  report_figures "$mode round $round" $after
+
+  if { $mode ne "func" || [llength [misses $after windows $window_target]] == 0 } {
+    break
+  }
+  if { $round > 1 && [least_window $after] <= [least_window $previous] } {
+    puts [format "ECO: round %d left the least window at %+.1f ps, from %+.1f ps" $round \
+      [least_window $after] [least_window $previous]]
+    break
   }
 }
-detailed_placement
-foreach name $unchanged {
-  [$block findInst $name] setPlacementStatus [lindex [dict get $original_cells $name] 2]
-}
-check_placement
 
+# Write lane clock side unchanged
 set placed [cells]
+foreach name [concat $clock_cells $clock_nets] {
+  set object [expr { $name in $clock_cells ? [$block findInst $name] : [$block findNet $name] }]
+  if { $object eq "NULL" || ![$object isDoNotTouch] } {
+    error "ECO: write lane clock object $name lost or no longer dont_touch"
+  }
+}
+foreach name $clock_cells {
+  if { [lrange [dict get $placed $name] 0 1] ne [lrange [dict get $original_cells $name] 0 1] } {
+    error "ECO: write lane clock cell $name changed"
+  }
+}
+
+# Supplies of the new cells
 set added   {}
 set resized {}
 set moved   {}
@@ -393,87 +647,6 @@ foreach name [dict keys $original_cells] {
     lappend removed $name
   }
 }
-
-# Write lane clock side unchanged
-foreach name [concat $clock_cells $clock_nets] {
-  set object [expr { $name in $clock_cells ? [$block findInst $name] : [$block findNet $name] }]
-  if { $object eq "NULL" || ![$object isDoNotTouch] } {
-    error "ECO: write lane clock object $name lost or no longer dont_touch"
-  }
-}
-foreach name $clock_cells {
-  if { [lrange [dict get $placed $name] 0 1] ne [lrange [dict get $original_cells $name] 0 1] } {
-    error "ECO: write lane clock cell $name changed"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Routing of the changes
-# ----------------------------------------------------------------------------
-
-# Nets whose pins changed or moved lose their wires
-set touched {}
-dict for {name pins} [net_pins] {
-  if { ![dict exists $original_pins $name] || [dict get $original_pins $name] ne $pins } {
-    dict set touched $name 1
-  }
-}
-foreach name [concat $added $resized $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-global_route -end_incremental
-
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete -force $drc_report
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. Every signal wire is then destroyed, the
-# guides kept, and the route is run once more.
-if { [catch { detailed_route {*}$route_args } message] } {
-  if { ![string match *DRT-1231* $message] } {
-    error $message
-  }
-  puts "ECO: $message, routing every signal net again"
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
-
-# Router and antenna violations
-if { ![file exists $drc_report] } {
-  error "ECO: no router report $drc_report"
-}
-set violations [regexp -all -line {^\s*violation type} [read [set file [open $drc_report]]]]
-close $file
-if { $violations > 0 || [file size $drc_report] > 0 } {
-  error "ECO: router left $violations violations, see $drc_report"
-}
-if { [check_antennas] > 0 } {
-  error "ECO: antenna violations after routing"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Supplies of the new cells
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
@@ -486,12 +659,10 @@ foreach name $added {
 # Figures after repair
 # ----------------------------------------------------------------------------
 
-extract $spef
-set after [measure]
 report_figures "$mode after" $after
 
 puts [format "ECO: %d cells added, %d resized, %d removed, %d moved, %d nets routed again" \
-  [llength $added] [llength $resized] [llength $removed] [llength $moved] [dict size $touched]]
+  [llength $added] [llength $resized] [llength $removed] [llength $moved] $routed_nets]
 foreach name [lsort $added] {
   puts [format "ECO added   %-50s %s" $name [lindex [dict get $placed $name] 0]]
 }
