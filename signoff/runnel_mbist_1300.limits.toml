@@ -90,12 +90,12 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# Repair stream on clk_core: half the period, as 445 ps is at 1.125 GHz
+# Repair stream on clk_core: the specification's 445 ps at either grade
 [[timing.port]]
 name = "fuse_*"
 modes = ["func"]
-input_ns = [0.0, 0.384]
-output_ns = [0.0, 0.384]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 
 # Drivers and loads, every port and mode
 [[timing.port]]
