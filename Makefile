@@ -23,6 +23,10 @@ REPORTS   := $(BUILD)/reports/asap7/$(TOP)/base
 LOGS      := $(BUILD)/logs/asap7/$(TOP)/base
 INPUTS    := $(BUILD)/inputs
 
+# A stage that fails leaves no output behind that a later call takes as
+# up to date.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan place cts route final gds check equivalence picture pin-order ci-flow ci clean-flow \
         targets signoff FORCE
 all: place
@@ -69,7 +73,7 @@ SYNTH_INPUTS     := $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC_FILES) flow/config.mk \
                     flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv \
                     flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/views.tcl
+PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/views.tcl
 CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC_FILES) flow/check_place.tcl
 EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
 CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/cts.tcl flow/post_cts.tcl
@@ -126,6 +130,7 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(INPUTS)/place.sha256
 	$(ORFS) do-place
 	@grep -h "^Scan chain\|^Scan enable:" $(LOGS)/3_3_place_gp.log
+	@grep -h "^Spares:" $(LOGS)/3_5_place_dp.log
 	@grep -h -A2 "report_tns\|report_wns" $(REPORTS)/3_global_place.rpt $(REPORTS)/3_detailed_place.rpt | grep "tns\|wns"
 
 # ============================================================================
@@ -207,7 +212,7 @@ final: $(RESULTS)/6_final.def
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(INPUTS)/final.sha256
 	$(ORFS_LAYOUT) do-finish
-	@grep -h "^Final " $(LOGS)/6_report.log
+	@grep -h "^Spares:\|^Final " $(LOGS)/6_report.log
 
 gds: $(RESULTS)/6_final.gds
 

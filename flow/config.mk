@@ -68,6 +68,7 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY         = 0.62
 export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/views.tcl
 export SCAN_CHAIN_CLOCKS     = clk_core clk_core clk_core clk_core clk_core rclk0 rclk1 pclk
 

@@ -232,7 +232,7 @@ proc net_pins { } {
 set original_cells [cells]
 set original_pins  [net_pins]
 
-# Write lane clock cells and nets
+# Write lane clock cells and nets, and the spare cells, all dont_touch
 set clock_cells {}
 foreach inst [$block getInsts] {
   if { [$inst isDoNotTouch] } {
@@ -611,17 +611,17 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 }
 
-# Write lane clock side unchanged
+# Write lane clock side and spare cells unchanged
 set placed [cells]
 foreach name [concat $clock_cells $clock_nets] {
   set object [expr { $name in $clock_cells ? [$block findInst $name] : [$block findNet $name] }]
   if { $object eq "NULL" || ![$object isDoNotTouch] } {
-    error "ECO: write lane clock object $name lost or no longer dont_touch"
+    error "ECO: dont_touch object $name lost or no longer dont_touch"
   }
 }
 foreach name $clock_cells {
   if { [lrange [dict get $placed $name] 0 1] ne [lrange [dict get $original_cells $name] 0 1] } {
-    error "ECO: write lane clock cell $name changed"
+    error "ECO: dont_touch cell $name changed"
   }
 }
 

@@ -1,7 +1,40 @@
 # ============================================================================
 # final.tcl
-# Slack of the routed block at each corner
+# Spare cells and slack of the routed block
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare keeps the master, place and orientation that it had once
+# legalized, as the placement stage recorded them in the database.
+set block  [ord::get_db_block]
+set record [odb::dbStringProperty_find $block spare_cells]
+if { $record eq "NULL" } {
+  error "Spares: no record of the spare cells in the database"
+}
+set spares  [split [$record getValue] "\n"]
+set changed {}
+foreach entry $spares {
+  lassign $entry name master x y orient
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    lappend changed "$name removed"
+  } elseif { [[$inst getMaster] getName] ne $master } {
+    lappend changed "$name now [[$inst getMaster] getName]"
+  } elseif { [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient } {
+    lappend changed "$name moved to [$inst getLocation] [$inst getOrient]"
+  }
+}
+if { [llength $changed] > 0 } {
+  error "Spares: [llength $changed] of [llength $spares] changed: [join [lrange $changed 0 9] {, }]"
+}
+puts "Spares: [llength $spares] cells with their masters, places and orientations"
+
+# ----------------------------------------------------------------------------
+# Slack at each corner
+# ----------------------------------------------------------------------------
 
 # The final report reads the extracted parasitics once for all corners,
 # which leaves fast-corner hold a few ps off, so each corner reads them again.

@@ -1,9 +1,24 @@
 # ============================================================================
 # post_cts.tcl
-# Macro clocks, write lane spines, scan outputs, timing repair
+# Spare flops, macro clocks, lane spines, scan outputs, repair
 # ============================================================================
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The spare flops are sinks of the tree now built. They get dont_touch only
+# here, because the tree builder stops on a dont_touch sink (ODB-0370).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops: $spare_flops set dont_touch"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
@@ -112,6 +127,9 @@ proc remove_idle_buffers { nets } {
       continue
     }
     set inst  [$driver getInst]
+    if { [$inst isDoNotTouch] } {
+      continue
+    }
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net

@@ -67,6 +67,9 @@ set scan_en_fanout_max     64
 set sync_first_patterns    {*.first_stage* *.sync_first*}
 set sync_other_patterns    {*.sync_second* *_sync.q* *_reset*.pipe_*}
 
+# Spare flops stay off the chains, free for a metal-only change.
+set spare_patterns         {spare_*}
+
 set max_routing_layer      M7
 
 # ----------------------------------------------------------------------------
@@ -567,26 +570,35 @@ if {$block ne ""} { check scan_chains {
 
   set flops 0
   set synchronizers 0
+  set spares 0
   set off_chain {}
+  set spares_chained {}
   foreach inst [$block getInsts] {
     if {![is_flop [[$inst getMaster] getName]]} continue
     incr flops
     set name [$inst getName]
-    if {[dict exists $on_chain $name]} continue
-    if {[matches_any $name [concat $sync_first_patterns $sync_other_patterns]]} {
+    set spare [matches_any $name $spare_patterns]
+    if {[dict exists $on_chain $name]} {
+      if {$spare} { lappend spares_chained $name }
+      continue
+    }
+    if {$spare} {
+      incr spares
+    } elseif {[matches_any $name [concat $sync_first_patterns $sync_other_patterns]]} {
       incr synchronizers
     } else {
       lappend off_chain $name
     }
   }
   if {[llength $off_chain]} { lappend faults "[llength $off_chain] flops on no chain: [listed $off_chain]" }
+  if {[llength $spares_chained]} { lappend faults "[llength $spares_chained] spare flops chained: [listed $spares_chained]" }
 
   if {[llength $faults]} {
     report scan_chains 0 [join $faults "; "]
   } else {
-    report scan_chains 1 [format "%d chains of %d to %d flops (at most %d), one clock each; %d of %d flops chained, %d synchronizer flops off" \
+    report scan_chains 1 [format "%d chains of %d to %d flops (at most %d), one clock each; %d of %d flops chained, %d synchronizer and %d spare flops off" \
       [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-      $chain_length_max [dict size $on_chain] $flops $synchronizers]
+      $chain_length_max [dict size $on_chain] $flops $synchronizers $spares]
   }
 }}
 

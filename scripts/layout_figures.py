@@ -26,6 +26,9 @@ SLVT_LIMIT_PCT = 35.0
 THRESHOLDS = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))
 THRESHOLD_NAME = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
+# Spare cells for metal-only changes, counted among the logic cells
+SPARE_PREFIX = "spare_"
+
 
 class InputError(Exception):
     pass
@@ -85,6 +88,7 @@ def read_def(path, sites):
     units = None
     rows = []
     components = {}
+    spares = 0
     expected = None
     in_components = False
     closed = False
@@ -96,6 +100,8 @@ def read_def(path, sites):
             if in_components:
                 if words[0] == "-":
                     components[words[2]] = components.get(words[2], 0) + 1
+                    if words[1].startswith(SPARE_PREFIX):
+                        spares += 1
                 elif words[:2] == ["END", "COMPONENTS"]:
                     closed = True
                     break
@@ -117,7 +123,7 @@ def read_def(path, sites):
         raise InputError(f"{path}: no ROW")
     if not closed or sum(components.values()) != expected:
         raise InputError(f"{path}: COMPONENTS section incomplete")
-    return units, rows, components
+    return units, rows, components, spares
 
 
 def core_box(units, rows, sites):
@@ -134,7 +140,7 @@ def core_box(units, rows, sites):
 # ----------------------------------------------------------------------------
 
 def figures(def_path, masters, sites):
-    units, rows, components = read_def(def_path, sites)
+    units, rows, components, spares = read_def(def_path, sites)
     counts = {"logic": 0, "tap": 0, "fill": 0, "decap": 0, "macro": 0}
     areas = dict.fromkeys(counts, 0.0)
     by_threshold = {name: 0 for _, name in THRESHOLDS}
@@ -162,6 +168,7 @@ def figures(def_path, masters, sites):
         "areas": areas,
         "thresholds": by_threshold,
         "other": other,
+        "spares": spares,
         "slvt_pct": 100.0 * by_threshold["SLVT"] / counts["logic"],
         "core": (x_high - x_low, y_high - y_low, core),
         "utilization_pct": 100.0 * (areas["logic"] + areas["tap"] + areas["macro"]) / core,
@@ -179,6 +186,7 @@ def report(stage, result):
         lines.append(f"  {'cells of no threshold':<26}{result['other']:>10}")
     lines += [
         f"  {'logic cells':<26}{counts['logic']:>10}",
+        f"  {'of them spare cells':<26}{result['spares']:>10}",
         f"  {'tap cells':<26}{counts['tap']:>10}",
         f"  {'fill cells':<26}{counts['fill']:>10}",
         f"  {'decap cells':<26}{counts['decap']:>10}",
