@@ -37,7 +37,6 @@ module hbm_channel_model #(
   bit     expect_idle;    // no command may appear
   bit     run_armed;      // a start was written, the program has not begun
   bit     check_closing;  // each row closed by RDA or WRA where allowed, else by the first free PRE
-  real    period_ns;
   int     latency;
   int     t_rcd;
   int     t_rp;
@@ -51,6 +50,12 @@ module hbm_channel_model #(
 
   fault_t faults [$];
   longint drop_read;      // read number to lose, -1 none
+
+  // fields that a run programs outside the device figures on purpose, which
+  // are then held to their cycle rules only
+  logic [FIELDS-1:0] exempt_fields;
+  // device reports are counted and printed but are not errors
+  bit                device_short_expected;
 
   // --------------------------------------------------------------------------
   // Observed traffic
@@ -80,7 +85,35 @@ module hbm_channel_model #(
   longint         program_start_cycle;
   int             errors;
 
+  int             device_reports [FIELDS];
+
   logic [143:0] memory [logic [27:0]];
+
+  // --------------------------------------------------------------------------
+  // Time base
+  // --------------------------------------------------------------------------
+
+  // Every latency and device time counts in periods of clk_core as measured
+  // here. The testbench's +period_ns must agree with the measurement.
+  localparam real PERIOD_TOLERANCE_NS = 0.0005;
+
+  real period_ns;
+  bit  period_measured;
+  real period_setting_ns;
+  real last_edge_ns;
+  int  edges_measured;
+
+  // --------------------------------------------------------------------------
+  // Device figures
+  // --------------------------------------------------------------------------
+
+  // The specification's device figures (section 10.6): each minimum time
+  // is what its reset value covers at 1.125 GHz, and REFI_PB is at most
+  // the typical HBM3 tREFI of 3.9 us over the 64 pairs. They are not taken
+  // from the HBM3 standard (JESD238).
+  localparam real REFERENCE_PERIOD_NS = 0.888;
+  localparam real DEVICE_REFI_NS      = 3900.0 / 64.0;
+  localparam real DEVICE_SLACK_NS     = 0.000001;
 
   // --------------------------------------------------------------------------
   // Bank state
@@ -173,6 +206,48 @@ module hbm_channel_model #(
       $display("BENCH FAIL: %t lane %0d HBM model: %s", $realtime, LANE, text);
   endtask
 
+  function automatic real device_minimum_ns(int field);
+    case (field)
+      FIELD_TRCD: return RESET_TRCD * REFERENCE_PERIOD_NS;
+      FIELD_TRP:  return RESET_TRP * REFERENCE_PERIOD_NS;
+      FIELD_TRAS: return RESET_TRAS * REFERENCE_PERIOD_NS;
+      FIELD_TWR:  return RESET_TWR * REFERENCE_PERIOD_NS;
+      FIELD_TRTW: return RESET_TRTW * REFERENCE_PERIOD_NS;
+      FIELD_TWTR: return RESET_TWTR * REFERENCE_PERIOD_NS;
+      FIELD_TRRD: return RESET_TRRD * REFERENCE_PERIOD_NS;
+      default:    return RESET_TRFC * REFERENCE_PERIOD_NS;
+    endcase
+  endfunction
+
+  task automatic device_report(int field, string text);
+    device_reports[field]++;
+    if (!device_short_expected)
+      report($sformatf("device %s: %s", field_name(field), text), {"device ", field_name(field)});
+    else if (device_reports[field] <= 3)
+      $display("%t lane %0d HBM model: device %s: %s", $realtime, LANE, field_name(field), text);
+  endtask
+
+  // a spacing of two commands, in ns at the measured period, that is
+  // shorter than the device allows
+  function automatic bit device_short(int field, longint cycles);
+    return !exempt_fields[field] && real'(cycles) * period_ns < device_minimum_ns(field) - DEVICE_SLACK_NS;
+  endfunction
+
+  task automatic spacing_report(int field, longint cycles, string what);
+    device_report(field, $sformatf("%s %0d cycles, %0.3f ns, device %0.3f ns", what, cycles,
+                                   real'(cycles) * period_ns, device_minimum_ns(field)));
+  endtask
+
+  task automatic check_refresh_interval();
+    real interval_ns;
+    if (refi == 0 || exempt_fields[FIELD_REFI])
+      return;
+    interval_ns = real'(refi) * period_ns;
+    if (interval_ns > DEVICE_REFI_NS + DEVICE_SLACK_NS)
+      device_report(FIELD_REFI, $sformatf("interval %0d cycles, %0.3f ns, device at most %0.3f ns", refi,
+                                          interval_ns, DEVICE_REFI_NS));
+  endtask
+
   task automatic reset_banks();
     for (int s = 0; s < 4; s++)
       for (int b = 0; b < 16; b++) begin
@@ -233,6 +308,8 @@ module hbm_channel_model #(
     missed_texts.delete();
     for (int s = 0; s < 4; s++)
       prea_seen[s] = 0;
+    for (int field = 0; field < FIELDS; field++)
+      device_reports[field] = 0;
     for (int pair = 0; pair < 64; pair++) begin
       owed[pair]       = 1;
       recent_bit[pair] = 0;
@@ -346,7 +423,13 @@ module hbm_channel_model #(
     run_armed       = 0;
     check_closing   = 0;
     closings_checked = 0;
-    period_ns       = 0.888;
+    exempt_fields   = '0;
+    device_short_expected = 0;
+    period_ns       = 0.0;
+    period_measured = 0;
+    edges_measured  = 0;
+    if (!$value$plusargs("period_ns=%f", period_setting_ns))
+      period_setting_ns = 0.0;
     latency         = 24;
     rd_valid        = 1'b0;
     rd_data         = '0;
@@ -368,6 +451,23 @@ module hbm_channel_model #(
 
   always @(posedge clk_core)
     cycle++;
+
+  // the period from the first two edges, then every edge against it
+  always @(posedge clk_core) begin
+    if (edges_measured == 1) begin
+      period_ns       = $realtime - last_edge_ns;
+      period_measured = 1;
+      if (period_setting_ns > 0.0 &&
+          (period_ns > period_setting_ns + PERIOD_TOLERANCE_NS || period_ns < period_setting_ns - PERIOD_TOLERANCE_NS))
+        $fatal(1, "BENCH FAIL: lane %0d HBM model: clk_core period measured %0.4f ns, +period_ns %0.4f ns", LANE,
+               period_ns, period_setting_ns);
+    end else if (edges_measured > 1 && ($realtime - last_edge_ns > period_ns + PERIOD_TOLERANCE_NS ||
+                                        $realtime - last_edge_ns < period_ns - PERIOD_TOLERANCE_NS))
+      report($sformatf("clk_core period %0.4f ns, measured %0.4f ns before", $realtime - last_edge_ns, period_ns));
+    last_edge_ns = $realtime;
+    if (edges_measured < 2)
+      edges_measured++;
+  end
 
   always @(posedge wclk)
     wclk_edges++;
@@ -393,6 +493,12 @@ module hbm_channel_model #(
     if (at_cycle - write_cycle[sid][bank] < t_wr)
       report($sformatf("%s sid %0d bank %0d %0d cycles after WR, tWR %0d", what, sid, bank,
                        at_cycle - write_cycle[sid][bank], t_wr));
+    if (device_short(FIELD_TRAS, at_cycle - act3_cycle[sid][bank]))
+      spacing_report(FIELD_TRAS, at_cycle - act3_cycle[sid][bank],
+                     $sformatf("ACT3 to %s of sid %0d bank %0d", what, sid, bank));
+    if (device_short(FIELD_TWR, at_cycle - write_cycle[sid][bank]))
+      spacing_report(FIELD_TWR, at_cycle - write_cycle[sid][bank],
+                     $sformatf("WR to %s of sid %0d bank %0d", what, sid, bank));
     if (at_cycle - act3_cycle[sid][bank] > max_open_cycles)
       max_open_cycles = at_cycle - act3_cycle[sid][bank];
     bank_open[sid][bank]       = 0;
@@ -598,6 +704,14 @@ module hbm_channel_model #(
     if ((sid != last_act3_sid || bank != last_act3_bank) && cycle - last_act3_cycle < t_rrd)
       report($sformatf("ACT1 sid %0d bank %0d %0d cycles after ACT3 of another bank, tRRD %0d", sid, bank,
                        cycle - last_act3_cycle, t_rrd));
+    if (device_short(FIELD_TRP, cycle - precharge_cycle[sid][bank]))
+      spacing_report(FIELD_TRP, cycle - precharge_cycle[sid][bank],
+                     $sformatf("precharge to ACT1 of sid %0d bank %0d", sid, bank));
+    if (device_short(FIELD_TRFC, cycle - refresh_cycle[sid][bank]))
+      spacing_report(FIELD_TRFC, cycle - refresh_cycle[sid][bank],
+                     $sformatf("REFpb to ACT1 of sid %0d bank %0d", sid, bank));
+    if ((sid != last_act3_sid || bank != last_act3_bank) && device_short(FIELD_TRRD, cycle - last_act3_cycle))
+      spacing_report(FIELD_TRRD, cycle - last_act3_cycle, $sformatf("ACT3 to ACT1 of sid %0d bank %0d", sid, bank));
     if (pair_recent(16 * sid + bank))
       report($sformatf("ACT1 sid %0d bank %0d %0d cycles after the latest REFpb of its bank index, tRFC %0d", sid,
                        bank, cycle - index_refresh_cycle[bank], t_rfc), "ACT1 to a recent pair");
@@ -629,6 +743,13 @@ module hbm_channel_model #(
     if (cycle - refresh_cycle[sid][bank] < t_rfc)
       report($sformatf("REFpb sid %0d bank %0d %0d cycles after its last REFpb, tRFC %0d", sid, bank,
                        cycle - refresh_cycle[sid][bank], t_rfc));
+    if (!bank_open[sid][bank] && !bank_activating[sid][bank] &&
+        device_short(FIELD_TRP, cycle - precharge_cycle[sid][bank]))
+      spacing_report(FIELD_TRP, cycle - precharge_cycle[sid][bank],
+                     $sformatf("precharge to REFpb of sid %0d bank %0d", sid, bank));
+    if (device_short(FIELD_TRFC, cycle - refresh_cycle[sid][bank]))
+      spacing_report(FIELD_TRFC, cycle - refresh_cycle[sid][bank],
+                     $sformatf("REFpb to REFpb of sid %0d bank %0d", sid, bank));
     if (!program_started || refi == 0)
       report($sformatf("REFpb to sid %0d bank %0d outside a run with refresh on", sid, bank), "stray refresh");
     else begin
@@ -781,6 +902,7 @@ module hbm_channel_model #(
       program_started     = 1;
       program_start_cycle = cycle;
       run_armed           = 0;
+      check_refresh_interval();
     end
 
     // command word legality
@@ -813,6 +935,13 @@ module hbm_channel_model #(
         report($sformatf("WR %0d cycles after RD, tRTW %0d", cycle - last_read_cycle, t_rtw));
       if (!write && cycle - last_write_cycle < t_wtr)
         report($sformatf("RD %0d cycles after WR, tWTR %0d", cycle - last_write_cycle, t_wtr));
+      if (open_count > 0 && device_short(FIELD_TRCD, cycle - act3_cycle[sid][bank]))
+        spacing_report(FIELD_TRCD, cycle - act3_cycle[sid][bank],
+                       $sformatf("ACT3 to column command of sid %0d bank %0d", sid, bank));
+      if (write && device_short(FIELD_TRTW, cycle - last_read_cycle))
+        spacing_report(FIELD_TRTW, cycle - last_read_cycle, "RD to WR");
+      if (!write && device_short(FIELD_TWTR, cycle - last_write_cycle))
+        spacing_report(FIELD_TWTR, cycle - last_write_cycle, "WR to RD");
 
       last_column_cycle = cycle;
       e.write          = write;
@@ -838,6 +967,8 @@ module hbm_channel_model #(
         end
         e.data = apply_faults(e.address, stored);
         last_read_cycle = cycle;
+        if (!period_measured)
+          report("read before the clk_core period was measured");
         if (reads_issued == drop_read)
           e.dropped = 1;
         else begin

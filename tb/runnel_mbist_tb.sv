@@ -6,7 +6,7 @@
 module runnel_mbist_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   import runnel_tb_pkg::*;
 
@@ -479,6 +479,8 @@ module runnel_mbist_tb;
 
   settings_t   cfg;
   program_t    prog;
+  timing_set_t grade;
+  logic [FIELDS-1:0] exempt_fields;
   int          program_length;
   access_t     expected [$];
   int          expected_elements;
@@ -489,9 +491,9 @@ module runnel_mbist_tb;
     cfg.addr_lo       = RESET_ADDR_LO;
     cfg.addr_hi       = RESET_ADDR_HI;
     cfg.seed          = RESET_SEED;
-    cfg.timing0       = RESET_TIMING0;
-    cfg.timing1       = RESET_TIMING1;
-    cfg.refresh       = RESET_REFRESH;
+    cfg.timing0       = timing0_word(grade);
+    cfg.timing1       = timing1_word(grade);
+    cfg.refresh       = refresh_word(grade);
     cfg.read_timeout  = RESET_READ_TIMEOUT;
     cfg.drain_cycles  = RESET_DRAIN_CYCLES;
     cfg.tsv_threshold = RESET_TSV_THRESHOLD;
@@ -500,6 +502,7 @@ module runnel_mbist_tb;
       prog.words[i] = instr_end();
     prog.start     = 0;
     program_length = 1;
+    exempt_fields  = '0;
   endtask
 
   task automatic set_box(int sid_lo, int sid_hi, int bank_lo, int bank_hi,
@@ -514,6 +517,38 @@ module runnel_mbist_tb;
     foreach (words[i])
       prog.words[i] = words[i];
     program_length = words.size();
+  endtask
+
+  // A scenario leaves the timing fields that it does not set at their reset
+  // values, which a 1.3 GHz die replaces with its own before the first run.
+  task automatic grade_timing_fields();
+    timing_set_t given;
+    timing_set_t reset;
+    timing_set_t t;
+    given = timing_of(cfg.timing0, cfg.timing1, cfg.refresh);
+    reset = timing_1125();
+    t     = given;
+    if (given.trcd == reset.trcd)
+      t.trcd = grade.trcd;
+    if (given.trp == reset.trp)
+      t.trp = grade.trp;
+    if (given.tras == reset.tras)
+      t.tras = grade.tras;
+    if (given.twr == reset.twr)
+      t.twr = grade.twr;
+    if (given.trtw == reset.trtw)
+      t.trtw = grade.trtw;
+    if (given.twtr == reset.twtr)
+      t.twtr = grade.twtr;
+    if (given.trrd == reset.trrd)
+      t.trrd = grade.trrd;
+    if (given.trfc == reset.trfc)
+      t.trfc = grade.trfc;
+    if (given.refi == reset.refi)
+      t.refi = grade.refi;
+    cfg.timing0 = timing0_word(t);
+    cfg.timing1 = timing1_word(t);
+    cfg.refresh = refresh_word(t);
   endtask
 
   task automatic write_settings();
@@ -532,6 +567,8 @@ module runnel_mbist_tb;
       write_setting(program_reg(i), {5'b0, prog.words[i]});
     u_phy0.set_timing(cfg.timing0, cfg.timing1, cfg.refresh);
     u_phy1.set_timing(cfg.timing0, cfg.timing1, cfg.refresh);
+    u_phy0.exempt_fields = exempt_fields;
+    u_phy1.exempt_fields = exempt_fields;
   endtask
 
   // ==========================================================================
@@ -1166,6 +1203,7 @@ module runnel_mbist_tb;
     cfg.drain_cycles  = case_settings[8];
     cfg.tsv_threshold = case_settings[9];
     cfg.prog_start    = case_settings[10];
+    grade_timing_fields();
     program_length = 0;
     for (int i = 0; i < 64; i++) begin
       prog.words[i] = case_program[i][26:0] ^ {27{case_program[i][27]}};
@@ -1288,14 +1326,24 @@ module runnel_mbist_tb;
     // the measured element
     for (int element = 0; element < expected_elements; element++)
       if (element_index[element] == int'(case_summary[2])) begin
+        string source;
+        // The model's rate holds for the scenario's own timing values. With
+        // the values of another grade the rate of the interface document is
+        // the reference.
+        source = "model";
         stated = real'(case_summary[3]) / real'(case_summary[4]);
+        if (cfg.timing0 !== case_settings[4] || cfg.timing1 !== case_settings[5]) begin
+          source = "stated";
+          stated = element_rate(prog.words[element_index[element]], cfg.addr_lo[27:0], cfg.addr_hi[27:0],
+                                cfg.timing0, cfg.timing1);
+        end
         for (int lane = 0; lane < 2; lane++) begin
           measured = command_rate(lane, element, 8, accesses);
-          note($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, model %0.4f", scenario, lane,
-                         element, measured, stated));
+          note($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, %s %0.4f", scenario, lane,
+                         element, measured, source, stated));
           if (measured < 0.98 * stated || measured > 1.02 * stated)
-            fail($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, model %0.4f", scenario,
-                           lane, element, measured, stated));
+            fail($sformatf("%s: lane %0d element %0d runs at %0.4f accesses per cycle, %s %0.4f", scenario,
+                           lane, element, measured, source, stated));
         end
       end
 
@@ -1502,7 +1550,7 @@ module runnel_mbist_tb;
     set_box(0, 0, 0, 15, 0, 3, 0, 63);
     cfg.seed          = 32'hC0FF_EE11;
     cfg.tsv_threshold = 1000;
-    cfg.refresh       = {6'b0, 10'(RESET_TRFC), 16'd0};
+    cfg.refresh       = {6'b0, 10'(grade.trfc), 16'd0};
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
     put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
@@ -1562,7 +1610,7 @@ module runnel_mbist_tb;
     real gbps;
     int  window_first;
     note("column-fast reads with refresh on");
-    cfg.refresh = RESET_REFRESH;
+    cfg.refresh = refresh_word(grade);
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R1));
     put(1, instr_loop(0, 7));
@@ -1571,7 +1619,7 @@ module runnel_mbist_tb;
     write_settings();
     run_checked(0);
     $display("FIGURE traffic_end_ns %0.1f", run_done_ns);
-    check_refresh_run(RESET_REFI);
+    check_refresh_run(grade.refi);
 
     // the settled sweep postpones no refresh to the limit
     window_first = find_access(4, make_address(0, 0, 0, 0));
@@ -1650,7 +1698,7 @@ module runnel_mbist_tb;
   // element gives compared words per cycle, as the workload's figure, and
   // one with writes gives column commands per cycle.
   task automatic measure_sweep(string name, logic [26:0] element, int passes, logic [31:0] refresh,
-                               logic [31:0] timing1 = RESET_TIMING1);
+                               logic [31:0] timing1);
     real   rate [2];
     real   rates [$];
     real   gbps;
@@ -1699,37 +1747,46 @@ module runnel_mbist_tb;
   // 4 of the one-SID box. On release 1.0 the SID-fastest sweep locks behind
   // the refresh only after some 61,000 cycles, later than this window.
   task automatic test_sweeps();
+    logic [31:0] refresh_on;
     logic [31:0] refresh_off;
+    logic [31:0] timing;
     logic [31:0] turnaround;
     power_up();
     default_settings();
     cfg.seed          = 32'h5EE9_0001;
     cfg.tsv_threshold = 1000;
-    refresh_off = {6'b0, 10'(RESET_TRFC), 16'd0};
-    turnaround  = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd1, 2'b0, 6'd1};
+    refresh_on  = refresh_word(grade);
+    refresh_off = {6'b0, 10'(grade.trfc), 16'd0};
+    timing      = timing1_word(grade);
+    turnaround  = {10'b0, 6'(grade.trrd), 2'b0, 6'd1, 2'b0, 6'd1};
 
     set_box(0, 3, 0, 15, 0, 3, 0, 63);
-    measure_sweep("pc_gbps_four_sids", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 2, RESET_REFRESH);
+    measure_sweep("pc_gbps_four_sids", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 2, refresh_on, timing);
 
     set_box(0, 0, 0, 15, 0, 3, 0, 63);
-    measure_sweep("pc_gbps_down", instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4, RESET_REFRESH);
+    measure_sweep("pc_gbps_down", instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4, refresh_on, timing);
     measure_sweep("pc_gbps_down_refresh_off", instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0), 2,
-                  refresh_off);
+                  refresh_off, timing);
 
-    // tRTW = tWTR = 1 gives one access per cycle with refresh off
+    // Turnarounds of one cycle give one access per cycle with refresh off.
+    // They are shorter than the device's, so those two fields are held to
+    // their cycle rules only.
+    exempt_fields = (1 << FIELD_TRTW) | (1 << FIELD_TWTR);
     measure_sweep("pc_gbps_read_write", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W0), 3,
-                  RESET_REFRESH, turnaround);
+                  refresh_on, turnaround);
     measure_sweep("pc_gbps_read_write_refresh_off", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W0),
                   2, refresh_off, turnaround);
+    exempt_fields = '0;
 
     set_box(0, 3, 0, 15, 0, 0, 0, 63);
-    measure_sweep("pc_gbps_sid_fastest", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 12, RESET_REFRESH);
+    measure_sweep("pc_gbps_sid_fastest", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 12, refresh_on,
+                  timing);
 
     set_box(0, 0, 0, 15, 0, 3, 0, 63);
     measure_sweep("pc_gbps_refi34", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
-                  {6'b0, 10'(RESET_TRFC), 16'd34});
+                  {6'b0, 10'(grade.trfc), 16'd34}, timing);
     measure_sweep("pc_gbps_refi48", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
-                  {6'b0, 10'(RESET_TRFC), 16'd48});
+                  {6'b0, 10'(grade.trfc), 16'd48}, timing);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1983,6 +2040,7 @@ module runnel_mbist_tb;
     logic [31:0] want;
     logic [31:0] mask;
     power_up();
+    exempt_fields = 1 << FIELD_TRRD;
     run_case("log_overflow", 4);
     if (exp_failing[0] <= 512 || exp_failing[1] <= 512)
       fail("the scenario does not fill the log of both lanes");
@@ -1994,8 +2052,9 @@ module runnel_mbist_tb;
     default_settings();
     set_box(0, 0, 0, 15, 0, 7, 0, 1);
     cfg.tsv_threshold = 32'hFFFF;
-    cfg.timing1       = {10'b0, 6'd1, 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
-    cfg.refresh       = {6'b0, 10'(RESET_TRFC), 16'd0};
+    cfg.timing1       = {10'b0, 6'd1, 2'b0, 6'(grade.twtr), 2'b0, 6'(grade.trtw)};
+    cfg.refresh       = {6'b0, 10'(grade.trfc), 16'd0};
+    exempt_fields     = 1 << FIELD_TRRD;
     new_program();
     put(0, instr_march(DIR_UP, ROW_FAST, BG_SOLID, 1, OP_W0));
     put(1, instr_march(DIR_UP, ROW_FAST, BG_SOLID, 1, OP_R0));
@@ -2417,6 +2476,7 @@ module runnel_mbist_tb;
     int          compared;
     int          compared_runs [2];
     int          untagged_runs [2];
+    string       outcome [2];
     note("words returned around the end of a read_lost run");
     set_box(0, 0, 3, 3, 5, 5, 0, 0);
     cfg.read_timeout = 40;
@@ -2441,6 +2501,7 @@ module runnel_mbist_tb;
                    (1 << ST_DONE) | (1 << ST_READ_LOST) | (1 << ST_DISCARDED0) | (1 << ST_DISCARDED1));
       for (int lane = 0; lane < 2; lane++) begin
         apb_read(lane_reg(lane, LANE_COMPARED), compared);
+        outcome[lane] = (compared == 1) ? "compared" : "dropped";
         if (compared == 1) begin
           compared_runs[lane]++;
           check_read(lane_reg(lane, LANE_FAILING), 1, $sformatf("FAILING_%0d of a late compared word", lane));
@@ -2460,7 +2521,12 @@ module runnel_mbist_tb;
             fail($sformatf("spare_exhausted_%0d set by a late untagged word", lane));
         end
       end
+      note($sformatf("read latency %0d cycles: late word %s on lane 0, %s on lane 1", late, outcome[0],
+                     outcome[1]));
     end
+    for (int lane = 0; lane < 2; lane++)
+      note($sformatf("lane %0d: late words compared in %0d runs and dropped in %0d", lane, compared_runs[lane],
+                     untagged_runs[lane]));
     for (int lane = 0; lane < 2; lane++)
       if (compared_runs[lane] == 0 || untagged_runs[lane] == 0)
         fail($sformatf("lane %0d: late words compared in %0d runs and dropped in %0d, the end of the run was missed",
@@ -2516,14 +2582,15 @@ module runnel_mbist_tb;
 
   task automatic test_row_fast();
     power_up();
+    exempt_fields = 1 << FIELD_TRRD;
     run_case("row_fast");
 
-    // row-fast at the reset timing, 1/6 access per cycle
-    note("row-fast at the reset timing");
+    // row-fast at the grade's timing, 1/6 access per cycle at 1.125 GHz
+    note("row-fast at the grade's timing");
     default_settings();
     set_box(0, 0, 0, 15, 0, 31, 0, 1);
     cfg.seed    = 32'h0000_F457;
-    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+    cfg.refresh = {6'b0, 10'(grade.trfc), 16'd0};
     new_program();
     put(0, instr_march(DIR_UP, ROW_FAST, BG_CHECKERBOARD, 1, OP_W0));
     put(1, instr_march(DIR_DOWN, ROW_FAST, BG_CHECKERBOARD, 1, OP_R0));
@@ -2543,7 +2610,7 @@ module runnel_mbist_tb;
     default_settings();
     set_box(0, 0, 0, 15, 0, 1, 0, 1);
     cfg.seed    = 32'h0000_3A3A;
-    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+    cfg.refresh = {6'b0, 10'(grade.trfc), 16'd0};
     new_program();
     put(0, instr_march(DIR_UP, ROW_FAST, BG_LFSR, 1, OP_W0));
     put(1, instr_march(DIR_DOWN, ROW_FAST, BG_LFSR, 2, OP_R0, OP_W1));
@@ -2563,7 +2630,7 @@ module runnel_mbist_tb;
     default_settings();
     set_box(0, 1, 0, 15, 0, 1, 0, 31);
     cfg.seed    = 32'h00FE_FE00;
-    cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd16};
+    cfg.refresh = {6'b0, 10'(grade.trfc), 16'd16};
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_COL_STRIPES, 1, OP_W0));
     put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_COL_STRIPES, 1, OP_R0));
@@ -2582,8 +2649,9 @@ module runnel_mbist_tb;
     default_settings();
     set_box(0, 1, 13, 14, 0, 7, 0, 1);
     cfg.seed    = 32'h0013_0014;
-    cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'd60, 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    cfg.timing0 = {2'b0, 6'(grade.twr), 2'b0, 6'd60, 2'b0, 6'd4, 2'b0, 6'(grade.trcd)};
     cfg.refresh = {6'b0, 10'd60, 16'd7};
+    exempt_fields = (1 << FIELD_TRP) | (1 << FIELD_TRFC);
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W0));
     put(1, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_R0));
@@ -2615,8 +2683,9 @@ module runnel_mbist_tb;
     default_settings();
     set_box(0, 0, 0, 15, 0, 1, 0, 63);
     cfg.seed    = 32'h0024_0007;
-    cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
+    cfg.timing0 = {2'b0, 6'(grade.twr), 2'b0, 6'(grade.tras), 2'b0, 6'd4, 2'b0, 6'(grade.trcd)};
     cfg.refresh = {6'b0, 10'd60, 16'd7};
+    exempt_fields = (1 << FIELD_TRP) | (1 << FIELD_TRFC);
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
     put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R0, OP_R0, OP_R0, OP_R0));
@@ -2653,16 +2722,18 @@ module runnel_mbist_tb;
   // falls due from tRP after the PRE until the fourth RDA counts, 50
   // cycles after it. A run with refresh off gives the cycle of the PRE,
   // and the intervals place the refresh 5, 25, 49 and 50 cycles after it.
-  // In the last, bank index 0 is no longer released.
+  // In the last, bank index 0 is no longer released. The single refresh
+  // needs an interval longer than the device allows.
   localparam int TIE_DELAYS [4] = '{5, 25, 49, 50};
 
   task automatic refresh_tie_run(int interval);
     default_settings();
     set_box(0, 0, 0, 15, 0, 0, 0, 15);
     cfg.seed    = 32'h0000_7E1E + 32'(interval);
-    cfg.timing0 = {2'b0, 6'd24, 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
-    cfg.timing1 = {10'b0, 6'(RESET_TRRD), 2'b0, 6'd8, 2'b0, 6'(RESET_TRTW)};
+    cfg.timing0 = {2'b0, 6'(grade.twtr + 16), 2'b0, 6'(grade.tras), 2'b0, 6'd4, 2'b0, 6'(grade.trcd)};
+    cfg.timing1 = {10'b0, 6'(grade.trrd), 2'b0, 6'(grade.twtr), 2'b0, 6'(grade.trtw)};
     cfg.refresh = {6'b0, 10'd60, 16'(interval)};
+    exempt_fields = (1 << FIELD_TRP) | (1 << FIELD_TRFC) | (1 << FIELD_REFI);
     new_program();
     put(0, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 2, OP_W0, OP_R0));
     put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0));
@@ -2699,10 +2770,11 @@ module runnel_mbist_tb;
     end
   endtask
 
-  // Rows of bank 0 closed at tRAS 30 and 31. The box holds bank 0 alone,
-  // so that every visit starts tRCD after its ACT3: visits end just
-  // before, at and after tRAS, single accesses come right after ACT3 and
-  // row-fast visits wait for tRAS. The channel model checks that
+  // Rows of bank 0 closed at tRAS 30 and 31, or 35 and 36 at 1.3 GHz, the
+  // same times rounded up. The box holds bank 0 alone, so that every visit
+  // starts tRCD after its ACT3: visits end just before, at and after tRAS,
+  // single accesses come right after ACT3 and row-fast visits wait for
+  // tRAS. The channel model checks that
   // each row closes by RDA or WRA exactly where section 4.4 allows it and
   // otherwise by a PRE in the first row slot that tRAS, tWR and the row
   // slot order leave.
@@ -2712,14 +2784,14 @@ module runnel_mbist_tb;
     checked[1] = u_phy1.closings_checked;
     u_phy0.check_closing = 1;
     u_phy1.check_closing = 1;
-    for (int t_ras = 30; t_ras <= 31; t_ras++)
+    for (int t_ras = grade.tras + 2; t_ras <= grade.tras + 3; t_ras++)
       for (int variant = 0; variant < 6; variant++) begin
         int t_rcd;
         int t_rrd;
         int cols;
         bit order;
-        t_rcd = (variant < 3) ? RESET_TRCD : variant - 2;
-        t_rrd = (variant % 2 == 0) ? 1 : RESET_TRRD;
+        t_rcd = (variant < 3) ? grade.trcd : variant - 2;
+        t_rrd = (variant % 2 == 0) ? 1 : grade.trrd;
         cols  = (variant < 3) ? t_ras - t_rcd + variant : 1;
         order = (variant == 5) ? ROW_FAST : COLUMN_FAST;
         note($sformatf("rows closed at tRAS %0d, tRCD %0d, tRRD %0d, %0d columns a visit%s", t_ras, t_rcd, t_rrd,
@@ -2727,9 +2799,11 @@ module runnel_mbist_tb;
         default_settings();
         set_box(0, 0, 0, 0, 0, 3, 0, cols - 1);
         cfg.seed    = 32'h0030_0000 + 32'(16 * t_ras + variant);
-        cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(t_ras), 2'b0, 6'(RESET_TRP), 2'b0, 6'(t_rcd)};
-        cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
-        cfg.refresh = {6'b0, 10'(RESET_TRFC), 16'd0};
+        cfg.timing0 = {2'b0, 6'(grade.twr), 2'b0, 6'(t_ras), 2'b0, 6'(grade.trp), 2'b0, 6'(t_rcd)};
+        cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(grade.twtr), 2'b0, 6'(grade.trtw)};
+        cfg.refresh = {6'b0, 10'(grade.trfc), 16'd0};
+        exempt_fields[FIELD_TRCD] = t_rcd < grade.trcd;
+        exempt_fields[FIELD_TRRD] = t_rrd < grade.trrd;
         new_program();
         put(0, instr_march(DIR_UP, order, BG_LFSR, 1, OP_W0));
         put(1, instr_march(DIR_UP, order, BG_LFSR, 1, OP_R0));
@@ -2745,7 +2819,7 @@ module runnel_mbist_tb;
     note($sformatf("PRE timing checked on %0d and %0d rows", u_phy0.closings_checked - checked[0],
                    u_phy1.closings_checked - checked[1]));
     if (u_phy0.closings_checked == checked[0] || u_phy1.closings_checked == checked[1])
-      fail("no row closed by PRE in the tRAS 30 and 31 cases");
+      fail("no row closed by PRE in the cases of tRAS 2 and 3 cycles above the grade's");
   endtask
 
   // A column-fast read sweep over the 16 banks of SID 0, with row visits of
@@ -2768,15 +2842,17 @@ module runnel_mbist_tb;
     for (int variant = 0; variant < 6; variant++) begin
       int t_rrd;
       int interval;
-      t_rrd    = (variant < 3) ? 1 : RESET_TRRD;
+      t_rrd    = (variant < 3) ? 1 : grade.trrd;
       interval = 7 + variant % 3;
       note($sformatf("activate ready as the 24th refresh falls due, tRRD %0d, REFI_PB %0d", t_rrd, interval));
       default_settings();
       set_box(0, 0, 0, 15, 0, 0, 0, 63);
       cfg.seed    = 32'h0024_0000 + 32'(variant);
-      cfg.timing0 = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS), 2'b0, 6'd4, 2'b0, 6'(RESET_TRCD)};
-      cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(RESET_TWTR), 2'b0, 6'(RESET_TRTW)};
+      cfg.timing0 = {2'b0, 6'(grade.twr), 2'b0, 6'(grade.tras), 2'b0, 6'd4, 2'b0, 6'(grade.trcd)};
+      cfg.timing1 = {10'b0, 6'(t_rrd), 2'b0, 6'(grade.twtr), 2'b0, 6'(grade.trtw)};
       cfg.refresh = {6'b0, 10'd60, 16'(interval)};
+      exempt_fields = (1 << FIELD_TRP) | (1 << FIELD_TRFC);
+      exempt_fields[FIELD_TRRD] = t_rrd < grade.trrd;
       new_program();
       put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
       put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R0, OP_R0, OP_R0, OP_R0));
@@ -3163,6 +3239,94 @@ module runnel_mbist_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // timing_reset: the reset timing values against the device
+  // --------------------------------------------------------------------------
+
+  // Runs with the reset values of TIMING0, TIMING1 and REFRESH. Every field
+  // whose reset value the grade had to raise, or REFI_PB where the grade
+  // lowered it, must be reported by the channel model as outside the
+  // device, and every other field must not. The box of 16 banks with
+  // visits of two columns brings activates, turnarounds and refreshes to
+  // their minimum spacing, and the box of one bank brings tRP to its own.
+  task automatic test_timing_reset();
+    timing_set_t reset;
+    int          reports [2][FIELDS];
+    bit          short_field [FIELDS];
+    string       line;
+    power_up();
+    clear_maps();
+    reset = timing_1125();
+    for (int field = 0; field < FIELDS; field++) begin
+      if (field == FIELD_REFI)
+        short_field[field] = timing_field(reset, field) > timing_field(grade, field);
+      else
+        short_field[field] = timing_field(reset, field) < timing_field(grade, field);
+      reports[0][field] = 0;
+      reports[1][field] = 0;
+    end
+    u_phy0.device_short_expected = 1;
+    u_phy1.device_short_expected = 1;
+
+    for (int box = 0; box < 2; box++) begin
+      note((box == 0) ? "reset timing values, 16 banks" : "reset timing values, one bank");
+      default_settings();
+      if (box == 0)
+        set_box(0, 0, 0, 15, 0, 0, 0, 1);
+      else
+        set_box(0, 0, 0, 0, 0, 3, 0, 1);
+      cfg.seed    = 32'h7105_0000 + 32'(box);
+      cfg.timing0 = RESET_TIMING0;
+      cfg.timing1 = RESET_TIMING1;
+      cfg.refresh = (box == 0) ? RESET_REFRESH : {6'b0, 10'(RESET_TRFC), 16'd0};
+      new_program();
+      put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+      put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W1));
+      put(2, instr_end());
+      clear_faults();
+      write_settings();
+      run_checked(1);
+      for (int field = 0; field < FIELDS; field++) begin
+        reports[0][field] += u_phy0.device_reports[field];
+        reports[1][field] += u_phy1.device_reports[field];
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      line = "";
+      for (int field = 0; field < FIELDS; field++)
+        line = {line, $sformatf(" %s %0d", field_name(field), reports[lane][field])};
+      note($sformatf("lane %0d: device reports at the reset values:%s", lane, line));
+      for (int field = 0; field < FIELDS; field++)
+        if (short_field[field] && reports[lane][field] == 0)
+          fail($sformatf("lane %0d: no report of %s at its reset value of %0d cycles, outside the device at %0.3f ns",
+                         lane, field_name(field), timing_field(reset, field), period_ns));
+        else if (!short_field[field] && reports[lane][field] != 0)
+          fail($sformatf("lane %0d: %0d reports of %s at its reset value of %0d cycles, inside the device at %0.3f ns",
+                         lane, reports[lane][field], field_name(field), timing_field(reset, field), period_ns));
+    end
+
+    // one cycle more than the grade's refresh interval
+    note($sformatf("REFI_PB of %0d cycles", grade.refi + 1));
+    default_settings();
+    set_box(0, 0, 0, 0, 0, 1, 0, 1);
+    cfg.refresh = {6'b0, 10'(grade.trfc), 16'(grade.refi + 1)};
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_end());
+    write_settings();
+    run_checked(1);
+    for (int lane = 0; lane < 2; lane++)
+      for (int field = 0; field < FIELDS; field++) begin
+        int count;
+        count = (lane == 0) ? u_phy0.device_reports[field] : u_phy1.device_reports[field];
+        if (count != ((field == FIELD_REFI) ? 1 : 0))
+          fail($sformatf("lane %0d: %0d reports of %s with REFI_PB %0d", lane, count, field_name(field),
+                         grade.refi + 1));
+      end
+    u_phy0.device_short_expected = 0;
+    u_phy1.device_short_expected = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // selftest_fail: a stuck bit in a macro stops the run
   // --------------------------------------------------------------------------
 
@@ -3430,6 +3594,16 @@ module runnel_mbist_tb;
     if (test_name == "apb") begin
       test_found = 1;
       test_apb();
+      test_timing_reset();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_timing_reset
+    wait (tests_go);
+    if (test_name == "timing_reset") begin
+      test_found = 1;
+      test_timing_reset();
       test_over = 1;
     end
   end
@@ -3462,6 +3636,11 @@ module runnel_mbist_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     half_ns            = period_ns / 2.0;
+    grade              = timing_1125();
+    if (period_ns > 0.7685 && period_ns < 0.7695)
+      grade = timing_1300();
+    else if (period_ns < 0.8875 || period_ns > 0.8885)
+      fail($sformatf("no timing values for a clk_core period of %0.4f ns", period_ns));
     rclk_phase_ns[0]   = 0.31 * period_ns;
     rclk_phase_ns[1]   = 0.67 * period_ns;
     rclk_stretch_ns[0] = 0.0;

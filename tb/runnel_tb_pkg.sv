@@ -129,6 +129,117 @@ package runnel_tb_pkg;
   localparam logic [31:0] RESET_PROG_START    = 32'd0;
 
   // --------------------------------------------------------------------------
+  // Timing values of each grade
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int trcd;
+    int trp;
+    int tras;
+    int twr;
+    int trtw;
+    int twtr;
+    int trrd;
+    int trfc;
+    int refi;
+  } timing_set_t;
+
+  // fields of the timing registers, as bit numbers of a field mask
+  localparam int FIELD_TRCD = 0;
+  localparam int FIELD_TRP  = 1;
+  localparam int FIELD_TRAS = 2;
+  localparam int FIELD_TWR  = 3;
+  localparam int FIELD_TRTW = 4;
+  localparam int FIELD_TWTR = 5;
+  localparam int FIELD_TRRD = 6;
+  localparam int FIELD_TRFC = 7;
+  localparam int FIELD_REFI = 8;
+  localparam int FIELDS     = 9;
+
+  function automatic string field_name(int field);
+    case (field)
+      FIELD_TRCD: return "tRCD";
+      FIELD_TRP:  return "tRP";
+      FIELD_TRAS: return "tRAS";
+      FIELD_TWR:  return "tWR";
+      FIELD_TRTW: return "tRTW";
+      FIELD_TWTR: return "tWTR";
+      FIELD_TRRD: return "tRRD";
+      FIELD_TRFC: return "tRFC";
+      default:    return "REFI_PB";
+    endcase
+  endfunction
+
+  function automatic timing_set_t timing_1125();
+    timing_set_t t;
+    t.trcd = RESET_TRCD;
+    t.trp  = RESET_TRP;
+    t.tras = RESET_TRAS;
+    t.twr  = RESET_TWR;
+    t.trtw = RESET_TRTW;
+    t.twtr = RESET_TWTR;
+    t.trrd = RESET_TRRD;
+    t.trfc = RESET_TRFC;
+    t.refi = RESET_REFI;
+    return t;
+  endfunction
+
+  // the 1.3 GHz column of the specification, section 10.6
+  function automatic timing_set_t timing_1300();
+    timing_set_t t;
+    t.trcd = 14;
+    t.trp  = 14;
+    t.tras = 33;
+    t.twr  = 17;
+    t.trtw = 5;
+    t.twtr = 10;
+    t.trrd = 5;
+    t.trfc = 208;
+    t.refi = 79;
+    return t;
+  endfunction
+
+  function automatic int timing_field(timing_set_t t, int field);
+    case (field)
+      FIELD_TRCD: return t.trcd;
+      FIELD_TRP:  return t.trp;
+      FIELD_TRAS: return t.tras;
+      FIELD_TWR:  return t.twr;
+      FIELD_TRTW: return t.trtw;
+      FIELD_TWTR: return t.twtr;
+      FIELD_TRRD: return t.trrd;
+      FIELD_TRFC: return t.trfc;
+      default:    return t.refi;
+    endcase
+  endfunction
+
+  function automatic timing_set_t timing_of(logic [31:0] timing0, logic [31:0] timing1, logic [31:0] refresh);
+    timing_set_t t;
+    t.trcd = int'(timing0[5:0]);
+    t.trp  = int'(timing0[13:8]);
+    t.tras = int'(timing0[21:16]);
+    t.twr  = int'(timing0[29:24]);
+    t.trtw = int'(timing1[5:0]);
+    t.twtr = int'(timing1[13:8]);
+    t.trrd = int'(timing1[21:16]);
+    t.trfc = int'(refresh[25:16]);
+    t.refi = int'(refresh[15:0]);
+    return t;
+  endfunction
+
+  function automatic logic [31:0] timing0_word(timing_set_t t);
+    return {2'b0, 6'(t.twr), 2'b0, 6'(t.tras), 2'b0, 6'(t.trp), 2'b0, 6'(t.trcd)};
+  endfunction
+
+  function automatic logic [31:0] timing1_word(timing_set_t t);
+    return {10'b0, 6'(t.trrd), 2'b0, 6'(t.twtr), 2'b0, 6'(t.trtw)};
+  endfunction
+
+  function automatic logic [31:0] refresh_word(timing_set_t t);
+    return {6'b0, 10'(t.trfc), 16'(t.refi)};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Addresses and command word
   // --------------------------------------------------------------------------
 
