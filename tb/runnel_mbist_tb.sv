@@ -2927,6 +2927,48 @@ module runnel_mbist_tb;
       check_map_banks(1, sid, 3, 3);
   endtask
 
+  // Word c of one row fails on pins c to 35 in lane 0 and on pins 0 to
+  // 35 - c in lane 1, in a beat that moves with the column, so pin p counts
+  // p + 1 in lane 0 and 36 - p in lane 1.
+  task automatic test_pin_counts();
+    logic [27:0] address;
+    logic [31:0] status;
+    note("a count of its own on every pin of both lanes");
+    clear_maps();
+    default_settings();
+    set_box(0, 0, 6, 6, 3, 3, 0, 35);
+    cfg.tsv_threshold = 30;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_CHECKERBOARD, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    for (int c = 0; c < 36; c++) begin
+      address = make_address(0, 6, 3, c);
+      for (int p = c; p < 36; p++)
+        u_phy0.add_cell_fault(address, 36 * ((p + c) % 4) + p, 2);
+      for (int p = 0; p < 36 - c; p++)
+        u_phy1.add_cell_fault(address, 36 * ((p + 2 * c + 1) % 4) + p, 2);
+    end
+    write_settings();
+    run_checked(0, '0, STATUS_RESULT_MASK, 1);
+    for (int p = 0; p < 36; p++)
+      if (exp_pin_count[0][p] != p + 1 || exp_pin_count[1][p] != 36 - p) begin
+        fail($sformatf("bench predicts pin %0d counts %0d and %0d, planned %0d and %0d", p, exp_pin_count[0][p],
+                       exp_pin_count[1][p], p + 1, 36 - p));
+        break;
+      end
+    if (exp_tsv[0] != {7'h7F, 29'b0} || exp_tsv[1] != 36'h7F)
+      fail("bench prediction differs from the planned TSV flags");
+
+    // cleared by a core reset
+    core_reset(CORE_RESET_MIN_NS);
+    wait_idle(status);
+    for (int lane = 0; lane < 2; lane++)
+      for (int p = 0; p < 36; p++)
+        check_read(pin_count_reg(lane, p), 0, $sformatf("PIN_COUNT_%0d_%0d after a core reset", lane, p));
+  endtask
+
   // --------------------------------------------------------------------------
   // apb: reset values, access rules, PSLVERR, busy rules
   // --------------------------------------------------------------------------
@@ -3421,6 +3463,7 @@ module runnel_mbist_tb;
     if (test_name == "tsv_pin") begin
       test_found = 1;
       test_tsv_pin();
+      test_pin_counts();
       test_over = 1;
     end
   end
