@@ -293,8 +293,10 @@ signoff: gds
 # Formal verdicts of the surviving mutants
 # ============================================================================
 
-# Mutant 8 must prove equivalent and mutant 30 must give a trace; the
-# self-test proves a mutant that does reach an output and must see it differ.
+# Mutant 8 must prove equivalent and mutant 30 must give a trace. Mutant 21
+# must give a trace, and prove equivalent once the log reads of the self-test
+# are held in both copies. The self-test proves two pairs that do differ at
+# an output and must see both differ.
 MUTANT_PROOF_DIR := build/mutant_proof
 
 .PHONY: mutant-proof mutant-proof-test
@@ -302,11 +304,14 @@ mutant-proof:
 	scripts/mutant_proof.sh $(MUTANT_PROOF_DIR) | tee $(MUTANT_PROOF_DIR).log
 	@grep -q "^mutant 8: equivalent" $(MUTANT_PROOF_DIR).log || { echo "mutant proof: mutant 8 not proved equivalent"; exit 1; }
 	@grep -q "^mutant 30: differs" $(MUTANT_PROOF_DIR).log || { echo "mutant proof: no trace of mutant 30"; exit 1; }
+	@grep -q "^mutant 21: differs" $(MUTANT_PROOF_DIR).log || { echo "mutant proof: no trace of mutant 21"; exit 1; }
+	@grep -q "^mutant 21 with log reads held through the self-test: equivalent" $(MUTANT_PROOF_DIR).log || \
+	  { echo "mutant proof: mutant 21 not proved equivalent with the log reads held"; exit 1; }
 
 mutant-proof-test:
 	@scripts/mutant_proof.sh $(MUTANT_PROOF_DIR)_test --self-test; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "mutant proof test: pass, the planted mutant differs"; \
-	  else echo "mutant proof test: FAIL, exit $$status on a mutant that differs"; exit 1; fi
+	  if [ $$status -eq 1 ]; then echo "mutant proof test: pass, both planted pairs differ"; \
+	  else echo "mutant proof test: FAIL, exit $$status on pairs that differ"; exit 1; fi
 
 # ============================================================================
 # Abstract and pin order against an earlier release

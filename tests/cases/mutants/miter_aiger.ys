@@ -1,11 +1,11 @@
 # ============================================================================
-# sequencer_aiger.ys
+# miter_aiger.ys
 # Miter with its first-cycle reset, as an AIGER model
 # ============================================================================
 
 read_rtlil miter.il
-read_verilog sequencer_check.v
-hierarchy -top sequencer_check
+read_verilog miter_check.v
+hierarchy -top miter_check
 proc
 flatten
 
@@ -17,8 +17,8 @@ async2sync
 dffunmap
 formalff -clk2ff
 
-# The first cycle is a reset, which sets every flop of the sequencer, so a
-# zero start state stands for any start state that both copies share.
+# The first cycle is a reset, and both copies start with every flop at zero,
+# as the sign-off's own mutant proofs do.
 setundef -zero -init
 opt -fast
 techmap
