@@ -333,8 +333,8 @@ and FF to be faster than SS. `make abstract-compare REFERENCE_VIEWS=FOLDER`
 compares the abstract and pin order with an earlier release's. The
 integration notes describe the set.
 
-`make mutant-proof` gives the formal verdicts of mutant survivors 8 and 30
-(`scripts/mutant_proof.sh`, with Yosys and ABC, about 5 minutes).
+`make mutant-proof` gives the formal verdicts of mutant survivors 8, 21 and
+30 (`scripts/mutant_proof.sh`, with Yosys and ABC, about 10 minutes).
 `scripts/path_classes.tcl` sorts a layout's failing paths into classes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
