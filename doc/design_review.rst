@@ -20,7 +20,10 @@ specification section 2.5, with worked cases and a model of its own. G1 to
 G8 came from the review of the 1.3 GHz grade, given only the requirements,
 specification sections 2.3, 2.4, 4, 7, 8 and 10, the locked limits of both
 grades and the functional constraints of both grades, with figures
-recomputed from the kit's Liberty.
+recomputed from the kit's Liberty. P1 to P7 came from the review of the
+spare-cell plan of release 2.1, given only the requirements and
+specification sections 6.3 and 6.5, with figures recomputed from the kit's
+LEF and Liberty.
 
 
 1 Findings
@@ -402,8 +405,12 @@ testbench run.
        pins. Specification section 10.6 gives the 1.3 GHz values and says
        that software must write them before the first run, and the
        integration notes make it a rule for the die's boot software.
-     - +test=apb checks the reset values at both grades. No run of the
-       testbench uses the 1.3 GHz values; the rule itself is not tested.
+     - Every run at 769 ps writes the 1.3 GHz values before its first
+       run, and the HBM3 model checks each command spacing in ns against
+       the device times at the measured period. The timing_reset case (in
+       +test=apb) runs at the reset values and expects the model's reports
+       of tRCD, tRP, tRAS, tWR, tRTW, tWTR, tRRD and tRFC at 769 ps and none
+       at 888 ps (release 2.1).
    * - G2
      - The 1.3 GHz constraints gave the repair stream 384 ps of external
        delay, half the period, rounded down from 384.5 ps. A fuse controller
@@ -432,7 +439,8 @@ testbench run.
        cycles, which scale with the grade, and the interface states the
        assumption in clk_core cycles. Specification section 10.6 and the
        integration notes give it in ns at each grade for the die to check.
-     - +test=lost_read sweeps the round trip; text only at 1.3 GHz
+     - +test=lost_read sweeps the round trip at both grades, its late
+       words counted in cycles of the running clock (release 2.1)
    * - G5
      - The synchronizers' resolution time falls from 746 to 627 ps at
        1.3 GHz, and their failure rate grows by the exponent of 119 ps over
@@ -466,3 +474,65 @@ testbench run.
      - None in the project: the limits are locked, and specification
        section 6.1 states the size bar's basis, as for release 1.0.
      - sign-off size at both grades (run 21)
+   * - P1
+     - The fix of row W3 needs a few gates for each of 16 bank indexes, for
+       example 16 NAND2 and 16 AO22, and an index compare. Kits of three
+       NAND2, two AO22 and no XNOR, one for every 1,000 cells of the
+       sequencer in bands about 22 um tall, put the cells 45 to 180 um
+       apart. With 10 fF a connection, an RVT path of eight gates misses
+       769 ps at SS by 296 ps; SLVT meets it by 138 ps.
+     - serious
+     - Not fixed in release 2.1. A kit in LVT with an XNOR2x1, a third AO22
+       and a tie-high cell, and five more kits among the closing-age
+       registers, was built (run 23). It moved the write windows' least SS
+       margin to 4.4 ps, below the 4.7 ps that the release must keep, and
+       was taken back. Specification section 6.5 states the load limit of
+       a change built from the kit as it stands.
+     - open; run 23 records the trial layout
+   * - P2
+     - Every spare and tie net carries dont_touch, so a change cannot
+       disconnect a spare's input from its tie net (ODB-0370, ODB-0372).
+     - moderate
+     - Specification section 6.5 and the integration notes say that a
+       change clears dont_touch on the cells and nets it rewires and sets
+       it again.
+     - text only
+   * - P3
+     - The spare flop has no reset pin, so a state bit built from it would
+       keep its value through a clk_core reset.
+     - moderate
+     - None in the layout: the block's registers reset synchronously
+       through their data logic, and a spare flop takes its reset the same
+       way (specification, section 6.5).
+     - text only
+   * - P4
+     - The spare flops stay outside the scan chains, so a register that a
+       change builds from one is not scanned.
+     - moderate
+     - None: a metal-only change must leave the chains as they are. The
+       loss of scan on such a register is stated in specification section
+       6.5.
+     - make targets fails on a chained spare flop (seen to fail once)
+   * - P5
+     - The two tie-low cells of a kit carry 15 and 30 inputs by the order of
+       the kit's table, not 20 to 25 as stated, and the kit has no logic
+       one.
+     - minor
+     - The layout splits the kit in its own order, 20 and 25 inputs, which
+       section 6.5 now gives with that order. A logic one comes from a
+       spare inverter on a tie net.
+     - placement log of run 23 (tie nets)
+   * - P6
+     - The section called the spare flop's tied D pin a timed endpoint. The
+       tie cell is a constant, so no path is timed to it.
+     - minor
+     - Text corrected.
+     - text only
+   * - P7
+     - The spare flop runs on the free-running clk_core, so a state bit that
+       belongs behind a clock gate needs a hold multiplexer, one more gate
+       on its path.
+     - minor
+     - The hold multiplexer is one of the kit's two AO22 (specification,
+       section 6.5).
+     - text only

@@ -221,6 +221,64 @@ x, y       pin centre in um from the block's south-west corner
 ========== ==================================================================
 
 
+2.5 Spare cells
+---------------
+
+The block carries 550 spare cells for changes in the metal layers alone
+(specification, section 6.5). They stand in 25 kits beside the control units,
+ten of them in the march sequencer. Every kit holds the same 22 cells, named
+after the kit (KIT below, such as ``spare_seq_3``): four INVx1 (``KIT_inv_0`` to ``KIT_inv_3``), three NAND2x1
+(``KIT_nand2_0`` to ``KIT_nand2_2``), one NAND3x1, AOI21x1 and AOI22x1
+(``KIT_nand3_0``, ``KIT_aoi21_0``, ``KIT_aoi22_0``), two INVx2
+(``KIT_invx2_0``, ``KIT_invx2_1``), two NOR2x1 (``KIT_nor2_0``,
+``KIT_nor2_1``), one NOR3x1, OAI21x1 and OAI22x1 (``KIT_nor3_0``,
+``KIT_oai21_0``, ``KIT_oai22_0``), two AO22x1 (``KIT_mux_0``, ``KIT_mux_1``),
+one DFFHQNx1 (``KIT_flop_0``) and two TIELOx1 (``KIT_tie_0``, ``KIT_tie_1``),
+all RVT. The inputs of the first ten logic cells hang on the net
+``KIT_tie_0_low`` and those of the last ten on ``KIT_tie_1_low``. Every
+output is open, and the flop is clocked by a leaf of the clk_core tree.
+
+The kits are listed below with the box of their cells in the block's
+coordinates. Their cells are locked in place and carry dont_touch, which a
+change clears on the cells and tie nets that it rewires and sets again.
+
+================ ================= ================== ==================
+Kit              Unit              x (um)             y (um)
+================ ================= ================== ==================
+spare_seq_0      u_seq             44.604 to 48.492   77.220 to 78.840
+spare_seq_1      u_seq             44.064 to 48.222   86.940 to 88.290
+spare_seq_2      u_seq             49.302 to 53.082   93.960 to 95.040
+spare_seq_3      u_seq             69.282 to 73.116   103.140 to 104.490
+spare_seq_4      u_seq             60.264 to 64.098   121.770 to 123.120
+spare_seq_5      u_seq             44.388 to 48.168   143.370 to 144.990
+spare_seq_6      u_seq             44.226 to 47.898   154.440 to 155.520
+spare_seq_7      u_seq             43.092 to 47.250   165.240 to 166.590
+spare_seq_8      u_seq             42.336 to 46.224   183.870 to 185.220
+spare_seq_9      u_seq             45.738 to 49.464   197.370 to 198.720
+spare_regs_0     u_regs            77.868 to 81.432   116.640 to 117.990
+spare_selftest_0 u_selftest        87.588 to 91.314   98.550 to 99.900
+spare_fuse_0     u_fuse            87.966 to 91.584   94.230 to 95.580
+spare_prog_arb_0 u_prog_arb        89.694 to 93.690   107.730 to 109.080
+spare_apb_0      u_apb             92.556 to 96.120   122.580 to 124.200
+spare_alloc0_0   u_rlane0.u_alloc  100.386 to 104.004 20.250 to 21.870
+spare_alloc0_1   u_rlane0.u_alloc  93.420 to 95.634   31.590 to 34.290
+spare_alloc0_2   u_rlane0.u_alloc  54.702 to 58.374   47.790 to 49.140
+spare_alloc1_0   u_rlane1.u_alloc  90.126 to 93.906   129.060 to 130.410
+spare_alloc1_1   u_rlane1.u_alloc  89.694 to 93.474   135.540 to 136.620
+spare_alloc1_2   u_rlane1.u_alloc  84.942 to 88.614   144.990 to 146.340
+spare_logger0_0  u_rlane0.u_logger 57.348 to 60.048   50.760 to 52.920
+spare_logger1_0  u_rlane1.u_logger 56.484 to 60.048   170.910 to 172.530
+spare_window0_0  u_rlane0.u_window 91.692 to 95.688   69.390 to 70.740
+spare_window1_0  u_rlane1.u_window 91.260 to 94.770   170.100 to 171.450
+================ ================= ================== ==================
+
+The places hold for the layout that they were taken from, and the placement
+log of every build lists them again (lines ``Spare kit``). The spare flops are
+not scan flops and stay outside the scan chains. A change that uses spares is
+made on the routed database of the block, which is then signed off again, and
+the spares keep their names.
+
+
 3 Clocks
 ========
 
@@ -700,8 +758,9 @@ Chain Clock    Flops Polarity
 7     pclk     85    inverted
 ===== ======== ===== ============
 
-The 44 flops of the synchronizers and of the reset_domain instances stay
-outside the chains, which hold the other 14,628. In shift, scan_en and
+The 44 flops of the synchronizers and of the reset_domain instances and the
+25 spare flops (section 2.5) stay outside the chains, which hold the other
+14,628. In shift, scan_en and
 test_mode are 1 and all four clock ports run at 5 ns (200 MHz) with one
 waveform, so the die drives them from one test clock, rclk0 and rclk1
 included. Shift has one constraints file and one resolved SDC for both

@@ -508,6 +508,10 @@ The 30 to 60 um column of a lane offers about 2,900 um2 beside the keep-out,
 against about 2,400 um2 of compare and write logic at the mean cell area, so the
 placer spreads the excess toward the log macros. The east strip offers
 3,800 um2 for about 9,900 cells (2,000 um2), close to the 53% target.
+The placer does not keep the march sequencer in the east strip. In the
+routed layout its cells spread over about 40 to 75 um from the west edge,
+between the read checkers and the log macros, and the spare cells (section
+6.5) follow them.
 
 6.4 Pin order
 -------------
@@ -539,6 +543,101 @@ apb_pready, apb_pslverr, apb_paddr[15:0], and apb_pwdata[i] and apb_prdata[i]
 in pairs for i = 0 to 31. clk_core is placed at mid-height, and the pins on
 either side of it are spread evenly over their half.
 
+
+6.5 Spare cells
+---------------
+
+The layout carries spare cells, so that a change of the control logic can be
+made in the metal layers alone. The next planned change is the fix of design
+review row W3 in the march sequencer, which releases every closed bank index
+while no visit is open or queued. It adds a few gates for each of the 16 bank
+indexes beside the sequencer's closing-age registers (``closing_age``).
+
+The spares stand in kits of twenty logic cells and two tie cells. The kit
+holds the gates that a fix of control logic is usually built from, in RVT at
+the x1 drive. The kit library has no multiplexer, so an AO22 with one of the
+kit's inverters on its select serves as a 2:1 multiplexer. The cells of one
+kit are listed below.
+
+=========================== ==================== =====
+Function                    Cell                 Count
+=========================== ==================== =====
+inverter                    INVx1, INVx2         4, 2
+NAND                        NAND2x1, NAND3x1     3, 1
+NOR                         NOR2x1, NOR3x1       2, 1
+AND-OR-invert               AOI21x1, AOI22x1     1, 1
+OR-AND-invert               OAI21x1, OAI22x1     1, 1
+2:1 multiplexer (AND-OR)    AO22x1               2
+flop                        DFFHQNx1             1
+tie low                     TIELOx1              2
+=========================== ==================== =====
+
+A kit takes 8.21 um of row, or 2.22 um2. Its inputs are tied low, the first
+ten logic cells through one tie cell (20 inputs) and the last ten through the
+other (25 inputs). Every output is left open. A logic one for a change comes
+from a spare inverter on a tie net.
+
+The spares amount to about 1% of the block's cells. Each control unit gets one
+kit for every 1,000 of its cells in the placed layout, and at least one, so
+that every unit has spares within its own logic. The march sequencer, which
+holds the largest part of the control logic, gets the largest island. The
+units and their kits are given below.
+
+===================== ==================================== ============ ====
+Unit                  Instance                             Placed cells Kits
+===================== ==================================== ============ ====
+march sequencer       u_seq                                10,365       10
+repair allocators     u_rlane0.u_alloc, u_rlane1.u_alloc   2,951, 2,950 3, 3
+self-test             u_selftest                           1,269        1
+register file         u_regs                               992          1
+lane register windows u_rlane0.u_window, u_rlane1.u_window 666, 743     1, 1
+APB bridge            u_apb                                382          1
+fail loggers          u_rlane0.u_logger, u_rlane1.u_logger 250, 258     1, 1
+fuse streamer         u_fuse                               163          1
+program arbiter       u_prog_arb                           72           1
+total                                                                   25
+===================== ==================================== ============ ====
+
+The 25 kits hold 500 logic cells, 1.0% of the 50,291 cells of synthesis, and
+550 cells with their tie cells. Their 55.4 um2 raise the utilization of the
+placed layout from 54.5% to 54.7%.
+
+The spares are placed after global placement, the stitching of the scan
+chains and the repair of placement, and before detailed placement. The cells
+of a unit are cut into as many bands from south to north as the unit has
+kits, and each kit starts at the cell of its band nearest to the band's median
+point. Detailed placement then legalizes the spares with the other cells,
+which moves none of them by more than 2 um, and locks them, so that no later
+legalization moves them. The sequencer's kits stand about 10 to 20 um apart
+from south to north, and two of them (spare_seq_6 and spare_seq_7) lie within
+about 10 um of the closing-age registers.
+
+The kit's x1 outputs set the limit of a change. An x1 RVT output reaches the
+kit's input slew limit of 320 ps near 22 fF, and a path of eight spare gates
+meets 769 ps at SS only while each connection stays near 6 fF, a few um. A
+change whose gates must come from kits farther apart takes its per-bank gates
+from the nearest kits and is timed at sign-off like any other change.
+
+The flop of a kit is clocked by clk_core, and the clock tree balances it with
+the core registers, so that a metal-only change can use it without new clock
+wiring. A flop whose clock pin is tied low would be an unclocked register,
+which the placement check rejects. While its D pin is tied low it holds a
+constant and no path is timed to it. The block's registers reset
+synchronously through their data logic, and a spare flop takes its reset the
+same way. The spare flop sits on the free-running clk_core, so a change that
+needs a held value builds its hold multiplexer from an AO22. The spare flops
+have no scan input and stay outside the scan chains, so that a metal-only
+change leaves the chains as they are. A register that a change builds from a
+spare flop is therefore not scanned.
+
+Every spare cell and tie net carries dont_touch, so that the repairs of
+placement, the clock tree, global routing and the ECO stage can neither size
+nor buffer nor remove them. The flops get dont_touch only once the tree is
+built, because the tree builder stops on a dont_touch sink. A change that
+uses spares clears dont_touch on the cells and tie nets that it rewires and
+sets it again afterwards. The placement stage records the name, cell,
+location and orientation of every spare in the database, and the final stage
+fails where a spare is missing or differs from that record.
 
 7 Clock trees
 =============
@@ -696,7 +795,7 @@ Chains     Clock       Contents
 ========== =========== =======================================
 
 The reset synchronizer flops have an asynchronous reset and stay outside the
-chains. Every clock gate is an ICG whose SE pin is scan_en. A scan shift
+chains, as do the spare flops of section 6.5. Every clock gate is an ICG whose SE pin is scan_en. A scan shift
 simulation through every chain checks the stitching.
 
 9.2 Self-test

@@ -9,12 +9,12 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
-# The sign-off command passes with exit 0 and a verdict line; OPEN means
-# that every failure stands in signoff/pending with its figure.
+# The sign-off command passes with exit 0 and the verdict SIGNOFF PASS.
+# OPEN, a failure that stands in signoff/pending, does not pass.
 # whole_signoff CONFIGURATION
 whole_signoff() {
   local name=$1
-  signoff_step "build/signoff/$name.log" "PASS\|OPEN" run "signoff/$name.toml" \
+  signoff_step "build/signoff/$name.log" "PASS" run "signoff/$name.toml" \
     -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_RECORD:+--record} --out "build/signoff/$name"
 }
 
