@@ -482,14 +482,14 @@ testbench run.
        apart. With 10 fF a connection, an RVT path of eight gates misses
        769 ps at SS by 296 ps; SLVT meets it by 138 ps.
      - serious
-     - In part. The kit's logic cells are LVT, whose footprints equal the
-       RVT cells', so the layout is otherwise unchanged. A kit with an
-       XNOR2x1, a third AO22 and a tie-high cell, and five more kits among
-       the closing-age registers, was built (run 23); it moved the write
-       windows' least SS margin to 4.4 ps, below the 4.7 ps that the
-       release must keep, and was taken back. Specification section 6.5
-       states the load limit of a change built from the kit.
-     - open in part; run 23 records the trial layout
+     - Not fixed in release 2.1. A kit in LVT with an XNOR2x1, a third AO22
+       and a tie-high cell, with five more kits among the closing-age
+       registers, left the write windows' least SS margin at 4.4 ps, and
+       the same kit as now with its logic cells in LVT at 3.7 ps, below the
+       4.7 ps that the release must keep (run 23). Both were taken back.
+       Specification section 6.5 states the load limit of a change built
+       from the kit.
+     - open; run 23 records both trial layouts
    * - P2
      - Every spare and tie net carries dont_touch, so a change cannot
        disconnect a spare's input from its tie net (ODB-0370, ODB-0372).

@@ -71,13 +71,13 @@ runnel_mbist_1300_manifest.csv     manifest of the files above                  
 The functional SDC and the lane skew reports are made from the constraints
 of their grade (specification, section 10.1). The shift mode has one
 constraints file for both grades, because the tester shifts at 5 ns at either
-grade. In run 21 the GDS, the abstract, both netlists, the SPEF files and the
+grade. In run 23 the GDS, the abstract, both netlists, the SPEF files and the
 pin order of the two sets are equal byte for byte. The resolved shift SDCs and
-the Liberty models differ only in their names and, in the functional models,
-by less than 0.001 ps in the minimum period of clk_core, because the period
-enters none of their arcs. The functional SDCs differ in the periods and in
-the budgets that follow from them, and the lane skew reports in the read
-windows (section 3.5).
+the Liberty models differ only in their names and, in the TT functional
+model, by less than 0.001 ps in the minimum period of rclk1, because the
+period enters none of their arcs. The functional SDCs differ in the periods
+and in the budgets that follow from them, and the lane skew reports in the
+read windows (section 3.5).
 
 1.2 How the set is made
 -----------------------
@@ -123,8 +123,8 @@ object. Each Liberty model's pins and arcs are compared with the netlist, and
 the TT and FF models must be faster than the SS model of their mode on every
 arc reported. The manifest gives each file's view, corner and mode, the
 commit, the release and the command that made it, the layout file it came
-from with the start of that file's checksum, and its SHA-256. In run 21 both
-manifests list 18 files made at commit 7886e77 for release 2.0, by ``make
+from with the start of that file's checksum, and its SHA-256. In run 23 both
+manifests list 18 files made at commit 42e9f31 for release 2.1, by ``make
 CHECK_GRADE=1300 views`` and ``make CHECK_GRADE=1125 views``, every file from
 the same final layout. ``make views-check-test`` shows every check failing on
 a bad input.
@@ -155,10 +155,11 @@ orientations are not characterised, for the reasons below.
 An instance in any orientation but R0 needs its own pin order and feed points
 and a new static drop check.
 
-The rows cover a core of 109.296 x 220.320 um. In run 21 they hold 58,549
-logic cells, 7.7% of them SLVT and 10.5% LVT, with 4,242 tap cells and the
-seven SRAM macros, at 56.4% utilization (``make layout-figures``). Fill and
-decap cells take the rest of the rows.
+The rows cover a core of 109.296 x 220.320 um. In run 23 they hold 59,041
+logic cells, the 550 spare cells of section 2.5 among them, 7.7% of them SLVT
+and 11.2% LVT, with 4,242 tap cells and the seven SRAM macros, at 56.6%
+utilization (``make layout-figures``). Fill and decap cells take the rest of
+the rows.
 
 2.2 TSV keep-out
 ----------------
@@ -239,7 +240,7 @@ all RVT. The inputs of the first ten logic cells hang on the net
 output is open, and the flop is clocked by a leaf of the clk_core tree.
 
 The kits are listed below with the box of their cells in the block's
-coordinates. Their cells are locked in place and carry dont_touch, which a
+coordinates, as placed in run 23. Their cells are locked in place and carry dont_touch, which a
 change clears on the cells and tie nets that it rewires and sets again.
 
 ================ ================= ================== ==================
@@ -309,31 +310,32 @@ The die balances clk_core at the clk_core pins of the sixteen instances. Every
 instance adds the same tree, whose arrivals from the clock pin to every sink
 are given below, late and early with the 5% derate, together with those of
 the read clocks. The figures are from ``make clock-report`` on the layout of
-run 21. The period does not enter them, and the report at 1.125 GHz gave the
+run 23. The period does not enter them, and the report at 1.125 GHz gave the
 same figures. The specification holds each tree to 80 ps of skew and 350 ps
 of insertion at both corners (specification, section 4.1).
 
 ======== ====== ======= ====== ========= ======== ======== =========
 Clock    Corner Arrival Sinks  Mean (ps) Min (ps) Max (ps) Skew (ps)
 ======== ====== ======= ====== ========= ======== ======== =========
-clk_core SS     late    11,981 220.9     202.4    231.1    28.8
-clk_core SS     early   11,981 191.3     178.0    203.1    25.1
-clk_core FF     late    11,981 139.6     130.1    146.7    16.6
-clk_core FF     early   11,981 121.8     114.6    128.0    13.3
-rclk0    SS     late    1,305  126.9     124.0    129.7    5.7
-rclk0    SS     early   1,305  107.4     105.0    110.4    5.4
-rclk0    FF     late    1,305  78.8      75.7     82.2     6.5
-rclk0    FF     early   1,305  67.4      64.8     70.6     5.8
-rclk1    SS     late    1,305  135.3     133.6    137.2    3.7
-rclk1    SS     early   1,305  114.7     113.3    116.4    3.1
-rclk1    FF     late    1,305  82.9      81.1     85.3     4.2
-rclk1    FF     early   1,305  70.9      69.4     73.5     4.1
+clk_core SS     late    12,006 216.0     205.5    233.6    28.1
+clk_core SS     early   12,006 186.8     180.6    202.0    21.4
+clk_core FF     late    12,006 137.1     131.9    154.1    22.2
+clk_core FF     early   12,006 119.4     114.2    133.1    18.9
+rclk0    SS     late    1,305  123.7     120.8    127.3    6.5
+rclk0    SS     early   1,305  104.6     101.9    109.4    7.5
+rclk0    FF     late    1,305  76.7      74.1     79.7     5.6
+rclk0    FF     early   1,305  65.6      63.2     69.2     6.0
+rclk1    SS     late    1,305  121.6     119.6    125.5    5.9
+rclk1    SS     early   1,305  101.7     99.9     105.6    5.8
+rclk1    FF     late    1,305  71.7      68.1     74.8     6.7
+rclk1    FF     early   1,305  60.5      58.6     63.4     4.7
 ======== ====== ======= ====== ========= ======== ======== =========
 
-The sinks of clk_core include the 336 write launch flops and the seven SRAM
-clock pins. The mean late insertion of clk_core at SS is 13.3 ps longer than
-release 1.0's 207.6 ps (run 18), so a die that balanced clk_core for release
-1.0 must balance it again. The port budgets count from the mean arrival at
+The sinks of clk_core include the 336 write launch flops, the 25 spare flops
+and the seven SRAM clock pins. The mean late insertion of clk_core at SS is
+8.4 ps longer than release 1.0's 207.6 ps (run 18) and 4.9 ps shorter than
+release 2.0's 220.9 ps (run 21), so a die that balanced clk_core for an
+earlier release must balance it again. The port budgets count from the mean arrival at
 the port registers, which the sign-off measures on its own (section 4.2). A
 die register that exchanges data with the block on clk_core, such as the
 fuse controller's, is best clocked near that arrival.
@@ -353,16 +355,16 @@ and clk_core, which meet only in the receive FIFO.
 wclkL leaves the block at its own pin. The Liberty models hold it as an arc
 from clk_core to wclkL, and the resolved SDCs as a generated clock on the
 wclkL port. The delay from the clk_core pin to each wclk pin is given below,
-early and late with the derate, from the lane skew reports of run 21. It is
+early and late with the derate, from the lane skew reports of run 23. It is
 the same at both grades.
 
 ====== ==== ========== ==========
 Corner Lane Early (ps) Late (ps)
 ====== ==== ========== ==========
-SS     0    272.0      310.8
-SS     1    266.1      304.2
-FF     0    171.8      195.2
-FF     1    170.7      194.0
+SS     0    271.1      310.6
+SS     1    276.4      320.5
+FF     0    172.7      196.7
+FF     1    178.3      205.0
 ====== ==== ========== ==========
 
 A PHY that relates wclk to its own copy of clk_core must allow for this delay.
@@ -385,7 +387,7 @@ clk_core tree. Eight segment buffers below it clock the lane's 168 launch
 flops and its forwarding cell, a clock gate held enabled. Behind the gate a
 chain of three buffers and a port buffer carry wclkL to its pin
 (specification, section 7.2). These cells are SLVT and are kept from timing
-repair. They are listed below as found in the routed netlist of run 21.
+repair. They are listed below as found in the routed netlist of run 23.
 
 =============== ====================== ======================
 Cell            Lane 0                 Lane 1
@@ -399,14 +401,15 @@ port buffer     BUFx3                  BUFx5
 
 Each output is driven from its launch flop through an inverter and a port
 buffer. These two cells are sized one by one on the routed layout, to the
-drive and threshold that give the output the most margin at SS and FF. In
-run 21 the ECO stage resized 159 inverters and four port buffers. Eight
-outputs have a BUFx12f port buffer (wr0_data[5], [76] and [108], wr1_data[40],
-[71], [72], [76] and [143]) and the others BUFx6f. The outputs of a lane
-therefore respond differently to load, and the die must load the pins of a
-lane alike (section 3.6).
+drive and threshold that give the output the most margin at SS and FF, but
+only to a size that fits where the cell stands (specification, section 7.2).
+In run 23 the ECO stage resized 274 inverters and four port buffers. Four
+outputs have a BUFx12f port buffer (wr0_data[108], wr1_cmd[2] and [23], and
+wr1_data[35]) and the others BUFx6f. The outputs of a lane therefore respond
+differently to load, and the die must load the pins of a lane alike
+(section 3.6).
 
-The figures below are from the lane skew reports of run 21, which give
+The figures below are from the lane skew reports of run 23, which give
 every output on both edges. The margins are those to the window after
 uncertainty. Those to the bare +/-40 ps are 8 ps larger early and 27 ps
 larger late.
@@ -414,23 +417,19 @@ larger late.
 ====== ==== ========================= ========================== =========== ================= ================
 Corner Lane Lowest skew (ps)          Highest skew (ps)          Spread (ps) Early margin (ps) Late margin (ps)
 ====== ==== ========================= ========================== =========== ================= ================
-SS     0    -26.9, wr0_data[125] fall +8.3, wr0_data[64] rise    35.3        5.1               4.7
-SS     1    -27.2, wr1_cmd[8] fall    +12.1, wr1_data[76] rise   39.3        4.8               0.9
-FF     0    -17.2, wr0_data[123] rise +6.3, wr0_data[76] fall    23.5        14.8              6.7
-FF     1    -18.1, wr1_data[19] rise  +8.5, wr1_data[76] fall    26.6        13.9              4.5
+SS     0    -26.9, wr0_data[45] fall  +8.1, wr0_data[23] rise    35.0        5.1               4.9
+SS     1    -27.0, wr1_data[46] fall  +8.1, wr1_data[107] rise   35.1        5.0               4.9
+FF     0    -17.7, wr0_data[51] rise  +5.5, wr0_data[108] fall   23.2        14.3              7.5
+FF     1    -18.2, wr1_data[91] rise  +5.7, wr1_data[35] fall    23.8        13.8              7.3
 ====== ==== ========================= ========================== =========== ================= ================
 
-At SS the least margin is 0.9 ps in lane 1 (late, wr1_data[76]) and 4.7 ps
-in lane 0 (late). At FF it is 4.5 ps in lane 1 and 6.7 ps in lane 0, both
-late. Before the ECO stage of run 21 the least margins at SS were 3.1 ps
-early and 4.7 ps late, by the stage's own timing. It sized the outputs for
-the early side, and routing them again left 0.9 ps late in lane 1, as in the
-layout of run 20, which lists this as open. Lane 1 is therefore met with
-almost no room for a load other than 10 fF
-(section 3.6). The sign-off of run 21 read the same least margins at both
-grades, as output setup on wr1_data[76] and output hold on wr1_cmd[8] at SS
-(0.9 and 4.8 ps), and as output setup on wr1_data[76] and output hold on
-wr1_data[19] at FF (4.5 and 13.9 ps).
+At SS the least margin is 4.9 ps, late in both lanes, and the least early
+margin is 5.0 ps in lane 1. At FF the least margin is 7.3 ps in lane 1 and
+7.5 ps in lane 0, both late. By the ECO stage's own timing in run 23 the
+least margins at SS were 2.2 ps early and 4.9 ps late before the stage, and
+4.9 ps early and 5.2 ps late after it. Because the stage keeps every sized
+cell in its place, routing the outputs again no longer takes back what the
+sizing gained, as it did in release 2.0 (section 10.3). @@SIGNOFF_WINDOWS@@
 
 3.5 Read windows
 ----------------
@@ -443,19 +442,19 @@ capture flop meets hold and meets setup on the next edge, with the uncertainty
 and the flop's own times. A lane's range is that of its worst inputs, and it
 must reach from -60 to +60 ps. The earliest arrival does not depend on the
 period, and the latest is 119 ps later at 888 ps than at 769 ps. The figures
-below are from the reports of run 21 at both grades.
+below are from the reports of run 23 at both grades.
 
 ====== ==== ========================== ========================== ============ ============ ============ ============
 Corner Lane Earliest (ps)              Latest (ps), 769 ps        Latest (ps), Early margin Late margin  Late margin
                                                                   888 ps       (ps)         (ps), 769 ps (ps), 888 ps
 ====== ==== ========================== ========================== ============ ============ ============ ============
-SS     0    -247.9, rd0_data[108] rise +221.3, rd0_data[62] fall  +340.3       187.9        161.3        280.3
-SS     1    -254.1, rd1_data[37] rise  +225.2, rd1_data[135] fall +344.2       194.1        165.2        284.2
-FF     0    -101.2, rd0_data[36] rise  +528.3, rd0_data[62] fall  +647.3       41.2         468.3        587.3
-FF     1    -98.7, rd1_data[71] rise   +530.0, rd1_data[135] fall +649.0       38.7         470.0        589.0
+SS     0    -256.1, rd0_data[25] rise  +249.2, rd0_data[112] fall +368.2       196.1        189.2        308.2
+SS     1    -242.5, rd1_data[101] rise +261.0, rd1_data[118] fall +380.0       182.5        201.0        320.0
+FF     0    -100.4, rd0_data[25] rise  +538.4, rd0_data[112] fall +657.4       40.4         478.4        597.4
+FF     1    -96.6, rd1_data[64] rise   +540.1, rd1_data[118] fall +659.1       36.6         480.1        599.1
 ====== ==== ========================== ========================== ============ ============ ============ ============
 
-The least margin, 38.7 ps for hold at FF in lane 1, is set by the delay cells
+The least margin, 36.6 ps for hold at FF in lane 1, is set by the delay cells
 on the capture inputs (specification, section 7.3) and is the same at both
 grades.
 
@@ -473,7 +472,7 @@ and the PHY's window as output delays recomputes the write margins.
 
 Added load moves wclk more than its data, because the wclk port buffers
 (BUFx3 and BUFx5) are weaker than those of the outputs. The functional models
-of run 21 give the delays below for each fF of load added to 10 fF, by linear
+of run 23 give the delays below for each fF of load added to 10 fF, by linear
 interpolation in their tables between 10 and 20 fF. wclk is given for its
 rising edge, against which the windows are judged. The models of the two
 grades are equal in these arcs.
@@ -484,7 +483,7 @@ Corner Pins              Rise (ps/fF) Fall (ps/fF)
 SS     wclk0             1.47
 SS     wclk1             0.92
 SS     wr0_data, wr0_cmd 0.42 to 0.77 0.38 to 0.62
-SS     wr1_data, wr1_cmd 0.42 to 0.77 0.38 to 0.62
+SS     wr1_data, wr1_cmd 0.42 to 0.77 0.38 to 0.64
 FF     wclk0             0.73
 FF     wclk1             0.47
 FF     wr0_data, wr0_cmd 0.25 to 0.40 0.22 to 0.38
@@ -494,7 +493,7 @@ FF     wr1_data, wr1_cmd 0.25 to 0.40 0.22 to 0.38
 The lowest figures of each lane are those of its outputs with a BUFx12f port
 buffer. Because the cells differ from pin to pin and between the edges, a
 load other than 10 fF also moves the outputs of a lane apart, at SS by up to
-2.0 ps for 5 fF in either lane.
+1.9 ps for 5 fF in either lane.
 
 To first order, the changes of load below each take up the least write
 margin of a lane at SS, counted from 10 fF on every pin, with the figures
@@ -503,22 +502,24 @@ above and the skew of every output and edge in the lane skew reports.
 ==================================== =========== ============
 Pins whose load changes              Lane 0 (fF) Lane 1 (fF)
 ==================================== =========== ============
-every pin of the lane, wclk included +5.4, -4.8  +11.6, -2.0
-the data pins alone                  +6.2, -6.9  +1.9, -6.7
-wclk alone                           +3.5, -3.2  +5.2, -1.0
+every pin of the lane, wclk included +5.6, -5.0  +11.3, -10.0
+the data pins alone                  +6.4, -7.2  +6.4, -7.1
+wclk alone                           +3.5, -3.3  +5.4, -5.4
 ==================================== =========== ============
 
-Lane 1 is the tighter lane in release 2.0, because its late margin at SS is
-0.9 ps. Its pins must be loaded within about 1 fF of 10 fF, with wclk1 never
-lighter than its data pins. wclk0 must match the load of its lane's outputs
-within about 3 fF. At FF the least of these changes is 9.2 fF (wclk0 alone,
-less load). The read windows leave far more room (section 3.5).
+Both lanes keep about 5 ps at SS. Lane 0 is the tighter one, because wclk0
+moves by 1.47 ps for each added fF and wclk1 by only 0.92 ps. wclk0 must
+match the load of its lane's outputs within about 3 fF, and wclk1 within
+about 5 fF. The load of every pin of lane 0 together may move by about 5 fF
+from 10 fF, and that of lane 1 by about 10 fF. At FF the least of these changes is
+10.3 fF (wclk0 alone, less load). The read windows leave far more room
+(section 3.5).
 
 The edges at the wclk pins also slow down with load. The sign-off holds the
 clock slew to 60 ps at TT (specification, section 7.2). By the same
-interpolation in the models of run 21, the rising edge reaches 60 ps at wclk0
+interpolation in the models of run 23, the rising edge reaches 60 ps at wclk0
 from about 16 fF at SS and 24 fF at TT, and at wclk1 from about 26 fF at SS
-and 39 fF at TT. At 10 fF it is 38.5 ps (wclk0) and 27.1 ps (wclk1) at SS,
+and 38 fF at TT. At 10 fF it is 38.6 ps (wclk0) and 27.1 ps (wclk1) at SS,
 and the falling edges are faster. Within the load limits above, both wclk
 pins therefore stay below 60 ps at SS.
 
@@ -569,8 +570,8 @@ are the same at both grades.
 ======== ===================== ===================================================== ======= ======= =======
 Clock    Budget                Reference pin                                         SS (ps) TT (ps) FF (ps)
 ======== ===================== ===================================================== ======= ======= =======
-pclk     APB, 4.5 ns           ``u_apb.apb_prdata[16]$_DFF_P_/CLK``                  59.1    44.5    36.7
-clk_core repair stream, 445 ps ``u_rlane0.u_checker.pin_counts[3]$_DFFE_PP_/CLK``    206.1   157.2   130.7
+pclk     APB, 4.5 ns           ``u_apb.apb_prdata[15]$_DFF_P_/CLK``                  @P_SS@    @P_TT@    @P_FF@
+clk_core repair stream, 445 ps ``u_rlane1.u_checker.record[45]$_DFF_P_/CLK``         @C_SS@   @C_TT@   @C_FF@
 ======== ===================== ===================================================== ======= ======= =======
 
 The Liberty models hold the same paths from the clock pins, with the block's
@@ -619,7 +620,7 @@ the die. Any other grid needs new feed points and a new static drop check.
 The feed points stand in ``signoff/feed_points.toml``, which
 ``scripts/feed_points.py`` writes from the routed DEF for the pitch and
 offsets above. Its ``--check`` option fails when the file no longer matches
-the layout, and it passed on the layout of run 21.
+the layout, and it passed on the layout of run 23.
 
 5.2 Static drop and the block's share
 -------------------------------------
@@ -741,7 +742,7 @@ and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the same bound
 
 Full scan runs in eight chains, one clock to a chain, each from scan_in[i] to
 scan_out[i] (specification, section 9.1). The chains are listed below as
-traced in the routed netlist of run 21 by ``make scan-shift``, which shifted
+traced in the routed netlist of run 23 by ``make scan-shift``, which shifted
 a pattern through every chain without error. A chain of inverted polarity
 returns at scan_out the complement of what entered at scan_in.
 
@@ -774,7 +775,7 @@ that joins chains of different clocks, or of different instances, adds its own
 lockup latch or times the join, because the block leaves half a shift period
 outside each chain end (section 4.1). The chains are stitched by placement,
 so the order of their flops, and with it their polarity, holds for the routed
-netlist of run 21 only. ``make scan-shift`` lists the order.
+netlist of run 23 only. ``make scan-shift`` lists the order.
 
 
 9 Estimates

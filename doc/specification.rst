@@ -554,10 +554,8 @@ while no visit is open or queued. It adds a few gates for each of the 16 bank
 indexes beside the sequencer's closing-age registers (``closing_age``).
 
 The spares stand in kits of twenty logic cells and two tie cells. The kit
-holds the gates that a fix of control logic is usually built from, at the x1
-drive, the logic cells in LVT and the flop in RVT like the block's other
-flops. LVT and RVT cells of the kit have the same footprint and pins, so the
-threshold did not change the placement or routing. The kit library has no multiplexer, so an AO22 with one of the
+holds the gates that a fix of control logic is usually built from, in RVT at
+the x1 drive. The kit library has no multiplexer, so an AO22 with one of the
 kit's inverters on its select serves as a 2:1 multiplexer. The cells of one
 kit are listed below.
 
@@ -614,14 +612,11 @@ legalization moves them. The sequencer's kits stand about 10 to 20 um apart
 from south to north, and two of them (spare_seq_6 and spare_seq_7) lie within
 about 10 um of the closing-age registers.
 
-The kit's x1 outputs set the limit of a change. An x1 output reaches the
-kit's input slew limit of 320 ps near 22 fF. In RVT a path of eight spare
-gates meets 769 ps at SS only while each connection stays near 6 fF, and LVT
-takes about a quarter off each gate's delay (section 10.7), which allows
-somewhat longer connections. A change whose gates must come from kits farther
-apart takes its per-bank gates from the nearest kits and is timed at
-sign-off like any other change. LVT spares do not count against the SLVT
-limit.
+The kit's x1 outputs set the limit of a change. An x1 RVT output reaches the
+kit's input slew limit of 320 ps near 22 fF, and a path of eight spare gates
+meets 769 ps at SS only while each connection stays near 6 fF, a few um. A
+change whose gates must come from kits farther apart takes its per-bank gates
+from the nearest kits and is timed at sign-off like any other change.
 
 The flop of a kit is clocked by clk_core, and the clock tree balances it with
 the core registers, so that a metal-only change can use it without new clock

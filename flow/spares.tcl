@@ -29,24 +29,21 @@ set islands {
 }
 set unit_cells_per_kit 1000
 
-# The logic cells are LVT, so that a change built from spares some um
-# apart still meets 769 ps at SS; their footprints equal the RVT cells'.
-# The flop stays RVT like the block's other flops. The kit library has no
-# multiplexer, so an AO22 with one of the kit's inverters on its select
-# serves as one. Its first ten cells and its last ten take about half of
-# its inputs each.
+# The kit library has no multiplexer, so an AO22 with one of the kit's
+# inverters on its select serves as one. Its first ten cells and its last
+# ten take about half of its inputs each.
 set kit {
-  inv    INVx1_ASAP7_75t_L     4
-  nand2  NAND2x1_ASAP7_75t_L   3
-  nand3  NAND3x1_ASAP7_75t_L   1
-  aoi21  AOI21x1_ASAP7_75t_L   1
-  aoi22  AOI22x1_ASAP7_75t_L   1
-  invx2  INVx2_ASAP7_75t_L     2
-  nor2   NOR2x1_ASAP7_75t_L    2
-  nor3   NOR3x1_ASAP7_75t_L    1
-  oai21  OAI21x1_ASAP7_75t_L   1
-  oai22  OAI22x1_ASAP7_75t_L   1
-  mux    AO22x1_ASAP7_75t_L    2
+  inv    INVx1_ASAP7_75t_R     4
+  nand2  NAND2x1_ASAP7_75t_R   3
+  nand3  NAND3x1_ASAP7_75t_R   1
+  aoi21  AOI21x1_ASAP7_75t_R   1
+  aoi22  AOI22x1_ASAP7_75t_R   1
+  invx2  INVx2_ASAP7_75t_R     2
+  nor2   NOR2x1_ASAP7_75t_R    2
+  nor3   NOR3x1_ASAP7_75t_R    1
+  oai21  OAI21x1_ASAP7_75t_R   1
+  oai22  OAI22x1_ASAP7_75t_R   1
+  mux    AO22x1_ASAP7_75t_R    2
   flop   DFFHQNx1_ASAP7_75t_R  1
 }
 set tie_master   TIELOx1_ASAP7_75t_R
