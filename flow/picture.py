@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.py
-# Layout picture with macros, keep-out and capture columns
+# Layout picture with macros, keep-out, capture flops and spares
 # ============================================================================
 
 import os
@@ -32,10 +32,14 @@ top = layout.top_cell()
 # ----------------------------------------------------------------------------
 
 # Filler, tap and decap cells fill every row, so only logic cells mark
-# the placement. Read capture flops and macros get layers of their own.
+# the placement. Read capture flops and macros get layers of their own,
+# and each kit of spare cells a frame 1.5 um outside its cells, so that
+# the islands show at the picture's scale.
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 capture = re.compile(r"^u_rlane[01]\.u_capture\.")
-markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS")}
+spare = re.compile(r"^(spare_[a-z_0-9]+?_[0-9]+)_[a-z0-9]+_[0-9]+$")
+markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS", "SPARES")}
+kits = {}
 
 outline = layout.find_layer(db.LayerInfo("OUTLINE"))
 if outline is None:
@@ -49,13 +53,21 @@ for instance in top.each_inst():
         kind = "MACROS"
     elif capture.match(instance.property("NAME") or ""):
         kind = "CAPTURE"
+    elif spare.match(instance.property("NAME") or ""):
+        kit = spare.match(instance.property("NAME")).group(1)
+        kits[kit] = kits.get(kit, db.Box()) + instance.bbox(outline)
+        counts["SPARES"] += 1
+        continue
     else:
         kind = "CELLS"
     top.shapes(markers[kind]).insert(instance.bbox(outline))
     counts[kind] += 1
-print("Picture:", ", ".join(f"{count} {kind.lower()}" for kind, count in counts.items()))
-if counts["MACROS"] != 7 or counts["CAPTURE"] == 0:
-    raise SystemExit("picture: expected 7 macros and the capture flops")
+margin = int(round(1.5 / layout.dbu))
+for box in kits.values():
+    top.shapes(markers["SPARES"]).insert(box.enlarged(margin, margin))
+print("Picture:", ", ".join(f"{count} {kind.lower()}" for kind, count in counts.items()), f"in {len(kits)} kits")
+if counts["MACROS"] != 7 or counts["CAPTURE"] == 0 or not kits:
+    raise SystemExit("picture: expected 7 macros, the capture flops and the spare kits")
 
 # ----------------------------------------------------------------------------
 # Picture layout: the top's own wires and the markers, nothing below
@@ -65,7 +77,7 @@ if counts["MACROS"] != 7 or counts["CAPTURE"] == 0:
 # only the top cell's shapes are copied: routing wires and the markers.
 # The first layer listed is drawn on top, so the list goes to the view
 # in reverse.
-order = ["KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
+order = ["SPARES", "KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
 picture = db.Layout()
 picture.dbu = layout.dbu
 picture_top = picture.create_cell(top.name)
@@ -81,6 +93,7 @@ for name in order:
 
 # name: fill, frame, frame width, dither pattern
 styles = {
+    "SPARES":  (0xff40ff, 0xc000c0, 2, 1),
     "KEEPOUT": (0xf0c040, 0xb07000, 3, 5),
     "MACROS":  (0xf5d0c0, 0xb22222, 3, 1),
     "CAPTURE": (0x1f5fbf, 0x1f5fbf, 0, 0),
