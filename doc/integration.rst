@@ -9,24 +9,22 @@ Runnel-MBIST specification. The die provides its clocks, resets and supply,
 and joins its scan chains. The block has one level, so its flat timing at
 sign-off is its own timing.
 
-Release 2.0 is a new layout of the block, built from RTL at the 1.3 GHz
-grade, where clk_core, rclk0/1 and wclk0/1 run at 769 ps (specification,
-section 10). The same layout is also signed off at the 1.125 GHz grade
-(888 ps), so one GDS serves both grades. Its outline, pins, pin order,
-keep-out and modes are those of releases 1.0 and 1.1. Section 10 gives what
-changes for the die.
+Release 2.1 is a new layout of the block, built from the RTL of release 2.0
+at the 1.3 GHz grade, where clk_core, rclk0/1 and wclk0/1 run at 769 ps
+(specification, section 10). The same layout is also signed off at the
+1.125 GHz grade (888 ps), so one GDS serves both grades. Its outline, pins,
+pin order, keep-out, clocks and modes are those of release 2.0, whose
+boundary was that of releases 1.0 and 1.1. The layout carries 550 spare
+cells for changes in the metal layers alone, and its write windows have their
+margin back. Section 10 gives what changes for the die.
 
-Every figure in these notes names the run that made it. They come from run 21
-(runs, run 21), ``make signoff`` on a clean checkout of commit 7886e77. That
+Every figure in these notes names the run that made it. They come from run 23
+(runs, run 23), ``make signoff`` on a clean checkout of commit 2a8e593. That
 run built the layout from RTL to GDS, ran the project's own checks on it,
 wrote the clock report and the hand-off set at both grades, and ran the
-sign-off at each grade. The sign-off gave SIGNOFF PASS at 1.125 GHz and
-SIGNOFF OPEN at 1.3 GHz, where the only failures are the testbench run
-lost_read and the coverage, mutant and gate-level checks that need it. They
-are listed in ``signoff/pending`` with their cause, a read latency that the
-locked testbench's HBM3 model counts in units of 0.888 ns. Every layout,
-timing and power check passed at both grades. Where a figure depends on the
-grade, both are given.
+sign-off at each grade. The sign-off gave SIGNOFF PASS at both grades and
+every own check passed, so release 2.1 is signed off at 1.3 GHz as well as
+at 1.125 GHz. Where a figure depends on the grade, both are given.
 
 
 1 Hand-off set
@@ -124,7 +122,7 @@ the TT and FF models must be faster than the SS model of their mode on every
 arc reported. The manifest gives each file's view, corner and mode, the
 commit, the release and the command that made it, the layout file it came
 from with the start of that file's checksum, and its SHA-256. In run 23 both
-manifests list 18 files made at commit 42e9f31 for release 2.1, by ``make
+manifests list 18 files made at commit 2a8e593 for release 2.1, by ``make
 CHECK_GRADE=1300 views`` and ``make CHECK_GRADE=1125 views``, every file from
 the same final layout. ``make views-check-test`` shows every check failing on
 a bad input.
@@ -228,20 +226,21 @@ x, y       pin centre in um from the block's south-west corner
 The block carries 550 spare cells for changes in the metal layers alone
 (specification, section 6.5). They stand in 25 kits beside the control units,
 ten of them in the march sequencer. Every kit holds the same 22 cells, named
-after the kit (KIT below, such as ``spare_seq_3``): four INVx1 (``KIT_inv_0`` to ``KIT_inv_3``), three NAND2x1
-(``KIT_nand2_0`` to ``KIT_nand2_2``), one NAND3x1, AOI21x1 and AOI22x1
-(``KIT_nand3_0``, ``KIT_aoi21_0``, ``KIT_aoi22_0``), two INVx2
-(``KIT_invx2_0``, ``KIT_invx2_1``), two NOR2x1 (``KIT_nor2_0``,
-``KIT_nor2_1``), one NOR3x1, OAI21x1 and OAI22x1 (``KIT_nor3_0``,
-``KIT_oai21_0``, ``KIT_oai22_0``), two AO22x1 (``KIT_mux_0``, ``KIT_mux_1``),
-one DFFHQNx1 (``KIT_flop_0``) and two TIELOx1 (``KIT_tie_0``, ``KIT_tie_1``),
-all RVT. The inputs of the first ten logic cells hang on the net
-``KIT_tie_0_low`` and those of the last ten on ``KIT_tie_1_low``. Every
+after the kit (KIT below, such as ``spare_seq_3``): four INVx1 (``KIT_inv_0``
+to ``KIT_inv_3``), three NAND2x1 (``KIT_nand2_0`` to ``KIT_nand2_2``), one
+NAND3x1, AOI21x1 and AOI22x1 (``KIT_nand3_0``, ``KIT_aoi21_0``,
+``KIT_aoi22_0``), two INVx2 (``KIT_invx2_0``, ``KIT_invx2_1``), two NOR2x1
+(``KIT_nor2_0``, ``KIT_nor2_1``), one NOR3x1, OAI21x1 and OAI22x1
+(``KIT_nor3_0``, ``KIT_oai21_0``, ``KIT_oai22_0``), two AO22x1 (``KIT_mux_0``,
+``KIT_mux_1``), one DFFHQNx1 (``KIT_flop_0``) and two TIELOx1 (``KIT_tie_0``,
+``KIT_tie_1``), all RVT. The inputs of the first ten logic cells hang on the
+net ``KIT_tie_0_low`` and those of the last ten on ``KIT_tie_1_low``. Every
 output is open, and the flop is clocked by a leaf of the clk_core tree.
 
 The kits are listed below with the box of their cells in the block's
-coordinates, as placed in run 23. Their cells are locked in place and carry dont_touch, which a
-change clears on the cells and tie nets that it rewires and sets again.
+coordinates, as placed in run 23. Their cells are locked in place and carry
+dont_touch, which a change clears on the cells and tie nets that it rewires
+and sets again.
 
 ================ ================= ================== ==================
 Kit              Unit              x (um)             y (um)
@@ -334,11 +333,11 @@ rclk1    FF     early   1,305  60.5      58.6     63.4     4.7
 The sinks of clk_core include the 336 write launch flops, the 25 spare flops
 and the seven SRAM clock pins. The mean late insertion of clk_core at SS is
 8.4 ps longer than release 1.0's 207.6 ps (run 18) and 4.9 ps shorter than
-release 2.0's 220.9 ps (run 21), so a die that balanced clk_core for an
-earlier release must balance it again. The port budgets count from the mean arrival at
+release 2.0's (section 10.2), so a die that balanced clk_core for an earlier
+release must balance it again. The port budgets count from the mean arrival at
 the port registers, which the sign-off measures on its own (section 4.2). A
-die register that exchanges data with the block on clk_core, such as the
-fuse controller's, is best clocked near that arrival.
+die register that exchanges data with the block on clk_core, such as the fuse
+controller's, is best clocked near that arrival.
 
 3.3 Read and write clocks
 -------------------------
@@ -429,7 +428,11 @@ margin is 5.0 ps in lane 1. At FF the least margin is 7.3 ps in lane 1 and
 least margins at SS were 2.2 ps early and 4.9 ps late before the stage, and
 4.9 ps early and 5.2 ps late after it. Because the stage keeps every sized
 cell in its place, routing the outputs again no longer takes back what the
-sizing gained, as it did in release 2.0 (section 10.3). @@SIGNOFF_WINDOWS@@
+sizing gained, as it did in release 2.0 (runs, run 22). The sign-off of
+run 23 read the same least margins at both grades, as output setup on
+wr0_data[23] and output hold on wr1_data[46] at SS (4.9 and 5.0 ps), and as
+output setup on wr1_data[35] and output hold on wr1_data[91] at FF (7.3 and
+13.8 ps).
 
 3.5 Read windows
 ----------------
@@ -508,12 +511,11 @@ wclk alone                           +3.5, -3.3  +5.4, -5.4
 ==================================== =========== ============
 
 Both lanes keep about 5 ps at SS. Lane 0 is the tighter one, because wclk0
-moves by 1.47 ps for each added fF and wclk1 by only 0.92 ps. wclk0 must
-match the load of its lane's outputs within about 3 fF, and wclk1 within
-about 5 fF. The load of every pin of lane 0 together may move by about 5 fF
-from 10 fF, and that of lane 1 by about 10 fF. At FF the least of these changes is
-10.3 fF (wclk0 alone, less load). The read windows leave far more room
-(section 3.5).
+moves by 1.47 ps for each added fF and wclk1 by only 0.92 ps. wclk0 must match
+the load of its lane's outputs within about 3 fF, and wclk1 within about 5 fF.
+The load of every pin of lane 0 together may move by about 5 fF from 10 fF,
+and that of lane 1 by about 10 fF. At FF the least of these changes is 10.3 fF
+(wclk0 alone, less load). The read windows leave far more room (section 3.5).
 
 The edges at the wclk pins also slow down with load. The sign-off holds the
 clock slew to 60 ps at TT (specification, section 7.2). By the same
@@ -564,30 +566,30 @@ The resolved SDCs of the hand-off set give it as plain numbers. Each budget is
 a set_input_delay or set_output_delay of 4500 ps or 445 ps with a
 -reference_pin on the clock pin of the register whose arrival lies nearest the
 mean of the built tree at SS. Those registers, and the mean arrivals that the
-sign-off measured over the port registers in run 21, are given below. They
+sign-off measured over the port registers in run 23, are given below. They
 are the same at both grades.
 
 ======== ===================== ===================================================== ======= ======= =======
 Clock    Budget                Reference pin                                         SS (ps) TT (ps) FF (ps)
 ======== ===================== ===================================================== ======= ======= =======
-pclk     APB, 4.5 ns           ``u_apb.apb_prdata[15]$_DFF_P_/CLK``                  @P_SS@    @P_TT@    @P_FF@
-clk_core repair stream, 445 ps ``u_rlane1.u_checker.record[45]$_DFF_P_/CLK``         @C_SS@   @C_TT@   @C_FF@
+pclk     APB, 4.5 ns           ``u_apb.apb_prdata[15]$_DFF_P_/CLK``                  61.7    46.2    37.9
+clk_core repair stream, 445 ps ``u_rlane1.u_checker.record[45]$_DFF_P_/CLK``         201.4   153.9   128.3
 ======== ===================== ===================================================== ======= ======= =======
 
 The Liberty models hold the same paths from the clock pins, with the block's
 tree inside, so a die that times the block by its models needs no reference
 pin. Inside the block, the budgets leave the slack below, the least over the
 ports of each group in the functional mode, setup at SS and hold at FF, from
-the sign-off of run 21 at each grade. Hold does not depend on the period, and
+the sign-off of run 23 at each grade. Hold does not depend on the period, and
 the APB budgets are on pclk, so only the setup of the repair stream differs
 between the grades, by the 119 ps between their periods.
 
 ============= ========= ================ =============== ================= ================
 Ports         Grade     Input setup (ps) Input hold (ps) Output setup (ps) Output hold (ps)
 ============= ========= ================ =============== ================= ================
-APB           both      5,021            12.9            5,228             68.1
-repair stream 1.3 GHz   61.0             23.9            60.6              62.0
-repair stream 1.125 GHz 180.0            23.9            179.6             62.0
+APB           both      5,016            10.5            5,231             66.9
+repair stream 1.3 GHz   50.0             22.6            72.7              63.6
+repair stream 1.125 GHz 169.0            22.6            191.7             63.6
 ============= ========= ================ =============== ================= ================
 
 
@@ -630,7 +632,7 @@ shared between them. The block's share is 3% of the supply on each rail
 (18.9 mV at 0.63 V), counted from its feed points (specification, section 8).
 Sign-off measures it at SS, with ideal supplies at the 110 feed points of each
 rail and the activity of the workload run at the grade's period. The figures
-of run 21 are given below.
+of run 23 are given below.
 
 ========= ==== ========= ========= ===================================================
 Grade     Rail Drop (mV) Drop (%)  Worst point (x, y in um)
@@ -643,7 +645,7 @@ Grade     Rail Drop (mV) Drop (%)  Worst point (x, y in um)
 
 The die grid's own drop, from its bumps to the feed points of every instance,
 must therefore stay within the die's total budget less 3% on each rail. Each
-instance draws about 91 mA on the workload at SS at 1.3 GHz and 79 mA at
+instance draws about 92 mA on the workload at SS at 1.3 GHz and 80 mA at
 1.125 GHz (the power of section 9 at 0.63 V). Both the current and the drop
 rest on the macro power of section 9, which is an estimate.
 
@@ -759,14 +761,13 @@ Chain Clock    Flops Polarity
 7     pclk     85    inverted
 ===== ======== ===== ============
 
-The 44 flops of the synchronizers and of the reset_domain instances and the
-25 spare flops (section 2.5) stay outside the chains, which hold the other
-14,628. In shift, scan_en and
-test_mode are 1 and all four clock ports run at 5 ns (200 MHz) with one
-waveform, so the die drives them from one test clock, rclk0 and rclk1
-included. Shift has one constraints file and one resolved SDC for both
-grades. The longest chain takes 2,389 shift cycles (11.9 us at 200 MHz).
-With test_mode at 1 each reset synchronizer follows its pin (interface,
+The 44 flops of the synchronizers and of the reset_domain instances and the 25
+spare flops (section 2.5) stay outside the chains, which hold the other
+14,628. In shift, scan_en and test_mode are 1 and all four clock ports run at
+5 ns (200 MHz) with one waveform, so the die drives them from one test clock,
+rclk0 and rclk1 included. Shift has one constraints file and one resolved SDC
+for both grades. The longest chain takes 2,389 shift cycles (11.9 us at 200
+MHz). With test_mode at 1 each reset synchronizer follows its pin (interface,
 section 1), so the tester drives the resets directly and holds them still
 while shifting.
 
@@ -790,9 +791,9 @@ The specification takes 1.8 mW for each 256x64 macro, 1.2 mW for each 256x32
 and 0.6 mW for the program store at 1.125 GHz, 10.2 mW for the seven, and
 11.9 mW for the seven at 1.3 GHz (specification, section 8). The sign-off
 adds these estimates to the internal power that the macros' Liberty views
-give on the workload, 22.1 mW at 1.125 GHz and 25.4 mW at 1.3 GHz in run 21.
+give on the workload, 22.1 mW at 1.125 GHz and 25.4 mW at 1.3 GHz in run 23.
 The block's power and the static drop of section 5.2 therefore rest on more
-macro current than the specification assumes. The power of run 21 on the
+macro current than the specification assumes. The power of run 23 on the
 workload at SS is given below, at each grade from the sign-off of that grade,
 whose workload runs at its period. Its activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -800,14 +801,14 @@ without cell delays, so glitch power is left out.
 ============== ================ ==================
 Group          1.3 GHz (mW)     1.125 GHz (mW)
 ============== ================ ==================
-sequential     11.7             10.2
+sequential     11.8             10.3
 combinational  1.9              1.7
-clock network  6.5              5.6
+clock network  6.8              5.9
 macros         37.3             32.3
-total          57.5             49.9
+total          57.8             50.2
 ============== ================ ==================
 
-Sixteen instances take about 920 mW on this workload at 1.3 GHz and
+Sixteen instances take about 930 mW on this workload at 1.3 GHz and
 800 mW at 1.125 GHz.
 
 
@@ -817,14 +818,15 @@ Sixteen instances take about 920 mW on this workload at 1.3 GHz and
 10.1 Boundary
 -------------
 
-Nothing changes at the pins. Release 2.0 keeps the outline, the pins, their
-order, layers and shapes, the TSV keep-out and the two modes of releases 1.0
-and 1.1, so the die's floorplan and its routes to the block need no change.
-The abstract and pin order of release 1.0, from the hand-off set that ``make
-views`` wrote in the build of run 18, were compared with those of run 21 by
-``python3 scripts/compare_abstracts.py``, which compares the outline, every
-pin's direction, use, layer and shapes, and every row of the pin order. It
-gave the lines below.
+Nothing changes at the pins. Release 2.1 keeps the outline, the pins, their
+order, layers and shapes, the TSV keep-out, the clocks and the two modes of
+release 2.0. The boundary of release 2.0 was that of releases 1.0 and 1.1, so
+the die's floorplan and its routes to the block need no change. The abstract
+and pin order of release 1.0, from the hand-off set that ``make views`` wrote
+in the build of run 18, were compared with those of run 23 by ``python3
+scripts/compare_abstracts.py``, which compares the outline, every pin's
+direction, use, layer and shapes, and every row of the pin order. It gave the
+lines below.
 
 ::
 
@@ -833,17 +835,61 @@ gave the lines below.
 
 The 773 pins of the abstract are the 771 signal pins and the two supplies,
 whose M7 straps are among the shapes compared. The script does not compare
-the obstructions, but the two abstracts, and the two pin orders, are in fact
-equal byte for byte, the keep-out's blockages on M1 to M5 included. ``make
-abstract-compare REFERENCE_VIEWS=FOLDER`` repeats the comparison for the set
-in ``build/views/``. The ports, resets, reset lengths, port conditions and
-budgets of section 4.1 are those of release 1.0, the repair stream's 445 ps
-included.
+the obstructions, but the abstracts and pin orders of releases 1.0, 2.0
+(run 21) and 2.1 are in fact equal byte for byte, the keep-out's blockages on
+M1 to M5 included. ``make abstract-compare REFERENCE_VIEWS=FOLDER`` repeats
+the comparison for the set in ``build/views/``. The ports, resets, reset
+lengths, port conditions and budgets of section 4.1 are those of release 1.0,
+the repair stream's 445 ps included.
 
-10.2 What is new
-----------------
+10.2 What is new in release 2.1
+-------------------------------
 
-The die must take the changes below.
+Release 2.1 is built from the RTL of release 2.0. The die must take the
+changes below.
+
+- The 1.3 GHz grade is signed off. The testbench's HBM3 model now counts the
+  cycles of the clock that it is given, so every testbench run passes at
+  769 ps, and the sign-off gave SIGNOFF PASS at 1.3 GHz as at 1.125 GHz.
+  Release 2.0 was signed off at 1.125 GHz only.
+- Every view but the abstract and the pin order is new, and replaces that of
+  release 2.0. The layout differs cell by cell, so the netlist, SPEF, timing
+  models and GDS must all be taken from one set, whose manifest names
+  release 2.1 (section 1.2). The clk_core tree has 216.0 ps of mean insertion
+  and 28.1 ps of skew at SS in run 23 (220.9 and 28.8 ps in release 2.0,
+  run 21), and the die's clock balancing must follow it (section 3.2).
+- The block carries 550 spare cells in 25 kits for changes in the metal
+  layers alone (section 2.5). They are in both netlists and the GDS, and
+  their 25 flops are clk_core sinks outside the scan chains. A change that
+  uses them is made on the block's routed database, which is signed off
+  again, and comes to the die as a new hand-off set.
+- The write windows have their margin back. The ECO stage sizes a window
+  cell only where the larger cell fits in its place (specification,
+  section 7.2), and the least margin is 4.9 ps at SS and 7.3 ps at FF in
+  run 23, against 0.9 and 4.5 ps in release 2.0 (run 21). The pins of a lane
+  can therefore take more load difference than in release 2.0, within the
+  limits of section 3.6, and wclk0 is now the pin that must match its lane
+  most closely.
+- The power on the workload at SS is 57.8 mW at 1.3 GHz and 50.2 mW at
+  1.125 GHz in run 23 (57.5 and 49.9 mW in release 2.0, run 21), with the
+  static drops of section 5.2.
+- The boot software rule of section 6 stands. At 1.3 GHz the software must
+  still write TIMING0, TIMING1 and REFRESH before the first run. The
+  testbench now does so in every run at 769 ps, and its HBM3 model checks
+  every command spacing in ns against the device's times (Runnel-MBIST
+  design review, row G1).
+- The sign-off limits of the 1.3 GHz grade now hold the repair stream to the
+  specification's 445 ps, which its constraints always used, so the budget
+  of section 4.1 is unchanged.
+- The scan chains keep the flops and the order of release 2.0 (section 8).
+
+10.3 What release 2.0 changed
+-----------------------------
+
+Release 2.0 was a new layout of the block, built from RTL at the 1.3 GHz
+grade and also signed off at 1.125 GHz. It kept the boundary of releases 1.0
+and 1.1 and brought the changes below. All but the limit on the write lanes'
+loads hold for release 2.1 as well.
 
 - The block runs at 1.3 GHz (769 ps) as well as 1.125 GHz. Each grade has its
   own hand-off set (section 1), with Liberty models at SS, TT and FF for func
@@ -851,29 +897,23 @@ The die must take the changes below.
   reports at SS and FF. The functional SDC is that of the grade in use, and
   the Liberty models of the two sets hold the same arcs. The shift SDC is
   common to both grades.
-- Every view but the abstract and the pin order is new, and replaces that of
-  release 1.1. The layout differs cell by cell, so the netlist, SPEF, timing
-  models and GDS must all be taken from one set. The clk_core tree has
-  220.9 ps of mean insertion and 28.8 ps of skew at SS in run 21 (207.6 and
-  26.5 ps in release 1.0, run 18), and the die's clock balancing must follow
-  it (section 3.2).
-- The write windows are met with less room in lane 1 (0.9 ps at SS in run
-  21), so its pins must be loaded within about 1 fF of 10 fF (sections 3.4
-  and 3.6).
-- The power is given at both grades, 57.5 mW at 1.3 GHz and 49.9 mW at
-  1.125 GHz on the workload at SS in run 21 (50.1 mW in release 1.0, run
-  18), with the static drops of section 5.2.
+- Every view but the abstract and the pin order was new, and replaced that of
+  release 1.1. The clk_core tree was new as well (section 3.2).
+- The write windows were met with less room in lane 1, so its pins had to be
+  loaded within about 1 fF of 10 fF. Release 2.1 removes this limit
+  (section 10.2).
+- The power was given at both grades (section 9).
 - The timing registers reset to cycle counts of 1.125 GHz. At 1.3 GHz the boot
   software must write TIMING0, TIMING1 and REFRESH before the first run
   (section 6).
 - Full read rate needs a PHY round trip of at most 50 clk_core cycles, 38.5 ns
   at 1.3 GHz against 44.4 ns at 1.125 GHz (section 3.1).
-- The scan chains hold new flops in a new order (section 8). Test patterns
-  must be made again from the release 2.0 netlist.
+- The scan chains held new flops in a new order (section 8), so test patterns
+  had to be made again from the release 2.0 netlist.
 - The stack's refresh follows the rule of release 1.1 at both grades
   (section 7).
 
-10.3 Earlier releases
+10.4 Earlier releases
 ---------------------
 
 Release 1.0 was the block at 1.125 GHz, signed off in run 18, and release 1.1
@@ -881,4 +921,7 @@ put the refresh rule of the interface (section 4.2) into its routed layout by
 a functional ECO, signed off in run 19 with the same abstract and pin order.
 Their figures stand in the README and in runs 18 and 19, and commit 09a29ef
 rebuilds both with ``make signoff``. Release 2.0 carries release 1.1's
-refresh rule in its RTL.
+refresh rule in its RTL. It was signed off at 1.125 GHz in run 21, ``make
+signoff`` on commit 7886e77, whose sign-off at 1.3 GHz stayed open on one
+testbench run, because the testbench's HBM3 model counted read latency in
+units of 0.888 ns.
