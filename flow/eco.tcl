@@ -273,20 +273,24 @@ foreach name [lsort -unique [concat {*}[dict values $window_cells]]] {
     lappend held_cells $name
   }
 }
-set_dont_touch $held_cells
-set_disable_timing [get_cells $port_buffers]
 
-repair_design
-if { [llength [lsearch -all -inline $register_misses {* setup *}]] > 0 } {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal
-}
-if { [llength [lsearch -all -inline $register_misses {* hold *}]] > 0 } {
-  repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_ECO_HOLD_OPTIONS)
+# Repair of the given misses with the window cells held
+proc repair_registers { misses } {
+  set_dont_touch $::held_cells
+  set_disable_timing [get_cells $::port_buffers]
+  repair_design
+  if { [llength [lsearch -all -inline $misses {* setup *}]] > 0 } {
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal
+  }
+  if { [llength [lsearch -all -inline $misses {* hold *}]] > 0 } {
+    repair_timing -hold -hold_margin $::hold_margin {*}$::env(PNR_ECO_HOLD_OPTIONS)
+  }
+  unset_disable_timing [get_cells $::port_buffers]
+  unset_dont_touch $::held_cells
 }
 
-unset_disable_timing [get_cells $port_buffers]
-unset_dont_touch $held_cells
+repair_registers $register_misses
 
 # ----------------------------------------------------------------------------
 # Write windows, on the data side only
@@ -553,10 +557,11 @@ proc least_window { figures } {
 # ----------------------------------------------------------------------------
 
 # The first round sizes on the router's wires and places and routes the
-# register repair with it. Each later round sizes again on the wires that
-# the round before routed, while an output stays below the target. A
-# round that sizes nothing, or that does not raise the least window
-# slack, ends the rounds.
+# register repair with it. Each later round repairs the register misses
+# that the round before left on its routed wires, and sizes again while an
+# output stays below the target. A round that has nothing to do, or that
+# leaves no register miss and does not raise the least window slack, ends
+# the rounds.
 set rounds $::env(ECO_WINDOW_ROUNDS)
 set cell_places {}
 dict for {name state} $original_cells {
@@ -586,11 +591,16 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   puts "ECO: round $round sizes [llength $sized] window cells"
   if { $round > 1 } {
-    if { [llength $sized] == 0 } {
+    set register_misses [misses $after registers]
+    if { [llength $sized] == 0 && [llength $register_misses] == 0 } {
       break
     }
     remove_fillers
     global_route -start_incremental
+    if { [llength $register_misses] > 0 } {
+      puts "ECO: round $round repairs [join $register_misses {, }]"
+      repair_registers $register_misses
+    }
   }
 
   place_changes $round_cells
@@ -601,6 +611,10 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set after [measure]
   report_figures "$mode round $round" $after
 
+  set register_misses [misses $after registers]
+  if { [llength $register_misses] > 0 } {
+    continue
+  }
   if { $mode ne "func" || [llength [misses $after windows $window_target]] == 0 } {
     break
   }
