@@ -201,7 +201,7 @@ eco-test:
 	@grep -q "^ECO added" $(BUILD)/logs/asap7/$(TOP)/eco_hold/5_4_eco_func.log || { echo "eco test: no cell added"; exit 1; }
 	@if $(call eco_run,eco_window,func,5_3_fillcell.odb,5_route.odb,ECO_WINDOW_MARGIN=$(ECO_TEST_WINDOW_MARGIN) ECO_WINDOW_TARGET=$(ECO_TEST_WINDOW_MARGIN)) > /dev/null 2>&1; then \
 	  echo "eco test: a window miss passed"; exit 1; fi
-	@grep -h "ECO: write window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco_func.log
+	@grep -h "ECO: misses left after repair:.* window" $(BUILD)/logs/asap7/$(TOP)/eco_window/5_4_eco_func.log
 	@echo "eco test: pass"
 
 # ============================================================================
