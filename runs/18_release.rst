@@ -85,7 +85,7 @@ clock slew at TT                       28.0 ps                32.6 ps
 static drop VDD, VSS (SS)              2.20%, 1.28%           2.20%, 1.28%
 power on the workload (SS)             48.7 mW                50.1 mW
 synthesized cells, placed cells        49,629, 57,397         49,654, 57,836
-utilization routed, SLVT routed        55.6%, 6.1%           55.8%, 5.6%
+utilization routed, SLVT routed        55.6%, 6.1%            55.8%, 5.6%
 throughput, refresh on and off         --, 162.0 Gb/s         162.0, 162.0 Gb/s
 mutants, all and control               26 of 30, 18 of 20     28 of 30, 20 of 20
 global route overflow, DRC             2, 0                   4, 0

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 20: implementation at 769 ps from the first run
-==================================================
+===================================================
 
 Release 2.0 builds the block again from RTL at the 1.3 GHz grade's period,
 769 ps, with release 1.1's refresh rule in ``rtl/`` and the outline held to

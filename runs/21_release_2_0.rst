@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run 21: release 2.0, make signoff at both grades
-==============================================
+================================================
 
 ``make signoff`` ran on a clean clone of commit ``7886e77``, placed beside
 the locked limits, with only PATH and an empty HOME in its environment and
