@@ -38,7 +38,8 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 19  release 1.1, functional ECO       59,161 +4.9     0        +4.3  --       0   --         19_release_1_1.rst
 20  1.3 GHz grade, layouts a1 to a4   --     +0.9     0        +4.8  1        0   13,573     20_grade_1300.rst
 21  release 2.0, make signoff, clean  58,549 +0.9     0        +4.8  1        0   13,573     21_release_2_0.rst
-22  write windows, sized in place    --     +4.9     --       --    --       0   --         22_write_window_in_place.rst
+22  write windows, sized in place     --     +4.9     --       --    --       0   --         22_write_window_in_place.rst
+23  release 2.1, make signoff, clean  59,041 +4.9     0        +5.0  5        0   13,628     23_release_2_1.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -54,4 +55,6 @@ slack check on its last layout (a4) at 769 ps, a write window's setup at SS
 as WNS, with the flow's overflow and router DRC and the final design area.
 Run 21 gives release 2.0's sign-off at 769 ps in the same way; its register
 paths are in its record. Run 22 gives the ECO stage's least write-window
-margin on release 2.0's routed database after its change (SS setup).
+margin on release 2.0's routed database after its change (SS setup). Run
+23 gives release 2.1's sign-off in the same way as run 21, with the spare
+cells counted among the cells.

@@ -7,21 +7,88 @@ channel PHY, compares every returned word with regenerated expected data, logs
 failing words into SRAM, gives every failing row a spare and streams the
 repairs to the die's fuse controller. It is one flat hardened block,
 `runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on the
-die. Release 2.0 is one layout for two speed grades: the PHY at 5.2 Gb/s per
-pin, with the core, read and write clocks at 1.3 GHz (187.2 Gb/s per
-pseudo-channel), and at 4.5 Gb/s with the clocks at 1.125 GHz (162 Gb/s). The
-specification is `doc/specification.rst` (section 10 for the grades), the
-ports and registers are in `doc/interface.rst`, and the die integrator's notes
-are in `doc/integration.rst`.
+die. Release 2.1 is one layout for two speed grades, signed off at both: the
+PHY at 5.2 Gb/s per pin, with the core, read and write clocks at 1.3 GHz
+(187.2 Gb/s per pseudo-channel), and at 4.5 Gb/s with the clocks at
+1.125 GHz (162 Gb/s). The specification is `doc/specification.rst` (section
+10 for the grades), the ports and registers are in `doc/interface.rst`, and
+the die integrator's notes are in `doc/integration.rst`.
 
 <a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
 The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
-layout of release 2.0, as `make gds` builds it: logic cells in gray, the read
+layout of release 2.1, as `make gds` builds it: logic cells in gray, the read
 capture flops in blue near the west edge (lane 0 south, lane 1 north), the
 seven SRAM macros framed in red (each lane's two log macros and repair map in
 columns, the program store by the east-edge pins), the TSV keep-out framed in
-yellow at mid-height, and the routing of M2 to M7 in light colors beneath.
+yellow at mid-height, the 25 kits of spare cells framed in magenta, and the
+routing of M2 to M7 in light colors beneath.
+
+## Release 2.1
+
+Release 2.1 keeps release 2.0's RTL, outline, pins, pin order, keep-out,
+clocks and modes, and signs one new layout off at both grades. Three faults
+of release 2.0 are closed. The testbench's HBM3 model now counts cycles of
+the clock that it is given, so every run passes at 769 ps, and at that
+period the testbench writes the timing registers with the values of
+specification section 10.6 and checks every command spacing against the
+device's times in ns (design review, row G1). The ECO stage sizes the write
+window cells only where a larger cell fits in place, which brings the least
+window margin back from 0.9 to 4.9 ps at SS (run 22). Mutant 30 is caught by
+a new check of every pin count. The layout carries 550 spare cells in 25
+kits beside the control units for a metal-only change of the march sequencer
+(specification, section 6.5; design review, rows P1 to P7). The abstract and
+pin order equal release 2.0's byte for byte (`make abstract-compare`). The
+locked limits of the 1.3 GHz grade now hold the repair stream to the
+specification's 445 ps, which the constraints already used.
+
+Its figures come from run 23 (`runs/23_release_2_1.rst`): `make signoff` on
+a clean clone of commit `2a8e593`, with an empty HOME, `SIGNOFF_RECORD=1`
+and `SIGNOFF_JOBS=14`, in 1 h 23 min, `signoff: 12 passed, 0 failed`. Every
+own check passed at both grades, and the sign-off gave **SIGNOFF PASS** at
+1.3 GHz (`signoff/runnel_mbist_1300.toml`, 28 checks) and **SIGNOFF PASS**
+at 1.125 GHz (`signoff/runnel_mbist.toml`, 28 checks), every testbench run,
+gate simulation, coverage and the mutants included at each. `signoff/pending`
+holds no row. **Release 2.1 is signed off at both grades.**
+The release bars (`signoff run ... --release`), run one after the other on
+that build at commit `8ca9f5c` with both grades' figures recorded, gave
+**SIGNOFF PASS** at 1.3 GHz (29 checks, the recorded figures 35 of 35,
+nothing open) and **SIGNOFF PASS** at 1.125 GHz (29 checks, the recorded
+figures 28 of 28, nothing open).
+`drc` with `--seed 2` and `--seed 3` ran on the same layout's GDS (its DEF
+equal to the release build's, the GDS equal but for its date records), 56
+of the 276 windows each, and found no violation.
+
+### Targets and measured figures of release 2.1
+
+The table gives the targets with the figures of run 23 at both grades.
+Throughputs at 1.3 GHz come from the testbench run at 769 ps; it prints
+accesses per cycle times 144 bits at 1.125 GHz, and the goals scale that by
+1.3/1.125 (162.00 printed is 187.2 Gb/s).
+
+| Target | Limit | 1.3 GHz (769 ps) | 1.125 GHz (888 ps) | Source |
+|---|---|---|---|---|
+| Throughput, workload and six sweeps | one access per cycle: 187.2 / 162 Gb/s | 187.2 Gb/s each (162.00 printed) | 162.00 each | bench |
+| All paths, func and shift | no negative slack | write windows +4.9 ps setup, +5.0 ps hold, SS; registers +39.6 ps SS, +6.1 ps FF; shift +16.1 / +6.1 ps | write windows as at 1.3 GHz; registers +158.6 ps SS, +6.1 ps FF; shift as at 1.3 GHz | sign-off |
+| Write lanes within +/-40 ps of wclk | both corners | least margin 4.9 ps SS (both lanes, late), 7.3 ps FF (lane 1, late) | the same windows | make clock-report |
+| Write-window margin of this release | at least 4.7 ps SS, 7.3 ps FF (release 1.0); aim 8 ps | 4.9 ps SS, 7.3 ps FF; aim not met | the same | make clock-report |
+| Read lanes, capture window | +/-60 ps | accepts -256 to +249 ps SS, -100 to +538 ps FF | -256 to +368 ps SS, -100 to +657 ps FF | make clock-report |
+| clk_core skew and insertion | 80 ps, 350 ps | 28.1 ps, 216.0 ps SS; 22.2 ps, 137.1 ps FF | the same tree | make clock-report |
+| rclk0 and rclk1 skew and insertion | 80 ps, 350 ps | 6.5 and 5.9 ps, 123.7 and 121.6 ps SS | the same tree | make clock-report |
+| Repair stream | 445 ps | constrained and met at 445 ps | 445 ps, met | sign-off |
+| Static IR drop at SS | <= 3% per rail | VDD 2.53%, VSS 1.48% | VDD 2.20%, VSS 1.28% | sign-off |
+| Power on the workload at SS | (no limit) | 57.8 mW (macros 37.3 mW, estimates) | 50.2 mW (macros 32.3 mW, estimates) | sign-off |
+| SLVT share, utilization | <= 35%; 53% start | 7.7%, 56.6% routed (54.7% placed) | the same layout | make layout-figures |
+| Outline | 2:1, die <= 24,800 um2 | 111.456 x 222.480 um (24,797 um2) | the same | sign-off |
+| Cells | about 48,000 | 50,291 synthesized, 59,041 after routing, 550 spare cells among them | the same | sign-off |
+| Spare cells | about 1% of the cells, by the control units | 500 logic cells (1.0% of synthesis) and 50 tie cells in 25 kits, 55.4 um2 | the same | placement log, final stage |
+| DRC, LVS, routing | no violation | 0 in three draws of 56 windows; LVS clean; router 0 | the same layout | sign-off |
+| Bench runs | 12 pass | 12 pass, 18 of 18 items | 12 pass, 18 of 18 items | sign-off |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.3% lines, 98.3% branches; 29 of 30, 20 of 20 (survivor 21) | the same | sign-off |
+| Mutant survivors 8, 21, 30 | a verdict each | 8 proved equivalent; 21 differs only in a read with undefined data, proved equal without it; 30 caught | -- | make mutant-proof, bench |
+| Scan chains | 8, at most 2,400 flops | 2,388 to 2,389 on clk_core, 1,301 on each rclk, 85; 25 spare flops off | the same | make scan-shift |
+| Reset, four states | no control output unknown | pass | the same netlist | make reset-x |
+| Hand-off views | complete set per grade | 18 files, every check passes | 18 files, every check passes | make views |
 
 ## Release 2.0
 
@@ -220,41 +287,45 @@ floorplan (specification, section 6.1):
 
 ## Closed and open
 
-Closed: the specification with the 1.3 GHz grade (section 10), interface,
-integration notes and design review table, rows G1 to G8 included; the
-reference model; the full-size RTL with release 1.1's refresh rule folded in;
-the testbench of release 1.1, twelve runs, in the simulator and the four-state
-simulator; constraints of both grades and the shift mode; synthesis,
-floorplan in the die's slot, placement with scan chains, clock trees, routing
-to M7, the ECO stage, fill and GDS at 769 ps; equivalence; the whole sign-off
-at 1.125 GHz and every layout and timing check at 1.3 GHz; the project's own
-checks and the hand-off set at both grades; formal verdicts of mutant
-survivors 8 and 30.
+Closed: the specification with the 1.3 GHz grade (section 10) and the spare
+cells (section 6.5), interface, integration notes and design review table,
+rows G1 to G8 and P1 to P7 included; the reference model; the full-size RTL;
+the testbench, twelve runs at both grades, its HBM3 model on the running
+clock, in the simulator and the four-state simulator; constraints of both
+grades and the shift mode; synthesis, floorplan in the die's slot, placement
+with scan chains and spare cells, clock trees, routing to M7, the ECO stage
+with in-place window sizing, fill and GDS at 769 ps; equivalence; the whole
+sign-off at both grades; the project's own checks and the hand-off set at
+both grades; formal verdicts of mutant survivors 8 and 21.
 
 Open, not met or not measured:
 
-- Release 2.0 is not signed off at 1.3 GHz. The locked testbench's HBM model
-  keeps a read latency unit of 0.888 ns, so lost_read fails at 769 ps, and
-  the gate simulations of that run, coverage and mutants fail with it
-  (`signoff/pending`, five rows; run 20). The fix belongs to the next
-  testbench release: the model should take the bench's period.
-- The write windows are met with 0.9 ps to spare at SS on lane 1's late side
-  (4.5 ps at FF), down from 4.9 ps in release 1.1, far from the aim of 8 ps.
-  The ECO stage sized the window outputs for the hold side with the wires
-  before its own routing, and its routing took 3.8 ps more from the setup
-  side than the sizing gained (run 20). A die load more than about 1 fF
-  above 10 fF on those pins would break the window (integration notes).
-- The timing registers reset to 1.125 GHz cycle counts. At 1.3 GHz software
-  must write the values of specification section 10.6 before the first run;
-  no testbench run uses them (design review, row G1).
+- The write windows keep 4.9 ps at SS and 7.3 ps at FF, release 1.0's
+  figures, but not the aim of 8 ps. Sizing on the data side moves setup and
+  hold in opposite directions, and the worst outputs can keep at most about
+  6 ps at SS (run 22). A die load more than a few fF off 10 fF on those pins
+  would break the window (integration notes, section 3.6).
+- Mutant 21 (lane 0's odd log macro enabled in every cycle) survives at both
+  grades. It differs only in an APB log read answered during the self-test,
+  whose data the interface leaves undefined; `make mutant-proof` proves the
+  rest equal. Its trace is in run 23.
+- Design review row P1: the spare kit is RVT with no XNOR and no tie-high
+  cell, and a change whose gates come from kits tens of um apart may not
+  meet 769 ps. Two richer kits moved the write windows below 4.7 ps and were
+  taken back (run 23). The fix of row W3 must draw on the kits nearest the
+  closing-age registers.
+- The testbench's device-time check exempts, by name, the fields that some
+  directed cases program below the device on purpose (tb/README.rst); those
+  fields keep their cycle checks only. At 769 ps the row-fast scenario's
+  rate is compared with the interface's formula, not the reference model.
+- The bench's twelve runs take about 35 to 43 s together at a loaded
+  machine, around the sign-off's advice of 40 s.
 - No metastability data exists in the kit, so the synchronizers' failure
   rate at 627 ps of resolution time is not derived; their flops are SLVT
   (row G5).
-- Mutant survivor 30 (the count of one pin held at 0 outside reset) gives a
-  trace from reset to apb_prdata, a weakness of the locked testbench; 21 is
-  as in release 1.1. Survivor 8 is proved equivalent (`make mutant-proof`).
 - Refresh during PAUSE goes about 23 intervals late (review row W3), and the
-  first lap of a run loses throughput, as in release 1.1.
+  first lap of a run loses throughput, as in release 1.1. The fix is planned
+  as a metal-only change using the spare cells.
 - Sign-off's power run gives each SRAM the typical view's power; static
   drop is judged with more macro current than the specification assumes.
   The SRAMs have typical views only.
@@ -271,14 +342,14 @@ It runs the reference model's tests and scenario check, the tests of the
 floorplan check and of the layout scripts on good and bad layouts, synthesis,
 floorplan and placement at 769 ps with the placed-design checks and the
 equivalence check, the sign-off command's function checks at 1.3 GHz (lock,
-design, the twelve bench runs at 769 ps, placement, and the goals: the seven
-throughputs scaled to 1.3 GHz and the die area of the placed outline), the
-same at 1.125 GHz with coverage and mutants (every run passes at 888 ps), the
-early sign-off of the placed design in every mode and corner at both grades,
-and the floorplan and scan target check. It ends with a line `ci: N passed,
-M failed`. It passed from a clean clone of commit `7886e77` and again of commit
-`580b1d7` (the release 2.0 records and README) with only PATH and an empty
-HOME, 11 of 11 steps in 17 to 18 minutes.
+design, the twelve bench runs at 769 ps, coverage, mutants, placement, and
+the goals: the seven throughputs scaled to 1.3 GHz and the die area of the
+placed outline), the same at 1.125 GHz without coverage and mutants, which
+`make signoff` judges at that grade, the early sign-off of the placed design
+in every mode and corner at both grades, and the floorplan and scan target
+check. It ends with a line `ci: N passed, M failed`. It passed from a clean clone of commit `42e9f31` with only PATH and an
+empty HOME, 11 of 11 steps in 13 minutes, and of commit `a8d0d95` in 21.5
+minutes while a release run took 14 threads beside it.
 
 The sign-off command is
 
@@ -289,8 +360,8 @@ It builds the layout from RTL to GDS at 769 ps, runs the project's own checks
 sign-off at 1.3 GHz (`signoff run signoff/runnel_mbist_1300.toml`) and at
 1.125 GHz on the same layout (`signoff run signoff/runnel_mbist.toml`, with
 the design description at 0.888 ns that `make design-1125` writes), and ends
-with a line `signoff: N passed, M failed`. It took 1 h 58 min at eight
-threads in run 21. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
+with a line `signoff: N passed, M failed`. It took 1 h 23 min with
+`SIGNOFF_JOBS=14` (the sign-off's parallel checks; default 8) in run 23. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
 `runs/signoff.csv`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
 checkout of commit `09a29ef`, beside the locked limits of release 1.1: a
 clean run of it with an empty HOME passed without a break in 2 h 22 min, own
@@ -300,9 +371,10 @@ its goals included).
 
 The flow's stages are synthesis, floorplan, placement, clock tree, routing,
 the ECO stage on the routed database (`make eco`: repair of setup and hold in
-shift and then in the functional mode, slew, capacitance, and sizing of the
-write-window outputs below 5 ps, with incremental routing), the final views
-and GDS. The own checks measure what the sign-off command does not:
+shift and then in the functional mode, slew, capacitance, and sizing in
+place of the write-window outputs below 8 ps, with incremental routing, in
+up to three rounds), the final views and GDS. Spare cells are placed after
+global placement and checked in the final stage. The own checks measure what the sign-off command does not:
 
 | Target | Check |
 |---|---|
