@@ -347,9 +347,10 @@ the goals: the seven throughputs scaled to 1.3 GHz and the die area of the
 placed outline), the same at 1.125 GHz without coverage and mutants, which
 `make signoff` judges at that grade, the early sign-off of the placed design
 in every mode and corner at both grades, and the floorplan and scan target
-check. It ends with a line `ci: N passed, M failed`. It passed from a clean clone of commit `42e9f31` with only PATH and an
-empty HOME, 11 of 11 steps in 13 minutes, and of commit `a8d0d95` in 21.5
-minutes while a release run took 14 threads beside it.
+check. It ends with a line `ci: N passed, M failed`. It passed from a clean clone of commit `13d434f` (the release 2.1 records
+and README) with only PATH and an empty HOME, 11 of 11 steps in 17 minutes,
+and earlier of commit `42e9f31` in 13 minutes and of commit `a8d0d95` in
+21.5 minutes while a release run took 14 threads beside it.
 
 The sign-off command is
 
