@@ -262,12 +262,15 @@ $(EQUIVALENCE_DIR)/pass: $(INPUTS)/equivalence.sha256 $(SYNTH_DIR)/$(TOP).v
 picture: doc/layout.png
 
 # Logic cells, the read capture flops, the macros and the keep-out over
-# lighter routing, large enough to tell them apart
-PICTURE_DEF ?= $(RESULTS)/6_final.def
-PYTHON_EXE  ?= python3
+# lighter routing, large enough to tell them apart. The layout is release
+# 2.2's, with the spares that its change uses marked.
+PICTURE_DEF  ?= $(BUILD)/results/asap7/$(TOP)/pause/6_final.def
+PICTURE_LOG  ?= $(BUILD)/logs/asap7/$(TOP)/pause/6_0_eco_spares.log
+PICTURE_USED ?= $(shell sed -n 's/^Spare ECO: used \([^ ]*\) .*/\1/p' $(PICTURE_LOG) 2>/dev/null)
+PYTHON_EXE   ?= python3
 
 doc/layout.png: $(PICTURE_DEF) flow/picture.py
-	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) \
+	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) PICTURE_USED='$(PICTURE_USED)' \
 	  PICTURE_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
 	  $(PYTHON_EXE) flow/picture.py > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	@cat $(BUILD)/picture.log
@@ -288,11 +291,12 @@ targets: $(RESULTS)/3_place.def
 # skew, scan shift through every chain, the four-state reset check and the
 # hand-off views. Each runs even when one before it fails. The clock report
 # and the views depend on the grade's constraints and run at both grades.
-OWN_CHECKS   := targets feed-points-check layout-figures scan-shift reset-x
-GRADE_CHECKS := clock-report views
+OWN_CHECKS     := targets feed-points-check layout-figures scan-shift reset-x
+ECO_OWN_CHECKS := layout-figures scan-shift reset-x
+GRADE_CHECKS   := clock-report views
 
 signoff: gds
-	OWN_CHECKS='$(OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
+	OWN_CHECKS='$(OWN_CHECKS)' ECO_OWN_CHECKS='$(ECO_OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
 
 # ============================================================================
 # Formal verdicts of the surviving mutants
@@ -323,12 +327,26 @@ mutant-proof-test:
 # ============================================================================
 
 # REFERENCE_VIEWS is a folder of an earlier release's hand-off views, such
-# as build/views of 'make views' at commit 09a29ef (release 1.0).
+# as build/views of 'make views' at commit 09a29ef (release 1.0), and
+# REFERENCE_BLOCK the stem of its files there. The views compared are those
+# of CHECK_VARIANT at 1.3 GHz; ABSTRACT_IDENTICAL=1 also asks for equal
+# bytes.
+REFERENCE_BLOCK ?= runnel_mbist
+
 .PHONY: abstract-compare
 abstract-compare:
 	@test -n "$(REFERENCE_VIEWS)" || { echo "abstract compare: give REFERENCE_VIEWS=FOLDER"; exit 1; }
-	python3 scripts/compare_abstracts.py $(REFERENCE_VIEWS)/runnel_mbist.lef build/views/runnel_mbist_1300.lef \
-	  $(REFERENCE_VIEWS)/runnel_mbist_pin_order.csv build/views/runnel_mbist_1300_pin_order.csv
+	python3 scripts/compare_abstracts.py $(REFERENCE_VIEWS)/$(REFERENCE_BLOCK).lef $(CHECK_DIR)/views/runnel_mbist_1300.lef \
+	  $(REFERENCE_VIEWS)/$(REFERENCE_BLOCK)_pin_order.csv $(CHECK_DIR)/views/runnel_mbist_1300_pin_order.csv
+	@for kind in .lef _pin_order.csv; do \
+	  if cmp -s $(REFERENCE_VIEWS)/$(REFERENCE_BLOCK)$$kind $(CHECK_DIR)/views/runnel_mbist_1300$$kind; then \
+	    echo "abstract compare: $(CHECK_DIR)/views/runnel_mbist_1300$$kind equal byte for byte"; \
+	  elif [ -n "$(ABSTRACT_IDENTICAL)" ]; then \
+	    echo "abstract compare: $(CHECK_DIR)/views/runnel_mbist_1300$$kind differs in its bytes"; exit 1; \
+	  else \
+	    echo "abstract compare: $(CHECK_DIR)/views/runnel_mbist_1300$$kind differs in its bytes, pins and outline compared above"; \
+	  fi; \
+	done
 
 # ============================================================================
 # Continuous integration and cleaning
@@ -347,15 +365,17 @@ ci:
 # Own checks of the routed layout
 # ============================================================================
 
-# The own checks read the routed layout of the release. The clock report
-# and the hand-off views take the constraints of one speed grade, 1300 by
-# default or CHECK_GRADE=1125, each into build folders of its own.
+# The own checks read the routed layout of release 2.1, or with
+# CHECK_VARIANT=pause that of release 2.2. The clock report and the hand-off
+# views take the constraints of one speed grade, 1300 by default or
+# CHECK_GRADE=1125, each into build folders of their own.
 CHECK_GRADE     ?= 1300
-CHECK_RESULTS   := $(RESULTS)
-CHECK_DIR       := build$(if $(filter 1125,$(CHECK_GRADE)),/grade_1125)
+CHECK_VARIANT   ?= base
+CHECK_RESULTS   := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
+CHECK_DIR       := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))$(if $(filter 1125,$(CHECK_GRADE)),/grade_1125)
 CHECK_SDC       := constraints/func_$(CHECK_GRADE).sdc
 CHECK_SDC_FILES := $(CHECK_SDC) constraints/func_common.sdc
-CHECK_RELEASE   := 2.1
+CHECK_RELEASE   := $(if $(filter base,$(CHECK_VARIANT)),2.1,2.2)
 CHECK_CHAIN_LOG := $(LOGS)/3_3_place_gp.log
 
 # Design description of the 1.125 GHz grade for its sign-off: the committed
@@ -373,3 +393,4 @@ include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk
 include mk/clock_report.mk
+include mk/eco.mk

@@ -38,8 +38,13 @@ top = layout.top_cell()
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 capture = re.compile(r"^u_rlane[01]\.u_capture\.")
 spare = re.compile(r"^(spare_[a-z_0-9]+?_[0-9]+)_[a-z0-9]+_[0-9]+$")
-markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS", "SPARES")}
+markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS", "SPARES", "USED")}
 kits = {}
+
+# Spares that a change has put to use, by instance name, get a frame of
+# their own 2 um outside the cell.
+used = set(os.environ.get("PICTURE_USED", "").split())
+found_used = set()
 
 outline = layout.find_layer(db.LayerInfo("OUTLINE"))
 if outline is None:
@@ -57,6 +62,9 @@ for instance in top.each_inst():
         kit = spare.match(instance.property("NAME")).group(1)
         kits[kit] = kits.get(kit, db.Box()) + instance.bbox(outline)
         counts["SPARES"] += 1
+        if instance.property("NAME") in used:
+            top.shapes(markers["USED"]).insert(instance.bbox(outline).enlarged(int(round(2.0 / layout.dbu))))
+            found_used.add(instance.property("NAME"))
         continue
     else:
         kind = "CELLS"
@@ -68,6 +76,10 @@ for box in kits.values():
 print("Picture:", ", ".join(f"{count} {kind.lower()}" for kind, count in counts.items()), f"in {len(kits)} kits")
 if counts["MACROS"] != 7 or counts["CAPTURE"] == 0 or not kits:
     raise SystemExit("picture: expected 7 macros, the capture flops and the spare kits")
+if found_used != used:
+    raise SystemExit("picture: no spare named " + ", ".join(sorted(used - found_used)))
+if used:
+    print(f"Picture: {len(used)} used spares marked")
 
 # ----------------------------------------------------------------------------
 # Picture layout: the top's own wires and the markers, nothing below
@@ -77,7 +89,7 @@ if counts["MACROS"] != 7 or counts["CAPTURE"] == 0 or not kits:
 # only the top cell's shapes are copied: routing wires and the markers.
 # The first layer listed is drawn on top, so the list goes to the view
 # in reverse.
-order = ["SPARES", "KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
+order = ["USED", "SPARES", "KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
 picture = db.Layout()
 picture.dbu = layout.dbu
 picture_top = picture.create_cell(top.name)
@@ -93,6 +105,7 @@ for name in order:
 
 # name: fill, frame, frame width, dither pattern
 styles = {
+    "USED":    (0x00c000, 0x007000, 3, 1),
     "SPARES":  (0xff40ff, 0xc000c0, 2, 1),
     "KEEPOUT": (0xf0c040, 0xb07000, 3, 5),
     "MACROS":  (0xf5d0c0, 0xb22222, 3, 1),
