@@ -738,6 +738,47 @@ go about 23 x REFI_PB cycles after they fall due, 1,564 cycles at 1.125 GHz
 and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the same bound
 (Runnel-MBIST design review, row W3).
 
+7.1 Release 2.2
+---------------
+
+Release 2.2 changes the layout of release 2.1 in the metal layers alone, to
+fix design review row W3. It keeps release 2.1's abstract and pin order, and
+its ID register reads the same (interface, section 9.1), so software cannot
+tell the two releases apart from the block. A controller that serves dies of
+both releases must follow release 2.1 unless it knows which one it has.
+
+The change is to refresh during a PAUSE. When the PAUSE count starts, every
+bank index is released (interface, section 4.2), so the refreshes that the
+sweep left outstanding are sent one per cycle within tRP + tWR cycles plus
+one cycle for each of them, and every later refresh of the count is sent in
+the cycle in which it falls due. A PAUSE therefore no longer lets refreshes
+fall up to 23 intervals behind. In the reference model a lap over the 16 bank
+indexes followed by a PAUSE until END at 256 intervals keeps at most one
+refresh outstanding during the PAUSE and sends none of its refreshes late,
+at the reset values, at REFI_PB 34 and 48 and at the 1.3 GHz values. A sweep
+that runs without a PAUSE is refreshed as in release 2.1.
+
+The rule for short runs above still holds for every run. A run whose program
+ends with a PAUSE is refreshed fully sooner in release 2.2, once REFpb number
+64 has been sent in that PAUSE, which is at cycle 64 x REFI_PB when the
+count has caught up by then. The model gives the length below, in cycles
+from the first PREA, of the shortest run of one lap over the 16 bank indexes
+(1,024 reads), a PAUSE and END that refreshes every pair.
+
+================= ============== ====================== ======================
+Grade             Values         Release 2.1            Release 2.2
+================= ============== ====================== ======================
+1.125 GHz         reset          5,917 (87 x 68 + 1)    4,353 (64 x 68 + 1)
+1.3 GHz           section 6      6,874 (87 x 79 + 1)    5,057 (64 x 79 + 1)
+================= ============== ====================== ======================
+
+Release 2.1 needs less than its 87 x REFI_PB + W here, because no bank index
+is opened during the PAUSE. The same run with END at 79 intervals, the case
+of design review row W2, sends 55 refreshes to 55 pairs in release 2.1 and 78
+refreshes to all 64 pairs in release 2.2. A run that ends in a PAUSE must
+still last past cycle 64 x REFI_PB, and the controller must still refresh the
+stack between runs.
+
 
 8 Scan
 ======

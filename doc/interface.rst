@@ -239,7 +239,8 @@ closed      bank index   no row is open under the bank index in any SID, tRP
 recent      pair         from the REFpb of the pair until tRFC cycles after
                          the latest REFpb to any pair of its bank index
 released    bank index   the bank index has not been activated since the
-                         PREA, or fewer than 4 closings of
+                         PREA or, in release 2.2, since the start of the
+                         latest PAUSE count, or fewer than 4 closings of
                          other bank indexes have followed its own latest
                          closing
 eligible    pair         the pair is owed, its bank index is closed, the pair
@@ -282,18 +283,52 @@ refreshes of one pair is below 128*REFI_PB plus the lateness bound above.
 Refresh goes on during PAUSE and stops when the program has reached END, or
 the run has stopped early, and every bank is closed. Refreshes still
 outstanding then are not sent, and the next run starts afresh with a new
-round, so the block refreshes the stack only during its own runs. A run
-refreshes every pair only when it lasts at least 87*REFI_PB + W cycles from
-the first PREA, the time by which REFpb number 64 is sure to be sent (64
-intervals, the limit's 23 and W). Between runs, and across shorter runs, the
-die's memory controller must refresh the stack. REFI_PB = 0 turns refresh off.
+round, so the block refreshes the stack only during its own runs. A run is
+sure to refresh every pair only when it lasts at least 87*REFI_PB + W cycles
+from the first PREA, the time by which REFpb number 64 is sure to be sent (64
+intervals, the limit's 23 and W), unless it is a run of release 2.2 that ends
+with a PAUSE (below). Between runs, and across shorter runs, the die's memory
+controller must refresh the stack. REFI_PB = 0 turns refresh off.
 
 While no row is open and no visit is queued, as in a PAUSE, no bank index
-closes, so only the last four closed bank indexes stay released. The
-outstanding count then climbs to the limit, and refreshes go about 23
-intervals after they fall due, within the bound above. A sweep that follows
-such a wait starts at the limit, where a REFpb may go to a pair that it opens
-next (Runnel-MBIST design review, row W3).
+closes. In release 2.1 only the last four closed bank indexes then stay
+released, so the outstanding count climbs to the limit and refreshes go about
+23 intervals after they fall due, within the bound above. A sweep that
+follows such a wait starts at or near the limit, where a REFpb may go to a
+pair that it opens next (Runnel-MBIST design review, row W3).
+
+In release 2.2 a PAUSE count clears the mark of every bank index activated
+since the PREA. With s the first cycle of the count (section 5.1), a REFpb
+sees every bank index as not activated from cycle s + 1 on, for the rest of
+the count and after it until the sweep activates the bank index again. The
+bank indexes ahead of the next sweep are then released, as in the first lap
+of a run (section 5.4.1).
+
+A PAUSE count of release 2.2 first sends the refreshes that the sweep left
+outstanding and then sends each refresh when it falls due. The count starts
+at least two cycles after the last PRE and three after the last RDA or WRA,
+so every bank index is closed from cycle c = s + tRP + tWR - 3 on, where tWR
+covers the late precharge of a WRA and is taken as at least 1. From then on
+every owed pair that is not recent is eligible, and the row slot, which
+carries no other command during the count, sends a REFpb in every cycle in
+which a refresh is outstanding. The j-th REFpb sent in cycle s or later
+therefore goes by cycle c + j - 1 or in the cycle in which its refresh falls
+due, whichever is later. The N refreshes outstanding in cycle s are all sent
+by cycle c + N - 1, those that fall due meanwhile follow one per cycle, and
+every later refresh of the count is sent in the cycle in which it falls due,
+with no other refresh outstanding. This needs an owed pair that is not recent
+in each of those cycles. Every owed pair can be recent only after 64 REFpbs
+within 4*tRFC - 3 cycles, which cannot happen while fewer than 64 -
+ceil((4*tRFC - 3)/REFI_PB) refreshes are outstanding, 53 at the reset values
+and at the values of the 1.3 GHz grade. At REFI_PB = 15 and tRFC = 957, which
+lie in the range below, it does happen, and 48 refreshes stay outstanding
+during a PAUSE in either release. Outside a PAUSE count both releases keep
+the bound of 23*REFI_PB + W.
+
+A run of release 2.2 whose program ends with a PAUSE refreshes every pair
+when REFpb number 64 is sent within that count, which by the bound above is
+by cycle 64*REFI_PB or cycle c + 63 - S, whichever is later, with S the
+REFpbs sent before cycle s.
 
 A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must be at least
 tRFC + 3. The first bound lets the first refresh go when it falls due, tRP
@@ -312,7 +347,10 @@ REFI_PB = 1 no row slot is left for activates.
 Release 1.0 sent the k-th refresh of a run to pair (k - 1) mod 64, to an idle
 bank or right behind the precharge of its own pair, which held four sweeps of
 section 5.4 at about 152 to 157 Gb/s (Runnel-MBIST design review, rows V1 and
-V2). Release 1.1 replaced that order with the rule above.
+V2). Release 1.1 replaced that order with the rule above, which releases 2.0
+and 2.1 keep. Release 2.2 is a change of release 2.1's layout in the metal
+layers alone, which adds the clearing of the marks by a PAUSE count
+(Runnel-MBIST design review, row W3).
 
 4.3 Timing rules
 ----------------
@@ -432,8 +470,15 @@ active, execution jumps and the counter is decremented if the counter is above
 jumps count times in all. Loops cannot nest, because a LOOP met inside an active
 loop acts on the counter of that loop.
 
-PAUSE closes every bank and then waits the given number of cycles. Reads in
-flight keep returning and refresh continues.
+PAUSE closes every bank and then waits the given number of cycles. The count
+of the wait starts in the cycle after the first one in which the PAUSE has
+been fetched, every access of the elements before it has been issued, no
+activate is in flight and no bank is open, a PRE closing its bank from the
+cycle after it and an RDA or WRA from the second cycle after it. Reads in
+flight keep returning and refresh continues. In release 2.2 the count releases
+every bank index for refresh, so the refreshes left outstanding by the sweep
+are sent at once and later ones when they fall due, and the element after the
+PAUSE meets refreshes ahead of it as in the first lap of a run (section 4.2).
 
 5.2 Address box and sweep orders
 --------------------------------

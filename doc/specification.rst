@@ -178,7 +178,8 @@ keeps these states:
   pairs,
 - a closing age per bank index, saturating at 4, cleared by its own PRE, RDA or
   WRA and advanced by those of the other bank indexes, and a bit that marks a
-  bank index activated since the PREA,
+  bank index activated since the PREA, which release 2.2 also clears in every
+  cycle of a PAUSE count,
 - the closed state of each bank index, from the bank timers already kept for
   activates.
 
@@ -198,14 +199,31 @@ the limit the release is dropped and any owed pair that is closed and not
 recent is taken, so the wait is one row visit and the recent time of a pair at
 the most.
 
-The rule has three weak points. In the first lap of a run the bank indexes
-ahead of the sweep have not been activated and count as released, so
-refreshes go just in front of the sweep until it has opened every bank index
-once. A pair stays recent for up to 4*tRFC - 3 cycles when the other SIDs of
-its bank index are refreshed one after another, each within tRFC of the one
-before. During a PAUSE no bank index closes, so refreshes go about 23 intervals
-late and the sweep after it starts at the limit (Runnel-MBIST design review,
-row W3).
+The rule of release 2.1 has three weak points. In the first lap of a run the
+bank indexes ahead of the sweep have not been activated and count as
+released, so refreshes go just in front of the sweep until it has opened
+every bank index once. A pair stays recent for up to 4*tRFC - 3 cycles when
+the other SIDs of its bank index are refreshed one after another, each within
+tRFC of the one before. During a PAUSE no bank index closes, so refreshes go
+about 23 intervals late and the sweep after it starts at or near the limit
+(Runnel-MBIST design review, row W3).
+
+Release 2.2 removes the third weak point. A PAUSE count clears the marks of
+activation, so every closed bank index is released while the sweep stands
+still. The refreshes left outstanding by the sweep go one per cycle once the
+last precharge is over, and every later refresh of the count goes in the
+cycle in which it falls due (interface, section 4.2). In the reference model
+a lap over the 16 bank indexes followed by a PAUSE and END at 256 intervals
+keeps at most 1 refresh outstanding and sends none late, where release 2.1
+reaches the limit and sends refreshes 1,564 cycles late. The first-lap effect
+now also follows each PAUSE, because the bank indexes ahead of the next sweep
+count as released until it opens them again. In the model the pass of FIGURE pc_gbps
+that follows a PAUSE of 64 intervals takes 4,156 cycles (159.7 Gb/s, with 704
+cycles in which a ready ACT1 is barred) against 4,096 cycles (162.0 Gb/s,
+none barred) in release 2.1, and 4,335 cycles (153.1 Gb/s) after a PAUSE of 0
+cycles. At REFI_PB = 34 it takes 4,219 cycles, and at REFI_PB = 48 and at the
+values of the 1.3 GHz grade it loses no cycle. The first pass of a run is
+the same in both releases (interface, section 5.4.1).
 
 Release 1.0 sent its refreshes in pair order instead, which let the refresh of
 an idle bank go just ahead of the sweep and held the sweep behind the refresh
@@ -548,10 +566,8 @@ either side of it are spread evenly over their half.
 ---------------
 
 The layout carries spare cells, so that a change of the control logic can be
-made in the metal layers alone. The next planned change is the fix of design
-review row W3 in the march sequencer, which releases every closed bank index
-while no visit is open or queued. It adds a few gates for each of the 16 bank
-indexes beside the sequencer's closing-age registers (``closing_age``).
+made in the metal layers alone. Release 2.2 is the first such change, the fix
+of design review row W3 in the march sequencer (section 6.5.1).
 
 The spares stand in kits of twenty logic cells and two tie cells. The kit
 holds the gates that a fix of control logic is usually built from, in RVT at
@@ -638,6 +654,45 @@ uses spares clears dont_touch on the cells and tie nets that it rewires and
 sets it again afterwards. The placement stage records the name, cell,
 location and orientation of every spare in the database, and the final stage
 fails where a spare is missing or differs from that record.
+
+6.5.1 Release 2.2
+^^^^^^^^^^^^^^^^^
+
+Release 2.2 makes the fix of design review row W3 in the metal layers of
+release 2.1's layout (interface, section 4.2). A PAUSE count clears the
+activated mark of every bank index (``bank_used``). The marks' next-state
+gates already share one clear, the reset or the PREA, which the gates take
+either true or inverted, so the change adds the PAUSE term to that clear
+and needs no gate for each bank index. Six spares of the sequencer's kits
+are used, found by the change's script as the nearest free cells of each
+kind to the registers that they serve.
+
+The decode of the PAUSE count, state 4 of the three-bit fetch state, stands
+in the kit beside the fetch state register, and its INVx2 drives the result
+over about 88 um to the kit among the marks, which the closing-age
+registers surround. There two NOR2 form the inverted clear with the PAUSE
+term, each for one half of the gates that take it, and an INVx2 drives the
+true clear to the others. The cells used are listed below, with the
+distance of each from the centre of the registers that it serves.
+
+==================== ============ ================================= ========== =====
+Instance             Cell         Function                          Distance   Loads
+==================== ============ ================================= ========== =====
+spare_seq_3_inv_3    INVx1        fetch state bit 2, true           5.7 um     1
+spare_seq_3_nand3_0  NAND3x1      PAUSE count, inverted             4.8 um     1
+spare_seq_3_invx2_1  INVx2        PAUSE count, to the marks' kit    6.5 um     2
+spare_seq_7_nor2_0   NOR2x1       inverted clear, southern half     2.5 um     5
+spare_seq_7_nor2_1   NOR2x1       inverted clear, northern half     2.9 um     7
+spare_seq_7_invx2_1  INVx2        clear with the PAUSE term         2.3 um     5
+==================== ============ ================================= ========== =====
+
+No cell is added, removed, moved or resized. The fourteen nets whose pins
+change are routed again, the new ones on M2 to M4. The clock tree, the scan
+chains and the write lanes' nets are untouched, and the spares used keep
+dont_touch, as do their tie nets. The slowest path through the spares, from
+the fetch state register through the decode and the clear to a mark, meets
+769 ps at SS with 219 ps to spare (run 24).
+
 
 7 Clock trees
 =============

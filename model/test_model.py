@@ -27,6 +27,7 @@ from runnel_model.engine import status_bit, STATUS_BAD_INSTRUCTION, STATUS_READ_
 import generate  # noqa: E402
 
 WORD_ONES = (1 << 144) - 1
+GRADE_1300 = Timing(rcd=14, rp=14, ras=33, wr=17, rtw=5, wtr=10, rrd=5, refi_pb=79, rfc=208)
 READ0 = (False, 0)
 WRITE0 = (True, 0)
 
@@ -364,8 +365,11 @@ def shortened(name, passes):
     return rowslot.Sweep(item.name, item.element, item.timing, item.lo, item.hi, passes)
 
 
-def refresh_violations(result, timing):
+def refresh_violations(result, timing, clears=()):
     """Rule 1.1 checks of every REFpb and ACT1, rebuilt from the command trace."""
+    # clears holds the cycles from which a REFpb sees the marks of a PAUSE
+    # count cleared, as in release 2.2
+    clears = sorted(clears)
     problems = []
     open_since = {}
     precharged = [rowslot.PREA_CYCLES - 1] * 16
@@ -375,6 +379,9 @@ def refresh_violations(result, timing):
     last_refresh = {}
     sent = 0
     for cycle, command, sid, bank in result.trace:
+        while clears and clears[0] <= cycle:
+            clears.pop(0)
+            used = [False] * 16
         pair = 16 * sid + bank
         if command == "ACT1":
             if pair in last_refresh and cycle < last_refresh[pair] + timing.rfc:
@@ -403,6 +410,42 @@ def refresh_violations(result, timing):
 def most_outstanding_between(result, refi_pb, start, end):
     """Most refreshes outstanding at a REFpb sent in cycles start to end - 1."""
     return max(cycle // refi_pb - sent for sent, (cycle, _) in enumerate(result.refreshes) if start <= cycle < end)
+
+
+def pause_bound_misses(result, timing):
+    """REFpbs of a PAUSE count sent later than the release 2.2 bound."""
+    # REFpb number m, the j-th after the count's start s, goes by the later
+    # of its due cycle m*REFI_PB and s + tRP + tWR - 3 + j - 1.
+    misses = []
+    for start, end in result.pause_counts:
+        closed = start + timing.rp + timing.wr - 3
+        before = sum(1 for cycle, _ in result.refreshes if cycle < start)
+        number = before + 1
+        while True:
+            bound = max(closed + number - before - 1, number * timing.refi_pb)
+            if bound >= end:
+                break
+            if number > len(result.refreshes) or result.refreshes[number - 1][0] > bound:
+                misses.append((number, bound))
+            number += 1
+    return misses
+
+
+def catch_up(result, timing):
+    """REFpbs sent before the first PAUSE count, those outstanding at its start and when the last of them goes."""
+    start = result.pause_counts[0][0]
+    before = sum(1 for cycle, _ in result.refreshes if cycle < start)
+    outstanding = start // timing.refi_pb - before
+    last = result.refreshes[before + outstanding - 1][0] if outstanding else None
+    return before, outstanding, last
+
+
+def last_late(result, timing):
+    """Cycle of the last REFpb of the first PAUSE count sent after the cycle in which it fell due."""
+    start, end = result.pause_counts[0]
+    late = [cycle for number, (cycle, _) in enumerate(result.refreshes, 1)
+            if start <= cycle < end and cycle > number * timing.refi_pb]
+    return max(late, default=None)
 
 
 class RowSlotTest(unittest.TestCase):
@@ -488,6 +531,15 @@ class RowSlotTest(unittest.TestCase):
         for rfc in (958, 959):
             self.assertGreaterEqual(figures[rfc][1], figures[rfc][0] + 5, figures)
 
+        # The whole run is one PAUSE count, and release 2.2 does no better:
+        # every owed pair is recent, so the catch-up bound does not hold here
+        timing = Timing(refi_pb=15, rfc=957)
+        result = rowslot.simulate(element, timing, 0, 0, passes=0, rule=rowslot.RULE_22, pause_until=2 * window)
+        self.assertEqual(result.pause_counts, [(5, 2 * window)])
+        self.assertEqual([most_outstanding_between(result, 15, start, start + window) for start in (0, window)],
+                         [48, 48])
+        self.assertNotEqual(pause_bound_misses(result, timing), [])
+
     def test_review_short_run(self):
         timing = Timing()
         element = sweep("pc_gbps").element
@@ -509,6 +561,28 @@ class RowSlotTest(unittest.TestCase):
         result = rowslot.simulate(element, timing, 0, lap, passes=1, pause_until=87 * timing.refi_pb + wait)
         self.assertEqual({pair for _, pair in result.refreshes}, set(range(64)))
 
+    def test_release_2_2_short_run(self):
+        timing = Timing()
+        element = sweep("pc_gbps").element
+        lap = make_address(0, 15, 0, 63)
+
+        # Row W2's run: one lap, a PAUSE, END at 79 intervals
+        end = 79 * timing.refi_pb
+        result = rowslot.simulate(element, timing, 0, lap, passes=1, rule=rowslot.RULE_22, pause_until=end)
+        pairs = {pair for _, pair in result.refreshes}
+        self.assertEqual((result.cycles, len(result.refreshes), len(pairs)), (5372, 78, 64))
+        self.assertEqual((result.most_outstanding, result.latest_after_due), (1, 0))
+
+        # REFpb 64 goes in the cycle it falls due, so the run needs 64*REFI_PB + 1 cycles
+        # where release 2.1 needs 87*REFI_PB + 1
+        for rule, intervals in ((rowslot.RULE_22, 64), (rowslot.RULE_11, 87)):
+            figures = []
+            for extra in (0, 1):
+                result = rowslot.simulate(element, timing, 0, lap, passes=1, rule=rule,
+                                          pause_until=intervals * timing.refi_pb + extra)
+                figures.append(len({pair for _, pair in result.refreshes}))
+            self.assertEqual(figures, [63, 64], rule)
+
     def test_review_pause(self):
         timing = Timing()
         element = sweep("pc_gbps").element
@@ -529,6 +603,137 @@ class RowSlotTest(unittest.TestCase):
         self.assertEqual(result.latest_after_due, 23 * timing.refi_pb)
         self.assertEqual([late for _, _, _, late in paused[-10:]], [1564] * 10)
         self.assertLessEqual(result.latest_after_due, 23 * timing.refi_pb + 837)
+        self.assertNotEqual(pause_bound_misses(result, timing), [])
+
+        # Release 2.2: the count starts three cycles after the last RDA, and
+        # every refresh of the count goes in the cycle in which it falls due
+        fixed = rowslot.simulate(element, timing, 0, make_address(0, 15, 0, 63), passes=1, rule=rowslot.RULE_22,
+                                 pause_until=4 * 64 * timing.refi_pb)
+        start = pause_from + 3
+        self.assertEqual(fixed.pause_counts, [(start, 4 * 64 * timing.refi_pb)])
+        self.assertEqual(catch_up(fixed, timing), (19, 0, None))
+        self.assertEqual((fixed.most_outstanding, fixed.latest_after_due), (1, 0))
+        self.assertEqual((len(result.refreshes), len(fixed.refreshes)), (232, 255))
+        self.assertEqual({pair % 16 for cycle, pair in fixed.refreshes if cycle > start}, set(range(16)))
+        self.assertEqual(pause_bound_misses(fixed, timing), [])
+        self.assertEqual(refresh_violations(fixed, timing, clears=[start + 1]), [])
+        self.assertNotEqual(refresh_violations(fixed, timing), [])
+
+    def test_release_2_2_pause_at_the_limit(self):
+        # A read and a write per address over 16 bank indexes reaches the
+        # limit, and the PAUSE that follows starts with 23 outstanding
+        element = Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1)), 0)
+        high = make_address(0, 15, 1, 63)
+        timing = Timing()
+        figures = {}
+        for rule in (rowslot.RULE_11, rowslot.RULE_22):
+            result = rowslot.simulate(element, timing, 0, high, passes=2, rule=rule, pause_until=60000)
+            figures[rule] = result
+            self.assertEqual(result.pause_counts, [(49176, 60000)], rule)
+            self.assertEqual(result.most_outstanding, 31, rule)
+            self.assertEqual(catch_up(result, timing)[:2], (700, 23), rule)
+
+        # The last closing is a WRA in cycle 49173, so every bank index is
+        # closed from 49199 on, and the 23 go by 49220 against 50728
+        closings = [(cycle, command) for cycle, command, _, _ in figures[rowslot.RULE_22].trace
+                    if command in ("PRE", "RDA", "WRA")]
+        self.assertEqual(closings[-1], (49173, "WRA"))
+        self.assertEqual(catch_up(figures[rowslot.RULE_22], timing)[2], 49220)
+        self.assertEqual(catch_up(figures[rowslot.RULE_11], timing)[2], 50728)
+        fixed = figures[rowslot.RULE_22]
+        self.assertEqual(pause_bound_misses(fixed, timing), [])
+        self.assertEqual(last_late(fixed, timing), 49220)
+        self.assertEqual(most_outstanding_between(fixed, timing.refi_pb, 49221, 60000), 1)
+        self.assertEqual(refresh_violations(fixed, timing, clears=[49177])[:3], [])
+        self.assertNotEqual(pause_bound_misses(figures[rowslot.RULE_11], timing), [])
+
+        # After one pass the first REFpb of the count goes in cycle s + 1, to a
+        # bank index that only the cleared marks release
+        result = rowslot.simulate(element, timing, 0, high, passes=1, rule=rowslot.RULE_22, pause_until=30000)
+        self.assertEqual(result.pause_counts, [(24600, 30000)])
+        self.assertEqual(catch_up(result, timing), (343, 18, 24618))
+        self.assertEqual(refresh_violations(result, timing, clears=[24601]), [])
+        self.assertEqual(refresh_violations(result, timing, clears=[24602])[:1],
+                         [(24601, "REFpb to a bank that is not released", 0, 7)])
+
+        # At REFI_PB 34 the count starts with 40 outstanding and the last of
+        # them goes exactly at the bound, s + tRP + tWR - 3 + 40 - 1. The
+        # refreshes that fall due meanwhile wait behind them.
+        timing = Timing(refi_pb=34)
+        result = rowslot.simulate(element, timing, 0, high, passes=2, rule=rowslot.RULE_22, pause_until=60000)
+        self.assertEqual(catch_up(result, timing), (1406, 40, 49176 + 12 + 14 - 3 + 39))
+        self.assertEqual(pause_bound_misses(result, timing), [])
+        waiting = [cycle - number * 34 for number, (cycle, _) in enumerate(result.refreshes, 1)
+                   if 49176 < number * 34 and cycle < 49260]
+        self.assertEqual(max(waiting), 41)
+        self.assertEqual(last_late(result, timing), 49240)
+        self.assertEqual(most_outstanding_between(result, 34, 49241, 60000), 1)
+
+    def test_release_2_2_resume_after_pause(self):
+        # One pass of pc_gbps, a PAUSE, and the pass after it measured alone
+        element = sweep("pc_gbps").element
+        high = make_address(0, 15, 3, 63)
+        figures = {}
+        for timing in (Timing(), Timing(refi_pb=34), Timing(refi_pb=48), GRADE_1300):
+            refi_pb = timing.refi_pb
+            for pause in (0, 64 * refi_pb):
+                for rule in (rowslot.RULE_11, rowslot.RULE_22):
+                    result = rowslot.simulate(element, timing, 0, high, passes=2, rule=rule, window_passes=1,
+                                              pause_after=1, pause_cycles=pause)
+                    end = result.pause_counts[0][1]
+                    waiting = end // refi_pb - sum(1 for cycle, _ in result.refreshes if cycle < end)
+                    figures[refi_pb, pause, rule] = (result.last_cycle - result.first_cycle + 1,
+                                                     result.barred_cycles, waiting)
+                    if (refi_pb, pause, rule) == (68, 64 * 68, rowslot.RULE_22):
+                        self.assertAlmostEqual(result.gbps, 159.66, places=2)
+
+        # Release 2.1 resumes 23 short of the limit at 68 without cost. Release
+        # 2.2 resumes with none outstanding and repeats the first lap's cost.
+        self.assertEqual(figures[68, 64 * 68, rowslot.RULE_11], (4096, 0, 23))
+        self.assertEqual(figures[68, 64 * 68, rowslot.RULE_22], (4156, 704, 0))
+        self.assertEqual(figures[68, 0, rowslot.RULE_11], (4096, 0, 2))
+        self.assertEqual(figures[68, 0, rowslot.RULE_22], (4335, 698, 2))
+        self.assertEqual(figures[34, 64 * 34, rowslot.RULE_11], (4096, 0, 23))
+        self.assertEqual(figures[34, 64 * 34, rowslot.RULE_22], (4219, 217, 0))
+        self.assertEqual(figures[48, 64 * 48, rowslot.RULE_22][:2], (4096, 0))
+        self.assertEqual(figures[79, 64 * 79, rowslot.RULE_22][:2], (4096, 0))
+
+        # The first pass of a run, for comparison
+        result = rowslot.simulate(element, Timing(), 0, high, passes=1, rule=rowslot.RULE_22, window_passes=1)
+        self.assertEqual((result.last_cycle - result.first_cycle + 1, result.barred_cycles), (4389, 727))
+
+    def test_release_2_2_bound_at_other_timings(self):
+        # REFI_PB 34 and 48, and the 1.3 GHz values of the specification
+        single = sweep("pc_gbps").element
+        both = Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1)), 0)
+        expected = {
+            34: ((1190, 34, 1, 1190, None), (49176, 1406, 40, 49238, 49240)),
+            48: ((1220, 25, 0, None, None), (49176, 1001, 23, 49202, 49203)),
+            79: ((1554, 19, 0, None, None), (61466, 755, 23, 61506, 61506)),
+        }
+        for timing in (Timing(refi_pb=34), Timing(refi_pb=48), GRADE_1300):
+            refi_pb = timing.refi_pb
+            lap = rowslot.simulate(single, timing, 0, make_address(0, 15, 0, 63), passes=1, rule=rowslot.RULE_22,
+                                   pause_until=4 * 64 * refi_pb)
+            limit = rowslot.simulate(both, timing, 0, make_address(0, 15, 1, 63), passes=2, rule=rowslot.RULE_22,
+                                     pause_until=75000)
+            figures = tuple((result.pause_counts[0][0],) + catch_up(result, timing) + (last_late(result, timing),)
+                            for result in (lap, limit))
+            self.assertEqual(figures, expected[refi_pb], refi_pb)
+            for result in (lap, limit):
+                self.assertEqual(pause_bound_misses(result, timing), [], refi_pb)
+                start, end = result.pause_counts[0]
+                settled = (last_late(result, timing) or start) + 1
+                self.assertEqual(most_outstanding_between(result, refi_pb, settled, end), 1, refi_pb)
+
+            # At 34 one REFpb of the sweep goes 2 cycles late, before the PAUSE
+            self.assertEqual(lap.latest_after_due, 0 if refi_pb != 34 else 2)
+
+    def test_release_2_2_without_pause(self):
+        # Without a PAUSE the two rules send the same commands
+        for name, passes in (("pc_gbps", 4), ("pc_gbps_down", 4), ("pc_gbps_read_write", 2)):
+            item = shortened(name, passes)
+            self.assertEqual(item.run(rowslot.RULE_11).trace, item.run(rowslot.RULE_22).trace, name)
 
     def test_review_precharge_lag(self):
         element = Element(0, False, COLUMN_FAST, (Operation(True, 0), Operation(False, 0)), 0)

@@ -11,6 +11,7 @@ from .sequencer import COLUMN_FAST, ROW_FAST, Element, Operation, Timing, access
 
 RULE_10 = "1.0"
 RULE_11 = "1.1"
+RULE_22 = "2.2"
 
 PAIRS = 64
 BANKS = 16
@@ -115,6 +116,9 @@ class RuleTen:
     def closing(self, bank, t):
         pass
 
+    def pause_count(self, lane):
+        pass
+
 
 class RuleEleven:
     """Release 1.1: rounds of 64, closed, recent, released, lowest pair."""
@@ -166,6 +170,19 @@ class RuleEleven:
             elif self.closed_in[other] != t:
                 self.age[other] = min(RELEASE_CLOSINGS, self.age[other] + 1)
 
+    def pause_count(self, lane):
+        pass
+
+
+class RuleTwentyTwo(RuleEleven):
+    """Release 2.2: release 1.1's rule, a PAUSE count clearing the marks."""
+
+    def pause_count(self, lane):
+        lane.used = [False] * BANKS
+
+
+RULES = {RULE_10: RuleTen, RULE_11: RuleEleven, RULE_22: RuleTwentyTwo}
+
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -183,6 +200,7 @@ class RowSlotResult:
     latest_after_due: int = 0
     longest_gap: int = 0
     barred_cycles: int = 0
+    pause_counts: list = field(default_factory=list)
     trace: list = field(default_factory=list)
 
     @property
@@ -198,7 +216,7 @@ class Lane:
     def __init__(self, timing, rule):
         self.timing = timing
         self.refresh_on = timing.refi_pb != 0
-        self.rule = (RuleTen if rule == RULE_10 else RuleEleven)(timing)
+        self.rule = RULES[rule](timing)
         self.sent = 0
 
         # PREA to every SID in cycles 0 to 3
@@ -212,6 +230,9 @@ class Lane:
         self.last_write = [-(1 << 20)] * BANKS
         self.close_pending = [False] * BANKS
         self.last_close_pair = None
+
+        # First cycle in which the sequencer sees no bank open
+        self.quiet_from = PREA_CYCLES
 
     def outstanding(self, t):
         if not self.refresh_on:
@@ -236,10 +257,15 @@ def lookahead_limit(timing):
     return max(timing.rcd, timing.ras) + timing.rrd + 12
 
 
-def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None, pause_until=0):
+def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None, pause_until=0,
+             pause_after=None, pause_cycles=0):
     """Run one element over its box and measure the steady window."""
     # With pause_until the lane stays idle after the sweep, as in a PAUSE, and
     # keeps closing banks and sending refreshes up to that cycle.
+    # With pause_after the visits of that pass and later ones wait for a PAUSE
+    # of pause_cycles. Its count takes pause_cycles + 1 cycles, as the
+    # sequencer counts it, and the sweep goes on in the cycle after, without
+    # the cycles of the instruction fetch.
     # The bank state takes every command in its own cycle, where the sequencer
     # sees column closes a cycle late, and the lookahead counts the queued
     # accesses exactly. Passes run back to back, with no fetch, tag stop or
@@ -258,11 +284,31 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
     result = RowSlotResult(rule, 0, 0, 0, 0)
     refresh_times = {}
     ends = []
+    resume_pass = pause_after
+    count_end = None
+    clear_at = None
     t = 0
 
     while pending is not None or queue or t < pause_until:
         if t > MAX_CYCLES:
             raise RuntimeError("sweep does not end within %d cycles" % MAX_CYCLES)
+
+        # PAUSE count. It starts in the cycle after the sequencer sees no bank
+        # open, no visit queued and no activate in flight, and the REFpb sees
+        # its cleared marks from the cycle after its start.
+        holding = resume_pass is not None and pending is not None and pending.pass_index >= resume_pass
+        if holding and count_end is not None and t >= count_end:
+            resume_pass = None
+            holding = False
+            count_end = None
+        waiting = holding or (pending is None and t < pause_until)
+        quiet = not queue and activate_phase == 0 and not any(lane.open) and t >= lane.quiet_from
+        if waiting and count_end is None and quiet:
+            count_end = t + pause_cycles + 2 if holding else pause_until
+            clear_at = t + 2
+            result.pause_counts.append((t + 1, count_end))
+        if t == clear_at:
+            lane.rule.pause_count(lane)
 
         # Column slot
         closed_now = None
@@ -303,7 +349,7 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
         if t >= PREA_CYCLES and activate_phase == 0:
             if lane.refresh_on and lane.outstanding(t) > 0:
                 refresh_pair = lane.rule.choose(lane, t)
-            if pending is not None:
+            if pending is not None and not holding:
                 queued_work = sum(visit.remaining for visit in queue)
                 act_ready = (len(queue) < QUEUE_VISITS and queued_work <= lookahead_limit(timing)
                              and not lane.open[pending.bank] and lane.bank_closed(pending.bank, t)
@@ -342,9 +388,11 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
         if command == "PRE":
             result.trace.append((t, "PRE", lane.bank_sid[precharge_bank], precharge_bank))
             lane.close(precharge_bank, lane.bank_sid[precharge_bank], t, t)
+            lane.quiet_from = max(lane.quiet_from, t + 1)
         if closed_now is not None:
             visit, precharge_cycle = closed_now
             lane.close(visit.bank, visit.sid, t, precharge_cycle)
+            lane.quiet_from = max(lane.quiet_from, t + 2)
 
         if command == "ACT":
             activate_phase -= 1
