@@ -23,7 +23,15 @@ grades and the functional constraints of both grades, with figures
 recomputed from the kit's Liberty. P1 to P7 came from the review of the
 spare-cell plan of release 2.1, given only the requirements and
 specification sections 6.3 and 6.5, with figures recomputed from the kit's
-LEF and Liberty.
+LEF and Liberty. E1 to E10 came from the review of release 2.2's change
+before it was signed off, given only the requirements, interface sections 4.2
+to 4.4 and 5.1, specification sections 2.5, 6.5 and 6.5.1 and integration
+notes section 7, with the kit's LEF and Liberty. It worked a PAUSE in each
+cycle of a visit's closing, a PAUSE at the sweep limit, PAUSE then END, a
+core reset during a PAUSE, a refresh falling due while a visit is queued and
+the 79-interval run of row W2 through the text, with a cycle model and a
+path estimate of its own. E11 came from the reference model while the rule
+of release 2.2 was added to it.
 
 
 1 Findings
@@ -353,11 +361,14 @@ testbench run.
        sweep resumes at the limit, where a REFpb may go to a pair that it
        opens next.
      - minor
-     - None in the block, whose RTL is frozen by the ECO; the lateness
-       bound holds. The interface states the behaviour, and the README lists
-       it. The review's fix, every closed bank index released while no visit
-       is open or queued, is left for a later change.
-     - model test test_review_pause (RowSlotTest)
+     - Fixed in release 2.2, a metal-only change of release 2.1's layout: a
+       PAUSE count clears the marks of activation, so every closed bank
+       index is released while the sweep stands still, and refreshes during
+       the count go by the bound of interface section 4.2 (specification,
+       section 6.5.1). Release 2.1 keeps the behaviour.
+     - model tests test_review_pause and test_release_2_2_short_run; the
+       testbench's long-PAUSE case at both grades, which release 2.1's RTL
+       fails (make eco-pause-2-1, run 24)
    * - W4
      - The throughput condition measured the closing from the last access.
        A write then a read per address over 8 banks and 38 columns meets it
@@ -488,8 +499,13 @@ testbench run.
        the same kit as now with its logic cells in LVT at 3.7 ps, below the
        4.7 ps that the release must keep (run 23). Both were taken back.
        Specification section 6.5 states the load limit of a change built
-       from the kit.
-     - open; run 23 records both trial layouts
+       from the kit. Release 2.2 then built the fix of row W3 with no gate
+       for each bank index: the marks' gates already share the reset-or-PREA
+       clear, so six spares of two kits 88 um apart add the PAUSE term to
+       it. Its worst path through the spares meets 769 ps at SS by 233.1 ps
+       (clock report, run 24), and the write windows keep 4.9 ps at SS and
+       7.3 ps at FF.
+     - closed for this change (run 24); run 23 records both trial layouts
    * - P2
      - Every spare and tie net carries dont_touch, so a change cannot
        disconnect a spare's input from its tie net (ODB-0370, ODB-0372).
@@ -537,3 +553,121 @@ testbench run.
      - The hold multiplexer is one of the kit's two AO22 (specification,
        section 6.5).
      - text only
+   * - E1
+     - The range 64*REFI_PB >= tRFC + 3 does not bound the outstanding
+       count. At REFI_PB = 15 and tRFC = 957, which the text gave as inside
+       it, a long PAUSE entered with 48 refreshes outstanding grew to 581
+       outstanding after 200,000 cycles in the review's model, because the
+       four REFpb of a bank index can spread over 48 cycles and each
+       restarts tRFC.
+     - serious
+     - The range is now tRFC <= 16*REFI_PB (interface, section 4.2, and row
+       E11), which leaves these values out, and the sentence on 48
+       outstanding is gone. The block does not check the range.
+     - model tests test_review_range and test_review_refresh_lockout; the
+       growth from 48 outstanding was not rerun in the reference model,
+       whose lap at these values never ends
+   * - E2
+     - The PAUSE count was not defined to the cycle: whether a PAUSE of 0
+       clears the marks, when refresh stops after a final PAUSE, and whether
+       the fetch state that the spare gates decode covers exactly the count.
+     - serious
+     - Interface section 5.1 now gives the count of N as N + 1 cycles, one
+       for a PAUSE of 0, with no command but REFpb during it. Specification
+       section 6.5.1 says that the decoded state holds for exactly those
+       cycles. The stop after a final PAUSE follows the stop rule of
+       interface section 4.2.
+     - model test test_release_2_2_resume_after_pause (PAUSE of 0); the
+       testbench's long-PAUSE case (run 24); equivalence of the changed
+       layout with the patched RTL (sign-off, run 24)
+   * - E3
+     - With tRP + tWR of 3 or less the drain bound c = s + tRP + tWR - 3
+       lies at or before s, but the marks read cleared only from s + 1, so
+       the first REFpbs of the count go one or two cycles after the bound.
+     - serious
+     - c is now the later of s + 1 and s + tRP + tWR - 3, and the bound
+       holds while the count lasts (interface, section 4.2).
+     - model test test_review_drain_start, seen to fail with the old bound
+   * - E4
+     - A PAUSE count sends the outstanding refreshes in consecutive cycles,
+       and the timing rules keep no spacing between two REFpbs. HBM3 stacks
+       may need one. The review did not read the standard, and neither did
+       the project.
+     - serious
+     - None in the block, in either release: release 2.1 already sent
+       REFpbs back to back at the limit. Interface section 4.3 and the
+       integration notes, section 7, now state that no spacing is kept.
+     - text only; open
+   * - E5
+     - The hand-over of refresh to the die's controller had no wait after
+       the block's last REFpb, no rule for a core reset during a run, and no
+       age of the pairs at STATUS.done.
+     - serious
+     - The integration notes, section 7, now ask for a wait of tRFC after
+       STATUS.done and after a core reset that cut a run short, give the
+       age of the pairs after a full run, and ask the controller to take
+       every pair as last refreshed at the start of a shorter run. The
+       block's own next run is safe, because its self-test of about 2,560
+       cycles comes before the first PREA and the largest tRFC is 1,023.
+     - text only
+   * - E6
+     - Release 2.2 changes the netlist, the parasitics, the timing views
+       and the capture values of the 16 scanned marks, while its ID reads
+       as release 2.1's. Scan patterns made for release 2.1 fail on it.
+     - serious
+     - The integration notes, section 7.1, now list the views that change
+       and those that stay, the mask layers that differ, and that scan
+       patterns must be made again from release 2.2's netlist. The ID
+       stays, because the change is kept to row W3. A revision that the
+       controller can read is left open.
+     - make eco-layers and make abstract-compare (run 24); ID open
+   * - E7
+     - The loss of the first lap now follows every PAUSE: the pass of
+       pc_gbps after a PAUSE of 0 runs at 153.1 Gb/s against 162.0 in
+       release 2.1. The review suggested adding the PAUSE term to the
+       limit's release instead, which keeps the marks.
+     - serious
+     - Not taken: that term comes from a register whose paths kept only 43
+       to 61 ps at SS, and the spare gates take about 55 to 75 ps.
+       Specification section 2.5 gives the loss and the reason. The sweeps
+       of the throughput goals run without a PAUSE and keep their rate.
+     - model test test_release_2_2_resume_after_pause; the bench's
+       throughput goals at both grades (run 24)
+   * - E8
+     - Interface section 4.2 called a released bank index one that the
+       sweep has just left, and then released those ahead of the next sweep.
+       It also read as if the general lateness bound did not hold during a
+       PAUSE count.
+     - minor
+     - Text corrected: the released term names all three cases, and the
+       general bound holds during the count too.
+     - text only
+   * - E9
+     - The integration notes said that a run refreshes every pair only when
+       it lasts 87*REFI_PB + W cycles, which their own table of shorter runs
+       contradicts, and their PAUSE paragraph held for release 2.1 only.
+     - minor
+     - Text corrected: a run that long is sure to refresh every pair, and
+       the PAUSE paragraph names release 2.1.
+     - text only
+   * - E10
+     - Section 6.5 put 6 fF at a few um of wire (it is about 30 um), gave
+       the tie split in an order that is not the table's and a kit count
+       that is rounded, called the loads of the two NOR2 halves, and
+       reported one path through the spares only.
+     - minor
+     - Text corrected. The clock report now gives the worst setup and hold
+       path through the used spares at SS and FF at both grades.
+     - make clock-report (run 24)
+   * - E11
+     - A single-read lap at REFI_PB = 30 and tRFC = 600, inside the old
+       range, never ends in either release: the four REFpb of the bank index
+       that the sweep waits for keep coming less than tRFC apart. The
+       reference model stops for good above tRFC = 16*REFI_PB at several
+       values (34 and 612, 15 and 300).
+     - serious
+     - The range is now tRFC <= 16*REFI_PB (interface, section 4.2), inside
+       which every lap of the model finished. It rests on model runs, not on
+       a proof, and the block does not check it. Both grades use about
+       2.6*REFI_PB. The RTL was not run at these values.
+     - model test test_review_refresh_lockout; open

@@ -722,21 +722,39 @@ stops when the program has reached END, or the run has stopped early, and
 every bank is closed. Refreshes still outstanding then are not sent. The
 die's memory controller must therefore refresh the stack between runs. The
 block's refresh has stopped by the time STATUS.done is set (interface,
-section 3), which is when the controller can take over. REFI_PB = 0 turns the
-block's refresh off.
+section 3), which is when the controller can take over. Its last REFpb can
+come within tRFC of STATUS.done, so the controller waits tRFC, at the run's
+value, after STATUS.done before it activates or refreshes a bank. The same
+wait applies after a core reset that cut a run short. The block's own next
+run meets no such REFpb, because its self-test takes about 2,560 cycles
+before the first PREA, more than the largest tRFC of 1,023. REFI_PB = 0
+turns the block's refresh off.
 
-A run refreshes every pair only when it lasts at least 87 x REFI_PB + W
-cycles from its first PREA (interface, section 4.2). For a single-read
+The refresh order follows the sweep, so the controller cannot tell which
+pairs a run refreshed. After a run that was cut short or did not last as long
+as given below, it must take every pair as last refreshed when the run
+started. After a full run, no pair's last refresh lies further back than the
+gap of interface section 4.2, below 128 x REFI_PB plus the lateness bound.
+
+A run is sure to refresh every pair when it lasts at least 87 x REFI_PB + W
+cycles from its first PREA (interface, section 4.2). Shorter runs can refresh
+every pair too (section 7.1), but the controller cannot count on it. For a single-read
 element that is 6,753 cycles at 1.125 GHz with the reset values (W = 837) and
 7,830 cycles at 1.3 GHz with the values of section 6 (W = 957), 6.0 us at
 either grade (specification, section 10.6). The controller must make up the
 pairs that a shorter run leaves out, and must hand over a stack in which
 every pair can wait that long for its next refresh.
 
-A PAUSE lets the outstanding refreshes climb to the limit of 24, so that they
-go about 23 x REFI_PB cycles after they fall due, 1,564 cycles at 1.125 GHz
-and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the same bound
-(Runnel-MBIST design review, row W3).
+In release 2.1 a PAUSE lets the outstanding refreshes climb to the limit of
+24, so that they go about 23 x REFI_PB cycles after they fall due, 1,564 cycles at 1.125 GHz
+and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the lateness bound of interface section
+4.2 (Runnel-MBIST design review, row W3).
+
+The block sends a REFpb in any cycle of the row slot, so REFpbs to different
+banks can follow in consecutive cycles, as when a PAUSE count of release 2.2
+or the limit of release 2.1 sends the outstanding ones. The block keeps no
+spacing between two REFpbs (interface, section 4.3), and a stack that needs
+one is not served by either release (Runnel-MBIST design review, row E4).
 
 7.1 Release 2.2
 ---------------
@@ -746,6 +764,18 @@ fix design review row W3. It keeps release 2.1's abstract and pin order, and
 its ID register reads the same (interface, section 9.1), so software cannot
 tell the two releases apart from the block. A controller that serves dies of
 both releases must follow release 2.1 unless it knows which one it has.
+
+The two GDS files hold the same placed cells and differ only in the shapes of
+M1 to M7 and V1 to V6, measured layer by layer by ``make eco-layers`` (run
+24). The new nets run on M2 to M4. The three tie nets that gave up spare
+inputs and the two old nets that gave up loads to the change were routed
+again, which moved some of their segments on M1 to M7. V7, M8, V8 and M9, the base layers and the pin shapes are as in
+release 2.1, so the change needs new masks for M1 to M7 and V1 to V6. The
+hand-off set is made again for release 2.2 at both grades. Its LEF abstract
+and pin order equal release 2.1's byte for byte (``make abstract-compare``),
+while the netlists, SPEF, Liberty models and GDS change. The 16 marks now
+capture the PAUSE term, so scan patterns made from release 2.1's netlist
+fail on release 2.2 and must be made again from its own.
 
 The change is to refresh during a PAUSE. When the PAUSE count starts, every
 bank index is released (interface, section 4.2), so the refreshes that the

@@ -257,15 +257,17 @@ activate. A recent pair therefore stays barred for at least tRFC after its
 REFpb and, because each REFpb to its bank index restarts the tRFC count, at
 most 4*tRFC - 3 cycles after it.
 
-A released bank index is one that a sweep has just left. A column-fast sweep
-over B bank indexes returns to a bank index only after closing each of the
-others, so a refresh sent while the bank index is released is over before the
+A bank index is released when a sweep has just left it, or when it has not
+been activated since the PREA or, in release 2.2, since the latest PAUSE count
+started. A column-fast sweep over B bank indexes returns to a bank index only
+after closing each of the others, so a refresh sent while the bank index is released is over before the
 sweep opens it again when the sweep is long enough (section 5.4). Below the
 limit every refresh goes to a released bank index. At the limit the release is
 not needed, and a refresh can then go to a pair that the sweep opens next.
 
-A refresh is sent at most 23*REFI_PB + W cycles after it falls due, 1,564 + W
-at the reset value. The limit is reached at most 23 intervals after the
+In both releases, and with REFI_PB and tRFC in the range given at the end of
+this section, a refresh is sent at most 23*REFI_PB + W cycles after it falls
+due, 1,564 + W at the reset value. The limit is reached at most 23 intervals after the
 refresh falls due, and from then on a REFpb goes as soon as an owed pair is
 closed and not recent. An owed pair can be recent from the previous round,
 which ends at most 4*tRFC - 3 cycles after its REFpb, and its bank index can
@@ -307,9 +309,11 @@ of a run (section 5.4.1).
 A PAUSE count of release 2.2 first sends the refreshes that the sweep left
 outstanding and then sends each refresh when it falls due. The count starts
 at least two cycles after the last PRE and three after the last RDA or WRA,
-so every bank index is closed from cycle c = s + tRP + tWR - 3 on, where tWR
-covers the late precharge of a WRA and is taken as at least 1. From then on
-every owed pair that is not recent is eligible, and the row slot, which
+so every bank index is closed from cycle s + tRP + tWR - 3 on, where tWR
+covers the late precharge of a WRA and is taken as at least 1. The marks read
+cleared from cycle s + 1, so c is the later of s + 1 and s + tRP + tWR - 3.
+From cycle c on, and while the count lasts, every owed pair that is not
+recent is eligible, and the row slot, which
 carries no other command during the count, sends a REFpb in every cycle in
 which a refresh is outstanding. The j-th REFpb sent in cycle s or later
 therefore goes by cycle c + j - 1 or in the cycle in which its refresh falls
@@ -320,26 +324,29 @@ with no other refresh outstanding. This needs an owed pair that is not recent
 in each of those cycles. Every owed pair can be recent only after 64 REFpbs
 within 4*tRFC - 3 cycles, which cannot happen while fewer than 64 -
 ceil((4*tRFC - 3)/REFI_PB) refreshes are outstanding, 53 at the reset values
-and at the values of the 1.3 GHz grade. At REFI_PB = 15 and tRFC = 957, which
-lie in the range below, it does happen, and 48 refreshes stay outstanding
-during a PAUSE in either release. Outside a PAUSE count both releases keep
-the bound of 23*REFI_PB + W.
+and at the values of the 1.3 GHz grade. The bound of 23*REFI_PB + W holds
+during the count as well, and the count's bound is the tighter one.
 
 A run of release 2.2 whose program ends with a PAUSE refreshes every pair
 when REFpb number 64 is sent within that count, which by the bound above is
 by cycle 64*REFI_PB or cycle c + 63 - S, whichever is later, with S the
 REFpbs sent before cycle s.
 
-A nonzero REFI_PB must be at least tRP + 3, and 64*REFI_PB must be at least
-tRFC + 3. The first bound lets the first refresh go when it falls due, tRP
-after the last of the four PREA. The second lets a round take longer than the
-time for which its pairs stay recent: the four REFpb of one bank index in a
-round come at least one cycle apart, and each restarts the tRFC count of all
-four, so the pairs of a bank index stay recent for at least tRFC + 3 cycles
-after the first of them. With 64*REFI_PB of tRFC + 2 or less the outstanding
-count can grow without bound on an idle stack. Outside this range every timing
-rule is still kept, but refreshes fall behind their schedule, and with
-REFI_PB = 1 no row slot is left for activates.
+A nonzero REFI_PB must be at least tRP + 3, and tRFC must be at most
+16*REFI_PB. The first bound lets the first refresh go when it falls due, tRP
+after the last of the four PREA. The second keeps a bank index from staying
+recent for good: it takes four REFpb in a round of 64 intervals, 16 intervals
+apart on average, and each restarts the tRFC count of all four pairs. With
+tRFC above 16*REFI_PB the four can come less than tRFC apart round after
+round, and a sweep that waits for that bank index then stops (Runnel-MBIST
+design review, row E11). The reference model finished a single-read lap at
+tRFC = 16*REFI_PB for REFI_PB of 15, 30, 34 and 48, and stopped for good at
+REFI_PB = 34 with tRFC = 612 and at REFI_PB = 30 with tRFC = 600. The bound
+rests on those runs, not on a proof, and the block does not check it. The
+values of both grades lie far inside it, with tRFC at about 2.6*REFI_PB.
+Outside this range every timing rule is still kept, but refreshes can fall
+behind their schedule without bound, and with REFI_PB = 1 no row slot is left
+for activates.
 
 4.2.1 Release history
 ^^^^^^^^^^^^^^^^^^^^^
@@ -374,7 +381,9 @@ REFpb to ACT1 of that bank                          tRFC
 
 An RDA counts as the precharge of its bank in its own cycle and a WRA tWR cycles
 after its cycle. PRE precharges its bank in its own cycle, and PREA every bank
-of its SID, whether open or not. REFpb goes only to a closed bank.
+of its SID, whether open or not. REFpb goes only to a closed bank. No time is
+kept between two REFpbs to different banks, which can go in consecutive
+cycles.
 
 4.4 Row closing and row slot order
 ----------------------------------
@@ -474,7 +483,10 @@ PAUSE closes every bank and then waits the given number of cycles. The count
 of the wait starts in the cycle after the first one in which the PAUSE has
 been fetched, every access of the elements before it has been issued, no
 activate is in flight and no bank is open, a PRE closing its bank from the
-cycle after it and an RDA or WRA from the second cycle after it. Reads in
+cycle after it and an RDA or WRA from the second cycle after it. A count of N
+cycles lasts N + 1 cycles, from its first cycle s to s + N, so a PAUSE of 0
+has a count of one cycle. No command but REFpb goes during the count, and the
+next instruction is fetched in the cycle after it. Reads in
 flight keep returning and refresh continues. In release 2.2 the count releases
 every bank index for refresh, so the refreshes left outstanding by the sweep
 are sent at once and later ones when they fall due, and the element after the

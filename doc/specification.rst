@@ -223,7 +223,15 @@ cycles in which a ready ACT1 is barred) against 4,096 cycles (162.0 Gb/s,
 none barred) in release 2.1, and 4,335 cycles (153.1 Gb/s) after a PAUSE of 0
 cycles. At REFI_PB = 34 it takes 4,219 cycles, and at REFI_PB = 48 and at the
 values of the 1.3 GHz grade it loses no cycle. The first pass of a run is
-the same in both releases (interface, section 5.4.1).
+the same in both releases (interface, section 5.4.1). A program that puts a
+PAUSE between its elements pays this loss on the pass after each PAUSE.
+
+The PAUSE term could instead have joined the limit's release, making every
+closed pair eligible during a count while the marks keep their meaning, so
+that the pass after a PAUSE would lose nothing. That term reaches the
+release gates from the outstanding count's register, whose paths kept only
+43 to 61 ps at SS in release 2.1's layout, and the spare gates that it would
+add take about 55 to 75 ps, so the change clears the marks instead (run 24).
 
 Release 1.0 sent its refreshes in pair order instead, which let the refresh of
 an idle bank go just ahead of the sweep and held the sweep behind the refresh
@@ -589,12 +597,14 @@ tie low                     TIELOx1              2
 =========================== ==================== =====
 
 A kit takes 8.21 um of row, or 2.22 um2. Its inputs are tied low, the first
-ten logic cells through one tie cell (20 inputs) and the last ten through the
-other (25 inputs). Every output is left open. A logic one for a change comes
+ten logic cells of the kit as placed through one tie cell (20 inputs) and the
+last ten through the other (25 inputs). The order as placed is not the
+table's. Every output is left open. A logic one for a change comes
 from a spare inverter on a tie net.
 
 The spares amount to about 1% of the block's cells. Each control unit gets one
-kit for every 1,000 of its cells in the placed layout, and at least one, so
+kit for every 1,000 of its cells in the placed layout, rounded to the nearest
+whole kit, and at least one, so
 that every unit has spares within its own logic. The march sequencer, which
 holds the largest part of the control logic, gets the largest island. The
 units and their kits are given below.
@@ -630,7 +640,8 @@ about 10 um of the closing-age registers.
 
 The kit's x1 outputs set the limit of a change. An x1 RVT output reaches the
 kit's input slew limit of 320 ps near 22 fF, and a path of eight spare gates
-meets 769 ps at SS only while each connection stays near 6 fF, a few um. A
+meets 769 ps at SS only while each connection stays near 6 fF, which is
+about 30 um of wire at the platform's 0.17 fF/um. A
 change whose gates must come from kits farther apart takes its per-bank gates
 from the nearest kits and is timed at sign-off like any other change.
 
@@ -667,12 +678,15 @@ and needs no gate for each bank index. Six spares of the sequencer's kits
 are used, found by the change's script as the nearest free cells of each
 kind to the registers that they serve.
 
-The decode of the PAUSE count, state 4 of the three-bit fetch state, stands
+The decode of the PAUSE count, state 4 of the three-bit fetch state, which
+holds for exactly the N + 1 cycles of a count (interface, section 5.1), stands
 in the kit beside the fetch state register, and its INVx2 drives the result
 over about 88 um to the kit among the marks, which the closing-age
 registers surround. There two NOR2 form the inverted clear with the PAUSE
-term, each for one half of the gates that take it, and an INVx2 drives the
-true clear to the others. The cells used are listed below, with the
+term, one for five of the eleven gates that take it and one for the other
+six and an INVx2, which drives the true clear to the remaining five. These
+sixteen gates of the marks move to the new clear, and every other load of
+the reset-or-PREA clear keeps it. The cells used are listed below, with the
 distance of each from the centre of the registers that it serves.
 
 ==================== ============ ================================= ========== =====
@@ -689,9 +703,22 @@ spare_seq_7_invx2_1  INVx2        clear with the PAUSE term         2.3 um     5
 No cell is added, removed, moved or resized. The fourteen nets whose pins
 change are routed again, the new ones on M2 to M4. The clock tree, the scan
 chains and the write lanes' nets are untouched, and the spares used keep
-dont_touch, as do their tie nets. The slowest path through the spares, from
-the fetch state register through the decode and the clear to a mark, meets
-769 ps at SS with 219 ps to spare (run 24).
+dont_touch, as do their tie nets. The worst paths through the spares used,
+as ``make clock-report`` gives them on the changed layout, are listed below
+(run 24). The slowest goes from the fetch state register through the decode
+and the clear to a mark. The change needs no multicycle path.
+
+========= ====== ============== ==================================================
+Grade     Corner Setup, hold    Worst setup path
+========= ====== ============== ==================================================
+1.3 GHz   SS     +233.1, +256.3 fetch_state[2] to bank_used[10]
+1.3 GHz   FF     +472.4, +114.8 core reset pipeline to bank_used[10]
+1.125 GHz SS     +352.1, +256.3 fetch_state[2] to bank_used[10]
+1.125 GHz FF     +591.4, +114.8 core reset pipeline to bank_used[10]
+========= ====== ============== ==================================================
+
+The slack is in ps. Both worst hold paths run from fetch_state[1] to
+bank_used[3].
 
 
 7 Clock trees
@@ -1132,7 +1159,7 @@ tRAS + 2 and tRRD + 2 in 7 bits (at most 65), tWR + tRP in 7 bits (at most
 126), the activate lookahead max(tRCD, tRAS) + tRRD + 12 in 8 bits (at most
 138), the tRFC timers in 10 bits and the interval counter in 16 bits. The
 ranges of the interface document hold at 1.3 GHz: REFI_PB 79 is at least tRP
-+ 3 = 17, and 64 x 79 = 5,056 is at least tRFC + 3 = 211.
++ 3 = 17, and tRFC 208 is at most 16 x 79 = 1,264.
 
 The timings below have no field. The table says how the block keeps each at
 either grade.

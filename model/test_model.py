@@ -415,10 +415,11 @@ def most_outstanding_between(result, refi_pb, start, end):
 def pause_bound_misses(result, timing):
     """REFpbs of a PAUSE count sent later than the release 2.2 bound."""
     # REFpb number m, the j-th after the count's start s, goes by the later
-    # of its due cycle m*REFI_PB and s + tRP + tWR - 3 + j - 1.
+    # of its due cycle m*REFI_PB and c + j - 1, where c is the later of
+    # s + 1 and s + tRP + tWR - 3 (tWR at least 1).
     misses = []
     for start, end in result.pause_counts:
-        closed = start + timing.rp + timing.wr - 3
+        closed = max(start + 1, start + timing.rp + max(timing.wr, 1) - 3)
         before = sum(1 for cycle, _ in result.refreshes if cycle < start)
         number = before + 1
         while True:
@@ -582,6 +583,39 @@ class RowSlotTest(unittest.TestCase):
                                           pause_until=intervals * timing.refi_pb + extra)
                 figures.append(len({pair for _, pair in result.refreshes}))
             self.assertEqual(figures, [63, 64], rule)
+
+    def test_review_refresh_lockout(self):
+        # One single-read lap. A bank index takes four REFpb a round of 64
+        # intervals and each restarts tRFC for all four pairs, so with tRFC
+        # above 16*REFI_PB it can stay recent for good and the lap never ends,
+        # in both releases, inside the old range 64*REFI_PB >= tRFC + 3.
+        element = sweep("pc_gbps").element
+        lap = make_address(0, 15, 0, 63)
+        for rule in (rowslot.RULE_11, rowslot.RULE_22):
+            ending = [Timing(), GRADE_1300, Timing(refi_pb=34, rfc=600)]
+            ending += [Timing(refi_pb=refi, rfc=16 * refi) for refi in (15, 30, 34, 48)]
+            for timing in ending:
+                result = rowslot.simulate(element, timing, 0, lap, passes=1, rule=rule, max_cycles=200000)
+                self.assertLess(result.last_cycle, 10000, (rule, timing))
+            for timing in (Timing(refi_pb=30, rfc=600), Timing(refi_pb=15, rfc=300), Timing(refi_pb=34, rfc=612)):
+                self.assertGreaterEqual(64 * timing.refi_pb, timing.rfc + 3)
+                with self.assertRaises(RuntimeError, msg=(rule, timing)):
+                    rowslot.simulate(element, timing, 0, lap, passes=1, rule=rule, max_cycles=200000)
+
+    def test_review_drain_start(self):
+        # With tRP + tWR of 3 or less, s + tRP + tWR - 3 lies before the
+        # cycle s + 1 from which the marks read cleared, and the first
+        # REFpbs of the count go a cycle or two after that bound.
+        element = sweep("pc_gbps").element
+        lap = make_address(0, 15, 0, 63)
+        for timing in (Timing(refi_pb=30, rfc=480, rp=1, wr=1), Timing(refi_pb=15, rfc=240, rp=2, wr=1)):
+            result = rowslot.simulate(element, timing, 0, lap, passes=1, rule=rowslot.RULE_22, pause_until=30000)
+            self.assertGreater(catch_up(result, timing)[1], 0, timing)
+            self.assertEqual(pause_bound_misses(result, timing), [], timing)
+            start = result.pause_counts[0][0]
+            before = catch_up(result, timing)[0]
+            first = result.refreshes[before][0]
+            self.assertGreater(first, start + timing.rp + timing.wr - 3, timing)
 
     def test_review_pause(self):
         timing = Timing()

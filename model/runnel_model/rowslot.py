@@ -258,7 +258,7 @@ def lookahead_limit(timing):
 
 
 def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None, pause_until=0,
-             pause_after=None, pause_cycles=0):
+             pause_after=None, pause_cycles=0, max_cycles=MAX_CYCLES):
     """Run one element over its box and measure the steady window."""
     # With pause_until the lane stays idle after the sweep, as in a PAUSE, and
     # keeps closing banks and sending refreshes up to that cycle.
@@ -290,8 +290,8 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
     t = 0
 
     while pending is not None or queue or t < pause_until:
-        if t > MAX_CYCLES:
-            raise RuntimeError("sweep does not end within %d cycles" % MAX_CYCLES)
+        if t > max_cycles:
+            raise RuntimeError("sweep does not end within %d cycles" % max_cycles)
 
         # PAUSE count. It starts in the cycle after the sequencer sees no bank
         # open, no visit queued and no activate in flight, and the REFpb sees
