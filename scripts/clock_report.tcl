@@ -402,6 +402,47 @@ foreach row $read_rows {
 close $report
 
 # ----------------------------------------------------------------------------
+# Paths through named cells
+# ----------------------------------------------------------------------------
+
+# A metal-only change names the spare cells that it used, and their worst
+# setup and hold paths are reported here.
+set through_names {}
+if {[info exists ::env(THROUGH_INSTANCES)]} { set through_names $::env(THROUGH_INSTANCES) }
+if {[llength $through_names]} {
+  set through_cells {}
+  foreach name $through_names {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell]} { lappend through_cells $cell }
+  }
+  if {[llength $through_cells] != [llength $through_names]} {
+    miss "through cells: [llength $through_cells] of [llength $through_names] found"
+  }
+  set through_pins [get_pins -quiet -of_objects $through_cells -filter "direction == output"]
+  foreach {check delay} [expr {[llength $through_pins] ? {setup max hold min} : {}}] {
+    set paths [find_timing_paths -through $through_pins -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      miss "through cells: no $check path"
+      continue
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    set slack [get_property $worst slack]
+    puts [format "Through: %s %s worst slack %+.1f ps, %s to %s" $corner $check $slack \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    if {$slack < 0} { miss "through cells: $check slack [format %+.1f $slack] ps" }
+  }
+}
+if {[llength $through_names] && [llength $through_pins]} {
+  report_checks -through $through_pins -path_delay max -format full_clock_expanded -fields {fanout cap} \
+    > [file join $report_dir through_${corner}_setup.rpt]
+  report_checks -through $through_pins -path_delay min -format full_clock_expanded -fields {fanout cap} \
+    > [file join $report_dir through_${corner}_hold.rpt]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

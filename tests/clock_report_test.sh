@@ -20,12 +20,13 @@ source "$(dirname "$0")/expect_failure.sh"
 # paths.
 log=$REPORT_DIR/tightened.log
 SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=50 WRITE_WINDOW_PS=28 READ_WINDOW_PS=1000 \
-  $CLOCK_REPORT > "$log" 2>&1
+  THROUGH_INSTANCES=spare_missing_0 $CLOCK_REPORT > "$log" 2>&1
 expect_failure "tightened limits" $? "$log" \
   "^Miss: SS clk_core skew" "^Miss: SS clk_core insertion" \
   "^Miss: SS rclk0 skew" "^Miss: SS rclk1 insertion" \
   "^Miss: SS write lane 0:" "^Miss: SS write lane 1:" \
   "^Miss: SS read lane 0: .* holds" "^Miss: SS read lane 1: .* sets up" \
+  "^Miss: SS through cells: 0 of 1 found" \
   "^Clock report: SS [0-9]* misses"
 
 # ----------------------------------------------------------------------------
