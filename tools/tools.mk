@@ -90,3 +90,14 @@ SIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
 
 # $(call gate_simulation,FILE_LIST,TOP,LOG,MORE_FILES)
 gate_simulation = $(SIM) -f $(1) $(4) --top $(2) $(SIM_OPTIONS) > $(3) 2>&1
+
+# ----------------------------------------------------------------------------
+# Testbench simulation
+# ----------------------------------------------------------------------------
+
+# The testbench runs on RTL in four states, from the root of the repository,
+# with the threads and seed of the gate-level runs.
+BENCH_SIM_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+
+# $(call bench_simulation,FILE_LIST,TOP,LOG,MORE_FILES)
+bench_simulation = $(SIM) -f $(1) $(4) --top $(2) $(BENCH_SIM_OPTIONS) > $(3) 2>&1
