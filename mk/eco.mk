@@ -72,6 +72,76 @@ $(ECO_DIR)/grade_1125/design.json: $(ECO_DIR)/design.json scripts/design_grade.p
 	python3 scripts/design_grade.py $< 0.888 constraints/func_1125.sdc $@
 
 # ----------------------------------------------------------------------------
+# The PAUSE case on release 2.1's RTL
+# ----------------------------------------------------------------------------
+
+# The patched testbench runs the sweeps run, which holds the PAUSE case, on
+# the released RTL at each grade. Release 2.1 sends the refreshes of a PAUSE
+# count about 23 intervals late (design review row W3), so the run must fail
+# in both lanes on the bound of the count, by 22 to 24 intervals. Every other
+# failure line must come from the same count: a single refresh over the
+# bound, or the channel model's refresh order, which release 2.1 breaks in
+# that count. A pass, a crash, the watchdog or any other failure fails the
+# target.
+ECO_PAUSE_DIR     := $(ECO_DIR)/pause_2_1
+ECO_PAUSE_RTL     := rtl
+ECO_PAUSE_RUN     := +test=sweeps
+ECO_PAUSE_PERIODS := 0.769 0.888
+ECO_BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define ECO_PAUSE_VERDICT
+/\[sweeps\] PAUSE of 80 refresh intervals/ { inside = 1 }
+/BENCH PASS/ { passed = 1 }
+/BENCH FAIL: [0-9]+ errors$$/ { closed = 1; next }
+/BENCH FAIL/ {
+  if (inside && /lane [01]: [0-9]+ of [0-9]+ refreshes of the PAUSE count over the bound, worst [0-9.]+ intervals/) {
+    match($$0, /worst [0-9.]+ intervals/)
+    split(substr($$0, RSTART, RLENGTH), words, " ")
+    lanes++
+    lateness = lateness " " words[2]
+    if (words[2] + 0 < 22 || words[2] + 0 > 24) {
+      wrong++
+      print "eco: " period " ns, a lateness other than about 23 intervals: " $$0
+    }
+  } else if (inside && (/PAUSE refresh [0-9]+ over the bound/ ||
+                        /HBM model: refresh [0-9]+ to sid [0-3] bank [0-9]+ while pair [0-9]+ was eligible$$/ ||
+                        /HBM model: at .* not sent in a free row slot with sid [0-3] bank [0-9]+ eligible \(idle\)$$/)) {
+    same++
+  } else if (++wrong <= 10) {
+    print "eco: " period " ns, a failure other than the PAUSE bound: " $$0
+  }
+}
+END {
+  if (passed || status == 0) {
+    print "eco: " period " ns, the run passed, where release 2.1's RTL must fail the PAUSE case"
+    exit 1
+  }
+  if (!closed) {
+    print "eco: " period " ns, the run ended without the testbench's verdict (exit " status ")"
+    exit 1
+  }
+  if (lanes != 2) {
+    print "eco: " period " ns, " lanes + 0 " lanes over the PAUSE bound, 2 expected"
+    exit 1
+  }
+  if (wrong)
+    exit 1
+  print "eco: " period " ns, over the PAUSE bound by" lateness " intervals in lanes 0 and 1, " same " more lines from the same count"
+}
+endef
+export ECO_PAUSE_VERDICT
+
+eco-pause-2-1: $(ECO_DIR)/rtl.done
+	@rm -rf $(ECO_PAUSE_DIR) && mkdir -p $(ECO_PAUSE_DIR)
+	@sed 's,^tb/,$(ECO_DIR)/tb/,; s,^rtl/,$(ECO_PAUSE_RTL)/,' $(ECO_DIR)/tb/tb.f > $(ECO_PAUSE_DIR)/bench.f
+	@for period in $(ECO_PAUSE_PERIODS); do \
+	  log=$(ECO_PAUSE_DIR)/sweeps_$$period.log; \
+	  echo "eco: $(ECO_PAUSE_RUN) on $(ECO_PAUSE_RTL)/ at $$period ns, $$log"; \
+	  $(call bench_simulation,$(ECO_PAUSE_DIR)/bench.f,runnel_mbist_tb,$$log,$(ECO_BENCH_CELLS) $(ECO_PAUSE_RUN) +period_ns=$$period); \
+	  awk -v status=$$? -v period=$$period "$$ECO_PAUSE_VERDICT" $$log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Synthesis of the patched copy, with the release's settings
 # ----------------------------------------------------------------------------
 
