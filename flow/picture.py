@@ -65,6 +65,7 @@ for instance in top.each_inst():
         if instance.property("NAME") in used:
             top.shapes(markers["USED"]).insert(instance.bbox(outline).enlarged(int(round(2.0 / layout.dbu))))
             found_used.add(instance.property("NAME"))
+            counts["USED"] += 1
         continue
     else:
         kind = "CELLS"
