@@ -192,7 +192,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
 
-eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_DIR)/rtl.done
+eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_DIR)/rtl.done $(ECO_SYNTH)/$(TOP).v
 	@rm -rf $(ECO_EQUIVALENCE_DIR) && mkdir -p $(ECO_EQUIVALENCE_DIR)/in
 	$(call equivalence_reference,$(ECO_EQUIVALENCE_DIR)/in/ref.v) > $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1
 	$(call equivalence_job,$(ECO_EQUIVALENCE_DIR),$(ECO_RESULTS)/6_final.v)
@@ -200,7 +200,8 @@ eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_DIR)/rtl.done
 	  || { tail -5 $(abspath $(ECO_EQUIVALENCE_DIR))/equivalence.log; exit 1; }
 	@tail -3 $(ECO_EQUIVALENCE_DIR)/equivalence.log
 
-eco-equivalence: RTL := $(ECO_RTL)
+eco-equivalence: RTL       := $(ECO_RTL)
+eco-equivalence: SYNTH_DIR := $(ECO_SYNTH)
 
 # ----------------------------------------------------------------------------
 # Layers that the change leaves as they were
