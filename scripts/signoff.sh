@@ -40,7 +40,7 @@ step signoff-1125 whole_signoff runnel_mbist
 # patched RTL's synthesis, the PAUSE case that release 2.1 fails, the own
 # checks on the changed layout, its layers and abstract, and the sign-off
 # command at each grade
-step eco-gds make --no-print-directory eco-gds eco-synth
+step eco-gds make --no-print-directory eco-rtl eco-gds eco-synth
 step pause-2.1 make --no-print-directory eco-pause-2-1
 for target in $ECO_OWN_CHECKS; do
   step "$target (2.2)" make --no-print-directory CHECK_VARIANT=pause "$target"
