@@ -40,6 +40,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 21  release 2.0, make signoff, clean  58,549 +0.9     0        +4.8  1        0   13,573     21_release_2_0.rst
 22  write windows, sized in place     --     +4.9     --       --    --       0   --         22_write_window_in_place.rst
 23  release 2.1, make signoff, clean  59,041 +4.9     0        +5.0  5        0   13,628     23_release_2_1.rst
+24  release 2.2, metal-only ECO       59,041 +4.9     0        +5.0  --       0   13,628     24_release_2_2.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -57,4 +58,6 @@ Run 21 gives release 2.0's sign-off at 769 ps in the same way; its register
 paths are in its record. Run 22 gives the ECO stage's least write-window
 margin on release 2.0's routed database after its change (SS setup). Run
 23 gives release 2.1's sign-off in the same way as run 21, with the spare
-cells counted among the cells.
+cells counted among the cells. Run 24 gives release 2.2's sign-off at 769 ps
+on the changed layout in the same way; the change ran no global routing
+over the whole block, so it has no overflow figure.

@@ -10,19 +10,100 @@ repairs to the die's fuse controller. It is one flat hardened block,
 die. Release 2.1 is one layout for two speed grades, signed off at both: the
 PHY at 5.2 Gb/s per pin, with the core, read and write clocks at 1.3 GHz
 (187.2 Gb/s per pseudo-channel), and at 4.5 Gb/s with the clocks at
-1.125 GHz (162 Gb/s). The specification is `doc/specification.rst` (section
+1.125 GHz (162 Gb/s). Release 2.2 changes that layout in the metal layers
+alone, to fix the refresh during a PAUSE. The specification is `doc/specification.rst` (section
 10 for the grades), the ports and registers are in `doc/interface.rst`, and
 the die integrator's notes are in `doc/integration.rst`.
 
 <a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
 The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
-layout of release 2.1, as `make gds` builds it: logic cells in gray, the read
+layout of release 2.2, as `make eco-gds` builds it: logic cells in gray, the read
 capture flops in blue near the west edge (lane 0 south, lane 1 north), the
 seven SRAM macros framed in red (each lane's two log macros and repair map in
 columns, the program store by the east-edge pins), the TSV keep-out framed in
-yellow at mid-height, the 25 kits of spare cells framed in magenta, and the
-routing of M2 to M7 in light colors beneath.
+yellow at mid-height, the 25 kits of spare cells framed in magenta, the six
+spares that release 2.2 used framed in green (kit 3 beside the fetch state
+register at mid-height, kit 7 among the closing-age registers further north),
+and the routing of M2 to M7 in light colors beneath.
+
+## Release 2.2
+
+Release 2.2 fixes design review row W3 as a metal-only change of release
+2.1's routed layout. In release 2.1 no bank index closes during a PAUSE, so
+refreshes go about 23 intervals late. In release 2.2 a PAUSE count clears
+the activated mark of every bank index, so the refreshes that the sweep
+left outstanding go one per cycle once the last precharge is over and every
+later one goes when it falls due (interface, section 4.2). Six spare cells
+of two kits of the march sequencer carry the change (specification, section
+6.5.1), no cell is added, removed, moved or resized, and fourteen nets are
+routed again. Its worst path through the spares meets 769 ps at SS by
+233.1 ps, so row P1 is closed for this change. The write windows keep
+release 2.1's 4.9 ps at SS and 7.3 ps at FF. `rtl/` and `tb/` stay as
+released: make applies `eco/march_sequencer.patch` and
+`eco/testbench.patch` to a copy in `build/eco/`, and `make eco-gds` runs the
+change (`flow/eco_spares.tcl`) on release 2.1's final database. The
+sign-off configurations are `signoff/runnel_mbist_pause_1300.toml` and
+`signoff/runnel_mbist_pause.toml`, each with the grade's locked limits, a
+frozen table against release 2.1's routed layout and goals of no cell
+changed and at most 15 nets routed again. The abstract and pin order equal
+release 2.1's byte for byte. The GDS differs in M1 to M7 and V1 to V6, and
+scan patterns must be made again (integration notes, section 7.1).
+
+The testbench patch adds to the sweeps run a PAUSE of 80 refresh intervals
+whose every REFpb is held to release 2.2's bound at both grades. On release
+2.1's RTL the same case misses that bound by 23.00 intervals in both lanes,
+which `make eco-pause-2-1` requires. The review of the change gave design
+review rows E1 to E11. They narrowed the range of tRFC to at most
+16*REFI_PB, defined the PAUSE count to the cycle and added the refresh
+hand-over rules to the integration notes. E4 (no spacing between REFpbs),
+E6 (no readable revision) and E11 (a lap that never ends above the range,
+which the block does not check) stay open.
+
+Its figures come from run 24 (`runs/24_release_2_2.rst`): `make signoff`
+on a clean clone of commit `bfee2bf`, with an empty HOME, `SIGNOFF_RECORD=1`
+and `SIGNOFF_JOBS=14`, in 2 h 59 min, `signoff: 24 passed, 1 failed`. It
+rebuilt release 2.1 from RTL and gave **SIGNOFF PASS** at 1.3 GHz and at
+1.125 GHz (28 checks each, figures as recorded in run 23), then release
+2.2's own checks, all passing, and **SIGNOFF PASS** for release 2.2 at
+1.3 GHz (`signoff/runnel_mbist_pause_1300.toml`, 29 checks, the frozen
+table and goals included). Its last step, release 2.2 at 1.125 GHz, failed
+in its first second because the step list did not write that grade's
+design description; the list is fixed (commit `33dc9b0`). On the same
+build, after `make eco-rtl`, that configuration gave **SIGNOFF PASS** (29
+checks) when run by hand with `--record`. No single uninterrupted `make signoff`
+passed all four configurations.
+
+The release bars (`signoff run ... --release`), run one after the other on
+that build, gave **SIGNOFF PASS** for release 2.2 at 1.3 GHz (30 checks, the
+recorded figures 35 of 35, nothing open); the release run at 1.125 GHz had
+not ended at this commit.
+`drc` with `--seed 2` and `--seed 3` ran on the changed GDS (its DEF equal
+to run 24's), 56 of the 276 windows each, and found no violation.
+
+### Targets and measured figures of release 2.2
+
+The table gives what release 2.2 adds or changes, with the figures of run
+24. Every other target and figure of release 2.1 below holds for release
+2.2 as measured again there.
+
+| Target | Limit | 1.3 GHz (769 ps) | 1.125 GHz (888 ps) | Source |
+|---|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0 | 0 | sign-off goals |
+| Nets routed again | at most 15 | 14 | 14 | sign-off goals |
+| Frozen against release 2.1 | base layers, pins, pin order, outline, clock tree, V7 to M9 | unchanged | unchanged | sign-off frozen |
+| Worst path through the spares | no negative slack | +233.1 ps setup SS, +114.8 ps hold FF | +352.1 ps setup SS, +114.8 ps hold FF | make clock-report |
+| Write windows | 4.9 ps SS, 7.3 ps FF within 0.1 ps | 4.9 ps SS, 7.3 ps FF | the same windows | make clock-report |
+| PAUSE refreshes, release 2.2 bound | every REFpb of the count | 97 of 97 within, latest 1,291 cycles after due | 95 of 95 within, latest 1,002 cycles | bench |
+| The same case on release 2.1's RTL | must miss by about 23 intervals | 93 of 97 over, 1,817 cycles (23.00 intervals) | 91 of 95 over, 1,564 cycles (23.00 intervals) | make eco-pause-2-1 |
+| Abstract and pin order | equal to release 2.1's | equal byte for byte | the same files | make abstract-compare |
+| Changed mask layers | metal and via only | M1 to M7, V1 to V6 (13 of 37 GDS layers) | the same GDS | make eco-layers |
+| Sign-off, release 2.2 | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks (run by hand, see above) | sign-off |
+| Bench runs, coverage, mutants | 12 pass; 90%; 85% of 30, 70% of 20 | 12 pass, 18 of 18 items; 99.3% lines, 98.3% branches; 29 of 30, 20 of 20 (survivor 21) | 12 pass, 18 of 18 items; 99.3% lines, 98.3% branches; 29 of 30, 20 of 20 (survivor 21) | sign-off |
+| Setup, hold, power | no negative slack | +4.9 ps, +5.0 ps (write windows), 57.8 mW, as release 2.1 | +4.9 ps, +5.0 ps (write windows), 50.2 mW, as release 2.1 | sign-off |
+| DRC, LVS | no violation | 0 in three draws of 56 windows; LVS clean | the same GDS | sign-off |
+| Scan chains, reset | 8 chains; no unknown control output | pass, 5,999 shift cycles; pass | the same netlist | make scan-shift, make reset-x |
+| Hand-off views | complete set per grade | 18 files, every check passes, manifest of release 2.2 | 18 files, every check passes | make views |
 
 ## Release 2.1
 
@@ -296,7 +377,11 @@ grades and the shift mode; synthesis, floorplan in the die's slot, placement
 with scan chains and spare cells, clock trees, routing to M7, the ECO stage
 with in-place window sizing, fill and GDS at 769 ps; equivalence; the whole
 sign-off at both grades; the project's own checks and the hand-off set at
-both grades; formal verdicts of mutant survivors 8 and 21.
+both grades; formal verdicts of mutant survivors 8 and 21. Release 2.2: the
+fix of design review row W3 in the RTL patch, the testbench patch with its
+PAUSE case and the case on release 2.1's RTL, the metal-only change on six
+spare cells at 769 ps (row P1 closed for it), its sign-off configurations,
+and the review of the change, rows E1 to E11, with the texts it changed.
 
 Open, not met or not measured:
 
@@ -309,11 +394,10 @@ Open, not met or not measured:
   grades. It differs only in an APB log read answered during the self-test,
   whose data the interface leaves undefined; `make mutant-proof` proves the
   rest equal. Its trace is in run 23.
-- Design review row P1: the spare kit is RVT with no XNOR and no tie-high
-  cell, and a change whose gates come from kits tens of um apart may not
-  meet 769 ps. Two richer kits moved the write windows below 4.7 ps and were
-  taken back (run 23). The fix of row W3 must draw on the kits nearest the
-  closing-age registers.
+- Design review row P1 stays open for changes other than release 2.2's:
+  the spare kit is RVT with no XNOR and no tie-high cell, and a change that
+  needs gates for each bank index from kits tens of um apart may not meet
+  769 ps (run 23).
 - The testbench's device-time check exempts, by name, the fields that some
   directed cases program below the device on purpose (tb/README.rst); those
   fields keep their cycle checks only. At 769 ps the row-fast scenario's
@@ -323,9 +407,24 @@ Open, not met or not measured:
 - No metastability data exists in the kit, so the synchronizers' failure
   rate at 627 ps of resolution time is not derived; their flops are SLVT
   (row G5).
-- Refresh during PAUSE goes about 23 intervals late (review row W3), and the
-  first lap of a run loses throughput, as in release 1.1. The fix is planned
-  as a metal-only change using the spare cells.
+- Release 2.1 still sends refreshes about 23 intervals late during a PAUSE
+  (row W3); release 2.2 fixes it. In both, the first lap of a run loses
+  throughput, and in release 2.2 so does the pass after each PAUSE (153.1 to
+  159.7 Gb/s in the reference model at the reset values, row E7).
+- The block keeps no spacing between two REFpbs, which can go in consecutive
+  cycles in both releases (row E4). The HBM3 standard's figure for it was
+  not read.
+- A single-read lap with tRFC above 16*REFI_PB can stop for good in the
+  reference model (row E11). The range is stated in interface section 4.2,
+  rests on model runs, and is not checked by the block. The RTL was not run
+  at those values.
+- Release 2.2's ID reads as release 2.1's, so the controller cannot tell the
+  two apart (row E6).
+- No single uninterrupted `make signoff` has passed all four configurations:
+  run 24's last step failed on the step list, now fixed, and was run by hand
+  on the same build. A clean run of the fixed commit was not made.
+- Release 2.2's frozen table names only V7, M8, V8 and M9: the change routes
+  whole nets again, so segments of five old nets moved on M1 and M5 to M7.
 - Sign-off's power run gives each SRAM the typical view's power; static
   drop is judged with more macro current than the specification assumes.
   The SRAMs have typical views only.
@@ -345,10 +444,15 @@ equivalence check, the sign-off command's function checks at 1.3 GHz (lock,
 design, the twelve bench runs at 769 ps, coverage, mutants, placement, and
 the goals: the seven throughputs scaled to 1.3 GHz and the die area of the
 placed outline), the same at 1.125 GHz without coverage and mutants, which
-`make signoff` judges at that grade, the early sign-off of the placed design
-in every mode and corner at both grades, and the floorplan and scan target
-check. It ends with a line `ci: N passed, M failed`. It passed from a clean clone of commit `13d434f` (the release 2.1 records
-and README) with only PATH and an empty HOME, 11 of 11 steps in 17 minutes,
+`make signoff` judges at that grade, release 2.2's patched copy with the
+sign-off's lock, design and bench checks at 769 ps and its PAUSE case on
+release 2.1's RTL (`make eco-pause-2-1`), the early sign-off of the placed
+design in every mode and corner at both grades, and the floorplan and scan
+target check. It ends with a line `ci: N passed, M failed`. It passed from
+a clean clone of commit `dc1b4bb` (release 2.2's steps included) with only
+PATH and an empty HOME, 14 of 14 steps in 24.9 minutes while a sign-off run
+took most of the machine, over the aim of 20 minutes; earlier it passed from
+a clean clone of commit `13d434f` with 11 steps in 17 minutes,
 and earlier of commit `42e9f31` in 13 minutes and of commit `a8d0d95` in
 21.5 minutes while a release run took 14 threads beside it.
 
@@ -360,9 +464,19 @@ It builds the layout from RTL to GDS at 769 ps, runs the project's own checks
 (the clock report and the hand-off views at both grades), then the whole
 sign-off at 1.3 GHz (`signoff run signoff/runnel_mbist_1300.toml`) and at
 1.125 GHz on the same layout (`signoff run signoff/runnel_mbist.toml`, with
-the design description at 0.888 ns that `make design-1125` writes), and ends
-with a line `signoff: N passed, M failed`. It took 1 h 23 min with
-`SIGNOFF_JOBS=14` (the sign-off's parallel checks; default 8) in run 23. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
+the design description at 0.888 ns that `make design-1125` writes). It then
+builds release 2.2: the metal-only change on that layout and the patched
+RTL's synthesis (`make eco-gds eco-synth`), the PAUSE case on release 2.1's
+RTL, the own checks, clock report and views on the changed layout at both
+grades (`CHECK_VARIANT=pause`), the layer-by-layer GDS comparison (`make
+eco-layers`), the abstract compared byte for byte with release 2.1's, and
+the whole sign-off at 1.3 GHz (`signoff/runnel_mbist_pause_1300.toml`) and
+1.125 GHz (`signoff/runnel_mbist_pause.toml`). It ends with a line
+`signoff: N passed, M failed`. Release 2.1's half took 1 h 23 min with
+`SIGNOFF_JOBS=14` (the sign-off's parallel checks; default 8) in run 23, and
+in run 24 both halves took 2 h 59 min up to the last step, which failed on a
+fault of the step list that is now fixed, and that step took 35 min when
+run by hand. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
 `runs/signoff.csv`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
 checkout of commit `09a29ef`, beside the locked limits of release 1.1: a
 clean run of it with an empty HOME passed without a break in 2 h 22 min, own
@@ -412,12 +526,16 @@ integration notes describe the set.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make equivalence`, `make cts`, `make route`, `make eco`, `make final`,
-`make gds`, `make picture`, `make pin-order` and `make design-1125`. Each
+`make gds`, `make picture`, `make pin-order` and `make design-1125`, and for
+release 2.2 `make eco-rtl`, `make eco-synth`, `make eco-gds`,
+`make eco-equivalence`, `make eco-pause-2-1` and `make eco-layers`. Each
 stage restarts from the saved database of the one before and is redone when
 the content of its inputs changes. Build output goes to `build/`.
 
 The project needs the installed sign-off command `signoff` (configured in
-`signoff/runnel_mbist_1300.toml` and `signoff/runnel_mbist.toml`),
+`signoff/runnel_mbist_1300.toml` and `signoff/runnel_mbist.toml`, and for
+release 2.2 in `signoff/runnel_mbist_pause_1300.toml` and
+`signoff/runnel_mbist_pause.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
 KLayout's Python module (the picture), Verilator, Yosys with ABC, and
 Python 3. The tools that run synthesis, place and route, simulation and the
@@ -433,7 +551,8 @@ equivalence check, with their versions and settings, are described in
 | `model/` | reference model (Python) and its tests |
 | `tests/` | scenarios written by the model's generator, layout cases, mutant cases, tests of the own scripts |
 | `constraints/` | `func_1300.sdc` and `func_1125.sdc` (each grade, reading `func_common.sdc`) and `shift.sdc` |
-| `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree, ECO and view scripts |
+| `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree, ECO, spare-cell change and view scripts |
+| `eco/` | release 2.2's patches of the RTL and the testbench, applied to a copy |
 | `mk/` | make rules of the own checks and the hand-off views |
 | `tools/` | tool-specific settings and scripts |
 | `scripts/` | own check scripts, the CI and sign-off steps, the mutant proofs |
