@@ -71,10 +71,11 @@ Release bars
 ::
 
     SIGNOFF PASS runnel_mbist_pause_1300: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS runnel_mbist_pause: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The record check found 35 of 35 figures at 1.3 GHz within 2% of
-``runs/signoff.csv``. The release run at 1.125 GHz had not ended at this
-commit.
+The record check found 35 of 35 figures at 1.3 GHz and 28 of 28 at
+1.125 GHz within 2% of ``runs/signoff.csv``. The runs took 41 and 32 min.
+Release 2.2 is signed off at both grades.
 
 The change
 ==========

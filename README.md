@@ -76,8 +76,10 @@ passed all four configurations.
 
 The release bars (`signoff run ... --release`), run one after the other on
 that build, gave **SIGNOFF PASS** for release 2.2 at 1.3 GHz (30 checks, the
-recorded figures 35 of 35, nothing open); the release run at 1.125 GHz had
-not ended at this commit.
+recorded figures 35 of 35, nothing open) and **SIGNOFF PASS** at 1.125 GHz
+(30 checks, the recorded figures 28 of 28, nothing open). **Release 2.2 is
+signed off at both grades**, with the one break in `make signoff` noted
+above.
 `drc` with `--seed 2` and `--seed 3` ran on the changed GDS (its DEF equal
 to run 24's), 56 of the 276 windows each, and found no violation.
 
