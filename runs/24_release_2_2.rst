@@ -281,5 +281,6 @@ What failed or was not run
   over the advice of 40 s.
 - ``make ci`` passed from a clean clone of commit ``dc1b4bb``, 14 of 14
   steps, in 24.9 minutes while this sign-off ran beside it, over the aim of
-  20 minutes.
+  20 minutes, and from a clean clone of ``53b66d4`` in 18.3 minutes on an
+  idle machine.
 - The gate-level scan and reset simulations run without timing, as before.

@@ -451,9 +451,10 @@ sign-off's lock, design and bench checks at 769 ps and its PAUSE case on
 release 2.1's RTL (`make eco-pause-2-1`), the early sign-off of the placed
 design in every mode and corner at both grades, and the floorplan and scan
 target check. It ends with a line `ci: N passed, M failed`. It passed from
-a clean clone of commit `dc1b4bb` (release 2.2's steps included) with only
-PATH and an empty HOME, 14 of 14 steps in 24.9 minutes while a sign-off run
-took most of the machine, over the aim of 20 minutes; earlier it passed from
+a clean clone of commit `53b66d4` (release 2.2's records) with only PATH and
+an empty HOME, 14 of 14 steps in 18.3 minutes on an idle machine, and of
+commit `dc1b4bb` in 24.9 minutes while a sign-off run took most of the
+machine; earlier it passed from
 a clean clone of commit `13d434f` with 11 steps in 17 minutes,
 and earlier of commit `42e9f31` in 13 minutes and of commit `a8d0d95` in
 21.5 minutes while a release run took 14 threads beside it.
