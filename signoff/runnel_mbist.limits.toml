@@ -107,3 +107,11 @@ min = 162.0
 [[goal]]
 figure = "die_area_um2"
 max = 24800
+
+# The pass that follows a PAUSE keeps one access per cycle, as every other
+# pass does (design review row E7). The testbench prints pc_gbps_pause as
+# the lower lane's rate over the first pass that follows a PAUSE, in
+# accesses per cycle times 144 bits at 1.125 GHz.
+[[goal]]
+figure = "bench_pc_gbps_pause"
+min = 162.0
