@@ -688,8 +688,10 @@ pins. Software follows the steps below after power-up.
 3. Write CONTROL.clear_maps, because the map contents are random at power-up,
    and wait again for busy to be 0.
 4. Set FUSE_ENABLE, and not before the maps are cleared.
-5. At 1.3 GHz, write TIMING0, TIMING1 and REFRESH with the values of the
-   table below.
+5. Write REFRESH with the REFpb spacing that the stack's data sheet gives,
+   in cycles of clk_core rounded up, in tRREFD (bits 31 to 26). At 1.3 GHz,
+   write TIMING0, TIMING1 and REFRESH with the values of the table below,
+   tRREFD included.
 6. Load the program and the run settings, and write CONTROL.start. A later
    start also waits for busy to be 0.
 
@@ -710,6 +712,18 @@ REFRESH  0x00B40044  0x00D0004F  REFI_PB 79, tRFC 208
 After a later core reset, software repeats steps 2, 4 and 5, writes again the
 run settings that differ from their reset values, and then starts. The maps
 are not cleared then, because they hold the repairs of earlier runs.
+
+The block refuses a run whose refresh settings lie outside the range of
+interface section 4.2.1: REFI_PB below tRP + 3, tRFC above 16 x REFI_PB, or
+tRREFD at REFI_PB or above, unless REFI_PB is 0. Such a run ends at once with
+STATUS.done and STATUS.bad_refresh, sends no command and runs no self-test.
+Software checks bad_refresh after every run. Every value that the stack's
+data sheet gives at either grade lies far inside the range, with tRFC at
+about 2.6 x REFI_PB.
+
+Software reads the block's revision from REVISION (interface, section 9.1),
+0x0300 for release 3.0. Releases before 3.0 have no such register, and an APB
+read of address 0x0014 on them ends with PSLVERR.
 
 
 7 Stack refresh
@@ -734,10 +748,11 @@ The refresh order follows the sweep, so the controller cannot tell which
 pairs a run refreshed. After a run that was cut short or did not last as long
 as given below, it must take every pair as last refreshed when the run
 started. After a full run, no pair's last refresh lies further back than the
-gap of interface section 4.2, below 128 x REFI_PB plus the lateness bound.
+gap of interface section 4.2.2, below 128 x REFI_PB plus the lateness bound.
 
-A run is sure to refresh every pair when it lasts at least 87 x REFI_PB + W
-cycles from its first PREA (interface, section 4.2). Shorter runs can refresh
+A run is sure to refresh every pair when it lasts at least 87 x REFI_PB + W +
+d - 1 cycles from its first PREA, with d = max(tRREFD, 1) (interface, section
+4.2.2). Shorter runs can refresh
 every pair too (section 7.1), but the controller cannot count on it. For a single-read
 element that is 6,753 cycles at 1.125 GHz with the reset values (W = 837) and
 7,830 cycles at 1.3 GHz with the values of section 6 (W = 957), 6.0 us at
@@ -745,19 +760,28 @@ either grade (specification, section 10.6). The controller must make up the
 pairs that a shorter run leaves out, and must hand over a stack in which
 every pair can wait that long for its next refresh.
 
-In release 2.1 a PAUSE lets the outstanding refreshes climb to the limit of
-24, so that they go about 23 x REFI_PB cycles after they fall due, 1,564 cycles at 1.125 GHz
-and 1,817 cycles at 1.3 GHz (1.4 us at either grade), within the lateness bound of interface section
-4.2 (Runnel-MBIST design review, row W3).
+Release 3.0 keeps a spacing of tRREFD cycles from every REFpb to the next
+REFpb and to the next ACT1 (interface, section 4.3). At its reset value of 0,
+REFpbs to different banks can follow in consecutive cycles, as in every
+earlier release, when a PAUSE count or the limit sends the outstanding ones,
+so software must write the stack's value (section 6, step 5). A stack that
+needs a spacing is not served by releases before 3.0 (Runnel-MBIST design
+review, row E4).
 
-The block sends a REFpb in any cycle of the row slot, so REFpbs to different
-banks can follow in consecutive cycles, as when a PAUSE count of release 2.2
-or the limit of release 2.1 sends the outstanding ones. The block keeps no
-spacing between two REFpbs (interface, section 4.3), and a stack that needs
-one is not served by either release (Runnel-MBIST design review, row E4).
+In release 3.0 a PAUSE count of more than tRFC cycles sends the refreshes
+that the sweep left outstanding, one every max(tRREFD, 1) cycles, and then
+each later refresh when it falls due, until tRFC cycles before the count ends
+(interface, section 4.2.3). The sweep after the PAUSE runs at one access per
+cycle as after any element. In release 2.1 a PAUSE lets the outstanding
+refreshes climb to the limit of 24, so that they go about 23 x REFI_PB cycles
+after they fall due, 1,564 cycles at 1.125 GHz and 1,817 cycles at 1.3 GHz
+(1.4 us at either grade), within the lateness bound of interface section
+4.2.2 (Runnel-MBIST design review, row W3).
 
 7.1 Release 2.2
 ---------------
+
+This section describes release 2.2, which release 3.0 replaces.
 
 Release 2.2 changes the layout of release 2.1 in the metal layers alone, to
 fix design review row W3. It keeps release 2.1's abstract and pin order, and

@@ -118,7 +118,9 @@ then performs these steps:
 
 1. It copies the run settings (section 9.3) into run registers, which the run
    uses until it ends, and clears the per-run counters, masks, status bits, log
-   pointers and tag queues.
+   pointers and tag queues. It checks the refresh settings of the copies
+   (section 4.2.1) and refuses a run outside their range, which then ends at
+   once with bad_refresh.
 2. It marches its seven SRAM macros (section 8.1). A failing macro ends the run.
 3. It sends four PREA commands, one to each SID in the first four cycles of the
    program, and executes the program from PROG_START. The first ACT1 comes at
@@ -154,7 +156,10 @@ start. An abort during the self-test takes effect when the march ends. The four
 PREA are then still sent, and the run ends early.
 
 A failing self-test ends the run after step 2 with selftest_fail. No program is
-executed, no walk runs and discarded_L is not set.
+executed, no walk runs and discarded_L is not set. A refused run ends after
+step 1 in the same way, with bad_refresh and without the self-test. It ends
+before any later APB transfer can reach the block, so an abort has no effect
+on it.
 
 
 4 Command word
@@ -214,7 +219,7 @@ Counting the cycle of the first PREA of the program as cycle 0, the k-th
 refresh of a run (k = 1, 2, ...) falls due in cycle k*REFI_PB. A refresh is
 outstanding from the cycle in which it falls due until a REFpb is sent for it.
 Every REFpb takes the oldest outstanding refresh, and the rules below choose
-its pair.
+its pair and its cycle.
 
 The REFpb commands of a run form rounds of 64, and the first round starts at
 the first PREA. In each round every pair is refreshed exactly once. A pair is
@@ -227,7 +232,9 @@ index to 0 and adds one to the count of every other bank index, and two
 closings that a REFpb sees from the same cycle on add two. A bank index whose
 own closing is seen from that cycle on has count 0, whatever the other closing.
 The PREA named below are the four of the program's start, the only PREA of a
-run.
+run. The candidate is the activate that the sweep sends next, from the cycle
+in which its visit is handed out until its ACT1 is sent or the run stops
+early.
 
 =========== ============ ===================================================
 Term        Applies to   Holds when
@@ -238,45 +245,98 @@ closed      bank index   no row is open under the bank index in any SID, tRP
                          has passed since the last of those PREA
 recent      pair         from the REFpb of the pair until tRFC cycles after
                          the latest REFpb to any pair of its bank index
+held        bank index   the candidate's bank index, from the cycle after
+                         the candidate was first barred by a recent pair
+                         until its ACT1 is sent
 released    bank index   the bank index has not been activated since the
-                         PREA or, in release 2.2, since the start of the
-                         latest PAUSE count, or fewer than 4 closings of
-                         other bank indexes have followed its own latest
-                         closing
-eligible    pair         the pair is owed, its bank index is closed, the pair
-                         is not recent, and its bank index is released or 24
-                         or more refreshes are outstanding (the limit)
+                         PREA, or fewer than 4 closings of other bank indexes
+                         have followed its own latest closing, or the cycle
+                         lies in the release part of a PAUSE count (below)
+eligible    pair         the pair is owed, its bank index is closed and not
+                         held, the pair is not recent, and its bank index is
+                         released or 24 or more refreshes are outstanding
+                         (the limit)
 =========== ============ ===================================================
 
 In a cycle in which the row slot can take a REFpb (section 4.4), a REFpb is
-sent when at least one refresh is outstanding and at least one pair is
-eligible. It goes to the eligible pair with the lowest j. That pair is then no
-longer owed and becomes recent, and the outstanding count drops by one. An ACT1
-to a recent pair is not sent, and no other refresh condition holds back an
-activate. A recent pair therefore stays barred for at least tRFC after its
-REFpb and, because each REFpb to its bank index restarts the tRFC count, at
-most 4*tRFC - 3 cycles after it.
+sent when at least one refresh is outstanding, at least one pair is eligible
+and at least d cycles have passed since the previous REFpb of the run, with d
+= max(tRREFD, 1). It goes to the eligible pair with the lowest j. That pair is
+then no longer owed and becomes recent, and the outstanding count drops by
+one. An ACT1 to a recent pair is not sent, no ACT1 is sent within d cycles
+after a REFpb, and no other refresh condition holds back an activate. A recent
+pair stays barred for at least tRFC after its REFpb and, because each REFpb to
+its bank index restarts the tRFC count, at most 4*tRFC - 3 cycles after it.
 
 A bank index is released when a sweep has just left it, or when it has not
-been activated since the PREA or, in release 2.2, since the latest PAUSE count
-started. A column-fast sweep over B bank indexes returns to a bank index only
-after closing each of the others, so a refresh sent while the bank index is released is over before the
-sweep opens it again when the sweep is long enough (section 5.4). Below the
-limit every refresh goes to a released bank index. At the limit the release is
-not needed, and a refresh can then go to a pair that the sweep opens next.
+been activated since the PREA. A column-fast sweep over B bank indexes
+returns to a bank index only after closing each of the others, so a refresh
+sent while the bank index is released is over before the sweep opens it again
+when the sweep is long enough (section 5.4). Below the limit every refresh goes
+to a released bank index. At the limit the release is not needed, and a
+refresh can then go to a pair that the sweep opens next.
 
-In both releases, and with REFI_PB and tRFC in the range given at the end of
-this section, a refresh is sent at most 23*REFI_PB + W cycles after it falls
-due, 1,564 + W at the reset value. The limit is reached at most 23 intervals after the
-refresh falls due, and from then on a REFpb goes as soon as an owed pair is
-closed and not recent. An owed pair can be recent from the previous round,
-which ends at most 4*tRFC - 3 cycles after its REFpb, and its bank index can
-then be opened by a visit, which closes it at most G + E - tRCD + tRP cycles
-after the ACT1, with E of section 5.3 and the activate lead G of section 5.4.
-A REFpb goes before an ACT1 in the row slot, so the bank index is not opened
-again once it is closed. W is the sum of the two waits, 4*tRFC - 3 + G + E -
-tRCD + tRP, which is 837 cycles at the reset values for a single-read element
-with 64 columns (G = 45, E = 75).
+A bank index is held while the candidate waits for the recent mark of its
+pair to end, so no REFpb restarts that mark. The candidate's check against the
+recent marks is registered, so the hold starts in the cycle after the first
+cycle in which the candidate's pair is recent or takes a REFpb. The hold ends
+when the candidate's ACT1 is sent, or when the run stops early.
+
+4.2.1 Refresh settings
+^^^^^^^^^^^^^^^^^^^^^^
+
+The run copies of REFRESH and TIMING0 are checked when a run starts (section
+3). With REFI_PB not 0, the run is refused when any of the conditions below
+holds. REFI_PB = 0 turns refresh off and is accepted whatever tRFC and tRREFD
+hold.
+
+=============================== ===============================================
+Refused when                    Reason
+=============================== ===============================================
+REFI_PB < tRP + 3               the first refresh could not go when it falls
+                                due, tRP after the last of the four PREA
+tRFC > 16*REFI_PB               a bank index takes four REFpb in a round of 64
+                                intervals, 16 intervals apart on average, and
+                                each restarts the tRFC count of its four
+                                pairs, so outstanding refreshes can grow
+                                without bound (Runnel-MBIST design review,
+                                rows E1 and E11)
+tRREFD >= REFI_PB               REFpbs could not be sent as fast as they fall
+                                due
+=============================== ===============================================
+
+A refused run sets STATUS.bad_refresh and STATUS.done. It runs no self-test,
+sends no command on either lane, walks no repair map and sets no discarded_L.
+Every later section assumes accepted settings.
+
+Every lap of a sweep ends, for every value of the timing registers with
+REFI_PB of at least 1, whether the run would be refused or not. While the
+candidate waits for a recent mark, its bank index is held, so no REFpb restarts
+the mark, which ends at most tRFC + 1 cycles after the last REFpb to that bank
+index. The candidate then waits only for the timing rules of section 4.3,
+which all end because no other command to its bank index is sent, and for a
+row slot that no REFpb or PRE takes. A held bank index keeps its owed pairs,
+so REFpbs to other bank indexes can take at most 60 row slots in the round
+under way and, if the candidate's bank index has no owed pair left, 60 in the
+next, after which no pair is eligible until the candidate's ACT1 is sent.
+PREs go only to open rows, which the queued visits close in order. Refresh
+therefore never stops a sweep for good (Runnel-MBIST design review, row E11).
+
+4.2.2 Lateness
+^^^^^^^^^^^^^^
+
+A refresh is sent at most 23*REFI_PB + W + d - 1 cycles after it falls due,
+1,564 + W at the reset values. The limit is reached at most 23 intervals after
+the refresh falls due, and from then on a REFpb goes as soon as an owed pair
+is closed, not held and not recent, and d cycles have passed since the
+previous REFpb. An owed pair can be recent from the previous round, which
+ends at most 4*tRFC - 3 cycles after its REFpb, and its bank index can then be
+opened by a visit, which closes it at most G + E - tRCD + tRP cycles after the
+ACT1, with E of section 5.3 and the activate lead G of section 5.4. A held
+bank index is released by the same ACT1. A REFpb goes before an ACT1 in the
+row slot, so the bank index is not opened again once it is closed. W is the
+sum of the two waits, 4*tRFC - 3 + G + E - tRCD + tRP, which is 837 cycles at
+the reset values for a single-read element with 64 columns (G = 45, E = 75).
 
 Because REFpb number m of a run is sent in cycle m*REFI_PB or later and two
 refreshes of one pair are at most 127 REFpb apart, the gap between two
@@ -286,78 +346,80 @@ Refresh goes on during PAUSE and stops when the program has reached END, or
 the run has stopped early, and every bank is closed. Refreshes still
 outstanding then are not sent, and the next run starts afresh with a new
 round, so the block refreshes the stack only during its own runs. A run is
-sure to refresh every pair only when it lasts at least 87*REFI_PB + W cycles
-from the first PREA, the time by which REFpb number 64 is sure to be sent (64
-intervals, the limit's 23 and W), unless it is a run of release 2.2 that ends
-with a PAUSE (below). Between runs, and across shorter runs, the die's memory
-controller must refresh the stack. REFI_PB = 0 turns refresh off.
+sure to refresh every pair only when it lasts at least 87*REFI_PB + W + d - 1
+cycles from the first PREA, the time by which REFpb number 64 is sure to be
+sent (64 intervals, the limit's 23, W and the spacing), unless it ends with a
+long PAUSE (section 4.2.3). Between runs, and across shorter runs, the die's
+memory controller must refresh the stack.
+
+4.2.3 Refresh during a PAUSE
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 While no row is open and no visit is queued, as in a PAUSE, no bank index
-closes. In release 2.1 only the last four closed bank indexes then stay
-released, so the outstanding count climbs to the limit and refreshes go about
-23 intervals after they fall due, within the bound above. A sweep that
-follows such a wait starts at or near the limit, where a REFpb may go to a
-pair that it opens next (Runnel-MBIST design review, row W3).
+closes, so only the last four closed bank indexes would stay released. A
+PAUSE count therefore has a release part. With s the first cycle of the count
+and e = s + N its last (section 5.1), every bank index is released in each
+cycle t with s < t <= e - tRFC, so a count of tRFC cycles or fewer has none.
+The marks of activation keep their meaning, and in the last tRFC cycles of the
+count the ordinary release applies again.
 
-In release 2.2 a PAUSE count clears the mark of every bank index activated
-since the PREA. With s the first cycle of the count (section 5.1), a REFpb
-sees every bank index as not activated from cycle s + 1 on, for the rest of
-the count and after it until the sweep activates the bank index again. The
-bank indexes ahead of the next sweep are then released, as in the first lap
-of a run (section 5.4.1).
+Every REFpb of the release part is sent at least tRFC cycles before the
+count ends, so its recent mark is over before the element after the PAUSE can
+send an ACT1, and that element meets the same refresh state as one that
+follows its element without a PAUSE. The pass after a PAUSE therefore keeps
+the rate of section 5.4, one access per cycle for the sweeps listed there
+(Runnel-MBIST design review, row E7).
 
-A PAUSE count of release 2.2 first sends the refreshes that the sweep left
-outstanding and then sends each refresh when it falls due. The count starts
-at least two cycles after the last PRE and three after the last RDA or WRA,
-so every bank index is closed from cycle s + tRP + tWR - 3 on, where tWR
-covers the late precharge of a WRA and is taken as at least 1. The marks read
-cleared from cycle s + 1, so c is the later of s + 1 and s + tRP + tWR - 3.
-From cycle c on, and while the count lasts, every owed pair that is not
-recent is eligible, and the row slot, which
-carries no other command during the count, sends a REFpb in every cycle in
-which a refresh is outstanding. The j-th REFpb sent in cycle s or later
-therefore goes by cycle c + j - 1 or in the cycle in which its refresh falls
-due, whichever is later. The N refreshes outstanding in cycle s are all sent
-by cycle c + N - 1, those that fall due meanwhile follow one per cycle, and
-every later refresh of the count is sent in the cycle in which it falls due,
-with no other refresh outstanding. This needs an owed pair that is not recent
-in each of those cycles. Every owed pair can be recent only after 64 REFpbs
-within 4*tRFC - 3 cycles, which cannot happen while fewer than 64 -
-ceil((4*tRFC - 3)/REFI_PB) refreshes are outstanding, 53 at the reset values
-and at the values of the 1.3 GHz grade. The bound of 23*REFI_PB + W holds
-during the count as well, and the count's bound is the tighter one.
+The release part first sends the refreshes that the sweep left outstanding
+and then sends each refresh when it falls due. The count starts at least two
+cycles after the last PRE and three after the last RDA or WRA, so every bank
+index is closed from cycle s + tRP + tWR - 3 on, where tWR covers the late
+precharge of a WRA and is taken as at least 1. Let c be the latest of s + 1,
+s + tRP + tWR - 3 and r + d, with r the cycle of the last REFpb before c.
+From cycle c to cycle e - tRFC every owed pair that is not recent is eligible,
+and the row slot, which carries no other command during the count, sends a
+REFpb whenever a refresh is outstanding and d cycles have passed since the
+previous one. The j-th REFpb sent in cycle s or later therefore goes by cycle
+c + (j - 1)*d or in the cycle in which its refresh falls due, whichever is
+later, when that cycle is at most e - tRFC. The N0 refreshes outstanding in
+cycle s are all sent by cycle c + (N0 - 1)*d, those that fall due meanwhile
+follow one every d cycles, and every later refresh of the release part is
+sent in the cycle in which it falls due, with no other refresh outstanding.
+This needs an owed pair that is not recent in each of those cycles. Every owed
+pair can be recent only after 64 REFpbs within 4*tRFC - 3 cycles, which cannot
+happen while fewer than 64 - ceil((4*tRFC - 3)/REFI_PB) refreshes are
+outstanding, 53 at the reset values and at the values of the 1.3 GHz grade.
+A refresh that falls due in the last tRFC cycles of the count goes by the
+ordinary rule, within the bound of section 4.2.2.
 
-A run of release 2.2 whose program ends with a PAUSE refreshes every pair
-when REFpb number 64 is sent within that count, which by the bound above is
-by cycle 64*REFI_PB or cycle c + 63 - S, whichever is later, with S the
-REFpbs sent before cycle s.
+A core reset during the count stops the run like any core reset (section
+11.2): the outstanding refreshes are not sent, and the spacing timer, the
+hold and the release register return to their reset state with the rest of
+the sequencer. An APB reset leaves the count and its refreshes untouched
+(section 11.3).
 
-A nonzero REFI_PB must be at least tRP + 3, and tRFC must be at most
-16*REFI_PB. The first bound lets the first refresh go when it falls due, tRP
-after the last of the four PREA. The second keeps a bank index from staying
-recent for good: it takes four REFpb in a round of 64 intervals, 16 intervals
-apart on average, and each restarts the tRFC count of all four pairs. With
-tRFC above 16*REFI_PB the four can come less than tRFC apart round after
-round, and a sweep that waits for that bank index then stops (Runnel-MBIST
-design review, row E11). The reference model finished a single-read lap at
-tRFC = 16*REFI_PB for REFI_PB of 15, 30, 34 and 48, and stopped for good at
-REFI_PB = 34 with tRFC = 612 and at REFI_PB = 30 with tRFC = 600. The bound
-rests on those runs, not on a proof, and the block does not check it. The
-values of both grades lie far inside it, with tRFC at about 2.6*REFI_PB.
-Outside this range every timing rule is still kept, but refreshes can fall
-behind their schedule without bound, and with REFI_PB = 1 no row slot is left
-for activates.
+A run whose program ends with a PAUSE refreshes every pair when REFpb number
+64 is sent within the release part, which by the bound above is by cycle
+64*REFI_PB or cycle c + (63 - S)*d, whichever is later, with S the REFpbs sent
+before cycle s.
 
-4.2.1 Release history
+4.2.4 Release history
 ^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.0 sent the k-th refresh of a run to pair (k - 1) mod 64, to an idle
 bank or right behind the precharge of its own pair, which held four sweeps of
 section 5.4 at about 152 to 157 Gb/s (Runnel-MBIST design review, rows V1 and
-V2). Release 1.1 replaced that order with the rule above, which releases 2.0
-and 2.1 keep. Release 2.2 is a change of release 2.1's layout in the metal
-layers alone, which adds the clearing of the marks by a PAUSE count
-(Runnel-MBIST design review, row W3).
+V2). Release 1.1 replaced that order with the rule above, without the hold,
+the spacing, the range check and the release part of a PAUSE, and releases
+2.0 and 2.1 keep it. In those releases a PAUSE leaves refreshes about 23
+intervals late, and a sweep that follows it starts at or near the limit
+(row W3). Release 2.2, a change of release 2.1's layout in the metal layers
+alone, clears the marks of activation in every cycle of a PAUSE count
+instead, which sends the refreshes at once but releases the bank indexes ahead
+of the next sweep, so the pass after each PAUSE runs at 153.1 to 159.7 Gb/s in
+the reference model (row E7). Releases before 3.0 keep no spacing between
+REFpbs, do not check the refresh settings, and with tRFC above 16*REFI_PB can
+stop a sweep for good (rows E4 and E11).
 
 4.3 Timing rules
 ----------------
@@ -377,13 +439,16 @@ ACT3 to the next ACT1, any bank                     tRRD
 RD or RDA to WR or WRA, any bank                    tRTW
 WR or WRA to RD or RDA, any bank                    tWTR
 REFpb to ACT1 of that bank                          tRFC
+REFpb to the next REFpb, any pair                   d = max(tRREFD, 1)
+REFpb to the next ACT1, any bank                    d
 =================================================== =======================
 
 An RDA counts as the precharge of its bank in its own cycle and a WRA tWR cycles
 after its cycle. PRE precharges its bank in its own cycle, and PREA every bank
-of its SID, whether open or not. REFpb goes only to a closed bank. No time is
-kept between two REFpbs to different banks, which can go in consecutive
-cycles.
+of its SID, whether open or not. REFpb goes only to a closed bank. With
+tRREFD of 0 or 1, two REFpbs, or a REFpb and an ACT1, can go in consecutive
+cycles, as in every release before 3.0. The stack's data sheet gives the
+spacing that it needs (Runnel-MBIST integration notes, section 7).
 
 4.4 Row closing and row slot order
 ----------------------------------
@@ -487,10 +552,11 @@ cycle after it and an RDA or WRA from the second cycle after it. A count of N
 cycles lasts N + 1 cycles, from its first cycle s to s + N, so a PAUSE of 0
 has a count of one cycle. No command but REFpb goes during the count, and the
 next instruction is fetched in the cycle after it. Reads in
-flight keep returning and refresh continues. In release 2.2 the count releases
-every bank index for refresh, so the refreshes left outstanding by the sweep
-are sent at once and later ones when they fall due, and the element after the
-PAUSE meets refreshes ahead of it as in the first lap of a run (section 4.2).
+flight keep returning and refresh continues. A count of more than tRFC cycles
+releases every bank index for refresh except in its last tRFC cycles, so the
+refreshes left outstanding by the sweep are sent at once and later ones when
+they fall due, and the element after the PAUSE meets no refresh ahead of it
+that an element without a PAUSE would not meet (section 4.2.3).
 
 5.2 Address box and sweep orders
 --------------------------------
@@ -590,10 +656,14 @@ Testbench line                       Sweep and settings
                                      after every lap of the 16 banks
 ``FIGURE pc_gbps_refi34``            REFI_PB = 34
 ``FIGURE pc_gbps_refi48``            REFI_PB = 48
+``FIGURE pc_gbps_pause``             the first pass after a PAUSE, which follows a pass of
+                                     the same element, over the box above; the lowest over
+                                     the PAUSE lengths that the testbench runs, a PAUSE of
+                                     0 among them
 ==================================== ====================================================
 
 The goal of one access per cycle, at least 162 Gb/s at 1.125 GHz and 187.2 Gb/s
-at 1.3 GHz, applies to pc_gbps with refresh on. Every other sweep in the table
+at 1.3 GHz, applies to pc_gbps and pc_gbps_pause with refresh on. Every other sweep in the table
 has a section 5.3 rate of one access per cycle too, and the refresh rule of
 section 4.2 keeps it whenever the three conditions below hold.
 
@@ -624,7 +694,12 @@ before. The rate R is kept with refresh on when all of these hold:
 - 3 + p + T/REFI_PB <= T, so that the row slot holds the activate, the PRE
   (p of section 5.3) and the 64 REFpb of every 64*REFI_PB cycles,
 - fewer than 24 refreshes are ever outstanding, so that no REFpb goes to a
-  bank index that is not released.
+  bank index that is not released,
+- d + tRCD + 2 <= G, so that an ACT1 delayed by the spacing after a REFpb
+  (section 4.3) still leads its visit's first access by tRCD + 2.
+
+The figures below are taken at tRREFD = 0, which meets the fourth condition.
+At the reset values and 64 columns it holds up to tRREFD = 31.
 
 The third condition is expected when B*T + tRP < 23*REFI_PB, an estimate
 from the lap of the sweep. Every owed pair becomes eligible within one lap, when its
@@ -891,6 +966,7 @@ Address                             Name                         Access  Reset
 0x0008                              FUSE_ENABLE                  RW      0
 0x000C                              STATUS                       RO      0
 0x0010                              SELFTEST_RESULT              RO      0
+0x0014                              REVISION                     RO      0x00000300
 0x0020                              RUN_CONFIG                   RW, RS  0x3
 0x0024                              ADDR_LO                      RW, RS  0
 0x0028                              ADDR_HI                      RW, RS  0x0FFFFFFF
@@ -950,6 +1026,10 @@ STATUS              [14:13]   repair_incomplete1, repair_incomplete0
 STATUS              [16:15]   log_full1, log_full0
 STATUS              [18:17]   tsv1, tsv0
 STATUS              [19]      rebuild, the used-spare counts are being rebuilt
+STATUS              [20]      bad_refresh, the run was refused for its refresh
+                              settings (section 4.2.1)
+REVISION            [15:8]    major revision, 3
+REVISION            [7:0]     minor revision, 0
 SELFTEST_RESULT     [6:0]     failing macros, by macro number (section 8.1)
 RUN_CONFIG          [1:0]     lane 1 enable, lane 0 enable
 ADDR_LO, ADDR_HI    [27:0]    address box bounds (section 5.2)
@@ -961,8 +1041,9 @@ TIMING0             [29:24]   tWR, reset 14
 TIMING1             [5:0]     tRTW, reset 4
 TIMING1             [13:8]    tWTR, reset 8
 TIMING1             [21:16]   tRRD, reset 4
-REFRESH             [15:0]    REFI_PB, reset 68 (range in section 4.2)
+REFRESH             [15:0]    REFI_PB, reset 68 (range in section 4.2.1)
 REFRESH             [25:16]   tRFC, reset 180
+REFRESH             [31:26]   tRREFD, REFpb spacing, reset 0 (section 4.3)
 READ_TIMEOUT        [15:0]    read timeout in cycles
 DRAIN_CYCLES        [9:0]     drain length after a core reset (section 9.3)
 TSV_THRESHOLD       [15:0]    TSV flag threshold (0 flags no pin)
@@ -972,10 +1053,17 @@ PROGRAM[i]          [26:0]    instruction, read back corrected
 
 The reset values of TIMING0, TIMING1 and REFRESH are cycles at 1.125 GHz. At
 1.3 GHz software writes the values of the grade before the first run
-(Runnel-MBIST specification, section 10.6).
+(Runnel-MBIST specification, section 10.6). The reset value of tRREFD keeps
+no spacing, and software writes the stack's value at either grade.
 
-The bits of STATUS from 4 to 18 and SELFTEST_RESULT are sticky. They are cleared
-at start and by a core reset, and log_full_L and tsvL also by clear_counts. The
+REVISION gives the revision of the layout, 3.0 for this release. It has no
+flops and no reset value of its own: each bit is a constant wired to one of
+two cells of the kit, a tie-high and a tie-low placed side by side, so that a
+later change in the metal layers alone can change it (Runnel-MBIST
+specification, section 6.6). It reads the same before and after every reset.
+
+The bits of STATUS from 4 to 18, bit 20 and SELFTEST_RESULT are sticky. They
+are cleared at start and by a core reset, and log_full_L and tsvL also by clear_counts. The
 bits per lane are set as described in section 7.
 
 A CONTROL write acts in the order clear_counts, clear_maps, start, and a start
@@ -1012,7 +1100,8 @@ with bit 31 read as 0.
 RUN_CONFIG, ADDR_LO, ADDR_HI, SEED, TIMING0, TIMING1, REFRESH, READ_TIMEOUT,
 DRAIN_CYCLES, TSV_THRESHOLD, PROG_START and the program store are run settings.
 A write to one of them while busy ends with PSLVERR, so a run uses the values
-of its start, and a write takes effect at the next start.
+of its start, and a write takes effect at the next start. This holds for
+tRREFD in REFRESH too, so no run sees its spacing change.
 
 DRAIN_CYCLES sets the length of the drain after a core reset and is used
 nowhere else. The core reset returns it to 255, and the block stays busy for the
@@ -1174,6 +1263,14 @@ every owed pair recent                           waits until the tRFC count of a
                                                  ends, at most 4*tRFC - 3 cycles after that pair's REFpb.
                                                  Neither a REFpb nor an ACT1 goes to a recent pair.
 REFpb and ACT1 ready in one row slot             the REFpb goes first, and the ACT1 waits (section 4.4)
+                                                 and then keeps d cycles from the REFpb (section 4.3)
+candidate's pair recent while a REFpb to its     the bank index is held from the next cycle until the
+bank index is ready                              ACT1 is sent, so no further REFpb goes to it (section 4.2)
+refresh outstanding within d cycles of the last  waits until d cycles have passed
+REFpb
+start with refresh settings outside the range    the run ends at once with bad_refresh and done, no self-test
+                                                 and no command (section 4.2.1)
+REFRESH write during a run                       PSLVERR, nothing changes (section 9.3)
 RDA or WRA one cycle before a PRE                both closings are seen from the same cycle on, and each
                                                  sets its own bank index's count to 0 and adds one to the
                                                  other's (section 4.2)

@@ -76,9 +76,9 @@ checker. The address sweep is not part of the lanes (section 2.5). The
 background is a pure function of the address, the background code, the polarity
 and the seed, so the read side regenerates it in any sweep order without state.
 
-The SRAMs, clock gates and synchronizers sit behind wrappers: sram_64x28,
-sram_256x64, sram_256x32, clock_gate (ICG, SE tied to scan_en), sync_2ff and
-reset_domain. Inside each SRAM wrapper the macro instance is u_macro.
+The SRAMs, clock gates, synchronizers and revision cells sit behind
+wrappers: sram_64x28, sram_256x64, sram_256x32, clock_gate (ICG, SE tied to
+scan_en), sync_2ff, reset_domain and metal_constant (section 6.6). Inside each SRAM wrapper the macro instance is u_macro.
 
 2.2 Read pipeline
 -----------------
@@ -178,15 +178,21 @@ keeps these states:
   pairs,
 - a closing age per bank index, saturating at 4, cleared by its own PRE, RDA or
   WRA and advanced by those of the other bank indexes, and a bit that marks a
-  bank index activated since the PREA, which release 2.2 also clears in every
-  cycle of a PAUSE count,
+  bank index activated since the PREA,
 - the closed state of each bank index, from the bank timers already kept for
-  activates.
+  activates,
+- a held bank index, one-hot, set from the registered recent check of the
+  candidate and cleared by its ACT1 or an early stop,
+- a spacing timer, which every REFpb loads with tRREFD and which bars the next
+  REFpb and the next ACT1 until it expires,
+- one register that holds the release of every bank index, set while 24 or
+  more refreshes are outstanding (the limit) or while the PAUSE count leaves
+  at least tRFC cycles after the current one.
 
 The eligible bits of the 64 pairs feed a priority encoder that picks the
 lowest pair, and the REFpb takes the row slot of section 4.4 of the interface
-document. The only refresh term in the activate decision is the recent bit of
-the candidate's pair.
+document. The refresh terms in the activate decision are the recent bit of the
+candidate's pair and the spacing timer.
 
 The release window is what keeps a column-fast sweep at its rate. A refresh
 goes only to a bank index that the sweep left fewer than four closings ago, so
@@ -199,44 +205,36 @@ the limit the release is dropped and any owed pair that is closed and not
 recent is taken, so the wait is one row visit and the recent time of a pair at
 the most.
 
-The rule of release 2.1 has three weak points. In the first lap of a run the
-bank indexes ahead of the sweep have not been activated and count as
-released, so refreshes go just in front of the sweep until it has opened
-every bank index once. A pair stays recent for up to 4*tRFC - 3 cycles when
-the other SIDs of its bank index are refreshed one after another, each within
-tRFC of the one before. During a PAUSE no bank index closes, so refreshes go
-about 23 intervals late and the sweep after it starts at or near the limit
-(Runnel-MBIST design review, row W3).
+The limit and the PAUSE release share one register, so the release term of
+the eligible bits costs no more gates than release 2.1's. The PAUSE part is
+formed a cycle ahead from the count's next value and the run copy of tRFC, and
+both parts come from registers, which keeps the term off the outstanding
+count's adder. The hold and the spacing timer are registers too, and each
+adds one gate input to a path that starts at a register.
 
-Release 2.2 removes the third weak point. A PAUSE count clears the marks of
-activation, so every closed bank index is released while the sweep stands
-still. The refreshes left outstanding by the sweep go one per cycle once the
-last precharge is over, and every later refresh of the count goes in the
-cycle in which it falls due (interface, section 4.2). In the reference model
-a lap over the 16 bank indexes followed by a PAUSE and END at 256 intervals
-keeps at most 1 refresh outstanding and sends none late, where release 2.1
-reaches the limit and sends refreshes 1,564 cycles late. The first-lap effect
-now also follows each PAUSE, because the bank indexes ahead of the next sweep
-count as released until it opens them again. In the model the pass of FIGURE pc_gbps
-that follows a PAUSE of 64 intervals takes 4,156 cycles (159.7 Gb/s, with 704
-cycles in which a ready ACT1 is barred) against 4,096 cycles (162.0 Gb/s,
-none barred) in release 2.1, and 4,335 cycles (153.1 Gb/s) after a PAUSE of 0
-cycles. At REFI_PB = 34 it takes 4,219 cycles, and at REFI_PB = 48 and at the
-values of the 1.3 GHz grade it loses no cycle. The first pass of a run is
-the same in both releases (interface, section 5.4.1). A program that puts a
-PAUSE between its elements pays this loss on the pass after each PAUSE.
+Release 2.2 cleared the marks of activation during a count, so the bank
+indexes ahead of the next sweep stayed released after it and took refreshes in
+front of the sweep (Runnel-MBIST design review, row E7). A release that lasted
+to the end of the count would leave recent pairs in front of the next sweep in
+the same way. The release part of release 3.0 ends tRFC cycles before the
+count does, so every REFpb that it sends is over before the next ACT1, and the
+marks keep the bank indexes ahead of the sweep unreleased. The refreshes that fall due in the last
+tRFC cycles wait for the ordinary release, which at the reset values is about
+three of them.
 
-The PAUSE term could instead have joined the limit's release, making every
-closed pair eligible during a count while the marks keep their meaning, so
-that the pass after a PAUSE would lose nothing. That term reaches the
-release gates from the outstanding count's register, whose paths kept only
-43 to 61 ps at SS in release 2.1's layout, and the spare gates that it would
-add take about 55 to 75 ps, so the change clears the marks instead (run 24).
+The hold makes every lap end whatever the timing values. In releases before
+3.0 a sweep that waits for a recent pair could wait for good when the four
+REFpbs of its bank index kept coming less than tRFC apart (row E11). The
+range check at the start refuses such values too, so the hold is a second
+line that also covers the values of the range's edge, where the reference
+model gave no proof.
 
 Release 1.0 sent its refreshes in pair order instead, which let the refresh of
 an idle bank go just ahead of the sweep and held the sweep behind the refresh
 wave at 152 to 157 Gb/s (Runnel-MBIST design review, rows V1 and V2). Release
-1.1 replaced that order with the rule above.
+1.1 replaced that order with the rule above. Release 2.2 added the clearing of
+the marks by a PAUSE count in the metal layers, which release 3.0 replaces with
+the release part of the count (interface, section 4.2.4).
 
 The sequencer drives the column slot, the row slot and the tag of each read from
 one output register. Each write_lane registers the slots again, forms the write
@@ -719,6 +717,24 @@ Grade     Corner Setup, hold    Worst setup path
 
 The slack is in ps. Both worst hold paths run from fetch_state[1] to
 bank_used[3].
+
+
+6.6 Revision cells
+------------------
+
+The REVISION register (interface, section 9.1) reads 16 constant bits, the
+major revision in bits 15 to 8 and the minor in bits 7 to 0, 0x0300 for
+release 3.0. Each bit comes from one instance of metal_constant, which holds a
+tie-high (TIEHIx1) and a tie-low (TIELOx1) cell of the kit side by side and
+wires the bit's net to one of them. The other cell stays in the layout with
+its output open. A later revision made in the metal layers alone moves the
+net of each changed bit from one cell of its pair to the other, so the
+register reads the new revision without a new base layer.
+
+The 32 cells are placed by the flow before global placement, in one row of
+pairs beside the register file's read multiplexer, and locked, so that every
+bit's net stays short. Synthesis keeps both cells of every pair, and no
+repair step sizes, buffers or removes them.
 
 
 7 Clock trees
