@@ -31,7 +31,15 @@ cycle of a visit's closing, a PAUSE at the sweep limit, PAUSE then END, a
 core reset during a PAUSE, a refresh falling due while a visit is queued and
 the 79-interval run of row W2 through the text, with a cycle model and a
 path estimate of its own. E11 came from the reference model while the rule
-of release 2.2 was added to it.
+of release 2.2 was added to it. H1 to H10 came from the review of release
+3.0's scheduling and register changes before its RTL was written, given only
+the requirements, interface sections 3, 4.2 to 4.4, 5.1, 5.3, 5.4, 9, 11 and
+12, specification sections 2.5, 6.6 and 10.6, integration notes sections 6
+and 7 and rows E1 to E11. It worked spacings of 0, 1 and 63, the PAUSE
+catch-up of 17 outstanding refreshes, the values of row E11 and both sides of
+the range's edges, a refused start, PAUSEs of 0 to 80 intervals before the
+workload, resets and register writes during the catch-up and the lap-ending
+proof through the text, with a cycle model of its own.
 
 
 1 Findings
@@ -671,3 +679,87 @@ testbench run.
        a proof, and the block does not check it. Both grades use about
        2.6*REFI_PB. The RTL was not run at these values.
      - model test test_review_refresh_lockout; open
+   * - H1
+     - The spacing's throughput condition was too weak. A REFpb went before a
+       ready ACT1 every time, so a burst of k refreshes held the activate for
+       about k*d cycles. pc_gbps at the reset values fell to 161.47 Gb/s at
+       tRREFD = 8, 157.77 at 16 and 152.96 at 31 in the review's model, with
+       every stated condition met.
+     - serious
+     - Below the limit a REFpb yields to the next activate: from a REFpb until
+       the next ACT1, a ready ACT1 goes first (interface, section 4.4). The
+       review's model then gave 162.00 Gb/s for every tRREFD from 0 to 31.
+     - model test of the spacing's throughput; bench sweeps at tRREFD of 0, a
+       middle value and 63
+   * - H2
+     - Section 5.4 of the interface named three conditions and listed four.
+     - minor
+     - Text corrected.
+     - text only
+   * - H3
+     - The 1.3 GHz REFRESH word of the integration notes holds tRREFD = 0,
+       and specification section 10.6 had no tRREFD row, so software that
+       follows the text runs with no spacing.
+     - serious
+     - Section 10.6 has a tRREFD row, and the integration notes give the word
+       with the stack's tRREFD in bits 31 to 26 at either grade.
+     - text only
+   * - H4
+     - The refresh lengths of specification section 10.6 and the integration
+       notes left out the d - 1 term of the spacing.
+     - minor
+     - The figures are stated for tRREFD of 0 or 1, with tRREFD - 1 added
+       for a spacing.
+     - text only
+   * - H5
+     - The lateness argument bounds only the wait for the first REFpb once the
+       limit is reached, and never uses the range. At REFI_PB = 15 and tRFC =
+       957 (outside it) the review's model sent a refresh 4,469 cycles late
+       against the 4,170 that the argument gives. Inside the range the model
+       found no violation.
+     - serious
+     - The bound now says that it rests on the argument and on model runs
+       inside the range, not on a proof. Values outside the range are refused
+       at start. The testbench checks every REFpb of its runs against the
+       bound.
+     - model runs of the lateness bound; bench refresh check in every run
+   * - H6
+     - The lap-ending proof counted REFpbs only for a held candidate. A
+       candidate that waits for the spacing or the row slot is not held, and
+       up to 63 REFpbs can go before the hold starts.
+     - minor
+     - The proof counts that case (interface, section 4.2.1). The conclusion
+       stands.
+     - model test of the lap at the values of row E11 with the check off
+   * - H7
+     - The specification released cycle s of a PAUSE count of exactly tRFC
+       cycles, and the interface did not.
+     - minor
+     - The specification now starts the release part at the count's second
+       cycle, as the interface does.
+     - text only; model and bench PAUSE cases at tRFC and tRFC + 1
+   * - H8
+     - For a start written with clear_maps, the run begins when the clear
+       ends, so an abort can arrive before a refusal. Its outcome was not
+       given.
+     - minor
+     - An abort accepted during the clear sets aborted, and the run is
+       refused all the same (interface, section 3).
+     - bench refused-start case with clear_maps and abort
+   * - H9
+     - Nothing kept synthesis from carrying a tie-low constant into the read
+       multiplexer, which would leave a later metal change of that bit with
+       no gate to reach.
+     - minor
+     - Synthesis keeps the pairs and their nets, the placement stage checks
+       that every bit's net is driven by its pair and loaded by the register
+       file, and make revision-change moves one bit on the routed layout.
+     - placement check; make revision-change; bench REVISION read
+   * - H10
+     - At tRREFD = 63 and REFI_PB = 68, 17 outstanding refreshes take about
+       14,600 cycles to catch up, so the text's "sent at once" was wrong for
+       an 80-interval PAUSE.
+     - minor
+     - Interface sections 4.2.3 and 5.1 and the integration notes give the
+       catch-up length.
+     - model test of the catch-up with spacing

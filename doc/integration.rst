@@ -698,8 +698,10 @@ pins. Software follows the steps below after power-up.
 Step 5 is a rule for the die's boot software (Runnel-MBIST design review, row
 G1). At the reset values a run at 1.3 GHz gives the DRAM 13% less time than
 its timings need, so good rows fail and repairs are sent for them. The words
-below hold the field values of the specification (section 10.6). At
-1.125 GHz they are the reset values.
+below hold the field values of the specification (section 10.6) with
+tRREFD at 0. At 1.125 GHz they are the reset values. The REFRESH word written
+is the table's word with the stack's tRREFD in bits 31 to 26, at either grade
+(Runnel-MBIST design review, row H3).
 
 ======== =========== =========== ===========================================================
 Register 1.125 GHz   1.3 GHz     Fields at 1.3 GHz
@@ -756,7 +758,8 @@ d - 1 cycles from its first PREA, with d = max(tRREFD, 1) (interface, section
 every pair too (section 7.1), but the controller cannot count on it. For a single-read
 element that is 6,753 cycles at 1.125 GHz with the reset values (W = 837) and
 7,830 cycles at 1.3 GHz with the values of section 6 (W = 957), 6.0 us at
-either grade (specification, section 10.6). The controller must make up the
+either grade (specification, section 10.6), with tRREFD of 0 or 1, and
+tRREFD - 1 cycles more with a spacing. The controller must make up the
 pairs that a shorter run leaves out, and must hand over a stack in which
 every pair can wait that long for its next refresh.
 
@@ -771,7 +774,9 @@ review, row E4).
 In release 3.0 a PAUSE count of more than tRFC cycles sends the refreshes
 that the sweep left outstanding, one every max(tRREFD, 1) cycles, and then
 each later refresh when it falls due, until tRFC cycles before the count ends
-(interface, section 4.2.3). The sweep after the PAUSE runs at one access per
+(interface, section 4.2.3). With a large spacing the count catches up only
+when it lasts long enough, about 14,600 cycles for 17 outstanding refreshes
+at tRREFD = 63 and REFI_PB = 68. The sweep after the PAUSE runs at one access per
 cycle as after any element. In release 2.1 a PAUSE lets the outstanding
 refreshes climb to the limit of 24, so that they go about 23 x REFI_PB cycles
 after they fall due, 1,564 cycles at 1.125 GHz and 1,817 cycles at 1.3 GHz

@@ -157,9 +157,11 @@ PREA are then still sent, and the run ends early.
 
 A failing self-test ends the run after step 2 with selftest_fail. No program is
 executed, no walk runs and discarded_L is not set. A refused run ends after
-step 1 in the same way, with bad_refresh and without the self-test. It ends
-before any later APB transfer can reach the block, so an abort has no effect
-on it.
+step 1 in the same way, with bad_refresh and without the self-test. A start
+written alone ends so soon that no later APB transfer reaches the block before
+it. A start written with clear_maps begins when the clear ends, and an abort
+accepted during the clear sets aborted, as for any accepted start, while the
+run is refused all the same (Runnel-MBIST design review, row H8).
 
 
 4 Command word
@@ -258,10 +260,10 @@ eligible    pair         the pair is owed, its bank index is closed and not
                          (the limit)
 =========== ============ ===================================================
 
-In a cycle in which the row slot can take a REFpb (section 4.4), a REFpb is
-sent when at least one refresh is outstanding, at least one pair is eligible
-and at least d cycles have passed since the previous REFpb of the run, with d
-= max(tRREFD, 1). It goes to the eligible pair with the lowest j. That pair is
+In a cycle in which the row slot can take a REFpb (section 4.4, with its
+yield to an activate below the limit), a REFpb is sent when at least one
+refresh is outstanding, at least one pair is eligible and at least d cycles
+have passed since the previous REFpb of the run, with d = max(tRREFD, 1). It goes to the eligible pair with the lowest j. That pair is
 then no longer owed and becomes recent, and the outstanding count drops by
 one. An ACT1 to a recent pair is not sent, no ACT1 is sent within d cycles
 after a REFpb, and no other refresh condition holds back an activate. A recent
@@ -315,18 +317,27 @@ candidate waits for a recent mark, its bank index is held, so no REFpb restarts
 the mark, which ends at most tRFC + 1 cycles after the last REFpb to that bank
 index. The candidate then waits only for the timing rules of section 4.3,
 which all end because no other command to its bank index is sent, and for a
-row slot that no REFpb or PRE takes. A held bank index keeps its owed pairs,
-so REFpbs to other bank indexes can take at most 60 row slots in the round
-under way and, if the candidate's bank index has no owed pair left, 60 in the
-next, after which no pair is eligible until the candidate's ACT1 is sent.
-PREs go only to open rows, which the queued visits close in order. Refresh
-therefore never stops a sweep for good (Runnel-MBIST design review, row E11).
+row slot that no REFpb or PRE takes. Below the limit a ready ACT1 goes before
+every REFpb but the first after the previous ACT1 (section 4.4). At the
+limit, a candidate that is not held can see REFpbs to every owed pair but its
+own, at most 63, and a REFpb to its own pair sets the hold. A held bank index
+keeps its owed pairs, so REFpbs to other bank indexes can then take at most 60
+row slots in the round under way and, if the held bank index has no owed pair
+left, 60 in the next, after which no pair is eligible until the candidate's
+ACT1 is sent. PREs go only to open rows, which the queued visits close in
+order. Refresh therefore never stops a sweep for good (Runnel-MBIST design
+review, rows E11 and H6).
 
 4.2.2 Lateness
 ^^^^^^^^^^^^^^
 
 A refresh is sent at most 23*REFI_PB + W + d - 1 cycles after it falls due,
-1,564 + W at the reset values. The limit is reached at most 23 intervals after
+1,564 + W at the reset values. The argument below bounds the wait for the
+first REFpb once the limit is reached, and does not by itself bound the
+REFpbs that follow at the limit. The bound therefore rests on the argument and
+on runs of the reference model inside the range of section 4.2.1, not on a
+proof, and the testbench checks every REFpb of its runs against it
+(Runnel-MBIST design review, row H5). The limit is reached at most 23 intervals after
 the refresh falls due, and from then on a REFpb goes as soon as an owed pair
 is closed, not held and not recent, and d cycles have passed since the
 previous REFpb. An owed pair can be recent from the previous round, which
@@ -337,6 +348,7 @@ bank index is released by the same ACT1. A REFpb goes before an ACT1 in the
 row slot, so the bank index is not opened again once it is closed. W is the
 sum of the two waits, 4*tRFC - 3 + G + E - tRCD + tRP, which is 837 cycles at
 the reset values for a single-read element with 64 columns (G = 45, E = 75).
+Figures elsewhere in the documents are given for d = 1 and grow by d - 1.
 
 Because REFpb number m of a run is sent in cycle m*REFI_PB or later and two
 refreshes of one pair are at most 127 REFpb apart, the gap between two
@@ -385,6 +397,11 @@ later, when that cycle is at most e - tRFC. The N0 refreshes outstanding in
 cycle s are all sent by cycle c + (N0 - 1)*d, those that fall due meanwhile
 follow one every d cycles, and every later refresh of the release part is
 sent in the cycle in which it falls due, with no other refresh outstanding.
+The backlog shrinks by one refresh in every d cycles less one in every
+REFI_PB cycles, so it is gone about N0*d*REFI_PB/(REFI_PB - d) cycles after c,
+and the count catches up only when its release part lasts that long. At
+tRREFD = 63 and REFI_PB = 68, 17 outstanding refreshes take about 14,600
+cycles (Runnel-MBIST design review, row H10).
 This needs an owed pair that is not recent in each of those cycles. Every owed
 pair can be recent only after 64 REFpbs within 4*tRFC - 3 cycles, which cannot
 happen while fewer than 64 - ceil((4*tRFC - 3)/REFI_PB) refreshes are
@@ -482,6 +499,13 @@ and the bar of a recent pair (section 4.2) included. With tRRD of 2 or more,
 every activate leaves a free row slot after its ACT3, which the PRE then takes.
 With a shorter tRRD the PRE goes first so that it is not starved.
 
+Below the limit of section 4.2, a REFpb yields to the activate that follows
+it. From a REFpb until the next ACT1 is sent, a ready ACT1 goes before a
+REFpb, in the place of the REFpb in the order above. At the limit the order
+above holds without this yield. A burst of outstanding refreshes therefore
+delays an activate by one spacing at most, and not by one spacing for each
+refresh of the burst (Runnel-MBIST design review, row H1).
+
 4.5 Write data and read return
 ------------------------------
 
@@ -554,9 +578,10 @@ has a count of one cycle. No command but REFpb goes during the count, and the
 next instruction is fetched in the cycle after it. Reads in
 flight keep returning and refresh continues. A count of more than tRFC cycles
 releases every bank index for refresh except in its last tRFC cycles, so the
-refreshes left outstanding by the sweep are sent at once and later ones when
-they fall due, and the element after the PAUSE meets no refresh ahead of it
-that an element without a PAUSE would not meet (section 4.2.3).
+refreshes left outstanding by the sweep are sent one every max(tRREFD, 1)
+cycles and later ones when they fall due, once the count has caught up, and
+the element after the PAUSE meets no refresh ahead of it that an element
+without a PAUSE would not meet (section 4.2.3).
 
 5.2 Address box and sweep orders
 --------------------------------
@@ -665,7 +690,7 @@ Testbench line                       Sweep and settings
 The goal of one access per cycle, at least 162 Gb/s at 1.125 GHz and 187.2 Gb/s
 at 1.3 GHz, applies to pc_gbps and pc_gbps_pause with refresh on. Every other sweep in the table
 has a section 5.3 rate of one access per cycle too, and the refresh rule of
-section 4.2 keeps it whenever the three conditions below hold.
+section 4.2 keeps it whenever the four conditions below hold.
 
 5.4.1 Throughput condition
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -696,7 +721,8 @@ before. The rate R is kept with refresh on when all of these hold:
 - fewer than 24 refreshes are ever outstanding, so that no REFpb goes to a
   bank index that is not released,
 - d + tRCD + 2 <= G, so that an ACT1 delayed by the spacing after a REFpb
-  (section 4.3) still leads its visit's first access by tRCD + 2.
+  (section 4.3) still leads its visit's first access by tRCD + 2. The yield
+  of section 4.4 lets the ACT1 go after the first REFpb of a burst.
 
 The figures below are taken at tRREFD = 0, which meets the fourth condition.
 At the reset values and 64 columns it holds up to tRREFD = 31.

@@ -186,8 +186,11 @@ keeps these states:
 - a spacing timer, which every REFpb loads with tRREFD and which bars the next
   REFpb and the next ACT1 until it expires,
 - one register that holds the release of every bank index, set while 24 or
-  more refreshes are outstanding (the limit) or while the PAUSE count leaves
-  at least tRFC cycles after the current one.
+  more refreshes are outstanding (the limit) or, from the second cycle of a
+  PAUSE count on, while the count leaves at least tRFC cycles after the
+  current one,
+- a yield bit, set by a REFpb and cleared by the next ACT1, which below the
+  limit puts a ready ACT1 ahead of the next REFpb.
 
 The eligible bits of the 64 pairs feed a priority encoder that picks the
 lowest pair, and the REFpb takes the row slot of section 4.4 of the interface
@@ -733,8 +736,13 @@ register reads the new revision without a new base layer.
 
 The 32 cells are placed by the flow before global placement, in one row of
 pairs beside the register file's read multiplexer, and locked, so that every
-bit's net stays short. Synthesis keeps both cells of every pair, and no
-repair step sizes, buffers or removes them.
+bit's net stays short. Synthesis keeps both cells of every pair and does not
+carry their constants into the read logic, and no repair step sizes,
+buffers, duplicates or removes them. The placement stage checks that each
+bit's net is driven by one cell of its pair and has loads in the register
+file (Runnel-MBIST design review, row H9), and ``make revision-change`` moves
+one bit to its other cell on the routed layout and compares the two GDS files
+layer by layer.
 
 
 7 Clock trees
@@ -1167,7 +1175,12 @@ tWTR        TIMING1 [13:8]    6      63        7.1        8         10       48.
 tRRD        TIMING1 [21:16]   6      63        3.6        4         5        48.5 ns
 tRFC        REFRESH [25:16]   10     1,023     160.0      180       208      786.9 ns
 REFI_PB     REFRESH [15:0]    16     65,535    60.9       68        79       50.4 us
+tRREFD      REFRESH [31:26]   6      63        none       0         stack    48.5 ns
 =========== ================= ====== ========= ========== ========= ======== ===============
+
+tRREFD has no device figure in this table. Its reset value keeps no spacing,
+and software writes the stack's REFpb spacing from its data sheet, in cycles
+rounded up, at either grade (Runnel-MBIST design review, row H3).
 
 Every value fits its field with room to spare. The sequencer adds to the
 fields in wider registers, so no sum overflows for any field value: tRCD + 2,
@@ -1209,7 +1222,8 @@ tRFC + G = 259, the row slot takes 3.8 of every 64 cycles, and B*T + tRP =
 1,038 is below 23*REFI_PB = 1,817. With E = 77 and W = 957, a refresh is sent
 at most 23*REFI_PB + W = 2,774 cycles (2.1 us) after it falls due, and a run
 refreshes every pair when it lasts at least 87*REFI_PB + W = 7,830 cycles
-(6.0 us). Both times are as at 1.125 GHz.
+(6.0 us). Both times are as at 1.125 GHz, and are given for tRREFD of 0 or 1.
+A spacing adds tRREFD - 1 cycles to each (interface, section 4.2.2).
 
 10.7 Threshold plan
 -------------------
