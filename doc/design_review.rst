@@ -39,7 +39,9 @@ and 7 and rows E1 to E11. It worked spacings of 0, 1 and 63, the PAUSE
 catch-up of 17 outstanding refreshes, the values of row E11 and both sides of
 the range's edges, a refused start, PAUSEs of 0 to 80 intervals before the
 workload, resets and register writes during the catch-up and the lap-ending
-proof through the text, with a cycle model of its own.
+proof through the text, with a cycle model of its own. H11 and H12 came from
+the reference model and the RTL while the rules of release 3.0 were added to
+them.
 
 
 1 Findings
@@ -763,3 +765,17 @@ testbench run.
      - Interface sections 4.2.3 and 5.1 and the integration notes give the
        catch-up length.
      - model test of the catch-up with spacing
+   * - H12
+     - The hold started as soon as the candidate's pair was recent, even while
+       the activate lookahead still kept the candidate back. With visits of
+       768 cycles (a read and a write over 64 columns of two rows) the bank
+       index stayed held for most of a visit, rounds could not end, and at
+       REFI_PB = 15 the reference model sent a refresh 18,114 cycles late
+       against a bound of 2,124. The testbench's limit case (REFI_PB 7, tRP 4,
+       tRFC 60) sent one 1,161 cycles late on the RTL against 705.
+     - serious
+     - The hold starts only while every other condition of the candidate's
+       ACT1 but the spacing and the row slot holds (interface, section 4.2).
+       Those conditions cannot turn false again before the ACT1, so the
+       lap-ending proof stands.
+     - model test of the lateness bound; bench row_fast limit case

@@ -249,7 +249,9 @@ recent      pair         from the REFpb of the pair until tRFC cycles after
                          the latest REFpb to any pair of its bank index
 held        bank index   the candidate's bank index, from the cycle after
                          the candidate was first barred by a recent pair
-                         until its ACT1 is sent
+                         while it met every other condition of its ACT1
+                         but the spacing and the row slot, until its ACT1
+                         is sent
 released    bank index   the bank index has not been activated since the
                          PREA, or fewer than 4 closings of other bank indexes
                          have followed its own latest closing, or the cycle
@@ -278,11 +280,18 @@ when the sweep is long enough (section 5.4). Below the limit every refresh goes
 to a released bank index. At the limit the release is not needed, and a
 refresh can then go to a pair that the sweep opens next.
 
-A bank index is held while the candidate waits for the recent mark of its
-pair to end, so no REFpb restarts that mark. The candidate's check against the
-recent marks is registered, so the hold starts in the cycle after the first
-cycle in which the candidate's pair is recent or takes a REFpb. The hold ends
-when the candidate's ACT1 is sent, or when the run stops early.
+A bank index is held while the candidate waits only for the recent mark of
+its pair to end, so no REFpb restarts that mark. The conditions of the ACT1
+other than the spacing and the row slot are the timing rules of section 4.3,
+the closed bank, the activate lookahead and the room in the visit queue, and
+none of them can turn false again before the ACT1 is sent. The candidate's
+check against the recent marks is registered, so the hold starts in the cycle
+after the first cycle in which the candidate's pair is recent or takes a
+REFpb while those conditions hold. The hold ends when the candidate's ACT1 is
+sent, or when the run stops early. A candidate that is still kept back by the
+lookahead, as in a long visit, holds nothing, because a hold for the length of
+a visit keeps a round from ending and lets refreshes fall behind without
+bound (Runnel-MBIST design review, row H12).
 
 4.2.1 Refresh settings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -312,12 +321,13 @@ sends no command on either lane, walks no repair map and sets no discarded_L.
 Every later section assumes accepted settings.
 
 Every lap of a sweep ends, for every value of the timing registers with
-REFI_PB of at least 1, whether the run would be refused or not. While the
-candidate waits for a recent mark, its bank index is held, so no REFpb restarts
-the mark, which ends at most tRFC + 1 cycles after the last REFpb to that bank
-index. The candidate then waits only for the timing rules of section 4.3,
-which all end because no other command to its bank index is sent, and for a
-row slot that no REFpb or PRE takes. Below the limit a ready ACT1 goes before
+REFI_PB of at least 1, whether the run would be refused or not. The other
+conditions of the candidate's ACT1 come true in bounded time whatever refresh
+does, because the column accesses ahead of it drain and no other command to
+its bank index is sent. From then on, while the candidate waits for a recent
+mark, its bank index is held, so no REFpb restarts the mark, which ends at
+most tRFC + 1 cycles after the last REFpb to that bank index. The candidate
+then waits only for a row slot that no REFpb or PRE takes. Below the limit a ready ACT1 goes before
 every REFpb but the first after the previous ACT1 (section 4.4). At the
 limit, a candidate that is not held can see REFpbs to every owed pair but its
 own, at most 63, and a REFpb to its own pair sets the hold. A held bank index

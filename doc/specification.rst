@@ -182,7 +182,8 @@ keeps these states:
 - the closed state of each bank index, from the bank timers already kept for
   activates,
 - a held bank index, one-hot, set from the registered recent check of the
-  candidate and cleared by its ACT1 or an early stop,
+  candidate while its ACT1 is otherwise ready, and cleared by its ACT1 or an
+  early stop,
 - a spacing timer, which every REFpb loads with tRREFD and which bars the next
   REFpb and the next ACT1 until it expires,
 - one register that holds the release of every bank index, set while 24 or
@@ -727,9 +728,9 @@ bank_used[3].
 
 The REVISION register (interface, section 9.1) reads 16 constant bits, the
 major revision in bits 15 to 8 and the minor in bits 7 to 0, 0x0300 for
-release 3.0. Each bit comes from one instance of metal_constant, which holds a
-tie-high (TIEHIx1) and a tie-low (TIELOx1) cell of the kit side by side and
-wires the bit's net to one of them. The other cell stays in the layout with
+release 3.0. The wrapper metal_constant holds, for each bit, a tie-high
+(TIEHIx1) and a tie-low (TIELOx1) cell of the kit side by side and wires the
+bit's net to one of them. The other cell stays in the layout with
 its output open. A later revision made in the metal layers alone moves the
 net of each changed bit from one cell of its pair to the other, so the
 register reads the new revision without a new base layer.
