@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/metal_constant.sv",
     "rtl/reset_domain.sv",
     "rtl/countdown_timer.sv",
     "rtl/sram_64x28.sv",

@@ -85,6 +85,8 @@ module address_generator (
   // Sweep
   // --------------------------------------------------------------------------
 
+  logic [15:0] row_up;
+  logic [15:0] row_down;
   logic sid_end;
   logic bank_end;
   logic row_end;
@@ -110,6 +112,16 @@ module address_generator (
   assign step_sid     = bank_end & row_end & column_end;
   assign last_segment = step_sid & sid_end;
   assign advance      = segment_valid & segment_taken;
+
+  // Row steps toggle every bit up to the lowest 0 (up) or the lowest 1
+  // (down). They are written as AND trees rather than an adder, which
+  // synthesis builds as a ripple chain too slow for the cycle.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      row_up[i]   = segment_row[i] ^ ((segment_row & 16'((1 << i) - 1)) == 16'((1 << i) - 1));
+      row_down[i] = segment_row[i] ^ ((segment_row & 16'((1 << i) - 1)) == 16'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,9 +160,9 @@ module address_generator (
         if (row_end) begin
           segment_row <= row_first;
         end else if (down) begin
-          segment_row <= segment_row - 16'd1;
+          segment_row <= row_down;
         end else begin
-          segment_row <= segment_row + 16'd1;
+          segment_row <= row_up;
         end
       end
 

@@ -21,6 +21,7 @@ module march_sequencer (
   input  logic [5:0]   cfg_t_rrd,
   input  logic [15:0]  cfg_refresh_interval,
   input  logic [9:0]   cfg_t_rfc,
+  input  logic [5:0]   cfg_t_rrefd,
   input  logic [15:0]  cfg_read_timeout,
   input  logic [9:0]   cfg_drain_cycles,
   input  logic [15:0]  cfg_tsv_threshold,
@@ -39,6 +40,7 @@ module march_sequencer (
   output logic         status_bad_instruction,
   output logic         status_aborted,
   output logic         status_rebuild,
+  output logic         status_bad_refresh,
 
   // self-test
   output logic         selftest_start,
@@ -155,6 +157,7 @@ module march_sequencer (
   logic [5:0]  write_to_read;
   logic [15:0] refresh_interval;
   logic [9:0]  refresh_cycle;
+  logic [5:0]  refresh_spacing;
   logic        refresh_on;
   logic [7:0]  lookahead_limit;
   logic        act_before_precharge;
@@ -199,6 +202,7 @@ module march_sequencer (
       write_to_read               <= 6'd8;
       refresh_interval            <= 16'd68;
       refresh_cycle               <= 10'd180;
+      refresh_spacing             <= 6'd0;
       refresh_on                  <= 1'b1;
       lookahead_limit             <= 8'd44;
       act_before_precharge        <= 1'b1;
@@ -221,6 +225,7 @@ module march_sequencer (
       write_to_read               <= cfg_t_wtr;
       refresh_interval            <= cfg_refresh_interval;
       refresh_cycle               <= cfg_t_rfc;
+      refresh_spacing             <= cfg_t_rrefd;
       refresh_on                  <= (cfg_refresh_interval != 16'd0);
       lookahead_limit             <= {1'b0, first_column_or_close} + {2'b0, cfg_t_rrd} + 8'd10;
       act_before_precharge        <= (cfg_t_rrd >= 6'd2);
@@ -356,6 +361,8 @@ module march_sequencer (
   logic             element_idle;
   logic [6:0]       box_columns;
   logic [8:0]       element_work;
+  logic [8:0]       element_work_less;
+  logic [12:0]      work_change;
   logic [12:0]      queued_work;
   logic             lookahead_ok;
 
@@ -481,7 +488,10 @@ module march_sequencer (
   logic        refresh_sent;
   logic        refresh_due;
   logic        refresh_postponed;
+  logic        release_all;
   logic        refresh_blocked;
+  logic        refresh_yield;
+  logic        spacing_expired;
 
   // Activate in flight
   logic [1:0]  act_phase;
@@ -494,6 +504,7 @@ module march_sequencer (
   logic             refresh_ok;
   logic             open_ok;
 
+  logic             act_first;
   logic             row_precharge;
   logic             row_refresh;
   logic             row_act;
@@ -538,17 +549,12 @@ module march_sequencer (
     end
   end
 
-  // Bank indexes used since the PREA or the start of a PAUSE count. The
-  // count clears them, so that every closed bank index takes refreshes
-  // while the sweep stands still.
+  // Bank indexes used since the PREA
   logic [BANKS-1:0] bank_used;
-  logic             pause_counting;
-
-  assign pause_counting = (fetch_state == FETCH_PAUSE_COUNT);
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (reset | prea_active | pause_counting) begin
+      if (reset | prea_active) begin
         bank_used[b] <= 1'b0;
       end else if (row_act & segment_bank_select[b]) begin
         bank_used[b] <= 1'b1;
@@ -640,14 +646,15 @@ module march_sequencer (
 
   // Eligible pairs, the lowest index first. A refresh waits for its bank
   // index to be closed under every SID, whichever SID opened it last.
+  logic [BANKS-1:0] held_bank;
   logic [BANKS-1:0] bank_ready;
   logic [PAIRS-1:0] eligible;
   logic [PAIRS-1:0] eligible_below;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ready[b] = ~bank_open[b] & act_expired[b] & prea_settled &
-                      (~bank_used[b] | (closing_age[b] < 3'(RELEASE_CLOSINGS)) | refresh_postponed);
+      bank_ready[b] = ~bank_open[b] & act_expired[b] & prea_settled & ~held_bank[b] &
+                      (~bank_used[b] | (closing_age[b] < 3'(RELEASE_CLOSINGS)) | release_all);
     end
   end
 
@@ -681,13 +688,18 @@ module march_sequencer (
     end
   end
 
-  assign refresh_ok = refresh_waiting & (|eligible);
+  assign refresh_ok = refresh_waiting & spacing_expired & (|eligible);
 
   // The candidate's check against recent refreshes is registered, so a new
   // candidate waits one cycle before its activate.
   assign open_ok = segment_valid & ~candidate_new & ~opened_pending & ~queue_full & lookahead_ok &
                    ~|(segment_bank_select & bank_open) & (|(segment_bank_select & act_expired)) &
-                   act_to_act_expired & ~refresh_blocked & ~stop_request;
+                   act_to_act_expired & spacing_expired & ~refresh_blocked & ~stop_request;
+
+  // Below the limit a REFpb yields to the activate after it. Until the next
+  // ACT1 a ready ACT1 takes the place of a REFpb, so that a burst of
+  // refreshes holds an activate back by one spacing at most.
+  assign act_first = refresh_yield & ~refresh_postponed & open_ok;
 
   // With tRRD of 2 or more every activate leaves a free row slot after its
   // ACT3, so a PRE yields to a ready ACT1 or REFpb and takes that slot,
@@ -695,8 +707,19 @@ module march_sequencer (
   // left over, and the PRE goes first so that it is not starved.
   assign row_free      = (act_phase == 2'd0) & ~prea_active;
   assign row_precharge = row_free & precharge_any & (~act_before_precharge | ~open_ok);
-  assign row_refresh   = row_free & ~row_precharge & refresh_ok;
-  assign row_act       = row_free & ~(precharge_any & ~act_before_precharge) & ~refresh_ok & open_ok;
+  assign row_refresh   = row_free & ~row_precharge & refresh_ok & ~act_first;
+  assign row_act       = row_free & ~(precharge_any & ~act_before_precharge) & (~refresh_ok | act_first) & open_ok;
+
+  // Yield from a REFpb to the next ACT1
+  always_ff @(posedge clk) begin
+    if (reset | ~running_program) begin
+      refresh_yield <= 1'b0;
+    end else if (row_refresh) begin
+      refresh_yield <= 1'b1;
+    end else if (row_act) begin
+      refresh_yield <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -794,8 +817,20 @@ module march_sequencer (
 
   // The count takes each access a cycle after its issue, which keeps the
   // issue decision out of the adder. The limit is a margin, so the lag is
-  // of no account.
+  // of no account. A push and an access in one cycle change the count by
+  // element_work - 1, which is kept ready in a register, so that the count
+  // takes a single add of two operands. The first push of an element comes
+  // at least three cycles after its start, when that register has followed.
   logic issued;
+
+  always_comb begin
+    case ({push, issued})
+      2'b10:   work_change = {4'd0, element_work};
+      2'b11:   work_change = {4'd0, element_work_less};
+      2'b01:   work_change = '1;
+      default: work_change = '0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset | stop_cycle) begin
@@ -804,7 +839,7 @@ module march_sequencer (
       lookahead_ok <= 1'b1;
     end else begin
       issued       <= issue;
-      queued_work  <= queued_work + (push ? {4'd0, element_work} : 13'd0) - {12'd0, issued};
+      queued_work  <= queued_work + work_change;
       lookahead_ok <= (queued_work <= {5'd0, lookahead_limit});
     end
   end
@@ -951,6 +986,18 @@ module march_sequencer (
     .expired      (act_to_act_expired)
   );
 
+  // REFpb spacing, to the next REFpb and the next ACT1. A load of 0 or 1
+  // expires in the next cycle.
+  countdown_timer #(.WIDTH(6)) u_refresh_spacing (
+    .clk          (clk),
+    .reset        (reset | ~running_program),
+    .load         (row_refresh),
+    .load_value   (refresh_spacing),
+    .extend       (1'b0),
+    .extend_value (6'd0),
+    .expired      (spacing_expired)
+  );
+
   // --------------------------------------------------------------------------
   // Refresh schedule
   // --------------------------------------------------------------------------
@@ -1010,16 +1057,56 @@ module march_sequencer (
   assign waiting_after       = ~(count_at_sent | (count_above_sent & ~refresh_due));
 
   // Postponed to the limit in the next cycle, without and with a send now.
-  // A count of 64 or more is always at the limit.
-  logic [6:0] outstanding_next;
+  // A count of 64 or more is always at the limit. The next count is
+  // pending_low less the send of the cycle before plus a refresh falling
+  // due now, so the bounds are taken on pending_low alone and the due only
+  // picks one, which keeps an adder off the path from the interval counter.
+  logic [3:0] low_at_least;
+  logic       limit_unless_sent;
+  logic       limit_after;
   logic       postponed_unless_sent;
   logic       postponed_after;
   logic       postponed_next;
 
-  assign outstanding_next      = {1'b0, pending_low} - {6'd0, refresh_sent} + {6'd0, refresh_due};
-  assign postponed_unless_sent = ~pending_small | (outstanding_next >= 7'(POSTPONE_LIMIT));
-  assign postponed_after       = ~pending_small | (outstanding_next >= 7'(POSTPONE_LIMIT + 1));
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      low_at_least[i] = (pending_low >= 6'(POSTPONE_LIMIT - 1 + i));
+    end
+  end
+
+  always_comb begin
+    case ({refresh_sent, refresh_due})
+      2'b01: begin
+        limit_unless_sent = low_at_least[0];
+        limit_after       = low_at_least[1];
+      end
+      2'b10: begin
+        limit_unless_sent = low_at_least[2];
+        limit_after       = low_at_least[3];
+      end
+      default: begin
+        limit_unless_sent = low_at_least[1];
+        limit_after       = low_at_least[2];
+      end
+    endcase
+  end
+
+  assign postponed_unless_sent = ~pending_small | limit_unless_sent;
+  assign postponed_after       = ~pending_small | limit_after;
   assign postponed_next        = row_refresh ? postponed_after : postponed_unless_sent;
+
+  // Every bank index is released at the limit and in the release part of a
+  // PAUSE count. For the eligibility both parts share one register, and the
+  // late send only picks between two early values, so that path gains no
+  // gate. The limit alone has its own register for the yield.
+  logic pause_release_next;
+  logic release_unless_sent;
+  logic release_after;
+  logic release_next;
+
+  assign release_unless_sent = postponed_unless_sent | pause_release_next;
+  assign release_after       = postponed_after | pause_release_next;
+  assign release_next        = row_refresh ? release_after : release_unless_sent;
 
   always_ff @(posedge clk) begin
     if (reset | ~running_program) begin
@@ -1030,6 +1117,7 @@ module march_sequencer (
       refresh_sent        <= 1'b0;
       refresh_waiting     <= 1'b0;
       refresh_postponed   <= 1'b0;
+      release_all         <= 1'b0;
     end else begin
       if (pending_up) begin
         pending_low <= pending_low + 6'd1;
@@ -1046,21 +1134,38 @@ module march_sequencer (
       refresh_sent      <= row_refresh;
       refresh_waiting   <= row_refresh ? waiting_after : waiting_unless_sent;
       refresh_postponed <= postponed_next;
+      release_all       <= release_next;
     end
   end
 
   // No ACT1 goes to a recent pair. The check is registered with the
   // candidate and takes the refresh sent in its cycle, so an ACT1 waits one
-  // cycle longer than the recent mark.
+  // cycle longer than the recent mark. The same check holds the candidate's
+  // bank index from the next cycle until its ACT1 or a stop, so that no
+  // REFpb to another pair of the bank index restarts the mark.
   logic [5:0] candidate_pair;
+  logic       candidate_barred;
 
-  assign candidate_pair = {segment_sid, segment_bank};
+  assign candidate_pair   = {segment_sid, segment_bank};
+  assign candidate_barred = refresh_running & (recent[candidate_pair] | (row_refresh & refresh_select[candidate_pair]));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       refresh_blocked <= 1'b0;
     end else begin
-      refresh_blocked <= refresh_running & (recent[candidate_pair] | (row_refresh & (refresh_pair == candidate_pair)));
+      refresh_blocked <= candidate_barred;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset | ~running_program | row_act | stop_cycle) begin
+        held_bank[b] <= 1'b0;
+      end else if (candidate_barred & segment_valid & ~opened_pending & segment_bank_select[b] &
+                   ~queue_full & lookahead_ok & ~|(segment_bank_select & bank_open) &
+                   (|(segment_bank_select & act_expired)) & act_to_act_expired) begin
+        held_bank[b] <= 1'b1;
+      end
     end
   end
 
@@ -1272,6 +1377,13 @@ module march_sequencer (
     end
   end
 
+  // Release part of a PAUSE count in the next cycle. pause_left counts the
+  // cycles after the current one, so the next cycle leaves at least tRFC
+  // when more than tRFC are left now. The first cycle of a count is never
+  // in it.
+  assign pause_release_next = (fetch_state == FETCH_PAUSE_COUNT) & ~stop_request &
+                              (pause_left > {10'd0, refresh_cycle});
+
   // Element attributes, taken with the MARCH that starts the sweep
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1303,6 +1415,15 @@ module march_sequencer (
     end
   end
 
+  // Work of one segment less one, for a push and an access in one cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      element_work_less <= 9'd0;
+    end else begin
+      element_work_less <= element_work - 9'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
@@ -1311,9 +1432,18 @@ module march_sequencer (
   logic selftest_finished;
   logic aborted;
   logic bad_seen;
+  logic bad_refresh;
+  logic refresh_refused;
   logic lanes_idle;
 
   assign lanes_idle = ~|map_busy;
+
+  // Refresh settings that the run copies cannot keep. Refresh off is
+  // accepted whatever the other fields hold.
+  assign refresh_refused = refresh_on &
+                           ((refresh_interval < {9'd0, precharge_to_act} + 16'd3) |
+                            ({10'd0, refresh_cycle} > {refresh_interval, 4'd0}) |
+                            ({10'd0, refresh_spacing} >= refresh_interval));
 
   // The self-test result is taken a cycle after its done pulse, so that a
   // compare in the last cycle of the march has reached it.
@@ -1337,6 +1467,7 @@ module march_sequencer (
       done           <= 1'b0;
       aborted        <= 1'b0;
       bad_seen       <= 1'b0;
+      bad_refresh    <= 1'b0;
     end else begin
       run_start      <= 1'b0;
       selftest_start <= 1'b0;
@@ -1353,17 +1484,26 @@ module march_sequencer (
       case (run_state)
         RUN_IDLE: begin
           if (start_taken) begin
-            run_state <= RUN_WAIT_MAPS;
-            done      <= 1'b0;
-            aborted   <= 1'b0;
-            bad_seen  <= 1'b0;
+            run_state   <= RUN_WAIT_MAPS;
+            done        <= 1'b0;
+            aborted     <= 1'b0;
+            bad_seen    <= 1'b0;
+            bad_refresh <= 1'b0;
           end
         end
         RUN_WAIT_MAPS: begin
+          // A refused run still clears the lanes' run state, as every start
+          // does, and then ends without the self-test.
           if (lanes_idle & ~drain_active) begin
-            run_state      <= RUN_SELFTEST;
-            run_start      <= 1'b1;
-            selftest_start <= 1'b1;
+            run_start <= 1'b1;
+            if (refresh_refused) begin
+              run_state   <= RUN_IDLE;
+              done        <= 1'b1;
+              bad_refresh <= 1'b1;
+            end else begin
+              run_state      <= RUN_SELFTEST;
+              selftest_start <= 1'b1;
+            end
           end
         end
         RUN_SELFTEST: begin
@@ -1439,12 +1579,13 @@ module march_sequencer (
   // --------------------------------------------------------------------------
 
   assign busy                   = (run_state != RUN_IDLE) | drain_active | ~lanes_idle;
-  assign status_selftest        = (run_state == RUN_WAIT_MAPS) | (run_state == RUN_SELFTEST);
+  assign status_selftest        = ((run_state == RUN_WAIT_MAPS) & ~refresh_refused) | (run_state == RUN_SELFTEST);
   assign status_run             = running_program;
   assign status_drain           = (run_state == RUN_DRAIN) | drain_active;
   assign status_done            = done;
   assign status_bad_instruction = bad_seen;
   assign status_aborted         = aborted;
   assign status_rebuild         = rebuild;
+  assign status_bad_refresh     = bad_refresh;
 
 endmodule

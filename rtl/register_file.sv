@@ -32,6 +32,7 @@ module register_file (
   output logic [5:0]   cfg_t_rrd,
   output logic [15:0]  cfg_refresh_interval,
   output logic [9:0]   cfg_t_rfc,
+  output logic [5:0]   cfg_t_rrefd,
   output logic [15:0]  cfg_read_timeout,
   output logic [9:0]   cfg_drain_cycles,
   output logic [15:0]  cfg_tsv_threshold,
@@ -52,6 +53,7 @@ module register_file (
   input  logic         status_bad_instruction,
   input  logic         status_aborted,
   input  logic         status_rebuild,
+  input  logic         status_bad_refresh,
   input  logic [6:0]   selftest_result,
 
   // status from the read lanes, index is the lane
@@ -87,6 +89,7 @@ module register_file (
   localparam logic [15:0] ADDRESS_FUSE_ENABLE     = 16'h0008;
   localparam logic [15:0] ADDRESS_STATUS          = 16'h000C;
   localparam logic [15:0] ADDRESS_SELFTEST_RESULT = 16'h0010;
+  localparam logic [15:0] ADDRESS_REVISION        = 16'h0014;
   localparam logic [15:0] ADDRESS_RUN_CONFIG      = 16'h0020;
   localparam logic [15:0] ADDRESS_ADDR_LO         = 16'h0024;
   localparam logic [15:0] ADDRESS_ADDR_HI         = 16'h0028;
@@ -99,7 +102,21 @@ module register_file (
   localparam logic [15:0] ADDRESS_TSV_THRESHOLD   = 16'h0044;
   localparam logic [15:0] ADDRESS_PROG_START      = 16'h0048;
 
-  localparam logic [31:0] ID_VALUE = 32'h524D4231;
+  localparam logic [31:0] ID_VALUE       = 32'h524D4231;
+  localparam logic [15:0] REVISION_VALUE = 16'h0300;
+
+  // --------------------------------------------------------------------------
+  // Revision cells
+  // --------------------------------------------------------------------------
+
+  logic [15:0] revision;
+
+  metal_constant #(
+    .WIDTH (16),
+    .VALUE (REVISION_VALUE)
+  ) u_revision (
+    .value (revision)
+  );
 
   // --------------------------------------------------------------------------
   // Request capture and decode
@@ -207,7 +224,8 @@ module register_file (
       ADDRESS_STATUS: begin
         local_write_ok = 1'b0;
         run_setting    = 1'b0;
-        local_rdata    = {12'd0,
+        local_rdata    = {11'd0,
+                          status_bad_refresh,
                           status_rebuild,
                           tsv_flag[1],
                           tsv_flag[0],
@@ -234,6 +252,11 @@ module register_file (
         local_write_ok = 1'b0;
         run_setting    = 1'b0;
       end
+      ADDRESS_REVISION: begin
+        local_rdata    = {16'd0, revision};
+        local_write_ok = 1'b0;
+        run_setting    = 1'b0;
+      end
       ADDRESS_RUN_CONFIG: begin
         local_rdata = {30'd0, cfg_lane_enable};
       end
@@ -253,7 +276,7 @@ module register_file (
         local_rdata = {10'd0, cfg_t_rrd, 2'd0, cfg_t_wtr, 2'd0, cfg_t_rtw};
       end
       ADDRESS_REFRESH: begin
-        local_rdata = {6'd0, cfg_t_rfc, cfg_refresh_interval};
+        local_rdata = {cfg_t_rrefd, cfg_t_rfc, cfg_refresh_interval};
       end
       ADDRESS_READ_TIMEOUT: begin
         local_rdata = {16'd0, cfg_read_timeout};
@@ -397,6 +420,7 @@ module register_file (
       cfg_t_rrd            <= 6'd4;
       cfg_refresh_interval <= 16'd68;
       cfg_t_rfc            <= 10'd180;
+      cfg_t_rrefd          <= 6'd0;
       cfg_read_timeout     <= 16'd1024;
       cfg_drain_cycles     <= 10'd255;
       cfg_tsv_threshold    <= 16'd64;
@@ -432,6 +456,7 @@ module register_file (
         ADDRESS_REFRESH: begin
           cfg_refresh_interval <= wdata[15:0];
           cfg_t_rfc            <= wdata[25:16];
+          cfg_t_rrefd          <= wdata[31:26];
         end
         ADDRESS_READ_TIMEOUT: begin
           cfg_read_timeout <= wdata[15:0];

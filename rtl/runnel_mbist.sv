@@ -123,6 +123,7 @@ module runnel_mbist #(
   logic [5:0]  cfg_t_rrd;
   logic [15:0] cfg_refresh_interval;
   logic [9:0]  cfg_t_rfc;
+  logic [5:0]  cfg_t_rrefd;
   logic [15:0] cfg_read_timeout;
   logic [9:0]  cfg_drain_cycles;
   logic [15:0] cfg_tsv_threshold;
@@ -141,7 +142,9 @@ module runnel_mbist #(
   logic        status_bad_instruction;
   logic        status_aborted;
   logic        status_rebuild;
+  logic        status_bad_refresh;
   logic [6:0]  selftest_result;
+  logic        run_start;
 
   // Lane status, index is the lane
   logic [1:0]  read_lost;
@@ -195,6 +198,7 @@ module runnel_mbist #(
     .cfg_t_rrd              (cfg_t_rrd),
     .cfg_refresh_interval   (cfg_refresh_interval),
     .cfg_t_rfc              (cfg_t_rfc),
+    .cfg_t_rrefd            (cfg_t_rrefd),
     .cfg_read_timeout       (cfg_read_timeout),
     .cfg_drain_cycles       (cfg_drain_cycles),
     .cfg_tsv_threshold      (cfg_tsv_threshold),
@@ -211,6 +215,7 @@ module runnel_mbist #(
     .status_bad_instruction (status_bad_instruction),
     .status_aborted         (status_aborted),
     .status_rebuild         (status_rebuild),
+    .status_bad_refresh     (status_bad_refresh),
     .selftest_result        (selftest_result),
     .read_lost              (read_lost),
     .discarded              (discarded),
@@ -257,30 +262,31 @@ module runnel_mbist #(
   logic [191:0] bist_lane1_rdata;
 
   self_test u_selftest (
-    .clk         (clk_core),
-    .reset       (core_reset),
-    .start       (selftest_start),
-    .busy        (),
-    .done        (selftest_done),
-    .result      (selftest_result),
-    .fuse_pause  (selftest_fuse_pause),
-    .fuse_paused (fuse_paused),
-    .bist_mode   (bist_mode),
-    .prog_ce     (bist_program_ce),
-    .prog_we     (bist_program_we),
-    .prog_addr   (bist_program_address),
-    .prog_wdata  (bist_program_wdata),
-    .prog_rdata  (program_stored_word),
-    .lane0_ce    (bist_lane0_ce),
-    .lane0_we    (bist_lane0_we),
-    .lane0_addr  (bist_lane0_address),
-    .lane0_wdata (bist_lane0_wdata),
-    .lane0_rdata (bist_lane0_rdata),
-    .lane1_ce    (bist_lane1_ce),
-    .lane1_we    (bist_lane1_we),
-    .lane1_addr  (bist_lane1_address),
-    .lane1_wdata (bist_lane1_wdata),
-    .lane1_rdata (bist_lane1_rdata)
+    .clk          (clk_core),
+    .reset        (core_reset),
+    .start        (selftest_start),
+    .clear_result (run_start),
+    .busy         (),
+    .done         (selftest_done),
+    .result       (selftest_result),
+    .fuse_pause   (selftest_fuse_pause),
+    .fuse_paused  (fuse_paused),
+    .bist_mode    (bist_mode),
+    .prog_ce      (bist_program_ce),
+    .prog_we      (bist_program_we),
+    .prog_addr    (bist_program_address),
+    .prog_wdata   (bist_program_wdata),
+    .prog_rdata   (program_stored_word),
+    .lane0_ce     (bist_lane0_ce),
+    .lane0_we     (bist_lane0_we),
+    .lane0_addr   (bist_lane0_address),
+    .lane0_wdata  (bist_lane0_wdata),
+    .lane0_rdata  (bist_lane0_rdata),
+    .lane1_ce     (bist_lane1_ce),
+    .lane1_we     (bist_lane1_we),
+    .lane1_addr   (bist_lane1_address),
+    .lane1_wdata  (bist_lane1_wdata),
+    .lane1_rdata  (bist_lane1_rdata)
   );
 
   logic        fetch_request;
@@ -337,7 +343,6 @@ module runnel_mbist #(
   logic [15:0] run_read_timeout;
   logic [15:0] run_tsv_threshold;
   logic        drain_active;
-  logic        run_start;
   logic        run_finish;
   logic        run_ok;
   logic [1:0]  tag_push;
@@ -365,6 +370,7 @@ module runnel_mbist #(
     .cfg_t_rrd              (cfg_t_rrd),
     .cfg_refresh_interval   (cfg_refresh_interval),
     .cfg_t_rfc              (cfg_t_rfc),
+    .cfg_t_rrefd            (cfg_t_rrefd),
     .cfg_read_timeout       (cfg_read_timeout),
     .cfg_drain_cycles       (cfg_drain_cycles),
     .cfg_tsv_threshold      (cfg_tsv_threshold),
@@ -379,6 +385,7 @@ module runnel_mbist #(
     .status_bad_instruction (status_bad_instruction),
     .status_aborted         (status_aborted),
     .status_rebuild         (status_rebuild),
+    .status_bad_refresh     (status_bad_refresh),
     .selftest_start         (selftest_start),
     .selftest_done          (selftest_done),
     .selftest_fail          (|selftest_result),

@@ -9,6 +9,7 @@ module self_test (
 
   // control and result
   input  logic         start,
+  input  logic         clear_result,
   output logic         busy,
   output logic         done,
   output logic [6:0]   result,
@@ -298,7 +299,7 @@ module self_test (
   always_ff @(posedge clk) begin
     if (reset) begin
       result <= '0;
-    end else if (state == IDLE && start) begin
+    end else if (clear_result) begin
       result <= '0;
     end else begin
       result <= result | fail_now;
