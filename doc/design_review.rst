@@ -760,11 +760,28 @@ testbench run.
    * - H10
      - At tRREFD = 63 and REFI_PB = 68, 17 outstanding refreshes take about
        14,600 cycles to catch up, so the text's "sent at once" was wrong for
-       an 80-interval PAUSE.
+       an 80-interval PAUSE. That spacing is now refused (row H11); at the
+       largest accepted value, 22, they take about 550 cycles.
      - minor
      - Interface sections 4.2.3 and 5.1 and the integration notes give the
        catch-up length.
      - model test of the catch-up with spacing
+   * - H11
+     - With tRREFD close to REFI_PB, a REFpb and a waiting ACT1 met in the row
+       slot at the limit after every spacing and the REFpb went first. The
+       reference model sent refreshes 12,593 cycles late at REFI_PB 48 and
+       tRREFD 47 (bound 1,987) and 85,477 late for a read and write element
+       at REFI_PB 15 and tRREFD 14, all accepted by the check tRREFD <
+       REFI_PB. It also showed that the bound needs row visits of at most
+       64*REFI_PB cycles, at any spacing.
+     - serious
+     - The range check refuses 3*tRREFD > REFI_PB (22 at 1.125 GHz, 26 at
+       1.3 GHz). Over 5,074 model runs from REFI_PB 15 to 100 the worst
+       lateness was 0.73 of the bound inside it, while 2*tRREFD > REFI_PB
+       still missed. The visit condition is stated in interface section
+       4.2.2 and the integration notes.
+     - model tests test_lateness_bound, test_lateness_needs_short_visits and
+       test_refresh_register; bench refused-start cases
    * - H12
      - The hold started as soon as the candidate's pair was recent, even while
        the activate lookahead still kept the candidate back. With visits of

@@ -717,9 +717,13 @@ are not cleared then, because they hold the repairs of earlier runs.
 
 The block refuses a run whose refresh settings lie outside the range of
 interface section 4.2.1: REFI_PB below tRP + 3, tRFC above 16 x REFI_PB, or
-tRREFD at REFI_PB or above, unless REFI_PB is 0. Such a run ends at once with
+tRREFD more than a third of REFI_PB, unless REFI_PB is 0. Such a run ends at once with
 STATUS.done and STATUS.bad_refresh, sends no command and runs no self-test.
-Software checks bad_refresh after every run. Every value that the stack's
+Software checks bad_refresh after every run. The lateness bound of the
+block's refresh also needs every row visit of a program's elements to last
+at most 64 x REFI_PB cycles (interface, section 4.2.2), 4,352 cycles at the
+reset values, which a program with up to four operations over 64 columns
+meets at the reset timing values. Every value that the stack's
 data sheet gives at either grade lies far inside the range, with tRFC at
 about 2.6 x REFI_PB.
 
@@ -775,8 +779,8 @@ In release 3.0 a PAUSE count of more than tRFC cycles sends the refreshes
 that the sweep left outstanding, one every max(tRREFD, 1) cycles, and then
 each later refresh when it falls due, until tRFC cycles before the count ends
 (interface, section 4.2.3). With a large spacing the count catches up only
-when it lasts long enough, about 14,600 cycles for 17 outstanding refreshes
-at tRREFD = 63 and REFI_PB = 68. The sweep after the PAUSE runs at one access per
+when it lasts long enough, about 550 cycles for 17 outstanding refreshes at
+tRREFD = 22 and REFI_PB = 68. The sweep after the PAUSE runs at one access per
 cycle as after any element. In release 2.1 a PAUSE lets the outstanding
 refreshes climb to the limit of 24, so that they go about 23 x REFI_PB cycles
 after they fall due, 1,564 cycles at 1.125 GHz and 1,817 cycles at 1.3 GHz

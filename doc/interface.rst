@@ -312,8 +312,10 @@ tRFC > 16*REFI_PB               a bank index takes four REFpb in a round of 64
                                 pairs, so outstanding refreshes can grow
                                 without bound (Runnel-MBIST design review,
                                 rows E1 and E11)
-tRREFD >= REFI_PB               REFpbs could not be sent as fast as they fall
-                                due
+3*tRREFD > REFI_PB              at the limit a REFpb and a waiting ACT1 meet
+                                in the row slot after every spacing, and with
+                                a larger spacing outstanding refreshes grow
+                                without bound in the reference model (row H11)
 =============================== ===============================================
 
 A refused run sets STATUS.bad_refresh and STATUS.done. It runs no self-test,
@@ -347,7 +349,13 @@ first REFpb once the limit is reached, and does not by itself bound the
 REFpbs that follow at the limit. The bound therefore rests on the argument and
 on runs of the reference model inside the range of section 4.2.1, not on a
 proof, and the testbench checks every REFpb of its runs against it
-(Runnel-MBIST design review, row H5). The limit is reached at most 23 intervals after
+(Runnel-MBIST design review, row H5). It also needs every row visit of the
+element to last at most 64*REFI_PB cycles. With longer visits the last owed
+pairs of a round belong to the bank index that a visit holds open, each
+round waits out one visit, and outstanding refreshes grow without bound at
+any spacing (a single visit of 768 cycles at REFI_PB = 11, or of 1,536 cycles
+of a four-operation element at REFI_PB = 23, in the reference model). The
+range check cannot see the element, so this condition is the program's. The limit is reached at most 23 intervals after
 the refresh falls due, and from then on a REFpb goes as soon as an owed pair
 is closed, not held and not recent, and d cycles have passed since the
 previous REFpb. An owed pair can be recent from the previous round, which
@@ -410,8 +418,9 @@ sent in the cycle in which it falls due, with no other refresh outstanding.
 The backlog shrinks by one refresh in every d cycles less one in every
 REFI_PB cycles, so it is gone about N0*d*REFI_PB/(REFI_PB - d) cycles after c,
 and the count catches up only when its release part lasts that long. At
-tRREFD = 63 and REFI_PB = 68, 17 outstanding refreshes take about 14,600
-cycles (Runnel-MBIST design review, row H10).
+tRREFD = 22 and REFI_PB = 68, the largest spacing accepted there, 17
+outstanding refreshes take about 550 cycles (Runnel-MBIST design review, row
+H10).
 This needs an owed pair that is not recent in each of those cycles. Every owed
 pair can be recent only after 64 REFpbs within 4*tRFC - 3 cycles, which cannot
 happen while fewer than 64 - ceil((4*tRFC - 3)/REFI_PB) refreshes are
@@ -735,7 +744,8 @@ before. The rate R is kept with refresh on when all of these hold:
   of section 4.4 lets the ACT1 go after the first REFpb of a burst.
 
 The figures below are taken at tRREFD = 0, which meets the fourth condition.
-At the reset values and 64 columns it holds up to tRREFD = 31.
+At the reset values and 64 columns it holds up to tRREFD = 31, beyond the
+largest accepted spacing of 22.
 
 The third condition is expected when B*T + tRP < 23*REFI_PB, an estimate
 from the lap of the sweep. Every owed pair becomes eligible within one lap, when its

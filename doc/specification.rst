@@ -576,27 +576,35 @@ either side of it are spread evenly over their half.
 ---------------
 
 The layout carries spare cells, so that a change of the control logic can be
-made in the metal layers alone. Release 2.2 is the first such change, the fix
-of design review row W3 in the march sequencer (section 6.5.1).
+made in the metal layers alone. Release 2.2 was the first such change, the
+fix of design review row W3 in the march sequencer (section 6.5.1), made on
+release 2.1's kit of twenty RVT logic cells and two tie-low cells.
 
-The spares stand in kits of twenty logic cells and two tie cells. The kit
-holds the gates that a fix of control logic is usually built from, in RVT at
-the x1 drive. The kit library has no multiplexer, so an AO22 with one of the
+The spares stand in kits of twenty logic cells and three tie cells. The kit
+holds the gates that a fix of control logic is usually built from, at the x1
+and x2 drives. The kit library has no multiplexer, so an AO22 with one of the
 kit's inverters on its select serves as a 2:1 multiplexer. The cells of one
 kit are listed below.
 
-=========================== ==================== =====
-Function                    Cell                 Count
-=========================== ==================== =====
-inverter                    INVx1, INVx2         4, 2
-NAND                        NAND2x1, NAND3x1     3, 1
-NOR                         NOR2x1, NOR3x1       2, 1
-AND-OR-invert               AOI21x1, AOI22x1     1, 1
-OR-AND-invert               OAI21x1, OAI22x1     1, 1
-2:1 multiplexer (AND-OR)    AO22x1               2
-flop                        DFFHQNx1             1
-tie low                     TIELOx1              2
-=========================== ==================== =====
+=========================== ============================ ===== ===========
+Function                    Cell                         Count Vt
+=========================== ============================ ===== ===========
+inverter                    INVx1, INVx2                 3, 2  RVT, LVT
+NAND                        NAND2x1, NAND3x1             3, 1  LVT, RVT
+NOR                         NOR2x1, NOR3x1               2, 1  RVT
+AND-OR-invert               AOI21x1, AOI22x1             1, 1  RVT
+OR-AND-invert               OAI21x1, OAI22x1             1, 1  RVT
+2:1 multiplexer (AND-OR)    AO22x1                       2     LVT
+exclusive NOR               XNOR2x1                      1     LVT
+flop                        DFFHQNx1                     1     RVT
+tie low                     TIELOx1                      2     RVT
+tie high                    TIEHIx1                      1     RVT
+=========================== ============================ ===== ===========
+
+Release 3.0 revised the kit after design review row P1: it gained an XNOR2
+and a tie-high cell whose output is free for a change, and its inverters,
+NAND2 and AO22 of a change's critical gates are partly LVT. The kit has 20
+logic cells and three tie cells, as listed above.
 
 A kit takes 8.21 um of row, or 2.22 um2. Its inputs are tied low, the first
 ten logic cells of the kit as placed through one tie cell (20 inputs) and the
@@ -824,6 +832,32 @@ and the stage fails below 4.7 ps. Because sizing moves an output's setup and
 hold margins in opposite directions, an output keeps at most half their sum,
 about 6 ps at SS for the worst outputs. The lane skew report of the project
 gives the measured figures at both corners.
+
+From release 3.0 the cells of every window path are placed by the flow before
+global placement and fixed there. For each output, found from its port, the
+port buffer, the inverter that drives it, a scan buffer and the launch flop
+stand in the row of the pin, from the pin eastward, mirrored so that their
+outputs face the pin. Filler cells keep a slot beside the inverter and the
+port buffer as wide as INVx8 and BUFx12f for the ECO stage's sizing, and hold
+the sites of the spine driver, its feed cell and the segment buffers in a
+second column east of the flops, where the tree stage puts them. The flop,
+inverter and port buffer enter placement at the smallest sizes (SDFHx1,
+INVx1, BUFx2) and take the lane sizes of the table below before the tree, in
+place. The scan chain leaves each launch flop through its scan buffer, so that
+repair never loads the flop's output, and the nets from the flop to the port
+are kept from repair. The final stage fails when a lane cell has moved.
+A change elsewhere in the block then moves the windows by less than 1 ps
+before the ECO stage (run 25), where up to release 2.2 it moved them by
+about 1.2 ps.
+
+=========================== ==================== ==================
+Cell of each output         At placement         From the tree on
+=========================== ==================== ==================
+launch flop                 SDFHx1               SDFHx4
+inverter                    INVx1                INVx3, sized by ECO
+port buffer                 BUFx2                BUFx6f, sized by ECO
+scan buffer                 BUFx2 (RVT)          BUFx2 (RVT)
+=========================== ==================== ==================
 
 The constraints check this window with the only multicycle paths of the
 design. A word and its wclk edge leave on the same clk_core edge, and the PHY
@@ -1181,7 +1215,9 @@ tRREFD      REFRESH [31:26]   6      63        none       0         stack    48.
 
 tRREFD has no device figure in this table. Its reset value keeps no spacing,
 and software writes the stack's REFpb spacing from its data sheet, in cycles
-rounded up, at either grade (Runnel-MBIST design review, row H3).
+rounded up, at either grade (Runnel-MBIST design review, row H3). The range
+check accepts at most a third of REFI_PB, 22 at 1.125 GHz and 26 at 1.3 GHz,
+against about 9 to 11 cycles for a spacing of 8 ns.
 
 Every value fits its field with room to spare. The sequencer adds to the
 fields in wider registers, so no sum overflows for any field value: tRCD + 2,
