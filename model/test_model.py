@@ -3,12 +3,16 @@
 # Checks of the reference model and the scenario files
 # ============================================================================
 
+import dataclasses
+import math
+import multiprocessing
 import os
 import shutil
 import sys
 import tempfile
 import unittest
 from fractions import Fraction
+from unittest import mock
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -23,6 +27,7 @@ from runnel_model import (  # noqa: E402
     RepairMap, Allocator, repair_record, map_index, VALID, COMMITTED, SENT, run,
 )
 from runnel_model import casefiles, cli, rowslot  # noqa: E402
+from runnel_model.sequencer import _spacings  # noqa: E402
 from runnel_model.engine import status_bit, STATUS_BAD_INSTRUCTION, STATUS_READ_LOST  # noqa: E402
 import generate  # noqa: E402
 
@@ -449,6 +454,201 @@ def last_late(result, timing):
     return max(late, default=None)
 
 
+def rule_30_violations(result, timing):
+    """Release 3.0 checks of every command, rebuilt from the command trace."""
+    # The candidate of each ACT1 runs from the cycle after the ACT1 before it,
+    # or from the end of a PAUSE count between the two. The row slot decides
+    # on the bank state of earlier cycles and on the visit queue after the
+    # column command of its own cycle, as the lane does.
+    spacing = timing.refresh_spacing
+    lookahead = rowslot.lookahead_limit(timing)
+    counts = result.pause_counts
+    windows = []
+    previous = -1
+    for cycle, command, sid, bank in result.trace:
+        if command == "ACT1":
+            begin = previous + 1
+            for start, end in counts:
+                if previous < start and end <= cycle:
+                    begin = max(begin, end)
+            windows.append((begin, cycle, 16 * sid + bank))
+            previous = cycle
+
+    # Accesses of each visit, the column commands to its bank up to the next
+    # ACT1 of that bank
+    lengths = []
+    visit_of = {}
+    cycles = {}
+    for cycle, command, sid, bank in result.trace:
+        cycles.setdefault(cycle, []).append((command, sid, bank))
+        if command == "ACT1":
+            visit_of[bank] = len(lengths)
+            lengths.append(0)
+        elif command in ("RD", "WR", "RDA", "WRA"):
+            lengths[visit_of[bank]] += 1
+
+    problems = []
+    open_since = {}
+    precharged = [rowslot.PREA_CYCLES - 1] * 16
+    used = [False] * 16
+    closings = [0] * 16
+    closing_count = 0
+    expires = [0] * 16
+    recent = [set() for _ in range(16)]
+    last_refresh = None
+    last_act1 = None
+    yielding = False
+    sent = 0
+    window = 0
+    held_from = None
+    queued = {}
+    queued_work = 0
+    visit_of = {}
+    visits = 0
+
+    def is_recent(pair, cycle):
+        return pair in recent[pair % 16] and cycle < expires[pair % 16]
+
+    for cycle in range(max(cycles, default=-1) + 1):
+        commands = cycles.get(cycle, ())
+        while window < len(windows) and windows[window][1] < cycle:
+            window, held_from = window + 1, None
+        begin, act_cycle, candidate = windows[window] if window < len(windows) else (None, None, None)
+        inside = begin is not None and begin <= cycle
+
+        # Visit queue after the column command
+        for command, sid, bank in commands:
+            if command in ("RD", "WR", "RDA", "WRA"):
+                visit = visit_of[bank]
+                queued[visit] -= 1
+                queued_work -= 1
+                if queued[visit] == 0:
+                    del queued[visit]
+
+        # Candidate's ACT1 conditions apart from the refresh bars and the row
+        # slot, and with them
+        open_ready = ready = False
+        if inside and cycle >= rowslot.PREA_CYCLES:
+            bank = candidate % 16
+            open_ready = (len(queued) < rowslot.QUEUE_VISITS and queued_work <= lookahead
+                          and bank not in open_since and cycle >= precharged[bank] + timing.rp
+                          and (last_act1 is None or cycle >= last_act1 + 2 + timing.rrd))
+            ready = (open_ready and (last_act1 is None or cycle >= last_act1 + 3) and not is_recent(candidate, cycle)
+                     and (last_refresh is None or cycle >= last_refresh + spacing))
+
+        # Commands against the state of earlier cycles
+        for command, sid, bank in commands:
+            pair = 16 * sid + bank
+            if command != "REF" and any(start <= cycle < end for start, end in counts):
+                problems.append((cycle, command + " in a PAUSE count", sid, bank))
+            if command == "ACT1":
+                if is_recent(pair, cycle):
+                    problems.append((cycle, "ACT1 to a recent pair", sid, bank))
+                if last_refresh is not None and cycle < last_refresh + spacing:
+                    problems.append((cycle, "ACT1 within the spacing", sid, bank))
+            elif command == "REF":
+                outstanding = cycle // timing.refi_pb - sent
+                if bank in open_since or cycle < precharged[bank] + timing.rp:
+                    problems.append((cycle, "REFpb to an open bank", sid, bank))
+                if is_recent(pair, cycle):
+                    problems.append((cycle, "REFpb to a recent pair", sid, bank))
+                if last_refresh is not None and cycle < last_refresh + spacing:
+                    problems.append((cycle, "REFpb within the spacing", sid, bank))
+                if inside and held_from is not None and held_from <= cycle and bank == candidate % 16:
+                    problems.append((cycle, "REFpb to the held bank index", sid, bank))
+                if yielding and ready and outstanding < rowslot.POSTPONE_LIMIT:
+                    problems.append((cycle, "REFpb before a ready ACT1", sid, bank))
+                pausing = any(start < cycle <= end - 1 - timing.rfc for start, end in counts)
+                released = not used[bank] or closing_count - closings[bank] < rowslot.RELEASE_CLOSINGS or pausing
+                if outstanding < rowslot.POSTPONE_LIMIT and not released:
+                    problems.append((cycle, "REFpb to a bank that is not released", sid, bank))
+
+        # Bank state, closings first
+        for command, sid, bank in commands:
+            if command in ("PRE", "RDA", "WRA"):
+                open_since.pop(bank, None)
+                precharged[bank] = cycle + (timing.wr if command == "WRA" else 0)
+                closing_count += 1
+                closings[bank] = closing_count
+        for command, sid, bank in commands:
+            pair = 16 * sid + bank
+            if command == "ACT1":
+                open_since[bank] = cycle
+                used[bank] = True
+                last_act1 = cycle
+                yielding = False
+                visit_of[bank] = visits
+                queued[visits] = lengths[visits]
+                queued_work += lengths[visits]
+                visits += 1
+            elif command == "REF":
+                if cycle >= expires[bank]:
+                    recent[bank] = set()
+                recent[bank].add(pair)
+                expires[bank] = cycle + timing.rfc
+                last_refresh = cycle
+                yielding = True
+                sent += 1
+
+        # Registered hold of the candidate's bank index
+        if inside and cycle < act_cycle and held_from is None and open_ready and is_recent(candidate, cycle):
+            held_from = cycle + 1
+    return problems
+
+
+def pause_bound_30(result, timing, condition="bound"):
+    """REFpbs of each PAUSE count held to the release 3.0 bound: (number, due, bound, sent)."""
+    # REFpb number m, the j-th sent in cycle s or later, goes by the later of
+    # its due cycle and c_d + (j - 1)*d, where c is the later of s + 1 and
+    # s + tRP + tWR - 3 (tWR at least 1), and c_d is c or the last REFpb
+    # before c plus d, whichever is later. The bound is checked where it lies
+    # in the release part, up to e - tRFC, or with condition "due" for every
+    # refresh that falls due by then.
+    spacing = timing.refresh_spacing
+    checked = []
+    for start, end in result.pause_counts:
+        last = end - 1 - timing.rfc
+        closed = max(start + 1, start + timing.rp + max(timing.wr, 1) - 3)
+        earlier = [cycle for cycle, _ in result.refreshes if cycle < closed]
+        if earlier:
+            closed = max(closed, earlier[-1] + spacing)
+        before = sum(1 for cycle, _ in result.refreshes if cycle < start)
+        number = before + 1
+        while True:
+            due = number * timing.refi_pb
+            bound = max(closed + (number - before - 1) * spacing, due)
+            if (bound if condition == "bound" else due) > last:
+                break
+            sent = result.refreshes[number - 1][0] if number <= len(result.refreshes) else None
+            checked.append((number, due, bound, sent))
+            number += 1
+    return checked
+
+
+def bound_misses(checked):
+    return [item for item in checked if item[3] is None or item[3] > item[2]]
+
+
+def lateness_bound(elements, timing, lo, hi):
+    """23*REFI_PB + W + d - 1, with W of the element that gives the largest."""
+    # W = 4*tRFC - 3 + G + E - tRCD + tRP, with E of section 5.3 and the
+    # activate lead G = (K + n)/R of section 5.4
+    columns = (hi & 0x3F) - (lo & 0x3F) + 1
+    waits = []
+    for element in elements:
+        spacings = _spacings(element, timing)
+        visit = sum(spacings) * (1 if element.order == ROW_FAST else columns)
+        close = max(timing.ras, timing.rcd + visit - spacings[-1])
+        writes = [k for k, operation in enumerate(element.operations) if operation.write]
+        if writes:
+            last_write = visit - sum(spacings) + sum(spacings[:writes[-1]])
+            close = max(close, timing.rcd + last_write + timing.wr)
+        lookahead = rowslot.lookahead_limit(timing)
+        lead = math.ceil((lookahead + len(element.operations)) / access_rate(element, timing, lo, hi))
+        waits.append(4 * timing.rfc - 3 + lead + close - timing.rcd + timing.rp)
+    return 23 * timing.refi_pb + max(waits) + timing.refresh_spacing - 1
+
+
 class RowSlotTest(unittest.TestCase):
     def test_refresh_off_gives_section_5_3_rate(self):
         timing = Timing(refi_pb=0)
@@ -816,6 +1016,435 @@ class RowSlotTest(unittest.TestCase):
             finally:
                 cli.SWEEPS = rowslot.SWEEPS
                 sys.stdout = stdout
+
+
+# ----------------------------------------------------------------------------
+# Release 3.0 refresh rule
+# ----------------------------------------------------------------------------
+
+BOTH = Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1)), 0)
+LAP = make_address(0, 15, 0, 63)
+TWO_ROWS = make_address(0, 15, 1, 63)
+SMALL_LAP = make_address(0, 15, 0, 3)
+SLOW = os.environ.get("RUNNEL_MODEL_SLOW") == "1"
+
+
+def spaced(timing, **changes):
+    return dataclasses.replace(timing, **changes)
+
+
+class WithoutYield(rowslot.RuleThirty):
+    """Release 3.0 with a REFpb ahead of a ready ACT1 throughout."""
+
+    def yields(self, lane, t):
+        return False
+
+
+class PairHold(rowslot.RuleThirty):
+    """Release 3.0 with the hold set by the recent pair alone."""
+
+    def cycle_end(self, candidate, ready, command, t):
+        super().cycle_end(candidate, True, command, t)
+
+
+def simulate_variant(rule, *arguments, **options):
+    with mock.patch.dict(rowslot.RULES, {rule.__name__: rule}):
+        return rowslot.simulate(*arguments, rule=rule.__name__, **options)
+
+
+def count_figures(result, timing):
+    """Outstanding at the start and after the end of the first PAUSE count, and the latest REFpb in it."""
+    start, end = result.pause_counts[0]
+    at_start = start // timing.refi_pb - sum(1 for cycle, _ in result.refreshes if cycle < start)
+    at_end = (end - 1) // timing.refi_pb - sum(1 for cycle, _ in result.refreshes if cycle < end)
+    latest = max((cycle - number * timing.refi_pb for number, (cycle, _) in enumerate(result.refreshes, 1)
+                  if start <= cycle < end), default=None)
+    return at_start, at_end, latest
+
+
+def least_margin(checked):
+    return min(bound - sent for _, _, bound, sent in checked if sent is not None)
+
+
+def lap_problem(values):
+    """One lap of the exhaustive run: None when it ends within the wait of each ACT1, else the reason."""
+    rp, rrd, refi_pb, rfc, rrefd, check = values
+    timing = Timing(rp=rp, rrd=rrd, refi_pb=refi_pb, rfc=rfc, rrefd=rrefd)
+    element = sweep("pc_gbps").element
+
+    # Wait of one ACT1: the recent mark, 63 REFpbs before the hold and 120
+    # to other bank indexes after it, d apart, and an allowance for the
+    # timing rules. The hold waits for the other conditions of the ACT1, so
+    # the REFpbs before it count too.
+    wait = rfc + 1 + (63 + 120) * timing.refresh_spacing + rp + timing.ras + rrd + 20
+    try:
+        result = rowslot.simulate(element, timing, 0, SMALL_LAP, rule=rowslot.RULE_30, check_range=check,
+                                  max_cycles=16 * wait + 1000)
+    except RuntimeError:
+        return values, "lap does not end"
+    if result.refused:
+        return values, "refused"
+
+    activates = [cycle for cycle, command, _, _ in result.trace if command == "ACT1"]
+    longest = max(later - earlier for earlier, later in zip([0] + activates, activates))
+    if len(activates) != 16 or longest > wait:
+        return values, "%d ACT1, %d cycles apart at most" % (len(activates), longest)
+    problems = rule_30_violations(result, timing)
+    if problems:
+        return values, problems[0]
+    if check and result.latest_after_due > lateness_bound([element], timing, 0, SMALL_LAP):
+        return values, "REFpb %d cycles late" % result.latest_after_due
+    return None
+
+
+def range_values(rp, rrd, highest):
+    # Spacings from a third of REFI_PB up are refused and run with the check off
+    for refi_pb in range(rp + 3, highest + 1):
+        for rfc in range(1, 16 * refi_pb + 1):
+            for rrefd in range(refi_pb):
+                yield rp, rrd, refi_pb, rfc, rrefd, 3 * rrefd <= refi_pb
+
+
+def unchecked_values(rp, rrd):
+    for refi_pb in range(1, 25):
+        rfcs = {1, 2, 5, 16 * refi_pb - 1, 16 * refi_pb, 16 * refi_pb + 1, 20 * refi_pb, 32 * refi_pb,
+                64 * refi_pb, 1023}
+        spacings = {0, 1, 2, refi_pb // 3, refi_pb // 3 + 1, refi_pb - 1, refi_pb, refi_pb + 1, 2 * refi_pb, 31, 63}
+        for rfc in sorted(value for value in rfcs if 1 <= value <= 1023):
+            for rrefd in sorted(value for value in spacings if 0 <= value <= 63):
+                yield rp, rrd, refi_pb, rfc, rrefd, False
+
+
+class ReleaseThirtyTest(unittest.TestCase):
+    def test_refresh_register(self):
+        refresh = 47 << 26 | 180 << 16 | 68
+        timing = Timing.from_registers(Timing().timing0(), Timing().timing1(), refresh)
+        self.assertEqual((timing.refi_pb, timing.rfc, timing.rrefd, timing.refresh_spacing), (68, 180, 47, 47))
+        self.assertEqual(timing.refresh(), 0xBCB40044)
+        settings = Settings.from_words(Settings(refresh=refresh).words())
+        self.assertEqual(settings.timing(), timing)
+        self.assertEqual((Settings().timing().rrefd, Timing().refresh_spacing), (0, 1))
+
+        # Range at START, both sides of each edge at tRP 12. A spacing above
+        # a third of REFI_PB is refused, tRREFD 22 and 26 being the largest
+        # at the two grades.
+        accepted = [Timing(refi_pb=0, rfc=1023, rrefd=63), Timing(refi_pb=15, rfc=240, rrefd=5),
+                    Timing(rrefd=22), spaced(GRADE_1300, rrefd=26), Timing(refi_pb=18, rrefd=6)]
+        refused = [Timing(refi_pb=14, rfc=100), Timing(refi_pb=15, rfc=241), Timing(refi_pb=15, rfc=240, rrefd=6),
+                   Timing(rrefd=23), spaced(GRADE_1300, rrefd=27), Timing(refi_pb=18, rrefd=7),
+                   Timing(refi_pb=48, rrefd=47), Timing(rrefd=63)]
+        self.assertEqual([timing.refresh_refused() for timing in accepted], [False] * 5)
+        self.assertEqual([timing.refresh_refused() for timing in refused], [True] * 8)
+
+    def test_spacing_at_every_value(self):
+        # A read and a write per address over one row leaves 23 refreshes
+        # outstanding at the PAUSE, so the catch-up runs at the spacing.
+        # Spacings above 22 are refused at START and run with the check off.
+        high = make_address(0, 15, 0, 63)
+        margins = {}
+        for rrefd in range(64):
+            timing = Timing(rrefd=rrefd)
+            self.assertEqual(timing.refresh_refused(), rrefd > 22, rrefd)
+            result = rowslot.simulate(BOTH, timing, 0, high, rule=rowslot.RULE_30, pause_until=42300,
+                                      check_range=False)
+            self.assertEqual(rule_30_violations(result, timing), [], rrefd)
+            gaps = [later - earlier for (earlier, _), (later, _) in zip(result.refreshes, result.refreshes[1:])]
+            self.assertEqual(min(gaps), timing.refresh_spacing, rrefd)
+            self.assertEqual(catch_up(result, timing)[1], 23, rrefd)
+
+            checked = pause_bound_30(result, timing)
+            self.assertEqual(bound_misses(checked), [], rrefd)
+            margins[rrefd] = least_margin([item for item in checked if item[2] > item[1]])
+        self.assertEqual(min(margins.values()), 0)
+
+        # Release 2.2 sends the catch-up back to back, and release 2.1 late
+        timing = Timing(rrefd=8)
+        result = rowslot.simulate(BOTH, timing, 0, high, rule=rowslot.RULE_22, pause_until=42300)
+        self.assertIn("REFpb within the spacing", {problem[1] for problem in rule_30_violations(result, timing)})
+        result = rowslot.simulate(BOTH, timing, 0, high, rule=rowslot.RULE_11, pause_until=42300)
+        self.assertNotEqual(bound_misses(pause_bound_30(result, timing)), [])
+
+    def test_pause_bound(self):
+        # Catch-up after a lap and after a sweep at the limit, at other timings.
+        # Spacings above a third of REFI_PB are refused at START and run with
+        # the check off.
+        cases = []
+        for base in (Timing(refi_pb=34), Timing(refi_pb=48), GRADE_1300, Timing(refi_pb=30, rfc=240, rp=1, wr=1)):
+            for rrefd in (0, 5, base.refi_pb // 3, 21):
+                timing = spaced(base, rrefd=rrefd)
+                lap = rowslot.simulate(sweep("pc_gbps").element, timing, 0, LAP, rule=rowslot.RULE_30,
+                                       pause_until=4 * 64 * timing.refi_pb, check_range=False)
+                limit = rowslot.simulate(BOTH, timing, 0, make_address(0, 15, 1, 63), passes=2, rule=rowslot.RULE_30,
+                                         pause_until=75000, check_range=False)
+                for result in (lap, limit):
+                    checked = pause_bound_30(result, timing)
+                    self.assertEqual(bound_misses(checked), [], timing)
+                    self.assertEqual(rule_30_violations(result, timing), [], timing)
+                    cases.append((catch_up(result, timing)[1], least_margin(checked), timing.refresh_refused()))
+        self.assertEqual(min(margin for _, margin, _ in cases), 0)
+
+        # The sweep before the count falls behind and leaves up to 40
+        # outstanding inside the range, and 52 at REFI_PB 30 and tRREFD 21,
+        # and the count keeps its bound still
+        self.assertEqual(max(outstanding for outstanding, _, refused in cases if not refused), 40)
+        self.assertEqual(max(outstanding for outstanding, _, _ in cases), 52)
+
+        # At tRFC = 16*REFI_PB every owed pair can be recent at once, so the
+        # bound is not sure to hold, and it misses inside the range and at
+        # tRREFD 14 outside it
+        misses = []
+        for rrefd in (0, 10, 14):
+            timing = Timing(refi_pb=30, rfc=480, rp=1, wr=1, rrefd=rrefd)
+            self.assertEqual(64 - math.ceil((4 * timing.rfc - 3) / timing.refi_pb), 0)
+            result = rowslot.simulate(BOTH, timing, 0, TWO_ROWS, passes=2, rule=rowslot.RULE_30, pause_until=75000,
+                                      check_range=False)
+            misses.append((timing.refresh_refused(), len(bound_misses(pause_bound_30(result, timing)))))
+        self.assertEqual(misses, [(False, 6), (False, 30), (True, 42)])
+
+        # A PAUSE of tRFC + 3 has a release part of three cycles. The 23
+        # refreshes outstanding at its start fell due before it, but the
+        # bound lies after it, and 20 of them go later than the bound by the
+        # ordinary rule.
+        timing = Timing()
+        result = rowslot.simulate(BOTH, timing, 0, LAP, passes=2, rule=rowslot.RULE_30, window_passes=1,
+                                  pause_after=1, pause_cycles=timing.rfc + 3)
+        self.assertEqual(catch_up(result, timing)[1], 23)
+        self.assertEqual(pause_bound_30(result, timing), [])
+        self.assertEqual(len(bound_misses(pause_bound_30(result, timing, "due"))), 20)
+        self.assertEqual(rule_30_violations(result, timing), [])
+
+    def test_lateness_bound(self):
+        # Every sweep of the throughput table at tRREFD 0, 8 and the largest
+        # accepted spacing, and the pc_gbps box and a read and write element
+        # with visits of 768 cycles at other intervals
+        single = sweep("pc_gbps").element
+        runs = []
+        for item in rowslot.SWEEPS:
+            if item.timing.refi_pb:
+                for rrefd in (0, 8):
+                    runs.append((item.element, spaced(item.timing, rrefd=rrefd), item.hi, 4))
+                runs.append((item.element, spaced(item.timing, rrefd=item.timing.refi_pb // 3), item.hi,
+                             max(4, item.passes // 4)))
+        for base in (Timing(refi_pb=15), Timing(refi_pb=20), Timing(refi_pb=34), Timing(refi_pb=48), Timing(),
+                     GRADE_1300):
+            timing = spaced(base, rrefd=base.refi_pb // 3)
+            runs.append((single, timing, sweep("pc_gbps").hi, 16))
+            runs.append((BOTH, timing, TWO_ROWS, 4))
+        for refi_pb in (15, 20, 30):
+            runs.append((BOTH, Timing(refi_pb=refi_pb), TWO_ROWS, 4))
+
+        misses = []
+        for element, timing, high, passes in runs:
+            self.assertFalse(timing.refresh_refused(), timing)
+            result = rowslot.simulate(element, timing, 0, high, passes, rule=rowslot.RULE_30)
+            bound = lateness_bound([element], timing, 0, high)
+            if result.latest_after_due > bound:
+                misses.append((timing.refi_pb, timing.rrefd, len(element.operations), result.latest_after_due, bound))
+        self.assertEqual(misses, [])
+
+        # Spacings above a third of REFI_PB are refused because the
+        # outstanding count then grows without bound. Near REFI_PB the REFpbs
+        # of the limit keep the activates back, and at half of REFI_PB the
+        # long visits stall a round each.
+        outside = []
+        for element, timing, high, passes in ((single, Timing(refi_pb=15, rrefd=14), sweep("pc_gbps").hi, 16),
+                                              (single, Timing(refi_pb=48, rrefd=47), sweep("pc_gbps").hi, 16),
+                                              (BOTH, Timing(refi_pb=20, rrefd=10), TWO_ROWS, 4),
+                                              (BOTH, Timing(rrefd=63), TWO_ROWS, 2)):
+            self.assertTrue(timing.refresh_refused(), timing)
+            result = rowslot.simulate(element, timing, 0, high, passes, rule=rowslot.RULE_30, check_range=False)
+            outside.append((timing.refi_pb, timing.rrefd, result.latest_after_due,
+                            lateness_bound([element], timing, 0, high)))
+        self.assertEqual(outside, [(15, 14, 12964, 1195), (48, 47, 6969, 1987), (20, 10, 7983, 2248),
+                                   (68, 63, 9311, 3405)])
+
+    def test_lateness_needs_short_visits(self):
+        # The bound holds only while a row visit lasts at most 64*REFI_PB
+        # cycles, here at both sides of that edge. The last owed pairs of a
+        # round are often those of the bank index that a visit holds open, so
+        # each round waits for a visit, and with longer visits more refreshes
+        # fall due in a round than it sends, whatever the spacing.
+        four = Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1), Operation(False, 1),
+                                               Operation(True, 0)), 0)
+        figures = []
+        for element, timing in ((BOTH, Timing(refi_pb=12, rp=1)), (BOTH, Timing(refi_pb=11, rp=1, rfc=176)),
+                                (four, Timing(refi_pb=24, rrefd=8)), (four, Timing(refi_pb=23, rrefd=7)),
+                                (BOTH, Timing(rtw=30, wtr=40))):
+            self.assertFalse(timing.refresh_refused(), timing)
+            visit = sum(_spacings(element, timing)) * 64
+            lates = [rowslot.simulate(element, timing, 0, LAP, passes, rule=rowslot.RULE_30).latest_after_due
+                     for passes in (2, 4)]
+            figures.append((visit <= 64 * timing.refi_pb, lates, lateness_bound([element], timing, 0, LAP)))
+        self.assertEqual(figures, [(True, [829, 829], 2044), (False, [2042, 4090], 2005), (True, [1655, 1655], 3118),
+                                   (False, [2100, 4148], 3094), (False, [8539, 12635], 8357)])
+
+    def test_same_as_release_2_1_without_pause(self):
+        # At tRREFD 0 and without a PAUSE the hold never changes a command.
+        # The yield moves an ACT1 ahead of a REFpb now and then, and keeps
+        # the rate, the order of the REFpbs and the lateness.
+        moved = {}
+        for name, passes in (("pc_gbps", 4), ("pc_gbps_down", 4), ("pc_gbps_read_write", 2), ("pc_gbps_refi34", 4)):
+            item = shortened(name, passes)
+            older = item.run(rowslot.RULE_11)
+            plain = simulate_variant(WithoutYield, item.element, item.timing, item.lo, item.hi, item.passes)
+            self.assertEqual(plain.trace, older.trace, name)
+
+            result = item.run(rowslot.RULE_30)
+            self.assertEqual([pair for _, pair in result.refreshes], [pair for _, pair in older.refreshes], name)
+            self.assertEqual((result.rate, result.most_outstanding, result.latest_after_due),
+                             (older.rate, older.most_outstanding, older.latest_after_due), name)
+            refreshes = {cycle for cycle, command, _, _ in older.trace if command == "REF"}
+            moved[name] = sum(1 for cycle, command, _, _ in result.trace if command == "ACT1" and cycle in refreshes)
+        self.assertEqual(moved, {"pc_gbps": 1, "pc_gbps_down": 1, "pc_gbps_read_write": 0, "pc_gbps_refi34": 4})
+
+    def test_review_refresh_lockout(self):
+        # Row E11's values are refused at START. With the check off the held
+        # bank index lets the lap end, where release 2.2 stops for good.
+        element = sweep("pc_gbps").element
+        for refi_pb, rfc, last in ((34, 612, 4915), (15, 300, 2905), (30, 600, 4605)):
+            timing = Timing(refi_pb=refi_pb, rfc=rfc)
+            refused = rowslot.simulate(element, timing, 0, LAP, rule=rowslot.RULE_30)
+            self.assertEqual((refused.refused, refused.cycles, refused.trace), (True, 0, []), timing)
+            result = rowslot.simulate(element, timing, 0, LAP, rule=rowslot.RULE_30, check_range=False,
+                                      max_cycles=200000)
+            self.assertEqual(result.last_cycle, last, timing)
+            self.assertEqual(rule_30_violations(result, timing), [], timing)
+        with self.assertRaises(RuntimeError):
+            rowslot.simulate(element, Timing(refi_pb=34, rfc=612), 0, LAP, rule=rowslot.RULE_22, max_cycles=200000)
+
+        # Edge of the range: 16*REFI_PB runs, one more is refused
+        for refi_pb in (15, 30, 34, 48):
+            inside = Timing(refi_pb=refi_pb, rfc=16 * refi_pb)
+            outside = Timing(refi_pb=refi_pb, rfc=16 * refi_pb + 1)
+            result = rowslot.simulate(element, inside, 0, LAP, rule=rowslot.RULE_30, max_cycles=200000)
+            self.assertFalse(result.refused)
+            self.assertLess(result.last_cycle, 10000, refi_pb)
+            self.assertTrue(rowslot.simulate(element, outside, 0, LAP, rule=rowslot.RULE_30).refused)
+            result = rowslot.simulate(element, outside, 0, LAP, rule=rowslot.RULE_30, check_range=False,
+                                      max_cycles=200000)
+            self.assertLess(result.last_cycle, 10000, refi_pb)
+
+    def test_hold_while_ready(self):
+        # A visit of 768 cycles keeps the next candidate waiting for the
+        # lookahead through most of the visit. Held from its first recent
+        # pair, that bank index keeps each round from ending and the
+        # refreshes fall behind without bound. Held only while the ACT1 waits
+        # for nothing else, they keep the bound.
+        figures = {}
+        for refi_pb in (15, 20):
+            timing = Timing(refi_pb=refi_pb)
+            result = rowslot.simulate(BOTH, timing, 0, TWO_ROWS, 4, rule=rowslot.RULE_30)
+            self.assertEqual(rule_30_violations(result, timing), [], refi_pb)
+            early = [simulate_variant(PairHold, BOTH, timing, 0, TWO_ROWS, passes).latest_after_due
+                     for passes in (2, 4)]
+            figures[refi_pb] = (result.latest_after_due, lateness_bound([BOTH], timing, 0, TWO_ROWS), early)
+        self.assertEqual(figures, {15: (1187, 2124, [18113, 36545]), 20: (1327, 2239, [8023, 16215])})
+
+    def test_resume_after_pause(self):
+        # One pass of pc_gbps, a PAUSE, and the pass after it measured alone
+        element = sweep("pc_gbps").element
+        high = make_address(0, 15, 3, 63)
+        figures = {}
+        for timing in (Timing(), Timing(refi_pb=34), Timing(refi_pb=48), GRADE_1300):
+            refi_pb = timing.refi_pb
+            for pause in (0, 64 * refi_pb, timing.rfc + 3):
+                for rule in (rowslot.RULE_11, rowslot.RULE_22, rowslot.RULE_30):
+                    result = rowslot.simulate(element, timing, 0, high, passes=2, rule=rule, window_passes=1,
+                                              pause_after=1, pause_cycles=pause)
+                    end = result.pause_counts[0][1]
+                    waiting = end // refi_pb - sum(1 for cycle, _ in result.refreshes if cycle < end)
+                    figures[refi_pb, pause, rule] = (result.last_cycle - result.first_cycle + 1,
+                                                     result.barred_cycles, waiting)
+
+        # Release 3.0 keeps one access per cycle after every PAUSE
+        for (refi_pb, pause, rule), (cycles, barred, _) in figures.items():
+            if rule == rowslot.RULE_30:
+                self.assertEqual((cycles, barred), (4096, 0), (refi_pb, pause))
+        self.assertEqual(figures[68, 0, rowslot.RULE_22], (4335, 698, 2))
+        self.assertEqual(figures[68, 64 * 68, rowslot.RULE_22], (4156, 704, 0))
+        self.assertEqual(figures[68, 183, rowslot.RULE_22], (4146, 513, 0))
+        self.assertEqual(figures[34, 64 * 34, rowslot.RULE_22], (4219, 217, 0))
+        self.assertEqual(figures[68, 64 * 68, rowslot.RULE_11], (4096, 0, 23))
+        self.assertEqual([figures[68, pause, rowslot.RULE_30][2] for pause in (0, 64 * 68, 183)], [2, 0, 0])
+
+    def test_long_pause(self):
+        # A lap, a PAUSE and END at 256 intervals, and the testbench's PAUSE
+        # of 80 intervals between a read and write element and a read, at
+        # the largest accepted spacing and at 63 with the check off
+        single = sweep("pc_gbps").element
+        write = Element(0, False, COLUMN_FAST, (Operation(True, 0),), 0)
+        read = Element(3, False, COLUMN_FAST, (Operation(False, 1),), 0)
+        box = make_address(0, 15, 0, 31)
+        figures = {}
+        for base in (Timing(), GRADE_1300):
+            for rrefd in (0, base.refi_pb // 3, 63):
+                timing = spaced(base, rrefd=rrefd)
+                self.assertEqual(timing.refresh_refused(), rrefd == 63)
+                lap = rowslot.simulate(single, timing, 0, LAP, rule=rowslot.RULE_30,
+                                       pause_until=4 * 64 * timing.refi_pb, check_range=False)
+                program = rowslot.simulate([write, BOTH, read], timing, 0, box, rule=rowslot.RULE_30, pause_after=2,
+                                           pause_cycles=80 * timing.refi_pb, check_range=False)
+                for name, result, elements, high in (("lap", lap, [single], LAP),
+                                                     ("program", program, [write, BOTH, read], box)):
+                    self.assertEqual(rule_30_violations(result, timing), [], (name, timing))
+                    self.assertEqual(bound_misses(pause_bound_30(result, timing)), [], (name, timing))
+                    self.assertLessEqual(result.latest_after_due, lateness_bound(elements, timing, 0, high))
+                    figures[name, base.refi_pb, rrefd] = count_figures(result, timing) + (result.latest_after_due,)
+
+        # Outstanding at the count's start and after it, latest in the count
+        # and in the run. At tRREFD 63 and REFI_PB 68 the catch-up gains one
+        # refresh in about 13 intervals, too slow for the 31 of the 80-interval
+        # count.
+        expected = {
+            ("lap", 68, 0): (0, 0, 0, 0), ("lap", 68, 22): (0, 0, 0, 0), ("lap", 68, 63): (0, 0, 0, 0),
+            ("lap", 79, 0): (0, 0, 0, 0), ("lap", 79, 26): (0, 0, 0, 0), ("lap", 79, 63): (0, 0, 0, 0),
+            ("program", 68, 0): (15, 0, 1001, 1775), ("program", 68, 22): (15, 0, 1001, 1775),
+            ("program", 68, 63): (31, 24, 2103, 2133), ("program", 79, 0): (16, 0, 1262, 1982),
+            ("program", 79, 26): (15, 0, 1183, 1982), ("program", 79, 63): (23, 2, 1776, 2074),
+        }
+        self.assertEqual(figures, expected)
+
+    def test_review_spacing_rate(self):
+        # d + tRCD + 2 <= G holds for every tRREFD up to 31 at the reset
+        # values. With a REFpb ahead of every ready ACT1, a run of REFpbs at
+        # the start of a round holds the ACT1 for d cycles each, and pc_gbps
+        # loses cycles from 5 on. The yield keeps one access per cycle, at
+        # 31 too, which is refused at START and runs with the check off.
+        item = shortened("pc_gbps", 16)
+        figures = {}
+        for rrefd in (4, 5, 16, 22, 31):
+            timing = spaced(item.timing, rrefd=rrefd)
+            self.assertLessEqual(rrefd + timing.rcd + 2, 45)
+            result = rowslot.simulate(item.element, timing, item.lo, item.hi, item.passes, rowslot.RULE_30,
+                                      check_range=False)
+            self.assertEqual(rule_30_violations(result, timing), [], rrefd)
+            plain = simulate_variant(WithoutYield, item.element, timing, item.lo, item.hi, item.passes)
+            figures[rrefd] = (round(result.gbps, 2), round(plain.gbps, 2))
+        self.assertEqual(figures, {4: (162.0, 162.0), 5: (162.0, 161.95), 16: (162.0, 157.77), 22: (162.0, 156.17),
+                                   31: (162.0, 152.02)})
+
+
+@unittest.skipUnless(SLOW, "takes about two minutes on 4 processes, run with RUNNEL_MODEL_SLOW=1")
+class ReleaseThirtySlowTest(unittest.TestCase):
+    def test_every_lap_ends(self):
+        # A single-read lap over 16 bank indexes, one row of 4 columns in SID
+        # 0, at every value of REFI_PB up to 20, tRFC and tRREFD below
+        # REFI_PB that passes the other two range conditions, for tRP of 1, 4
+        # and 12 at tRRD 4 and tRP 1 at tRRD 1 up to 16, the spacings above
+        # the range with the check off. With the check off a grid of REFI_PB
+        # 1 to 24, tRFC and tRREFD on both sides of the range runs at tRP 1
+        # and 12 with tRRD 4 and at tRP 12 with tRRD 1. Every lap is also held
+        # to the rule checks and, when accepted, to the lateness bound. Left
+        # out are PAUSEs, writes, row-fast and down sweeps, other SIDs, rows
+        # and columns, second passes, tRCD, tRAS, tWR, tRTW and tWTR other
+        # than at reset, and the values between the grid points.
+        cases = list(range_values(1, 4, 20)) + list(range_values(4, 4, 20)) + list(range_values(12, 4, 20))
+        cases += list(range_values(1, 1, 16))
+        cases += list(unchecked_values(1, 4)) + list(unchecked_values(12, 4)) + list(unchecked_values(12, 1))
+        with multiprocessing.get_context("fork").Pool(4) as pool:
+            problems = [problem for problem in pool.imap_unordered(lap_problem, cases, chunksize=100) if problem]
+        self.assertEqual((len(cases), sum(1 for case in cases if case[-1])), (150575, 54384))
+        self.assertEqual(problems[:5], [])
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ import sys
 from . import casefiles
 from .engine import run
 from .repair import SERVICE_CYCLES
-from .rowslot import SWEEPS, RULE_10, RULE_11
+from .rowslot import SWEEPS, RULE_10, RULE_11, RULE_30
 from .sequencer import throughput_gbps, order_rates, COLUMN_FAST, ROW_FAST
 
 
@@ -39,7 +39,7 @@ def sweep_report():
     lines = ["%-21s %-4s %8s %9s %7s %6s %6s %6s %6s"
              % ("sweep", "rule", "5.3 rate", "accesses", "Gb/s", "most", "latest", "gap", "barred")]
     for sweep in SWEEPS:
-        for rule in (RULE_10, RULE_11):
+        for rule in (RULE_10, RULE_11, RULE_30):
             result = sweep.run(rule)
             lines.append("%-21s %-4s %8.4f %9.4f %7.2f %6d %6d %6d %6d"
                          % (sweep.name, rule, float(sweep.rate()), float(result.rate), result.gbps,
@@ -52,7 +52,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="runnel_model", description="Runnel-MBIST reference model")
     parser.add_argument("folder", nargs="?", help="scenario folder holding program.hex, settings.hex and faults.hex")
     parser.add_argument("--sweeps", action="store_true",
-                        help="print the predicted throughput of the measured sweeps under both refresh rules")
+                        help="print the predicted throughput of the measured sweeps under releases 1.0, 1.1 and 3.0")
     parser.add_argument("--check", action="store_true", help="compare the expected files of the folder")
     parser.add_argument("--service-cycles", type=int, default=SERVICE_CYCLES,
                         help="worst allocator cycles per queued row (default %(default)s)")

@@ -12,6 +12,7 @@ from .sequencer import COLUMN_FAST, ROW_FAST, Element, Operation, Timing, access
 RULE_10 = "1.0"
 RULE_11 = "1.1"
 RULE_22 = "2.2"
+RULE_30 = "3.0"
 
 PAIRS = 64
 BANKS = 16
@@ -61,6 +62,14 @@ def visits(element, lo, hi, passes=1):
             visit = Visit(sid, bank, list(writes), pass_index, row_fast=element.order == ROW_FAST)
             visit_key = key
         if visit is not None:
+            yield visit
+
+
+def program_visits(elements, lo, hi):
+    """Row visits of elements run one after another, one pass each."""
+    for pass_index, element in enumerate(elements):
+        for visit in visits(element, lo, hi):
+            visit.pass_index = pass_index
             yield visit
 
 
@@ -119,6 +128,15 @@ class RuleTen:
     def pause_count(self, lane):
         pass
 
+    def pause_cycle(self, release):
+        pass
+
+    def yields(self, lane, t):
+        return False
+
+    def cycle_end(self, candidate, ready, command, t):
+        pass
+
 
 class RuleEleven:
     """Release 1.1: rounds of 64, closed, recent, released, lowest pair."""
@@ -173,6 +191,15 @@ class RuleEleven:
     def pause_count(self, lane):
         pass
 
+    def pause_cycle(self, release):
+        pass
+
+    def yields(self, lane, t):
+        return False
+
+    def cycle_end(self, candidate, ready, command, t):
+        pass
+
 
 class RuleTwentyTwo(RuleEleven):
     """Release 2.2: release 1.1's rule, a PAUSE count clearing the marks."""
@@ -181,7 +208,61 @@ class RuleTwentyTwo(RuleEleven):
         lane.used = [False] * BANKS
 
 
-RULES = {RULE_10: RuleTen, RULE_11: RuleEleven, RULE_22: RuleTwentyTwo}
+class RuleThirty(RuleEleven):
+    """Release 3.0: REFpb spacing and yield, held bank index, PAUSE release part."""
+
+    def __init__(self, timing):
+        super().__init__(timing)
+        self.spacing = timing.refresh_spacing
+        self.last_sent = -(1 << 20)
+        self.held = None
+        self.pause_release = False
+        self.yielding = False
+
+    def released(self, lane, bank):
+        return self.pause_release or super().released(lane, bank)
+
+    def choose(self, lane, t):
+        if t < self.last_sent + self.spacing:
+            return None
+        limit = lane.outstanding(t) >= POSTPONE_LIMIT
+        for pair in sorted(self.owed):
+            bank = pair % BANKS
+            if bank == self.held or not lane.bank_closed(bank, t) or self.is_recent(pair, t):
+                continue
+            if limit or self.released(lane, bank):
+                return pair
+        return None
+
+    def act_barred(self, lane, pair, t):
+        return self.is_recent(pair, t) or t < self.last_sent + self.spacing
+
+    def sent(self, pair, t):
+        super().sent(pair, t)
+        self.last_sent = t
+        self.yielding = True
+
+    def pause_cycle(self, release):
+        self.pause_release = release
+
+    def yields(self, lane, t):
+        return self.yielding and lane.outstanding(t) < POSTPONE_LIMIT
+
+    def cycle_end(self, candidate, ready, command, t):
+        # The check is registered as in the sequencer, so a candidate whose
+        # pair is recent in cycle t, or takes a REFpb in it, holds its bank
+        # index from t + 1 until its ACT1. Only a candidate that meets every
+        # other condition of its ACT1 but the spacing and the row slot sets
+        # the hold, because a hold through a long lookahead wait keeps the
+        # round from ending.
+        if command == "ACT1":
+            self.held = None
+            self.yielding = False
+        elif candidate is not None and ready and self.held is None and self.is_recent(candidate, t):
+            self.held = candidate % BANKS
+
+
+RULES = {RULE_10: RuleTen, RULE_11: RuleEleven, RULE_22: RuleTwentyTwo, RULE_30: RuleThirty}
 
 
 # ----------------------------------------------------------------------------
@@ -200,6 +281,7 @@ class RowSlotResult:
     latest_after_due: int = 0
     longest_gap: int = 0
     barred_cycles: int = 0
+    refused: bool = False
     pause_counts: list = field(default_factory=list)
     trace: list = field(default_factory=list)
 
@@ -258,7 +340,7 @@ def lookahead_limit(timing):
 
 
 def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None, pause_until=0,
-             pause_after=None, pause_cycles=0, max_cycles=MAX_CYCLES):
+             pause_after=None, pause_cycles=0, max_cycles=MAX_CYCLES, check_range=True):
     """Run one element over its box and measure the steady window."""
     # With pause_until the lane stays idle after the sweep, as in a PAUSE, and
     # keeps closing banks and sending refreshes up to that cycle.
@@ -270,7 +352,17 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
     # sees column closes a cycle late, and the lookahead counts the queued
     # accesses exactly. Passes run back to back, with no fetch, tag stop or
     # read return, so the figures are predictions to within a few cycles.
-    sweep = visits(element, lo, hi, passes)
+    # A list of elements runs each of them for one pass, in order. Release
+    # 3.0 refuses a run outside the refresh range at START, unless
+    # check_range is off.
+    if rule == RULE_30 and check_range and timing.refresh_refused():
+        return RowSlotResult(rule, 0, None, None, 0, refused=True)
+
+    if isinstance(element, (list, tuple)):
+        passes = len(element)
+        sweep = program_visits(element, lo, hi)
+    else:
+        sweep = visits(element, lo, hi, passes)
     lane = Lane(timing, rule)
     window_from = passes - (window_passes if window_passes is not None else max(1, passes // 2))
 
@@ -287,6 +379,7 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
     resume_pass = pause_after
     count_end = None
     clear_at = None
+    release_span = None
     t = 0
 
     while pending is not None or queue or t < pause_until:
@@ -307,8 +400,13 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
             count_end = t + pause_cycles + 2 if holding else pause_until
             clear_at = t + 2
             result.pause_counts.append((t + 1, count_end))
+            release_span = (t + 2, count_end - 1 - timing.rfc)
         if t == clear_at:
             lane.rule.pause_count(lane)
+
+        # Release part of the count, s < t <= e - tRFC
+        lane.rule.pause_cycle(release_span is not None and release_span[0] <= t <= release_span[1])
+        candidate = pending.pair if pending is not None and not holding else None
 
         # Column slot
         closed_now = None
@@ -336,24 +434,30 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
                     accesses += 1
                 if last_of_visit:
                     queue.pop(0)
-                    if can_close:
-                        closed_now = (head, t + timing.wr if write else t)
-                        result.trace.append((t, "WRA" if write else "RDA", head.sid, head.bank))
-                    else:
+                if last_of_visit and can_close:
+                    closed_now = (head, t + timing.wr if write else t)
+                    result.trace.append((t, "WRA" if write else "RDA", head.sid, head.bank))
+                else:
+                    result.trace.append((t, "WR" if write else "RD", head.sid, head.bank))
+                    if last_of_visit:
                         lane.close_pending[head.bank] = True
 
-        # Row slot candidates
+        # Row slot candidates. The hold takes the conditions of the ACT1 other
+        # than the refresh bars and the row slot, in ACT2 and ACT3 cycles too.
         refresh_pair = None
         act_ready = False
+        open_ready = False
         precharge_bank = None
+        if t >= PREA_CYCLES and candidate is not None:
+            queued_work = sum(visit.remaining for visit in queue)
+            open_ready = (len(queue) < QUEUE_VISITS and queued_work <= lookahead_limit(timing)
+                          and not lane.open[pending.bank] and lane.bank_closed(pending.bank, t)
+                          and t >= last_act3 + timing.rrd)
         if t >= PREA_CYCLES and activate_phase == 0:
             if lane.refresh_on and lane.outstanding(t) > 0:
                 refresh_pair = lane.rule.choose(lane, t)
-            if pending is not None and not holding:
-                queued_work = sum(visit.remaining for visit in queue)
-                act_ready = (len(queue) < QUEUE_VISITS and queued_work <= lookahead_limit(timing)
-                             and not lane.open[pending.bank] and lane.bank_closed(pending.bank, t)
-                             and t >= last_act3 + timing.rrd)
+            if candidate is not None:
+                act_ready = open_ready
                 if act_ready and lane.refresh_on and lane.rule.act_barred(lane, pending.pair, t):
                     act_ready = False
                     if pending.pass_index >= window_from:
@@ -363,7 +467,11 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
                     precharge_bank = bank
                     break
 
-        # Row slot order of section 4.4
+        # Row slot order of section 4.4. Below the limit a ready ACT1 takes
+        # the place of a REFpb from a REFpb until the next ACT1.
+        act_first = act_ready and lane.rule.yields(lane, t)
+        if act_first:
+            refresh_pair = None
         command = None
         if t < PREA_CYCLES:
             command = "PREA"
@@ -420,6 +528,7 @@ def simulate(element, timing, lo, hi, passes=1, rule=RULE_11, window_passes=None
             lane.rule.sent(refresh_pair, t)
             lane.sent += 1
 
+        lane.rule.cycle_end(candidate, open_ready, command, t)
         t += 1
 
     # Refreshes still outstanding when the sweep ends count for the credit

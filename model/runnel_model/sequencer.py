@@ -36,7 +36,7 @@ SETTING_MASKS = {
     "seed":          0xFFFFFFFF,
     "timing0":       0x3F3F3F3F,
     "timing1":       0x003F3F3F,
-    "refresh":       0x03FFFFFF,
+    "refresh":       0xFFFFFFFF,
     "read_timeout":  0xFFFF,
     "drain_cycles":  0x3FF,
     "tsv_threshold": 0xFFFF,
@@ -84,6 +84,7 @@ class Timing:
     rrd: int = 4
     refi_pb: int = 68
     rfc: int = 180
+    rrefd: int = 0
 
     @classmethod
     def from_registers(cls, timing0, timing1, refresh):
@@ -97,6 +98,7 @@ class Timing:
             rrd=timing1 >> 16 & 0x3F,
             refi_pb=refresh & 0xFFFF,
             rfc=refresh >> 16 & 0x3FF,
+            rrefd=refresh >> 26 & 0x3F,
         )
 
     def timing0(self):
@@ -106,7 +108,17 @@ class Timing:
         return self.rrd << 16 | self.wtr << 8 | self.rtw
 
     def refresh(self):
-        return self.rfc << 16 | self.refi_pb
+        return self.rrefd << 26 | self.rfc << 16 | self.refi_pb
+
+    @property
+    def refresh_spacing(self):
+        return max(self.rrefd, 1)
+
+    def refresh_refused(self):
+        """Release 3.0 range check of the run copies at START."""
+        if self.refi_pb == 0:
+            return False
+        return self.refi_pb < self.rp + 3 or self.rfc > 16 * self.refi_pb or 3 * self.rrefd > self.refi_pb
 
 
 # ----------------------------------------------------------------------------
