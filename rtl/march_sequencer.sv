@@ -1443,7 +1443,7 @@ module march_sequencer (
   assign refresh_refused = refresh_on &
                            ((refresh_interval < {9'd0, precharge_to_act} + 16'd3) |
                             ({10'd0, refresh_cycle} > {refresh_interval, 4'd0}) |
-                            ({10'd0, refresh_spacing} >= refresh_interval));
+                            (({11'd0, refresh_spacing} + {10'd0, refresh_spacing, 1'b0}) > {1'b0, refresh_interval}));
 
   // The self-test result is taken a cycle after its done pulse, so that a
   // compare in the last cycle of the march has reached it.
