@@ -71,9 +71,10 @@ $(shell mkdir -p $(INPUTS))
 
 SYNTH_INPUTS     := $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/synchronizers.txt $(SDC_FILES) flow/config.mk \
-                    flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv \
-                    flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/views.tcl
+                    flow/revision_keep.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
+                    flow/pin_order.csv flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(RESULTS)/2_floorplan.odb flow/config.mk flow/write_lanes.tcl flow/scan_stitch.tcl \
+                    flow/revision_place.tcl flow/spares.tcl flow/views.tcl
 CHECK_INPUTS     := $(RESULTS)/3_place.odb $(SDC_FILES) flow/check_place.tcl
 EQUIVALENCE_INPUTS   := $(RESULTS)/3_place.v $(RTL) tools/equivalence_job.tcl
 CTS_INPUTS       := $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk flow/cts.tcl flow/post_cts.tcl
@@ -114,6 +115,7 @@ $(RESULTS)/2_floorplan.odb: $(INPUTS)/floorplan.sha256
 	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+	@grep -h "^Revision cells:" $(LOGS)/1_synth.log
 	@grep -h "^Outline:\|^Keep-out:\|^Macro \|^Pins:\|^Scan swap:" $(LOGS)/2_*.log
 
 flow/pin_order.csv: flow/pin_order.tcl
@@ -129,7 +131,8 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v &: $(INPUTS)/place.sha256
 	$(ORFS) do-place
-	@grep -h "^Scan chain\|^Scan enable:" $(LOGS)/3_3_place_gp.log
+	@grep -h "^Write lanes:\|^Scan chain\|^Scan enable:" $(LOGS)/3_3_place_gp.log
+	@grep -h "^Revision cells:" $(LOGS)/3_4_place_resized.log
 	@grep -h "^Spares:" $(LOGS)/3_5_place_dp.log
 	@grep -h -A2 "report_tns\|report_wns" $(REPORTS)/3_global_place.rpt $(REPORTS)/3_detailed_place.rpt | grep "tns\|wns"
 
@@ -212,7 +215,7 @@ final: $(RESULTS)/6_final.def
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(INPUTS)/final.sha256
 	$(ORFS_LAYOUT) do-finish
-	@grep -h "^Spares:\|^Final " $(LOGS)/6_report.log
+	@grep -h "^Spares:\|^Write lanes:\|^Revision cells:\|^Final " $(LOGS)/6_report.log
 
 gds: $(RESULTS)/6_final.gds
 
@@ -262,15 +265,13 @@ $(EQUIVALENCE_DIR)/pass: $(INPUTS)/equivalence.sha256 $(SYNTH_DIR)/$(TOP).v
 picture: doc/layout.png
 
 # Logic cells, the read capture flops, the macros and the keep-out over
-# lighter routing, large enough to tell them apart. The layout is release
-# 2.2's, with the spares that its change uses marked.
-PICTURE_DEF  ?= $(BUILD)/results/asap7/$(TOP)/pause/6_final.def
-PICTURE_LOG  ?= $(BUILD)/logs/asap7/$(TOP)/pause/6_0_eco_spares.log
-PICTURE_USED ?= $(shell sed -n 's/^Spare ECO: used \([^ ]*\) .*/\1/p' $(PICTURE_LOG) 2>/dev/null)
+# lighter routing, large enough to tell them apart, with the spare kits and
+# the revision cells framed.
+PICTURE_DEF  ?= $(RESULTS)/6_final.def
 PYTHON_EXE   ?= python3
 
 doc/layout.png: $(PICTURE_DEF) flow/picture.py
-	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) PICTURE_USED='$(PICTURE_USED)' \
+	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) \
 	  PICTURE_LEFS='$(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_ADDITIONAL_LEFS)' \
 	  $(PYTHON_EXE) flow/picture.py > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	@cat $(BUILD)/picture.log
@@ -292,11 +293,10 @@ targets: $(RESULTS)/3_place.def
 # hand-off views. Each runs even when one before it fails. The clock report
 # and the views depend on the grade's constraints and run at both grades.
 OWN_CHECKS     := targets feed-points-check layout-figures scan-shift reset-x
-ECO_OWN_CHECKS := layout-figures scan-shift reset-x
 GRADE_CHECKS   := clock-report views
 
 signoff: gds
-	OWN_CHECKS='$(OWN_CHECKS)' ECO_OWN_CHECKS='$(ECO_OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
+	OWN_CHECKS='$(OWN_CHECKS)' GRADE_CHECKS='$(GRADE_CHECKS)' bash scripts/signoff.sh
 
 # ============================================================================
 # Formal verdicts of the surviving mutants
@@ -365,8 +365,8 @@ ci:
 # Own checks of the routed layout
 # ============================================================================
 
-# The own checks read the routed layout of release 2.1, or with
-# CHECK_VARIANT=pause that of release 2.2. The clock report and the hand-off
+# The own checks read the routed layout of the flow variant CHECK_VARIANT,
+# the release's own by default. The clock report and the hand-off
 # views take the constraints of one speed grade, 1300 by default or
 # CHECK_GRADE=1125, each into build folders of their own.
 CHECK_GRADE     ?= 1300
@@ -375,7 +375,7 @@ CHECK_RESULTS   := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
 CHECK_DIR       := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))$(if $(filter 1125,$(CHECK_GRADE)),/grade_1125)
 CHECK_SDC       := constraints/func_$(CHECK_GRADE).sdc
 CHECK_SDC_FILES := $(CHECK_SDC) constraints/func_common.sdc
-CHECK_RELEASE   := $(if $(filter base,$(CHECK_VARIANT)),2.1,2.2)
+CHECK_RELEASE   := 3.0
 CHECK_CHAIN_LOG := $(LOGS)/3_3_place_gp.log
 
 # Design description of the 1.125 GHz grade for its sign-off: the committed
@@ -393,4 +393,4 @@ include mk/gatesim.mk
 include mk/power.mk
 include mk/views.mk
 include mk/clock_report.mk
-include mk/eco.mk
+include mk/revision.mk

@@ -43,6 +43,15 @@ BARRED_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
 override export DONT_USE_CELLS = $(BARRED_CELLS)
 
 # ----------------------------------------------------------------------------
+# First database
+# ----------------------------------------------------------------------------
+
+# Metal-programmable constants whose tie cell pairs the layout keeps, fixed
+# beside their readers after global placement
+export REVISION_CONSTANTS = u_regs.u_revision
+export POST_SYNTH_TCL     = $(FLOW_DIR)/revision_keep.tcl
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -67,10 +76,26 @@ export MAX_ROUTING_LAYER  = M7
 
 export PLACE_DENSITY         = 0.62
 export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/write_lanes.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/revision_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/views.tcl
 export SCAN_CHAIN_CLOCKS     = clk_core clk_core clk_core clk_core clk_core rclk0 rclk1 pclk
+
+# Write lane data side, fixed at the pins before global placement. Each
+# port buffer and inverter stands in a slot as wide as the room cell, which
+# filler cells keep free for the routed block's sizing.
+export WLANE_FLOP_CELL     = SDFHx4_ASAP7_75t_SL
+export WLANE_INVERTER_CELL = INVx3_ASAP7_75t_SL
+export WLANE_BUFFER_CELL   = BUFx6f_ASAP7_75t_SL
+export WLANE_FLOP_START     = SDFHx1_ASAP7_75t_SL
+export WLANE_INVERTER_START = INVx1_ASAP7_75t_SL
+export WLANE_BUFFER_START   = BUFx2_ASAP7_75t_SL
+export WLANE_SCAN_CELL     = BUFx2_ASAP7_75t_R
+export WLANE_INVERTER_ROOM = INVx8_ASAP7_75t_SL
+export WLANE_BUFFER_ROOM   = BUFx12f_ASAP7_75t_SL
+export WLANE_RESERVE_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -87,21 +112,25 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                       $(PNR_CTS_OPTIONS)
 
-# Write lane spines: driver of each lane's launch flops and clock gate, one
-# buffer for each eighth of the output column below it, and the SLVT cells
-# of the forwarded clock's path to its port, by lane, 0 and 1. The chain of
-# buffers behind the clock gate centres each lane's window and slows down
-# from FF to SS as the data path does. One driver for the whole column
-# breaks the clock slew limit, because the lane's 168 clock pins and the
-# column's wire load it with 120 to 150 fF, and even BUFx24 gives an edge
-# of over 60 ps into that at TT.
-export WCLK_SPINE_CELL     = BUFx24_ASAP7_75t_SL
-export WCLK_SPINE_SEGMENTS = 8
-export WCLK_SEGMENT_CELL   = BUFx12_ASAP7_75t_SL
-export WCLK_GATE_CELL      = ICGx2_ASAP7_75t_SL
-export WCLK0_DELAY_CELLS   = BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
-export WCLK1_DELAY_CELLS   = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-export WCLK_PORT_CELL      = BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+# Write lane spines, by lane 0 and 1: the feed cell and driver of each
+# lane's launch flops and clock gate, one buffer for each eighth of the
+# output column below it, the levels of the tree above the nearest leaf
+# buffer that feed the lane, and the SLVT cells of the forwarded clock's
+# path to its port. Two levels and a delay cell as the feed put the launch
+# flops at the tree's mean arrival. The chain of buffers behind the clock
+# gate centres each lane's window and slows down from FF to SS as the data
+# path does. One driver for the whole column breaks the clock slew limit,
+# because the lane's 168 clock pins and the column's wire load it with 120
+# to 150 fF, and even BUFx24 gives an edge of over 60 ps into that at TT.
+export WCLK_FEED_CELL        = HB1xp67_ASAP7_75t_SL
+export WCLK_SPINE_CELL       = BUFx24_ASAP7_75t_SL
+export WCLK_SPINE_SEGMENTS   = 8
+export WCLK_SEGMENT_CELL     = BUFx12_ASAP7_75t_SL
+export WCLK_SPINE_ABOVE_LEAF = 2
+export WCLK_GATE_CELL        = ICGx2_ASAP7_75t_SL
+export WCLK0_DELAY_CELLS     = BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+export WCLK1_DELAY_CELLS     = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export WCLK_PORT_CELL        = BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
 
 export MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_SL
 export SCAN_OUT_CELL    = HB2xp67_ASAP7_75t_R

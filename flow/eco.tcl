@@ -202,7 +202,18 @@ puts "ECO: repair in $mode of [join [concat $register_misses $window_misses] {, 
 # State before repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# Fill cells give way to the repair's new cells, but for those that hold the
+# slots beside the write lanes' inverters and port buffers, which only a
+# new size of such a cell may take.
+proc remove_plain_fillers { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" && ![string match *_reserve_* [$inst getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+remove_plain_fillers
 global_route -start_incremental
 
 # Master, location and status of each cell
@@ -232,10 +243,20 @@ proc net_pins { } {
 set original_cells [cells]
 set original_pins  [net_pins]
 
-# Write lane clock cells and nets, and the spare cells, all dont_touch
+# Inverters and port buffers of the write lanes, which placement fixed at
+# their pins with dont_touch. This stage alone sizes them, in their slots.
+set lane_sized {}
+foreach entry [split [[odb::dbStringProperty_find $block write_lane_cells] getValue] "\n"] {
+  set master [[$block findInst [lindex $entry 0]] getMaster]
+  if { [regexp {^(INV|BUF)x} [$master getName]] && ![regexp {^wclk|_scan_buffer$} [lindex $entry 0]] } {
+    dict set lane_sized [lindex $entry 0] 1
+  }
+}
+
+# Write lane cells and nets, and the spare cells, all dont_touch
 set clock_cells {}
 foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
+  if { [$inst isDoNotTouch] && ![dict exists $lane_sized [$inst getName]] } {
     lappend clock_cells [$inst getName]
   }
 }
@@ -276,7 +297,9 @@ foreach name [lsort -unique [concat {*}[dict values $window_cells]]] {
 
 # Repair of the given misses with the window cells held
 proc repair_registers { misses } {
-  set_dont_touch $::held_cells
+  if { [llength $::held_cells] > 0 } {
+    set_dont_touch $::held_cells
+  }
   set_disable_timing [get_cells $::port_buffers]
   repair_design
   if { [llength [lsearch -all -inline $misses {* setup *}]] > 0 } {
@@ -287,7 +310,9 @@ proc repair_registers { misses } {
     repair_timing -hold -hold_margin $::hold_margin {*}$::env(PNR_ECO_HOLD_OPTIONS)
   }
   unset_disable_timing [get_cells $::port_buffers]
-  unset_dont_touch $::held_cells
+  if { [llength $::held_cells] > 0 } {
+    unset_dont_touch $::held_cells
+  }
 }
 
 repair_registers $register_misses
@@ -376,15 +401,17 @@ proc fits_in_row { inst } {
 
 # Gives the cell a master and moves it so that it keeps its left or its
 # right edge, whichever fits. Returns 0, with the cell as it was, where
-# neither fits.
+# neither fits. A write lane cell keeps its left edge, since its slot lies
+# east of it.
 proc resize_in_place { inst size } {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   lassign [$inst getLocation] x y
   set left  [[$inst getBBox] xMin]
   set right [[$inst getBBox] xMax]
+  set edges [expr { [dict exists $::lane_sized $name] ? "left" : "left right" }]
   replace_cell $name $size
-  foreach edge {left right} {
+  foreach edge $edges {
     set box   [$inst getBBox]
     set shift [expr { $edge eq "left" ? $left - [$box xMin] : $right - [$box xMax] }]
     lassign [$inst getLocation] now_x now_y
@@ -396,6 +423,18 @@ proc resize_in_place { inst size } {
   replace_cell $name $master
   $inst setLocation $x $y
   return 0
+}
+
+# Filler cells of a slot that a write lane cell's new size covers
+proc clear_slot { inst } {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if { [[$other getMaster] getType] eq "CORE_SPACER" && [$other_box yMin] == [$box yMin] &&
+         [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] } {
+      odb::dbInst_destroy $other
+    }
+  }
 }
 
 # Occupancy kept up to date for a cell that took a new size and place
@@ -424,9 +463,12 @@ proc size_windows { target new_cells } {
     foreach name [dict get $::window_cells [get_full_name $port]] {
       set inst [$block findInst $name]
       set cell [get_lib_cells -of_objects [get_cells $name]]
-      if { [$inst isDoNotTouch] || !([get_property $cell is_inverter] || [get_property $cell is_buffer]) } {
+      set lane_cell [dict exists $::lane_sized $name]
+      if { ([$inst isDoNotTouch] && !$lane_cell) ||
+           !([get_property $cell is_inverter] || [get_property $cell is_buffer]) } {
         continue
       }
+      $inst setDoNotTouch 0
       set best     [[$inst getMaster] getName]
       set place    [$inst getLocation]
       set original $best
@@ -447,8 +489,12 @@ proc size_windows { target new_cells } {
         replace_cell $name $best
         $inst setLocation {*}$place
         occupy $inst
+        if { $lane_cell } {
+          clear_slot $inst
+        }
         lappend changed $name
       }
+      $inst setDoNotTouch $lane_cell
     }
   }
   return $changed
@@ -595,7 +641,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     if { [llength $sized] == 0 && [llength $register_misses] == 0 } {
       break
     }
-    remove_fillers
+    remove_plain_fillers
     global_route -start_incremental
     if { [llength $register_misses] > 0 } {
       puts "ECO: round $round repairs [join $register_misses {, }]"
@@ -636,6 +682,12 @@ foreach name [concat $clock_cells $clock_nets] {
 foreach name $clock_cells {
   if { [lrange [dict get $placed $name] 0 1] ne [lrange [dict get $original_cells $name] 0 1] } {
     error "ECO: dont_touch cell $name changed"
+  }
+}
+foreach name [dict keys $lane_sized] {
+  if { ![[$block findInst $name] isDoNotTouch] ||
+       [lindex [dict get $placed $name] 1] ne [lindex [dict get $original_cells $name] 1] } {
+    error "ECO: write lane cell $name moved or no longer dont_touch"
   }
 }
 

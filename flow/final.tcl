@@ -33,6 +33,137 @@ if { [llength $changed] > 0 } {
 puts "Spares: [llength $spares] cells with their masters, places and orientations"
 
 # ----------------------------------------------------------------------------
+# Write lane cells
+# ----------------------------------------------------------------------------
+
+# Every cell that placement fixed at a lane's pins keeps its place and
+# orientation. Only the inverters and port buffers of the outputs may have
+# another size, which the routed block's repair gave them in their slots.
+set record [odb::dbStringProperty_find $block write_lane_cells]
+if { $record eq "NULL" } {
+  error "Write lanes: no record of the lane cells in the database"
+}
+set lane_cells [split [$record getValue] "\n"]
+set changed {}
+set resized 0
+foreach entry $lane_cells {
+  lassign $entry name master x y orient
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    lappend changed "$name removed"
+    continue
+  }
+  set now [[$inst getMaster] getName]
+  set sized [expr { [regexp {^(INV|BUF)x} $master] && ![regexp {^wclk|_scan_buffer$} $name] }]
+  if { [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient } {
+    lappend changed "$name moved to [$inst getLocation] [$inst getOrient]"
+  } elseif { $now ne $master && !($sized && [string range $now 0 2] eq [string range $master 0 2]) } {
+    lappend changed "$name now $now"
+  } elseif { $now ne $master } {
+    incr resized
+  }
+}
+if { [llength $changed] > 0 } {
+  error "Write lanes: [llength $changed] of [llength $lane_cells] cells changed: [join [lrange $changed 0 9] {, }]"
+}
+puts "Write lanes: [llength $lane_cells] cells in their places, $resized inverters and port buffers resized"
+
+# ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# Both cells of every pair keep the place that placement fixed, with
+# dont_touch, and exactly one of them drives the bit's net. The layers of
+# the net's wires and vias are those that a change of the bit takes up and
+# lays again; the cells' pins are on M1.
+proc net_layers { net } {
+  set found {}
+  set wire  [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if { [$layer getType] eq "CUT" } {
+          dict set found [$layer getName] [$layer getNumber]
+        }
+      }
+    } else {
+      set layer [$shape getTechLayer]
+      dict set found [$layer getName] [$layer getNumber]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 [lmap {name number} $found { list $name $number }]] {
+    lindex $entry 0
+  }]
+}
+
+set record [odb::dbStringProperty_find $block revision_cells]
+if { $record eq "NULL" } {
+  error "Revision cells: no record of the pairs in the database"
+}
+set changed {}
+set rows {}
+foreach {high_entry low_entry} [split [$record getValue] "\n"] {
+  set drivers {}
+  foreach entry [list $high_entry $low_entry] {
+    lassign $entry name master x y orient
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      lappend changed "$name removed"
+      continue
+    }
+    if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] ||
+         [$inst getOrient] ne $orient || ![$inst isDoNotTouch] } {
+      lappend changed "$name now [[$inst getMaster] getName] at [$inst getLocation] [$inst getOrient]"
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if { $net ne "NULL" && [$net getITermCount] > 1 } {
+      lappend drivers $inst $net
+    }
+  }
+  if { [llength $drivers] != 2 } {
+    lappend changed "[lindex $high_entry 0] and its pair drive [expr { [llength $drivers] / 2 }] nets"
+    continue
+  }
+  lassign $drivers inst net
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {^(.*)\.u_(high|low)$} $name -> bit side
+  set wire [expr { [$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / [$block getDbUnitsPerMicron] }]
+  lappend rows [list $bit [expr { $side eq "high" ? 1 : 0 }] [$net getName] [expr { [$net getITermCount] - 1 }] \
+    $wire [net_layers $net]]
+}
+if { [llength $changed] > 0 } {
+  error "Revision cells: [llength $changed] changed: [join [lrange $changed 0 9] {, }]"
+}
+
+set report [open $::env(REPORTS_DIR)/6_revision_layers.rpt w]
+puts $report [format "%-32s %5s %-28s %5s %8s  %s" Bit Value Net Loads "Wire um" Layers]
+foreach row [lsort -dictionary -index 0 $rows] {
+  puts $report [format "%-32s %5d %-28s %5d %8.2f  %s" {*}[lrange $row 0 4] [lindex $row 5]]
+}
+close $report
+set layers {}
+foreach row $rows {
+  foreach layer [lindex $row 5] {
+    dict set layers $layer [[[ord::get_db_tech] findLayer $layer] getNumber]
+  }
+}
+set layers [lmap entry [lsort -integer -index 1 [lmap {name number} $layers { list $name $number }]] {
+  lindex $entry 0
+}]
+puts "Revision cells: [llength $rows] pairs in their places, nets on [join $layers {, }]"
+
+# ----------------------------------------------------------------------------
 # Slack at each corner
 # ----------------------------------------------------------------------------
 

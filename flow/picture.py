@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.py
-# Layout picture with macros, keep-out, capture flops and spares
+# Layout picture with macros, keep-out, capture flops, spares, revision
 # ============================================================================
 
 import os
@@ -38,13 +38,13 @@ top = layout.top_cell()
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 capture = re.compile(r"^u_rlane[01]\.u_capture\.")
 spare = re.compile(r"^(spare_[a-z_0-9]+?_[0-9]+)_[a-z0-9]+_[0-9]+$")
-markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS", "SPARES", "USED")}
+revision = re.compile(r"^u_regs\.u_revision\.")
+markers = {name: layout.layer(db.LayerInfo(name)) for name in ("CELLS", "CAPTURE", "MACROS", "SPARES", "REVISION")}
 kits = {}
 
-# Spares that a change has put to use, by instance name, get a frame of
-# their own 2 um outside the cell.
-used = set(os.environ.get("PICTURE_USED", "").split())
-found_used = set()
+# The tie cell pairs of the revision register get one frame 2 um outside
+# them all.
+revision_box = db.Box()
 
 outline = layout.find_layer(db.LayerInfo("OUTLINE"))
 if outline is None:
@@ -62,10 +62,10 @@ for instance in top.each_inst():
         kit = spare.match(instance.property("NAME")).group(1)
         kits[kit] = kits.get(kit, db.Box()) + instance.bbox(outline)
         counts["SPARES"] += 1
-        if instance.property("NAME") in used:
-            top.shapes(markers["USED"]).insert(instance.bbox(outline).enlarged(int(round(2.0 / layout.dbu))))
-            found_used.add(instance.property("NAME"))
-            counts["USED"] += 1
+        continue
+    elif revision.match(instance.property("NAME") or ""):
+        revision_box += instance.bbox(outline)
+        counts["REVISION"] += 1
         continue
     else:
         kind = "CELLS"
@@ -74,13 +74,11 @@ for instance in top.each_inst():
 margin = int(round(1.5 / layout.dbu))
 for box in kits.values():
     top.shapes(markers["SPARES"]).insert(box.enlarged(margin, margin))
+if not revision_box.empty():
+    top.shapes(markers["REVISION"]).insert(revision_box.enlarged(int(round(2.0 / layout.dbu))))
 print("Picture:", ", ".join(f"{count} {kind.lower()}" for kind, count in counts.items()), f"in {len(kits)} kits")
-if counts["MACROS"] != 7 or counts["CAPTURE"] == 0 or not kits:
-    raise SystemExit("picture: expected 7 macros, the capture flops and the spare kits")
-if found_used != used:
-    raise SystemExit("picture: no spare named " + ", ".join(sorted(used - found_used)))
-if used:
-    print(f"Picture: {len(used)} used spares marked")
+if counts["MACROS"] != 7 or counts["CAPTURE"] == 0 or not kits or counts["REVISION"] != 32:
+    raise SystemExit("picture: expected 7 macros, the capture flops, the spare kits and 32 revision cells")
 
 # ----------------------------------------------------------------------------
 # Picture layout: the top's own wires and the markers, nothing below
@@ -90,7 +88,7 @@ if used:
 # only the top cell's shapes are copied: routing wires and the markers.
 # The first layer listed is drawn on top, so the list goes to the view
 # in reverse.
-order = ["USED", "SPARES", "KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
+order = ["REVISION", "SPARES", "KEEPOUT", "MACROS", "CAPTURE", "CELLS", "M7", "M6", "M5", "M4", "M3", "M2"]
 picture = db.Layout()
 picture.dbu = layout.dbu
 picture_top = picture.create_cell(top.name)
@@ -106,7 +104,7 @@ for name in order:
 
 # name: fill, frame, frame width, dither pattern
 styles = {
-    "USED":    (0x00c000, 0x007000, 3, 1),
+    "REVISION":(0x00c000, 0x007000, 3, 1),
     "SPARES":  (0xff40ff, 0xc000c0, 2, 1),
     "KEEPOUT": (0xf0c040, 0xb07000, 3, 5),
     "MACROS":  (0xf5d0c0, 0xb22222, 3, 1),

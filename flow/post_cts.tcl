@@ -137,6 +137,40 @@ proc remove_idle_buffers { nets } {
   }
 }
 
+# Sites that the placement stage reserved for the spines and delay chains,
+# each held by filler cells named after it
+global sites holders
+set sites {}
+foreach entry [split [[odb::dbStringProperty_find $block write_lane_sites] getValue] "\n"] {
+  dict set sites [lindex $entry 0] [lrange $entry 1 2]
+}
+set holders {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(.*)_reserve_[0-9]+$} [$inst getName] -> site] && [dict exists $sites $site] } {
+    dict lappend holders $site $inst
+  }
+}
+
+# The cell takes its site in the orientation of the launch cells, and stays.
+proc take_site { inst site } {
+  set block [ord::get_db_block]
+  if { ![dict exists $::sites $site] || ![dict exists $::holders $site] } {
+    error "post_cts: no reserved site $site"
+  }
+  foreach holder [dict get $::holders $site] {
+    odb::dbInst_destroy $holder
+  }
+  lassign [dict get $::sites $site] x y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax] } {
+      $inst setOrient [expr { [$row getOrient] eq "MX" ? "R180" : "MY" }]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 foreach lane {0 1} {
   set sinks {}
   foreach inst [$block getInsts] {
@@ -155,15 +189,12 @@ foreach lane {0 1} {
   lappend sinks [$gate findITerm CLK]
 
   set placed {}
-  set x_sum 0
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     lappend placed [list $y $iterm]
-    incr x_sum $x
   }
-  set placed  [lsort -integer -index 0 $placed]
-  set spine_x [expr { $x_sum / [llength $sinks] + round(2.0 * $dbu) }]
-  set spine_y [lindex $placed [expr { [llength $placed] / 2 }] 0]
+  set placed [lsort -integer -index 0 $placed]
+  lassign [dict get $sites "wclk${lane}_spine_driver"] spine_x spine_y
 
   set leaves [lsort -unique [lmap iterm $sinks { $iterm getNet }]]
   set nearest {}
@@ -181,23 +212,33 @@ foreach lane {0 1} {
   }
   set parent [[[$nearest getInst] findITerm A] getNet]
 
-  # The segment buffers add a level to the tree, so the driver is fed one
-  # level further up, which keeps the launch flops near the mean arrival.
-  if { $::env(WCLK_SPINE_SEGMENTS) > 1 } {
+  # The feed cell, the driver and a segment buffer take the place of more
+  # than the leaf buffer, so the feed is taken from a net further up the
+  # tree, which keeps the launch flops near the mean arrival.
+  for { set level 0 } { $level < $::env(WCLK_SPINE_ABOVE_LEAF) } { incr level } {
     set above [$parent getFirstOutput]
-    if { $above ne "NULL" && [[$above getInst] findITerm A] ne "NULL" } {
-      set parent [[[$above getInst] findITerm A] getNet]
+    if { $above eq "NULL" || [[$above getInst] findITerm A] eq "NULL" } {
+      break
     }
+    set parent [[[$above getInst] findITerm A] getNet]
   }
 
+  # The driver takes its edge from a feed cell of its own, so that the edge
+  # on the spine, and the segment buffers' delay below it, do not follow
+  # the slew of whichever net of the tree feeds the lane.
+  set feed   [odb::dbInst_create $block [$db findMaster $::env(WCLK_FEED_CELL)] "wclk${lane}_spine_feed"]
+  set fed    [odb::dbNet_create $block "wclk${lane}_spine_fed"]
   set driver [odb::dbInst_create $block [$db findMaster $::env(WCLK_SPINE_CELL)] "wclk${lane}_spine_driver"]
   set spine  [odb::dbNet_create $block "wclk${lane}_spine"]
+  $fed setSigType CLOCK
   $spine setSigType CLOCK
-  $driver setLocation $spine_x $spine_y
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $parent
+  take_site $feed [$feed getName]
+  take_site $driver [$driver getName]
+  [$feed findITerm A] connect $parent
+  [$feed findITerm Y] connect $fed
+  [$driver findITerm A] connect $fed
   [$driver findITerm Y] connect $spine
-  set touched [list [$driver getName]]
+  set touched [list [$feed getName] [$driver getName]]
 
   # Stretches of the column, south to north
   set segments $::env(WCLK_SPINE_SEGMENTS)
@@ -207,16 +248,11 @@ foreach lane {0 1} {
       [expr { ($part + 1) * $count / $segments - 1 }]]
     set net $spine
     if { $segments > 1 } {
-      set y_sum 0
-      foreach entry $group {
-        incr y_sum [lindex $entry 0]
-      }
       set buffer [odb::dbInst_create $block [$db findMaster $::env(WCLK_SEGMENT_CELL)] \
         "wclk${lane}_segment_driver_$part"]
       set net [odb::dbNet_create $block "wclk${lane}_segment_$part"]
       $net setSigType CLOCK
-      $buffer setLocation $spine_x [expr { $y_sum / [llength $group] }]
-      $buffer setPlacementStatus PLACED
+      take_site $buffer [$buffer getName]
       [$buffer findITerm A] connect $spine
       [$buffer findITerm Y] connect $net
       lappend touched [$buffer getName]
@@ -233,23 +269,30 @@ foreach lane {0 1} {
   # Forwarded clock path in SLVT. The buffers behind the clock gate centre
   # wclk in the window of its data, which leave through a flop, an inverter
   # and the port buffer. They are plain buffers, so that both paths slow
-  # down alike from FF to SS.
-  $gate swapMaster [$db findMaster $::env(WCLK_GATE_CELL)]
-  set port_buffer [[[[$block findBTerm wclk$lane] getNet] getFirstOutput] getInst]
-  $port_buffer swapMaster [$db findMaster [lindex $::env(WCLK_PORT_CELL) $lane]]
-  lappend touched [$gate getName] [$port_buffer getName]
+  # down alike from FF to SS. The gate and the port buffer took their cells
+  # at placement.
   set net [[[$gate findITerm GCLK] getNet] getName]
   set stage 0
   foreach cell $::env(WCLK${lane}_DELAY_CELLS) {
     set delay [insert_buffer -buffer_cell $cell -net $net \
       -buffer_name wclk${lane}_delay_$stage -net_name wclk${lane}_delayed_$stage]
     set net [get_full_name [get_nets -of_objects [get_pins -of_objects $delay -filter "direction==output"]]]
+    take_site [$block findInst [get_full_name $delay]] wclk${lane}_delay_$stage
     lappend touched [get_full_name $delay]
     incr stage
   }
 
+  # The lane's cells of placement are sinks no more and keep their size
+  # from here on.
+  foreach entry [split [[odb::dbStringProperty_find $block write_lane_cells] getValue] "\n"] {
+    set inst [$block findInst [lindex $entry 0]]
+    if { [string match "u_wlane${lane}.*" [$inst getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+
   set_dont_touch $touched
-  set_dont_touch [$spine getName]
+  set_dont_touch [list [$fed getName] [$spine getName]]
   puts [format "Spine: lane %d, %d sinks on %s at %.1f %.1f um, fed from %s" $lane [llength $sinks] \
     [$spine getName] [expr { double($spine_x) / $dbu }] [expr { double($spine_y) / $dbu }] [$parent getName]]
 }
@@ -272,7 +315,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set delay_cell [$db findMaster $::env(SCAN_OUT_CELL)]
-  if { [$net getITermCount] == 1 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+  if { [$net getITermCount] == 1 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] &&
+       ![[$driver getInst] isDoNotTouch] } {
     [$driver getInst] swapMaster $delay_cell
     incr buffered
     continue
@@ -283,10 +327,16 @@ foreach bterm [$block getBTerms] {
   lassign [$driver getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # A chain can end on a net that is dont_touch, such as a spare's; it is
+  # lifted for this change alone.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $bterm disconnect
   $bterm connect $output
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+  $net setDoNotTouch $held
   incr buffered
 }
 puts "Scan outputs: $buffered delay cells"

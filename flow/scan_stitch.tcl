@@ -114,6 +114,9 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
+# A write lane flop hands the chain on through the scan buffer that stands
+# beside it, so that the chain neither loads its output nor gets a repair
+# buffer on it.
 proc output_net { inst } {
   set block [$inst getBlock]
   set pin [$inst findITerm QN]
@@ -121,6 +124,11 @@ proc output_net { inst } {
   if { $net eq "NULL" } {
     set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
     $pin connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if { [string match *_scan_buffer [[$iterm getInst] getName]] } {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
   return $net
 }
@@ -250,3 +258,27 @@ while { [llength $loads] > $fanout } {
 }
 global_connect
 puts "Scan enable: $removed placement buffers taken out, $created buffers in $level levels"
+
+# ----------------------------------------------------------------------------
+# Write lane cells
+# ----------------------------------------------------------------------------
+
+# The lane cells that stand fixed at their pins keep their size through
+# placement and its repair. The flops and clock gates are sinks of the tree
+# to come, so the tree stage lifts their dont_touch and sets it again.
+# The nets from a flop to its port take no buffer either, because repair
+# would pad the windows' hold side with one.
+set lane_cells [odb::dbStringProperty_find $block write_lane_cells]
+if { $lane_cells eq "NULL" } {
+  error "scan_stitch: no record of the write lane cells in the database"
+}
+set lane_nets 0
+foreach entry [split [$lane_cells getValue] "\n"] {
+  set inst [$block findInst [lindex $entry 0]]
+  $inst setDoNotTouch 1
+  if { [regexp {^(SDFH|INV)x} [[$inst getMaster] getName]] } {
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+    incr lane_nets
+  }
+}
+puts "Write lanes: [llength [split [$lane_cells getValue] "\n"]] cells and $lane_nets nets to their ports dont_touch"

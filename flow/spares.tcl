@@ -30,25 +30,31 @@ set islands {
 set unit_cells_per_kit 1000
 
 # The kit library has no multiplexer, so an AO22 with one of the kit's
-# inverters on its select serves as one. Its first ten cells and its last
-# ten take about half of its inputs each.
+# inverters on its select serves as one. The cells that a change across a
+# unit most likely leans on are LVT: the INVx2 that drive far, the NAND2
+# and AO22 of a per-bank term, and the XNOR2 of an index compare. The first
+# ten cells and the last ten take about half of the inputs each, on a
+# tie-low cell apiece, and the tie-high cell gives a change its logic one.
 set kit {
-  inv    INVx1_ASAP7_75t_R     4
-  nand2  NAND2x1_ASAP7_75t_R   3
+  inv    INVx1_ASAP7_75t_R     3
+  nand2  NAND2x1_ASAP7_75t_L   3
   nand3  NAND3x1_ASAP7_75t_R   1
   aoi21  AOI21x1_ASAP7_75t_R   1
   aoi22  AOI22x1_ASAP7_75t_R   1
-  invx2  INVx2_ASAP7_75t_R     2
+  invx2  INVx2_ASAP7_75t_L     2
   nor2   NOR2x1_ASAP7_75t_R    2
   nor3   NOR3x1_ASAP7_75t_R    1
   oai21  OAI21x1_ASAP7_75t_R   1
   oai22  OAI22x1_ASAP7_75t_R   1
-  mux    AO22x1_ASAP7_75t_R    2
+  mux    AO22x1_ASAP7_75t_L    2
+  xnor2  XNOR2x1_ASAP7_75t_L   1
   flop   DFFHQNx1_ASAP7_75t_R  1
 }
 set tie_master   TIELOx1_ASAP7_75t_R
 set tie_port     L
 set ties_per_kit 2
+set high_master  TIEHIx1_ASAP7_75t_R
+set high_port    H
 
 # ----------------------------------------------------------------------------
 # Placed cells of each unit
@@ -131,6 +137,7 @@ foreach anchor $anchors {
     lappend order [list ${stem}_tie_$tie $tie_master]
     lappend order {*}[lrange $cells [expr { $tie * $half }] [expr { ($tie + 1) * $half - 1 }]]
   }
+  lappend order [list ${stem}_tiehigh_0 $high_master]
 
   set x_start [expr { $anchor_x - $span / 2 }]
   set x $x_start
@@ -159,6 +166,12 @@ foreach anchor $anchors {
       set low [odb::dbNet_create $block "${name}_low"]
       [$inst findITerm $tie_port] connect $low
       lappend tie_nets $low
+      continue
+    }
+    if { $master_name eq $high_master } {
+      set high [odb::dbNet_create $block "${name}_high"]
+      [$inst findITerm $high_port] connect $high
+      lappend tie_nets $high
       continue
     }
     foreach iterm [$inst getITerms] {

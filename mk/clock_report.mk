@@ -19,10 +19,7 @@ CLOCK_LIBS_FF = $(subst _SS_,_FF_,$(FLOW_SLOW_LIB_FILES))
 clock_report_inputs = REPORT_CORNER=$(1) ROUTED_DEF=$(CLOCK_DEF) \
   LEF_FILES='$(CLOCK_LEFS)' LIBERTY_FILES='$(CLOCK_LIBS_$(1))' \
   CONSTRAINTS=$(CHECK_SDC) EXTRACTION_RULES=$(CLOCK_RULES) RC_SETTINGS=$(CLOCK_RC) \
-  WORK_DIR=$(CLOCK_REPORT_DIR) REPORT_DIR=$(2) THROUGH_INSTANCES='$(CLOCK_THROUGH)'
-
-# The spare cells that release 2.2 used, whose paths are reported
-CLOCK_THROUGH = $(if $(filter pause,$(CHECK_VARIANT)),$(shell sed -n 's/^Spare ECO: used \([^ ]*\).*/\1/p' $(ECO_LOGS)/6_0_eco_spares.log))
+  WORK_DIR=$(CLOCK_REPORT_DIR) REPORT_DIR=$(2)
 
 CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl
 
@@ -38,7 +35,6 @@ CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 4 scripts/clock_repor
 clock-report-layout:
 	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_REPORTS)
 	@test -f $(CHECK_RESULTS)/6_final.def || { echo "clock report: no routed layout $(CHECK_RESULTS)/6_final.def"; exit 1; }
-	@test -n "$(CLOCK_THROUGH)$(filter-out pause,$(CHECK_VARIANT))" || { echo "clock report: no spare cell named in the change's log"; exit 1; }
 	@cmp -s $(CHECK_RESULTS)/6_final.def $(CLOCK_DEF) || { cp $(CHECK_RESULTS)/6_final.def $(CLOCK_DEF); echo "clock report: copied $(CHECK_RESULTS)/6_final.def"; }
 
 clock-report: clock-report-SS clock-report-FF

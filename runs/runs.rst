@@ -41,6 +41,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 22  write windows, sized in place     --     +4.9     --       --    --       0   --         22_write_window_in_place.rst
 23  release 2.1, make signoff, clean  59,041 +4.9     0        +5.0  5        0   13,628     23_release_2_1.rst
 24  release 2.2, metal-only ECO       59,041 +4.9     0        +5.0  --       0   13,628     24_release_2_2.rst
+25  write lanes fixed, 3.0 RTL        59,145 +5.4     0        +7.5  2        0   13,651     25_write_lanes_fixed.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -60,4 +61,6 @@ margin on release 2.0's routed database after its change (SS setup). Run
 23 gives release 2.1's sign-off in the same way as run 21, with the spare
 cells counted among the cells. Run 24 gives release 2.2's sign-off at 769 ps
 on the changed layout in the same way; the change ran no global routing
-over the whole block, so it has no overflow figure.
+over the whole block, so it has no overflow figure. Run 25 gives the least
+write-window margin of ``make clock-report`` (SS, lane 1, late) as its WNS
+and the ECO stage's register hold at FF; sign-off was not run on it.

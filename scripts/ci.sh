@@ -35,14 +35,6 @@ step function signoff_step build/ci/function.log "PASS\|PARTIAL" run signoff/run
 step design-1125 make --no-print-directory design-1125
 step function-1125 signoff_step build/ci/function_1125.log "PASS\|PARTIAL" run signoff/runnel_mbist.toml \
   --only lock,design,bench,placement,goals -D layout=$placed -j 8 --out build/signoff/function_1125
-# Release 2.2: the patched copy of the RTL and testbench, its lock, design
-# description and the twelve bench runs at 769 ps, and the new PAUSE case
-# seen to fail on release 2.1's RTL
-step eco-rtl make --no-print-directory eco-rtl
-step function-2.2 signoff_step build/ci/function_2_2.log "PASS\|PARTIAL" run signoff/runnel_mbist_pause_1300.toml \
-  --only lock,design,bench -D layout=$placed -j 8 --out build/signoff/function_2_2
-step pause-2.1 make --no-print-directory eco-pause-2-1
-
 # Constraints and taps of the placed layout in every mode and corner, at
 # each grade
 step early signoff_step build/ci/early.log "PASS\|PARTIAL" run signoff/runnel_mbist_1300.toml \

@@ -36,25 +36,5 @@ step signoff-1300 whole_signoff runnel_mbist_1300
 step design-1125 make --no-print-directory design-1125
 step signoff-1125 whole_signoff runnel_mbist
 
-# Release 2.2: the metal-only change on release 2.1's routed block, the
-# patched RTL's synthesis, the PAUSE case that release 2.1 fails, the own
-# checks on the changed layout, its layers and abstract, and the sign-off
-# command at each grade
-step eco-gds make --no-print-directory eco-rtl eco-gds eco-synth
-step pause-2.1 make --no-print-directory eco-pause-2-1
-for target in $ECO_OWN_CHECKS; do
-  step "$target (2.2)" make --no-print-directory CHECK_VARIANT=pause "$target"
-done
-for grade in 1300 1125; do
-  for target in $GRADE_CHECKS; do
-    step "$target (2.2, $grade)" make --no-print-directory CHECK_VARIANT=pause CHECK_GRADE=$grade "$target"
-  done
-done
-step eco-layers make --no-print-directory eco-layers
-step abstract-compare-2.2 make --no-print-directory CHECK_VARIANT=pause REFERENCE_VIEWS=build/views \
-  REFERENCE_BLOCK=runnel_mbist_1300 ABSTRACT_IDENTICAL=1 abstract-compare
-step signoff-2.2-1300 whole_signoff runnel_mbist_pause_1300
-step signoff-2.2-1125 whole_signoff runnel_mbist_pause
-
 echo "signoff: $passed passed, $failed failed${failures:+ (failed:$failures)}"
 [ "$failed" -eq 0 ]
