@@ -753,6 +753,13 @@ file (Runnel-MBIST design review, row H9), and ``make revision-change`` moves
 one bit to its other cell on the routed layout and compares the two GDS files
 layer by layer.
 
+In the routed layout of release 3.0 every bit's net runs on M2 and M3 with
+the vias V1 and V2, as the final stage reports. Moving bit 0 from its tie-low
+to its tie-high cell changed the shapes of M1, V1, M2, V2 and M3 and of no
+other layer (5 of the GDS file's 37 layers), with the same placed cells. A
+revision change therefore needs new masks for M1 to M3 and V1 and V2 at the
+least, and for any other layer that the change of the logic needs.
+
 
 7 Clock trees
 =============
