@@ -47,9 +47,12 @@ module hbm_channel_model #(
   int     t_rrd;
   int     t_rfc;
   int     refi;
+  int     t_rrefd;
 
   fault_t faults [$];
   longint drop_read;      // read number to lose, -1 none
+  pause_t pauses [$];     // PAUSEs of the run's program, in order
+  visit_t visits [$];     // row visits of the run's program, in order
 
   // fields that a run programs outside the device figures on purpose, which
   // are then held to their cycle rules only
@@ -75,6 +78,7 @@ module hbm_channel_model #(
   int             refreshes_at_limit;
   int             refreshes_idle;
   int             refreshes_released;
+  int             refreshes_paused;
   int             refreshes_after_tie;
   longint         tie_offset;
   int             refreshes_past_recent;
@@ -83,6 +87,13 @@ module hbm_channel_model #(
   int             closings_checked;
   limit_crossing_t crossings [$];
   longint         program_start_cycle;
+  longint         pause_starts [$];
+  longint         pause_ends [$];
+  int             refresh_spacings_at_minimum;
+  int             activate_spacings_at_minimum;
+  longint         least_refresh_spacing;
+  longint         least_activate_spacing;
+  int             holds_seen;
   int             errors;
 
   int             device_reports [FIELDS];
@@ -164,6 +175,7 @@ module hbm_channel_model #(
   longint last_closing_cycle;
   longint last_prea_cycle;
   closing_t closings [$];
+  int     pause_next;
   int     column_precharge_pair;
   int     row_precharge_pair;
 
@@ -182,7 +194,20 @@ module hbm_channel_model #(
   longint crossing_act3_cycle;
   int     crossing_act3_sid;
   int     crossing_act3_bank;
+  longint crossing_last_refresh;
   int     previous_outstanding;
+
+  // REFpb spacing, the yield of a REFpb to the next activate, and the
+  // candidate: the visit of the next ACT1, the cycle of the ACT1 before it,
+  // the visits done, and the first cycle in which its pair was recent or
+  // took a REFpb while its ACT1 could be otherwise ready, and surely was
+  longint last_refresh_cycle;
+  bit     yield_pending;
+  int     activates_sent;
+  int     visits_done;
+  longint last_activate_cycle;
+  longint candidate_barred_cycle;
+  longint candidate_held_cycle;
 
   logic [143:0] previous_wr_data;
   bit           previous_wr_valid;
@@ -286,6 +311,7 @@ module hbm_channel_model #(
     refreshes_at_limit      = 0;
     refreshes_idle          = 0;
     refreshes_released      = 0;
+    refreshes_paused        = 0;
     refreshes_after_tie     = 0;
     tie_offset              = -1;
     refreshes_past_recent   = 0;
@@ -296,6 +322,23 @@ module hbm_channel_model #(
     last_closing_cycle      = LONG_AGO;
     closings.delete();
     crossings.delete();
+    pauses.delete();
+    visits.delete();
+    pause_starts.delete();
+    pause_ends.delete();
+    pause_next                   = 0;
+    last_refresh_cycle           = LONG_AGO;
+    yield_pending                = 0;
+    activates_sent               = 0;
+    visits_done                  = 0;
+    last_activate_cycle          = LONG_AGO;
+    candidate_barred_cycle       = -1;
+    candidate_held_cycle         = -1;
+    refresh_spacings_at_minimum  = 0;
+    activate_spacings_at_minimum = 0;
+    least_refresh_spacing        = -1;
+    least_activate_spacing       = -1;
+    holds_seen                   = 0;
     crossing_open        = 0;
     previous_outstanding = 0;
     program_started      = 0;
@@ -365,9 +408,15 @@ module hbm_channel_model #(
     t_rtw = int'(timing1[5:0]);
     t_wtr = int'(timing1[13:8]);
     t_rrd = int'(timing1[21:16]);
-    t_rfc = int'(refresh[25:16]);
-    refi  = int'(refresh[15:0]);
+    t_rfc   = int'(refresh[25:16]);
+    refi    = int'(refresh[15:0]);
+    t_rrefd = int'(refresh[31:26]);
   endtask
+
+  // the REFpb spacing d
+  function automatic int spacing();
+    return (t_rrefd > 1) ? t_rrefd : 1;
+  endfunction
 
   // a word with no read behind it, sent as soon as possible
   task automatic inject_spurious();
@@ -529,7 +578,15 @@ module hbm_channel_model #(
     return 1;
   endfunction
 
-  // why a pair may take a REFpb now, or "" when it may not
+  // The release part of the PAUSE count under way, from its second cycle
+  // until tRFC cycles before its last
+  function automatic bit pause_release();
+    if (pause_starts.size() == 0)
+      return 0;
+    return cycle > pause_starts[$] && cycle < pause_ends[$] - longint'(t_rfc);
+  endfunction
+
+  // why a pair may take a REFpb now, or "" when it may not, the hold aside
   function automatic string eligible_reason(int pair, int outstanding);
     int bank;
     bank = pair % 16;
@@ -539,17 +596,102 @@ module hbm_channel_model #(
       return "idle";
     if (index_age[bank] < RELEASE_CLOSINGS)
       return "released";
+    if (pause_release())
+      return "PAUSE release";
     if (outstanding >= POSTPONE_LIMIT)
       return "at the limit";
     return "";
   endfunction
 
-  function automatic int lowest_eligible(int outstanding);
+  // the lowest eligible pair outside bank index skip
+  function automatic int lowest_eligible(int outstanding, int skip = -1);
     for (int pair = 0; pair < 64; pair++)
-      if (eligible_reason(pair, outstanding) != "")
+      if (pair % 16 != skip && eligible_reason(pair, outstanding) != "")
         return pair;
     return -1;
   endfunction
+
+  // The candidate is the visit of the next ACT1. A visit after a PAUSE is
+  // handed out only once the count has ended.
+  function automatic int candidate_visit();
+    int pauses_ahead;
+    if (!program_started || activates_sent >= visits.size())
+      return -1;
+    pauses_ahead = visits[activates_sent].pauses;
+    if (pauses_ahead > 0 && (pause_ends.size() < pauses_ahead || cycle < pause_ends[pauses_ahead - 1]))
+      return -1;
+    return activates_sent;
+  endfunction
+
+  // Whether the candidate's ACT1 meets every condition but the spacing, the
+  // row slot and the recent mark of its pair: its bank closed for tRP, the
+  // activate lookahead and room in the visit queue, and also tRRD and the
+  // tRFC of the pair's own REFpb where the hold must be certain. The block
+  // registers the lookahead and the queue count, so each is taken with a
+  // margin of two, against the hold where certain and for it otherwise.
+  function automatic bit candidate_ready(int k, bit certain);
+    int sid;
+    int bank;
+    int ahead;
+    int queued;
+    int lookahead;
+    sid  = visits[k].sid;
+    bank = visits[k].bank;
+    for (int s = 0; s < 4; s++)
+      if (bank_open[s][bank] || bank_activating[s][bank])
+        return 0;
+    if (cycle - precharge_cycle[sid][bank] < t_rp)
+      return 0;
+    while (visits_done < activates_sent && visits[visits_done].next <= events.size())
+      visits_done++;
+    ahead     = visits[k].first - events.size();
+    queued    = activates_sent - visits_done;
+    lookahead = ((t_rcd > t_ras) ? t_rcd : t_ras) + t_rrd + 12;
+    if (!certain)
+      return ahead <= lookahead + 2 && queued <= 16;
+    if (act_phase != 0 || cycle - refresh_cycle[sid][bank] < t_rfc)
+      return 0;
+    if ((sid != last_act3_sid || bank != last_act3_bank) && cycle - last_act3_cycle < t_rrd)
+      return 0;
+    return ahead + 2 <= lookahead && queued <= 14;
+  endfunction
+
+  // The bank index that the candidate may hold, or surely holds, from the
+  // cycle after its pair was recent or took a REFpb while its ACT1 was
+  // otherwise ready. The pins do not show when the sweep hands out a visit,
+  // so the hold is taken as certain only from max(3, tRRD + 2) cycles after
+  // the ACT1 before it, in the same element, which is as late as the next
+  // visit can be handed out for activates at that spacing. Where the hold
+  // is possible only, the model accepts a REFpb to that bank index and also
+  // its absence.
+  function automatic int held_index(bit certain);
+    int     k;
+    longint from;
+    k    = candidate_visit();
+    from = certain ? candidate_held_cycle : candidate_barred_cycle;
+    if (k < 0 || from < 0 || from >= cycle)
+      return -1;
+    return visits[k].bank;
+  endfunction
+
+  // called with the candidate's pair recent, or taking a REFpb, in this
+  // cycle
+  task automatic bar_candidate(int k, bit own_refresh);
+    int lead;
+    lead = (t_rrd + 2 > 3) ? t_rrd + 2 : 3;
+    if (candidate_barred_cycle < 0 && candidate_ready(k, 0))
+      candidate_barred_cycle = cycle;
+    if (candidate_held_cycle < 0 && !own_refresh && k > 0 && visits[k - 1].element == visits[k].element &&
+        cycle >= last_activate_cycle + lead && candidate_ready(k, 1))
+      candidate_held_cycle = cycle;
+  endtask
+
+  task automatic follow_candidate();
+    int k;
+    k = candidate_visit();
+    if (k >= 0 && pair_recent(16 * visits[k].sid + visits[k].bank))
+      bar_candidate(k, 0);
+  endtask
 
   // A PRE counts for the refreshes from the cycle after it, an RDA or WRA
   // from the second cycle after it, whatever its own precharge time.
@@ -595,6 +737,26 @@ module hbm_channel_model #(
         index_age[b] = (index_age[b] + count > RELEASE_CLOSINGS) ? RELEASE_CLOSINGS : index_age[b] + count;
   endtask
 
+  // A PAUSE count starts in the cycle after the first one in which every
+  // access before the PAUSE has been issued, no activate is in flight and
+  // no bank is open, a closing counting from the cycle that add_closing
+  // gives.
+  task automatic follow_pause();
+    if (!program_started || pause_next >= pauses.size() || events.size() < pauses[pause_next].accesses)
+      return;
+    if (pause_ends.size() > 0 && cycle < pause_ends[$])
+      return;
+    if (closings.size() != 0 || act_phase != 0)
+      return;
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 16; b++)
+        if (bank_open[s][b] || bank_activating[s][b])
+          return;
+    pause_starts.push_back(cycle + 1);
+    pause_ends.push_back(cycle + 2 + longint'(pauses[pause_next].cycles));
+    pause_next++;
+  endtask
+
   function automatic int row_slot_kind(logic [23:0] command);
     case (command[23:22])
       ROP_NOP:   return ROW_NOP;
@@ -619,6 +781,7 @@ module hbm_channel_model #(
     crossing_act3_cycle = last_act3_cycle;
     crossing_act3_sid   = last_act3_sid;
     crossing_act3_bank  = last_act3_bank;
+    crossing_last_refresh = last_refresh_cycle;
     for (int s = 0; s < 4; s++)
       for (int b = 0; b < 16; b++) begin
         crossing_busy[s][b]      = bank_open[s][b] || bank_activating[s][b];
@@ -642,6 +805,7 @@ module hbm_channel_model #(
     c.still_owed = owed[16 * sid + bank];
     c.row_kind   = crossing_row;
     c.ready      = crossing_row != ROW_ACT23 && crossing_row != ROW_PREA &&
+                   crossing_cycle - crossing_last_refresh >= spacing() &&
                    crossing_cycle - crossing_precharge[sid][bank] >= t_rp &&
                    crossing_cycle - crossing_refresh[sid][bank] >= t_rfc && !crossing_recent[sid][bank] &&
                    ((sid == crossing_act3_sid && bank == crossing_act3_bank) ||
@@ -715,6 +879,34 @@ module hbm_channel_model #(
     if (pair_recent(16 * sid + bank))
       report($sformatf("ACT1 sid %0d bank %0d %0d cycles after the latest REFpb of its bank index, tRFC %0d", sid,
                        bank, cycle - index_refresh_cycle[bank], t_rfc), "ACT1 to a recent pair");
+
+    // spacing after a REFpb, and the visit that the sweep sends next
+    if (cycle - last_refresh_cycle < spacing())
+      report($sformatf("ACT1 sid %0d bank %0d %0d cycles after a REFpb, tRREFD %0d", sid, bank,
+                       cycle - last_refresh_cycle, t_rrefd), "ACT1 inside the REFpb spacing");
+    if (yield_pending) begin
+      if (spacing() > 1 && cycle - last_refresh_cycle == spacing())
+        activate_spacings_at_minimum++;
+      if (least_activate_spacing < 0 || cycle - last_refresh_cycle < least_activate_spacing)
+        least_activate_spacing = cycle - last_refresh_cycle;
+    end
+    if (visits.size() > 0) begin
+      if (activates_sent >= visits.size())
+        report($sformatf("ACT1 sid %0d bank %0d after the last visit of the program", sid, bank),
+               "ACT1 after the program");
+      else if (visits[activates_sent].sid != sid || visits[activates_sent].bank != bank)
+        report($sformatf("ACT1 %0d to sid %0d bank %0d, where the sweep's next visit is to sid %0d bank %0d",
+                         activates_sent + 1, sid, bank, visits[activates_sent].sid, visits[activates_sent].bank),
+               "ACT1 out of the sweep's order");
+      if (candidate_held_cycle >= 0)
+        holds_seen++;
+    end
+    activates_sent++;
+    last_activate_cycle    = cycle;
+    candidate_barred_cycle = -1;
+    candidate_held_cycle   = -1;
+    yield_pending          = 0;
+
     outstanding = refreshes_outstanding();
     if (outstanding >= POSTPONE_LIMIT && owed[16 * sid + bank])
       activates_owed_at_limit++;
@@ -750,16 +942,27 @@ module hbm_channel_model #(
     if (device_short(FIELD_TRFC, cycle - refresh_cycle[sid][bank]))
       spacing_report(FIELD_TRFC, cycle - refresh_cycle[sid][bank],
                      $sformatf("REFpb to REFpb of sid %0d bank %0d", sid, bank));
+    if (cycle - last_refresh_cycle < spacing())
+      report($sformatf("REFpb to sid %0d bank %0d %0d cycles after the previous REFpb, tRREFD %0d", sid, bank,
+                       cycle - last_refresh_cycle, t_rrefd), "REFpb inside the REFpb spacing");
+    if (spacing() > 1 && cycle - last_refresh_cycle == spacing())
+      refresh_spacings_at_minimum++;
+    if (last_refresh_cycle > LONG_AGO &&
+        (least_refresh_spacing < 0 || cycle - last_refresh_cycle < least_refresh_spacing))
+      least_refresh_spacing = cycle - last_refresh_cycle;
     if (!program_started || refi == 0)
       report($sformatf("REFpb to sid %0d bank %0d outside a run with refresh on", sid, bank), "stray refresh");
     else begin
       int pair;
       int lowest;
+      int held;
+      int candidate;
       pair        = 16 * sid + bank;
       due         = program_start_cycle + longint'(refresh_count + 1) * refi;
       outstanding = refreshes_outstanding();
       reason      = eligible_reason(pair, outstanding);
-      lowest      = lowest_eligible(outstanding);
+      held        = held_index(1);
+      lowest      = lowest_eligible(outstanding, held_index(0));
       if (cycle < due)
         report($sformatf("refresh %0d sent %0d cycles before it fell due", refresh_count + 1, due - cycle),
                "early refresh");
@@ -773,11 +976,17 @@ module hbm_channel_model #(
         report($sformatf("refresh %0d to sid %0d bank %0d not eligible (closed %0d, activated %0d, age %0d, own closing %0d and latest closing %0d cycles before), %0d outstanding",
                          refresh_count + 1, sid, bank, index_closed(bank), index_activated[bank], index_age[bank],
                          cycle - index_closing_cycle[bank], cycle - last_closing_cycle, outstanding), "refresh not eligible");
-      else if (lowest != pair)
+      else if (held == bank)
+        report($sformatf("refresh %0d to sid %0d bank %0d, the bank index held by the candidate since cycle %0d",
+                         refresh_count + 1, sid, bank, candidate_held_cycle + 1 - program_start_cycle),
+               "refresh to a held bank index");
+      else if (lowest >= 0 && lowest < pair)
         report($sformatf("refresh %0d to sid %0d bank %0d while pair %0d was eligible", refresh_count + 1, sid, bank,
                          lowest), "refresh not to the lowest pair");
       if (reason == "at the limit")
         refreshes_at_limit++;
+      else if (reason == "PAUSE release")
+        refreshes_paused++;
       else if (reason == "idle")
         refreshes_idle++;
       else if (reason == "released") begin
@@ -804,6 +1013,9 @@ module hbm_channel_model #(
           recent_bit[16 * s + bank] = 0;
       recent_bit[pair]          = 1;
       index_refresh_cycle[bank] = cycle;
+      candidate = candidate_visit();
+      if (candidate >= 0 && visits[candidate].sid == sid && visits[candidate].bank == bank)
+        bar_candidate(candidate, 1);
       if (owed[pair]) begin
         owed[pair] = 0;
         owed_count--;
@@ -817,6 +1029,8 @@ module hbm_channel_model #(
     end
     refresh_count++;
     refresh_cycle[sid][bank] = cycle;
+    last_refresh_cycle       = cycle;
+    yield_pending            = 1;
     refreshes.push_back('{cycle, sid, bank, outstanding});
   endtask
 
@@ -843,6 +1057,12 @@ module hbm_channel_model #(
         column_precharge_pair = -1;
         row_precharge_pair    = -1;
         apply_closings();
+        follow_pause();
+        follow_candidate();
+        if (pause_starts.size() > 0 && cycle >= pause_starts[$] && cycle < pause_ends[$] && !$isunknown(wr_cmd) &&
+            (wr_cmd[13:0] != '0 || !(row_slot_kind(wr_cmd) inside {ROW_NOP, ROW_REFPB})))
+          report($sformatf("command %h in cycle %0d of a PAUSE count", wr_cmd, cycle - pause_starts[$]),
+                 "command in a PAUSE count");
         if (program_started && refi != 0 && !expect_idle &&
             refreshes_outstanding() >= POSTPONE_LIMIT && previous_outstanding < POSTPONE_LIMIT)
           open_crossing(refreshes_outstanding());
@@ -895,7 +1115,7 @@ module hbm_channel_model #(
     if (trace && wr_cmd != '0)
       $display("%t lane %0d cycle %0d command %h", $realtime, LANE, cycle, wr_cmd);
     if (wr_cmd != '0 && expect_idle && !in_reset)
-      report($sformatf("command %h while the lane is idle", wr_cmd));
+      report($sformatf("command %h while the lane is idle", wr_cmd), "command while idle");
 
     // the program starts with the first command after a start
     if (run_armed && !program_started && wr_cmd != '0 && !in_reset) begin
@@ -1032,7 +1252,7 @@ module hbm_channel_model #(
 
     case (rop)
       ROP_ACT1: begin
-        check_refresh_sent();
+        check_refresh_sent(1);
         act_sid        = int'(payload[7:6]);
         act_bank       = int'(payload[5:2]);
         act_row        = '0;
@@ -1067,23 +1287,28 @@ module hbm_channel_model #(
           default: report("row slot sub-opcode 11");
         endcase
       end
-      default: check_refresh_sent();
+      default: check_refresh_sent(0);
     endcase
   endtask
 
   // While a refresh is outstanding, a REFpb is expected in every row slot
-  // that is free of PREA, ACT2 and ACT3 where some pair is eligible. It
-  // takes the slot ahead of an ACT1 at every tRRD.
-  task automatic check_refresh_sent();
+  // that is free of PREA, ACT2 and ACT3 where some pair is eligible and
+  // the spacing has passed. It takes the slot ahead of an ACT1 at every
+  // tRRD, except that below the limit a ready ACT1 goes first from a REFpb
+  // until the next ACT1. The limit is taken as reached only when it held
+  // in the cycle before too, since the block registers it.
+  task automatic check_refresh_sent(bit activate);
     int     pair;
     int     outstanding;
     longint due;
     if (!program_started || refi == 0 || expect_idle)
       return;
     outstanding = refreshes_outstanding();
-    if (outstanding <= 0 || missed_refresh == refresh_count)
+    if (outstanding <= 0 || missed_refresh == refresh_count || cycle - last_refresh_cycle < spacing())
       return;
-    pair = lowest_eligible(outstanding);
+    if (activate && yield_pending && (outstanding < POSTPONE_LIMIT || previous_outstanding < POSTPONE_LIMIT))
+      return;
+    pair = lowest_eligible(outstanding, held_index(0));
     if (pair < 0)
       return;
     due            = program_start_cycle + longint'(refresh_count + 1) * refi;

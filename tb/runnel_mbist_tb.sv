@@ -485,6 +485,8 @@ module runnel_mbist_tb;
   access_t     expected [$];
   int          expected_elements;
   int          element_index [$];
+  pause_t      pauses [$];
+  visit_t      visits [$];
 
   task automatic default_settings();
     cfg.run_config    = RESET_RUN_CONFIG;
@@ -579,13 +581,18 @@ module runnel_mbist_tb;
     prog.start = int'(cfg.prog_start);
     prog.low   = cfg.addr_lo[27:0];
     prog.high  = cfg.addr_hi[27:0];
-    void'(expand_program(prog, expected, expected_elements, element_index));
+    void'(expand_program(prog, expected, expected_elements, element_index, pauses));
+    expand_visits(prog, expected, element_index, pauses, visits);
   endtask
 
   task automatic start_run(bit expect_error = 0, logic [31:0] control = CONTROL_START);
     prepare_expected();
     u_phy0.clear_log();
     u_phy1.clear_log();
+    u_phy0.pauses = pauses;
+    u_phy1.pauses = pauses;
+    u_phy0.visits = visits;
+    u_phy1.visits = visits;
     for (int lane = 0; lane < 2; lane++)
       row_filter[lane].delete();
     u_phy0.expect_idle = !lane_enabled(0);
@@ -1067,8 +1074,10 @@ module runnel_mbist_tb;
   // after it fell due, and then waits until an owed pair is closed and not
   // recent: the rest of a row visit from its ACT1 and tRP, or tRFC after a
   // round boundary. Eight cycles more cover the row slots of an activate
-  // and a PRE ahead of it. Each pair is refreshed once a round, so its
-  // gap stays below two rounds and that lateness.
+  // and a PRE ahead of it, and d - 1 the REFpb spacing. Each pair is
+  // refreshed once a round, so its gap stays below two rounds and that
+  // lateness. The bound is tighter than the interface's 23*REFI_PB + W +
+  // d - 1, whose W adds the two waits.
   task automatic check_refresh(int lane, int interval, longint from_cycle, longint to_cycle);
     refresh_event_t refreshes [$];
     longint         last [64];
@@ -1098,7 +1107,7 @@ module runnel_mbist_tb;
     late_bound = 2 + max_open + int'(cfg.timing0[13:8]);
     if (late_bound < int'(cfg.refresh[25:16]))
       late_bound = int'(cfg.refresh[25:16]);
-    late_bound = 23 * interval + late_bound + 8;
+    late_bound = 23 * interval + late_bound + 8 + spacing_of(cfg.refresh) - 1;
     bound      = 128 * interval + late_bound;
     worst = 0;
     for (int p = 0; p < 64; p++)
@@ -1135,6 +1144,139 @@ module runnel_mbist_tb;
         check_refresh(lane, interval, (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle,
                       events[events.size() - 1].cycle);
     end
+  endtask
+
+  // Refresh in the first PAUSE count of the run, with s its first cycle
+  // and e its last. Every bank index is closed from s + tRP + tWR - 3 on,
+  // tWR taken as at least 1, and released from s + 1 to e - tRFC, so every
+  // owed pair that is not recent is eligible from c, the latest of s + 1,
+  // that cycle and r + d, with r the last REFpb before c. The j-th REFpb
+  // sent in cycle s or later goes by cycle c + (j - 1)*d or in the cycle in
+  // which its refresh falls due, whichever is later, when that cycle is at
+  // most e - tRFC, while fewer than 64 - ceil((4*tRFC - 3)/REFI_PB)
+  // refreshes are outstanding. Every refresh whose bound lies in the
+  // release part, and every REFpb sent in it, is checked. Release 2.2's
+  // check covered the count to its last cycle, because its release lasted
+  // that long.
+  task automatic check_pause_refresh(int lane);
+    timing_set_t    t;
+    refresh_event_t refreshes [$];
+    longint         origin;
+    longint         start;
+    longint         finish;
+    longint         covered;
+    longint         closed;
+    longint         due;
+    longint         bound;
+    longint         sent;
+    longint         late;
+    longint         worst;
+    longint         worst_missed;
+    longint         margin;
+    longint         previous;
+    int             d;
+    int             earlier;
+    int             waiting;
+    int             limit;
+    int             number;
+    int             pair;
+    int             checked;
+    int             missed;
+    bit             refreshed [64];
+    int             pairs;
+    t = timing_of(cfg.timing0, cfg.timing1, cfg.refresh);
+    d = spacing_of(cfg.refresh);
+    if (lane == 0) begin
+      refreshes = u_phy0.refreshes;
+      origin    = u_phy0.program_start_cycle;
+      start     = (u_phy0.pause_starts.size() > 0) ? u_phy0.pause_starts[0] : -1;
+      finish    = (u_phy0.pause_ends.size() > 0) ? u_phy0.pause_ends[0] : -1;
+    end else begin
+      refreshes = u_phy1.refreshes;
+      origin    = u_phy1.program_start_cycle;
+      start     = (u_phy1.pause_starts.size() > 0) ? u_phy1.pause_starts[0] : -1;
+      finish    = (u_phy1.pause_ends.size() > 0) ? u_phy1.pause_ends[0] : -1;
+    end
+    if (start < 0 || t.refi == 0) begin
+      fail($sformatf("lane %0d: no PAUSE count with refresh on to check", lane));
+      return;
+    end
+    covered = finish - t.trfc;
+
+    closed  = start + t.trp + ((t.twr > 1) ? t.twr : 1) - 3;
+    if (closed < start + 1)
+      closed = start + 1;
+    for (int pass = 0; pass < 4; pass++) begin
+      previous = -1;
+      foreach (refreshes[i])
+        if (refreshes[i].cycle < closed)
+          previous = refreshes[i].cycle;
+      if (previous >= 0 && previous + d > closed)
+        closed = previous + d;
+    end
+    limit   = 64 - (4 * t.trfc - 3 + t.refi - 1) / t.refi;
+    earlier = 0;
+    foreach (refreshes[i])
+      if (refreshes[i].cycle < start)
+        earlier++;
+    waiting = int'((start - origin) / t.refi) - earlier;
+    for (int p = 0; p < 64; p++)
+      refreshed[p] = 0;
+
+    checked      = 0;
+    missed       = 0;
+    pairs        = 0;
+    worst        = 0;
+    worst_missed = 0;
+    margin       = covered - start;
+    number       = earlier + 1;
+    forever begin
+      due   = origin + longint'(number) * t.refi;
+      bound = closed + longint'(number - earlier - 1) * d;
+      if (bound < due)
+        bound = due;
+      sent = (number <= refreshes.size()) ? refreshes[number - 1].cycle : -1;
+      if (bound >= covered && (sent < 0 || sent >= covered))
+        break;
+      checked++;
+      late = ((sent >= 0) ? sent : covered) - due;
+      if (late > worst)
+        worst = late;
+      if (sent >= 0 && bound - sent < margin)
+        margin = bound - sent;
+      pair = (sent >= 0) ? 16 * refreshes[number - 1].sid + refreshes[number - 1].bank : -1;
+      if (sent >= 0 && sent < covered) begin
+        if (!refreshed[pair])
+          pairs++;
+        refreshed[pair] = 1;
+        if (refreshes[number - 1].outstanding >= limit)
+          fail($sformatf("lane %0d: refresh %0d of the PAUSE count sent with %0d outstanding, where the bound holds below %0d",
+                         lane, number, refreshes[number - 1].outstanding, limit));
+      end
+      if (sent < 0 || sent > bound) begin
+        missed++;
+        if (late > worst_missed)
+          worst_missed = late;
+        if (missed <= 4 && sent >= 0)
+          fail($sformatf("lane %0d: PAUSE refresh %0d over the bound, pair %0d (sid %0d bank %0d) due in cycle %0d, sent in cycle %0d, %0.2f intervals late (%0d cycles), bound cycle %0d",
+                         lane, number, pair, pair / 16, pair % 16, due - origin, sent - origin,
+                         real'(late) / real'(t.refi), late, bound - origin));
+        else if (missed <= 4)
+          fail($sformatf("lane %0d: PAUSE refresh %0d over the bound, due in cycle %0d, not sent by the end of the release part in cycle %0d, %0.2f intervals late (%0d cycles), bound cycle %0d",
+                         lane, number, due - origin, covered - origin - 1, real'(late) / real'(t.refi), late,
+                         bound - origin));
+      end
+      number++;
+    end
+
+    note($sformatf("lane %0d: PAUSE count in cycles %0d to %0d, release part to %0d, every pair eligible from %0d, tRREFD %0d, %0d refreshes outstanding at its start (bound holds below %0d), %0d refreshes checked, %0d pairs refreshed, latest %0d cycles (%0.2f intervals) after due, least margin to the bound %0d cycles",
+                   lane, start - origin, finish - origin - 1, covered - origin - 1, closed - origin, t.trrefd, waiting,
+                   limit, checked, pairs, worst, real'(worst) / real'(t.refi), margin));
+    if (checked == 0)
+      fail($sformatf("lane %0d: no refresh in the PAUSE count", lane));
+    if (missed > 0)
+      fail($sformatf("lane %0d: %0d of %0d refreshes of the PAUSE count over the bound, worst %0.2f intervals late (%0d cycles)",
+                     lane, missed, checked, real'(worst_missed) / real'(t.refi), worst_missed));
   endtask
 
   // ==========================================================================
@@ -1787,6 +1929,149 @@ module runnel_mbist_tb;
                   {6'b0, 10'(grade.trfc), 16'd34}, timing);
     measure_sweep("pc_gbps_refi48", instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
                   {6'b0, 10'(grade.trfc), 16'd48}, timing);
+    spacing_sweep(20, grade.refi);
+    spacing_sweep(63, 3 * 63);
+    test_pause_refresh();
+    test_pause_rate();
+  endtask
+
+  // The workload's sweep at a REFpb spacing, where the channel model must
+  // see ACT1s at exactly d cycles after a REFpb. REFpbs at exactly d after
+  // the one before are counted here and required in the PAUSE cases. The
+  // range accepts tRREFD up to a third of REFI_PB, so a spacing of 63 needs
+  // an interval of 189 cycles, longer than the device allows.
+  task automatic spacing_sweep(int trrefd, int interval);
+    int at_minimum [2][2];
+    exempt_fields[FIELD_REFI] = interval > grade.refi;
+    measure_sweep($sformatf("pc_gbps_spacing_%0d", trrefd), instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0), 4,
+                  refresh_value(trrefd, grade.trfc, interval), timing1_word(grade));
+    exempt_fields = '0;
+    at_minimum[0][0] = u_phy0.refresh_spacings_at_minimum;
+    at_minimum[0][1] = u_phy0.activate_spacings_at_minimum;
+    at_minimum[1][0] = u_phy1.refresh_spacings_at_minimum;
+    at_minimum[1][1] = u_phy1.activate_spacings_at_minimum;
+    for (int lane = 0; lane < 2; lane++) begin
+      note($sformatf("lane %0d: tRREFD %0d, %0d REFpbs and %0d ACT1s at exactly d after a REFpb, least spacings %0d and %0d",
+                     lane, trrefd, at_minimum[lane][0], at_minimum[lane][1],
+                     (lane == 0) ? u_phy0.least_refresh_spacing : u_phy1.least_refresh_spacing,
+                     (lane == 0) ? u_phy0.least_activate_spacing : u_phy1.least_activate_spacing));
+      if (at_minimum[lane][1] == 0)
+        fail($sformatf("lane %0d: no ACT1 at exactly tRREFD %0d after a REFpb", lane, trrefd));
+    end
+  endtask
+
+  // A read and a write per address over 32 columns of one row in 16 banks
+  // leaves 15 to 17 refreshes outstanding, and a PAUSE of 80 intervals
+  // follows, longer than the run of design review row W2. The release part
+  // of the count sends those refreshes one every d cycles and each later
+  // one when it falls due, and the read pass after it meets the refreshes
+  // ahead of it as after any element. Release 2.1 sends them about 23
+  // intervals late. The case runs at tRREFD 0 and 20 and, at an interval of
+  // 189 cycles, 63. There four operations over 64 columns make visits of
+  // 1,536 cycles, so that refreshes still wait when the count starts.
+  // Counts of tRFC and tRFC + 1 cycles have no release part and one of a
+  // single cycle (design review row H7).
+  task automatic test_pause_refresh();
+    pause_refresh_case(grade.trrefd, grade.refi, 80 * grade.refi, 0);
+    pause_refresh_case(20, grade.refi, 80 * grade.refi, 0);
+    pause_refresh_case(63, 3 * 63, 80 * 3 * 63, 1);
+    pause_refresh_case(grade.trrefd, grade.refi, grade.trfc, 0);
+    pause_refresh_case(grade.trrefd, grade.refi, grade.trfc + 1, 0);
+  endtask
+
+  task automatic pause_refresh_case(int trrefd, int interval, int pause_cycles, bit long_visits);
+    int released [2];
+    int at_minimum [2];
+    if (pause_cycles == 80 * grade.refi && trrefd == grade.trrefd)
+      note($sformatf("PAUSE of 80 refresh intervals, REFI_PB %0d", grade.refi));
+    else
+      note($sformatf("PAUSE of %0d cycles, REFI_PB %0d, tRFC %0d, tRREFD %0d", pause_cycles, interval, grade.trfc,
+                     trrefd));
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 0, 0, long_visits ? 63 : 31);
+    cfg.seed          = 32'h5EE9_0080;
+    cfg.tsv_threshold = 1000;
+    cfg.refresh       = refresh_value(trrefd, grade.trfc, interval);
+    exempt_fields[FIELD_REFI] = interval > grade.refi;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    if (long_visits)
+      put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 4, OP_R0, OP_W1, OP_R1, OP_W0));
+    else
+      put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 2, OP_R0, OP_W1));
+    put(2, instr_pause(pause_cycles));
+    put(3, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, long_visits ? OP_R0 : OP_R1));
+    put(4, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(0);
+    check_refresh_run(interval);
+    released[0]   = u_phy0.refreshes_paused;
+    released[1]   = u_phy1.refreshes_paused;
+    at_minimum[0] = u_phy0.refresh_spacings_at_minimum;
+    at_minimum[1] = u_phy1.refresh_spacings_at_minimum;
+    for (int lane = 0; lane < 2; lane++) begin
+      note($sformatf("lane %0d: %0d REFpbs in the release part of the count, %0d at exactly tRREFD after the one before",
+                     lane, released[lane], at_minimum[lane]));
+      if (trrefd > 1 && at_minimum[lane] == 0)
+        fail($sformatf("lane %0d: no REFpb at exactly tRREFD %0d after the one before", lane, trrefd));
+      if (pause_cycles > grade.trfc) begin
+        check_pause_refresh(lane);
+        if (released[lane] == 0)
+          fail($sformatf("lane %0d: no REFpb in the release part of a count of %0d cycles", lane, pause_cycles));
+      end
+    end
+  endtask
+
+  // A run fills the workload's box, and each later run reads it once, waits
+  // for a PAUSE and reads it again, so that the PAUSE follows the first lap
+  // of the run as in the reference model. The pass after the PAUSE is
+  // measured as pc_gbps is, over the whole pass, and the lowest over the
+  // PAUSE lengths gives FIGURE pc_gbps_pause.
+  localparam int PAUSE_INTERVALS [2] = '{0, 64};
+
+  task automatic test_pause_rate();
+    real   rate [2];
+    real   gbps;
+    real   lowest;
+    string name;
+    note($sformatf("passes after a PAUSE, REFI_PB %0d", grade.refi));
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 3, 0, 63);
+    cfg.seed          = 32'h5EE9_0E07;
+    cfg.tsv_threshold = 1000;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(0);
+
+    lowest = 0.0;
+    foreach (PAUSE_INTERVALS[k]) begin
+      note($sformatf("pass after a PAUSE of %0d intervals", PAUSE_INTERVALS[k]));
+      new_program();
+      put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+      put(1, instr_pause(PAUSE_INTERVALS[k] * grade.refi));
+      put(2, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+      put(3, instr_end());
+      write_settings();
+      run_checked(0);
+      check_refresh_run(grade.refi);
+      for (int lane = 0; lane < 2; lane++) begin
+        rate[lane] = read_rate(lane, 1, 1, 0);
+        note($sformatf("lane %0d: %0.4f compared words per cycle over the pass after the PAUSE", lane, rate[lane]));
+        report_gaps(lane, 0);
+        report_gaps(lane, 1);
+      end
+      gbps = ((rate[0] < rate[1]) ? rate[0] : rate[1]) * 144.0 * 1.125;
+      name = (PAUSE_INTERVALS[k] == 0) ? "pc_gbps_pause_0" :
+                                         $sformatf("pc_gbps_pause_%0d_intervals", PAUSE_INTERVALS[k]);
+      $display("FIGURE %s %0.2f", name, gbps);
+      if (k == 0 || gbps < lowest)
+        lowest = gbps;
+    end
+    $display("FIGURE pc_gbps_pause %0.2f", lowest);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1926,6 +2211,94 @@ module runnel_mbist_tb;
     write_settings();
     clear_faults();
     run_checked(1);
+    test_reset_fields();
+  endtask
+
+  // a refused start, so that bad_refresh is set before each reset
+  task automatic set_bad_refresh();
+    apb_write(REG_REFRESH, refresh_value(40, grade.trfc, 40));
+    prepare_expected();
+    u_phy0.clear_log();
+    u_phy1.clear_log();
+    lanes_idle();
+    apb_write(REG_CONTROL, CONTROL_START);
+    watch_refused("tRREFD equal to REFI_PB");
+  endtask
+
+  // tRREFD and bad_refresh set before each reset, and REVISION, read or
+  // written in the reset and in the first pclk cycle after it
+  task automatic test_reset_fields();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] spaced;
+    logic [31:0] other;
+    bit          slverr;
+    bit          completed;
+    spaced = refresh_value(63, grade.trfc, grade.refi);
+    other  = refresh_value(21, grade.trfc, grade.refi);
+
+    note("tRREFD, bad_refresh and REVISION across a core reset");
+    set_bad_refresh();
+    apb_write(REG_REFRESH, spaced);
+    check_read(REG_REFRESH, spaced, "REFRESH with tRREFD 63");
+    fork
+      core_reset(200.0);
+      begin
+        #40;
+        apb_access(0, REG_REVISION, '0, data, slverr, completed);
+        if (!completed || !slverr || data !== '0)
+          fail($sformatf("REVISION read during core reset: completed %0d PSLVERR %0d data %h", completed, slverr,
+                         data));
+        apb_access(1, REG_REFRESH, other, data, slverr, completed);
+        if (!completed || !slverr)
+          fail($sformatf("REFRESH write during core reset: completed %0d PSLVERR %0d", completed, slverr));
+      end
+    join
+    apb_access(0, REG_STATUS, '0, data, slverr, completed);
+    if (!completed || (slverr && data !== '0) || (!slverr && (data[ST_BAD_REFRESH] !== 1'b0 || data[ST_DONE] !== 1'b0)))
+      fail($sformatf("STATUS read right after core reset: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+    apb_access(1, REG_REFRESH, other, data, slverr, completed);
+    if (!completed || !slverr)
+      fail($sformatf("REFRESH write right after core reset: completed %0d PSLVERR %0d, expected PSLVERR", completed,
+                     slverr));
+    apb_access(0, REG_REVISION, '0, data, slverr, completed);
+    if (!completed || (slverr && data !== '0) || (!slverr && data !== REVISION_VALUE))
+      fail($sformatf("REVISION read right after core reset: completed %0d PSLVERR %0d data %h", completed, slverr,
+                     data));
+    wait_idle(status);
+    check_status(status, '0, STATUS_MASK);
+    check_read(REG_REFRESH, RESET_REFRESH, "REFRESH after core reset");
+    check_read(REG_REVISION, REVISION_VALUE, "REVISION after core reset");
+
+    note("tRREFD, bad_refresh and REVISION across an APB reset");
+    set_bad_refresh();
+    apb_write(REG_REFRESH, spaced);
+    fork
+      apb_access(1, REG_REFRESH, other, data, slverr, completed);
+      begin
+        wait (apb_penable === 1'b1);
+        #3;
+        apb_reset(60.0);
+      end
+    join
+    apb_access(0, REG_REFRESH, '0, data, slverr, completed);
+    if (!completed || slverr || (data !== spaced && data !== other))
+      fail($sformatf("REFRESH read right after presetn: completed %0d PSLVERR %0d data %h (before %h)", completed,
+                     slverr, data, spaced));
+    apb_reset(60.0);
+    apb_access(0, REG_REVISION, '0, data, slverr, completed);
+    if (!completed || slverr || data !== REVISION_VALUE)
+      fail($sformatf("REVISION read right after presetn: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+    apb_reset(60.0);
+    apb_access(0, REG_STATUS, '0, data, slverr, completed);
+    if (!completed || slverr || (data & STATUS_MASK) !== ((1 << ST_DONE) | (1 << ST_BAD_REFRESH)))
+      fail($sformatf("STATUS read right after presetn: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+    apb_reset(60.0);
+    apb_access(1, REG_REFRESH, other, data, slverr, completed);
+    if (!completed || slverr)
+      fail($sformatf("REFRESH write right after presetn: completed %0d PSLVERR %0d", completed, slverr));
+    check_read(REG_REFRESH, other, "REFRESH written right after presetn");
+    apb_write(REG_REFRESH, cfg.refresh);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2581,6 +2954,7 @@ module runnel_mbist_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_row_fast();
+    int interval;
     power_up();
     exempt_fields = 1 << FIELD_TRRD;
     run_case("row_fast");
@@ -2625,12 +2999,14 @@ module runnel_mbist_tb;
     for (int lane = 0; lane < 2; lane++)
       check_element_rates(lane, 0.05);
 
-    // column-fast over two SIDs with a short refresh interval
-    note("refresh at REFI_PB 16");
+    // Column-fast over two SIDs with a interval refresh interval. The range
+    // refuses REFI_PB below tRP + 3, so the 1.3 GHz grade takes 17.
+    interval = (grade.trp + 3 > 16) ? grade.trp + 3 : 16;
+    note($sformatf("refresh at REFI_PB %0d", interval));
     default_settings();
     set_box(0, 1, 0, 15, 0, 1, 0, 31);
     cfg.seed    = 32'h00FE_FE00;
-    cfg.refresh = {6'b0, 10'(grade.trfc), 16'd16};
+    cfg.refresh = refresh_value(0, grade.trfc, interval);
     new_program();
     put(0, instr_march(DIR_UP, COLUMN_FAST, BG_COL_STRIPES, 1, OP_W0));
     put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_COL_STRIPES, 1, OP_R0));
@@ -2639,7 +3015,7 @@ module runnel_mbist_tb;
     clear_faults();
     write_settings();
     run_checked(1);
-    check_refresh_run(16);
+    check_refresh_run(interval);
 
     // Banks 13 and 14 stay open for tRAS while refresh falls due every 7
     // cycles. Pairs of the other bank indexes are idle and go at once, and
@@ -3071,7 +3447,7 @@ module runnel_mbist_tb;
     settings.push_back('{REG_SEED, RESET_SEED, 32'hFFFF_FFFF, "SEED"});
     settings.push_back('{REG_TIMING0, RESET_TIMING0, 32'h3F3F_3F3F, "TIMING0"});
     settings.push_back('{REG_TIMING1, RESET_TIMING1, 32'h003F_3F3F, "TIMING1"});
-    settings.push_back('{REG_REFRESH, RESET_REFRESH, 32'h03FF_FFFF, "REFRESH"});
+    settings.push_back('{REG_REFRESH, RESET_REFRESH, 32'hFFFF_FFFF, "REFRESH"});
     settings.push_back('{REG_READ_TIMEOUT, RESET_READ_TIMEOUT, 32'h0000_FFFF, "READ_TIMEOUT"});
     settings.push_back('{REG_DRAIN_CYCLES, RESET_DRAIN_CYCLES, 32'h0000_03FF, "DRAIN_CYCLES"});
     settings.push_back('{REG_TSV_THRESHOLD, RESET_TSV_THRESHOLD, 32'h0000_FFFF, "TSV_THRESHOLD"});
@@ -3084,8 +3460,9 @@ module runnel_mbist_tb;
     check_read(16'h001, ID_VALUE, "ID at byte 1");
     check_read(16'h003, ID_VALUE, "ID at byte 3");
     check_read(REG_FUSE_ENABLE, 0, "FUSE_ENABLE reset value");
-    check_read(REG_STATUS, 0, "STATUS when idle after reset", 32'h000F_FFFF);
+    check_read(REG_STATUS, 0, "STATUS when idle after reset", STATUS_MASK);
     check_read(REG_SELFTEST_RESULT, 0, "SELFTEST_RESULT reset value");
+    check_read(REG_REVISION, REVISION_VALUE, "REVISION");
     foreach (settings[i])
       check_read(settings[i].address, settings[i].reset_value, {settings[i].name, " reset value"});
     for (int lane = 0; lane < 2; lane++) begin
@@ -3113,15 +3490,16 @@ module runnel_mbist_tb;
     end
 
     // read-only and unmapped addresses
-    read_only = '{REG_ID, REG_STATUS, REG_SELFTEST_RESULT, lane_reg(0, LANE_COMPARED), lane_reg(0, LANE_UNTAGGED),
-                  lane_reg(1, LANE_TSV_FLAGS_HI), pin_count_reg(0, 7), pin_count_reg(1, 35), log_reg(0, 0, 0),
-                  log_reg(1, 511, 1), map_reg(0, 0), map_reg(1, 255)};
+    read_only = '{REG_ID, REG_STATUS, REG_SELFTEST_RESULT, REG_REVISION, lane_reg(0, LANE_COMPARED),
+                  lane_reg(0, LANE_UNTAGGED), lane_reg(1, LANE_TSV_FLAGS_HI), pin_count_reg(0, 7),
+                  pin_count_reg(1, 35), log_reg(0, 0, 0), log_reg(1, 511, 1), map_reg(0, 0), map_reg(1, 255)};
     foreach (read_only[i])
       apb_write(read_only[i], 32'hFFFF_FFFF, 1);
     check_read(REG_ID, ID_VALUE, "ID after a write");
-    check_read(REG_STATUS, 0, "STATUS after a write", 32'h000F_FFFF);
+    check_read(REG_REVISION, REVISION_VALUE, "REVISION after a write");
+    check_read(REG_STATUS, 0, "STATUS after a write", STATUS_MASK);
     check_read(lane_reg(0, LANE_COMPARED), 0, "COMPARED_0 after a write");
-    unmapped = '{16'h014, 16'h01C, 16'h04C, 16'h07C, lane_reg(0, 'h28), lane_reg(1, 'h3C), 16'h100, 16'h1FC,
+    unmapped = '{16'h018, 16'h01C, 16'h04C, 16'h07C, lane_reg(0, 'h28), lane_reg(1, 'h3C), 16'h100, 16'h1FC,
                  16'h290, 16'h2FC, 16'h390, 16'h3FC, 16'h500, 16'h0FFC, 16'h3800, 16'hFFFC};
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], data, 1);
@@ -3131,14 +3509,14 @@ module runnel_mbist_tb;
 
     // abort while idle is ignored
     apb_write(REG_CONTROL, CONTROL_ABORT);
-    check_read(REG_STATUS, 0, "STATUS after an abort while idle", 32'h000F_FFFF);
+    check_read(REG_STATUS, 0, "STATUS after an abort while idle", STATUS_MASK);
 
     // a start with a box field upside down
     apb_write(REG_ADDR_LO, {4'b0, make_address(0, 0, 5, 0)});
     apb_write(REG_ADDR_HI, {4'b0, make_address(0, 3, 4, 63)});
     lanes_idle();
     apb_write(REG_CONTROL, CONTROL_START, 1);
-    check_read(REG_STATUS, 0, "STATUS after a refused start", 32'h000F_FFFF);
+    check_read(REG_STATUS, 0, "STATUS after a refused start", STATUS_MASK);
     apb_write(REG_ADDR_LO, RESET_ADDR_LO);
     apb_write(REG_ADDR_HI, RESET_ADDR_HI);
 
@@ -3366,6 +3744,166 @@ module runnel_mbist_tb;
       end
     u_phy0.device_short_expected = 0;
     u_phy1.device_short_expected = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // refresh_range: refresh settings refused at start, and both sides of
+  // every edge of the range
+  // --------------------------------------------------------------------------
+
+  // A refused start ends before the STATUS read that follows it, with done
+  // and bad_refresh alone. No command may appear on either lane for longer
+  // than the self-test and the PREAs would take. A block that runs the
+  // settings anyway is stopped by an abort, so that later cases still run.
+  localparam int REFUSED_WATCH_CYCLES = 3200;
+
+  task automatic watch_refused(string what, logic [31:0] extra_status = '0);
+    logic [31:0] status;
+    logic [31:0] want;
+    want = (1 << ST_DONE) | (1 << ST_BAD_REFRESH) | extra_status;
+    apb_read(REG_STATUS, status);
+    if ((status & STATUS_MASK) !== want)
+      fail($sformatf("%s: STATUS %h, expected %h", what, status, want));
+    repeat (REFUSED_WATCH_CYCLES) @(posedge clk_core);
+    apb_read(REG_STATUS, status);
+    if ((status & STATUS_MASK) !== want)
+      fail($sformatf("%s: STATUS %h %0d cycles later, expected %h", what, status, REFUSED_WATCH_CYCLES, want));
+    check_read(REG_SELFTEST_RESULT, 0, {what, ": SELFTEST_RESULT"});
+    if (status[ST_BUSY] === 1'b1) begin
+      apb_write(REG_CONTROL, CONTROL_ABORT);
+      wait_idle(status);
+    end
+    lanes_idle();
+  endtask
+
+  task automatic refused_start(string what, logic [31:0] refresh, bit stuck_program = 0);
+    note($sformatf("refused start, %s: REFRESH %h", what, refresh));
+    cfg.refresh = refresh;
+    if (!refresh_refused(cfg.timing0, cfg.refresh))
+      fail($sformatf("%s: REFRESH %h lies inside the range", what, refresh));
+    write_settings();
+    prepare_expected();
+    u_phy0.clear_log();
+    u_phy1.clear_log();
+    lanes_idle();
+    if (stuck_program) begin
+      macro_fault_pkg::fault_path   = "u_prog";
+      macro_fault_pkg::fault_addr   = 40;
+      macro_fault_pkg::fault_bit    = 27;
+      macro_fault_pkg::fault_value  = 1;
+      macro_fault_pkg::fault_enable = 1;
+    end
+    apb_write(REG_CONTROL, CONTROL_START);
+    watch_refused(what);
+    macro_fault_pkg::fault_enable = 0;
+  endtask
+
+  // A lap of 16 banks written and then read. Every lap must end, and a lap
+  // that stops for good is aborted after the limit.
+  task automatic accepted_lap(string what, logic [31:0] refresh);
+    logic [31:0] status;
+    real         limit_ns;
+    note($sformatf("accepted start, %s: REFRESH %h", what, refresh));
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 0, 0, 63);
+    cfg.seed          = 32'h0E11_0000 ^ refresh;
+    cfg.tsv_threshold = 1000;
+    cfg.refresh       = refresh;
+    if (refresh_refused(cfg.timing0, cfg.refresh))
+      fail($sformatf("%s: REFRESH %h lies outside the range", what, refresh));
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    write_settings();
+    start_run();
+    limit_ns = 40_000.0 * period_ns;
+    wait_run_done(status, limit_ns);
+    if (status[ST_BUSY] === 1'b1 || status[ST_DONE] !== 1'b1) begin
+      fail($sformatf("%s: the laps did not end within %0d cycles, %0d and %0d column commands sent of %0d", what,
+                     40_000, u_phy0.events.size(), u_phy1.events.size(), expected.size()));
+      apb_write(REG_CONTROL, CONTROL_ABORT);
+      wait_idle(status);
+      lanes_idle();
+      predict(0);
+      close_run_model(0, 0);
+      close_run_model(1, 0);
+      return;
+    end
+    predict(1);
+    check_status(status, expected_status(1, '0));
+    for (int lane = 0; lane < 2; lane++)
+      close_run_model(lane, exp_tsv[lane] == '0);
+    if (refresh[15:0] != 0)
+      check_refresh_run(int'(refresh[15:0]));
+    note($sformatf("%s: the laps ended in cycle %0d and %0d, %0d holds seen", what,
+                   u_phy0.events[u_phy0.events.size() - 1].cycle - u_phy0.program_start_cycle,
+                   u_phy1.events[u_phy1.events.size() - 1].cycle - u_phy1.program_start_cycle,
+                   u_phy0.holds_seen));
+  endtask
+
+  // The values of design review row E11 and both sides of each edge. The
+  // least accepted REFI_PB is tRP + 3, 15 at 1.125 GHz and 17 at 1.3 GHz.
+  task automatic test_refresh_range();
+    logic [31:0] status;
+    int          least;
+    power_up();
+    clear_maps();
+    least = grade.trp + 3;
+
+    // refused: the three pairs of row E11, then each rule alone
+    default_settings();
+    set_box(0, 0, 0, 15, 0, 0, 0, 63);
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(1, instr_end());
+    clear_faults();
+    refused_start("row E11, REFI_PB 34 and tRFC 612", refresh_value(0, 612, 34), 1);
+    refused_start("row E11, REFI_PB 15 and tRFC 300", refresh_value(0, 300, 15));
+    refused_start("row E11, REFI_PB 30 and tRFC 600", refresh_value(0, 600, 30));
+    refused_start("tRFC one above 16*REFI_PB", refresh_value(0, 16 * 34 + 1, 34));
+    refused_start("tRFC one above 16*REFI_PB at the least REFI_PB", refresh_value(0, 16 * least + 1, least));
+    refused_start("REFI_PB one below tRP + 3", refresh_value(0, grade.trfc, least - 1));
+    refused_start("3*tRREFD one above REFI_PB", refresh_value(20, grade.trfc, 59));
+    refused_start("tRREFD equal to REFI_PB", refresh_value(40, grade.trfc, 40));
+    refused_start("tRREFD 63 and REFI_PB 63", refresh_value(63, grade.trfc, 63));
+
+    // a start with clear_maps, and an abort accepted during the clear
+    note("refused start with clear_maps, abort during the clear");
+    cfg.refresh = refresh_value(0, 600, 30);
+    write_settings();
+    prepare_expected();
+    u_phy0.clear_log();
+    u_phy1.clear_log();
+    lanes_idle();
+    model_clear_maps();
+    apb_write(REG_CONTROL, CONTROL_START | CONTROL_CLEAR_MAPS);
+    apb_write(REG_CONTROL, CONTROL_ABORT);
+    wait_idle(status);
+    watch_refused("refused start with clear_maps and an abort", 1 << ST_ABORTED);
+    check_map_banks(0, 0, 0, 15);
+    check_map_banks(1, 0, 0, 15);
+
+    // accepted: refresh off with the largest tRFC and tRREFD, then laps at
+    // tRFC = 16*REFI_PB, at REFI_PB = tRP + 3 and at 3*tRREFD = REFI_PB
+    note("refresh off, tRFC 1023 and tRREFD 63");
+    default_settings();
+    set_box(0, 0, 0, 3, 0, 0, 0, 15);
+    cfg.seed    = 32'h0E11_0FF0;
+    cfg.refresh = refresh_value(63, 1023, 0);
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(1);
+    accepted_lap("tRFC 16*REFI_PB at the least REFI_PB", refresh_value(0, 16 * least, least));
+    accepted_lap("tRFC 16*REFI_PB, REFI_PB 30", refresh_value(0, 480, 30));
+    accepted_lap("tRFC 16*REFI_PB, REFI_PB 34", refresh_value(0, 544, 34));
+    accepted_lap("tRFC 16*REFI_PB, REFI_PB 48", refresh_value(0, 768, 48));
+    accepted_lap("3*tRREFD equal to REFI_PB", refresh_value(20, grade.trfc, 60));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3638,6 +4176,7 @@ module runnel_mbist_tb;
       test_found = 1;
       test_apb();
       test_timing_reset();
+      test_refresh_range();
       test_over = 1;
     end
   end
@@ -3647,6 +4186,15 @@ module runnel_mbist_tb;
     if (test_name == "timing_reset") begin
       test_found = 1;
       test_timing_reset();
+      test_over = 1;
+    end
+  end
+
+  initial begin : run_refresh_range
+    wait (tests_go);
+    if (test_name == "refresh_range") begin
+      test_found = 1;
+      test_refresh_range();
       test_over = 1;
     end
   end

@@ -14,6 +14,7 @@ package runnel_tb_pkg;
   localparam logic [15:0] REG_FUSE_ENABLE     = 16'h008;
   localparam logic [15:0] REG_STATUS          = 16'h00C;
   localparam logic [15:0] REG_SELFTEST_RESULT = 16'h010;
+  localparam logic [15:0] REG_REVISION        = 16'h014;
   localparam logic [15:0] REG_RUN_CONFIG      = 16'h020;
   localparam logic [15:0] REG_ADDR_LO         = 16'h024;
   localparam logic [15:0] REG_ADDR_HI         = 16'h028;
@@ -26,7 +27,8 @@ package runnel_tb_pkg;
   localparam logic [15:0] REG_TSV_THRESHOLD   = 16'h044;
   localparam logic [15:0] REG_PROG_START      = 16'h048;
 
-  localparam logic [31:0] ID_VALUE = 32'h524D_4231;
+  localparam logic [31:0] ID_VALUE       = 32'h524D_4231;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0300;
 
   // lane counter offsets from 0x080 + 0x40 * lane
   localparam int LANE_COMPARED     = 'h00;
@@ -87,9 +89,11 @@ package runnel_tb_pkg;
   localparam int ST_TSV0              = 17;
   localparam int ST_TSV1              = 18;
   localparam int ST_REBUILD           = 19;
+  localparam int ST_BAD_REFRESH       = 20;
 
   // result bits that a finished run reports, everything from done upwards
-  localparam logic [31:0] STATUS_RESULT_MASK = 32'h000F_FFF0;
+  localparam logic [31:0] STATUS_RESULT_MASK = 32'h001F_FFF0;
+  localparam logic [31:0] STATUS_MASK        = 32'h001F_FFFF;
 
   // SELFTEST_RESULT macro numbers
   localparam int MACRO_PROG      = 0;
@@ -113,12 +117,13 @@ package runnel_tb_pkg;
   localparam int RESET_TRRD   = 4;
   localparam int RESET_REFI   = 68;
   localparam int RESET_TRFC   = 180;
+  localparam int RESET_TRREFD = 0;
 
   localparam logic [31:0] RESET_TIMING0       = {2'b0, 6'(RESET_TWR), 2'b0, 6'(RESET_TRAS),
                                                  2'b0, 6'(RESET_TRP), 2'b0, 6'(RESET_TRCD)};
   localparam logic [31:0] RESET_TIMING1       = {10'b0, 6'(RESET_TRRD), 2'b0, 6'(RESET_TWTR),
                                                  2'b0, 6'(RESET_TRTW)};
-  localparam logic [31:0] RESET_REFRESH       = {6'b0, 10'(RESET_TRFC), 16'(RESET_REFI)};
+  localparam logic [31:0] RESET_REFRESH       = {6'(RESET_TRREFD), 10'(RESET_TRFC), 16'(RESET_REFI)};
   localparam logic [31:0] RESET_RUN_CONFIG    = 32'h3;
   localparam logic [31:0] RESET_ADDR_LO       = 32'h0;
   localparam logic [31:0] RESET_ADDR_HI       = 32'h0FFF_FFFF;
@@ -142,6 +147,7 @@ package runnel_tb_pkg;
     int trrd;
     int trfc;
     int refi;
+    int trrefd;
   } timing_set_t;
 
   // fields of the timing registers, as bit numbers of a field mask
@@ -179,8 +185,9 @@ package runnel_tb_pkg;
     t.trtw = RESET_TRTW;
     t.twtr = RESET_TWTR;
     t.trrd = RESET_TRRD;
-    t.trfc = RESET_TRFC;
-    t.refi = RESET_REFI;
+    t.trfc   = RESET_TRFC;
+    t.refi   = RESET_REFI;
+    t.trrefd = RESET_TRREFD;
     return t;
   endfunction
 
@@ -194,8 +201,9 @@ package runnel_tb_pkg;
     t.trtw = 5;
     t.twtr = 10;
     t.trrd = 5;
-    t.trfc = 208;
-    t.refi = 79;
+    t.trfc   = 208;
+    t.refi   = 79;
+    t.trrefd = RESET_TRREFD;
     return t;
   endfunction
 
@@ -222,8 +230,9 @@ package runnel_tb_pkg;
     t.trtw = int'(timing1[5:0]);
     t.twtr = int'(timing1[13:8]);
     t.trrd = int'(timing1[21:16]);
-    t.trfc = int'(refresh[25:16]);
-    t.refi = int'(refresh[15:0]);
+    t.trfc   = int'(refresh[25:16]);
+    t.refi   = int'(refresh[15:0]);
+    t.trrefd = int'(refresh[31:26]);
     return t;
   endfunction
 
@@ -236,7 +245,30 @@ package runnel_tb_pkg;
   endfunction
 
   function automatic logic [31:0] refresh_word(timing_set_t t);
-    return {6'b0, 10'(t.trfc), 16'(t.refi)};
+    return {6'(t.trrefd), 10'(t.trfc), 16'(t.refi)};
+  endfunction
+
+  function automatic logic [31:0] refresh_value(int trrefd, int trfc, int refi);
+    return {6'(trrefd), 10'(trfc), 16'(refi)};
+  endfunction
+
+  // the REFpb spacing d of a REFRESH word
+  function automatic int spacing_of(logic [31:0] refresh);
+    return (refresh[31:26] > 1) ? int'(refresh[31:26]) : 1;
+  endfunction
+
+  // A run is refused at start for these refresh settings (interface,
+  // section 4.2.1).
+  function automatic bit refresh_refused(logic [31:0] timing0, logic [31:0] refresh);
+    int refi;
+    int trfc;
+    int trrefd;
+    int trp;
+    refi   = int'(refresh[15:0]);
+    trfc   = int'(refresh[25:16]);
+    trrefd = int'(refresh[31:26]);
+    trp    = int'(timing0[13:8]);
+    return refi != 0 && (refi < trp + 3 || trfc > 16 * refi || 3 * trrefd > refi);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -405,6 +437,12 @@ package runnel_tb_pkg;
     logic [27:0] high;
   } program_t;
 
+  // a PAUSE of the walked program and the accesses issued before it
+  typedef struct {
+    int accesses;
+    int cycles;
+  } pause_t;
+
   // one field of the address box, walked up or down
   function automatic int field_value(int low, int high, int index, bit direction);
     return (direction == DIR_UP) ? low + index : high - index;
@@ -464,14 +502,16 @@ package runnel_tb_pkg;
   // Walks the program as the sequencer does; returns 1 when it ends on an
   // illegal opcode. element_index maps each element to its program index.
   function automatic bit expand_program(program_t prog, ref access_t accesses[$], ref int elements,
-                                        ref int element_index[$]);
+                                        ref int element_index[$], ref pause_t pauses[$]);
     int pc;
     int loop_counter;
     int steps;
     logic [26:0] instr;
+    pause_t      pause;
 
     accesses.delete();
     element_index.delete();
+    pauses.delete();
     elements     = 0;
     pc           = prog.start;
     loop_counter = 0;
@@ -496,11 +536,60 @@ package runnel_tb_pkg;
             pc++;
           end
         end
-        OPC_PAUSE: pc++;
+        OPC_PAUSE: begin
+          pause.accesses = accesses.size();
+          pause.cycles   = int'(instr[19:0]);
+          pauses.push_back(pause);
+          pc++;
+        end
         default: return 1;
       endcase
     end
     return 0;
+  endfunction
+
+  // A row visit of the sweep, each opened by one ACT1: the column range of
+  // one row in column-fast order, one address in row-fast order. first and
+  // next are the indexes of its first access and of the access after its
+  // last, and pauses the number of PAUSEs ahead of it in the program.
+  typedef struct {
+    int sid;
+    int bank;
+    int element;
+    int first;
+    int next;
+    int pauses;
+  } visit_t;
+
+  function automatic void expand_visits(program_t prog, access_t accesses[$], int element_index[$],
+                                        pause_t pauses[$], ref visit_t visits[$]);
+    visit_t v;
+    bit     row_fast;
+    bit     next;
+    visits.delete();
+    foreach (accesses[i]) begin
+      row_fast = prog.words[element_index[accesses[i].element]][22];
+      if (i == 0 || accesses[i].element != accesses[i - 1].element)
+        next = 1;
+      else if (row_fast)
+        next = accesses[i].address != accesses[i - 1].address;
+      else
+        next = accesses[i].address[27:6] != accesses[i - 1].address[27:6];
+      if (!next)
+        continue;
+      v.sid     = address_sid(accesses[i].address);
+      v.bank    = address_bank(accesses[i].address);
+      v.element = accesses[i].element;
+      v.first   = i;
+      v.next    = accesses.size();
+      v.pauses  = 0;
+      if (visits.size() > 0)
+        visits[visits.size() - 1].next = i;
+      foreach (pauses[k])
+        if (pauses[k].accesses <= i)
+          v.pauses++;
+      visits.push_back(v);
+    end
   endfunction
 
   // --------------------------------------------------------------------------

@@ -4,6 +4,7 @@ tb/models/fakeram7_256x32.sv
 tb/models/fakeram7_64x28.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
+rtl/metal_constant.sv
 rtl/reset_domain.sv
 rtl/countdown_timer.sv
 rtl/sram_64x28.sv
