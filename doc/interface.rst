@@ -1057,7 +1057,9 @@ CONTROL             [2]       clear_maps
 CONTROL             [3]       clear_counts
 FUSE_ENABLE         [0]       the streamer may send
 STATUS              [0]       busy
-STATUS              [1]       selftest, the self-test is running
+STATUS              [1]       selftest, the self-test is running or, for a
+                              start that is not refused, waits for its map
+                              clear
 STATUS              [2]       run, the program is running
 STATUS              [3]       drain, after a core reset, or waiting for the
                               reads at the end of a run

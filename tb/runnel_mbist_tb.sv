@@ -3640,6 +3640,7 @@ module runnel_mbist_tb;
     // a start given with clear_maps begins when the clear ends
     model_clear_maps();
     start_run(0, CONTROL_START | CONTROL_CLEAR_MAPS);
+    check_read(REG_STATUS, 32'h0000_0003, "STATUS busy and selftest while a start waits for its map clear", 32'h0000_0003);
     finish_checked(1);
     wait_fuse_drained();
     check_map_banks(0, 0, 0, 7);
