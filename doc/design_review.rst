@@ -604,10 +604,12 @@ testbench run.
        may need one. The review did not read the standard, and neither did
        the project.
      - serious
-     - None in the block, in either release: release 2.1 already sent
-       REFpbs back to back at the limit. Interface section 4.3 and the
-       integration notes, section 7, now state that no spacing is kept.
-     - text only; open
+     - None in releases 2.1 and 2.2. Release 3.0 keeps a programmable
+       spacing tRREFD from every REFpb to the next REFpb and to the next ACT1
+       (interface, section 4.3), which boot software writes from the stack's
+       data sheet (integration notes, section 6). Closed by release 3.0.
+     - channel model's spacing check in every bench run, sweeps at tRREFD 0,
+       20 and 63, model test test_spacing_at_every_value (run 26)
    * - E5
      - The hand-over of refresh to the die's controller had no wait after
        the block's last REFpb, no rule for a core reset during a run, and no
@@ -628,21 +630,28 @@ testbench run.
      - The integration notes, section 7.1, now list the views that change
        and those that stay, the mask layers that differ, and that scan
        patterns must be made again from release 2.2's netlist. The ID
-       stays, because the change is kept to row W3. A revision that the
-       controller can read is left open.
-     - make eco-layers and make abstract-compare (run 24); ID open
+       stays, because the change is kept to row W3. Release 3.0 adds
+       REVISION at 0x0014 from tie cell pairs, reading 0x0300; a change of
+       one bit touches M1 to M3, V1 and V2 (specification, section 6.6).
+       Closed by release 3.0.
+     - make eco-layers and make abstract-compare (run 24); bench REVISION
+       read, make revision-change (run 26)
    * - E7
      - The loss of the first lap now follows every PAUSE: the pass of
        pc_gbps after a PAUSE of 0 runs at 153.1 Gb/s against 162.0 in
        release 2.1. The review suggested adding the PAUSE term to the
        limit's release instead, which keeps the marks.
      - serious
-     - Not taken: that term comes from a register whose paths kept only 43
-       to 61 ps at SS, and the spare gates take about 55 to 75 ps.
-       Specification section 2.5 gives the loss and the reason. The sweeps
-       of the throughput goals run without a PAUSE and keep their rate.
-     - model test test_release_2_2_resume_after_pause; the bench's
-       throughput goals at both grades (run 24)
+     - Not taken in release 2.2: that term comes from a register whose
+       paths kept only 43 to 61 ps at SS, and the spare gates take about 55
+       to 75 ps. Release 3.0 keeps the marks and releases every bank index
+       during a PAUSE count except in its last tRFC cycles, from one
+       register shared with the limit (specification, section 2.5). The
+       pass after a PAUSE of 0 and of 64 intervals runs at 162.0 Gb/s
+       (187.2 at 1.3 GHz) in the testbench at both grades. Closed by release
+       3.0.
+     - model test test_resume_after_pause; goal bench_pc_gbps_pause at both
+       grades (run 26)
    * - E8
      - Interface section 4.2 called a released bank index one that the
        sweep has just left, and then released those ahead of the next sweep.
@@ -677,10 +686,14 @@ testbench run.
        values (34 and 612, 15 and 300).
      - serious
      - The range is now tRFC <= 16*REFI_PB (interface, section 4.2), inside
-       which every lap of the model finished. It rests on model runs, not on
-       a proof, and the block does not check it. Both grades use about
-       2.6*REFI_PB. The RTL was not run at these values.
-     - model test test_review_refresh_lockout; open
+       which every lap of the model finished. In release 3.0 the block
+       refuses a start outside the range with STATUS.bad_refresh, and a held
+       bank index makes every lap end for every value (interface, section
+       4.2.1). The three pairs of this row are refused on the RTL, and run to
+       their lap's end in the model with the check off. Closed by release
+       3.0.
+     - model tests test_review_refresh_lockout and test_every_lap_ends; bench
+       apb run (refresh range cases) at both grades (run 26)
    * - H1
      - The spacing's throughput condition was too weak. A REFpb went before a
        ready ACT1 every time, so a burst of k refreshes held the activate for

@@ -606,11 +606,11 @@ and a tie-high cell whose output is free for a change, and its inverters,
 NAND2 and AO22 of a change's critical gates are partly LVT. The kit has 20
 logic cells and three tie cells, as listed above.
 
-A kit takes 8.21 um of row, or 2.22 um2. Its inputs are tied low, the first
-ten logic cells of the kit as placed through one tie cell (20 inputs) and the
-last ten through the other (25 inputs). The order as placed is not the
-table's. Every output is left open. A logic one for a change comes
-from a spare inverter on a tie net.
+The logic inputs of a kit are tied low, the first ten logic cells as placed
+through one tie-low cell and the last ten through the other. The order as
+placed is not the table's. Every output is left open, the tie-high cell's
+too, so that a logic one for a change comes from it (release 2.1's kit took
+it from a spare inverter on a tie net).
 
 The spares amount to about 1% of the block's cells. Each control unit gets one
 kit for every 1,000 of its cells in the placed layout, rounded to the nearest
@@ -622,21 +622,21 @@ units and their kits are given below.
 ===================== ==================================== ============ ====
 Unit                  Instance                             Placed cells Kits
 ===================== ==================================== ============ ====
-march sequencer       u_seq                                10,365       10
-repair allocators     u_rlane0.u_alloc, u_rlane1.u_alloc   2,951, 2,950 3, 3
-self-test             u_selftest                           1,269        1
-register file         u_regs                               992          1
-lane register windows u_rlane0.u_window, u_rlane1.u_window 666, 743     1, 1
-APB bridge            u_apb                                382          1
-fail loggers          u_rlane0.u_logger, u_rlane1.u_logger 250, 258     1, 1
-fuse streamer         u_fuse                               163          1
+march sequencer       u_seq                                10,762       11
+repair allocators     u_rlane0.u_alloc, u_rlane1.u_alloc   2,971, 2,933 3, 3
+self-test             u_selftest                           1,274        1
+register file         u_regs                               1,073        1
+lane register windows u_rlane0.u_window, u_rlane1.u_window 664, 661     1, 1
+APB bridge            u_apb                                376          1
+fail loggers          u_rlane0.u_logger, u_rlane1.u_logger 274, 261     1, 1
+fuse streamer         u_fuse                               159          1
 program arbiter       u_prog_arb                           72           1
-total                                                                   25
+total                                                                   26
 ===================== ==================================== ============ ====
 
-The 25 kits hold 500 logic cells, 1.0% of the 50,291 cells of synthesis, and
-550 cells with their tie cells. Their 55.4 um2 raise the utilization of the
-placed layout from 54.5% to 54.7%.
+The 26 kits of release 3.0 hold 520 logic cells, 1.0% of the 50,689 cells of
+synthesis, and 598 cells with their tie cells (run 26). The sequencer's
+larger netlist gives it an eleventh kit.
 
 The spares are placed after global placement, the stitching of the scan
 chains and the repair of placement, and before detailed placement. The cells
