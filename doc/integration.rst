@@ -9,22 +9,24 @@ Runnel-MBIST specification. The die provides its clocks, resets and supply,
 and joins its scan chains. The block has one level, so its flat timing at
 sign-off is its own timing.
 
-Release 2.1 is a new layout of the block, built from the RTL of release 2.0
-at the 1.3 GHz grade, where clk_core, rclk0/1 and wclk0/1 run at 769 ps
-(specification, section 10). The same layout is also signed off at the
-1.125 GHz grade (888 ps), so one GDS serves both grades. Its outline, pins,
-pin order, keep-out, clocks and modes are those of release 2.0, whose
-boundary was that of releases 1.0 and 1.1. The layout carries 550 spare
-cells for changes in the metal layers alone, and its write windows have their
-margin back. Section 10 gives what changes for the die.
+Release 3.0 is a full-layer revision of the block at the 1.3 GHz grade,
+where clk_core, rclk0/1 and wclk0/1 run at 769 ps (specification, section
+10), and the same layout serves the 1.125 GHz grade (888 ps), so one GDS
+serves both grades. Its outline, pins, pin order, keep-out, clocks and modes
+are those of releases 2.1 and 2.2, whose boundary was that of releases 1.0
+to 2.0. It adds a REFpb spacing, a check of the refresh settings at start, a
+revision register and a refresh rule that keeps the pass after a PAUSE at
+one access per cycle. Section 10 gives what changes for the die.
 
-Every figure in these notes names the run that made it. They come from run 23
-(runs, run 23), ``make signoff`` on a clean checkout of commit 2a8e593. That
-run built the layout from RTL to GDS, ran the project's own checks on it,
-wrote the clock report and the hand-off set at both grades, and ran the
-sign-off at each grade. The sign-off gave SIGNOFF PASS at both grades and
-every own check passed, so release 2.1 is signed off at 1.3 GHz as well as
-at 1.125 GHz. Where a figure depends on the grade, both are given.
+Every figure in these notes names the run that made it. Release 3.0's
+figures come from run 26, ``make signoff`` on a clean checkout of commit
+748f9c7, which built the layout from RTL to GDS, ran the project's own
+checks, wrote the clock report and the hand-off set at both grades, and ran
+the sign-off at each grade. Sections 6 to 8 and 10.2 give run 26's figures.
+Figures elsewhere that name run 23 are release 2.1's, which run 26 did not
+restate here; the hand-off set of release 3.0 and its manifest give the
+values of the release itself. Where a figure depends on the grade, both are
+given.
 
 
 1 Hand-off set
@@ -848,29 +850,31 @@ stack between runs.
 
 Full scan runs in eight chains, one clock to a chain, each from scan_in[i] to
 scan_out[i] (specification, section 9.1). The chains are listed below as
-traced in the routed netlist of run 23 by ``make scan-shift``, which shifted
-a pattern through every chain without error. A chain of inverted polarity
-returns at scan_out the complement of what entered at scan_in.
+traced in the routed netlist of run 26 (release 3.0) by ``make
+scan-shift``, which shifted a pattern through every chain without error. A
+chain of inverted polarity returns at scan_out the complement of what
+entered at scan_in.
 
 ===== ======== ===== ============
 Chain Clock    Flops Polarity
 ===== ======== ===== ============
-0     clk_core 2,388 non-inverted
-1     clk_core 2,388 non-inverted
-2     clk_core 2,388 non-inverted
-3     clk_core 2,388 non-inverted
-4     clk_core 2,389 inverted
+0     clk_core 2,397 inverted
+1     clk_core 2,398 non-inverted
+2     clk_core 2,397 inverted
+3     clk_core 2,398 non-inverted
+4     clk_core 2,398 non-inverted
 5     rclk0    1,301 inverted
 6     rclk1    1,301 inverted
 7     pclk     85    inverted
 ===== ======== ===== ============
 
-The 44 flops of the synchronizers and of the reset_domain instances and the 25
+The 44 flops of the synchronizers and of the reset_domain instances and the 26
 spare flops (section 2.5) stay outside the chains, which hold the other
-14,628. In shift, scan_en and test_mode are 1 and all four clock ports run at
+14,675. Each write-lane launch flop enters its chain through a scan buffer
+of its own, so that the chain does not load the flop's output. In shift, scan_en and test_mode are 1 and all four clock ports run at
 5 ns (200 MHz) with one waveform, so the die drives them from one test clock,
 rclk0 and rclk1 included. Shift has one constraints file and one resolved SDC
-for both grades. The longest chain takes 2,389 shift cycles (11.9 us at 200
+for both grades. The longest chain takes 2,398 shift cycles (12.0 us at 200
 MHz). With test_mode at 1 each reset synchronizer follows its pin (interface,
 section 1), so the tester drives the resets directly and holds them still
 while shifting.
@@ -880,7 +884,7 @@ that joins chains of different clocks, or of different instances, adds its own
 lockup latch or times the join, because the block leaves half a shift period
 outside each chain end (section 4.1). The chains are stitched by placement,
 so the order of their flops, and with it their polarity, holds for the routed
-netlist of run 23 only. ``make scan-shift`` lists the order.
+netlist of run 26 only. ``make scan-shift`` lists the order.
 
 
 9 Estimates
@@ -946,8 +950,49 @@ the comparison for the set in ``build/views/``. The ports, resets, reset
 lengths, port conditions and budgets of section 4.1 are those of release 1.0,
 the repair stream's 445 ps included.
 
-10.2 What is new in release 2.1
+10.2 What is new in release 3.0
 -------------------------------
+
+Release 3.0 is a full-layer revision of releases 2.1 and 2.2 for the same
+slot. It keeps the outline, the pins, their order, layers and shapes, the
+TSV keep-out, the clocks, the two modes and both grades. The die must take
+the changes below.
+
+- A full mask set. Every layer of the GDS is new, and every view but the
+  abstract and the pin order replaces that of release 2.2. The netlist, SPEF,
+  timing models and GDS must all be taken from one set, whose manifest names
+  release 3.0 (section 1.2). The clk_core tree has 221.6 ps of mean
+  insertion and 31.9 ps of skew at SS in run 26 (216.0 and 28.1 ps in
+  release 2.1, run 23), and the die's clock balancing must follow it.
+- New scan patterns. The scan chains hold the new flops of the sequencer
+  and register file in a new order (section 8), and each write-lane launch
+  flop now leaves its chain through a buffer of its own, so patterns made
+  for release 2.1 or 2.2 fail on release 3.0 and must be made again from its
+  netlist.
+- Register map (interface, section 9). REVISION at 0x0014 reads 0x0300 for
+  release 3.0, where releases 2.1 and 2.2 answer PSLVERR. REFRESH gains
+  tRREFD in bits 31 to 26, reset 0. STATUS gains bad_refresh in bit 20.
+- Boot software writes the stack's REFpb spacing into tRREFD at either
+  grade, and reads STATUS.bad_refresh after each run, because a run whose
+  refresh settings lie outside the range of interface section 4.2.1 is
+  refused (section 6).
+- The refresh of the stack during runs follows the rule of interface section
+  4.2: REFpbs keep tRREFD between them and to the next ACT1, a PAUSE of more
+  than tRFC cycles catches up outstanding refreshes except in its last tRFC
+  cycles, and the pass after a PAUSE keeps one access per cycle (section 7).
+  The hand-over rules of section 7 are unchanged, with the spacing added to
+  the lengths.
+- The write windows are held by cells placed at the pins before placement
+  (specification, section 7.2), and keep 5.4 ps at SS and 7.8 ps at FF in run 26, against 4.9 and
+  7.3 ps in releases 2.1 and 2.2.
+- The spare kits hold an XNOR2, a free tie-high cell and LVT cells beside the
+  RVT ones, 598 cells in 26 kits (specification, section 6.5).
+- The power on the workload at SS is 57.3 mW at 1.3 GHz and 49.8 mW at
+  1.125 GHz in run 26 (57.8 and 50.2 mW in release 2.2, run 24), with static
+  drops of 2.54% and 2.20% on VDD.
+
+10.3 What release 2.1 changed
+-----------------------------
 
 Release 2.1 is built from the RTL of release 2.0. The die must take the
 changes below.
@@ -987,13 +1032,13 @@ changes below.
   of section 4.1 is unchanged.
 - The scan chains keep the flops and the order of release 2.0 (section 8).
 
-10.3 What release 2.0 changed
+10.4 What release 2.0 changed
 -----------------------------
 
 Release 2.0 was a new layout of the block, built from RTL at the 1.3 GHz
 grade and also signed off at 1.125 GHz. It kept the boundary of releases 1.0
 and 1.1 and brought the changes below. All but the limit on the write lanes'
-loads hold for release 2.1 as well.
+loads hold for releases 2.1 to 3.0 as well.
 
 - The block runs at 1.3 GHz (769 ps) as well as 1.125 GHz. Each grade has its
   own hand-off set (section 1), with Liberty models at SS, TT and FF for func
@@ -1005,7 +1050,7 @@ loads hold for release 2.1 as well.
   release 1.1. The clk_core tree was new as well (section 3.2).
 - The write windows were met with less room in lane 1, so its pins had to be
   loaded within about 1 fF of 10 fF. Release 2.1 removes this limit
-  (section 10.2).
+  (section 10.3).
 - The power was given at both grades (section 9).
 - The timing registers reset to cycle counts of 1.125 GHz. At 1.3 GHz the boot
   software must write TIMING0, TIMING1 and REFRESH before the first run
@@ -1017,7 +1062,7 @@ loads hold for release 2.1 as well.
 - The stack's refresh follows the rule of release 1.1 at both grades
   (section 7).
 
-10.4 Earlier releases
+10.5 Earlier releases
 ---------------------
 
 Release 1.0 was the block at 1.125 GHz, signed off in run 18, and release 1.1

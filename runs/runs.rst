@@ -41,7 +41,8 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 22  write windows, sized in place     --     +4.9     --       --    --       0   --         22_write_window_in_place.rst
 23  release 2.1, make signoff, clean  59,041 +4.9     0        +5.0  5        0   13,628     23_release_2_1.rst
 24  release 2.2, metal-only ECO       59,041 +4.9     0        +5.0  --       0   13,628     24_release_2_2.rst
-25  write lanes fixed, 3.0 RTL        59,145 +5.4     0        +7.5  2        0   13,651     25_write_lanes_fixed.rst
+25  write lanes fixed, 3.0 RTL        59,145 +5.7     0        +5.7  2        0   13,651     25_write_lanes_fixed.rst
+26  release 3.0, make signoff, clean  59,099 +5.4     0        +5.8  1        0   13,665     26_release_3_0.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -63,4 +64,6 @@ cells counted among the cells. Run 24 gives release 2.2's sign-off at 769 ps
 on the changed layout in the same way; the change ran no global routing
 over the whole block, so it has no overflow figure. Run 25 gives the least
 write-window margin of ``make clock-report`` (SS, lane 1, late) as its WNS
-and the ECO stage's register hold at FF; sign-off was not run on it.
+and the ECO stage's register hold at FF, for the build with the lane cells
+at their final sizes from the start; sign-off was not run on it. Run 26
+gives release 3.0's sign-off at 769 ps in the same way as run 23.

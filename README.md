@@ -7,27 +7,103 @@ channel PHY, compares every returned word with regenerated expected data, logs
 failing words into SRAM, gives every failing row a spare and streams the
 repairs to the die's fuse controller. It is one flat hardened block,
 `runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on the
-die. Release 2.1 is one layout for two speed grades, signed off at both: the
-PHY at 5.2 Gb/s per pin, with the core, read and write clocks at 1.3 GHz
-(187.2 Gb/s per pseudo-channel), and at 4.5 Gb/s with the clocks at
-1.125 GHz (162 Gb/s). Release 2.2 changes that layout in the metal layers
-alone, to fix the refresh during a PAUSE. The specification is `doc/specification.rst` (section
-10 for the grades), the ports and registers are in `doc/interface.rst`, and
-the die integrator's notes are in `doc/integration.rst`.
+die. Release 3.0 is one layout for two speed grades: the PHY at 5.2 Gb/s
+per pin, with the core, read and write clocks at 1.3 GHz (187.2 Gb/s per
+pseudo-channel), and at 4.5 Gb/s with the clocks at 1.125 GHz (162 Gb/s).
+It is a full-layer revision of releases 2.1 and 2.2 in the same slot, with a
+programmable spacing between per-bank refreshes, a check of the refresh
+settings at start, a refresh rule under which every sweep ends and the pass
+after a PAUSE keeps one access per cycle, and a revision register. The
+specification is `doc/specification.rst` (section 10 for the grades), the
+ports and registers are in `doc/interface.rst`, and the die integrator's
+notes are in `doc/integration.rst`.
 
 <a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
 The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
-layout of release 2.2, as `make eco-gds` builds it: logic cells in gray, the read
-capture flops in blue near the west edge (lane 0 south, lane 1 north), the
-seven SRAM macros framed in red (each lane's two log macros and repair map in
-columns, the program store by the east-edge pins), the TSV keep-out framed in
-yellow at mid-height, the 25 kits of spare cells framed in magenta, the six
-spares that release 2.2 used framed in green (kit 3 beside the fetch state
-register at mid-height, kit 7 among the closing-age registers further north),
-and the routing of M2 to M7 in light colors beneath.
+layout of release 3.0: logic cells in gray, the read capture flops in blue
+near the west edge (lane 0 south, lane 1 north), the write lanes' cells in
+the column along the west edge, the seven SRAM macros framed in red (each
+lane's two log macros and repair map in columns, the program store by the
+east-edge pins), the TSV keep-out framed in yellow at mid-height, the 26 kits
+of spare cells framed in magenta, the 16 tie cell pairs of the revision
+register framed in green beside the register file, east of the keep-out, and
+the routing of M2 to M7 in light colors beneath.
+
+## Release 3.0
+
+Release 3.0 is a full-layer revision for the same slot: release 2.1's
+outline, pins, pin order, keep-out, clocks, modes and both grades, with
+release 2.2's change folded into the RTL and replaced by a better rule. It
+closes the open serious rows of release 2.2. The block keeps a programmable
+spacing tRREFD between REFpbs and from a REFpb to the next activate (row
+E4), checks the refresh settings at start and refuses a run outside their
+range with STATUS.bad_refresh (row E11), holds the bank index that the
+sweep's next activate waits for, so that every lap ends for every register
+value (row E11), and releases every bank index for refresh during a PAUSE
+count except in its last tRFC cycles, so that the pass after a PAUSE keeps
+one access per cycle while refreshes still catch up (rows E7 and W3). A
+REVISION register at 0x0014 reads 0x0300 from 16 pairs of tie cells that a
+metal-only change can rewire (row E6). The write lanes' launch flops,
+inverters and port buffers are placed at their pins and fixed before global
+placement, and the spare kits gained an XNOR2, a free tie-high cell and LVT
+cells (row P1). The specification changed first (interface sections 4.2 to
+4.4, 5.1 and 9; specification sections 2.5, 6.5, 6.6, 7.2 and 10.6), then a
+review that had no part in it worked the cases of the change through the
+text (design review rows H1 to H10), and the reference model and the RTL
+gave two more (H11 and H12), before the rules were signed off.
+
+Its figures come from run 26 (`runs/26_release_3_0.rst`): `make signoff`
+on a clean clone of commit `748f9c7`, beside the locked limits, with only
+PATH, an empty HOME, `SIGNOFF_RECORD=1` and `SIGNOFF_JOBS=10`, in
+1 h 58 min, `signoff: 12 passed, 0 failed`. Every own check passed (floorplan targets, feed
+points, layout figures, scan shift through all eight chains, the four-state
+reset check, the clock report and the views at both grades), and the
+sign-off gave **SIGNOFF PASS** at 1.3 GHz (`signoff/runnel_mbist_1300.toml`,
+28 checks) and **SIGNOFF PASS** at 1.125 GHz (`signoff/runnel_mbist.toml`, 28 checks),
+every testbench run, gate simulation, coverage and the mutants included at
+each. `signoff/pending` holds no row. **Release 3.0 is signed off at both grades by `make signoff`.** `drc` with `--seed 2` and `--seed 3` on the same GDS drew 56 of the 276 windows each and found no violation. Later commits change the
+documents, the records and one testbench check (commit `7a47418`, which
+catches sign-off mutant 1, a survivor of run 26); `make ci` runs the bench,
+coverage and mutants on them.
+
+Open for release 3.0: the release bars (`signoff run ... --release`) were
+not run at either grade in this session; the aim of 8 ps of write-window margin is met at neither corner
+(5.4 ps at SS, 7.8 ps at FF, three attempts in run 25, limit the OCV of the
+unshared paths below the spine); the other items are under "Closed and
+open".
+
+### Targets and measured figures of release 3.0
+
+The table gives the targets of release 3.0 at both grades, with the figures
+of run 26 unless it names another source, against release 2.2 (run 24).
+
+| Target | Limit | 1.3 GHz (769 ps) | 1.125 GHz (888 ps) | Release 2.2 | Source |
+|---|---|---|---|---|---|
+| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS at both (run 24) | make signoff, run 26 |
+| Bench runs, coverage, mutants | 12 pass; 90%; 85% of 30, 70% of 20 | 12 pass, 18 of 18 items; 99.3% lines, 98.3% branches; 28 of 30, 20 of 20 (survivors 1 and 21) | 12 pass, 18 of 18 items; 99.3% lines, 98.3% branches; 28 of 30, 20 of 20 (survivors 1 and 21) | 12 pass; 99.3%, 98.3%; 29 of 30, 20 of 20 | sign-off |
+| Pass after a PAUSE (`pc_gbps_pause`) | at least 162.0 (187.2 scaled) | 162.0 (187.2) | 162.0 | 153.2 after a PAUSE of 0, 159.7 after 64 intervals (testbench on release 2.2's RTL) | sign-off goals |
+| Other throughputs (seven sweeps) | at least 162.0 (187.2 scaled) | 162.0 each (187.2) | 162.0 each | 162.0 each | sign-off goals |
+| Register setup, SS | no negative slack | +38.1 ps | +157.1 ps | +39.6 ps, +158.6 ps | sign-off slack |
+| Register hold, FF | no negative slack | +7.4 ps | +7.4 ps | +6.1 ps | sign-off slack |
+| Write windows, SS and FF, least | +/-40 ps; aim 8 ps margin; at least 4.9 and 7.3 ps | 5.4 ps (lane 1, late), 7.8 ps (lane 0, late) | the same windows | 4.9 ps, 7.3 ps | make clock-report |
+| clk_core skew, insertion (SS) | at most 80 ps, 350 ps | 31.9 ps, 221.6 ps mean | the same tree | 28.1 ps, 216.0 ps (run 23) | make clock-report |
+| Power on the workload, SS | estimate | 57.3 mW | 49.8 mW | 57.8 mW, 50.2 mW | sign-off power |
+| Static IR drop, VDD and VSS | at most 3% | 2.54%, 1.47% | 2.20%, 1.28% | 2.53%, 1.48% | sign-off ir |
+| Cells at synthesis, after routing | about 48,000 | 50,689, 59,099 | the same netlist | 50,817, 59,041 | sign-off |
+| Standard cell area, utilization placed and routed | 53% start | 9,942 um2; 54.8%, 56.7% | the same layout | 9,906 um2; 54.7%, 56.6% | sign-off, make targets |
+| SLVT share | at most 35% | 7.9% | the same layout | 7.7% (run 23) | make layout-figures |
+| DRC, LVS | no violation | 0 in 56 windows (seed 1), seeds 2 and 3 likewise; LVS clean | the same GDS | 0; clean | sign-off |
+| Scan chains, reset check | 8 chains of at most 2,400; no unknown control output | pass, 6,021 shift cycles; pass | the same netlist | pass; pass | make scan-shift, make reset-x |
+| Abstract and pin order | equal to release 2.2's | equal byte for byte | the same files | equal to 2.1's | make abstract-compare |
+| Revision bit change | metal layers only | M1, V1, M2, V2, M3 (5 of 37 GDS layers) | the same GDS | none (no register) | make revision-change |
+| Refused start, REVISION | range of interface 4.2.1; reads 0x0300 | every edge refused or accepted as stated; 0x0300 | the same | not checked; no register | bench apb run |
+| Hand-off views | complete set per grade | 18 files, every check passes, manifest of release 3.0 | 18 files, every check passes | 18 files each | make views |
 
 ## Release 2.2
+
+Commit `3326941` rebuilds and signs off releases 2.1 and 2.2 with `make
+signoff`, beside the locked limits of that time.
 
 Release 2.2 fixes design review row W3 as a metal-only change of release
 2.1's routed layout. In release 2.1 no bank index closes during a PAUSE, so
@@ -109,6 +185,8 @@ The table gives what release 2.2 adds or changes, with the figures of run
 
 ## Release 2.1
 
+Commit `3326941` rebuilds release 2.1 with `make signoff`.
+
 Release 2.1 keeps release 2.0's RTL, outline, pins, pin order, keep-out,
 clocks and modes, and signs one new layout off at both grades. Three faults
 of release 2.0 are closed. The testbench's HBM3 model now counts cycles of
@@ -174,6 +252,8 @@ accesses per cycle times 144 bits at 1.125 GHz, and the goals scale that by
 | Hand-off views | complete set per grade | 18 files, every check passes | 18 files, every check passes | make views |
 
 ## Release 2.0
+
+Commit `7886e77` rebuilds release 2.0 with `make signoff`.
 
 Release 2.0 implements the block again from RTL for the die's 1.3 GHz bin,
 in which the channel PHY runs 5.2 Gb/s per pin in the same 1:4 gear, and signs
@@ -246,6 +326,8 @@ accesses per cycle times 144 bits at 1.125 GHz, and the goals scale that by
 | Hand-off views | complete set per grade | 18 files, every check passes | 18 files, every check passes | make views |
 
 ## Release 1.1
+
+Commit `09a29ef` rebuilds releases 1.0 and 1.1 with `make signoff`.
 
 Release 1.1 changes the refresh schedule of the march sequencer so that
 every sweep of the throughput section, not only the one measured for
@@ -370,68 +452,64 @@ floorplan (specification, section 6.1):
 
 ## Closed and open
 
-Closed: the specification with the 1.3 GHz grade (section 10) and the spare
-cells (section 6.5), interface, integration notes and design review table,
-rows G1 to G8 and P1 to P7 included; the reference model; the full-size RTL;
-the testbench, twelve runs at both grades, its HBM3 model on the running
-clock, in the simulator and the four-state simulator; constraints of both
-grades and the shift mode; synthesis, floorplan in the die's slot, placement
-with scan chains and spare cells, clock trees, routing to M7, the ECO stage
-with in-place window sizing, fill and GDS at 769 ps; equivalence; the whole
-sign-off at both grades; the project's own checks and the hand-off set at
-both grades; formal verdicts of mutant survivors 8 and 21. Release 2.2: the
-fix of design review row W3 in the RTL patch, the testbench patch with its
-PAUSE case and the case on release 2.1's RTL, the metal-only change on six
-spare cells at 769 ps (row P1 closed for it), its sign-off configurations,
-and the review of the change, rows E1 to E11, with the texts it changed.
+Closed: the specification with the 1.3 GHz grade (section 10), the spare
+cells (section 6.5) and the revision cells (section 6.6), the interface with
+release 3.0's refresh rules, integration notes and design review table, rows
+H1 to H12 included; the reference model with release 3.0's rules and its
+lap-ending run at a reduced size; the full-size RTL of release 3.0; the
+testbench, twelve runs at both grades, with the pass after a PAUSE, the
+spacing, the range check and the revision register; constraints of both
+grades and the shift mode; synthesis, floorplan in the die's slot, write-lane
+cells fixed at their pins, placement with scan chains, spare cells and
+revision cells, clock trees, routing to M7, the ECO stage, fill and GDS at
+769 ps; equivalence; the whole sign-off at both grades in one run of `make
+signoff`; the project's own checks and the hand-off set at both grades; the
+abstract and pin order equal to release 2.2's; a metal change of one
+revision bit on the routed layout. Design review rows E4 (spacing), E6
+(revision), E7 (pass after a PAUSE) and E11 (every lap ends; range checked
+at start) are closed by release 3.0.
 
 Open, not met or not measured:
 
-- The write windows keep 4.9 ps at SS and 7.3 ps at FF, release 1.0's
-  figures, but not the aim of 8 ps. Sizing on the data side moves setup and
-  hold in opposite directions, and the worst outputs can keep at most about
-  6 ps at SS (run 22). A die load more than a few fF off 10 fF on those pins
-  would break the window (integration notes, section 3.6).
+- The release bars (`--release`) of release 3.0 were not run at either
+  grade in this session.
+- The write windows keep 5.4 ps at SS and 7.8 ps at FF, above release 2.1's
+  4.9 and 7.3 ps, but not the aim of 8 ps. The limit is the OCV of the
+  paths below the spine (wr1_data[76] and wr1_data[68] at SS); inverting
+  spine segments and a second sizing goal were tried and taken back (run
+  25). A die load more than a few fF off 10 fF on those pins would break the
+  window (integration notes, section 3.6).
+- The lateness bound of interface section 4.2.2 rests on an argument for the
+  first REFpb at the limit and on model runs inside the range, not on a
+  proof (row H5). It also needs row visits of at most 64*REFI_PB cycles,
+  which the range check cannot see (row H11).
+- The reference model's run over the whole accepted range is at a reduced
+  size (one row of 4 columns, REFI_PB up to 20, a grid beyond), and leaves
+  out PAUSEs, writes and other sweep orders (run 26).
 - Mutant 21 (lane 0's odd log macro enabled in every cycle) survives at both
-  grades. It differs only in an APB log read answered during the self-test,
-  whose data the interface leaves undefined; `make mutant-proof` proves the
-  rest equal. Its trace is in run 23.
-- Design review row P1 stays open for changes other than release 2.2's:
-  the spare kit is RVT with no XNOR and no tie-high cell, and a change that
-  needs gates for each bank index from kits tens of um apart may not meet
-  769 ps (run 23).
+  grades, as in releases 2.1 and 2.2, and differs only in an APB log read
+  answered during the self-test. `make mutant-proof`, written for release
+  2.x's mutants, was not run on release 3.0. Sign-off mutant 1 survived run
+  26 and is caught by the testbench of commit `7a47418`, which the sign-off
+  did not run.
+- Two new testbench checks were not seen to fail: a REFRESH write during a
+  core reset and the branch of the activate order check for an ACT1 after
+  the last visit.
 - The testbench's device-time check exempts, by name, the fields that some
-  directed cases program below the device on purpose (tb/README.rst); those
-  fields keep their cycle checks only. At 769 ps the row-fast scenario's
-  rate is compared with the interface's formula, not the reference model.
-- The bench's twelve runs take about 35 to 43 s together at a loaded
-  machine, around the sign-off's advice of 40 s.
+  directed cases program below the device on purpose, REFI_PB in the cases
+  at tRREFD 63 included (tb/README.rst).
+- The bench's twelve runs take 41 to 51 s together, above the sign-off's
+  advice of 40 s.
 - No metastability data exists in the kit, so the synchronizers' failure
-  rate at 627 ps of resolution time is not derived; their flops are SLVT
-  (row G5).
-- Release 2.1 still sends refreshes about 23 intervals late during a PAUSE
-  (row W3); release 2.2 fixes it. In both, the first lap of a run loses
-  throughput, and in release 2.2 so does the pass after each PAUSE (153.1 to
-  159.7 Gb/s in the reference model at the reset values, row E7).
-- The block keeps no spacing between two REFpbs, which can go in consecutive
-  cycles in both releases (row E4). The HBM3 standard's figure for it was
-  not read.
-- A single-read lap with tRFC above 16*REFI_PB can stop for good in the
-  reference model (row E11). The range is stated in interface section 4.2,
-  rests on model runs, and is not checked by the block. The RTL was not run
-  at those values.
-- Release 2.2's ID reads as release 2.1's, so the controller cannot tell the
-  two apart (row E6).
-- No single uninterrupted `make signoff` has passed all four configurations:
-  run 24's last step failed on the step list, now fixed, and was run by hand
-  on the same build. A clean run of the fixed commit was not made.
-- Release 2.2's frozen table names only V7, M8, V8 and M9: the change routes
-  whole nets again, so segments of five old nets moved on M1 and M5 to M7.
+  rate is not derived; their flops are SLVT (row G5).
 - Sign-off's power run gives each SRAM the typical view's power; static
   drop is judged with more macro current than the specification assumes.
   The SRAMs have typical views only.
 - The gate-level scan and reset simulations run without timing, and the
   reset check runs no traffic.
+- Many figures of the integration notes outside sections 6 to 8 and 10.2 are
+  still release 2.1's (run 23); the hand-off set of run 26 gives release
+  3.0's.
 
 ## Building and testing
 
@@ -446,9 +524,7 @@ equivalence check, the sign-off command's function checks at 1.3 GHz (lock,
 design, the twelve bench runs at 769 ps, coverage, mutants, placement, and
 the goals: the seven throughputs scaled to 1.3 GHz and the die area of the
 placed outline), the same at 1.125 GHz without coverage and mutants, which
-`make signoff` judges at that grade, release 2.2's patched copy with the
-sign-off's lock, design and bench checks at 769 ps and its PAUSE case on
-release 2.1's RTL (`make eco-pause-2-1`), the early sign-off of the placed
+`make signoff` judges at that grade, the early sign-off of the placed
 design in every mode and corner at both grades, and the floorplan and scan
 target check. It ends with a line `ci: N passed, M failed`. It passed from
 a clean clone of commit `53b66d4` (release 2.2's records) with only PATH and
@@ -467,20 +543,12 @@ It builds the layout from RTL to GDS at 769 ps, runs the project's own checks
 (the clock report and the hand-off views at both grades), then the whole
 sign-off at 1.3 GHz (`signoff run signoff/runnel_mbist_1300.toml`) and at
 1.125 GHz on the same layout (`signoff run signoff/runnel_mbist.toml`, with
-the design description at 0.888 ns that `make design-1125` writes). It then
-builds release 2.2: the metal-only change on that layout and the patched
-RTL's synthesis (`make eco-gds eco-synth`), the PAUSE case on release 2.1's
-RTL, the own checks, clock report and views on the changed layout at both
-grades (`CHECK_VARIANT=pause`), the layer-by-layer GDS comparison (`make
-eco-layers`), the abstract compared byte for byte with release 2.1's, and
-the whole sign-off at 1.3 GHz (`signoff/runnel_mbist_pause_1300.toml`) and
-1.125 GHz (`signoff/runnel_mbist_pause.toml`). It ends with a line
-`signoff: N passed, M failed`. Release 2.1's half took 1 h 23 min with
-`SIGNOFF_JOBS=14` (the sign-off's parallel checks; default 8) in run 23, and
-in run 24 both halves took 2 h 59 min up to the last step, which failed on a
-fault of the step list that is now fixed, and that step took 35 min when
-run by hand. `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
-`runs/signoff.csv`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
+the design description at 0.888 ns that `make design-1125` writes). It ends
+with a line `signoff: N passed, M failed`. In run 26 it took 1 h 58 min with
+`SIGNOFF_JOBS=10` (the sign-off's parallel checks; default 8).
+`SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
+`runs/signoff.csv`. Releases 2.1 and 2.2 are rebuilt and signed off by
+`make signoff` on a checkout of commit `3326941`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
 checkout of commit `09a29ef`, beside the locked limits of release 1.1: a
 clean run of it with an empty HOME passed without a break in 2 h 22 min, own
 checks 17 of 17, SIGNOFF PASS for release 1.0 (29 checks, the lock and the
@@ -510,6 +578,11 @@ clock-report-test`, `make gatesim-test`, `make views-check-test`,
 window margin it cannot reach), `make mutant-proof-test`,
 `tests/layout_scripts_test.sh` and `tests/check_targets_test.tcl`.
 
+`make revision-change` moves one REVISION bit (`REVISION_BIT`, 0 by
+default) to the other tie cell of its pair on a copy of the routed database,
+routes its net again, streams the GDS and compares it with the release's
+layer by layer (`scripts/gds_layer_compare.py`).
+
 `make views` writes the hand-off set of the 1.3 GHz grade into `build/views/`
 as `runnel_mbist_1300_*`, and `make views CHECK_GRADE=1125` that of the
 1.125 GHz grade into `build/grade_1125/views/` as `runnel_mbist_1125_*`: GDS,
@@ -523,22 +596,20 @@ and FF to be faster than SS. `make abstract-compare REFERENCE_VIEWS=FOLDER`
 compares the abstract and pin order with an earlier release's. The
 integration notes describe the set.
 
-`make mutant-proof` gives the formal verdicts of mutant survivors 8, 21 and
-30 (`scripts/mutant_proof.sh`, with Yosys and ABC, about 10 minutes).
+`make mutant-proof` gives the formal verdicts of release 2.x's mutant
+survivors 8, 21 and 30 (`scripts/mutant_proof.sh`, with Yosys and ABC, about
+10 minutes); it was not run on release 3.0.
 `scripts/path_classes.tcl` sorts a layout's failing paths into classes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
 `make equivalence`, `make cts`, `make route`, `make eco`, `make final`,
-`make gds`, `make picture`, `make pin-order` and `make design-1125`, and for
-release 2.2 `make eco-rtl`, `make eco-synth`, `make eco-gds`,
-`make eco-equivalence`, `make eco-pause-2-1` and `make eco-layers`. Each
+`make gds`, `make picture`, `make pin-order`, `make design-1125` and
+`make revision-change`. Each
 stage restarts from the saved database of the one before and is redone when
 the content of its inputs changes. Build output goes to `build/`.
 
 The project needs the installed sign-off command `signoff` (configured in
-`signoff/runnel_mbist_1300.toml` and `signoff/runnel_mbist.toml`, and for
-release 2.2 in `signoff/runnel_mbist_pause_1300.toml` and
-`signoff/runnel_mbist_pause.toml`),
+`signoff/runnel_mbist_1300.toml` and `signoff/runnel_mbist.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
 KLayout's Python module (the picture), Verilator, Yosys with ABC, and
 Python 3. The tools that run synthesis, place and route, simulation and the
@@ -554,8 +625,7 @@ equivalence check, with their versions and settings, are described in
 | `model/` | reference model (Python) and its tests |
 | `tests/` | scenarios written by the model's generator, layout cases, mutant cases, tests of the own scripts |
 | `constraints/` | `func_1300.sdc` and `func_1125.sdc` (each grade, reading `func_common.sdc`) and `shift.sdc` |
-| `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree, ECO, spare-cell change and view scripts |
-| `eco/` | release 2.2's patches of the RTL and the testbench, applied to a copy |
+| `flow/` | flow settings, floorplan, pins, write lanes, power grid, scan, spare and revision cells, clock tree, ECO, revision change and view scripts |
 | `mk/` | make rules of the own checks and the hand-off views |
 | `tools/` | tool-specific settings and scripts |
 | `scripts/` | own check scripts, the CI and sign-off steps, the mutant proofs |
