@@ -93,7 +93,7 @@ of run 26 unless it names another source, against release 2.2 (run 24).
 | Cells at synthesis, after routing | about 48,000 | 50,689, 59,099 | the same netlist | 50,817, 59,041 | sign-off |
 | Standard cell area, utilization placed and routed | 53% start | 9,942 um2; 54.8%, 56.7% | the same layout | 9,906 um2; 54.7%, 56.6% | sign-off, make targets |
 | SLVT share | at most 35% | 7.9% | the same layout | 7.7% (run 23) | make layout-figures |
-| DRC, LVS | no violation | 0 in 56 windows (seed 1), seeds 2 and 3 likewise; LVS clean | the same GDS | 0; clean | sign-off |
+| DRC, LVS | no violation | 0 in 56 of 276 windows, and in the draws of seeds 2 and 3; LVS clean | the same GDS | 0; clean | sign-off |
 | Scan chains, reset check | 8 chains of at most 2,400; no unknown control output | pass, 6,021 shift cycles; pass | the same netlist | pass; pass | make scan-shift, make reset-x |
 | Abstract and pin order | equal to release 2.2's | equal byte for byte | the same files | equal to 2.1's | make abstract-compare |
 | Revision bit change | metal layers only | M1, V1, M2, V2, M3 (5 of 37 GDS layers) | the same GDS | none (no register) | make revision-change |
