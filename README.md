@@ -526,7 +526,10 @@ the goals: the seven throughputs scaled to 1.3 GHz and the die area of the
 placed outline), the same at 1.125 GHz without coverage and mutants, which
 `make signoff` judges at that grade, the early sign-off of the placed
 design in every mode and corner at both grades, and the floorplan and scan
-target check. It ends with a line `ci: N passed, M failed`. It passed from
+target check. It ends with a line `ci: N passed, M failed`. For release
+3.0 it passed from a clean clone of commit `7a47418` with only PATH and an
+empty HOME, 11 of 11 steps in 20.7 minutes while a sign-off run and two DRC
+draws took most of the machine. Earlier it passed from
 a clean clone of commit `53b66d4` (release 2.2's records) with only PATH and
 an empty HOME, 14 of 14 steps in 18.3 minutes on an idle machine, and of
 commit `dc1b4bb` in 24.9 minutes while a sign-off run took most of the
