@@ -529,7 +529,8 @@ design in every mode and corner at both grades, and the floorplan and scan
 target check. It ends with a line `ci: N passed, M failed`. For release
 3.0 it passed from a clean clone of commit `7a47418` with only PATH and an
 empty HOME, 11 of 11 steps in 20.7 minutes while a sign-off run and two DRC
-draws took most of the machine. Earlier it passed from
+draws took most of the machine, and `.ci/run` passed from a clean clone of
+commit `6141ff9` with an empty HOME, 11 of 11 steps in 18.5 minutes. Earlier it passed from
 a clean clone of commit `53b66d4` (release 2.2's records) with only PATH and
 an empty HOME, 14 of 14 steps in 18.3 minutes on an idle machine, and of
 commit `dc1b4bb` in 24.9 minutes while a sign-off run took most of the
