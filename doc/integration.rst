@@ -672,9 +672,10 @@ presetn     pclk logic of the APB bridge                  40 ns (4 pclk periods)
 The reset pins are timed against no clock. Inside the block their paths are
 bounded by one core period (769 ps or 888 ps) in the functional mode and one
 shift period (5 ns) in shift, clock latency aside, with no removal check,
-because every release is taken again by a synchronizer. rst_core_n also gates
-fuse_valid, which falls with it, and the Liberty models hold that as an arc
-from rst_core_n to fuse_valid.
+because every release is taken again by a synchronizer. fuse_valid and
+fuse_data are flop outputs, so the Liberty models have no arc from rst_core_n
+to them. fuse_valid can stay 1 for two clk_core edges after rst_core_n falls,
+and a record taken at either edge is marked sent (interface, section 11.2).
 
 After rst_core_n rises, the block is busy while it drains its receive FIFOs
 for 255 cycles and rebuilds its used-spare counts from the repair maps

@@ -96,7 +96,9 @@ the next rising edge. rdL_valid marks each cycle that carries a read word.
 
 APB inputs and outputs have 4.5 ns of external delay against pclk, and the
 repair stream ports 445 ps against clk_core at both grades. Both count from
-the mean clock arrival at the registers.
+the mean clock arrival at the registers. fuse_valid and fuse_data come straight
+from flops on clk_core and change only after rising edges of clk_core, also
+when rst_core_n is asserted (section 11.2).
 
 The integration must meet these assumptions:
 
@@ -956,12 +958,14 @@ give. Repairs accumulate across runs until software clears the maps.
 
 The streamer sends every valid, committed entry whose sent bit is clear, from
 both maps, as repair records on fuse_valid, fuse_data and fuse_ready. It sends
-only while FUSE_ENABLE is 1. A record is taken in a cycle in which fuse_valid and
-fuse_ready are both 1. The streamer sets the sent bit of the entry in the next
-cycle, ahead of every other user of the map, so a core reset asserted after the
-handshake cannot lose it.
+only while FUSE_ENABLE is 1. A record is taken at every rising edge of clk_core
+at which fuse_valid and fuse_ready are both 1, including the two edges after
+rst_core_n is asserted (section 11.2). The streamer writes the sent bit of the
+entry at the next edge, ahead of every other user of the map and before a core
+reset reaches the maps, so a taken record is never offered again.
 Once fuse_valid is 1 it stays 1, with fuse_data stable, until the record is
-taken, even when FUSE_ENABLE is cleared meanwhile. The order of the records is
+taken or a core reset withdraws it, even when FUSE_ENABLE is cleared
+meanwhile. The order of the records is
 free. Every committed entry is sent exactly once, across resets too, because
 the sent bit is kept in the map. fuse_data is meaningful only while fuse_valid
 is 1.
@@ -1012,7 +1016,7 @@ Address                             Name                         Access  Reset
 0x0008                              FUSE_ENABLE                  RW      0
 0x000C                              STATUS                       RO      0
 0x0010                              SELFTEST_RESULT              RO      0
-0x0014                              REVISION                     RO      0x00000300
+0x0014                              REVISION                     RO      0x00000301
 0x0020                              RUN_CONFIG                   RW, RS  0x3
 0x0024                              ADDR_LO                      RW, RS  0
 0x0028                              ADDR_HI                      RW, RS  0x0FFFFFFF
@@ -1077,7 +1081,7 @@ STATUS              [19]      rebuild, the used-spare counts are being rebuilt
 STATUS              [20]      bad_refresh, the run was refused for its refresh
                               settings (section 4.2.1)
 REVISION            [15:8]    major revision, 3
-REVISION            [7:0]     minor revision, 0
+REVISION            [7:0]     minor revision, 1
 SELFTEST_RESULT     [6:0]     failing macros, by macro number (section 8.1)
 RUN_CONFIG          [1:0]     lane 1 enable, lane 0 enable
 ADDR_LO, ADDR_HI    [27:0]    address box bounds (section 5.2)
@@ -1104,7 +1108,7 @@ The reset values of TIMING0, TIMING1 and REFRESH are cycles at 1.125 GHz. At
 (Runnel-MBIST specification, section 10.6). The reset value of tRREFD keeps
 no spacing, and software writes the stack's value at either grade.
 
-REVISION gives the revision of the layout, 3.0 for this release. It has no
+REVISION gives the revision of the layout, 3.1 for this release. It has no
 flops and no reset value of its own: each bit is a constant wired to one of
 two cells of the kit, a tie-high and a tie-low placed side by side, so that a
 later change in the metal layers alone can change it (Runnel-MBIST
@@ -1221,8 +1225,14 @@ effect than each has alone.
 11.2 Core reset alone
 ---------------------
 
-When rst_core_n is asserted, fuse_valid falls at once. Every other core output
-reaches its reset value within 4 clk_core cycles (commands NOP, wrL_data 0).
+When rst_core_n is asserted, let E1 be the first rising edge of clk_core after
+it falls, or the second where the assertion falls within the setup time of the
+reset synchronizer. fuse_valid can stay 1 at E1 and at the next edge E2, and
+falls just after E2 at the latest. A record taken at E1 or E2 is
+marked sent as at any other edge (section 7.7), and a record not taken by E2
+stays unsent and is offered again after the reset. The core logic enters reset
+at the edge after E2. Every other core output reaches its reset value within 4
+clk_core cycles (commands NOP, wrL_data 0).
 Commands sent before that keep every timing rule, but an activate can be cut
 short (section 4.2). The run, the self-test and any walk stop. All registers,
 counters and status bits take their reset values, so FUSE_ENABLE is 0 and the
@@ -1261,7 +1271,8 @@ is then served.
 
 No port accepts a transfer while the logic behind it is in reset. The APB port
 answers with PSLVERR while the core is in reset and holds apb_pready at 0 while
-its own logic is. fuse_valid is 0 while the core is in reset. rdL_valid is
+its own logic is. fuse_valid is 0 while the core logic is in reset, from the
+second clk_core edge after rst_core_n falls (section 11.2). rdL_valid is
 ignored while the rclk logic of the lane is in reset, and words are dropped
 during a drain.
 
@@ -1301,7 +1312,8 @@ word with no tag, or outside a run              dropped, UNTAGGED_L counts
 TSV pin flagged in lane L                       lane L discards its new repairs, sets discarded_L and tsvL
 fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits before its
                                                 march.
-core reset                                      section 11.2. No record is lost or sent twice.
+core reset                                      section 11.2. No record is lost or sent twice. A record taken at
+                                                one of the two edges after the assertion is marked sent.
 APB reset                                       section 11.3
 both resets                                     each as alone
 refresh outstanding while every owed pair has    waits until an owed pair is eligible (section 4.2). An

@@ -121,11 +121,10 @@ depth 6 leaves two cycles for jitter and phase drift (1.78 ns at 1.125 GHz,
 holds at both grades (section 10.4). A Johnson pointer of D/2 bits changes one
 bit per step only for an even depth, so 5 and 7 are not allowed.
 
-RX_FIFO_DEPTH is 8, the allowed value that covers the crossing and whose
-synthesized total comes nearest the planned 48,000 cells. The first synthesis
-gave 43,740 cells at depth 6. With the sequencer as built, the total is about
-48,100 cells at depth 8 and about 47,200 at depth 6, because each entry costs
-about 220 cells per lane. Depth 8 also has the most margin on the crossing.
+RX_FIFO_DEPTH is 6, the planned depth. Its two cycles of margin are far more
+than the jitter and phase drift between rclkL and clk_core, which come from one
+PLL. Depth 8 would add two entries per lane, about 900 cells with 576 scan
+flops, and give no function that depth 6 lacks.
 
 2.4 Tag queue depth
 -------------------
@@ -337,7 +336,7 @@ lockup latch.
 The crossings are the ones below and no others.
 
 - rclkL to clk_core goes through the receive FIFO. The write pointer is in
-  Johnson code (4 bits at depth 8) and passes a two-flop synchronizer, and the
+  Johnson code (3 bits at depth 6) and passes a two-flop synchronizer, and the
   data words are read only once the synchronized pointer shows them.
 - pclk and clk_core meet in the request and acknowledge toggles of the APB
   bridge, each behind a two-flop synchronizer, with the address and data held
@@ -364,16 +363,17 @@ that drive every synchronous reset of the domain. Assertion therefore reaches
 the logic on a clock edge, timed like any other path, and a macro write in
 flight completes cleanly. The synchronizer flops are the only flops with an
 asynchronous reset. All other flops reset synchronously, so every one of them
-can become an SDFH scan flop. The asynchronous output of the clk_core
-synchronizer has one use only. It gates fuse_valid, so that fuse_valid falls
-with rst_core_n and not a few edges later, and the streamer takes the record
-handshake through the same gate, so that a record refused by the reset is not
-marked as sent. Each reset pin also has a reset_domain in the other APB domain
-(rst_core_n in pclk, presetn in clk_core), which tells that half of the APB
-handshake that the other half is in reset. With test_mode at 1 the outputs of
-every reset_domain follow the reset pin, except the copy of the asynchronous
-output that the streamer's handshake reads, so that the raw reset never reaches
-a flop other than the synchronizer's.
+can become an SDFH scan flop. The clk_core reset_domain also gives the output
+of its first pipeline flop, one edge ahead of the reset, to the streamer, which
+withdraws fuse_valid on that edge. fuse_valid is a flop output, so the fuse
+controller and the streamer judge the same value at every edge whatever the
+controller's input delay, and a record taken at either of the two edges before
+the logic enters reset gets its sent bit written on the following edge, ahead
+of the reset (interface, section 11.2). Each reset pin also has a reset_domain
+in the other APB domain (rst_core_n in pclk, presetn in clk_core), which tells
+that half of the APB handshake that the other half is in reset. With test_mode
+at 1 the reset outputs of every reset_domain follow the reset pin, so that the
+raw reset reaches no flop's data input in functional mode.
 
 5.2 Minimum lengths
 -------------------
@@ -404,7 +404,8 @@ runs during a reset.
 
 A core reset alone resets the sequencer, the lanes, the registers, the streamer
 and the clk_core half of the APB handshake, and leaves the macro contents in
-place. fuse_valid falls at once. FUSE_ENABLE resets to 0, so random map contents
+place. fuse_valid falls on the second clk_core edge after the assertion.
+FUSE_ENABLE resets to 0, so random map contents
 at power-up are never streamed before software has cleared the maps.
 
 The pclk side sees the core reset through a reset_domain of its own. While that
@@ -1123,14 +1124,14 @@ unknown constant phase. The fill argument of section 2.3 counts in cycles of
 that common period and does not depend on its length. An entry is read at most
 4 cycles after its write, provided the write pointer reaches the first
 synchronizer flop within one period, which the crossing bound of section 4.3
-holds at 769 ps as at 888 ps. The depth stays at 8 entries. The margin that it
-leaves for jitter and phase drift is given below.
+holds at 769 ps as at 888 ps. The margin that each allowed depth leaves for
+jitter and phase drift is given below. The block is built with depth 6.
 
 ============== ==================== ============ ============
 Depth          Cycles of margin     At 769 ps    At 888 ps
 ============== ==================== ============ ============
-6              2                    1.54 ns      1.78 ns
-8 (built)      4                    3.08 ns      3.55 ns
+6 (built)      2                    1.54 ns      1.78 ns
+8              4                    3.08 ns      3.55 ns
 ============== ==================== ============ ============
 
 The first synchronizer flop has the rest of a period to resolve before the
