@@ -47,8 +47,7 @@ module apb_bridge (
     .clk         (pclk),
     .rst_n_in    (presetn),
     .test_mode   (test_mode),
-    .rst_n_async (),
-    .rst_n_sync  (),
+    .reset_early (),
     .reset       (pclk_reset)
   );
 
@@ -56,8 +55,7 @@ module apb_bridge (
     .clk         (pclk),
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
-    .rst_n_async (),
-    .rst_n_sync  (),
+    .reset_early (),
     .reset       (core_in_reset)
   );
 
@@ -134,8 +132,7 @@ module apb_bridge (
     .clk         (clk_core),
     .rst_n_in    (presetn),
     .test_mode   (test_mode),
-    .rst_n_async (),
-    .rst_n_sync  (),
+    .reset_early (),
     .reset       (pclk_in_reset)
   );
 

@@ -6,8 +6,7 @@
 module fuse_streamer (
   input  logic        clk,
   input  logic        reset,
-  input  logic        rst_n_async,
-  input  logic        rst_n_sync,
+  input  logic        reset_early,
   input  logic        enable,
 
   // pause requests from the map owners
@@ -91,10 +90,9 @@ module fuse_streamer (
   assign lane_entry = position[8] ? lane1_entry : lane0_entry;
   assign sendable   = lane_entry[30] & lane_entry[29] & ~lane_entry[28];
 
-  // The handshake is gated by the reset synchronizer's output, as fuse_valid
-  // is, so a record refused by the asserted reset is not marked as sent. The
-  // raw reset input reaches only the output gate.
-  assign offer_taken = valid_hold & rst_n_sync & fuse_ready;
+  // fuse_valid is the register itself, so the controller and the streamer
+  // judge the same value at every edge, whatever the controller's input delay.
+  assign offer_taken = valid_hold & fuse_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -160,6 +158,12 @@ module fuse_streamer (
           state <= IDLE;
         end
       endcase
+
+      // The offer is withdrawn one edge before the reset reaches the maps,
+      // so a record taken at the last edge still has its sent bit written.
+      if (reset_early) begin
+        valid_hold <= 1'b0;
+      end
     end
   end
 
@@ -186,8 +190,7 @@ module fuse_streamer (
   assign map_index = position[7:0];
   assign map_row   = row_hold;
 
-  // fuse_valid falls with the raw reset, without waiting for a clock edge.
-  assign fuse_valid = valid_hold & rst_n_async;
+  assign fuse_valid = valid_hold;
   assign fuse_data  = {1'b1, 6'b0, position[8], position[7:0], row_hold};
 
 endmodule

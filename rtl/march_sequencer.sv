@@ -1142,7 +1142,9 @@ module march_sequencer (
   // candidate and takes the refresh sent in its cycle, so an ACT1 waits one
   // cycle longer than the recent mark. The same check holds the candidate's
   // bank index from the next cycle until its ACT1 or a stop, so that no
-  // REFpb to another pair of the bank index restarts the mark.
+  // REFpb to another pair of the bank index restarts the mark. The hold is
+  // not set in the candidate's first cycle, whose lookahead_ok still counts
+  // the queue without the visit opened just before.
   logic [5:0] candidate_pair;
   logic       candidate_barred;
 
@@ -1161,7 +1163,7 @@ module march_sequencer (
     for (int b = 0; b < BANKS; b++) begin
       if (reset | ~running_program | row_act | stop_cycle) begin
         held_bank[b] <= 1'b0;
-      end else if (candidate_barred & segment_valid & ~opened_pending & segment_bank_select[b] &
+      end else if (candidate_barred & segment_valid & ~candidate_new & ~opened_pending & segment_bank_select[b] &
                    ~queue_full & lookahead_ok & ~|(segment_bank_select & bank_open) &
                    (|(segment_bank_select & act_expired)) & act_to_act_expired) begin
         held_bank[b] <= 1'b1;
@@ -1585,7 +1587,7 @@ module march_sequencer (
   assign status_done            = done;
   assign status_bad_instruction = bad_seen;
   assign status_aborted         = aborted;
-  assign status_rebuild         = rebuild;
+  assign status_rebuild         = rebuild & ~lanes_idle;
   assign status_bad_refresh     = bad_refresh;
 
 endmodule

@@ -5,7 +5,7 @@
 
 module read_lane #(
   parameter int LANE          = 0,
-  parameter int RX_FIFO_DEPTH = 8
+  parameter int RX_FIFO_DEPTH = 6
 ) (
   // clocks, resets and test
   input  logic         clk_core,
@@ -82,8 +82,7 @@ module read_lane #(
     .clk         (rclk),
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
-    .rst_n_async (),
-    .rst_n_sync  (),
+    .reset_early (),
     .reset       (rclk_reset)
   );
 

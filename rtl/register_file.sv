@@ -103,7 +103,7 @@ module register_file (
   localparam logic [15:0] ADDRESS_PROG_START      = 16'h0048;
 
   localparam logic [31:0] ID_VALUE       = 32'h524D4231;
-  localparam logic [15:0] REVISION_VALUE = 16'h0300;
+  localparam logic [15:0] REVISION_VALUE = 16'h0301;
 
   // --------------------------------------------------------------------------
   // Revision cells

@@ -7,8 +7,7 @@ module reset_domain (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_async,
-  output logic rst_n_sync,
+  output logic reset_early,
   output logic reset
 );
 
@@ -46,10 +45,10 @@ module reset_domain (
   // Outputs, bypassed in test mode
   // --------------------------------------------------------------------------
 
-  // rst_n_sync has no bypass, so logic that reads it never sees the raw reset
-  // through the test mux.
-  assign rst_n_async = test_mode ? rst_n_in : sync_second;
-  assign rst_n_sync  = sync_second;
+  // reset_early leads reset by one edge, for logic that must finish a
+  // handshake before the reset reaches the rest of the domain. It has no
+  // bypass, so in test mode it is an ordinary scan flop.
+  assign reset_early = pipe_first;
   assign reset       = test_mode ? ~rst_n_in : pipe_second;
 
 endmodule

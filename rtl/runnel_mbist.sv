@@ -4,7 +4,7 @@
 // ============================================================================
 
 module runnel_mbist #(
-  parameter int RX_FIFO_DEPTH = 8
+  parameter int RX_FIFO_DEPTH = 6
 ) (
   // core clock and reset
   input  logic         clk_core,
@@ -57,16 +57,14 @@ module runnel_mbist #(
   // Core reset
   // ==========================================================================
 
-  logic core_rst_n_async;
-  logic core_rst_n_sync;
+  logic core_reset_early;
   logic core_reset;
 
   reset_domain u_core_reset (
     .clk         (clk_core),
     .rst_n_in    (rst_core_n),
     .test_mode   (test_mode),
-    .rst_n_async (core_rst_n_async),
-    .rst_n_sync  (core_rst_n_sync),
+    .reset_early (core_reset_early),
     .reset       (core_reset)
   );
 
@@ -584,8 +582,7 @@ module runnel_mbist #(
   fuse_streamer u_fuse (
     .clk            (clk_core),
     .reset          (core_reset),
-    .rst_n_async    (core_rst_n_async),
-    .rst_n_sync     (core_rst_n_sync),
+    .reset_early    (core_reset_early),
     .enable         (fuse_enable),
     .selftest_pause (selftest_fuse_pause),
     .lane0_pause    (fuse_lane0_pause),
