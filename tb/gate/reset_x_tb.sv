@@ -14,6 +14,7 @@ module reset_x_tb;
   localparam int CORE_OUTPUT_EDGES = 4;
   localparam int APB_OUTPUT_EDGES  = 4;
   localparam int WCLK_EDGES        = 2;
+  localparam int VALID_EDGES       = 2;
   localparam int AFTER_RELEASE     = 4;
   localparam int RECHECK           = 8;
   localparam int RUN_AFTER         = 1200;
@@ -226,13 +227,19 @@ module reset_x_tb;
     rst_core_n = 1'b0;
     presetn    = 1'b0;
 
-    // fuse_valid falls with rst_core_n, while the rest is still unknown
+    #1;
+    $display("%0t ps, start: unknown bits fuse_valid %0d, wr_cmd %0d, wclk %0d, apb_pready and apb_pslverr %0d",
+             $time, $countbits(fuse_valid, 1'bx, 1'bz), $countbits(core_control, 1'bx, 1'bz),
+             $countbits(forwarded, 1'bx, 1'bz), $countbits(apb_control, 1'bx, 1'bz));
+  end
+
+  // fuse_valid is withdrawn on the second clk_core edge of the reset, one
+  // edge ahead of the rest of the core logic
+  initial begin
+    repeat (VALID_EDGES) @(posedge clk_core);
     #1;
     valid_armed = 1'b1;
     check_valid();
-    $display("%0t ps, start: unknown bits wr_cmd %0d, wclk %0d, apb_pready and apb_pslverr %0d",
-             $time, $countbits(core_control, 1'bx, 1'bz), $countbits(forwarded, 1'bx, 1'bz),
-             $countbits(apb_control, 1'bx, 1'bz));
   end
 
   initial begin
