@@ -166,10 +166,19 @@ module runnel_mbist_tb;
     end
   end
 
+  // a stretch lengthens the next pclk phase once, to set its phase
+  real pclk_stretch_ns = 0.0;
+
   initial begin
+    real stretch;
     pclk = 1'b0;
     #2.3;
-    forever #(PCLK_HALF_NS) pclk = ~pclk;
+    forever begin
+      stretch         = pclk_stretch_ns;
+      pclk_stretch_ns = 0.0;
+      #(PCLK_HALF_NS + stretch);
+      pclk = ~pclk;
+    end
   end
 
   // ==========================================================================
@@ -216,7 +225,53 @@ module runnel_mbist_tb;
       default: fuse_ready <= 1'($urandom_range(0, 1));
     endcase
 
+  // Fuse controller of the die. Its register takes fuse_valid, fuse_data
+  // and its own fuse_ready through 300 ps of wiring, inside the 445 ps
+  // that the repair stream allows, so it judges each handshake on the pin
+  // values of 300 ps before the edge. Its records feed the scoreboard.
+  localparam real FUSE_WIRE_NS   = 0.3;
+  localparam real FUSE_BUDGET_NS = 0.445;
+
+  logic        controller_valid = 1'b0;
+  logic        controller_ready = 1'b0;
+  logic [31:0] controller_data;
+  real         core_edge_ns = -1.0;
+  int          core_edges_in_reset;
+
+  // Only an offered record needs the late sample. fuse_valid settles
+  // after the rising edge, and a change later in the cycle fails below.
+  always @(negedge clk_core) begin
+    controller_valid = 1'b0;
+    if (fuse_valid === 1'b1) begin
+      #(half_ns - FUSE_WIRE_NS);
+      controller_valid = fuse_valid;
+      controller_ready = fuse_ready;
+      controller_data  = fuse_data;
+    end
+  end
+
   always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+    if (rst_core_n === 1'b0)
+      core_edges_in_reset++;
+    else
+      core_edges_in_reset = 0;
+
+    if (core_reset_seen) begin
+      if (controller_valid === 1'b1 && controller_ready === 1'b1 && !(fuse_valid === 1'b1 && fuse_ready === 1'b1))
+        fail($sformatf("fuse controller took record %h, which the block did not give at its clk_core edge (rst_core_n %b)",
+                       controller_data, rst_core_n));
+      if (!(controller_valid === 1'b1 && controller_ready === 1'b1) && fuse_valid === 1'b1 && fuse_ready === 1'b1)
+        fail($sformatf("block gave record %h at a clk_core edge, which the fuse controller did not take (rst_core_n %b)",
+                       fuse_data, rst_core_n));
+      if (controller_valid === 1'b1 && controller_ready === 1'b1) begin
+        fuse_received.push_back(controller_data);
+        fuse_log.push_back(controller_data);
+      end
+      if (core_edges_in_reset > 2 && fuse_valid !== 1'b0)
+        fail($sformatf("fuse_valid is %b after the second clk_core edge of a core reset", fuse_valid));
+    end
+
     if (core_reset_seen && rst_core_n === 1'b1) begin
       if ($isunknown(fuse_valid))
         fail("fuse_valid unknown after reset");
@@ -224,31 +279,38 @@ module runnel_mbist_tb;
         fail($sformatf("fuse_valid fell or fuse_data changed before fuse_ready (held %h)", fuse_pending_data));
       if (fuse_valid === 1'b1 && !fuse_enable_written)
         fail("fuse_valid raised with FUSE_ENABLE not set since reset");
-      if (fuse_valid === 1'b1 && fuse_ready === 1'b1) begin
-        fuse_received.push_back(fuse_data);
-        fuse_log.push_back(fuse_data);
-      end
       fuse_pending      = (fuse_valid === 1'b1 && fuse_ready !== 1'b1);
       fuse_pending_data = fuse_data;
     end else
       fuse_pending = 0;
   end
 
-  // fuse_valid is gated by the asynchronously asserted core reset
   always @(negedge rst_core_n) begin
     fuse_enable_written = 0;
     fuse_pending        = 0;
     setting_shadow.delete();
-    #0.02;
-    if (core_reset_seen && rst_core_n === 1'b0 && fuse_valid !== 1'b0)
-      fail("fuse_valid not 0 20 ps after rst_core_n fell");
   end
 
-  // a picosecond after each change, clear of the same-time reset edge
+  // The repair stream comes from clk_core registers, so its pins change
+  // only just after a rising edge, in time for the receiver's budget. A
+  // change seen one period after the last recorded edge belongs to an edge
+  // of the same time step.
+  always @(fuse_valid or fuse_data) begin
+    real since_edge;
+    since_edge = $realtime - core_edge_ns;
+    if (core_reset_seen && core_edge_ns >= 0.0 && since_edge > period_ns - FUSE_BUDGET_NS &&
+        since_edge < period_ns - 0.001)
+      fail($sformatf("fuse_valid %b or fuse_data changed %0.3f ns after a rising edge of clk_core (rst_core_n %b)",
+                     fuse_valid, since_edge, rst_core_n));
+  end
+
+  // From just after the second clk_core edge of a core reset until the
+  // reset ends, fuse_valid is 0. A picosecond after each change keeps the
+  // check clear of a change at the same time as that edge.
   always @(fuse_valid) begin
     #0.001;
-    if (core_reset_seen && rst_core_n === 1'b0 && fuse_valid !== 1'b0)
-      fail("fuse_valid not 0 while rst_core_n is low");
+    if (core_reset_seen && rst_core_n === 1'b0 && core_edges_in_reset >= 2 && fuse_valid !== 1'b0)
+      fail($sformatf("fuse_valid is %b after the second clk_core edge of a core reset", fuse_valid));
   end
 
   // ==========================================================================
@@ -304,12 +366,23 @@ module runnel_mbist_tb;
                      apb_response_slverr, apb_response_completed, apb_request_immediate);
       check_transfer(apb_request_write, apb_request_address, apb_response_rdata, apb_response_completed,
                      edges_before, start_ns);
+      if (!apb_request_write && apb_request_address == REG_STATUS && apb_response_completed && !apb_response_slverr)
+        check_status_busy(apb_response_rdata);
       if (apb_request_checked)
         check_response();
       remember_write();
       apb_pending = 0;
     end
   end
+
+  // selftest, run, drain and rebuild each keep the block busy
+  localparam logic [31:0] STATUS_BUSY_BITS = (1 << ST_SELFTEST) | (1 << ST_RUN) | (1 << ST_DRAIN) |
+                                             (1 << ST_REBUILD);
+
+  task automatic check_status_busy(logic [31:0] status);
+    if (status[ST_BUSY] === 1'b0 && (status & STATUS_BUSY_BITS) != '0)
+      fail($sformatf("STATUS %h has %h set with busy 0", status, status & STATUS_BUSY_BITS));
+  endtask
 
   task automatic check_response();
     string kind;
@@ -1933,6 +2006,57 @@ module runnel_mbist_tb;
     spacing_sweep(63, 3 * 63);
     test_pause_refresh();
     test_pause_rate();
+    lookahead_hold();
+  endtask
+
+  // A candidate still kept back by the activate lookahead holds nothing
+  // (interface section 4.2, design review row H12). With tRCD 9, tRAS 8 and
+  // tRRD 0 the lookahead is 21 accesses. The ACT1 to SID 0 bank 4 at c0+282
+  // hands over to SID 0 bank 5, whose pair is recent and which waits with
+  // about 30 accesses queued ahead of it until its ACT1 at c0+296, so the
+  // REFpb at c0+288 goes to pair 37 (SID 2 bank 5), not to pair 38. c0 is
+  // the cycle of the first PREA. The channel model judges every other REFpb
+  // of the run. Every timing field but REFI_PB is below the device's.
+  task automatic lookahead_hold();
+    refresh_event_t refreshes [$];
+    longint         first_prea;
+    bit             found;
+    note("REFpb while the candidate waits for the activate lookahead");
+    default_settings();
+    cfg.seed          = 32'h5EE9_0A12;
+    cfg.tsv_threshold = 1000;
+    cfg.timing0       = 32'h0A08_0409;
+    cfg.timing1       = 32'h0000_0804;
+    cfg.refresh       = refresh_value(2, 128, 8);
+    exempt_fields     = {FIELDS{1'b1}};
+    exempt_fields[FIELD_REFI] = 1'b0;
+    set_box(0, 3, 0, 11, 0, 1, 0, 14);
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_LFSR, 1, OP_W0));
+    put(1, instr_march(DIR_DOWN, COLUMN_FAST, BG_LFSR, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    write_settings();
+    run_checked(0);
+    check_refresh_run(8);
+    exempt_fields = '0;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      refreshes  = (lane == 0) ? u_phy0.refreshes : u_phy1.refreshes;
+      first_prea = (lane == 0) ? u_phy0.program_start_cycle : u_phy1.program_start_cycle;
+      found      = 0;
+      foreach (refreshes[i])
+        if (!found && refreshes[i].cycle >= first_prea + 288) begin
+          found = 1;
+          note($sformatf("lane %0d: REFpb at c0+%0d to SID %0d bank %0d", lane, refreshes[i].cycle - first_prea,
+                         refreshes[i].sid, refreshes[i].bank));
+          if (refreshes[i].cycle != first_prea + 288 || refreshes[i].sid != 2 || refreshes[i].bank != 5)
+            fail($sformatf("lane %0d: REFpb at c0+%0d to SID %0d bank %0d, expected at c0+288 to SID 2 bank 5",
+                           lane, refreshes[i].cycle - first_prea, refreshes[i].sid, refreshes[i].bank));
+        end
+      if (!found)
+        fail($sformatf("lane %0d: no REFpb from c0+288 on", lane));
+    end
   endtask
 
   // The workload's sweep at a REFpb spacing, where the channel model must
@@ -2212,6 +2336,89 @@ module runnel_mbist_tb;
     clear_faults();
     run_checked(1);
     test_reset_fields();
+    rebuild_status_sweep();
+  endtask
+
+  // STATUS is read from the sixth pclk cycle after a core reset of minimum
+  // length until busy falls, over maps with committed entries only. Each
+  // reset starts with pclk at the same phase against clk_core, so the reads
+  // sample the same core cycles every time, and the release moves one
+  // clk_core period later from one reset to the next. Over as many resets
+  // as the widest gap between two reads has core cycles, some read samples
+  // each core cycle around the end of the drain and the rebuild.
+  task automatic rebuild_status_sweep();
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+    real         last_ns;
+    real         widest_ns;
+    real         phase;
+    real         stretch;
+    real         base_ns;
+    real         reads_ns;
+    int          steps;
+    int          busy_reads;
+    int          first_busy_reads;
+    int          changes;
+
+    widest_ns = 0.0;
+    last_ns   = -1.0;
+    for (int i = 0; i < 6; i++) begin
+      apb_access(0, REG_STATUS, '0, data, slverr, completed);
+      if (last_ns >= 0.0 && $realtime - last_ns > widest_ns)
+        widest_ns = $realtime - last_ns;
+      last_ns = $realtime;
+    end
+    steps = int'($ceil(widest_ns / period_ns)) + 2;
+    note($sformatf("STATUS through the end of the rebuild, %0d core resets one period apart, reads %0.1f ns apart",
+                   steps, widest_ns));
+
+    first_busy_reads = -1;
+    changes          = 0;
+    for (int k = 0; k < steps; k++) begin
+      // pclk rises 0.4 periods after a clk_core edge at base_ns
+      @(negedge pclk);
+      #1.0;
+      phase = ($realtime + 14.0 - (0.5 + half_ns)) / period_ns;
+      phase = phase - $floor(phase);
+      stretch = (0.4 - phase) * period_ns;
+      if (stretch < 0.0)
+        stretch += period_ns;
+      pclk_stretch_ns = stretch;
+      @(posedge pclk);
+      @(posedge pclk);
+      base_ns = $realtime;
+
+      #(1.0 + k * period_ns);
+      core_reset(CORE_RESET_MIN_NS);
+      reads_ns = base_ns + 1.0 + (steps - 1) * period_ns + CORE_RESET_MIN_NS + 60.0;
+      #(reads_ns - $realtime);
+
+      busy_reads = 0;
+      forever begin
+        apb_access(0, REG_STATUS, '0, data, slverr, completed);
+        if (!completed || slverr) begin
+          fail($sformatf("STATUS read %0.1f ns after a core reset: completed %0d PSLVERR %0d", $realtime - base_ns,
+                         completed, slverr));
+          break;
+        end
+        if (data[ST_BUSY] === 1'b0)
+          break;
+        busy_reads++;
+        if (busy_reads > 100) begin
+          fail($sformatf("block still busy after %0d STATUS reads, STATUS %h", busy_reads, data));
+          break;
+        end
+      end
+      if (first_busy_reads >= 0 && busy_reads != first_busy_reads)
+        changes++;
+      if (first_busy_reads < 0)
+        first_busy_reads = busy_reads;
+    end
+    if (changes == 0)
+      fail("the end of the rebuild did not move past a STATUS read in the sweep");
+    check_map_banks(0, 0, 0, 7);
+    check_map_banks(1, 0, 0, 7);
   endtask
 
   // a refused start, so that bad_refresh is set before each reset
@@ -2688,6 +2895,96 @@ module runnel_mbist_tb;
     check_map_banks(1, 0, 12, 12);
     check_map_banks(1, 1, 3, 3);
     last_entry_disable();
+    reset_at_handshake(0);
+    reset_at_handshake(1);
+  endtask
+
+  // rst_core_n falls 100 ps before the clk_core edge at which the fuse
+  // controller takes an offered record, or with early = 1 one cycle before
+  // that, with fuse_ready first high at the second edge of the reset. Each
+  // case commits three repairs in map 0 and one in map 1 of its own SID.
+  task automatic reset_at_handshake(bit early);
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [31:0] entry;
+    int          sid;
+    int          taken_before;
+    int          repairs_before;
+    int          copies;
+
+    sid = early ? 1 : 2;
+    if (early)
+      note("core reset one cycle and 100 ps before the edge at which the fuse controller takes a record");
+    else
+      note("core reset 100 ps before the edge at which the fuse controller takes a record");
+    apb_write(REG_FUSE_ENABLE, 32'h0);
+    default_settings();
+    set_box(sid, sid, 0, 7, 2, 3, 0, 15);
+    cfg.seed = 32'h0F05_E000 + sid;
+    new_program();
+    put(0, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_W0));
+    put(1, instr_march(DIR_UP, COLUMN_FAST, BG_ROW_STRIPES, 1, OP_R0));
+    put(2, instr_end());
+    clear_faults();
+    u_phy0.add_row_fault(sid, 3, 2, bits_mask(21));
+    u_phy0.add_row_fault(sid, 5, 3, bits_mask(22));
+    u_phy0.add_row_fault(sid, 6, 2, bits_mask(23));
+    u_phy1.add_row_fault(sid, 4, 3, bits_mask(24));
+    fuse_ready_mode = 0;
+    write_settings();
+    run_checked(1);
+    process_fuse();
+    repairs_before = repairs_received;
+    taken_before   = fuse_log.size();
+
+    // the offer waits on fuse_ready, then the controller raises it
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_valid();
+    record = fuse_data;
+    if (early) begin
+      #(period_ns - 0.1);
+      fork
+        core_reset(CORE_RESET_MIN_NS);
+        fuse_ready_mode = 3;
+      join
+    end else begin
+      fuse_ready_mode = 1;
+      #(period_ns - 0.1);
+      core_reset(CORE_RESET_MIN_NS);
+    end
+    fuse_ready_mode = 0;
+    wait_idle(status);
+    process_fuse();
+
+    copies = 0;
+    for (int i = taken_before; i < fuse_log.size(); i++)
+      if (fuse_log[i] === record)
+        copies++;
+    note($sformatf("record %h taken %0d times at the reset", record, copies));
+    if (!early && copies != 1)
+      fail($sformatf("record %h offered as the core reset fell taken %0d times, expected once", record, copies));
+    apb_read(map_reg(int'(record[24]), int'(record[23:16])), entry);
+    if (entry[28] !== 1'(copies > 0))
+      fail($sformatf("MAP_%0d[%0d] reads %h after the core reset, the record was taken %0d times", record[24],
+                     record[23:16], entry, copies));
+    check_map_banks(0, sid, 0, 7);
+    check_map_banks(1, sid, 0, 7);
+
+    // every other record once, that one never again
+    fuse_ready_mode = 2;
+    apb_write(REG_FUSE_ENABLE, 32'h1);
+    wait_fuse_drained();
+    copies = 0;
+    for (int i = taken_before; i < fuse_log.size(); i++)
+      if (fuse_log[i] === record)
+        copies++;
+    if (copies != 1)
+      fail($sformatf("record %h sent %0d times across the core reset, expected once", record, copies));
+    if (repairs_received - repairs_before != 4)
+      fail($sformatf("%0d repair records across the core reset, expected each of 4 once",
+                     repairs_received - repairs_before));
+    check_map_banks(0, sid, 0, 7);
+    check_map_banks(1, sid, 0, 7);
   endtask
 
   // Lane 1's entry 255 (SID 3, bank 15, spare 3) is the last that the
@@ -4245,6 +4542,7 @@ module runnel_mbist_tb;
     fuse_ready          = 1'b0;
     fuse_enable_written = 0;
     fuse_pending        = 0;
+    core_edges_in_reset = 0;
     core_reset_seen     = 0;
     repairs_received    = 0;
     tests_go            = 0;

@@ -28,7 +28,7 @@ package runnel_tb_pkg;
   localparam logic [15:0] REG_PROG_START      = 16'h048;
 
   localparam logic [31:0] ID_VALUE       = 32'h524D_4231;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0300;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0301;
 
   // lane counter offsets from 0x080 + 0x40 * lane
   localparam int LANE_COMPARED     = 'h00;
