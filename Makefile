@@ -375,7 +375,7 @@ CHECK_RESULTS   := $(BUILD)/results/asap7/$(TOP)/$(CHECK_VARIANT)
 CHECK_DIR       := build$(patsubst %,/%,$(filter-out base,$(CHECK_VARIANT)))$(if $(filter 1125,$(CHECK_GRADE)),/grade_1125)
 CHECK_SDC       := constraints/func_$(CHECK_GRADE).sdc
 CHECK_SDC_FILES := $(CHECK_SDC) constraints/func_common.sdc
-CHECK_RELEASE   := 3.0
+CHECK_RELEASE   := 3.1
 CHECK_CHAIN_LOG := $(LOGS)/3_3_place_gp.log
 
 # Design description of the 1.125 GHz grade for its sign-off: the committed

@@ -41,7 +41,9 @@ the range's edges, a refused start, PAUSEs of 0 to 80 intervals before the
 workload, resets and register writes during the catch-up and the lap-ending
 proof through the text, with a cycle model of its own. H11 and H12 came from
 the reference model and the RTL while the rules of release 3.0 were added to
-them.
+them. K1 to K4 came from cases worked on release 3.0's RTL after its
+sign-off, a fuse controller with an input delay among them, and release 3.1
+fixes them.
 
 
 1 Findings
@@ -83,12 +85,12 @@ testbench run.
        the reset.
      - serious
      - Map entries carry a sent bit set on the handshake, the streamer sends
-       committed, unsent entries, and fuse_valid is gated by the asynchronously
-       asserted reset. The streamer's handshake reads the same gate from the
-       reset synchronizer's output, without the test-mode bypass, so the raw
-       reset reaches no flop but the synchronizer's.
-     - +test=fuse_reset, with an assertion that fuse_valid is 0 while
-       rst_core_n is low; sign-off crossings (run 7)
+       committed, unsent entries. fuse_valid is a flop that the first reset
+       pipeline flop clears one edge before the reset reaches the maps, and
+       a record taken at either edge in between is marked sent (row K1).
+     - +test=fuse_reset, with a fuse controller that samples the pins
+       300 ps before the edge and an assertion that fuse_valid is 0 from the
+       second edge after rst_core_n falls; sign-off crossings
    * - D4
      - Reads in flight across a core reset return untagged and shift every
        later tag. A read that the PHY never returns gives false records on
@@ -189,8 +191,8 @@ testbench run.
        synchronously reset flops can corrupt a macro write in flight.
      - serious
      - Two plain flops after each synchronizer make assertion clocked and
-       timed. The synchronizer's output is read directly only by the
-       fuse_valid gate and the streamer's handshake.
+       timed. No logic reads the synchronizer's output directly. The
+       streamer also reads the first pipeline flop (row K1).
      - static timing: the pipelined reset is an ordinary clk_core path to
        every flop, macro controls included (placed in run 3, setup and hold
        at sign-off); +test=reset_min and +test=selftest_reset for the
@@ -809,3 +811,48 @@ testbench run.
        Those conditions cannot turn false again before the ACT1, so the
        lap-ending proof stands.
      - model test of the lateness bound; bench row_fast limit case
+   * - K1
+     - A core reset asserted 100 ps before the clock edge at which a fuse
+       controller with 300 ps of input delay takes record 0x800C012D: the
+       controller took the pins' values from before the reset, while the
+       streamer's handshake, gated by the synchronizer's asynchronous output,
+       saw the reset at the edge and wrote no sent bit. After the reset
+       MAP_0[12] read 0x6000012D and the record was sent again.
+     - serious
+     - fuse_valid is the streamer's valid flop, so the controller and the
+       block judge the same value at every edge, and the first reset
+       pipeline flop clears it one edge before the reset reaches the maps.
+       The sent bit of a record taken at the last edge is written on the
+       next, which the reset does not stop (interface, sections 7.7 and
+       11.2; specification, section 5.1).
+     - +test=fuse_reset, delayed-sampling controller with the reset before
+       each of the two edges
+   * - K2
+     - TIMING0 0x0A080409, TIMING1 0x00000804, REFI_PB 8, tRFC 128, tRREFD
+       2, SIDs 0 to 3, banks 0 to 11, rows 0 and 1, columns 0 to 14, W0 up
+       then R0 down, both column-fast: the bank index of a new candidate
+       was held from its first cycle, whose lookahead flag still counted the
+       queue without the visit just opened, although the lookahead kept the
+       candidate back. The REFpb 288 cycles after the first PREA went to pair
+       38 while pair 37 was eligible.
+     - moderate
+     - The hold is not set in a candidate's first cycle, as the ACT1 is not.
+       No other term of the hold or of the ACT1 reads a count that lags the
+       candidate.
+     - +test=sweeps, the case above
+   * - K3
+     - After a core reset with committed entries, STATUS read 0x00080000
+       (rebuild 1, busy 0) in the cycle in which both lanes' rebuild walks
+       had ended.
+     - minor
+     - STATUS.rebuild is the rebuild flag while the lanes are busy, so it
+       falls with busy. The other status bits already imply busy.
+     - +test=resets, STATUS read at every clk_core cycle of the rebuild's end
+   * - K4
+     - The receive FIFO was built 8 entries deep to bring the cell total near
+       the estimate of 48,000, about 900 cells and 576 scan flops more than
+       the planned depth of 6, which covers the crossing with two cycles of
+       margin.
+     - moderate
+     - Depth 6 (specification, sections 2.3 and 10.4).
+     - sign-off, cell count; +test=lost_read and the workload at both grades
