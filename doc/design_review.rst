@@ -43,7 +43,8 @@ proof through the text, with a cycle model of its own. H11 and H12 came from
 the reference model and the RTL while the rules of release 3.0 were added to
 them. K1 to K4 came from cases worked on release 3.0's RTL after its
 sign-off, a fuse controller with an input delay among them, and release 3.1
-fixes them.
+fixes them. K5 came from reference model runs of small boxes against the
+documents of release 3.0.
 
 
 1 Findings
@@ -793,8 +794,9 @@ testbench run.
      - The range check refuses 3*tRREFD > REFI_PB (22 at 1.125 GHz, 26 at
        1.3 GHz). Over 5,074 model runs from REFI_PB 15 to 100 the worst
        lateness was 0.73 of the bound inside it, while 2*tRREFD > REFI_PB
-       still missed. The visit condition is stated in interface section
-       4.2.2 and the integration notes.
+       still missed. The conditions on the program that replace the visit
+       condition are stated in interface section 4.2.2 and the integration
+       notes (row K5).
      - model tests test_lateness_bound, test_lateness_needs_short_visits and
        test_refresh_register; bench refused-start cases
    * - H12
@@ -856,3 +858,22 @@ testbench run.
      - moderate
      - Depth 6 (specification, sections 2.3 and 10.4).
      - sign-off, cell count; +test=lost_read and the workload at both grades
+   * - K5
+     - The lateness bound 23*REFI_PB + W + d - 1 did not hold for boxes of few
+       bank indexes. Reset TIMING0 and TIMING1, REFI_PB 32, tRFC 29, tRREFD
+       4, banks 6 to 8, rows 0x3BFD to 0x3BFF, columns 10 to 15, {R1, W0,
+       R0, W1} up column-fast: REFpb number 64 went 1,311 cycles after it
+       fell due against 1,302. Over banks 6 and 7 at REFI_PB 16 one went
+       1,151 late against 898, with 72 outstanding. The sweep reopens a bank
+       index soon after it closes, and each closing let one REFpb go before
+       the yield or the hold let the candidate's ACT1 go.
+     - serious
+     - The bound is 23*REFI_PB + W + X + d - 1, where X covers up to H
+       closings of a bank index to which the sweep returns at once, with the
+       conditions U + 64*d <= 64*REFI_PB and H*Y <= 64*REFI_PB on the
+       program (interface, section 4.2.2). It rests on the argument and model
+       runs, as row H5 says. The throughput table's sweeps have X = 0, so no
+       figure of the documents changes.
+     - model tests test_lateness_small_boxes (fails on the old bound),
+       test_lateness_needs_short_visits and test_lateness_sweep (400
+       programs)

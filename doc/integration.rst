@@ -723,10 +723,14 @@ interface section 4.2.1: REFI_PB below tRP + 3, tRFC above 16 x REFI_PB, or
 tRREFD more than a third of REFI_PB, unless REFI_PB is 0. Such a run ends at once with
 STATUS.done and STATUS.bad_refresh, sends no command and runs no self-test.
 Software checks bad_refresh after every run. The lateness bound of the
-block's refresh also needs every row visit of a program's elements to last
-at most 64 x REFI_PB cycles (interface, section 4.2.2), 4,352 cycles at the
-reset values, which a program with up to four operations over 64 columns
-meets at the reset timing values. Every value that the stack's
+block's refresh also needs two conditions on the program (interface, section
+4.2.2). The time U from an activate until its bank index is closed again,
+plus 64 REFpb spacings, must stay within 64 x REFI_PB cycles, 4,352 cycles at
+the reset values. A program with up to four operations over 64 columns meets
+it at the reset timing values (U = 1,842 over 16 bank indexes). A box whose
+sweep returns to a bank index as soon as it closes, as a box of few bank
+indexes does, adds a term X to the bound and must also keep H x Y within
+64 x REFI_PB cycles. Every value that the stack's
 data sheet gives at either grade lies far inside the range, with tRFC at
 about 2.6 x REFI_PB.
 
@@ -742,7 +746,7 @@ The block refreshes the stack only during its own runs (interface, section
 4.2). Each run starts a new round of per-bank refreshes at its first PREA, in
 which every pair is refreshed once, in an order that follows the sweep, and
 stops when the program has reached END, or the run has stopped early, and
-every bank is closed. Refreshes still outstanding then are not sent. The
+no row is open. Refreshes still outstanding then are not sent. The
 die's memory controller must therefore refresh the stack between runs. The
 block's refresh has stopped by the time STATUS.done is set (interface,
 section 3), which is when the controller can take over. Its last REFpb can
@@ -760,10 +764,11 @@ started. After a full run, no pair's last refresh lies further back than the
 gap of interface section 4.2.2, below 128 x REFI_PB plus the lateness bound.
 
 A run is sure to refresh every pair when it lasts at least 87 x REFI_PB + W +
-d - 1 cycles from its first PREA, with d = max(tRREFD, 1) (interface, section
+X + d - 1 cycles from its first PREA, with d = max(tRREFD, 1) (interface, section
 4.2.2). Shorter runs can refresh
 every pair too (section 7.1), but the controller cannot count on it. For a single-read
-element that is 6,753 cycles at 1.125 GHz with the reset values (W = 837) and
+element over 16 bank indexes and 64 columns, where X is 0, that is 6,753
+cycles at 1.125 GHz with the reset values (W = 837) and
 7,830 cycles at 1.3 GHz with the values of section 6 (W = 957), 6.0 us at
 either grade (specification, section 10.6), with tRREFD of 0 or 1, and
 tRREFD - 1 cycles more with a spacing. The controller must make up the

@@ -120,9 +120,9 @@ then performs these steps:
 
 1. It copies the run settings (section 9.3) into run registers, which the run
    uses until it ends, and clears the per-run counters, masks, status bits, log
-   pointers and tag queues. It checks the refresh settings of the copies
-   (section 4.2.1) and refuses a run outside their range, which then ends at
-   once with bad_refresh.
+   pointers, tag queues and recent-row filters. It checks the refresh settings
+   of the copies (section 4.2.1) and refuses a run outside their range, which
+   then ends at once with bad_refresh.
 2. It marches its seven SRAM macros (section 8.1). A failing macro ends the run.
 3. It sends four PREA commands, one to each SID in the first four cycles of the
    program, and executes the program from PROG_START. The first ACT1 comes at
@@ -154,8 +154,9 @@ leaves the FIFO after that is dropped and counted in UNTAGGED_L (section 7.1).
 
 An abort sets STATUS.aborted. It is acted on from an accepted start until step 5
 begins and is ignored at all other times, also when it is written together with
-start. An abort during the self-test takes effect when the march ends. The four
-PREA are then still sent, and the run ends early.
+start. An abort during the self-test, or during the map clear that an accepted
+start waits for, takes effect when the march ends. The four PREA are then still
+sent, and the run ends early.
 
 A failing self-test ends the run after step 2 with selftest_fail. No program is
 executed, no walk runs and discarded_L is not set. A refused run ends after
@@ -176,7 +177,8 @@ Each lane sends one 24-bit command word per clk_core cycle. wrL_cmd[13:0] is the
 column slot and wrL_cmd[23:14] is the row slot, so a row command to one bank can
 go out in the same cycle as a column command to another. Both lanes send the
 same commands, except that a lane disabled in RUN_CONFIG sends NOP in both
-slots. While the block is idle both slots are NOP.
+slots. A disabled lane takes no tags. With both lanes disabled the program runs
+with NOP on both lanes. While the block is idle both slots are NOP.
 
 The column slot is {parity, cop[2:0], bank[3:0], col[5:0]}. Its operation codes
 are listed below. Other codes are never sent.
@@ -245,8 +247,9 @@ Term        Applies to   Holds when
 =========== ============ ===================================================
 closed      bank index   no row is open under the bank index in any SID, tRP
                          has passed since its latest precharge (an RDA or WRA
-                         counts in the cycle that section 4.3 gives), and tRP
-                         has passed since the last of those PREA
+                         counts in the cycle that section 4.3 gives), at
+                         least 2 cycles have passed since its latest RDA or
+                         WRA, and tRP has passed since the last of those PREA
 recent      pair         from the REFpb of the pair until tRFC cycles after
                          the latest REFpb to any pair of its bank index
 held        bank index   the candidate's bank index, from the cycle after
@@ -269,10 +272,12 @@ yield to an activate below the limit), a REFpb is sent when at least one
 refresh is outstanding, at least one pair is eligible and at least d cycles
 have passed since the previous REFpb of the run, with d = max(tRREFD, 1). It goes to the eligible pair with the lowest j. That pair is
 then no longer owed and becomes recent, and the outstanding count drops by
-one. An ACT1 to a recent pair is not sent, no ACT1 is sent within d cycles
-after a REFpb, and no other refresh condition holds back an activate. A recent
-pair stays barred for at least tRFC after its REFpb and, because each REFpb to
-its bank index restarts the tRFC count, at most 4*tRFC - 3 cycles after it.
+one. An ACT1 to a recent pair is not sent. Its check is registered, so the
+ACT1 goes tRFC + 1 cycles after the latest REFpb to its bank index at the
+earliest. No ACT1 is sent within d cycles after a REFpb, and no other refresh
+condition holds back an activate. A recent pair stays barred for at least tRFC
+after its REFpb and, because each REFpb to its bank index restarts the tRFC
+count, at most 4*tRFC - 3 cycles after it.
 
 A bank index is released when a sweep has just left it, or when it has not
 been activated since the PREA. A column-fast sweep over B bank indexes
@@ -345,44 +350,102 @@ review, rows E11 and H6).
 4.2.2 Lateness
 ^^^^^^^^^^^^^^
 
-A refresh is sent at most 23*REFI_PB + W + d - 1 cycles after it falls due,
-1,564 + W at the reset values. The argument below bounds the wait for the
-first REFpb once the limit is reached, and does not by itself bound the
-REFpbs that follow at the limit. The bound therefore rests on the argument and
-on runs of the reference model inside the range of section 4.2.1, not on a
-proof, and the testbench checks every REFpb of its runs against it
-(Runnel-MBIST design review, row H5). It also needs every row visit of the
-element to last at most 64*REFI_PB cycles. With longer visits the last owed
-pairs of a round belong to the bank index that a visit holds open, each
-round waits out one visit, and outstanding refreshes grow without bound at
-any spacing (a single visit of 768 cycles at REFI_PB = 11, or of 1,536 cycles
-of a four-operation element at REFI_PB = 23, in the reference model). The
-range check cannot see the element, so this condition is the program's. The limit is reached at most 23 intervals after
-the refresh falls due, and from then on a REFpb goes as soon as an owed pair
-is closed, not held and not recent, and d cycles have passed since the
-previous REFpb. An owed pair can be recent from the previous round, which
-ends at most 4*tRFC - 3 cycles after its REFpb, and its bank index can then be
-opened by a visit, which closes it at most G + E - tRCD + tRP cycles after the
-ACT1, with E of section 5.3 and the activate lead G of section 5.4. A held
-bank index is released by the same ACT1. A REFpb goes before an ACT1 in the
-row slot, so the bank index is not opened again once it is closed. W is the
-sum of the two waits, 4*tRFC - 3 + G + E - tRCD + tRP, which is 837 cycles at
-the reset values for a single-read element with 64 columns (G = 45, E = 75).
-Figures elsewhere in the documents are given for d = 1 and grow by d - 1.
+A refresh is sent at most 23*REFI_PB + W + X + d - 1 cycles after it falls
+due, 1,564 + W + X at the reset values. Beside the range of section 4.2.1, the
+bound needs two conditions on the program. U + 64*d must be at most
+64*REFI_PB, and where X is not 0, H*Y must be at most 64*REFI_PB. The range
+check cannot see the element, so these conditions are the program's. The
+terms are listed below, with the names of sections 5.3 and 5.4.
+
+- U = G + E - tRCD + tRP, the longest time from the ACT1 of a visit until its
+  bank index is closed again, with the activate lead G of section 5.4
+- W = 4*tRFC - 3 + U
+- T, the cycles of one row visit at the rate R of section 5.3, which is C*n/R
+  in column-fast order and n/R in row-fast order
+- Y = max(B*T, P + tRFC + 1 + 4*d)
+- H, which is 2 for a box of one SID, 3 when the sweep visits each bank index
+  at least twice in each SID, and 4 otherwise
+- X = (H - 1)*Y when (B - 1)*V is at most U + 4*d, and 0 otherwise
+
+A single-read element with 64 columns over 16 bank indexes has G = 45, E = 75,
+U = 120 and W = 837 at the reset values, and X = 0 because (B - 1)*V = 960.
+X is 0 for every sweep of section 5.4. Figures elsewhere in the documents are
+given for d = 1 and X = 0, and grow by d - 1 with a spacing.
+
+A refresh that is sent while fewer than 24 are outstanding is less than 23
+intervals late, because every older one has been sent. Otherwise the limit is
+reached at most 23 intervals after the refresh falls due and holds until it
+is sent. At the limit a REFpb needs no release and goes before an ACT1 in the
+row slot, so an ACT1 goes only in a cycle in which no owed pair is eligible.
+When a bank index closes, its owed pairs that are not recent are therefore
+refreshed in the order of j before it is opened again, unless the candidate is
+to that bank index. The REFpb to the candidate's own pair, or a recent mark on
+it, then holds the bank index, its ACT1 goes when the mark ends, and the owed
+pairs above the candidate's pair wait for the next closing.
+
+An owed pair can be recent from the previous round, which ends at most
+4*tRFC - 3 cycles after its REFpb, and its bank index can be open, which the
+visit closes at most U cycles after its ACT1. W is the sum of the two waits.
+Where (B - 1)*V is above U + 4*d, the next ACT1 to the bank index cannot be
+ready before its owed pairs have been refreshed, so all of them go at that
+closing and X is 0. Otherwise the sweep returns to the bank index at once, and
+the last owed pairs of a round wait for up to H closings of their bank index,
+which follow each other Y cycles apart when only the refreshes of that bank
+index hold the sweep back. With one SID the candidate's pair is no longer
+owed at the second closing, which then sends every owed pair. When the sweep
+visits each bank index at least twice in each SID, the SID of the candidate
+changes at most once in three closings, and a closing whose candidate has the
+SID of the one before sends every owed pair. Otherwise each closing can send
+a single pair.
+
+The argument bounds the wait until the last owed pairs of the round in
+progress are eligible. A refresh that waits behind older ones also waits for
+their REFpbs and, at the end of a round, for pairs of the next round, which
+the argument does not bound. The bound therefore rests on the argument and on
+runs of the reference model, not on a proof, and the testbench checks every
+REFpb of its runs against a tighter bound that holds for its programs
+(Runnel-MBIST design review, rows H5 and K5). The model
+test test_lateness_sweep runs 400 programs of one element, drawn inside the
+range over boxes of 1 to 16 bank indexes, 1 to 4 SIDs and rows and 1 to 64
+columns, for up to 96 rounds each. Of the 352 that meet the conditions, 255
+have X above 0, six send a refresh later than the bound less X, and none is
+later than the bound. The runs below (model test test_lateness_small_boxes)
+use the reset values of TIMING0 and TIMING1, tRREFD 4, SIDs 0 to 3 and the
+element {R1, W0, R0, W1} going up in column-fast order.
+
+========== ============== ======== ====== ======= ===== ===== ===== ====== ===========
+Banks      Rows           Columns  Passes REFI_PB tRFC  H*Y   Bound Latest Most
+                                                                           outstanding
+========== ============== ======== ====== ======= ===== ===== ===== ====== ===========
+6 to 8     0x3BFD to      10 to 15 4      32      29    1,296 2,166 1,311  41
+           0x3BFF
+6 and 7    100 to 103     0 to 5   41     16      20    864   1,474 1,151  72
+========== ============== ======== ====== ======= ===== ===== ===== ====== ===========
+
+Outside the conditions outstanding refreshes can grow without bound at any
+spacing, because the closings that a round waits for then take longer than
+its 64 intervals. Where U + 64*d is above 64*REFI_PB, the last owed pair of a
+round can wait for the visit that opens its bank index next, as after a hold,
+and the 64 REFpbs of the round follow at d cycles at best (a read and a write
+per address over 16 bank indexes and 64 columns at REFI_PB = 11 and tRP = 1,
+where U = 1,051, in the reference model). A single read over one bank index,
+four SIDs, one row and 4 columns at REFI_PB = 15 and the reset timing values
+keeps its refreshes within the bound at tRFC = 180 (H*Y = 908) and lets them
+grow without bound at tRFC = 200 (H*Y = 988), both inside the range.
 
 Because REFpb number m of a run is sent in cycle m*REFI_PB or later and two
 refreshes of one pair are at most 127 REFpb apart, the gap between two
 refreshes of one pair is below 128*REFI_PB plus the lateness bound above.
 
 Refresh goes on during PAUSE and stops when the program has reached END, or
-the run has stopped early, and every bank is closed. Refreshes still
-outstanding then are not sent, and the next run starts afresh with a new
-round, so the block refreshes the stack only during its own runs. A run is
-sure to refresh every pair only when it lasts at least 87*REFI_PB + W + d - 1
-cycles from the first PREA, the time by which REFpb number 64 is sure to be
-sent (64 intervals, the limit's 23, W and the spacing), unless it ends with a
-long PAUSE (section 4.2.3). Between runs, and across shorter runs, the die's
-memory controller must refresh the stack.
+the run has stopped early, and no row is open (tRP need not have passed).
+Refreshes still outstanding then are not sent, and the next run starts afresh
+with a new round, so the block refreshes the stack only during its own runs.
+A run is sure to refresh every pair only when it lasts at least
+87*REFI_PB + W + X + d - 1 cycles from the first PREA, the time by which
+REFpb number 64 is sure to be sent (64 intervals and the lateness bound),
+unless it ends with a long PAUSE (section 4.2.3). Between runs, and across
+shorter runs, the die's memory controller must refresh the stack.
 
 4.2.3 Refresh during a PAUSE
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -482,7 +545,10 @@ REFpb to the next ACT1, any bank                    d
 =================================================== =======================
 
 An RDA counts as the precharge of its bank in its own cycle and a WRA tWR cycles
-after its cycle. PRE precharges its bank in its own cycle, and PREA every bank
+after its cycle. The block sees a WR, RDA or WRA from the second cycle after
+it, so at least 2 cycles separate a WR from the next PRE or RDA of its bank,
+and an RDA or WRA from the next ACT1 or REFpb of its bank, also where tWR or
+tRP is 0 or 1. PRE precharges its bank in its own cycle, and PREA every bank
 of its SID, whether open or not. REFpb goes only to a closed bank. With
 tRREFD of 0 or 1, two REFpbs, or a REFpb and an ACT1, can go in consecutive
 cycles, as in every release before 3.0. The stack's data sheet gives the
@@ -495,8 +561,8 @@ An element visits one row at a time. In column-fast order a visit is the column
 range of one (sid, bank, row), and in row-fast order it is one address. The last
 access of a visit closes the row:
 
-- It is sent as RDA when, in its own cycle, tRAS has passed since ACT3 and tWR
-  has passed since the last WR to that bank.
+- It is sent as RDA when, in its own cycle, tRAS has passed since ACT3 and
+  max(tWR, 2) cycles have passed since the last WR to that bank.
 - It is sent as WRA when its cycle plus tWR is at least ACT3 plus tRAS.
 
 In row-fast order the last access waits until it can close the row, so no PRE is
@@ -516,7 +582,8 @@ tRRD            Order
 =============== ==========================================================
 
 An ACT1 is ready when it can be sent in that cycle, every rule of section 4.3
-and the bar of a recent pair (section 4.2) included. With tRRD of 2 or more,
+and the bar of a recent pair (section 4.2) included. A ready ACT1 goes in the
+first cycle in which the order gives it the row slot. With tRRD of 2 or more,
 every activate leaves a free row slot after its ACT3, which the PRE then takes.
 With a shorter tRRD the PRE goes first so that it is not starved.
 
@@ -595,10 +662,12 @@ been fetched, every access of the elements before it has been issued, no
 activate is in flight and no bank is open, a PRE closing its bank from the
 cycle after it and an RDA or WRA from the second cycle after it. A count of N
 cycles lasts N + 1 cycles, from its first cycle s to s + N, so a PAUSE of 0
-has a count of one cycle. No command but REFpb goes during the count, and the
-next instruction is fetched in the cycle after it. Reads in
-flight keep returning and refresh continues. A count of more than tRFC cycles
-releases every bank index for refresh except in its last tRFC cycles, so the
+has a count of one cycle. No command but REFpb goes during the count. An
+instruction is fetched in three cycles and acted on in the fourth, so END after
+a PAUSE is reached in the fourth cycle after the count, and each LOOP between
+them adds four cycles. Reads in flight keep returning and refresh continues.
+A count of more than tRFC cycles releases every bank index for refresh except
+in its last tRFC cycles, so the
 refreshes left outstanding by the sweep are sent one every max(tRREFD, 1)
 cycles and later ones when they fall due, once the count has caught up, and
 the element after the PAUSE meets no refresh ahead of it that an element
@@ -633,7 +702,10 @@ the PHY round trip within the limit of section 2. These names are used:
 - s, the column slot cycles per address, which is the sum of the spacings
   between consecutive operations, taking 1 between two of a kind, tRTW from a
   read to a write and tWTR from a write to a read, including the spacing d from
-  the last operation to the first one at the next address
+  the last operation to the first one at the next address. In row-fast order,
+  for an element that writes and ends with a read, s is at least
+  Lw + max(tWR, 2) + d, because its last access waits for tWR after the write
+  (section 4.4).
 - C and B, the numbers of columns and banks in the box
 - V, the column slot cycles of one row visit (section 4.4), which is s in
   row-fast order and C*s in column-fast order
@@ -642,8 +714,10 @@ the PHY round trip within the limit of section 2. These names are used:
 - A = max(3, tRRD + 2), the shortest spacing of two activates
 - E = max(tRAS, tRCD + L, tRCD + Lw + tWR), the cycles from ACT3 to the
   precharge of a visit, where the last term counts only for an element that
-  writes
-- P = 2 + E + tRP, the cycles from one ACT1 to the next ACT1 of that bank
+  writes, with tWR taken as at least 2 when the last operation reads
+- P = 2 + E + tRP, the cycles from one ACT1 to the next ACT1 of that bank,
+  and at least 4 more than the cycles from ACT3 to the RDA or WRA that closes
+  the visit (section 4.3)
 - p, 0 when the last access of a visit carries auto-precharge and 1 when the
   visit needs a PRE. p is 0 exactly when E = tRCD + L + tWR for an element whose
   last operation writes, and when E = tRCD + L for one whose last operation
@@ -855,7 +929,7 @@ Address     Seed   Word (hex)
 -----------
 
 Each read pushes a 32-bit tag {polarity, code[2:0], address[27:0]} into the
-lane's tag queue of 64 entries. Each word that leaves the receive FIFO pops the
+tag queue of 64 entries of each enabled lane. Each word that leaves the receive FIFO pops the
 oldest tag and is compared with its background. The mismatch is the XOR of the
 received and expected words, and the word fails when any mismatch bit is 1. Its
 pin mask is the OR of the four beats, mask[p] = OR over b of mismatch[36*b + p].
@@ -1064,9 +1138,10 @@ STATUS              [0]       busy
 STATUS              [1]       selftest, the self-test is running or, for a
                               start that is not refused, waits for its map
                               clear
-STATUS              [2]       run, the program is running
-STATUS              [3]       drain, after a core reset, or waiting for the
-                              reads at the end of a run
+STATUS              [2]       run, from the first PREA until no row is open
+                              after END or an early end
+STATUS              [3]       drain, after a core reset, or from the fall of
+                              run until every read of the run has returned
 STATUS              [4]       done, a run has ended since the last start
 STATUS              [5]       selftest_fail
 STATUS              [6]       read_lost
@@ -1299,7 +1374,8 @@ APB read of the program store during a run      waits at most one cycle for an i
                                                 self-test it waits for the end of the march (section 10.1).
 start or setting write while busy               PSLVERR, nothing changes
 abort outside a run or in its walk              ignored, no error
-abort during the self-test                      the march completes, then the run ends early (section 3)
+abort during the self-test, or during the map   the march completes, then the run ends early (section 3)
+clear that an accepted start waits for
 log full                                        records stop, UNLOGGED_L counts, allocation goes on
 spares of a bank exhausted                      row refused, spare_exhausted_L set, EXHAUSTED_L counts
 row queue full                                  word dropped, repair_incomplete_L set. Which rows are dropped

@@ -161,7 +161,8 @@ visits, each with a bank of its own open. The column issue works on the head of
 the queue and closes each row by the rules of the interface document.
 
 A row is activated only while the column accesses queued ahead of it, counted as
-one cycle each, come to at most max(tRCD, tRAS) + tRRD + 12. A row-fast sweep
+one cycle each, come to at most max(tRCD, tRAS) + tRRD + 12. The count is
+registered and sees each access two cycles after its issue. A row-fast sweep
 can then keep enough rows opening ahead to reach its rate, while a column-fast
 sweep does not open banks long before their turn, where they would hold off the
 refresh of those banks.
@@ -204,9 +205,10 @@ that the interface document derives in section 5.4. Any order within a round is
 allowed, so a sweep that meets the pairs in another order than the pair index,
 going down, over several SIDs, or with the SID changing fast, finds no refresh
 in front of it. The limit of 24 outstanding refreshes bounds the lateness. At
-the limit the release is dropped and any owed pair that is closed and not
-recent is taken, so the wait is one row visit and the recent time of a pair at
-the most.
+the limit the release is dropped and any owed pair that is closed, not held
+and not recent is taken, so the wait is the recent time of a pair and one row
+visit, or a few closings of a bank index where the sweep returns to it at once
+(interface document, section 4.2.2).
 
 The limit and the PAUSE release share one register, so the release term of
 the eligible bits costs no more gates than release 2.1's. The PAUSE part is
@@ -1264,8 +1266,9 @@ With the values of the 1.3 GHz column, the sweep of FIGURE pc_gbps keeps one
 access per cycle by the throughput condition of the interface document
 (section 5.4). With T = 64, K = 50 and G = 51, (B - 5)*T = 704 is at least
 tRFC + G = 259, the row slot takes 3.8 of every 64 cycles, and B*T + tRP =
-1,038 is below 23*REFI_PB = 1,817. With E = 77 and W = 957, a refresh is sent
-at most 23*REFI_PB + W = 2,774 cycles (2.1 us) after it falls due, and a run
+1,038 is below 23*REFI_PB = 1,817. With E = 77, W = 957 and X = 0, because
+(B - 1)*V = 960 is above U + 4*d = 132, a refresh is sent at most
+23*REFI_PB + W = 2,774 cycles (2.1 us) after it falls due, and a run
 refreshes every pair when it lasts at least 87*REFI_PB + W = 7,830 cycles
 (6.0 us). Both times are as at 1.125 GHz, and are given for tRREFD of 0 or 1.
 A spacing adds tRREFD - 1 cycles to each (interface, section 4.2.2).

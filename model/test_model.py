@@ -7,6 +7,7 @@ import dataclasses
 import math
 import multiprocessing
 import os
+import random
 import shutil
 import sys
 import tempfile
@@ -27,7 +28,7 @@ from runnel_model import (  # noqa: E402
     RepairMap, Allocator, repair_record, map_index, VALID, COMMITTED, SENT, run,
 )
 from runnel_model import casefiles, cli, rowslot  # noqa: E402
-from runnel_model.sequencer import _spacings  # noqa: E402
+from runnel_model.sequencer import _spacings, box_fields  # noqa: E402
 from runnel_model.engine import status_bit, STATUS_BAD_INSTRUCTION, STATUS_READ_LOST  # noqa: E402
 import generate  # noqa: E402
 
@@ -629,24 +630,60 @@ def bound_misses(checked):
     return [item for item in checked if item[3] is None or item[3] > item[2]]
 
 
+def lateness_terms(element, timing, lo, hi):
+    """W, X, H*Y where X is not 0, and U of one element over its box."""
+    # U = G + E - tRCD + tRP with E of section 5.3 and the activate lead
+    # G = (K + n)/R of section 5.4, W = 4*tRFC - 3 + U, and X = (H - 1)*Y
+    # when the sweep can return to a bank index at once
+    fields = box_fields(lo, hi)
+    banks, sids, rows, columns = (high - low + 1 for low, high in
+                                  (fields["bank"], fields["sid"], fields["row"], fields["column"]))
+    row_fast = element.order == ROW_FAST
+    operations = element.operations
+    spacings = _spacings(element, timing)
+    rate = access_rate(element, timing, lo, hi)
+    slots = sum(spacings)
+    writes = [k for k, operation in enumerate(operations) if operation.write]
+    if row_fast and writes and not operations[-1].write:
+        slots = max(slots, sum(spacings[:writes[-1]]) + timing.wr + spacings[-1])
+    visit = slots * (1 if row_fast else columns)
+    last = visit - spacings[-1]
+    close = max(timing.ras, timing.rcd + last)
+    if writes:
+        last_write = visit - slots + sum(spacings[:writes[-1]])
+        close = max(close, timing.rcd + last_write + timing.wr)
+    spacing = timing.refresh_spacing
+    lead = math.ceil((rowslot.lookahead_limit(timing) + len(operations)) / rate)
+    wait = lead + close - timing.rcd + timing.rp
+
+    # P = 2 + E + tRP, and at least 4 more than ACT3 to the RDA or WRA that
+    # closes the visit
+    bank_cycle = 2 + close + timing.rp
+    if close == timing.rcd + last + (timing.wr if operations[-1].write else 0):
+        bank_cycle = max(bank_cycle, close - (timing.wr if operations[-1].write else 0) + 4)
+    visit_time = len(operations) * (1 if row_fast else columns) / rate
+    lap = max(banks * visit_time, bank_cycle + timing.rfc + 1 + 4 * spacing)
+    per_sid = rows * (columns if row_fast else 1)
+    closings = 2 if sids == 1 else 3 if per_sid >= 2 else 4
+    returns = (banks - 1) * visit <= wait + 4 * spacing
+    if not returns:
+        return 4 * timing.rfc - 3 + wait, 0, 0, wait
+    return 4 * timing.rfc - 3 + wait, (closings - 1) * lap, closings * lap, wait
+
+
 def lateness_bound(elements, timing, lo, hi):
-    """23*REFI_PB + W + d - 1, with W of the element that gives the largest."""
-    # W = 4*tRFC - 3 + G + E - tRCD + tRP, with E of section 5.3 and the
-    # activate lead G = (K + n)/R of section 5.4
-    columns = (hi & 0x3F) - (lo & 0x3F) + 1
-    waits = []
+    """23*REFI_PB + W + X + d - 1, with W + X of the element that gives the largest."""
+    waits = [sum(lateness_terms(element, timing, lo, hi)[:2]) for element in elements]
+    return 23 * timing.refi_pb + math.ceil(max(waits)) + timing.refresh_spacing - 1
+
+
+def lateness_conditions(elements, timing, lo, hi):
+    """U + 64*d within 64*REFI_PB and, where X is not 0, H*Y within 64*REFI_PB."""
     for element in elements:
-        spacings = _spacings(element, timing)
-        visit = sum(spacings) * (1 if element.order == ROW_FAST else columns)
-        close = max(timing.ras, timing.rcd + visit - spacings[-1])
-        writes = [k for k, operation in enumerate(element.operations) if operation.write]
-        if writes:
-            last_write = visit - sum(spacings) + sum(spacings[:writes[-1]])
-            close = max(close, timing.rcd + last_write + timing.wr)
-        lookahead = rowslot.lookahead_limit(timing)
-        lead = math.ceil((lookahead + len(element.operations)) / access_rate(element, timing, lo, hi))
-        waits.append(4 * timing.rfc - 3 + lead + close - timing.rcd + timing.rp)
-    return 23 * timing.refi_pb + max(waits) + timing.refresh_spacing - 1
+        _, _, closings, wait = lateness_terms(element, timing, lo, hi)
+        if max(wait + 64 * timing.refresh_spacing, closings) > 64 * timing.refi_pb:
+            return False
+    return True
 
 
 class RowSlotTest(unittest.TestCase):
@@ -1115,6 +1152,47 @@ def unchecked_values(rp, rrd):
                 yield rp, rrd, refi_pb, rfc, rrefd, False
 
 
+def lateness_cases(count, seed=31):
+    """Single-element programs over small and large boxes, drawn inside the range of section 4.2.1."""
+    draw = random.Random(seed)
+    elements = [(READ0,), (WRITE0,), (READ0, (True, 1)), (WRITE0, READ0), ((False, 1), WRITE0, READ0, (True, 1)),
+                (READ0,) * 4, (WRITE0, READ0, (True, 1), (False, 1)), (READ0, (True, 1), READ0)]
+    cases = []
+    while len(cases) < count:
+        operations = tuple(Operation(write, polarity) for write, polarity in draw.choice(elements))
+        element = Element(0, draw.random() < 0.3, ROW_FAST if draw.random() < 0.2 else COLUMN_FAST, operations, 0)
+        banks = draw.choice([1, 1, 2, 2, 3, 3, 4, 5, 6, 8, 12, 16])
+        sids = draw.choice([1, 2, 3, 4])
+        rows = draw.choice([1, 2, 3, 4])
+        columns = draw.choice([1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 64])
+        sid, bank, column = draw.randrange(5 - sids), draw.randrange(17 - banks), draw.randrange(65 - columns)
+        lo = make_address(sid, bank, 0x100, column)
+        hi = make_address(sid + sids - 1, bank + banks - 1, 0x100 + rows - 1, column + columns - 1)
+        rp = draw.choice([2, 3, 4, 8, 12, 12, 14, 20, 40])
+        refi_pb = max(rp + 3, draw.choice([rp + 3, rp + 4, 16, 20, 24, 32, 40, 48, 68, 79, 100, 150]))
+        rfc = draw.choice([1, 2, 10, 20, 29, 60, 100, 180, 208, refi_pb, 2 * refi_pb, 4 * refi_pb, 8 * refi_pb,
+                           12 * refi_pb, 16 * refi_pb, draw.randint(1, 16 * refi_pb)])
+        rrefd = draw.choice([0, 0, 1, 2, 4, refi_pb // 3, draw.randint(0, refi_pb // 3)])
+        timing = Timing(rcd=draw.choice([2, 6, 12, 12, 14, 30]), rp=rp, ras=draw.choice([1, 10, 28, 28, 33, 50]),
+                        wr=draw.choice([2, 5, 14, 14, 17, 40]), rtw=draw.choice([1, 2, 4, 4, 5, 20]),
+                        wtr=draw.choice([1, 2, 8, 8, 10, 30]), rrd=draw.choice([0, 1, 2, 4, 4, 5, 10]),
+                        refi_pb=refi_pb, rfc=min(rfc, 16 * refi_pb, 1023), rrefd=rrefd)
+        if not timing.refresh_refused():
+            cases.append((element, timing, lo, hi))
+    return cases
+
+
+def lateness_run(case):
+    """One case of the sweep run for about 96 rounds: (case, conditions, latest, bound, X, bound less X)."""
+    element, timing, lo, hi = case
+    one = rowslot.simulate(element, timing, lo, hi, passes=1, rule=rowslot.RULE_30)
+    passes = max(2, min(96 * 64 * timing.refi_pb, 300000) // one.cycles)
+    result = rowslot.simulate(element, timing, lo, hi, passes, rule=rowslot.RULE_30, max_cycles=1 << 23)
+    wait, extra, _, _ = lateness_terms(element, timing, lo, hi)
+    return (case, lateness_conditions([element], timing, lo, hi), result.latest_after_due,
+            lateness_bound([element], timing, lo, hi), extra, 23 * timing.refi_pb + wait + timing.refresh_spacing - 1)
+
+
 class ReleaseThirtyTest(unittest.TestCase):
     def test_refresh_register(self):
         refresh = 47 << 26 | 180 << 16 | 68
@@ -1259,24 +1337,68 @@ class ReleaseThirtyTest(unittest.TestCase):
                                    (68, 63, 9311, 3405)])
 
     def test_lateness_needs_short_visits(self):
-        # The bound holds only while a row visit lasts at most 64*REFI_PB
-        # cycles, here at both sides of that edge. The last owed pairs of a
-        # round are often those of the bank index that a visit holds open, so
-        # each round waits for a visit, and with longer visits more refreshes
-        # fall due in a round than it sends, whatever the spacing.
+        # The bound needs U + 64*d within 64*REFI_PB, with U the time from an
+        # ACT1 until its bank index is closed again. The last owed pair of a
+        # round can wait for the next visit to its bank index, and with longer
+        # waits more refreshes fall due in a round than it sends, whatever the
+        # spacing. Inside the condition the bound holds, and just outside it a
+        # run can still keep up.
         four = Element(0, False, COLUMN_FAST, (Operation(False, 0), Operation(True, 1), Operation(False, 1),
                                                Operation(True, 0)), 0)
         figures = []
-        for element, timing in ((BOTH, Timing(refi_pb=12, rp=1)), (BOTH, Timing(refi_pb=11, rp=1, rfc=176)),
+        for element, timing in ((BOTH, Timing(refi_pb=18)), (BOTH, Timing(refi_pb=12, rp=1)),
+                                (BOTH, Timing(refi_pb=11, rp=1, rfc=176)), (four, Timing(refi_pb=30)),
                                 (four, Timing(refi_pb=24, rrefd=8)), (four, Timing(refi_pb=23, rrefd=7)),
                                 (BOTH, Timing(rtw=30, wtr=40))):
             self.assertFalse(timing.refresh_refused(), timing)
-            visit = sum(_spacings(element, timing)) * 64
             lates = [rowslot.simulate(element, timing, 0, LAP, passes, rule=rowslot.RULE_30).latest_after_due
                      for passes in (2, 4)]
-            figures.append((visit <= 64 * timing.refi_pb, lates, lateness_bound([element], timing, 0, LAP)))
-        self.assertEqual(figures, [(True, [829, 829], 2044), (False, [2042, 4090], 2005), (True, [1655, 1655], 3118),
+            figures.append((lateness_conditions([element], timing, 0, LAP), lates,
+                            lateness_bound([element], timing, 0, LAP)))
+        self.assertEqual(figures, [(True, [1199, 1217], 2193), (False, [829, 829], 2044), (False, [2042, 4090], 2005),
+                                   (True, [1997, 1997], 3249), (False, [1655, 1655], 3118),
                                    (False, [2100, 4148], 3094), (False, [8539, 12635], 8357)])
+
+    def test_lateness_small_boxes(self):
+        # Boxes of three and two bank indexes over four SIDs, whose sweep
+        # returns to a bank index as soon as it closes. Each closing can then
+        # send a single owed pair of that bank index before the candidate's
+        # ACT1, so the last pairs of a round wait for up to H closings, later
+        # than 23*REFI_PB + W + d - 1.
+        element = Element(0, False, COLUMN_FAST, (Operation(False, 1), Operation(True, 0), Operation(False, 0),
+                                                  Operation(True, 1)), 0)
+        figures = []
+        for timing, lo, hi, passes in ((Timing(refi_pb=32, rfc=29, rrefd=4), make_address(0, 6, 0x3BFD, 10),
+                                        make_address(3, 8, 0x3BFF, 15), 4),
+                                       (Timing(refi_pb=16, rfc=20, rrefd=4), make_address(0, 6, 100, 0),
+                                        make_address(3, 7, 103, 5), 41)):
+            self.assertFalse(timing.refresh_refused(), timing)
+            self.assertTrue(lateness_conditions([element], timing, lo, hi), timing)
+            result = rowslot.simulate(element, timing, lo, hi, passes, rule=rowslot.RULE_30)
+            self.assertEqual(rule_30_violations(result, timing), [], timing)
+            _, extra, closings, _ = lateness_terms(element, timing, lo, hi)
+            bound = lateness_bound([element], timing, lo, hi)
+            self.assertGreater(result.latest_after_due, bound - extra, timing)
+            self.assertLessEqual(result.latest_after_due, bound, timing)
+            self.assertLess(result.longest_gap, 128 * timing.refi_pb + bound, timing)
+            figures.append((result.latest_after_due, result.most_outstanding, bound - extra, bound, closings))
+        self.assertEqual(figures, [(1311, 41, 1302, 2166, 1296), (1151, 72, 898, 1474, 864)])
+
+        # One bank index over four SIDs and one row, both inside the range.
+        # H*Y is within 64*REFI_PB at tRFC 180 and beyond it at 200, where
+        # the refreshes fall further behind the longer the run.
+        single = sweep("pc_gbps").element
+        box = make_address(3, 0, 0, 3)
+        figures = []
+        for rfc in (180, 200):
+            timing = Timing(refi_pb=15, rfc=rfc)
+            self.assertFalse(timing.refresh_refused(), timing)
+            lates = [rowslot.simulate(single, timing, 0, box, passes, rule=rowslot.RULE_30).latest_after_due
+                     for passes in (200, 400)]
+            closings = round(lateness_terms(single, timing, 0, box)[2])
+            figures.append((lateness_conditions([single], timing, 0, box), closings, lates,
+                            lateness_bound([single], timing, 0, box)))
+        self.assertEqual(figures, [(True, 908, [474, 474], 2244), (False, 988, [2178, 3778], 2384)])
 
     def test_same_as_release_2_1_without_pause(self):
         # At tRREFD 0 and without a PAUSE the hold never changes a command.
@@ -1445,6 +1567,24 @@ class ReleaseThirtySlowTest(unittest.TestCase):
             problems = [problem for problem in pool.imap_unordered(lap_problem, cases, chunksize=100) if problem]
         self.assertEqual((len(cases), sum(1 for case in cases if case[-1])), (150575, 54384))
         self.assertEqual(problems[:5], [])
+
+
+    def test_lateness_sweep(self):
+        # 400 single-element programs drawn with a fixed seed inside the range
+        # of section 4.2.1: boxes of 1 to 16 bank indexes, 1 to 4 SIDs and
+        # rows and 1 to 64 columns, eight elements either way and in either
+        # order, and timing values from short lists, each run for about 96
+        # rounds of refresh or 300,000 cycles. Every run that meets the
+        # conditions of the lateness bound keeps it. Left out are PAUSEs,
+        # programs of several elements, wider boxes and the values between
+        # those of the lists.
+        with multiprocessing.get_context("fork").Pool(4) as pool:
+            results = pool.map(lateness_run, lateness_cases(400), chunksize=1)
+        inside = [result for result in results if result[1]]
+        misses = [(result[0][1], result[2], result[3]) for result in inside if result[2] > result[3]]
+        self.assertEqual(misses[:5], [])
+        self.assertEqual((len(inside), sum(1 for result in inside if result[4]),
+                          sum(1 for result in inside if result[2] > result[5])), (352, 255, 6))
 
 
 if __name__ == "__main__":

@@ -1150,7 +1150,9 @@ module runnel_mbist_tb;
   // and a PRE ahead of it, and d - 1 the REFpb spacing. Each pair is
   // refreshed once a round, so its gap stays below two rounds and that
   // lateness. The bound is tighter than the interface's 23*REFI_PB + W +
-  // d - 1, whose W adds the two waits.
+  // X + d - 1 and holds for the programs of these runs only: where the
+  // sweep returns to a bank index as soon as it closes, the last owed pairs
+  // of a round can wait for several closings, which X covers.
   task automatic check_refresh(int lane, int interval, longint from_cycle, longint to_cycle);
     refresh_event_t refreshes [$];
     longint         last [64];

@@ -321,13 +321,18 @@ def access_rate(element, timing, lo, hi):
     operations = element.operations
     spacings = _spacings(element, timing)
     slots = sum(spacings)
+    writes = [k for k, operation in enumerate(operations) if operation.write]
+
+    # A row-fast address that ends with a read after a write holds the column
+    # slot until its RDA may go, tWR after the write.
+    if element.order == ROW_FAST and writes and not operations[-1].write:
+        slots = max(slots, sum(spacings[:writes[-1]]) + timing.wr + spacings[-1])
 
     # Column slot cycles of one row visit, and the offsets of its last access
     # and its last write from its first access
     visit = slots if element.order == ROW_FAST else columns * slots
     last = visit - spacings[-1]
     close = max(timing.ras, timing.rcd + last)
-    writes = [k for k, operation in enumerate(operations) if operation.write]
     if writes:
         last_write = visit - slots + sum(spacings[:writes[-1]])
         close = max(close, timing.rcd + last_write + timing.wr)

@@ -480,9 +480,9 @@ Open, not met or not measured:
   25). A die load more than a few fF off 10 fF on those pins would break the
   window (integration notes, section 3.6).
 - The lateness bound of interface section 4.2.2 rests on an argument for the
-  first REFpb at the limit and on model runs inside the range, not on a
-  proof (row H5). It also needs row visits of at most 64*REFI_PB cycles,
-  which the range check cannot see (row H11).
+  owed pairs of the round in progress at the limit and on model runs inside
+  the range, not on a proof (row H5). It also needs two conditions on the
+  program, which the range check cannot see (row H11).
 - The reference model's run over the whole accepted range is at a reduced
   size (one row of 4 columns, REFI_PB up to 20, a grid beyond), and leaves
   out PAUSEs, writes and other sweep orders (run 26).
