@@ -23,6 +23,7 @@ module runnel_mbist_tb;
   real   half_ns;
   real   rclk_phase_ns [2];
   real   rclk_stretch_ns [2];
+  real   rclk_wait_ns [2];
   real   rclk_current_ns [2];
   real   run_done_ns;
   string test_name;
@@ -149,8 +150,9 @@ module runnel_mbist_tb;
     #0.5;
     #(rclk_phase_ns[0]);
     forever begin
-      #(half_ns + rclk_stretch_ns[0]);
+      rclk_wait_ns[0]    = half_ns + rclk_stretch_ns[0];
       rclk_stretch_ns[0] = 0.0;
+      #(rclk_wait_ns[0]);
       rclk0 = ~rclk0;
     end
   end
@@ -160,8 +162,9 @@ module runnel_mbist_tb;
     #0.5;
     #(rclk_phase_ns[1]);
     forever begin
-      #(half_ns + rclk_stretch_ns[1]);
+      rclk_wait_ns[1]    = half_ns + rclk_stretch_ns[1];
       rclk_stretch_ns[1] = 0.0;
+      #(rclk_wait_ns[1]);
       rclk1 = ~rclk1;
     end
   end
