@@ -127,7 +127,7 @@ testbench run.
        the synchronizer can see a false pointer.
      - minor
      - Depth 4, 6 or 8 only, and the depth must cover the crossing at every
-       rclk phase. Depth 8 is used.
+       rclk phase. Depth 6 is used (row K4).
      - +test=lost_read (its eight rclk phases), with overflow and underflow
        assertions
    * - D8

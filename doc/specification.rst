@@ -371,7 +371,12 @@ withdraws fuse_valid on that edge. fuse_valid is a flop output, so the fuse
 controller and the streamer judge the same value at every edge whatever the
 controller's input delay, and a record taken at either of the two edges before
 the logic enters reset gets its sent bit written on the following edge, ahead
-of the reset (interface, section 11.2). Each reset pin also has a reset_domain
+of the reset (interface, section 11.2). The first pipeline flop samples the
+asynchronous assertion, and the valid flop and the second pipeline flop both
+take its output. Only if it stays unresolved for most of a period can the two
+disagree, and a record taken at the edge where the reset acts would then be
+sent again, the same event that a synchronizer's failure rate counts. Each
+reset pin also has a reset_domain
 in the other APB domain (rst_core_n in pclk, presetn in clk_core), which tells
 that half of the APB handshake that the other half is in reset. With test_mode
 at 1 the reset outputs of every reset_domain follow the reset pin, so that the
@@ -637,8 +642,8 @@ program arbiter       u_prog_arb                           72           1
 total                                                                   26
 ===================== ==================================== ============ ====
 
-The 26 kits of release 3.0 hold 520 logic cells, 1.0% of the 50,689 cells of
-synthesis, and 598 cells with their tie cells (run 26). The sequencer's
+The 26 kits hold 520 logic cells, 1.0% of the 49,793 cells of synthesis of
+release 3.1, and 598 cells with their tie cells (run 27). The sequencer's
 larger netlist gives it an eleventh kit.
 
 The spares are placed after global placement, the stitching of the scan
