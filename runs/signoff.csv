@@ -16,20 +16,20 @@ runnel_mbist,bench_pc_gbps_spacing_20,162
 runnel_mbist,bench_pc_gbps_spacing_63,158.69
 runnel_mbist,bench_traffic_end_ns,139867
 runnel_mbist,bench_traffic_start_ns,467.3
-runnel_mbist,cell_area_um2,9942.39
+runnel_mbist,cell_area_um2,9687.65
 runnel_mbist,core_area_um2,24080.1
 runnel_mbist,die_area_um2,24796.7
-runnel_mbist,excepted_endpoints,13412
+runnel_mbist,excepted_endpoints,13380
 runnel_mbist,exceptions,42
-runnel_mbist,hold_slack_ns,0.005808
+runnel_mbist,hold_slack_ns,0.005825
 runnel_mbist,max_delays_ns,5.888
 runnel_mbist,multicycles,-1
 runnel_mbist,period_ns,0.888
-runnel_mbist,power_mw,49.7976
-runnel_mbist,setup_slack_ns,0.005438
-runnel_mbist,synth_cells,50689
-runnel_mbist,timed_endpoints,60737
-runnel_mbist,wire_length_um,356942
+runnel_mbist,power_mw,49.6539
+runnel_mbist,setup_slack_ns,0.005437
+runnel_mbist,synth_cells,49793
+runnel_mbist,timed_endpoints,58400
+runnel_mbist,wire_length_um,354342
 runnel_mbist_1300,bench_pc_gbps,162
 runnel_mbist_1300,bench_pc_gbps_down,162
 runnel_mbist_1300,bench_pc_gbps_down_refresh_off,162
@@ -47,12 +47,12 @@ runnel_mbist_1300,bench_pc_gbps_spacing_20,162
 runnel_mbist_1300,bench_pc_gbps_spacing_63,160.1
 runnel_mbist_1300,bench_traffic_end_ns,122427
 runnel_mbist_1300,bench_traffic_start_ns,467.3
-runnel_mbist_1300,cell_area_um2,9942.39
+runnel_mbist_1300,cell_area_um2,9687.65
 runnel_mbist_1300,core_area_um2,24080.1
 runnel_mbist_1300,die_area_um2,24796.7
-runnel_mbist_1300,excepted_endpoints,13412
+runnel_mbist_1300,excepted_endpoints,13380
 runnel_mbist_1300,exceptions,42
-runnel_mbist_1300,hold_slack_ns,0.005808
+runnel_mbist_1300,hold_slack_ns,0.005825
 runnel_mbist_1300,max_delays_ns,5.769
 runnel_mbist_1300,multicycles,-1
 runnel_mbist_1300,pc_gbps_1300,187.2
@@ -64,11 +64,11 @@ runnel_mbist_1300,pc_gbps_refi34_1300,187.2
 runnel_mbist_1300,pc_gbps_refi48_1300,187.2
 runnel_mbist_1300,pc_gbps_sid_fastest_1300,187.2
 runnel_mbist_1300,period_ns,0.769
-runnel_mbist_1300,power_mw,57.3423
-runnel_mbist_1300,setup_slack_ns,0.005438
-runnel_mbist_1300,synth_cells,50689
-runnel_mbist_1300,timed_endpoints,60737
-runnel_mbist_1300,wire_length_um,356942
+runnel_mbist_1300,power_mw,57.1759
+runnel_mbist_1300,setup_slack_ns,0.005437
+runnel_mbist_1300,synth_cells,49793
+runnel_mbist_1300,timed_endpoints,58400
+runnel_mbist_1300,wire_length_um,354342
 runnel_mbist_pause,bench_pc_gbps,162
 runnel_mbist_pause,bench_pc_gbps_down,162
 runnel_mbist_pause,bench_pc_gbps_down_refresh_off,162
