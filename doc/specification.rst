@@ -743,8 +743,8 @@ bank_used[3].
 ------------------
 
 The REVISION register (interface, section 9.1) reads 16 constant bits, the
-major revision in bits 15 to 8 and the minor in bits 7 to 0, 0x0300 for
-release 3.0. The wrapper metal_constant holds, for each bit, a tie-high
+major revision in bits 15 to 8 and the minor in bits 7 to 0, 0x0301 for
+release 3.1. The wrapper metal_constant holds, for each bit, a tie-high
 (TIEHIx1) and a tie-low (TIELOx1) cell of the kit side by side and wires the
 bit's net to one of them. The other cell stays in the layout with
 its output open. A later revision made in the metal layers alone moves the
@@ -761,10 +761,11 @@ file (Runnel-MBIST design review, row H9), and ``make revision-change`` moves
 one bit to its other cell on the routed layout and compares the two GDS files
 layer by layer.
 
-In the routed layout of release 3.0 every bit's net runs on M2 and M3 with
-the vias V1 and V2, as the final stage reports. Moving bit 0 from its tie-low
-to its tie-high cell changed the shapes of M1, V1, M2, V2 and M3 and of no
-other layer (5 of the GDS file's 37 layers), with the same placed cells. A
+In the routed layout of release 3.1 every bit's net runs on M2 through V1,
+and 12 of the 16 also on M3 through V2, as the final stage reports. Moving bit 0 from its tie-high
+to its tie-low cell changed the shapes of M1, V1, M2, V2 and M3 and of no
+other layer (5 of the GDS file's 37 layers), with the same placed cells (run
+27, as in release 3.0). A
 revision change therefore needs new masks for M1 to M3 and V1 and V2 at the
 least, and for any other layer that the change of the logic needs.
 
