@@ -9,24 +9,25 @@ Runnel-MBIST specification. The die provides its clocks, resets and supply,
 and joins its scan chains. The block has one level, so its flat timing at
 sign-off is its own timing.
 
-Release 3.0 is a full-layer revision of the block at the 1.3 GHz grade,
+Release 3.1 is a full-layer revision of the block at the 1.3 GHz grade,
 where clk_core, rclk0/1 and wclk0/1 run at 769 ps (specification, section
 10), and the same layout serves the 1.125 GHz grade (888 ps), so one GDS
 serves both grades. Its outline, pins, pin order, keep-out, clocks and modes
-are those of releases 2.1 and 2.2, whose boundary was that of releases 1.0
-to 2.0. It adds a REFpb spacing, a check of the refresh settings at start, a
-revision register and a refresh rule that keeps the pass after a PAUSE at
-one access per cycle. Section 10 gives what changes for the die.
+are those of releases 2.1 to 3.0, whose boundary was that of releases 1.0
+to 2.0. It keeps every repair record sent exactly once across a core reset
+and builds the receive FIFO with 6 entries. Section 10 gives what changes
+for the die.
 
-Every figure in these notes names the run that made it. Release 3.0's
-figures come from run 26, ``make signoff`` on a clean checkout of commit
-748f9c7, which built the layout from RTL to GDS, ran the project's own
+Every figure in these notes names the run that made it. Release 3.1's
+figures come from run 27, ``make signoff`` on a clean checkout of commit
+7dbfe3e, which built the layout from RTL to GDS, ran the project's own
 checks, wrote the clock report and the hand-off set at both grades, and ran
-the sign-off at each grade. Sections 6 to 8 and 10.2 give run 26's figures.
-Figures elsewhere that name run 23 are release 2.1's, which run 26 did not
-restate here; the hand-off set of release 3.0 and its manifest give the
-values of the release itself. Where a figure depends on the grade, both are
-given.
+the sign-off at each grade. Sections 8 and 10.2 give run 27's figures, and
+sections 6, 7 and 10.3 release 3.0's of run 26, whose rules release 3.1
+keeps. Figures elsewhere that name run 23 are release 2.1's, which later
+runs did not restate here; the hand-off set of release 3.1 and its manifest
+give the values of the release itself. Where a figure depends on the grade,
+both are given.
 
 
 1 Hand-off set
@@ -335,7 +336,7 @@ rclk1    FF     early   1,305  60.5      58.6     63.4     4.7
 The sinks of clk_core include the 336 write launch flops, the 25 spare flops
 and the seven SRAM clock pins. The mean late insertion of clk_core at SS is
 8.4 ps longer than release 1.0's 207.6 ps (run 18) and 4.9 ps shorter than
-release 2.0's (section 10.2), so a die that balanced clk_core for an earlier
+release 2.0's (section 10.5), so a die that balanced clk_core for an earlier
 release must balance it again. The port budgets count from the mean arrival at
 the port registers, which the sign-off measures on its own (section 4.2). A
 die register that exchanges data with the block on clk_core, such as the fuse
@@ -735,7 +736,8 @@ data sheet gives at either grade lies far inside the range, with tRFC at
 about 2.6 x REFI_PB.
 
 Software reads the block's revision from REVISION (interface, section 9.1),
-0x0300 for release 3.0. Releases before 3.0 have no such register, and an APB
+0x0301 for release 3.1 and 0x0300 for release 3.0. Releases before 3.0 have
+no such register, and an APB
 read of address 0x0014 on them ends with PSLVERR.
 
 
@@ -856,7 +858,7 @@ stack between runs.
 
 Full scan runs in eight chains, one clock to a chain, each from scan_in[i] to
 scan_out[i] (specification, section 9.1). The chains are listed below as
-traced in the routed netlist of run 26 (release 3.0) by ``make
+traced in the routed netlist of run 27 (release 3.1) by ``make
 scan-shift``, which shifted a pattern through every chain without error. A
 chain of inverted polarity returns at scan_out the complement of what
 entered at scan_in.
@@ -865,18 +867,18 @@ entered at scan_in.
 Chain Clock    Flops Polarity
 ===== ======== ===== ============
 0     clk_core 2,397 inverted
-1     clk_core 2,398 non-inverted
+1     clk_core 2,397 inverted
 2     clk_core 2,397 inverted
-3     clk_core 2,398 non-inverted
+3     clk_core 2,397 inverted
 4     clk_core 2,398 non-inverted
-5     rclk0    1,301 inverted
-6     rclk1    1,301 inverted
+5     rclk0    1,012 non-inverted
+6     rclk1    1,012 non-inverted
 7     pclk     85    inverted
 ===== ======== ===== ============
 
-The 44 flops of the synchronizers and of the reset_domain instances and the 26
+The 40 flops of the synchronizers and of the reset_domain instances and the 26
 spare flops (section 2.5) stay outside the chains, which hold the other
-14,675. Each write-lane launch flop enters its chain through a scan buffer
+14,095. Each write-lane launch flop enters its chain through a scan buffer
 of its own, so that the chain does not load the flop's output. In shift, scan_en and test_mode are 1 and all four clock ports run at
 5 ns (200 MHz) with one waveform, so the die drives them from one test clock,
 rclk0 and rclk1 included. Shift has one constraints file and one resolved SDC
@@ -890,7 +892,7 @@ that joins chains of different clocks, or of different instances, adds its own
 lockup latch or times the join, because the block leaves half a shift period
 outside each chain end (section 4.1). The chains are stitched by placement,
 so the order of their flops, and with it their polarity, holds for the routed
-netlist of run 26 only. ``make scan-shift`` lists the order.
+netlist of run 27 only. ``make scan-shift`` lists the order.
 
 
 9 Estimates
@@ -956,8 +958,35 @@ the comparison for the set in ``build/views/``. The ports, resets, reset
 lengths, port conditions and budgets of section 4.1 are those of release 1.0,
 the repair stream's 445 ps included.
 
-10.2 What is new in release 3.0
+10.2 What is new in release 3.1
 -------------------------------
+
+Release 3.1 is a full-layer revision of release 3.0 for the same slot. It
+keeps the outline, the pins, their order, layers and shapes, the TSV
+keep-out, the clocks, the two modes and both grades, and its abstract and
+pin order equal release 3.0's byte for byte (run 27). The die must take the
+changes below.
+
+- A full mask set. Every layer of the GDS is new, and every view but the
+  abstract and the pin order replaces that of release 3.0, from one set whose
+  manifest names release 3.1 (section 1.2). The clk_core tree has 228.6 ps of
+  mean insertion and 26.5 ps of skew at SS in run 27 (221.6 and 31.9 ps in
+  release 3.0, run 26), and the die's clock balancing must follow it.
+- New scan patterns. The receive FIFO has 6 entries in place of 8, so each
+  rclk chain holds 1,012 flops in place of 1,301, every chain has a new
+  order (section 8), and patterns made for release 3.0 fail on release 3.1.
+- The repair stream. fuse_valid and fuse_data come from flops, and the
+  timing models have no arc from rst_core_n to fuse_valid. After rst_core_n
+  falls, fuse_valid can stay 1 for two clk_core edges, and a record that the
+  fuse controller takes at either edge is marked sent (interface, section
+  11.2). A controller that took fuse_valid as falling with rst_core_n must
+  count a handshake at those two edges as a transfer.
+- REVISION at 0x0014 reads 0x0301.
+- The power on the workload at SS is 57.2 mW at 1.3 GHz and 49.7 mW at
+  1.125 GHz in run 27, with static drops of 2.53% and 2.20% on VDD.
+
+10.3 What release 3.0 changed
+-----------------------------
 
 Release 3.0 is a full-layer revision of releases 2.1 and 2.2 for the same
 slot. It keeps the outline, the pins, their order, layers and shapes, the
@@ -997,7 +1026,7 @@ the changes below.
   1.125 GHz in run 26 (57.8 and 50.2 mW in release 2.2, run 24), with static
   drops of 2.54% and 2.20% on VDD.
 
-10.3 What release 2.1 changed
+10.4 What release 2.1 changed
 -----------------------------
 
 Release 2.1 is built from the RTL of release 2.0. The die must take the
@@ -1038,7 +1067,7 @@ changes below.
   of section 4.1 is unchanged.
 - The scan chains keep the flops and the order of release 2.0 (section 8).
 
-10.4 What release 2.0 changed
+10.5 What release 2.0 changed
 -----------------------------
 
 Release 2.0 was a new layout of the block, built from RTL at the 1.3 GHz
@@ -1056,7 +1085,7 @@ loads hold for releases 2.1 to 3.0 as well.
   release 1.1. The clk_core tree was new as well (section 3.2).
 - The write windows were met with less room in lane 1, so its pins had to be
   loaded within about 1 fF of 10 fF. Release 2.1 removes this limit
-  (section 10.3).
+  (section 10.4).
 - The power was given at both grades (section 9).
 - The timing registers reset to cycle counts of 1.125 GHz. At 1.3 GHz the boot
   software must write TIMING0, TIMING1 and REFRESH before the first run
@@ -1068,7 +1097,7 @@ loads hold for releases 2.1 to 3.0 as well.
 - The stack's refresh follows the rule of release 1.1 at both grades
   (section 7).
 
-10.5 Earlier releases
+10.6 Earlier releases
 ---------------------
 
 Release 1.0 was the block at 1.125 GHz, signed off in run 18, and release 1.1

@@ -43,6 +43,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 24  release 2.2, metal-only ECO       59,041 +4.9     0        +5.0  --       0   13,628     24_release_2_2.rst
 25  write lanes fixed, 3.0 RTL        59,145 +5.7     0        +5.7  2        0   13,651     25_write_lanes_fixed.rst
 26  release 3.0, make signoff, clean  59,099 +5.4     0        +5.8  1        0   13,665     26_release_3_0.rst
+27  release 3.1, make signoff, clean  58,278 +5.4     0        +5.8  2        0   13,410     27_release_3_1.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -65,5 +66,6 @@ on the changed layout in the same way; the change ran no global routing
 over the whole block, so it has no overflow figure. Run 25 gives the least
 write-window margin of ``make clock-report`` (SS, lane 1, late) as its WNS
 and the ECO stage's register hold at FF, for the build with the lane cells
-at their final sizes from the start; sign-off was not run on it. Run 26
-gives release 3.0's sign-off at 769 ps in the same way as run 23.
+at their final sizes from the start; sign-off was not run on it. Runs 26
+and 27 give releases 3.0's and 3.1's sign-offs at 769 ps in the same way as
+run 23.

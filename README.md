@@ -7,21 +7,20 @@ channel PHY, compares every returned word with regenerated expected data, logs
 failing words into SRAM, gives every failing row a spare and streams the
 repairs to the die's fuse controller. It is one flat hardened block,
 `runnel_mbist`, in ASAP7 with seven SRAM macros, placed sixteen times on the
-die. Release 3.0 is one layout for two speed grades: the PHY at 5.2 Gb/s
+die. Release 3.1 is one layout for two speed grades: the PHY at 5.2 Gb/s
 per pin, with the core, read and write clocks at 1.3 GHz (187.2 Gb/s per
 pseudo-channel), and at 4.5 Gb/s with the clocks at 1.125 GHz (162 Gb/s).
-It is a full-layer revision of releases 2.1 and 2.2 in the same slot, with a
-programmable spacing between per-bank refreshes, a check of the refresh
-settings at start, a refresh rule under which every sweep ends and the pass
-after a PAUSE keeps one access per cycle, and a revision register. The
-specification is `doc/specification.rst` (section 10 for the grades), the
-ports and registers are in `doc/interface.rst`, and the die integrator's
-notes are in `doc/integration.rst`.
+It is a full-layer revision of release 3.0 in the same slot, which keeps
+every repair record sent exactly once across a core reset whatever the fuse
+controller's input delay, and builds the receive FIFO at its planned depth
+of 6. The specification is `doc/specification.rst` (section 10 for the
+grades), the ports and registers are in `doc/interface.rst`, and the die
+integrator's notes are in `doc/integration.rst`.
 
 <a href="doc/layout.png"><img src="doc/layout.png" alt="routed layout" width="240"></a>
 
 The picture (full size 700 x 1,384 pixels, `make picture`) shows the routed
-layout of release 3.0: logic cells in gray, the read capture flops in blue
+layout of release 3.1: logic cells in gray, the read capture flops in blue
 near the west edge (lane 0 south, lane 1 north), the write lanes' cells in
 the column along the west edge, the seven SRAM macros framed in red (each
 lane's two log macros and repair map in columns, the program store by the
@@ -30,7 +29,94 @@ of spare cells framed in magenta, the 16 tie cell pairs of the revision
 register framed in green beside the register file, east of the keep-out, and
 the routing of M2 to M7 in light colors beneath.
 
+## Release 3.1
+
+Release 3.1 is a full-layer revision of release 3.0 for the same slot, with
+its outline, pins, pin order, keep-out, clocks, modes and both grades. It
+mends four faults of release 3.0 (design review rows K1 to K4):
+
+- A core reset asserted between the fuse controller's sampling point and a
+  clock edge could let the controller take a repair record whose sent bit
+  the block never wrote, so the record was sent again after the reset.
+  fuse_valid is now a flop that the block withdraws one edge before the
+  reset reaches the repair maps, and a record taken at either of the two
+  edges after the assertion is marked sent (interface, sections 7.7 and
+  11.2). The Liberty models no longer have an arc from rst_core_n to
+  fuse_valid.
+- The refresh hold of a new candidate was set in its first cycle from an
+  activate lookahead count that did not yet include the visit just opened,
+  so a REFpb could skip an eligible lower pair.
+- STATUS.rebuild read 1 with busy 0 in the last cycle of the rebuild.
+- The receive FIFO is built at its planned depth of 6 entries, which covers
+  the rclk to clk_core crossing with two cycles of margin (1.54 ns at
+  1.3 GHz, specification, sections 2.3 and 10.4). Release 3.0 built 8
+  entries to bring the cell total near the estimate, which no function
+  needs, and depth 6 saves about 900 cells (49,793 against 50,689 at
+  synthesis).
+
+REVISION reads 0x0301. The documents also state the refresh lateness bound
+that the rule of interface section 4.2 meets, with a term for boxes of few
+bank indexes and two conditions on the program (row K5), the row-fast rate
+with the write recovery of its last access, the floor of 2 cycles where tWR
+or tRP is 0 or 1, and eight points that the interface left open.
+
+Its figures come from run 27 (`runs/27_release_3_1.rst`): `make signoff`
+on a clean clone of commit `7dbfe3e`, beside the locked limits, with only
+PATH, an empty HOME, `SIGNOFF_RECORD=1` and `SIGNOFF_JOBS=10`, in
+2 h 8 min, `signoff: 12 passed, 0 failed`. Every own check passed (floorplan
+targets, feed points, layout figures, scan shift through all eight chains,
+the four-state reset check, the clock report and the views at both grades),
+and the sign-off gave **SIGNOFF PASS** at 1.3 GHz
+(`signoff/runnel_mbist_1300.toml`, 28 checks) and **SIGNOFF PASS** at
+1.125 GHz (`signoff/runnel_mbist.toml`, 28 checks), every testbench run,
+gate simulation, coverage and the mutants included at each.
+`signoff/pending` holds no row. **Release 3.1 is signed off at both grades
+by `make signoff`.** The release bars (`signoff run ... --release`), run
+one after the other on that build at commit `8a37bb2` with both grades'
+figures recorded, gave **SIGNOFF PASS** at 1.3 GHz (29 checks, the recorded
+figures 41 of 41, nothing open) and **SIGNOFF PASS** at 1.125 GHz (29
+checks, the recorded figures 33 of 33, nothing open). `drc` with `--seed 2`
+and `--seed 3` on the same GDS drew 56 of the 276 windows each and found no
+violation. Later commits change the picture, the records and the documents
+only.
+
+Open for release 3.1: the aim of 8 ps of write-window margin is met at
+neither corner (5.4 ps at SS, 7.8 ps at FF, as in release 3.0); the other
+items are under "Closed and open".
+
+### Targets and measured figures of release 3.1
+
+The table gives the targets of release 3.1 at both grades, with the figures
+of run 27 unless it names another source, against release 3.0 (run 26).
+
+| Target | Limit | 1.3 GHz (769 ps) | 1.125 GHz (888 ps) | Release 3.0 | Source |
+|---|---|---|---|---|---|
+| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS at both (run 26) | make signoff, run 27 |
+| Repair record across a core reset | sent exactly once, sent bit kept | once, entry reads sent; fuse_valid 0 from the second edge | the same | sent twice, entry 0x60000002 after the reset (bench on release 3.0's RTL) | bench fuse_reset, make reset-x |
+| Refresh hold, lookahead case | REFpb to the lowest eligible pair | pair 37 at cycle 288 | pair 37 | pair 38 | bench sweeps |
+| STATUS.rebuild against busy | never 1 with busy 0 | never, in 81 resets a period apart | never, in 70 | 0x00080000 read | bench resets |
+| Receive FIFO depth | 6 planned, 4 to 8 accepted | 6 | 6 | 8 | specification 2.3 |
+| Bench runs, coverage, mutants | 12 pass; 90%; 85% of 30, 70% of 20 | 12 pass, 18 of 18 items; 99.3% lines, 98.6% branches; 29 of 30, 20 of 20 (survivor 21) | 12 pass, 18 of 18 items; 99.3% lines, 98.6% branches; 29 of 30, 20 of 20 (survivor 21) | 12 pass; 99.3%, 98.3%; 28 of 30, 20 of 20 | sign-off |
+| Throughputs, eight sweeps and the pass after a PAUSE | at least 162.0 (187.2 scaled) | 162.0 each (187.2) | 162.0 each | 162.0 each | sign-off goals |
+| Register setup, SS | no negative slack | +33.2 ps | +152.2 ps | +38.1 ps, +157.1 ps | sign-off slack |
+| Register hold, FF | no negative slack | +6.1 ps | +6.1 ps | +7.4 ps | sign-off slack |
+| Write windows, SS and FF, least | +/-40 ps; aim 8 ps margin | 5.4 ps (lane 0, late), 7.8 ps (lane 0, late) | the same windows | 5.4 ps, 7.8 ps | make clock-report |
+| clk_core skew, insertion (SS) | at most 80 ps, 350 ps | 26.5 ps, 228.6 ps mean | the same tree | 31.9 ps, 221.6 ps | make clock-report |
+| Power on the workload, SS | estimate | 57.2 mW | 49.7 mW | 57.3 mW, 49.8 mW | sign-off power |
+| Static IR drop, VDD and VSS | at most 3% | 2.53%, 1.47% | 2.20%, 1.28% | 2.54%, 2.20% on VDD | sign-off ir |
+| Cells at synthesis, after routing | about 48,000 | 49,793, 58,278 | the same netlist | 50,689, 59,099 | sign-off, make layout-figures |
+| Standard cell area, utilization placed and routed | 53% start | 9,688 um2; 53.7%, 55.7% | the same layout | 9,942 um2; 54.8%, 56.7% | sign-off, make targets, make layout-figures |
+| SLVT share | at most 35% | 8.4% | the same layout | 7.9% | make layout-figures |
+| DRC, LVS | no violation | 0 in 56 of 276 windows, and in the draws of seeds 2 and 3; LVS clean | the same GDS | 0; clean | sign-off |
+| Scan chains, reset check | 8 chains of at most 2,400; no unknown control output | pass, 2,397 to 2,398 flops on clk_core, 1,012 on each rclk, 85; pass | the same netlist | pass; pass | make scan-shift, make reset-x |
+| Abstract and pin order | equal to release 3.0's | equal byte for byte | the same files | equal to 2.2's | make abstract-compare |
+| REVISION | 0x0301 | 0x0301 | 0x0301 | 0x0300 | bench apb and resets runs |
+| Revision bit change | metal layers only | bit 0 to its tie-low cell: M1, V1, M2, V2, M3 (5 of 37 GDS layers) | the same GDS | the same five layers | make revision-change |
+| Hand-off views | complete set per grade | 18 files, every check passes, manifest of release 3.1 | 18 files, every check passes | 18 files each | make views |
+
 ## Release 3.0
+
+Commit `bc95204` rebuilds release 3.0 with `make signoff`.
 
 Release 3.0 is a full-layer revision for the same slot: release 2.1's
 outline, pins, pin order, keep-out, clocks, modes and both grades, with
@@ -454,52 +540,59 @@ floorplan (specification, section 6.1):
 
 Closed: the specification with the 1.3 GHz grade (section 10), the spare
 cells (section 6.5) and the revision cells (section 6.6), the interface with
-release 3.0's refresh rules, integration notes and design review table, rows
-H1 to H12 included; the reference model with release 3.0's rules and its
-lap-ending run at a reduced size; the full-size RTL of release 3.0; the
-testbench, twelve runs at both grades, with the pass after a PAUSE, the
-spacing, the range check and the revision register; constraints of both
-grades and the shift mode; synthesis, floorplan in the die's slot, write-lane
-cells fixed at their pins, placement with scan chains, spare cells and
-revision cells, clock trees, routing to M7, the ECO stage, fill and GDS at
-769 ps; equivalence; the whole sign-off at both grades in one run of `make
-signoff`; the project's own checks and the hand-off set at both grades; the
-abstract and pin order equal to release 2.2's; a metal change of one
-revision bit on the routed layout. Design review rows E4 (spacing), E6
-(revision), E7 (pass after a PAUSE) and E11 (every lap ends; range checked
-at start) are closed by release 3.0.
+the refresh rules and lateness bound of release 3.1, integration notes and
+design review table, rows K1 to K5 included; the reference model with the
+refresh rules and its lap-ending and lateness runs at a reduced size; the
+full-size RTL of release 3.1 with the receive FIFO at its planned depth; the
+testbench, twelve runs at both grades, with a fuse controller that samples
+the pins 300 ps before each edge, core resets at a repair handshake, the
+pass after a PAUSE, the spacing, the range check and the revision register;
+constraints of both grades and the shift mode; synthesis, floorplan in the
+die's slot, write-lane cells fixed at their pins, placement with scan
+chains, spare cells and revision cells, clock trees, routing to M7, the ECO
+stage, fill and GDS at 769 ps; equivalence; the whole sign-off at both
+grades in one run of `make signoff`; the project's own checks and the
+hand-off set at both grades; the abstract and pin order equal to release
+3.0's; a metal change of one revision bit on the routed layout.
 
 Open, not met or not measured:
 
-- The release bars (`--release`) of release 3.0 were not run at either
-  grade in this session.
 - The write windows keep 5.4 ps at SS and 7.8 ps at FF, above release 2.1's
   4.9 and 7.3 ps, but not the aim of 8 ps. The limit is the OCV of the
-  paths below the spine (wr1_data[76] and wr1_data[68] at SS); inverting
-  spine segments and a second sizing goal were tried and taken back (run
-  25). A die load more than a few fF off 10 fF on those pins would break the
-  window (integration notes, section 3.6).
+  paths below the spine; inverting spine segments and a second sizing goal
+  were tried and taken back (run 25). A die load more than a few fF off
+  10 fF on those pins would break the window (integration notes, section
+  3.6).
 - The lateness bound of interface section 4.2.2 rests on an argument for the
-  owed pairs of the round in progress at the limit and on model runs inside
-  the range, not on a proof (row H5). It also needs two conditions on the
-  program, which the range check cannot see (row H11).
+  owed pairs of the round in progress at the limit and on model runs, not
+  on a proof (rows H5 and K5). It does not bound the wait behind a backlog
+  carried from one round into the next, and it needs two conditions on the
+  program that the range check cannot see. The model's sweep of it leaves
+  out PAUSEs, programs of several elements, boxes of more than four rows and
+  tRP or tWR below 2, and was not run on the RTL.
 - The reference model's run over the whole accepted range is at a reduced
   size (one row of 4 columns, REFI_PB up to 20, a grid beyond), and leaves
   out PAUSEs, writes and other sweep orders (run 26).
 - Mutant 21 (lane 0's odd log macro enabled in every cycle) survives at both
-  grades, as in releases 2.1 and 2.2, and differs only in an APB log read
+  grades, as in every release since 2.1, and differs only in an APB log read
   answered during the self-test. `make mutant-proof`, written for release
-  2.x's mutants, was not run on release 3.0. Sign-off mutant 1 survived run
-  26 and is caught by the testbench of commit `7a47418`, which the sign-off
-  did not run.
-- Two new testbench checks were not seen to fail: a REFRESH write during a
-  core reset and the branch of the activate order check for an ACT1 after
-  the last visit.
+  2.x's mutants, fails on release 3.1: mutant 8 is proved equivalent, but
+  mutants 30 and 21 are undecided (no output differed within the trace's
+  bound, and no proof of 21 with the log reads held), run 27.
+- A reset asserted within the setup time of the first reset pipeline flop
+  can leave that flop metastable. fuse_valid and the core reset then take
+  it one edge apart, and in the rare case that it has not resolved within
+  a period, a record taken at the edge where the reset acts is not marked
+  sent (specification, section 5.1). The block's synchronizer failure rate
+  is not derived (next item).
+- Two testbench checks added in release 3.0 were not seen to fail: a
+  REFRESH write during a core reset and the branch of the activate order
+  check for an ACT1 after the last visit.
 - The testbench's device-time check exempts, by name, the fields that some
   directed cases program below the device on purpose, REFI_PB in the cases
   at tRREFD 63 included (tb/README.rst).
-- The bench's twelve runs take 41 to 51 s together, above the sign-off's
-  advice of 40 s.
+- The bench's twelve runs take 55 to 59 s together in the sign-off, above
+  its advice of 40 s.
 - No metastability data exists in the kit, so the synchronizers' failure
   rate is not derived; their flops are SLVT (row G5).
 - Sign-off's power run gives each SRAM the typical view's power; static
@@ -507,9 +600,9 @@ Open, not met or not measured:
   The SRAMs have typical views only.
 - The gate-level scan and reset simulations run without timing, and the
   reset check runs no traffic.
-- Many figures of the integration notes outside sections 6 to 8 and 10.2 are
-  still release 2.1's (run 23); the hand-off set of run 26 gives release
-  3.0's.
+- Many figures of the integration notes outside sections 8 and 10.2 are
+  still those of release 3.0 (run 26) or 2.1 (run 23); the hand-off set of
+  run 27 gives release 3.1's.
 
 ## Building and testing
 
@@ -527,6 +620,9 @@ placed outline), the same at 1.125 GHz without coverage and mutants, which
 `make signoff` judges at that grade, the early sign-off of the placed
 design in every mode and corner at both grades, and the floorplan and scan
 target check. It ends with a line `ci: N passed, M failed`. For release
+3.1 `.ci/run` passed from a clean clone of commit `7dbfe3e` with only PATH
+and an empty HOME, 11 of 11 steps in 19.6 minutes while a sign-off run took
+most of the machine. For release
 3.0 it passed from a clean clone of commit `7a47418` with only PATH and an
 empty HOME, 11 of 11 steps in 20.7 minutes while a sign-off run and two DRC
 draws took most of the machine, and `.ci/run` passed from a clean clone of
@@ -548,8 +644,10 @@ It builds the layout from RTL to GDS at 769 ps, runs the project's own checks
 sign-off at 1.3 GHz (`signoff run signoff/runnel_mbist_1300.toml`) and at
 1.125 GHz on the same layout (`signoff run signoff/runnel_mbist.toml`, with
 the design description at 0.888 ns that `make design-1125` writes). It ends
-with a line `signoff: N passed, M failed`. In run 26 it took 1 h 58 min with
-`SIGNOFF_JOBS=10` (the sign-off's parallel checks; default 8).
+with a line `signoff: N passed, M failed`. In run 27 it took 2 h 8 min with
+`SIGNOFF_JOBS=10` (the sign-off's parallel checks; default 8). Release 3.0
+is rebuilt and signed off by `make signoff` on a checkout of commit
+`bc95204`.
 `SIGNOFF_RECORD=1 make signoff` also records the sign-off figures in
 `runs/signoff.csv`. Releases 2.1 and 2.2 are rebuilt and signed off by
 `make signoff` on a checkout of commit `3326941`. Releases 1.0 and 1.1 are rebuilt by `make signoff` on a
@@ -602,7 +700,8 @@ integration notes describe the set.
 
 `make mutant-proof` gives the formal verdicts of release 2.x's mutant
 survivors 8, 21 and 30 (`scripts/mutant_proof.sh`, with Yosys and ABC, about
-10 minutes); it was not run on release 3.0.
+10 minutes). On release 3.1 it fails: mutant 8 is proved equivalent, and
+mutants 30 and 21 are undecided (run 27).
 `scripts/path_classes.tcl` sorts a layout's failing paths into classes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`,
