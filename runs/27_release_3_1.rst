@@ -74,7 +74,7 @@ removed).
 ======================= ======= ======= ==============================================
 File                    Added   Removed Change
 ======================= ======= ======= ==============================================
-runnel_mbist_tb.sv      318 15 fuse controller with 300 ps input delay,
+runnel_mbist_tb.sv      318     15      fuse controller with 300 ps input delay,
                                         fuse_valid rule of a core reset, core reset
                                         at a handshake (fuse_reset), lookahead
                                         case (sweeps), STATUS through the end of
