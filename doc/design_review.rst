@@ -166,8 +166,12 @@ testbench run.
        clear the maps.
      - serious
      - The streamer is disabled by every core reset until software sets
-       FUSE_ENABLE.
-     - +test=reset_min from a random start state, +test=fuse_reset
+       FUSE_ENABLE. fuse_valid is unknown at the first two clk_core edges of
+       the power-up reset, so the fuse controller takes no record there
+       (interface, section 11.2).
+     - +test=reset_min from a random start state, +test=fuse_reset; the
+       four-state reset check holds fuse_valid known from the second
+       clk_core edge of the reset
    * - R2
      - A core reset clears the used-spare counts but not the maps, so a later
        run allocates a used spare again.

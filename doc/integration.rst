@@ -676,7 +676,8 @@ shift period (5 ns) in shift, clock latency aside, with no removal check,
 because every release is taken again by a synchronizer. fuse_valid and
 fuse_data are flop outputs, so the Liberty models have no arc from rst_core_n
 to them. fuse_valid can stay 1 for two clk_core edges after rst_core_n falls,
-and a record taken at either edge is marked sent (interface, section 11.2).
+and a record offered before then and taken at either edge is marked sent
+(interface, section 11.2).
 
 After rst_core_n rises, the block is busy while it drains its receive FIFOs
 for 255 cycles and rebuilds its used-spare counts from the repair maps
@@ -686,7 +687,9 @@ store, the logs and the repair maps. The timing registers reset to cycle
 counts of the 1.125 GHz grade, and the block cannot tell its grade from its
 pins. Software follows the steps below after power-up.
 
-1. Release presetn and rst_core_n after their minimum lengths.
+1. Hold fuse_ready at 0, or the fuse controller in reset, until rst_core_n has
+   been low for two clk_core edges. Release presetn and rst_core_n after their
+   minimum lengths.
 2. Read STATUS until busy is 0. A transfer that starts within 6 pclk cycles of
    the release may end with PSLVERR, which counts as busy.
 3. Write CONTROL.clear_maps, because the map contents are random at power-up,
@@ -980,7 +983,10 @@ changes below.
   falls, fuse_valid can stay 1 for two clk_core edges, and a record that the
   fuse controller takes at either edge is marked sent (interface, section
   11.2). A controller that took fuse_valid as falling with rst_core_n must
-  count a handshake at those two edges as a transfer.
+  count a handshake at those two edges as a transfer. At power-up fuse_valid
+  and fuse_data are unknown at those two edges, where release 3.0 held
+  fuse_valid at 0, so the controller must take no record there (section 6,
+  step 1).
 - REVISION at 0x0014 reads 0x0301.
 - The power on the workload at SS is 57.2 mW at 1.3 GHz and 49.7 mW at
   1.125 GHz in run 27, with static drops of 2.53% and 2.20% on VDD.

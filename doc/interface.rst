@@ -110,6 +110,9 @@ The integration must meet these assumptions:
 - The PHY ignores an activate that a core reset has cut short (section 4.2).
 - After power-up, software clears the repair maps (CONTROL.clear_maps) before it
   sets FUSE_ENABLE.
+- After power-up, the fuse controller takes no record at the first two clk_core
+  edges of the first core reset, where fuse_valid and fuse_data are still
+  unknown (section 11.2).
 
 
 3 Run sequence
@@ -1032,17 +1035,17 @@ give. Repairs accumulate across runs until software clears the maps.
 
 The streamer sends every valid, committed entry whose sent bit is clear, from
 both maps, as repair records on fuse_valid, fuse_data and fuse_ready. It sends
-only while FUSE_ENABLE is 1. A record is taken at every rising edge of clk_core
-at which fuse_valid and fuse_ready are both 1, including the two edges after
-rst_core_n is asserted (section 11.2). The streamer writes the sent bit of the
-entry at the next edge, ahead of every other user of the map and before a core
-reset reaches the maps, so a taken record is never offered again.
-Once fuse_valid is 1 it stays 1, with fuse_data stable, until the record is
-taken or a core reset withdraws it, even when FUSE_ENABLE is cleared
-meanwhile. The order of the records is
-free. Every committed entry is sent exactly once, across resets too, because
-the sent bit is kept in the map. fuse_data is meaningful only while fuse_valid
-is 1.
+only while FUSE_ENABLE is 1. From power-up until the first core reset has
+withdrawn it, fuse_valid is unknown (section 11.2). A record is taken at every
+rising edge of clk_core at which fuse_valid and fuse_ready are both 1,
+including the two edges after rst_core_n is asserted (section 11.2). The
+streamer writes the sent bit of the entry at the next edge, ahead of every
+other user of the map and before a core reset reaches the maps, so a taken
+record is never offered again. Once fuse_valid is 1 it stays 1, with fuse_data
+stable, until the record is taken or a core reset withdraws it, even when
+FUSE_ENABLE is cleared meanwhile. The order of the records is free. Every
+committed entry is sent exactly once, across resets too, because the sent bit
+is kept in the map. fuse_data is meaningful only while fuse_valid is 1.
 
 
 8 Self-test
@@ -1303,11 +1306,16 @@ effect than each has alone.
 When rst_core_n is asserted, let E1 be the first rising edge of clk_core after
 it falls, or the second where the assertion falls within the setup time of the
 reset synchronizer. fuse_valid can stay 1 at E1 and at the next edge E2, and
-falls just after E2 at the latest. A record taken at E1 or E2 is
-marked sent as at any other edge (section 7.7), and a record not taken by E2
-stays unsent and is offered again after the reset. The core logic enters reset
-at the edge after E2. Every other core output reaches its reset value within 4
-clk_core cycles (commands NOP, wrL_data 0).
+falls just after E2 at the latest. A record offered before the assertion and
+taken at E1 or E2 is marked sent as at any other edge (section 7.7), and a
+record not taken by E2 stays unsent and is offered again after the reset.
+At power-up, with rst_core_n low from the start, E1 is the first rising edge of
+clk_core. fuse_valid and fuse_data are unknown at E1 and E2 of this first core
+reset, so the fuse controller takes no record before the edge after E2
+(fuse_ready held at 0, or the controller held in reset). A record taken there
+would carry random data. The core logic enters reset at the edge after E2.
+Every other core output reaches its reset value within 4 clk_core cycles
+(commands NOP, wrL_data 0).
 Commands sent before that keep every timing rule, but an activate can be cut
 short (section 4.2). The run, the self-test and any walk stop. All registers,
 counters and status bits take their reset values, so FUSE_ENABLE is 0 and the
@@ -1388,8 +1396,9 @@ word with no tag, or outside a run              dropped, UNTAGGED_L counts
 TSV pin flagged in lane L                       lane L discards its new repairs, sets discarded_L and tsvL
 fuse_ready held low                             fuse_valid and fuse_data hold. The self-test waits before its
                                                 march.
-core reset                                      section 11.2. No record is lost or sent twice. A record taken at
-                                                one of the two edges after the assertion is marked sent.
+core reset                                      section 11.2. No record is lost or sent twice. A record offered
+                                                before the assertion and taken at one of the two edges after
+                                                it is marked sent.
 APB reset                                       section 11.3
 both resets                                     each as alone
 refresh outstanding while every owed pair has    waits until an owed pair is eligible (section 4.2). An

@@ -369,15 +369,18 @@ can become an SDFH scan flop. The clk_core reset_domain also gives the output
 of its first pipeline flop, one edge ahead of the reset, to the streamer, which
 withdraws fuse_valid on that edge. fuse_valid is a flop output, so the fuse
 controller and the streamer judge the same value at every edge whatever the
-controller's input delay, and a record taken at either of the two edges before
-the logic enters reset gets its sent bit written on the following edge, ahead
-of the reset (interface, section 11.2). The first pipeline flop samples the
-asynchronous assertion, and the valid flop and the second pipeline flop both
-take its output. Only if it stays unresolved for most of a period can the two
-disagree, and a record taken at the edge where the reset acts would then be
-sent again, the same event that a synchronizer's failure rate counts. Each
-reset pin also has a reset_domain
-in the other APB domain (rst_core_n in pclk, presetn in clk_core), which tells
+controller's input delay, and a record offered before the assertion and taken
+at either of the two edges before the logic enters reset gets its sent bit
+written on the following edge, ahead of the reset (interface, section 11.2).
+The valid flop is cleared only through the reset pipeline, so after power-up
+fuse_valid and fuse_data are unknown at those two edges of the first core
+reset, and the fuse controller must take no record there. The first pipeline
+flop samples the asynchronous assertion, and the valid flop and the second
+pipeline flop both take its output. Only if it stays unresolved for most of a
+period can the two disagree, and a record taken at the edge where the reset
+acts would then be sent again, the same event that a synchronizer's failure
+rate counts. Each reset pin also has a reset_domain in the other APB domain
+(rst_core_n in pclk, presetn in clk_core), which tells
 that half of the APB handshake that the other half is in reset. With test_mode
 at 1 the reset outputs of every reset_domain follow the reset pin, so that the
 raw reset reaches no flop's data input in functional mode.
@@ -412,8 +415,10 @@ runs during a reset.
 A core reset alone resets the sequencer, the lanes, the registers, the streamer
 and the clk_core half of the APB handshake, and leaves the macro contents in
 place. fuse_valid falls on the second clk_core edge after the assertion.
-FUSE_ENABLE resets to 0, so random map contents
-at power-up are never streamed before software has cleared the maps.
+FUSE_ENABLE resets to 0, so random map contents at power-up are never streamed
+before software has cleared the maps, provided the fuse controller takes no
+record at the first two clk_core edges of the power-up reset, where fuse_valid
+is still unknown (section 5.1).
 
 The pclk side sees the core reset through a reset_domain of its own. While that
 shows the reset, the pclk side ends a transfer in flight with PSLVERR, answers
