@@ -44,6 +44,7 @@ Run Stage reached                     Cells  WNS (ps) TNS (ps) Hold  Overflow DR
 25  write lanes fixed, 3.0 RTL        59,145 +5.7     0        +5.7  2        0   13,651     25_write_lanes_fixed.rst
 26  release 3.0, make signoff, clean  59,099 +5.4     0        +5.8  1        0   13,665     26_release_3_0.rst
 27  release 3.1, make signoff, clean  58,278 +5.4     0        +5.8  2        0   13,410     27_release_3_1.rst
+28  power-up reset, gate simulation   --     --       --       --    --       --  --         28_power_up_repair_stream.rst
 === ================================= ====== ======== ======== ===== ======== === ========== ==================================
 
 A dash is a figure that the run did not produce. Run 2's total negative
@@ -68,4 +69,5 @@ write-window margin of ``make clock-report`` (SS, lane 1, late) as its WNS
 and the ECO stage's register hold at FF, for the build with the lane cells
 at their final sizes from the start; sign-off was not run on it. Runs 26
 and 27 give releases 3.0's and 3.1's sign-offs at 769 ps in the same way as
-run 23.
+run 23. Run 28 is a four-state simulation of run 27's routed netlist from
+power-up and gives no layout figure.

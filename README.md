@@ -59,6 +59,11 @@ that the rule of interface section 4.2 meets, with a term for boxes of few
 bank indexes and two conditions on the program (row K5), the row-fast rate
 with the write recovery of its last access, the floor of 2 cycles where tWR
 or tRP is 0 or 1, and eight points that the interface left open.
+fuse_valid and fuse_data are unknown at the first two clk_core edges of the
+power-up reset, because the valid flop is cleared through the reset
+pipeline, so the fuse controller must take no record there (interface,
+sections 2 and 11.2; integration notes, section 6). Run 28
+(`runs/28_power_up_repair_stream.rst`) shows it on run 27's routed netlist.
 
 Its figures come from run 27 (`runs/27_release_3_1.rst`): `make signoff`
 on a clean clone of commit `7dbfe3e`, beside the locked limits, with only
@@ -585,6 +590,10 @@ Open, not met or not measured:
   a period, a record taken at the edge where the reset acts is not marked
   sent (specification, section 5.1). The block's synchronizer failure rate
   is not derived (next item).
+- At power-up the fuse controller must take no record at the first two
+  clk_core edges of the core reset, where fuse_valid and fuse_data are
+  unknown (run 28). The block cannot check this rule of the integration, and
+  no test of the project meets the case.
 - Two testbench checks added in release 3.0 were not seen to fail: a
   REFRESH write during a core reset and the branch of the activate order
   check for an ACT1 after the last visit.
