@@ -632,7 +632,9 @@ target check. It ends with a line `ci: N passed, M failed`. For release
 3.1 `.ci/run` passed from a clean clone of commit `7dbfe3e` with only PATH
 and an empty HOME, 11 of 11 steps in 19.6 minutes while a sign-off run took
 most of the machine, and from a clean clone of commit `3fc3a01` (the records
-and documents of run 27) in 15.5 minutes on an idle machine. For release
+and documents of run 27) in 15.5 minutes on an idle machine, and from a
+clean clone of commit `059c622` (the power-up rule of the repair stream and
+run 28) in 14.8 minutes. For release
 3.0 it passed from a clean clone of commit `7a47418` with only PATH and an
 empty HOME, 11 of 11 steps in 20.7 minutes while a sign-off run and two DRC
 draws took most of the machine, and `.ci/run` passed from a clean clone of
